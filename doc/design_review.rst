@@ -1,0 +1,129 @@
+Emmet-RBF design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later
+from the plan alone. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
+column names the testbench run (``+test=NAME`` of the top's bench) or the flow run that covers the finding. The runs are
+described in the verification plan (Emmet-RBF verification).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With whole delay 0 the centred interpolator outputs the sample one step back, so an impulse needs 25 cycles against
+       18, and a skew of 7 held a channel 34 cycles.
+     - serious
+     - Whole delay runs from 1 to 40 (read at ``t - d + 1``); latency is net of programmed whole delay and skew, 13 cycles.
+     - ``latency`` run: impulses at d = 1, 2 and 40 and every skew; ``FIGURE latency_cycles``
+   * - R2
+     - Next-line registers taken at the line end give the first zone of line B the set and zone of line A.
+     - serious
+     - Settings taken at the start of the last zone, with a status bit; zone count 2 to 512.
+     - ``lines`` run: back-to-back lines with other sets and zones, a two-zone line, a write inside the last zone
+   * - R3
+     - After reset or enable line 0 had no loads and read unwritten ring words with valid high.
+     - serious
+     - ``out_valid`` low after reset; 42-frame wait, a prologue zone with line 0's loads.
+     - ``startup`` run (enable after reset and after a disable); four-state simulation of the top
+   * - R4
+     - Scan shift through a reset synchronizer clears its domain in mid-shift.
+     - serious
+     - ``test_mode`` bypasses every reset synchronizer.
+     - scan shift simulation of every chain (not built yet, first full pass)
+   * - R5
+     - Toggle handshake: a core reset acknowledges a lost write, a register reset makes a phantom access.
+     - serious
+     - Four-phase levels, core copies on first sight, acknowledge forced low in core reset, no new request until the
+       acknowledge falls, minimum reset lengths.
+     - ``resets`` run: each reset alone and together at minimum length in each handshake phase and during a table wait,
+       then an access in the first cycle after each reset
+   * - R6
+     - A gated lane repeats its last sample as valid; updates to a stopped lane are lost.
+     - serious
+     - ``lane_out_valid`` on the free clock and low while stopped; next values on the free clock; enables taken at a line
+       start.
+     - ``lanes`` run: lanes stopped and started while the others stream
+   * - R7
+     - Gated against free branches and a root at the south edge spend the skew budget before balancing.
+     - serious
+     - Trunk to the die centre, equidistant partition pins, lane gates at the top of their subtrees, an always-enabled gate
+       for shared flops, skew shares.
+     - flat clock report (not built yet, first full pass)
+   * - R8
+     - Choosing the lane count by cell count could halve throughput.
+     - minor
+     - The value stays 2; 1 and 3 build and pass.
+     - bench builds at 1 and 3 (``make bench-sizes``)
+   * - R9
+     - A start delay of 50 wraps the ring and gives a delay of 8.
+     - minor
+     - The delay is limited to 1.0 to 40.0 on load and on growth.
+     - ``limits`` run: loads of 0, 1, 40, 41 and 63
+   * - R10
+     - A marker one cycle late repeats a phase and lets both ring ports address one word.
+     - minor
+     - Flywheel: ignore and flag, realign after three in a row, no reads in the realignment frame.
+     - ``frames`` run: markers early, late, missing and moved
+   * - R11
+     - A set of 5 to 7 or a zone range past 512 wraps a table address; a count of 0 never ends a line.
+     - minor
+     - Checked at the commit of the whole set and rejected with ``commit_error``.
+     - ``limits`` run: commits of every out-of-range field
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lane started for a new line reads a ring that stopped with it, so about 17 of a slot's first outputs are stale;
+       a lane stopped at a line end loses its last zone.
+     - serious
+     - Rings, their write path and the next values run on the free clock; the lane runs from the last zone before it
+       joins; a lane stops only after the frame of its last outputs has left.
+     - ``lanes`` run
+   * - S2
+     - After a load the window only shifts when the delay does not grow, so at slope 0.875 seventeen outputs mix old taps.
+     - serious
+     - The load step and three held steps shift the window; growth starts at the fifth step; the start delay is the
+       delay of the fourth output.
+     - ``limits`` run: loads at slopes near 0, 0.875 and near 1
+   * - S3
+     - Shadow registers taken half written; a range check that depends on the write order rejects a valid set.
+     - serious
+     - ``COMMIT`` checks the whole set; the generator takes only committed sets and otherwise repeats the line.
+     - ``lines`` run: late commit, reversed write order
+   * - S4
+     - Output timing seemed to include the clock insertion delay, so a 4.5 ns tree would fail every output.
+     - none
+     - No change. The output budget counts from the mean clock arrival at the output registers (the specification's
+       port budgets), so insertion delay does not enter it; the tree still aims at 3.5 ns.
+     - placed timing of the top, port paths (``runs/``)
+   * - S5
+     - After a realignment samples written under the old phase stay in the rings and are output as valid.
+     - serious
+     - A realignment clears every ``slot_en`` and restarts a 42-frame fill count; ``slot_en`` returns only at a line start
+       after it.
+     - ``frames`` run
+   * - S6
+     - At 3 lanes a group five sets overflow the table, and a table access while the generator runs hangs the port.
+     - serious
+     - ``SETS`` is floor(512 / ``SLOTS``); at 3 lanes an access while the generator runs completes at once with
+       ``table_error``.
+     - bench at 3 lanes a group

@@ -1,0 +1,370 @@
+Emmet-RBF interface
+===================
+
+Emmet-RBF sits between the link block, which delivers 96 bits of cable samples in each core cycle, and the beam-sum block,
+which takes 128 bits of refocused samples. A host configures it through a request and acknowledge register port. All
+numbers and rules of the data path are in the design plan (Emmet-RBF design plan).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 120 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``in_data``
+     - in
+     - 96
+     - ``clk_core``
+     - south
+     - lane ``L`` in bits ``12L+11:12L``
+   * - ``in_valid``
+     - in
+     - 8
+     - ``clk_core``
+     - south
+     - one bit per lane; a word with its bit low is taken as zero
+   * - ``in_frame``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - high in the cycle of frame phase 0
+   * - ``out_data``
+     - out
+     - 128
+     - ``clk_core``
+     - south
+     - lane ``L`` in bits ``16L+15:16L``, signed, four fraction bits; zero while the lane's valid is low
+   * - ``out_valid``
+     - out
+     - 8
+     - ``clk_core``
+     - south
+     - one bit per lane
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - north
+     - register port clock, 20 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - north
+     - register side reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - write when high, read when low
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - north
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - north
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - north
+     - bypasses the reset synchronizers and opens the lane clock gates
+   * - ``scan_in``
+     - in
+     - 10
+     -
+     - north
+     - chains: ``2g`` and ``2g+1`` through partition ``g``, 8 top core, 9 top register side
+   * - ``scan_out``
+     - out
+     - 10
+     -
+     - north
+     - as ``scan_in``
+
+The south edge is in the link block's order. From the west end, each lane ``L`` from 0 to 7 has its 12 ``in_data`` bits
+(LSB first), its ``in_valid`` bit, its 16 ``out_data`` bits (LSB first) and its ``out_valid`` bit. ``in_frame``,
+``clk_core`` and ``rst_core_n`` sit between lane 3 and lane 4. The order is frozen with the outline.
+
+Partition ports
+---------------
+
+Every input and output of ``rbf_lanes`` is registered at the partition edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - the top's synchronized core reset, released again by the partition's own synchronizer
+   * - ``lane_in_data``
+     - in
+     - 24
+     - lane ``l`` of the group in bits ``12l+11:12l``
+   * - ``lane_in_valid``
+     - in
+     - 2
+     - one per lane
+   * - ``frame_in``
+     - in
+     - 1
+     - frame marker
+   * - ``lane_out_data``
+     - out
+     - 32
+     - lane ``l`` in bits ``16l+15:16l``
+   * - ``lane_out_valid``
+     - out
+     - 2
+     - one per lane
+   * - ``upd_valid``
+     - in
+     - 1
+     - an update for this group
+   * - ``upd_slot``
+     - in
+     - 5
+     - local slot ``12l + s``
+   * - ``upd_load``
+     - in
+     - 1
+     - the update carries a start delay
+   * - ``upd_delay``
+     - in
+     - 22
+     - start delay, unsigned 6.16
+   * - ``upd_slope``
+     - in
+     - 16
+     - slope, Q0.16
+   * - ``zone_tick``
+     - in
+     - 1
+     - marks a zone frame, aligned with ``frame_in``
+   * - ``cfg_lane_en``
+     - in
+     - 2
+     - lane enable request, taken with ``zone_tick``
+   * - ``cfg_skew``
+     - in
+     - 18
+     - skew of channel ``c`` of lane ``l`` in bits ``3(3l+c)+2:3(3l+c)``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - chain 0 through lane 0, chain 1 through lane 1
+
+``frame_in`` and ``zone_tick`` pass the same number of register stages from the top's frame counter to every partition,
+so a partition takes ``zone_tick`` at its own phase 0. The top drives ``cfg_lane_en`` from the settings taken at the
+zone's take, in the same cycle as ``zone_tick``.
+
+Register port protocol
+----------------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.
+It then drops ``reg_req`` (read data is valid in the cycle in which ``reg_ack`` is first high and stays until ``reg_ack``
+falls), and waits for ``reg_ack`` to fall before it raises the next request.
+
+Inside, the register side registers the port, forwards the request as a level to the core through a ``sync_bit`` and
+holds address, data and write flag stable until the core's acknowledge arrives, also through a ``sync_bit`` (a qualified
+crossing). The core copies address, data and write flag into its own flops when it first sees the request, performs the
+access, loads its read data register, raises its acknowledge and drops it when it sees the request fall. The register side
+raises ``reg_ack`` when it sees the core's acknowledge and copies the read data then.
+
+Requests at one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Register access and the generator at one table
+     - The generator has the cycle. The access waits for a free cycle, at most 97 cycles at 2 lanes a group. At 3 lanes a
+       group, while the generator is not idle, an access that needs the macro completes at once, reads zero, writes
+       nothing and sets ``table_error``.
+   * - A table write to a word that the generator reads in the same zone
+     - The generator reads either the old or the new word, by the cycle order. Software writes tables for a set or zone
+       that no current or next line uses.
+   * - Writes to the shadow registers
+     - Free order. Only ``COMMIT`` makes them visible to the generator.
+   * - ``COMMIT`` and a take in the same cycle
+     - The take sees the settings committed before that cycle. The new commit stays pending for the next take.
+   * - ``COMMIT`` while ``pending`` is set
+     - The new valid set replaces the committed one, and ``pending`` stays set.
+   * - A change of ``NEXT_LANES``
+     - Takes effect only through a commit and a take, at a line start.
+   * - A ``SKEW`` write
+     - Takes effect at the next ring write. Samples in flight keep their old placement, so software changes a skew only
+       while the lanes of that channel are stopped, or accepts up to 42 frames of mixed samples.
+   * - A ``CTRL`` write that clears ``enable``
+     - In run or prologue, the current line ends normally, the next line stops the lanes and the generator goes idle. In
+       wait, idle at once.
+   * - Core reset while a request is pending or waiting for a table
+     - The core's acknowledge is forced low and the register side does not acknowledge while its synchronized copy of the
+       core reset is high. The request stays raised, and the core performs it after the reset ends. An access whose
+       acknowledge had not reached the register side is performed again after the reset.
+   * - Core reset while the core's acknowledge is high
+     - If the register side has already seen the acknowledge the access is complete. Its effect on registers is then
+       cleared by the reset; table writes stay.
+   * - Register reset while the request is forwarded
+     - The register side drops its request and acknowledge. An access that the core has copied completes and takes effect.
+       A request forwarded less than one core cycle before the reset may be missed by the core, and then takes no effect.
+       After the reset the register side forwards no request until the core's acknowledge is low.
+   * - Register reset while the host holds ``reg_req``
+     - After the reset the request is served as a new request.
+   * - A request in the first cycle after either reset ends
+     - Served normally. The register side forwards it once its own reset and the synchronized core reset are released and
+       the core's acknowledge is low.
+
+Registers
+---------
+
+Word addresses. All registers are in the core domain. Unused bits read as zero. An address that is not listed reads zero
+and ignores writes, and is acknowledged normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - R
+     - 31:0
+     - 0x52424600 + ``LANES_PER_GROUP``
+     - block identification and size
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0 ``enable``
+     - 0
+     - generator enable
+   * - 0x0002
+     - ``STATUS``
+     - R, W1C
+     - 0 ``pending`` (R), 1 ``commit_error`` (W1C), 2 ``frame_error`` (W1C), 3 ``table_error`` (W1C), 4 ``locked``
+       (R), 5 ``running`` (R)
+     - 0
+     - ``running`` is set in prologue and run; ``frame_error`` is set by a misplaced marker at the top's frame counter
+   * - 0x0003
+     - ``COMMIT``
+     - W
+     - 0 ``commit``
+     - 
+     - a write with bit 0 set checks and commits the shadow registers; reads zero
+   * - 0x0004
+     - ``NEXT_SET``
+     - RW
+     - 3:0
+     - 0
+     - geometry set of the next line
+   * - 0x0005
+     - ``NEXT_FIRST``
+     - RW
+     - 8:0
+     - 0
+     - first zone of the next line
+   * - 0x0006
+     - ``NEXT_COUNT``
+     - RW
+     - 9:0
+     - 2
+     - zone count of the next line
+   * - 0x0007
+     - ``NEXT_LANES``
+     - RW
+     - ``LANES``-1:0
+     - 0
+     - lane enables of the next line
+   * - 0x0008 + ``L``
+     - ``SKEW`` ``L``
+     - RW
+     - 8:0
+     - 0
+     - skew of channel ``c`` of lane ``L`` in bits ``3c+2:3c``
+   * - 0x1000 + 2 ``w`` + ``h``
+     - geometry table
+     - RW
+     - 31:0
+     -
+     - word ``w``, half ``h`` (0 low, 1 high)
+   * - 0x2000 + 2 ``w`` + ``h``
+     - zone table
+     - RW
+     - 31:0
+     -
+     - word ``w``, half ``h``
+
+A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
+does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the
+low half reads the word from the table, returns its low half and holds its high half. Reading the high half returns the
+held high half and does not touch the table, whatever word its address names. The holding registers are shared by both
+tables and are not cleared by a reset.

@@ -1,0 +1,476 @@
+Emmet-RBF design plan
+=====================
+
+Emmet-RBF is the cable demultiplexer and refocusing front end of a 3D cardiac ultrasound receive chip, in IHP SG13G2.
+It takes 24 cable channels, each carrying four interleaved sub-aperture slots at 40 MSPS and 12 bits, aligns and delays
+each of the 96 slots by a time-varying fractional delay, and emits 96 slots of 16-bit refocused samples at 10 MSPS. The core
+clock is 120 MHz, three times the cable rate, so 8 slot samples enter and 8 leave in every core cycle.
+
+This document is the specification. Ports and registers are in the interface document (Emmet-RBF interface), and
+the review of this plan is in the design review table (Emmet-RBF design review).
+
+Levels and sizing
+-----------------
+
+The top ``rbf_top`` holds the south I/O registers, the register port, the refocus generator with its two tables and the
+distribution between them. Four identical hardened partitions ``rbf_lanes`` (``u_lanes0`` to ``u_lanes3``) hold two lanes
+each. Group ``g`` holds lanes ``2g`` and ``2g+1``.
+
+The package ``rbf_pkg`` holds ``LANES_PER_GROUP``. It is 2, and 1 and 3 are accepted. Every width follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - At 2
+   * - Lanes ``LANES``
+     - 4 x ``LANES_PER_GROUP``
+     - 8
+   * - Slots of a lane
+     - 3 channels x 4 sub-aperture slots
+     - 12
+   * - Slots ``SLOTS``
+     - 12 x ``LANES``
+     - 96
+   * - Slots of a group
+     - 12 x ``LANES_PER_GROUP``
+     - 24
+   * - Geometry sets ``SETS``
+     - floor(512 / ``SLOTS``)
+     - 5
+   * - Ring words of a slot
+     - 40 + 2
+     - 42
+   * - Ring words used
+     - 12 x 42
+     - 504 of 512
+
+Only the value 2 gives the 96-bit input and the 128-bit output that the link and beam-sum blocks expect. The design builds
+and passes its testbench at 1 and 3.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Use
+     - Count at 2
+     - Kit macro
+     - Wrapper
+   * - Sample ring, one per lane
+     - 8
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - ``ring_ram``
+   * - Geometry table
+     - 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``table_ram``
+   * - Zone table
+     - 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``table_ram``
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the byte masks to all ones and the BIST inputs inactive. The macros have 18
+clock pins (``A_CLK`` and ``B_CLK`` of each ring and ``A_CLK`` of each table).
+
+Numbering
+---------
+
+Lane ``L`` (0 to ``LANES``-1) serves cable channels ``3L`` to ``3L+2``. Within a lane, channel ``c`` (0 to 2) and
+sub-aperture slot ``m`` (0 to 3) form the lane slot ``s = 4c + m``. The global slot is ``12L + s`` and the local slot of a
+group is ``12l + s`` for lane ``l`` of the group.
+
+The link block multiplexes a lane's three channels onto its 12-bit input. A frame is 12 core cycles. The word at frame phase
+``p`` (0 to 11) belongs to channel ``c = p mod 3`` and is that channel's cable sample ``j = p div 3``. ``in_frame`` is high
+in the cycle that carries phase 0, for every lane at once. A word whose ``in_valid`` bit is low is taken as zero.
+
+The phase of a lane slot is ``3m + c``: the phase at which its sample arrives with a skew of 0. Slots are processed in phase
+order. The aligned time ``t`` of a slot counts its samples at 10 MSPS and equals the frame count.
+
+Data flow of a lane
+-------------------
+
+Frame flywheel
+~~~~~~~~~~~~~~
+
+Each partition and the top have one frame counter with identical rules. The counter holds a phase (0 to 11), a frame count
+and a locked flag. The phase advances by one every cycle and wraps from 11 to 0, and the frame count advances as the phase
+wraps to 0.
+
+* After reset the counter is unlocked, with phase 0 in the first cycle after reset.
+* Unlocked, the first marker is taken: that cycle gets phase 0, and the counter is locked.
+* Locked, a marker at phase 0 is normal. A marker at another phase ``q`` is ignored and flagged as misplaced.
+  A misplaced marker at ``q`` starts a candidate with a count of 1, or raises the count if the candidate phase is already
+  ``q``. A marker at phase 0, a marker at a third phase, or a cycle at the candidate phase without a marker ends the
+  candidate (the third-phase marker starts a new one). The third marker in a row at ``q`` is taken: that cycle gets phase 0.
+
+Taking a marker, the first or a realigning one, is a realignment. The frame count advances at every cycle that gets phase
+0. A realignment in a partition has three effects:
+
+* The realignment frame, the 12 cycles from the cycle that gets phase 0, issues no ring read. A read that is not issued
+  gives the window a zero sample.
+* Every slot's output enable (``slot_en``, below) is cleared.
+* The ring fill count restarts at 0. It counts frames up to 42, and the partition is ready when it reaches 42. The ring then
+  holds only samples written under the current phase.
+
+Ring write
+~~~~~~~~~~
+
+Each channel has a skew ``k`` of 0 to 7 cable samples, from its ``SKEW`` register. A word that arrives as cable sample
+``j`` of frame count ``f`` is written as slot ``m = (j + k) mod 4`` at aligned time ``f + (j + k) div 4``, at ring word
+``42 s + ((f + (j + k) div 4) mod 42)`` with ``s = 4c + m``. The word holds the sample in bits 11:0 and zero in bits 15:12.
+A skew therefore delays a channel by ``k`` cable samples and costs no flops. The skew is applied at the write, so a skew
+change reorders only the samples written after it.
+
+The rings are written in every cycle from reset on, whether or not the lane runs, the generator is enabled or the counter
+is locked.
+
+Slot step
+~~~~~~~~~
+
+Each slot holds a delay (a 6-bit whole part ``d`` and a 16-bit fraction, together a 6.16 number ``D``), a slope (Q0.16,
+0 to 65535), a hold count (0 to 3), an output enable ``slot_en``, and the next values written by the generator: next slope,
+next start delay (6.16) and a load flag.
+
+A slot steps once per frame, at its phase, in a frame in which its lane runs. The step, in order:
+
+1. Zone swap. In a zone frame (below) the slope takes the next slope. If the load flag is set, the delay takes the next
+   start delay, limited to the range 1.0 to 40.0 (a whole part of 0 gives 1.0; a value above 40.0 gives 40.0), the hold
+   count becomes 3, ``slot_en`` takes the lane's enable request anded with the partition's ready flag, and the load flag is
+   cleared.
+2. Delay growth. In a step without a load, if the hold count is not zero it decreases by one and the delay is kept;
+   otherwise the delay becomes ``D + slope``, limited to 40.0.
+3. Ring read. The ring is read at slot ``s``, aligned time ``t - d + 1``, with ``d`` the whole part after the step and ``t``
+   the frame count of the step. With ``d`` from 1 to 40 the read lies 0 to 39 samples back, and the read always sees the
+   samples of aligned time up to ``t`` written in the current frame or earlier.
+4. Window. The window holds the slot's last four samples, ``p0`` (newest) to ``p3``. The read sample shifts in
+   (``p3 = p2, p2 = p1, p1 = p0, p0 = new``) unless the step had no load and the whole part grew by one, in which case the
+   window holds. In the realignment frame the shifted-in sample is zero.
+5. Interpolation and output (below), with the fraction after the step.
+
+Because the slope is below one sample per sample the whole part grows by 0 or 1, so one read per step keeps the window
+right. After a load the window holds samples of the old delay. The load step and the three held steps after it each shift,
+so the fourth output after a load (the one of the third held step) and every later output is computed from the right
+taps. The first three outputs after a load are computed from the taps that the window holds and are valid outputs. The
+start delay of a line is thus the delay of its fourth output, and delay growth starts at the fifth step.
+
+A slot does not step in a frame in which its lane does not run, and its delay, slope, hold count and window then stay as
+they are.
+
+After reset every slot has delay 1.0, slope 0, hold count 0, ``slot_en`` clear, and next values of slope 0, start delay 1.0
+and no load, and every window tap is zero. A lane runs for at least the 12 frames of a zone before its first load (the
+prologue, or the last zone of the line before the one that it joins), and each of those steps shifts the window, so every
+tap has been read from a written ring word before an output can be valid.
+
+Interpolator
+~~~~~~~~~~~~
+
+A cubic Lagrange interpolator in Farrow form interpolates between ``p1`` and ``p2``, so the output at aligned time ``t`` is
+the input at ``t - D`` (``p0`` is the sample at ``t - d + 1``, ``p1`` at ``t - d``). With the fraction ``F`` (0 to 65535),
+all arithmetic exact on signed integers, ``>>`` an arithmetic shift and ``x >> n`` meaning floor division by ``2^n``:
+
+.. code-block:: text
+
+   P1 = F
+   P2 = (F * F + 32768) >> 16
+   P3 = (P2 * F + 32768) >> 16
+   Gk = (Pk * 174763 + 32768) >> 16           for k = 1, 2, 3   (Pk / 6 in units of 2^-20)
+   C1 = -2 p0 - 3 p1 + 6 p2 - p3
+   C2 =  3 p0 - 6 p1 + 3 p2
+   C3 = -p0 + 3 p1 - 3 p2 + p3
+   S  = (p1 << 20) + C1 G1 + C2 G2 + C3 G3
+   y  = (S + 32768) >> 16
+   out = min(max(y, -32768), 32767)
+
+The output has four fraction bits: an input sample of value ``v`` at fraction 0 gives ``16 v``. The powers are formed in
+the slot step, ahead of the taps, so that the tap path holds only the coefficient adders, the three products and the sum.
+With full-scale samples the interpolator's overshoot reaches the saturation.
+
+Output valid
+~~~~~~~~~~~~
+
+A step's output is valid when the slot's ``slot_en`` is set after the zone swap of that step and the step is not in a
+realignment frame. ``lane_out_valid`` carries this bit with the sample. While it is low ``lane_out_data`` is zero, and the
+output registers at both levels hold zero after reset.
+
+Lane run and clock gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's slot logic (delays, slopes, hold counts, windows, the read address and the interpolator) is behind the lane's
+clock gate. The ring, its write path, the frame counter, the next values, ``slot_en`` and the run control are on the
+partition's always-enabled gate, so they work while the lane is stopped.
+
+The lane takes its enable request from ``cfg_lane_en`` whenever it takes ``zone_tick``. Whether the lane runs is decided
+once per frame, before the step of the phase-0 slot:
+
+``run = (zone frame ? cfg_lane_en : enable request) or (any slot_en set)``
+
+A lane that stops runs to the end of the frame in which its slots were loaded with ``slot_en`` clear, and its gate closes
+only once the last step of that frame has left the interpolator. A lane that starts runs from the zone frame in which its
+enable request rose, which is the last zone of the line before the one that it joins, so its windows refill from the ring
+before its first load.
+
+Zone frames
+~~~~~~~~~~~
+
+The partition takes ``zone_tick`` only in a cycle in which ``zone_tick`` and its own phase 0 meet at its port registers.
+The frame that starts there is a zone frame.
+
+Next values
+~~~~~~~~~~~
+
+An update (``upd_valid`` with ``upd_slot``, ``upd_load``, ``upd_delay`` and ``upd_slope``) writes the slot's next slope and
+load flag, and its next start delay when ``upd_load`` is set. The local slot ``upd_slot`` is ``12l + s``. A slot number of
+a lane that the group lacks is ignored. An update that is in the partition's port register in cycle ``u`` is seen by a
+swap whose sample reaches the port register in cycle ``u + 1`` or later, and each slot swaps within 11 cycles of its sample
+reaching the port register.
+
+Latency
+-------
+
+Latency is counted from a sample entering the south edge to the output that carries it, measured with an impulse at
+fraction 0, net of 12 cycles for each whole sample of ``d`` and 3 cycles for each step of channel skew. With ``d = 1`` and
+skew 0 an impulse leaves 12 + 13 cycles after it entered, so the net latency is 13 cycles for every lane and slot, against
+the limit of 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycles
+   * - South input register
+     - top
+     - 1
+   * - Partition port register
+     - partition
+     - 1
+   * - Slot decode and ring write address
+     - lane
+     - 1
+   * - Ring write (port A edge)
+     - lane
+     - 1
+   * - Ring read (port B edge)
+     - lane
+     - 1
+   * - Read data register beside the macro pins
+     - lane
+     - 1
+   * - Window shift and tap select
+     - lane
+     - 1
+   * - Farrow coefficients
+     - lane
+     - 1
+   * - Products with the fraction powers
+     - lane
+     - 2
+   * - Sum, rounding and saturation
+     - lane
+     - 1
+   * - Partition output register
+     - partition
+     - 1
+   * - South output register
+     - top
+     - 1
+   * - Total
+     -
+     - 13
+
+Exactly, the output of a slot for aligned time ``t`` leaves the south pins 13 cycles after the cycle in which that slot's
+skew-0 word of frame count ``t`` entered them, so the lanes' outputs run in phase order, one slot per cycle. The read data
+register sits beside the macro because the ring's clock-to-output is 6.4 ns at the slow corner.
+
+Refocus generator
+-----------------
+
+Tables
+~~~~~~
+
+.. list-table:: Geometry word, at address ``96 set + slot`` (``SLOTS x set + slot``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 63:42
+     - start delay
+     - unsigned 6.16
+   * - 41:28
+     - ``gx``
+     - signed 14 bits
+   * - 27:14
+     - ``gy``
+     - signed 14 bits
+   * - 13:0
+     - ``gr``
+     - signed 14 bits
+
+.. list-table:: Zone word, at the zone number
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 63:48
+     - ``a``
+     - unsigned Q0.16
+   * - 47:32
+     - ``bx``
+     - signed 16 bits
+   * - 31:16
+     - ``by``
+     - signed 16 bits
+   * - 15:0
+     - ``br``
+     - signed 16 bits
+
+The slope of a slot in a zone is
+
+.. code-block:: text
+
+   sum   = gx * bx + gy * by + gr * br
+   slope = min(max(a + ((sum + 8192) >> 14), 0), 65535)
+
+Lines and zones
+~~~~~~~~~~~~~~~
+
+A zone is 12 frames (144 cycles). A line runs the zones ``first`` to ``first + count - 1`` of one geometry set. While the
+generator is enabled lines run back to back. During each zone the generator computes the next zone's slopes of all slots
+and sends them as updates. During a line's last zone it computes the first zone of the next line, and each update also
+carries the slot's start delay from the geometry word with the load flag. Zone ``i`` of a line therefore sends the slopes
+of zone ``first + i + 1``, and the last zone sends those of zone ``first'`` of the next line's set.
+
+The generator reads one zone word and ``SLOTS`` geometry words in each zone, from two separate macros. At 2 lanes a group
+the geometry table is busy 96 cycles of the 144 and the zone table one, so the rate of two updates every three cycles is
+met with a third of the cycles spare. At 3 lanes a group the geometry table is busy in every cycle.
+
+Updates leave in order of global lane and then of phase: the update of the slot at phase ``p`` of lane ``L`` reaches the
+partition's port register at zone cycle ``12 L + p + 11``, where zone cycle 0 is the cycle in which ``zone_tick`` is in
+that port register. Each slot thus swaps in a zone frame before its update for the next zone arrives, and that update
+arrives before the next zone frame's swap, at every size.
+
+Next-line settings
+~~~~~~~~~~~~~~~~~~
+
+The next line's settings (geometry set, first zone, zone count and lane enables) are written to shadow registers and
+committed together by a write to ``COMMIT``. The commit checks the complete set: ``set < SETS``, ``2 <= count <= 512`` and
+``first + count <= 512``. A valid set is copied to the committed settings and ``STATUS.pending`` is set. An invalid set is
+rejected: ``STATUS.commit_error`` is set and the committed settings and ``pending`` are unchanged. The shadow registers take
+any value of their width, and the order of the writes before the commit is free.
+
+The generator takes the settings at the start of each line's last zone, because that zone computes the next line's loads,
+and at the start of the prologue. If ``pending`` is set it takes the committed settings and clears ``pending``; otherwise
+it repeats the settings of the line that is ending. Lane enables taken at a take reach the lanes with that zone's
+``zone_tick``, so a lane that starts receives the next line's loads. The settings after reset are set 0, first zone 0,
+count 2 and no lane enabled.
+
+A commit that arrives after a take waits for the next take. Software polls ``pending`` low before it writes the next set.
+
+Start, stop and the prologue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator has four states: idle, wait, prologue and run.
+
+* Idle: no zone_tick and no update. After reset it is idle and ``out_valid`` stays low.
+* While ``CTRL.enable`` is set the generator leaves idle for wait. It waits until the top's frame counter has been locked
+  for 42 frames, so that the rings have been written for 42 frames under the current phase. The locked-frame count is 0 in
+  the cycle that takes the marker and rises by one at each later cycle with phase 0. The prologue starts in the cycle with
+  phase 0 in which the count reaches 42, or at the first phase 0 in wait if it is already 42 or more.
+* The prologue is one zone. It starts with a zone_tick and a take, and computes the first zone of line 0 with loads.
+  Line 0 starts with the next zone_tick, and ``out_valid`` rises with line 0's first step for every enabled lane.
+* In run, lines follow back to back.
+* ``CTRL.enable`` is sampled at each take. A take with the enable low sends no lane enable to the lanes and otherwise
+  repeats the settings, which keep their lane enables. A later enable without a new commit therefore restarts with the
+  settings of the last line, lanes included. The line that follows loads every slot with ``slot_en`` clear and stops the lanes, and the generator returns
+  to idle after that line's first zone_tick. Clearing the enable in wait returns to idle at once.
+
+Zones are counted in frames of the top's counter, so a realignment at the top lengthens or shortens the zone in which it
+falls by up to 11 cycles. A realignment at the top restarts the 42-frame count but does not stop a running generator. The partitions then hold
+``out_valid`` low until the first line that starts after their own 42 frames, so samples written under the old phase never
+reach a valid output.
+
+Table access from the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator has priority at both tables. A register access to a table waits for a cycle in which the generator does not
+use that table, which is at most 97 cycles at 2 lanes a group. At 3 lanes a group the geometry table has no free cycle
+while the generator runs, so there a table access that needs the macro (a write of the high half or a read of the low
+half) made while the generator is not idle completes at once without touching the table, reads zero and sets
+``STATUS.table_error``. A refused read of a low half also clears the held high half. The other halves use only the holding registers and behave as at every size.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+An access that the core performs in cycle ``n`` reads the values of cycle ``n`` and its writes take effect from cycle
+``n + 1``. A status bit that the hardware sets in cycle ``n`` reads as set from ``n + 1``, and a set wins over a
+write-one-to-clear in the same cycle. A ``SKEW`` write applies to the words that reach the partition's port register from
+two cycles after it, that is to words that entered the pins from cycle ``n`` on.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns
+     - 40 ns
+     - every core flop, the generator, both tables and all rings
+   * - ``clk_reg``
+     - 50 ns
+     - 40 ns
+     - register port side only
+
+The clocks are asynchronous. The register port is a four-phase request and acknowledge, synchronous to ``clk_reg``.
+Its crossing is described in the interface document. The modes are ``func`` and ``shift``.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through ``reset_sync`` (two flops) in their own domain.
+``rst_core_n`` resets the top's core flops. The top's synchronized core reset passes one register stage (cleared
+asynchronously by the same reset) to each partition's ``rst_core_n`` port, where a ``reset_sync`` of the partition
+releases it again. The register side keeps a two-flop synchronized copy of the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``rst_core_n`` alone
+     - generator (idle), registers and settings, frame counters (unlocked), lanes, output registers, core side of the
+       register port (acknowledge low)
+     - table and ring contents, the read data register of the register port, the register side
+     - 3 ``clk_reg`` cycles (150 ns)
+   * - ``rst_reg_n`` alone
+     - register side (request and acknowledge low)
+     - every core flop; an access that the core has copied completes and takes effect
+     - 24 ``clk_reg`` cycles (1.2 us)
+   * - both
+     - both of the above
+     -
+     - 24 ``clk_reg`` cycles
+
+The core reset must be seen by the register side's synchronizer, which needs three ``clk_reg`` cycles. The register reset
+must outlast the longest access that the core may have copied (97 cycles of table wait and the handshake, under 1 us), so
+that the core is idle with its acknowledge low when the register side leaves reset.
+
+While ``test_mode`` is high every synchronizer, at the top and in the partitions, is bypassed, so the reset pins follow
+the reset ports and a scan shift never clears a flop.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Scan is full. Each partition has two chains of about equal length, one for each lane's flops with the partition's shared
+flops split between them. The top adds a chain for its core flops and one for its register side, 10 in all. ``scan_en``
+and ``test_mode`` are top inputs. Each lane's clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) is enabled by the lane's
+run control and forced open by ``test_mode``. The shared flops of a partition are clocked through an always-enabled gate
+of the same cell, so gated and free branches of the tree match.
