@@ -1,0 +1,146 @@
+Emmet-RBF verification
+======================
+
+The top-level testbench ``tb/rbf_tb.sv`` drives ``rbf_top`` at its pins from vectors that ``tests/gen_cases.py``
+computes with the reference model ``model/rbf_model.py``. The model is written from the design plan (Emmet-RBF design
+plan) and the interface document (Emmet-RBF interface), not from the RTL. The bench compares ``out_valid`` and
+``out_data`` with the model in every core cycle, including the zero data while a valid is low, and the read data of every
+register access.
+
+Testbench
+---------
+
+Each run reads four files from ``tests/cases/<run>/`` with ``$readmemh``. The run is chosen with ``+test=<run>`` and the
+core clock period with ``+period_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``info.hex``
+     - lanes a group of the vectors, counts, the steady window and the phase of ``clk_reg``
+   * - ``cycles.hex``
+     - one record for each core cycle, or for a run of equal cycles: reset levels, ``in_frame``, ``in_valid``,
+       ``in_data`` and the expected ``out_valid`` and ``out_data``
+   * - ``accesses.hex``
+     - register accesses: the core cycle at which the host starts each one, write flag, address, data, expected read data
+       and its mask
+   * - ``probes.hex``
+     - impulses for the latency figure: input cycle, lane, expected output value and the programmed delay in cycles
+
+Pins change at the falling edge of ``clk_core`` and outputs are read a quarter period before the rising edge. ``clk_reg``
+runs at 50 ns with a phase that differs from run to run. The register master follows the four-phase protocol of the
+interface document and drives and samples its pins at the falling edge of ``clk_reg``. A record may be marked as a hold,
+which the bench repeats until the host has finished every access due by then. Holds are used only while the core is idle
+and its frame counters are unlocked, where the extra cycles change nothing, so that the tables can be written quickly
+before the link starts.
+
+A run fails on any output or read data mismatch, an impulse that never arrives, an access that cannot start at its
+cycle, an acknowledge that rises without a request or while the core reset has been low for three ``clk_reg`` cycles,
+missing or short vector files, a size that differs from the vectors', and the watchdog. The watchdog stops a run when an
+access is not acknowledged within 400 ``clk_reg`` cycles or the whole run overruns its vectors. The last line is
+``BENCH PASS`` or ``BENCH FAIL``. ``+report_limit=N`` prints more mismatches and ``+trace_valid`` prints every change of
+``out_valid``.
+
+The workload run prints these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``samples_in_per_cycle``
+     - valid input words over the steady window, divided by its length
+   * - ``samples_out_per_cycle``
+     - valid outputs over the steady window, divided by its length
+   * - ``latency_cycles``
+     - the largest net latency of the impulses, with the raw figure beside it in the log
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - the steady window in simulation time, for the power activity
+
+Vectors
+-------
+
+``python3 tests/gen_cases.py`` writes every run, and ``python3 tests/gen_cases.py NAME`` one of them. The script must be
+run again after any change of the model. The core performs a register access an estimated 12 core cycles after the host
+starts it, and 18 cycles after a reset ends for a request that the reset held back. The RTL may differ from that estimate
+by 8 cycles either way, so the script generates each run three times, with every access moved 8 cycles early and 8 cycles
+late, and fails if any output or read data changes. Accesses to ``CTRL``, ``STATUS`` and ``COMMIT`` are kept out of that
+distance from every zone tick. A run is thus independent of the exact crossing latency of the register port.
+
+Timed accesses start at least 96 core cycles apart, and a table access while the generator runs is given 100 cycles more.
+Reset pulses are at the minimum lengths of the plan, 19 core cycles (158 ns) for the core reset and 145 core cycles
+(1.21 us) for the register reset and for both. The link sends no frame marker within 8 cycles of the release of a core
+reset. Where the script can check a run without the model it does so, and it fails when the model disagrees. These checks
+are the impulse latency of 12 d + 3 k + 13 cycles, the fourth and fifth outputs after every load against a linear ramp,
+the lane on and off timing, and the silent outputs after a realignment.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``workload``
+     - All lanes and every word valid. Four lines back to back over sets 1, 3, 1 and 4 and zones 10 to 12, 200 to 201, 40
+       to 43 and 508 to 511, with random slopes and a different skew on each channel, every skew from 0 to 7. The
+       last line holds whole delays of 1, 2 and 40 at fraction 0 and carries one frame of 96 impulses.
+     - R1, R2, R3 (start after reset)
+   * - ``limits``
+     - Commits of every out-of-range field and of the valid edge sets. Start delays with whole parts 0, 1, 40, 41 and 63
+       and fractions 0, 0.5 and 0xFFFF, loaded at slopes near 0, at 0.875 and near 1 and saturating.
+     - R9, R11, S2
+   * - ``lines``
+     - Line 0 written in reversed order, a commit replaced while pending, a late commit that makes a line repeat, a
+       rejected commit while one is pending, a two-zone line, and a commit and a disable inside a last zone.
+     - R2, S3
+   * - ``lanes``
+     - Lanes stopped and started at five line starts while the others stream, a skew changed while its lane is stopped,
+       and words with ``in_valid`` low on two lanes.
+     - R6, S1
+   * - ``frames``
+     - Markers one cycle early and late, three frames without one, two in a row at a wrong phase, a candidate ended by
+       another phase and by a gap, and the frame moved for good while lines run. Then a disable, a frame move while idle
+       and a new enable.
+     - R3 (start after a disable), R10, S5
+   * - ``resets``
+     - A core reset while a table write waits for the generator, a register reset with the host idle after a
+       ``STATUS`` clear, and register and both resets in the middle of a table write, all while lines run. Then each
+       kind at its minimum length at 16 points of a table write, one in each ``clk_reg`` cycle, each followed by an
+       access in the first cycle after the reset ends and a read-back of the word.
+     - R5
+   * - ``regport``
+     - Reset values, writable bits, unlisted addresses including those past both tables, read-only and W1C bits of
+       ``STATUS``, every address bit of both tables, the half-word protocol and the holding registers shared by both
+       tables and kept through a core reset, and table reads and writes while the generator runs.
+     - R11 (read-back)
+   * - ``random``
+     - Four segments of random tables, skews, lines, lane sets, invalid words and stray markers. Each segment ends at a
+       random point with a core reset, both resets, or a register reset followed by a core reset.
+     - resets from a random state
+   * - ``size1``
+     - One lane a group. Lines over sets 7 and 0 with lane subsets.
+     - R8
+   * - ``size3``
+     - Three lanes a group. A table read and write in wait and in run complete at once with ``table_error``, read zero and
+       write nothing.
+     - R8, S6
+
+The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``. The bench
+refuses vectors made for another size.
+
+Not covered
+-----------
+
+The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` low, so scan and the synchronizer bypass of R4 are left to
+the scan shift simulation. R7 and S4 are covered by the flat clock report and the placed timing. The bench cannot see
+inside the design, so it does not check that the two ports of a ring never address one word in a cycle (R10). An
+assertion in ``ring_ram`` would cover that. Because accesses are placed only to within 8 cycles, a ``COMMIT`` in the
+cycle of a take and an access in the cycle of a reset edge are not hit, and a new enable is tested only where the
+prologue waits for a 42-frame count, after reset or after a realignment. The simulation is two-state, so unknown values
+are left to the four-state simulation of the top.

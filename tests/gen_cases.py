@@ -1,0 +1,1422 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+from rbf_model import RbfModel  # noqa: E402
+
+MAGIC = 0x52424654
+FRAME = 12
+ZONE = 144
+TABLE_WORDS = 512
+
+# register port timing in core cycles of 8.333 ns
+LAND = 12
+LAND_AFTER_RESET = 18
+SPREAD = 8
+ACCESS_GAP = 96
+ACK_RETURN = 84
+TABLE_WAIT = 100
+CORE_RESET_CYCLES = 19
+REG_RESET_CYCLES = 145
+MARKER_GUARD = 8
+
+ID = 0x0000
+CTRL = 0x0001
+STATUS = 0x0002
+COMMIT = 0x0003
+NEXT_SET = 0x0004
+NEXT_FIRST = 0x0005
+NEXT_COUNT = 0x0006
+NEXT_LANES = 0x0007
+SKEW = 0x0008
+GEOMETRY = 0x1000
+ZONES = 0x2000
+
+PENDING = 1 << 0
+COMMIT_ERROR = 1 << 1
+FRAME_ERROR = 1 << 2
+TABLE_ERROR = 1 << 3
+LOCKED = 1 << 4
+RUNNING = 1 << 5
+
+FULL = 0xFFFFFFFF
+SAMPLE_LIMIT = 1900
+DELAY_ONE = 1 << 16
+DELAY_MAX = 40 << 16
+SLOT_OF_PHASE = tuple(4 * (phase % 3) + phase // 3 for phase in range(FRAME))
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def geometry_word(delay, gx=0, gy=0, gr=0):
+    return ((delay & 0x3FFFFF) << 42) | ((gx & 0x3FFF) << 28) | ((gy & 0x3FFF) << 14) | (gr & 0x3FFF)
+
+
+def zone_word(a, bx=0, by=0, br=0):
+    return ((a & 0xFFFF) << 48) | ((bx & 0xFFFF) << 32) | ((by & 0xFFFF) << 16) | (br & 0xFFFF)
+
+
+def whole(value):
+    return value << 16
+
+
+class Timeline:
+    """Pins, expected pins and register accesses of one run, cycle by cycle against the model.
+
+    shift moves every register access in the model by that many core cycles, so that a case can be
+    generated at the earliest, estimated and latest landing and the outcomes compared.
+    """
+
+    def __init__(self, name, lanes_per_group=2, seed=1, shift=0):
+        self.name = name
+        self.lanes_per_group = lanes_per_group
+        self.lanes = 4 * lanes_per_group
+        self.slots = 12 * self.lanes
+        self.sets = TABLE_WORDS // self.slots
+        self.lane_mask = (1 << self.lanes) - 1
+        self.model = RbfModel(lanes_per_group=lanes_per_group)
+        self.random = random.Random(seed)
+        self.samples = random.Random(seed * 7919 + 1)
+        self.shift = shift
+
+        self.cycle = 0
+        self.rst_core = 0
+        self.rst_reg = 0
+        self.release = -1000
+        self.link_phase = 0
+        self.link_frame = 0
+        self.markers = False
+        self.marker_guard = set()
+        self.marker_override = {}
+        self.word_override = {}
+        self.source = self.idle_source
+        self.skews = [0] * self.lanes
+
+        self.records = []
+        self.accesses = []
+        self.due = []
+        self.master_free = 0
+        self.write_hold = None
+        self.probes = []
+        self.window = (0, 0)
+        self.history = []
+        self.link_history = []
+        self.line_starts = []
+        self.taken = []
+        self.takes = []
+        self.reg_offset_ps = 13700
+
+    # pins
+
+    def random_source(self, lane, frame, phase):
+        return 1, self.samples.randint(-SAMPLE_LIMIT, SAMPLE_LIMIT)
+
+    def idle_source(self, lane, frame, phase):
+        return 0, 0
+
+    def start_link(self, phase=0, source=None):
+        self.markers = True
+        self.link_phase = phase
+        self.source = source or self.random_source
+
+    def _pins(self):
+        frame = self.markers and self.link_phase == 0 and self.cycle not in self.marker_guard
+        frame = self.marker_override.pop(self.cycle, frame)
+        valid = []
+        data = []
+        for lane in range(self.lanes):
+            word = self.word_override.pop((self.cycle, lane), None)
+            if word is None:
+                word = self.source(lane, self.link_frame, self.link_phase)
+            bit, value = word
+            if not bit and self.markers:
+                # a word with its valid low carries noise that the design must ignore
+                value = self.samples.randint(-2048, 2047)
+            valid.append(bit)
+            data.append(value & 0xFFF)
+        return (1 if frame else 0), valid, data
+
+    def step(self, count=1, hold=False):
+        for _ in range(count):
+            self._perform_due()
+            frame, valid, data = self._pins()
+            out_valid, out_data = self.model.step(self.rst_core, frame, valid, data)
+            self.history.append((tuple(out_valid), tuple(out_data)))
+            self.link_history.append((self.link_frame, self.link_phase, frame))
+            if self.is_take():
+                self.takes.append(self.cycle)
+            if self.is_tick() and self.model.gen_state == 'run' and self.model.line_zone == 0:
+                self.line_starts.append(self.cycle)
+                # the model's own settings are read only to check that the run does what it means to
+                self.taken.append(tuple(self.model._line[:3]) + (self.model._lanes_out,))
+            self._record(hold, frame, valid, data, out_valid, out_data)
+            self.cycle += 1
+            self.link_phase += 1
+            if self.link_phase == FRAME:
+                self.link_phase = 0
+                self.link_frame += 1
+
+    def run(self, count):
+        self.step(count)
+
+    def until(self, predicate, limit=20000, what='condition'):
+        for _ in range(limit):
+            if predicate():
+                return self.cycle
+            self.step()
+        raise ScenarioError('%s: %s not reached within %d cycles at cycle %d' % (self.name, what, limit, self.cycle))
+
+    def _record(self, hold, frame, valid, data, out_valid, out_data):
+        control = (self.rst_reg << 3) | (self.rst_core << 2) | (frame << 1)
+        flags = 8 if hold else 0
+        in_valid = sum(bit << lane for lane, bit in enumerate(valid))
+        in_data = sum(word << (12 * lane) for lane, word in enumerate(data))
+        expect_valid = sum(bit << lane for lane, bit in enumerate(out_valid))
+        expect_data = sum(word << (16 * lane) for lane, word in enumerate(out_data))
+        body = (flags, control, in_valid, in_data, expect_valid, expect_data)
+        last = self.records[-1] if self.records else None
+        if last is not None and not hold and not (last[1][0] & 8) and last[1] == body and last[0] < 0xFFFF:
+            last[0] += 1
+        else:
+            self.records.append([1, body])
+
+    # resets
+
+    def reset(self, kind, length=None):
+        core = kind in ('core', 'both')
+        register = kind in ('reg', 'both')
+        if length is None:
+            length = REG_RESET_CYCLES if register else CORE_RESET_CYCLES
+        start = self.cycle
+        release = start + length
+        if core:
+            for cycle in range(release - MARKER_GUARD, release + MARKER_GUARD + 1):
+                self.marker_guard.add(cycle)
+        self._replay_in_flight(start, release + LAND_AFTER_RESET)
+        if core:
+            self.rst_core = 0
+        if register:
+            self.rst_reg = 0
+        self.step(length)
+        self.rst_core = 1
+        self.rst_reg = 1
+        if core:
+            self.skews = [0] * self.lanes
+        self.release = release
+
+    def _replay_in_flight(self, start, landing):
+        """An access that the host has not seen acknowledged when a reset starts is served again after it.
+        Only table accesses and ID reads give the same outcome whether the core served them before the
+        reset, after it or both, so no other access may be in flight."""
+        for access in self.accesses:
+            if access['done'] <= start or access['issue'] > start:
+                continue
+            table = access['addr'] >= GEOMETRY
+            if not (table or (access['addr'] == ID and not access['we'])):
+                raise ScenarioError('%s: access to %04x in flight at the reset at %d'
+                                    % (self.name, access['addr'], start))
+            index = self.accesses.index(access)
+            pending = [entry for entry in self.due if entry[2] == index]
+            if pending:
+                pending[0][0] = max(pending[0][0], landing + self.shift)
+                pending[0][1] = max(pending[0][1], landing)
+            elif table:
+                self.due.append([landing + self.shift, landing, index])
+            access['done'] = landing + ACK_RETURN + (TABLE_WAIT if table else 0)
+            self.master_free = max(self.master_free, access['done'])
+
+    # register accesses
+
+    def _perform_due(self):
+        remaining = []
+        for entry in self.due:
+            landing, nominal, index = entry
+            if landing > self.cycle:
+                remaining.append(entry)
+                continue
+            access = self.accesses[index]
+            access['rdata'] = self.model.access(access['we'], access['addr'], access['wdata'])
+        self.due = remaining
+
+    def _append(self, we, addr, wdata, mask, timed):
+        self.accesses.append({'issue': self.cycle, 'timed': timed, 'we': we, 'addr': addr & 0xFFFF,
+                              'wdata': wdata & FULL, 'mask': mask, 'rdata': 0, 'done': self.cycle})
+        return len(self.accesses) - 1
+
+    def wait_free(self):
+        if self.cycle < self.master_free:
+            self.step(self.master_free - self.cycle)
+
+    def _near_tick(self, landing):
+        zone_cycle = self.model.zone_cycle
+        if self.model.gen_state == 'idle' or zone_cycle is None:
+            return False
+        last = self.cycle - 1 - zone_cycle
+        offset = (landing - last) % ZONE
+        return offset <= SPREAD + 1 or offset >= ZONE - SPREAD - 1
+
+    def access(self, we, addr, wdata=0, mask=None, table_wait=False):
+        """Timed access: the bench starts it in this cycle and the core performs it about LAND cycles later.
+        Accesses whose effect a zone tick can change are kept clear of the ticks."""
+        self.wait_free()
+        if addr in (CTRL, STATUS, COMMIT):
+            while self._near_tick(max(self.cycle + LAND, self.release + LAND_AFTER_RESET)):
+                self.step()
+        if mask is None:
+            mask = 0 if we else FULL
+        index = self._append(we, addr, wdata, mask, True)
+        nominal = max(self.cycle + LAND, self.release + LAND_AFTER_RESET)
+        self.due.append([nominal + self.shift, nominal, index])
+        busy = nominal + ACK_RETURN + (TABLE_WAIT if table_wait else 0)
+        self.accesses[index]['done'] = busy
+        self.master_free = max(self.master_free, busy, self.cycle + ACCESS_GAP)
+        return index
+
+    def write(self, addr, wdata):
+        return self.access(1, addr, wdata, table_wait=self._table_busy(addr))
+
+    def read(self, addr, mask=FULL):
+        return self.access(0, addr, 0, mask, table_wait=self._table_busy(addr))
+
+    def _table_busy(self, addr):
+        return addr >= GEOMETRY and self.model.gen_state != 'idle'
+
+    def setup(self, we, addr, wdata=0, mask=None):
+        """Untimed access, done while the core is idle and unlocked; hold() waits for it in the bench."""
+        if self.due:
+            raise ScenarioError('%s: untimed access while timed ones are open' % self.name)
+        if mask is None:
+            mask = 0 if we else FULL
+        index = self._append(we, addr, wdata, mask, False)
+        self.accesses[index]['rdata'] = self.model.access(we, addr, wdata)
+        # the next access must see this one's effects, as it does in the design many cycles later
+        self.step(2)
+        return index
+
+    def hold(self):
+        model = self.model
+        if model.locked or model.gen_state not in ('idle', 'wait') or self.markers:
+            raise ScenarioError('%s: hold at cycle %d while the core keeps time' % (self.name, self.cycle))
+        self.step(hold=True)
+        self.master_free = self.cycle
+
+    # tables
+
+    def table_write(self, base, word, value, timed=True):
+        low = value & FULL
+        high = value >> 32
+        if timed:
+            if self.write_hold != low:
+                self.write(base + 2 * word, low)
+            self.write(base + 2 * word + 1, high)
+        else:
+            if self.write_hold != low:
+                self.setup(1, base + 2 * word, low)
+            self.setup(1, base + 2 * word + 1, high)
+        self.write_hold = low
+
+    def table_check(self, base, word, timed=True):
+        if timed:
+            self.read(base + 2 * word)
+            self.read(base + 2 * word + 1)
+        else:
+            self.setup(0, base + 2 * word)
+            self.setup(0, base + 2 * word + 1)
+
+    def program(self, geometry=None, zones=None, skews=None, timed=False):
+        """geometry: {set: [word per slot]}, zones: {zone: word}, skews: per lane register value."""
+        if skews is not None:
+            for lane, value in enumerate(skews):
+                if timed:
+                    self.write(SKEW + lane, value)
+                else:
+                    self.setup(1, SKEW + lane, value)
+                self.skews[lane] = value
+        for geometry_set, words in sorted((geometry or {}).items()):
+            for slot, value in enumerate(words):
+                self.table_write(GEOMETRY, self.slots * geometry_set + slot, value, timed)
+        for zone, value in sorted((zones or {}).items()):
+            self.table_write(ZONES, zone, value, timed)
+
+    def commit_untimed(self, line):
+        for addr, value in zip((NEXT_SET, NEXT_FIRST, NEXT_COUNT, NEXT_LANES), line):
+            self.setup(1, addr, value)
+        self.setup(1, COMMIT, 1)
+
+    # generator events
+
+    def is_take(self):
+        model = self.model
+        return model.zone_cycle == 0 and (model.gen_state == 'prologue' or model.line_last_zone)
+
+    def is_tick(self):
+        return self.model.zone_cycle == 0
+
+    def after_take(self, number):
+        """Steps to SPREAD cycles after take number (the prologue's take is number 1)."""
+        self.until(lambda: len(self.takes) >= number, what='take %d' % number)
+        earliest = self.takes[number - 1] + 1 + SPREAD
+        if self.cycle > earliest:
+            raise ScenarioError('%s: accesses before take %d ran past it' % (self.name, number))
+        self.step(earliest - self.cycle)
+
+    def next_tick(self, limit=20000):
+        self.step()
+        return self.until(self.is_tick, limit, 'zone tick') - 1
+
+    def skew_of(self, lane, channel):
+        return (self.skews[lane] >> (3 * channel)) & 7
+
+    # files
+
+    def finish(self, tail=40):
+        self.step(tail)
+        if self.due:
+            raise ScenarioError('%s: register accesses still open at the end' % self.name)
+        if self.master_free > self.cycle:
+            self.step(self.master_free - self.cycle + 8)
+
+    def summary(self):
+        return ([(count, body) for count, body in self.records],
+                [(a['issue'], a['timed'], a['we'], a['addr'], a['wdata'], a['rdata'] & a['mask'], a['mask'])
+                 for a in self.accesses],
+                list(self.probes), self.window)
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        header = '// made by tests/gen_cases.py (run %s, %d lanes a group); do not edit\n' % (
+            self.name, self.lanes_per_group)
+        record_digits = (24 + 30 * self.lanes) // 4
+        with open(os.path.join(folder, 'cycles.hex'), 'w') as stream:
+            stream.write(header)
+            for count, body in self.records:
+                flags, control, in_valid, in_data, expect_valid, expect_data = body
+                value = count
+                value = (value << 4) | flags
+                value = (value << 4) | control
+                value = (value << self.lanes) | in_valid
+                value = (value << (12 * self.lanes)) | in_data
+                value = (value << self.lanes) | expect_valid
+                value = (value << (16 * self.lanes)) | expect_data
+                stream.write('%0*x\n' % (record_digits, value))
+        with open(os.path.join(folder, 'accesses.hex'), 'w') as stream:
+            stream.write(header)
+            for access in self.accesses:
+                flags = (2 if access['timed'] else 0) | access['we']
+                value = access['issue']
+                value = (value << 16) | flags
+                value = (value << 16) | access['addr']
+                value = (value << 32) | access['wdata']
+                value = (value << 32) | (access['rdata'] & access['mask'])
+                value = (value << 32) | access['mask']
+                stream.write('%040x\n' % value)
+        with open(os.path.join(folder, 'probes.hex'), 'w') as stream:
+            stream.write(header)
+            for cycle, lane, value, offset in self.probes:
+                stream.write('%018x\n' % ((cycle << 40) | (lane << 32) | ((value & 0xFFFF) << 16) | offset))
+        info = [MAGIC, self.lanes_per_group, len(self.records), self.cycle, len(self.accesses), len(self.probes),
+                self.window[0], self.window[1], self.reg_offset_ps]
+        info += [0] * (16 - len(info))
+        with open(os.path.join(folder, 'info.hex'), 'w') as stream:
+            stream.write(header)
+            for word in info:
+                stream.write('%08x\n' % word)
+
+
+# common steps
+
+def power_up(tl):
+    tl.reset('both')
+    tl.run(LAND_AFTER_RESET)
+
+
+def varied_skews(tl):
+    skews = []
+    for lane in range(tl.lanes):
+        value = 0
+        for channel in range(3):
+            value |= ((3 * lane + channel) % 8) << (3 * channel)
+        skews.append(value)
+    return skews
+
+
+def random_geometry(tl, delay_range=(1, 40), shared_low=None):
+    """Geometry words of one set. With shared_low the low half is the same in every word, so that the
+    holding register is written once for the set."""
+    words = []
+    for _ in range(tl.slots):
+        delay = tl.random.randint(whole(delay_range[0]), whole(delay_range[1]))
+        if shared_low is None:
+            words.append(geometry_word(delay, tl.random.randint(-8192, 8191), tl.random.randint(-8192, 8191),
+                                       tl.random.randint(-8192, 8191)))
+        else:
+            gx_high = tl.random.randint(-512, 511)
+            words.append((delay << 42) | ((gx_high & 0x3FF) << 32) | shared_low)
+    return words
+
+
+def random_zone(tl):
+    choice = tl.random.random()
+    if choice < 0.2:
+        a = tl.random.randint(0, 600)
+    elif choice < 0.4:
+        a = tl.random.randint(64900, 65535)
+    else:
+        a = tl.random.randint(0, 65535)
+    return zone_word(a, tl.random.randint(-32768, 32767), tl.random.randint(-32768, 32767),
+                     tl.random.randint(-32768, 32767))
+
+
+class LinePlan:
+    """Commits the lines one take ahead, as the host software does: after each take it commits the shadow
+    registers that it wrote before, then writes the shadow registers of the line after."""
+
+    FIELDS = (NEXT_SET, NEXT_FIRST, NEXT_COUNT, NEXT_LANES)
+
+    def __init__(self, tl, lines, poll=False, poll_mask=FULL):
+        self.tl = tl
+        self.lines = list(lines)
+        self.poll = poll
+        self.poll_mask = poll_mask
+        self.next = 1
+        self.shadows = None
+
+    def _write_shadows(self, line, timed=True):
+        for position, addr in enumerate(self.FIELDS):
+            if self.shadows is None or line[position] != self.shadows[position]:
+                if timed:
+                    self.tl.write(addr, line[position])
+                else:
+                    self.tl.setup(1, addr, line[position])
+        self.shadows = tuple(line)
+
+    def setup(self):
+        tl = self.tl
+        self._write_shadows(self.lines[0], timed=False)
+        tl.setup(1, COMMIT, 1)
+        if len(self.lines) > 1:
+            self._write_shadows(self.lines[1], timed=False)
+
+    def done(self):
+        return self.next >= len(self.lines)
+
+    def serve(self, until=None):
+        """Line i is committed SPREAD cycles after take i - 1, the prologue's take being take 0."""
+        tl = self.tl
+        while not self.done():
+            if until is not None and tl.cycle >= until:
+                return
+            if len(tl.takes) < self.next:
+                tl.step()
+                continue
+            earliest = tl.takes[self.next - 1] + 1 + SPREAD
+            if tl.cycle < earliest:
+                tl.step(earliest - tl.cycle)
+            tl.write(COMMIT, 1)
+            if self.poll:
+                tl.read(STATUS, self.poll_mask)
+            self.next += 1
+            if self.next < len(self.lines):
+                self._write_shadows(self.lines[self.next])
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+# runs
+
+def run_workload(tl):
+    """All lanes and every sample valid, lines back to back, then a line for the latency impulses."""
+    skews = varied_skews(tl)
+    low = geometry_word(0, 0x5, 0x1234, -77) & FULL
+    geometry = {
+        1: random_geometry(tl, (1, 30)),
+        3: random_geometry(tl, (1, 40), shared_low=low),
+    }
+    latency_delays = (1, 2, 40, 2)
+    geometry[4] = [geometry_word(whole(latency_delays[slot % 4])) for slot in range(tl.slots)]
+    zones = {}
+    for zone in list(range(10, 13)) + [200, 201] + list(range(40, 44)):
+        zones[zone] = random_zone(tl)
+    for zone in range(508, 512):
+        zones[zone] = zone_word(0, tl.random.randint(-32768, 32767), 0, 0)
+    lines = [(1, 10, 3, tl.lane_mask), (3, 200, 2, tl.lane_mask), (1, 40, 4, tl.lane_mask),
+             (4, 508, 4, tl.lane_mask)]
+
+    power_up(tl)
+    tl.setup(0, ID)
+    tl.program(geometry, zones, skews)
+    plan = LinePlan(tl, lines)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+
+    plan.serve()
+    tl.until(lambda: len(tl.line_starts) >= len(lines), what='latency line')
+    line_d = tl.line_starts[len(lines) - 1]
+
+    # impulses one frame long, a few frames after the latency line's loads have settled
+    tl.until(lambda: tl.link_phase == 0 and tl.cycle >= line_d + 6 * FRAME)
+    start = tl.cycle
+    for phase in range(FRAME):
+        for lane in range(tl.lanes):
+            value = 1952 + 12 * lane + phase
+            tl.word_override[(start + phase, lane)] = (1, value)
+            channel = phase % 3
+            sample = phase // 3
+            skew = tl.skew_of(lane, channel)
+            slot = 4 * channel + (sample + skew) % 4
+            delay = latency_delays[slot % 4]
+            tl.probes.append((start + phase, lane, 16 * value, 12 * delay + 3 * skew))
+    tl.run(44 * FRAME)
+
+    steady = [cycle for cycle, (valid, _) in enumerate(tl.history) if all(valid)]
+    tl.window = (steady[0], tl.cycle)
+    tl.finish()
+    expect_lines(tl, lines)
+
+    # the model must give the plan's 13 cycles for every impulse
+    for cycle, lane, value, offset in tl.probes:
+        seen = [c for c in range(cycle, tl.cycle) if tl.history[c][0][lane] and tl.history[c][1][lane] == value]
+        if seen != [cycle + offset + 13]:
+            raise ScenarioError('workload: impulse at %d lane %d seen at %s, expected %d'
+                                % (cycle, lane, seen, cycle + offset + 13))
+    gaps = [c for c in range(tl.window[0], tl.window[1] - 40) if not all(tl.history[c][0])]
+    if gaps:
+        raise ScenarioError('workload: outputs not all valid at cycles %s' % gaps[:5])
+
+
+class Ramps:
+    """A linear ramp for every slot, so that an output at delay D can be checked as 16 x(t - D) without the
+    model. Samples are placed by the skew in force when the word is driven."""
+
+    def __init__(self, tl, lanes=None, steepness=3):
+        self.tl = tl
+        self.lanes = set(range(tl.lanes) if lanes is None else lanes)
+        self.origin = tl.link_frame
+        self.base = [[tl.random.randint(-700, 700) for _ in range(12)] for _ in range(tl.lanes)]
+        self.slope = [[tl.random.choice([s for s in range(-steepness, steepness + 1) if s])
+                       for _ in range(12)] for _ in range(tl.lanes)]
+        self.fallback = tl.random_source
+        self.mixed = 0
+
+    def value(self, lane, slot, aligned):
+        return self.base[lane][slot] + self.slope[lane][slot] * (aligned - self.origin)
+
+    def source(self, lane, frame, phase):
+        if lane not in self.lanes:
+            return self.fallback(lane, frame, phase)
+        channel = phase % 3
+        sample = phase // 3
+        skew = self.tl.skew_of(lane, channel)
+        slot = 4 * channel + (sample + skew) % 4
+        return 1, self.value(lane, slot, frame + (sample + skew) // 4)
+
+    def expected(self, lane, slot, aligned, delay):
+        return (16 * self.value(lane, slot, aligned) * 65536 - self.slope[lane][slot] * 16 * delay) / 65536.0
+
+    def output(self, lane, cycle, phase):
+        tl = self.tl
+        aligned, entry_phase, _ = tl.link_history[cycle - 13]
+        if entry_phase != phase:
+            raise ScenarioError('%s: output cycle %d is not of slot phase %d' % (tl.name, cycle, phase))
+        return aligned, signed16(tl.history[cycle][1][lane])
+
+    def check_load(self, lane, tick, start_delays, slopes):
+        """Outputs of every slot of a lane after the loads in the zone frame that the top marks at tick: the
+        fourth at the start delay and the fifth one slope further. Where the delay jumps, the first output
+        must still come from the old taps."""
+        tl = self.tl
+        for phase in range(FRAME):
+            slot = SLOT_OF_PHASE[phase]
+            first = tick + 12 + phase
+            outputs = [first + FRAME * step for step in range(5)]
+            for cycle in outputs:
+                if not tl.history[cycle][0][lane]:
+                    raise ScenarioError('%s: lane %d slot %d has no valid output at cycle %d after the load at %d'
+                                        % (tl.name, lane, slot, cycle, tick))
+            delay = min(max(start_delays[slot], DELAY_ONE), DELAY_MAX)
+            grown = min(delay + slopes[slot], DELAY_MAX)
+            for cycle, value in ((outputs[3], delay), (outputs[4], grown)):
+                aligned, seen = self.output(lane, cycle, phase)
+                wanted = self.expected(lane, slot, aligned, value)
+                if abs(seen - wanted) > 1.0:
+                    raise ScenarioError('%s: lane %d slot %d cycle %d: model gives %d, the ramp at delay %.4f %.2f'
+                                        % (tl.name, lane, slot, cycle, seen, value / 65536.0, wanted))
+            before = first - FRAME
+            if tl.history[before][0][lane] and tl.history[before - FRAME][0][lane]:
+                aligned, seen = self.output(lane, before, phase)
+                old = (self.value(lane, slot, aligned) - seen / 16.0) * 65536 / self.slope[lane][slot]
+                if abs(old - delay) >= 3 * DELAY_ONE:
+                    aligned, seen = self.output(lane, first, phase)
+                    if abs(seen - self.expected(lane, slot, aligned, delay)) <= 16:
+                        raise ScenarioError('%s: lane %d slot %d: the load step at %d already gives the new delay'
+                                            % (tl.name, lane, slot, first))
+                    self.mixed += 1
+
+
+def slope_of(geometry, zone):
+    gx, gy, gr = [(geometry >> shift) & 0x3FFF for shift in (28, 14, 0)]
+    gx, gy, gr = [value - 0x4000 if value & 0x2000 else value for value in (gx, gy, gr)]
+    a = (zone >> 48) & 0xFFFF
+    bx, by, br = [(zone >> shift) & 0xFFFF for shift in (32, 16, 0)]
+    bx, by, br = [value - 0x10000 if value & 0x8000 else value for value in (bx, by, br)]
+    return min(max(a + ((gx * bx + gy * by + gr * br + 8192) >> 14), 0), 65535)
+
+
+def delay_of(geometry):
+    return geometry >> 42
+
+
+def check_lines(tl, ramps, lines, geometry, zones, lanes=None, first_index=0):
+    """Runs Ramps.check_load over every lane that a line enables, from line first_index of tl.line_starts."""
+    for index, line in enumerate(lines):
+        tick = tl.line_starts[first_index + index]
+        words = geometry[line[0]]
+        zone = zones[line[1]]
+        for lane in range(tl.lanes):
+            if not (line[3] >> lane) & 1 or (lanes is not None and lane not in lanes):
+                continue
+            base = 12 * lane
+            ramps.check_load(lane, tick, [delay_of(words[base + slot]) for slot in range(12)],
+                             [slope_of(words[base + slot], zone) for slot in range(12)])
+
+
+def expect_lines(tl, lines, first_index=0):
+    """The generator's line settings, as the model took them, must be the ones that the run meant."""
+    for index, line in enumerate(lines):
+        if index + first_index >= len(tl.taken):
+            raise ScenarioError('%s: line %d never started' % (tl.name, index + first_index))
+        if tuple(tl.taken[index + first_index]) != tuple(line):
+            raise ScenarioError('%s: line %d ran %s, the run meant %s'
+                                % (tl.name, index + first_index, tl.taken[index + first_index], line))
+
+
+def reject_commits(tl):
+    """Every out-of-range field reads back as written, and its commit sets commit_error and leaves pending and the
+    committed set alone. The valid sets at the edges are committed and then replaced."""
+
+    def setup_commit(values, status):
+        for addr, value in values:
+            tl.setup(1, addr, value)
+        tl.setup(1, COMMIT, 1)
+        tl.setup(0, STATUS)
+        if status & COMMIT_ERROR:
+            tl.setup(1, STATUS, COMMIT_ERROR)
+
+    last = tl.sets - 1
+    setup_commit([(NEXT_SET, last + 1)], COMMIT_ERROR)
+    tl.setup(0, NEXT_SET)
+    setup_commit([(NEXT_SET, 7)], COMMIT_ERROR)
+    setup_commit([(NEXT_SET, FULL)], COMMIT_ERROR)
+    tl.setup(0, NEXT_SET)
+    setup_commit([(NEXT_SET, last), (NEXT_COUNT, 0)], COMMIT_ERROR)
+    setup_commit([(NEXT_COUNT, 1)], COMMIT_ERROR)
+    setup_commit([(NEXT_COUNT, 513)], COMMIT_ERROR)
+    setup_commit([(NEXT_COUNT, FULL)], COMMIT_ERROR)
+    tl.setup(0, NEXT_COUNT)
+    setup_commit([(NEXT_FIRST, 511), (NEXT_COUNT, 2)], COMMIT_ERROR)
+    setup_commit([(NEXT_FIRST, 510)], PENDING)
+    setup_commit([(NEXT_FIRST, 0), (NEXT_COUNT, 512)], PENDING)
+    setup_commit([(NEXT_FIRST, 1)], COMMIT_ERROR)
+    tl.setup(0, NEXT_FIRST)
+    tl.setup(0, NEXT_LANES)
+
+
+def run_limits(tl):
+    """Start delays at and beyond both limits, with slopes near 0, at 0.875 and near 1 in force at the load, after
+    commits of every out-of-range field."""
+    skews = varied_skews(tl)
+    specials = (0, 1, 40, 41, 63, 2, 39, 20, 5, 33, 12, 27)
+    fractions = (0, 0x8000, 0xFFFF, 0x0001, 0x4321, 0xC000)
+    offsets = (0, 1, 2, -1, 18, -18, 5, 0, 3, -2, 0, 7)
+    delays = {
+        0: [(specials[(slot + slot // 12) % 12] << 16) | fractions[slot % 6] for slot in range(tl.slots)],
+        2: [(specials[(slot * 5 + 3) % 12] << 16) | fractions[(slot + 3) % 6] for slot in range(tl.slots)],
+    }
+    # slope = a + gx with every b at 1.0, and gx a multiple of 16 so that one low half serves the set
+    geometry = {}
+    for geometry_set, values in delays.items():
+        geometry[geometry_set] = [geometry_word(values[slot], 16 * offsets[(slot + slot // 12) % 12])
+                                  for slot in range(tl.slots)]
+    unit = 16384
+    zones = {0: zone_word(0, unit, unit, unit), 1: zone_word(57344, unit, unit, unit),
+             2: zone_word(65535, unit, unit, unit), 3: zone_word(20000, unit, unit, unit),
+             4: zone_word(300, unit, unit, unit)}
+    lines = [(0, 0, 3, tl.lane_mask), (2, 1, 3, tl.lane_mask), (0, 2, 3, tl.lane_mask), (2, 0, 3, tl.lane_mask),
+             (0, 1, 3, tl.lane_mask)]
+
+    power_up(tl)
+    tl.program(geometry, zones, skews)
+    reject_commits(tl)
+    plan = LinePlan(tl, lines, poll=True)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    ramps = Ramps(tl)
+    tl.start_link(source=ramps.source)
+    plan.serve()
+    tl.until(lambda: len(tl.line_starts) >= len(lines))
+    tl.run(6 * FRAME)
+    tl.finish()
+
+    expect_lines(tl, lines)
+    check_lines(tl, ramps, lines, geometry, zones)
+    if ramps.mixed < 50:
+        raise ScenarioError('limits: only %d slots show old taps after a load' % ramps.mixed)
+
+
+def run_lines(tl):
+    """Commit order, a commit that replaces a pending one, a late commit, a rejected commit while one is pending and
+    a two-zone line."""
+    lanes = tl.lane_mask
+    low = geometry_word(0, 3, -1000, 2222) & FULL
+    geometry = {
+        0: random_geometry(tl, (1, 20), shared_low=low),
+        1: random_geometry(tl, (10, 40), shared_low=low),
+        2: random_geometry(tl, (1, 40), shared_low=low),
+    }
+    zones = {}
+    for zone in (0, 1, 2, 3, 310, 311, 312, 313, 100, 101, 103, 104):
+        zones[zone] = random_zone(tl)
+
+    power_up(tl)
+    tl.program(geometry, zones, varied_skews(tl))
+
+    def setup_commit(values, status):
+        for addr, value in values:
+            tl.setup(1, addr, value)
+        tl.setup(1, COMMIT, 1)
+        tl.setup(0, STATUS)
+        if status & COMMIT_ERROR:
+            tl.setup(1, STATUS, COMMIT_ERROR)
+
+    # line 0 in a scrambled order, then one more rejected set on top of it
+    setup_commit([(NEXT_LANES, lanes), (NEXT_COUNT, 4), (NEXT_FIRST, 0), (NEXT_SET, 0)], PENDING)
+    setup_commit([(NEXT_SET, 6)], COMMIT_ERROR)
+    tl.setup(1, NEXT_SET, 1)
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+
+    # line 1: a commit replaced by a second one while pending
+    tl.after_take(1)
+    tl.write(NEXT_COUNT, 4)
+    tl.write(NEXT_FIRST, 300)
+    tl.write(COMMIT, 1)
+    tl.write(NEXT_FIRST, 310)
+    tl.write(COMMIT, 1)
+    tl.read(STATUS)
+
+    # line 2 repeats line 1: its set is written but committed only after the take
+    tl.after_take(2)
+    tl.write(NEXT_SET, 2)
+    tl.write(NEXT_FIRST, 100)
+    tl.write(NEXT_COUNT, 2)
+
+    # inside line 1's last zone: the late commit, then a rejected one that must not replace it
+    tl.after_take(3)
+    tl.write(COMMIT, 1)
+    tl.read(STATUS)
+    tl.write(NEXT_COUNT, 1)
+    tl.write(COMMIT, 1)
+    tl.read(STATUS)
+    tl.write(STATUS, COMMIT_ERROR)
+
+    # line 3 is the two-zone line, line 4 follows it after a commit inside its last zone
+    tl.after_take(4)
+    tl.write(NEXT_FIRST, 103)
+    tl.write(NEXT_COUNT, 2)
+    tl.write(COMMIT, 1)
+
+    # a disable inside line 4's last zone stops the lanes with line 5
+    tl.after_take(5)
+    tl.write(CTRL, 0)
+    tl.read(STATUS)
+    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
+    tl.run(3 * FRAME)
+    tl.read(STATUS)
+    tl.read(CTRL)
+    tl.finish()
+
+    expect_lines(tl, [(0, 0, 4, lanes), (1, 310, 4, lanes), (1, 310, 4, lanes), (2, 100, 2, lanes),
+                      (2, 103, 2, lanes), (2, 103, 2, 0)])
+    last = tl.line_starts[-1]
+    if any(any(valid) for valid, _ in tl.history[last + 12 + FRAME:]):
+        raise ScenarioError('lines: outputs still valid after the lanes stopped')
+
+
+def run_lanes(tl):
+    """Lanes switched off and on at line starts, a skew changed while its lane is stopped, invalid words."""
+    low = geometry_word(0, -7, 55, 4000) & FULL
+    geometry = {0: random_geometry(tl, (1, 38), shared_low=low)}
+    zones = {zone: random_zone(tl) for zone in range(6)}
+    masks = (0b00111111, 0b01111101, 0b11111101, 0b11111110, 0b11111111)
+    lines = [(0, 3 * (index % 2), 3, mask) for index, mask in enumerate(masks)]
+
+    power_up(tl)
+    tl.program(geometry, zones, varied_skews(tl))
+    plan = LinePlan(tl, lines)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    ramps = Ramps(tl, lanes=[0, 1, 2, 3, 6, 7])
+    noisy = random.Random(5)
+
+    def source(lane, frame, phase):
+        if lane in (4, 5):
+            return (0 if noisy.random() < 0.15 else 1), noisy.randint(-SAMPLE_LIMIT, SAMPLE_LIMIT)
+        return ramps.source(lane, frame, phase)
+
+    tl.start_link(source=source)
+    skew_written = False
+    while not (plan.done() and skew_written):
+        # lane 1 is stopped from line 1 to line 3, long enough for its ring to forget the old skew
+        if not skew_written and len(tl.line_starts) >= 2 and tl.cycle >= tl.line_starts[1] + 2 * FRAME:
+            tl.write(SKEW + 1, 0o735)
+            tl.skews[1] = 0o735
+            skew_written = True
+        if plan.done():
+            tl.step()
+        else:
+            plan.serve(until=tl.cycle + 1)
+    tl.until(lambda: len(tl.line_starts) >= len(lines))
+    tl.run(ZONE + 2 * FRAME)
+    tl.finish()
+
+    expect_lines(tl, lines)
+    check_lines(tl, ramps, lines, geometry, zones, lanes=ramps.lanes)
+
+    # a lane that stops gives valid outputs to the end of its last line and none after
+    for index in range(1, len(lines)):
+        start = tl.line_starts[index]
+        for lane in range(tl.lanes):
+            before = (lines[index - 1][3] >> lane) & 1
+            after = (lines[index][3] >> lane) & 1
+            last_zone = [tl.history[cycle][0][lane] for cycle in range(start - ZONE + 12, start + 12)]
+            following = [tl.history[cycle][0][lane] for cycle in range(start + 12, start + 12 + ZONE)]
+            if before and not all(last_zone):
+                raise ScenarioError('lanes: lane %d lost outputs in the last zone before line %d' % (lane, index))
+            if before and not after and any(following):
+                raise ScenarioError('lanes: lane %d still valid in line %d' % (lane, index))
+            if after and not before and not all(following):
+                raise ScenarioError('lanes: lane %d not valid from the start of line %d' % (lane, index))
+
+
+def run_frames(tl):
+    """Markers early, late, missing, at a wrong phase twice, moved for good; then a stop and a restart."""
+    low = geometry_word(0, 100, -100, 9) & FULL
+    geometry = {0: random_geometry(tl, (1, 40), shared_low=low)}
+    zones = {0: random_zone(tl), 1: random_zone(tl)}
+
+    power_up(tl)
+    tl.program(geometry, zones, varied_skews(tl))
+    tl.commit_untimed((0, 0, 2, tl.lane_mask))
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+    tl.until(lambda: len(tl.line_starts) == 1)
+    tl.run(2 * FRAME)
+
+    def at_link_phase(phase):
+        tl.until(lambda: tl.link_phase == phase)
+
+    def marker_event(moves):
+        """moves: for each frame, the link phase of its marker or None for none."""
+        for phase in moves:
+            at_link_phase(0)
+            start = tl.cycle
+            tl.marker_override[start] = False
+            if phase is not None:
+                tl.marker_override[start + phase] = True
+            tl.run(FRAME)
+        tl.run(3 * FRAME)
+
+    def status_check():
+        tl.read(STATUS)
+        tl.write(STATUS, FRAME_ERROR)
+        tl.read(STATUS)
+        tl.wait_free()
+        tl.run(FRAME)
+
+    status_check()
+    # early (one cycle before phase 0), late (one after), then three frames with none
+    at_link_phase(FRAME - 1)
+    tl.marker_override[tl.cycle] = True
+    tl.marker_override[tl.cycle + 1] = False
+    tl.run(4 * FRAME)
+    status_check()
+    marker_event([1])
+    status_check()
+    marker_event([None, None, None])
+    status_check()
+    # two at one phase; two at one phase then two at another; two, a gap at the candidate phase, one more
+    marker_event([5, 5])
+    marker_event([4, 4, 7, 7])
+    marker_event([9, 9, None, 9])
+    status_check()
+
+    # the link moves its frame by five cycles for good: the third marker realigns every counter
+    at_link_phase(0)
+    moved = tl.cycle
+    tl.link_phase = FRAME - 5
+    tl.run(20 * FRAME)
+    status_check()
+    # outputs of the partitions' realignment frame reach the pins 13 cycles after its marker
+    realigned = [cycle for cycle in range(moved, tl.cycle) if tl.link_history[cycle][2]][2] + 13
+    tl.until(lambda: any(all(valid) for valid, _ in tl.history[realigned:]), limit=100 * FRAME, what='valid again')
+    back = next(cycle for cycle in range(realigned, tl.cycle) if any(tl.history[cycle][0]))
+    if back - realigned < 42 * FRAME:
+        raise ScenarioError('frames: valid output %d cycles after the realignment' % (back - realigned))
+    tl.run(2 * FRAME)
+
+    # stop, move the frame again while idle, and enable within the new 42 frames
+    tl.write(CTRL, 0)
+    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
+    tl.run(2 * FRAME)
+    at_link_phase(0)
+    tl.link_phase = FRAME - 7
+    tl.run(3 * FRAME + 7)
+    tl.read(STATUS)
+    tl.write(COMMIT, 1)
+    tl.write(CTRL, 1)
+    restart = tl.cycle
+    tl.read(CTRL)
+    tl.read(STATUS)
+    tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
+    tl.run(2 * FRAME)
+    tl.read(STATUS)
+    tl.until(lambda: tl.model.gen_state == 'run', limit=60 * FRAME, what='restart')
+    tl.until(lambda: any(all(valid) for valid, _ in tl.history[restart:]), limit=40 * FRAME, what='outputs')
+    tl.run(ZONE)
+    tl.finish()
+
+
+def run_resets(tl):
+    """Each reset alone and both at their minimum length, in mid-traffic and in every clk_reg cycle of a
+    register transfer, each followed by an access in the first cycle after it ends."""
+    low = geometry_word(0, 1, 2, 3) & FULL
+    geometry = {0: random_geometry(tl, (1, 40), shared_low=low)}
+    zones = {0: random_zone(tl), 1: random_zone(tl)}
+    spare = 4 * tl.slots
+
+    def value():
+        return tl.random.getrandbits(64)
+
+    power_up(tl)
+    tl.program(geometry, zones, varied_skews(tl))
+    tl.commit_untimed((0, 0, 2, tl.lane_mask))
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+    tl.until(lambda: len(tl.line_starts) == 1)
+
+    def restart():
+        tl.write(NEXT_LANES, tl.lane_mask)
+        tl.write(COMMIT, 1)
+        tl.write(CTRL, 1)
+
+    # core reset while a table write waits for the generator; the write is served after the reset
+    tl.next_tick()
+    word = spare
+    stored = value()
+    tl.write(GEOMETRY + 2 * word, stored & FULL)
+    tl.next_tick()
+    tl.run(2)
+    tl.write(GEOMETRY + 2 * word + 1, stored >> 32)
+    tl.run(30)
+    tl.reset('core')
+    restart()
+    tl.table_check(GEOMETRY, word)
+    tl.write_hold = stored & FULL
+    tl.until(lambda: len(tl.line_starts) == 2, limit=100 * FRAME)
+    tl.run(ZONE)
+
+    # register reset alone with the host idle: the last access may not be done again
+    tl.write(STATUS, FRAME_ERROR)
+    tl.wait_free()
+    tl.until(lambda: tl.link_phase == 0)
+    tl.marker_override[tl.cycle + 4] = True
+    tl.run(FRAME)
+    tl.reset('reg')
+    tl.read(STATUS)
+    tl.write(STATUS, FRAME_ERROR)
+
+    # register reset alone in the middle of a table write, traffic going on
+    word += 1
+    stored = value()
+    tl.write(GEOMETRY + 2 * word, stored & FULL)
+    tl.write(GEOMETRY + 2 * word + 1, stored >> 32)
+    tl.run(20)
+    tl.reset('reg')
+    tl.table_check(GEOMETRY, word)
+    tl.write_hold = stored & FULL
+    tl.run(ZONE)
+
+    # both resets in the middle of a table write
+    word += 1
+    stored = value()
+    tl.write(GEOMETRY + 2 * word, stored & FULL)
+    tl.write(GEOMETRY + 2 * word + 1, stored >> 32)
+    tl.run(40)
+    tl.reset('both')
+    tl.table_check(GEOMETRY, word)
+    tl.write_hold = stored & FULL
+    tl.read(CTRL)
+    tl.read(STATUS)
+
+    # a reset of each kind in each clk_reg cycle of a table write; the link is quiet so that it packs
+    tl.markers = False
+    tl.source = tl.idle_source
+    for kind, first in (('core', 0), ('reg', 3), ('both', 1)):
+        for offset in range(first, 96, 6):
+            word += 1
+            stored = value()
+            tl.wait_free()
+            tl.write(GEOMETRY + 2 * word, stored & FULL)
+            tl.write(GEOMETRY + 2 * word + 1, stored >> 32)
+            tl.run(offset)
+            tl.reset(kind)
+            tl.table_check(GEOMETRY, word)
+            tl.write_hold = stored & FULL
+            tl.read(ID)
+    tl.finish()
+
+
+def run_regport(tl):
+    """Register map, reset values, unlisted addresses, the half-word table protocol and table accesses while
+    the generator runs."""
+    power_up(tl)
+    tl.setup(0, ID)
+    for addr in (CTRL, STATUS, COMMIT, NEXT_SET, NEXT_FIRST, NEXT_COUNT, NEXT_LANES):
+        tl.setup(0, addr)
+    for lane in range(tl.lanes):
+        tl.setup(0, SKEW + lane)
+    for addr in [NEXT_SET, NEXT_FIRST, NEXT_COUNT, NEXT_LANES] + [SKEW + lane for lane in range(tl.lanes)]:
+        tl.setup(1, addr, FULL)
+        tl.setup(0, addr)
+        tl.setup(1, addr, 0x5A5A5A5A)
+        tl.setup(0, addr)
+        tl.setup(1, addr, 0)
+        tl.setup(0, addr)
+    tl.setup(1, NEXT_COUNT, 2)
+    tl.setup(1, CTRL, FULL)
+    tl.setup(0, CTRL)
+    tl.setup(1, CTRL, 0)
+    tl.setup(0, CTRL)
+    tl.setup(1, COMMIT, 0)
+    tl.setup(0, STATUS)
+    tl.hold()
+
+    unlisted = [SKEW + tl.lanes, 0x00FF, 0x0800, 0x0FFF, GEOMETRY + 2 * TABLE_WORDS, 0x1FFF,
+                ZONES + 2 * TABLE_WORDS, 0x2FFF, 0x3000, 0x4000, 0x8000, 0xFFFF]
+    for addr in unlisted:
+        tl.setup(1, addr, FULL)
+        tl.setup(0, addr)
+    # a write past the table may not reach the holding register
+    tl.setup(1, GEOMETRY + 6, 0x13579BDF)
+    tl.setup(1, GEOMETRY + 2 * TABLE_WORDS, 0xDEADBEEF)
+    tl.setup(1, GEOMETRY + 7, 0x02468ACE)
+    tl.setup(0, GEOMETRY + 6)
+    tl.setup(0, GEOMETRY + 2 * TABLE_WORDS + 1)
+    tl.setup(0, GEOMETRY + 7)
+    tl.hold()
+
+    # STATUS: read-only bits ignore writes, W1C bits clear only where written
+    tl.setup(1, STATUS, FULL)
+    tl.setup(0, STATUS)
+    tl.setup(1, NEXT_COUNT, 0)
+    tl.setup(1, COMMIT, 1)
+    tl.setup(0, STATUS)
+    tl.setup(1, STATUS, PENDING | FRAME_ERROR | TABLE_ERROR | LOCKED | RUNNING)
+    tl.setup(0, STATUS)
+    tl.setup(1, STATUS, COMMIT_ERROR)
+    tl.setup(0, STATUS)
+    tl.setup(1, NEXT_COUNT, 2)
+    tl.setup(1, COMMIT, 0)
+    tl.setup(0, STATUS)
+    tl.hold()
+
+    # every address bit of both tables
+    words = [0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 511, 510]
+    patterns = {}
+    for base in (GEOMETRY, ZONES):
+        for word in words:
+            patterns[(base, word)] = tl.random.getrandbits(64)
+            tl.table_write(base, word, patterns[(base, word)], timed=False)
+        tl.setup(1, base + 2 * 3, 0xFFFFFFFF)
+        tl.setup(1, base + 2 * 3 + 1, 0x00000000)
+        tl.setup(1, base + 2 * 5, 0x00000000)
+        tl.setup(1, base + 2 * 5 + 1, 0xFFFFFFFF)
+        tl.write_hold = 0
+    for base in (GEOMETRY, ZONES):
+        for word in words + [3, 5]:
+            tl.table_check(base, word, timed=False)
+    # the holding registers serve both tables, and a high-half read ignores its word address
+    tl.setup(1, GEOMETRY + 2 * 9, 0xA5A5F00F)
+    tl.setup(1, ZONES + 2 * 9 + 1, 0x0FF05A5A)
+    tl.setup(0, ZONES + 2 * 9)
+    tl.setup(0, GEOMETRY + 2 * 300 + 1)
+    tl.setup(0, ZONES + 2 * 9 + 1)
+    tl.setup(0, GEOMETRY + 2 * 9)
+    tl.setup(0, ZONES + 2 * 9)
+    tl.setup(0, GEOMETRY + 2 * 9 + 1)
+    tl.write_hold = 0xA5A5F00F
+    tl.hold()
+
+    # the holding registers keep their contents through a core reset
+    tl.setup(1, GEOMETRY + 2 * 20, 0x11112222)
+    tl.setup(0, ZONES + 2 * 1)
+    tl.hold()
+    tl.reset('core')
+    tl.run(LAND_AFTER_RESET)
+    tl.setup(0, GEOMETRY + 2 * 77 + 1)
+    tl.setup(1, GEOMETRY + 2 * 20 + 1, 0x33334444)
+    tl.setup(0, GEOMETRY + 2 * 20)
+    tl.setup(0, GEOMETRY + 2 * 20 + 1)
+    tl.write_hold = 0x11112222
+    tl.hold()
+
+    # table accesses while the generator reads the same tables
+    low = geometry_word(0, 9, 8, 7) & FULL
+    geometry = {0: random_geometry(tl, (1, 40), shared_low=low)}
+    zones = {0: random_zone(tl), 1: random_zone(tl)}
+    tl.program(geometry, zones, varied_skews(tl))
+    tl.commit_untimed((0, 0, 2, tl.lane_mask))
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+    tl.until(lambda: len(tl.line_starts) == 1)
+    tl.read(STATUS)
+    for slot in (0, 1, 47, 95):
+        tl.table_check(GEOMETRY, slot)
+    tl.table_check(ZONES, 0)
+    tl.table_check(ZONES, 1)
+    for word in (3 * tl.slots + 5, 4 * tl.slots + 17):
+        tl.table_write(GEOMETRY, word, tl.random.getrandbits(64))
+        tl.table_check(GEOMETRY, word)
+    tl.table_write(ZONES, 400, tl.random.getrandbits(64))
+    tl.table_check(ZONES, 400)
+    tl.read(STATUS)
+    tl.finish()
+
+
+def run_random(tl):
+    """Random settings, traffic with invalid words and stray markers, ended at a random point by a reset of
+    a random kind; the state that follows must match the model from the first cycle."""
+    lanes = tl.lane_mask
+    # the tables keep their contents through the resets, so each segment writes one new set
+    written = []
+    for segment in range(4):
+        if segment == 0:
+            power_up(tl)
+        geometry_set = tl.random.choice([index for index in range(tl.sets) if index not in written[-1:]])
+        other_set = tl.random.choice(written) if written else (geometry_set + 1) % tl.sets
+        geometry = {geometry_set: random_geometry(tl, (0, 63), shared_low=tl.random.getrandbits(32))}
+        if not written:
+            geometry[other_set] = random_geometry(tl, (0, 63), shared_low=tl.random.getrandbits(32))
+            written.append(other_set)
+        written.append(geometry_set)
+        first = tl.random.randrange(0, 500)
+        other_first = tl.random.randrange(0, 500)
+        zones = {}
+        for zone in list(range(first, first + 4)) + list(range(other_first, other_first + 4)):
+            zones[zone] = random_zone(tl)
+        skews = [tl.random.getrandbits(9) for _ in range(tl.lanes)]
+        lines = []
+        for index in range(6):
+            chosen = (geometry_set, first) if index % 2 == 0 else (other_set, other_first)
+            lines.append((chosen[0], chosen[1], tl.random.randint(2, 4), tl.random.randint(1, lanes)))
+        tl.program(geometry, zones, skews)
+        # stray markers set frame_error at cycles that the accesses do not see exactly
+        plan = LinePlan(tl, lines, poll_mask=FULL & ~FRAME_ERROR)
+        plan.setup()
+        tl.setup(1, CTRL, 1)
+        tl.hold()
+        invalid = tl.random.choice((0.0, 0.05, 0.3))
+
+        def source(lane, frame, phase, invalid=invalid):
+            bit = 0 if tl.samples.random() < invalid else 1
+            return bit, tl.samples.randint(-2048, 2047)
+
+        tl.start_link(phase=tl.random.randrange(FRAME), source=source)
+        stop = tl.cycle + tl.random.randint(30 * FRAME, 45 * FRAME + 6 * ZONE)
+        stray = tl.cycle + tl.random.randint(50 * FRAME, 60 * FRAME)
+        while stray < stop - 4 * FRAME:
+            tl.marker_override[stray] = True
+            stray += tl.random.randint(8 * FRAME, 30 * FRAME)
+        plan.poll = tl.random.random() < 0.5
+        plan.serve(until=stop)
+        if tl.cycle < stop:
+            tl.run(stop - tl.cycle)
+        kind = ('core', 'both', 'reg', 'core')[segment]
+        tl.read(ID)
+        tl.run(tl.random.randint(0, 40))
+        if kind == 'reg':
+            tl.reset('reg')
+            tl.read(STATUS, FULL & ~FRAME_ERROR)
+            tl.read(CTRL)
+            tl.run(tl.random.randint(2 * ZONE, 4 * ZONE))
+            kind = 'core'
+        # the link stops its markers with the reset, so that the next setup finds the counters unlocked
+        tl.markers = False
+        tl.reset(kind, tl.random.randint(CORE_RESET_CYCLES, 2 * CORE_RESET_CYCLES) if kind == 'core' else None)
+        tl.read(NEXT_LANES)
+        tl.wait_free()
+        tl.run(LAND_AFTER_RESET)
+    tl.finish()
+
+
+def run_size1(tl):
+    """One lane a group: lines over two sets, one of them the highest that NEXT_SET reaches."""
+    low = geometry_word(0, 11, 12, 13) & FULL
+    geometry = {0: random_geometry(tl, (1, 40), shared_low=low), 7: random_geometry(tl, (1, 40), shared_low=low)}
+    zones = {zone: random_zone(tl) for zone in range(4)}
+    lines = [(7, 0, 2, 0b1111), (0, 2, 2, 0b1011), (7, 1, 2, 0b0111)]
+    power_up(tl)
+    tl.setup(0, ID)
+    tl.program(geometry, zones, varied_skews(tl))
+    plan = LinePlan(tl, lines)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    ramps = Ramps(tl)
+    tl.start_link(source=ramps.source)
+    plan.serve()
+    tl.until(lambda: len(tl.line_starts) >= len(lines))
+    tl.run(6 * FRAME)
+    tl.finish()
+    expect_lines(tl, lines)
+    check_lines(tl, ramps, lines, geometry, zones)
+
+
+def run_size3(tl):
+    """Three lanes a group: a table access while the generator is not idle completes at once with
+    table_error, reads zero and writes nothing."""
+    low = geometry_word(0, -5, 6, -7) & FULL
+    geometry = {2: random_geometry(tl, (1, 40), shared_low=low)}
+    zones = {zone: random_zone(tl) for zone in range(3)}
+    lines = [(2, 0, 2, tl.lane_mask), (2, 1, 2, 0b101010101010)]
+    power_up(tl)
+    tl.setup(0, ID)
+    tl.program(geometry, zones, varied_skews(tl))
+    plan = LinePlan(tl, lines)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    # in wait the table is already refused
+    tl.setup(0, GEOMETRY + 2 * 300)
+    tl.setup(0, STATUS)
+    tl.setup(1, STATUS, TABLE_ERROR)
+    tl.setup(0, STATUS)
+    tl.hold()
+    ramps = Ramps(tl)
+    tl.start_link(source=ramps.source)
+    plan.poll = True
+    plan.serve()
+    tl.until(lambda: len(tl.line_starts) >= 1)
+    tl.run(FRAME)
+    tl.read(GEOMETRY + 2 * (2 * tl.slots + 1))
+    tl.read(STATUS)
+    tl.write(STATUS, TABLE_ERROR)
+    tl.write(ZONES + 2 * 2, 0x01234567)
+    tl.write(ZONES + 2 * 2 + 1, 0x89ABCDEF)
+    tl.read(STATUS)
+    tl.until(lambda: len(tl.line_starts) >= 2)
+    tl.write(CTRL, 0)
+    tl.until(lambda: tl.model.gen_state == 'idle', limit=10 * ZONE, what='idle')
+    tl.run(FRAME)
+    tl.table_check(ZONES, 2)
+    tl.table_check(GEOMETRY, 2 * tl.slots + 1)
+    tl.read(STATUS)
+    tl.finish()
+    expect_lines(tl, lines)
+    check_lines(tl, ramps, lines, geometry, zones)
+
+
+RUNS = {
+    'workload': (run_workload, 2),
+    'limits': (run_limits, 2),
+    'lines': (run_lines, 2),
+    'lanes': (run_lanes, 2),
+    'frames': (run_frames, 2),
+    'resets': (run_resets, 2),
+    'regport': (run_regport, 2),
+    'random': (run_random, 2),
+    'size1': (run_size1, 1),
+    'size3': (run_size3, 3),
+}
+
+
+def generate(name, shift):
+    function, lanes_per_group = RUNS[name]
+    seed = sum(map(ord, name))
+    tl = Timeline(name, lanes_per_group, seed=seed, shift=shift)
+    # each run sees its own phase between the two clocks
+    tl.reg_offset_ps = 1000 + (seed * 7919) % 48000
+    function(tl)
+    return tl
+
+
+def compare(name, reference, other, shift):
+    first = reference.summary()
+    second = other.summary()
+    if first == second:
+        return
+    records_a, accesses_a, probes_a, window_a = first
+    records_b, accesses_b, probes_b, window_b = second
+    cycle = 0
+    for (count_a, body_a), (count_b, body_b) in zip(records_a, records_b):
+        if count_a != count_b or body_a != body_b:
+            break
+        cycle += count_a
+    detail = 'records differ from cycle %d' % cycle
+    for index, (a, b) in enumerate(zip(accesses_a, accesses_b)):
+        if a != b:
+            detail += '; access %d differs (%s against %s)' % (index, a, b)
+            break
+    if len(accesses_a) != len(accesses_b):
+        detail += '; %d against %d accesses' % (len(accesses_a), len(accesses_b))
+    raise ScenarioError('%s: outcome changes when accesses land %+d cycles off: %s' % (name, shift, detail))
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Generate the testbench vectors from the reference model.')
+    parser.add_argument('runs', nargs='*', help='runs to generate (default: all)')
+    parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'))
+    parser.add_argument('--no-margin', action='store_true', help='skip the landing margin check')
+    args = parser.parse_args()
+
+    names = args.runs or sorted(RUNS)
+    for name in names:
+        if name not in RUNS:
+            parser.error('unknown run %s' % name)
+    failed = False
+    for name in names:
+        try:
+            reference = generate(name, 0)
+            if not args.no_margin:
+                for shift in (-SPREAD, SPREAD):
+                    compare(name, reference, generate(name, shift), shift)
+        except ScenarioError as error:
+            print('error: %s' % error)
+            failed = True
+            continue
+        reference.write_files(os.path.join(args.out, name))
+        dut_cycles = reference.cycle
+        print('%-10s %6d cycles %5d records %4d accesses %3d probes' % (
+            name, dut_cycles, len(reference.records), len(reference.accesses), len(reference.probes)))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
