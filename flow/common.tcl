@@ -1,0 +1,28 @@
+set build_dir $::env(BUILD_DIR)
+source [file join [file dirname [info script]] $::env(LEVEL).tcl]
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+}
+# one corner a session, the slow one unless the stage asks for another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+foreach lib [concat $::env(LIBS_$corner) [string map [list CORNER $corner] $::env(BLOCK_LIBS)]] {
+    read_liberty $lib
+}
+
+# kit facts
+set site_width 0.48
+set row_height 3.78
+set scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build_dir/2_pdn.odb
+read_sdc $sdc_file
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+global_placement -density $place_density -routability_driven
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+global_placement -incremental -density $place_density -routability_driven -timing_driven
+
+estimate_parasitics -placement
+repair_design
+
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $build_dir/3_global.odb
+write_def $build_dir/3_global.def
+write_verilog $build_dir/3_global.v

@@ -1,0 +1,31 @@
+set design rbf_lanes
+set sdc_file constraints/rbf_lanes.func.sdc
+
+# floorplan
+set utilization 0.52
+set core_margin {3.78 3.78 4.80 4.80}
+set macro_halo 10.0
+set pin_layer Metal3
+set pin_step 1.68
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+
+# routing
+set signal_layers Metal1-Metal5
+set layer_adjustment 0.3
+
+# scan: one chain per lane, named by the instance prefix of the lane's flops
+set scan_chains {
+    {scan_in[0] scan_out[0] u_lane0.}
+    {scan_in[1] scan_out[1] u_lane1.}
+}
+set scan_band 15.12

@@ -1,0 +1,41 @@
+set design rbf_top
+set sdc_file constraints/rbf_top.func.sdc
+
+# floorplan
+set utilization 0.52
+set core_margin {3.78 3.78 4.80 4.80}
+set macro_halo 10.0
+set partition_channel 22.68
+set south_band 60.48
+set spine_least 180.0
+set south_pin_layer Metal2
+set north_pin_layer Metal2
+set north_pin_step 3.84
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+
+# routing
+set signal_layers Metal1-Metal5
+set layer_adjustment 0.3
+
+# scan: one chain for each clock, and the partition chains passed through to the top's scan ports
+set scan_chains {
+    {scan_in[8] scan_out[8] clk_core}
+    {scan_in[9] scan_out[9] clk_reg}
+}
+set partition_chains {
+    u_lanes0 {0 1}
+    u_lanes1 {2 3}
+    u_lanes2 {4 5}
+    u_lanes3 {6 7}
+}
+set scan_band 15.12
