@@ -1,0 +1,95 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+TOOL_VERSIONS := $(BUILD)/tool_versions.txt
+
+# content hash of a stage's inputs; the stamp is only rewritten when the content changes, so a stage
+# reruns when an input's content changes and not when only its time stamp does
+define hash_inputs
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+.SECONDARY:
+FORCE:
+
+$(TOOL_VERSIONS): FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; $(LAYPNR) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIBS_slow)
+STAGE_COMMON := flow/common.tcl $(KIT_VIEWS) $(TOOL_VERSIONS)
+
+# synthesis
+SYNTH_COMMON := tools/synth.tcl $(KIT_VIEWS) $(TOOL_VERSIONS)
+$(BUILD)/rbf_lanes/synth.sha: $(RTL_FILES) constraints/rbf_lanes.func.sdc $(SYNTH_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/rbf_top/synth.sha: $(RTL_FILES) constraints/rbf_top.func.sdc $(SYNTH_COMMON) FORCE
+	$(hash_inputs)
+
+BLACKBOX_rbf_lanes :=
+BLACKBOX_rbf_top := rbf_lanes
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	LIB_FILES="$(LIBS_slow)" $(GATESYN) tools/synth.tcl $* $@ constraints/$*.func.sdc $(@D)/stages \
+	    $(BLACKBOX_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(@D)/synth.log
+
+# layout stages; each reads the database of the stage before it
+LAYOUT_ENV = LEVEL=$* BUILD_DIR=$(@D) BLOCK_LEFS="$(BLOCK_LEFS_$*)" BLOCK_LIBS="$(BLOCK_LIBS_$*)"
+BLOCK_LEFS_rbf_top = $(BUILD)/rbf_lanes/abstract.lef
+BLOCK_LIBS_rbf_top = $(BUILD)/rbf_lanes/abstract_CORNER.lib
+
+define layout_stage
+	$(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(@D)/$(or $(2),$(basename $(@F))).log $(1) \
+	    > /dev/null 2>&1 || { tail -30 $(@D)/$(or $(2),$(basename $(@F))).log; exit 1; }
+endef
+
+$(BUILD)/%/1_floorplan.sha: $(BUILD)/%/synth.v flow/%.tcl flow/floorplan.tcl flow/pins_south.tcl \
+        flow/scan_swap.tcl constraints/%.func.sdc $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sha
+	$(call layout_stage,flow/floorplan.tcl)
+
+$(BUILD)/%/2_pdn.sha: $(BUILD)/%/1_floorplan.odb flow/%.tcl flow/pdn.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_pdn.sha
+	$(call layout_stage,flow/pdn.tcl)
+
+$(BUILD)/%/3_global.sha: $(BUILD)/%/2_pdn.odb flow/%.tcl flow/place_global.tcl flow/scan_stitch.tcl \
+        constraints/%.func.sdc $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/3_global.odb: $(BUILD)/%/3_global.sha
+	$(call layout_stage,flow/place_global.tcl)
+
+$(BUILD)/%/4_detail.sha: $(BUILD)/%/3_global.odb flow/%.tcl flow/place_detail.tcl \
+        constraints/%.func.sdc $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/4_detail.odb: $(BUILD)/%/4_detail.sha
+	$(call layout_stage,flow/place_detail.tcl)
+
+# checks on the placed design: unconstrained endpoints, constraints that match nothing, illegal macros
+# and unconnected supplies
+# (a constraint that matches nothing is only a warning of the timer, so its log is searched for one)
+$(BUILD)/%/3_global.checked: $(BUILD)/%/3_global.odb flow/check_placed.tcl
+	@rm -f $@
+	$(LAYOUT_ENV) STAGE=3_global $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(@D)/check_placed.log \
+	    flow/check_placed.tcl > /dev/null 2>&1 || { grep "check_placed" $(@D)/check_placed.log; exit 1; }
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing|is empty)" $(@D)/check_placed.log; then \
+	    echo "check_placed: FAIL constraints that match nothing"; exit 1; fi
+	@grep "check_placed: PASS" $(@D)/check_placed.log
+	touch $@
+
+# the partition's abstract, and its timing model at each corner, each in a session of its own
+$(BUILD)/%/abstract.lef: $(BUILD)/%/4_detail.odb flow/abstract.tcl
+	CORNER=fast $(call layout_stage,flow/abstract.tcl,abstract_fast)
+	CORNER=typ $(call layout_stage,flow/abstract.tcl,abstract_typ)
+	CORNER=slow $(call layout_stage,flow/abstract.tcl,abstract_slow)
+$(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
+	@test -f $@
