@@ -21,8 +21,9 @@ module lane_run #(
   assign enable_request = zone_take ? lane_enable : enable_request_q;
   assign run = frame_start ? enable_request || (any_slot_enable && !realign) : run_q;
 
-  // the gate stays open until the last step of the frame has left the interpolator
-  assign gate_enable = run || drain_q != 4'd0;
+  // the gate stays open until the last step of the frame has left the interpolator. It is also open
+  // in reset, so that the lane's flops see the reset with a clock in simulations that start from zero
+  assign gate_enable = run || drain_q != 4'd0 || !rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
