@@ -1,0 +1,47 @@
+include = "signoff/rbf_lanes.limits.toml"
+design = "designs/rbf_lanes.json"
+
+[files]
+synth = "build/flow/rbf_lanes/synth.v"
+def = "build/flow/rbf_lanes/final.def"
+gds = "build/flow/rbf_lanes/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# the top's tables, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rbf_lanes.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbf_lanes.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# partition port budgets, derived in the plan (Partition port budgets); every port is registered
+# at the partition edge on both sides
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
