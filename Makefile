@@ -58,3 +58,23 @@ runs/img/%_placed.png: $(BUILD)/%/4_detail.odb scripts/layout_image.tcl
 	    IMAGE_DEF=$(BUILD)/$*/4_detail.def IMAGE_FILE=$(abspath $(BUILD))/$*/placed.png IMAGE_WIDTH=600 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 	convert $(BUILD)/$*/placed.png -colors 32 PNG8:$@
+
+# CI: the test command of the README
+CI := build/ci
+.PHONY: ci ci-function ci-equivalence ci-early
+ci: tools-check
+	python3 model/test_model.py
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+	$(MAKE) ci-equivalence
+	$(MAKE) ci-early
+
+ci-function:
+	signoff run signoff/rbf_top.toml --only lock,design,bench --out $(CI)/rbf_top.function
+	signoff run signoff/rbf_lanes.toml --only lock,design,bench --out $(CI)/rbf_lanes.function
+
+ci-equivalence: $(EQ_DIR)/equivalent
+
+ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/synth.v $(BUILD)/rbf_lanes/abstract_slow.lib
+	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
+	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/synth.v --out $(CI)/rbf_top.early

@@ -204,7 +204,7 @@ once per frame, before the step of the phase-0 slot:
 
 ``run = (zone frame ? cfg_lane_en : enable request) or (any slot_en set)``
 
-A lane that stops runs to the end of the frame in which its slots were loaded with ``slot_en`` clear, and its gate closes
+The gate is also open while the partition is in reset. A lane that stops runs to the end of the frame in which its slots were loaded with ``slot_en`` clear, and its gate closes
 only once the last step of that frame has left the interpolator. A lane that starts runs from the zone frame in which its
 enable request rose, which is the last zone of the line before the one that it joins, so its windows refill from the ring
 before its first load.
@@ -407,6 +407,174 @@ An access that the core performs in cycle ``n`` reads the values of cycle ``n`` 
 ``n + 1``. A status bit that the hardware sets in cycle ``n`` reads as set from ``n + 1``, and a set wins over a
 write-one-to-clear in the same cycle. A ``SKEW`` write applies to the words that reach the partition's port register from
 two cycles after it, that is to words that entered the pins from cycle ``n`` on.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The first synthesis of each level gave the counts below (slow corner views, scan flops not yet swapped in). The
+partition is 84% over the estimate of 17,000 cells. Most of the difference is arithmetic that the estimate did not
+count in full: per lane the slot step takes about 4,500 cells, the Farrow datapath 4,600, the fraction powers with
+their constant products 3,100 and the window 2,700. The top is 45% under its estimate of 12,000, because the register
+file and the generator hold fewer flops than estimated. Nothing was added or taken out to move either figure.
+
+.. list-table:: First synthesis (run record ``runs/placement_first.rst``)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Estimate
+     - Off the estimate
+   * - ``rbf_lanes``
+     - 31,260
+     - 4,303
+     - 17,000
+     - +84%
+   * - ``rbf_top`` (partitions as black boxes)
+     - 6,617
+     - 1,410
+     - 12,000
+     - -45%
+
+Partition
+~~~~~~~~~
+
+The partition's core is near-square and sized for 52% of cells (at scan flop size) and macros, which gives a die of
+1169.76 um by 1168.02 um. Lane 0 fills the south half and lane 1 the north half. Each ring is flush with the outer edge
+(lane 0's mirrored about the horizontal axis, lane 1's as drawn), so that both rings' pins face the middle, and the read
+data registers are placed beside those pins. The ports sit at the middle of the spine-facing (east) edge. Signals route
+on Metal1 to Metal5.
+
+Top
+~~~
+
+The four partitions stand in two columns, ``u_lanes0`` south-west and ``u_lanes1`` north-west as drawn, ``u_lanes2``
+north-east and ``u_lanes3`` south-east mirrored about the vertical axis, so that all their pins face the spine. The plain
+channel between the two partitions of a column is 22.68 um. The spine between the columns is 180 um wide. At 120 um
+the trial global route put 2,413 spine edges over the reduced capacity. The south band (60.48 um) holds the I/O
+registers under the partitions and the spine, and the north band holds the two tables flush with the north edge, their
+pins facing south, with the generator and the register port below them. The die is 2529 um by 2661 um.
+
+The top owns the die less the partitions and the plain channels, 1,167,425 um2. Its cells and tables fill 37.5% of that
+at the start, against the 52% that the requirements set. The partitions fix the die's width and the tables fix the north
+band's height (at least 234 um for a 191 um macro with its halo), and with 6,617 cells instead of 12,000 the bands and the
+spine cannot be filled to 52%. Reaching it needs a change of the architecture (the tables turned into the spine, with
+the bands cut to the I/O registers and the register port), which needs its own review. Until then the figure stands as
+an open item of the floorplan check.
+
+Power grid
+~~~~~~~~~~
+
+The partition's rails on Metal1 join TopMetal1 straps through stacked vias, and its supply pins are on TopMetal1. Metal5
+carries supply only over the rings, where its straps cross the macros' Metal4 supply pins. Metal5 straps across the
+standard-cell rows blocked the rail vias. The top carries Metal5, TopMetal1 and TopMetal2 and joins each partition's
+TopMetal1 pins from TopMetal2. The static drop limit of 3% is shared as 1.5% at the top and 1.5% in the partition.
+
+Clock tree
+~~~~~~~~~~
+
+One tree runs from ``clk_core`` as an unbranched trunk up the spine to the die centre, where it splits to the four
+partition clock pins and to the bands. The top balances each partition's clock pin against its own sinks with the
+partition's internal latency from its timing view. Inside a partition the two lane clock gates sit at the top of their
+subtrees, and the shared flops hang below the always-enabled gate of the same cell. Of the 0.7 ns skew limit, 0.3 ns is
+allotted inside a partition, 0.3 ns between the partitions and the top's own sinks, and 0.1 ns is margin. Insertion
+delay is aimed at 3.5 ns against the limit of 5.1 ns.
+
+The output budget of 3.7 ns counts from the mean clock arrival at the output registers, so the insertion delay does not
+take from it. The chip's clock is balanced to that arrival.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input and output is registered at the partition's edge. On the top's side every signal that
+meets a partition port is launched or captured by a top register, except ``zone_tick`` and ``cfg_lane_en``, which
+the top decodes from its frame register in the same cycle so that a realignment moves the zone at once. A path
+across the boundary therefore runs from one register to one register through a partition pin, with at most that
+decode on the top's side. In ``func`` it has the core period less the setup
+uncertainty, 8.333 - 0.25 = 8.083 ns, and the budget shares this time between the two levels. Both levels count
+their share from the mean clock arrival at their own registers, as the constraints do with ``at_mean_arrival``.
+
+The partition's share is the same in all four placements. Its pins sit at the middle of the spine-facing edge and
+its port registers are placed beside them, and R0 and MY mirror the block about an upright axis, which changes no
+distance inside it. Everything that differs between the placements falls on the top's side. The north partitions
+lie a partition height (1.2 mm) further from the south band than the south ones, the south partitions lie as far
+from the generator in the north band, and lanes at the west and east ends of the south edge are up to half the die
+width from the spine. The top therefore gets the larger share, sized for the farthest partition from each source.
+
+.. list-table:: Delay of a boundary path at the slow corner, after placement
+   :header-rows: 1
+
+   * - Part of the path
+     - Input (top to partition)
+     - Output (partition to top)
+   * - Partition, measured
+     - pin to port register 0.18 ns, and its setup 0.39 ns
+     - port register clock to output into the pin and its 20 fF load: 0.87 ns
+   * - Partition, room kept
+     - hold cells at the port registers, clock spread inside the partition
+     - clock spread inside the partition
+   * - Top, measured
+     - launch register to the farthest partition pin (the generator in the north band to a south partition's
+       update pins): 2.44 ns
+     - partition pin to the south band's capture register: 0.9 ns, and its setup 0.51 ns
+   * - Top, room kept
+     - 0.3 ns of clock skew between the top's sinks and the partitions, 5% derates, buffering after the tree
+     - the same
+
+The split is 60% of the period to the top and 40% to the partition, on inputs and outputs alike.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - Mode
+     - Port
+     - Arrival or requirement
+     - Value
+   * - ``func``
+     - every input but ``clk_core`` and ``rst_core_n``
+     - input delay, ``-max``
+     - 0.6 T = 5.0 ns
+   * - ``func``
+     - every input but ``clk_core`` and ``rst_core_n``
+     - input delay, ``-min``
+     - 0.0 ns
+   * - ``func``
+     - every output
+     - output delay, ``-max``
+     - 0.6 T = 5.0 ns
+   * - ``func``
+     - every output
+     - output delay, ``-min``
+     - 0.0 ns
+   * - ``shift``
+     - every input and output
+     - input and output delay, ``-max`` and ``-min``
+     - 10.0 ns and 0.0 ns
+   * - both
+     - ``rst_core_n``
+     - input delay 0.0 ns, then ``set_max_delay -ignore_clock_latency`` and no removal check
+     - 4.0 ns (``func``), 20.0 ns (``shift``)
+
+The partition keeps 3.08 ns of its 40% after the uncertainty on each side, of which it uses under 0.9 ns, and the
+rest pays for the hold cells and its own clock spread. The top keeps 5.0 ns and uses up to 2.44 ns at placement.
+
+The minimum delays of 0.0 ns carry the hold check across the boundary. A partition input may change as early as
+the partition's mean clock edge, so the partition pads its own port registers for hold against that. In return the
+top must not change a partition input before the partition's mean clock edge. Where its launch register is clocked
+earlier than that by more than the register's fastest clock to output and wire, the top adds the hold cells on its
+own side. A partition output changes no earlier than the clock to output of its register, and the top holds its
+capture registers against that.
+
+In ``shift`` every port of both levels has 10 ns of the 40 ns period each way. The scan data pass straight from the
+top's scan ports to the partitions' scan ports, so a chain's partition and top parts together use well under it.
+
+``rst_core_n`` is asynchronous to the registers it clears. In ``func`` it reaches only the first two stages of the
+partition's ``reset_sync``, so its wire is bounded to half a core period. In ``shift`` the synchronizer is bypassed
+and the port drives every clear pin of the partition, so its tree is bounded to half a shift period. Removal against
+the asynchronous port is not checked in either mode.
 
 Clocks, resets and modes
 ------------------------

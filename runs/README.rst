@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates
+and 250 ps setup uncertainty; before the clock tree they use ideal clocks. Areas are standard-cell area with the
+scan flops in. Each row's record is the ``.rst`` file named in its first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``placement_first``
+     - ``rbf_lanes``
+     - detailed placement
+     - +0.88
+     - 0
+     - -0.39 (before repair)
+     - 0.0998 (placement density)
+     - not run
+     - 0.519 of the core
+   * - ``placement_first``
+     - ``rbf_top``
+     - detailed placement
+     - +0.79
+     - 0
+     - -0.69 (before repair)
+     - 0.098 (placement density)
+     - not run
+     - 0.375 of the owned area
