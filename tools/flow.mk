@@ -1,6 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+EQCHECK ?= eqcheck
 
 TOOL_VERSIONS := $(BUILD)/tool_versions.txt
 
@@ -93,3 +94,37 @@ $(BUILD)/%/abstract.lef: $(BUILD)/%/4_detail.odb flow/abstract.tcl
 	CORNER=slow $(call layout_stage,flow/abstract.tcl,abstract_slow)
 $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
 	@test -f $@
+
+# equivalence of the partition's global-placement netlist with its RTL; the scan outputs are taken off
+# both sides, since the RTL ties them low and the netlist drives them from the chains
+EQ_DIR := $(BUILD)/eq/rbf_lanes
+EQ_LIBS = $(LIBS_slow)
+$(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top rbf_lanes $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	grep -v -E '^ *(scan_out,|output \[1:0\] scan_out;|assign scan_out\[)' $(BUILD)/rbf_lanes/3_global.v > $(EQ_DIR)/in/net.v
+	@test $$(grep -c scan_out $(EQ_DIR)/in/net.v) -eq 0 || { echo "eq: scan_out left in the netlist copy"; exit 1; }
+	cp -r $(BUILD)/rbf_lanes/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rbf_lanes'"; \
+	  echo "verilog_design2_top: 'rbf_lanes'"; \
+	  echo "liberty_files: [$(foreach lib,$(EQ_LIBS),'$(lib)',)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(THREADS)"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eq.log 2>&1 || { tail -20 eq.log; exit 1; }
+	@grep "Verdict: EQUIVALENT" $(EQ_DIR)/eq.log
+	@touch $@
+
+# the tools that the flow and CI need
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) signoff verilator yosys python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
