@@ -98,6 +98,8 @@ $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fas
 # equivalence of the partition's global-placement netlist with its RTL; the scan outputs are taken off
 # both sides, since the RTL ties them low and the netlist drives them from the chains
 EQ_DIR := $(BUILD)/eq/rbf_lanes
+comma := ,
+space := $(subst ,, )
 EQ_LIBS = $(LIBS_slow)
 $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
@@ -111,7 +113,7 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'rbf_lanes'"; \
 	  echo "verilog_design2_top: 'rbf_lanes'"; \
-	  echo "liberty_files: [$(foreach lib,$(EQ_LIBS),'$(lib)',)]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
