@@ -70,7 +70,7 @@ ci: tools-check
 	$(MAKE) ci-early
 
 ci-function:
-	signoff run signoff/rbf_top.toml --only lock,design,bench --out $(CI)/rbf_top.function
+	signoff run signoff/rbf_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/rbf_top.function
 	signoff run signoff/rbf_lanes.toml --only lock,design,bench --out $(CI)/rbf_lanes.function
 
 ci-equivalence: $(EQ_DIR)/equivalent
