@@ -47,4 +47,12 @@ module ring_ram (
     .B_BIST_BM   (16'd0)
   );
 
+  // the macro does not resolve a read and a write of one word in one cycle
+  always_ff @(posedge clk) begin
+    if (write_enable && read_enable) begin
+      assert (write_address != read_address)
+        else $error("ring ports address word %0d in one cycle", write_address);
+    end
+  end
+
 endmodule
