@@ -23,7 +23,7 @@ First review
        18, and a skew of 7 held a channel 34 cycles.
      - serious
      - Whole delay runs from 1 to 40 (read at ``t - d + 1``); latency is net of programmed whole delay and skew, 13 cycles.
-     - ``latency`` run: impulses at d = 1, 2 and 40 and every skew; ``FIGURE latency_cycles``
+     - ``workload`` run: impulses at d = 1, 2 and 40 and every skew; ``FIGURE latency_cycles``
    * - R2
      - Next-line registers taken at the line end give the first zone of line B the set and zone of line A.
      - serious
@@ -33,7 +33,8 @@ First review
      - After reset or enable line 0 had no loads and read unwritten ring words with valid high.
      - serious
      - ``out_valid`` low after reset; 42-frame wait, a prologue zone with line 0's loads.
-     - ``startup`` run (enable after reset and after a disable); four-state simulation of the top
+     - ``workload`` run (start after reset), ``frames`` run (start after a disable); four-state simulation of the top
+       (not built yet, first full pass)
    * - R4
      - Scan shift through a reset synchronizer clears its domain in mid-shift.
      - serious
@@ -62,7 +63,7 @@ First review
      - Choosing the lane count by cell count could halve throughput.
      - minor
      - The value stays 2; 1 and 3 build and pass.
-     - bench builds at 1 and 3 (``make bench-sizes``)
+     - ``size1`` and ``size3`` runs of the bench built at 1 and 3 lanes a group
    * - R9
      - A start delay of 50 wraps the ring and gives a delay of 8.
      - minor
@@ -72,12 +73,13 @@ First review
      - A marker one cycle late repeats a phase and lets both ring ports address one word.
      - minor
      - Flywheel: ignore and flag, realign after three in a row, no reads in the realignment frame.
-     - ``frames`` run: markers early, late, missing and moved
+     - ``frames`` run: markers early, late, missing and moved; an assertion in ``ring_ram`` that the two ports never
+       address one word in a cycle, active in every run
    * - R11
      - A set of 5 to 7 or a zone range past 512 wraps a table address; a count of 0 never ends a line.
      - minor
      - Checked at the commit of the whole set and rejected with ``commit_error``.
-     - ``limits`` run: commits of every out-of-range field
+     - ``limits`` run: commits of every out-of-range field; ``regport`` run: read-back of the shadow registers
 
 Second review
 -------------
@@ -126,4 +128,4 @@ Second review
      - serious
      - ``SETS`` is floor(512 / ``SLOTS``); at 3 lanes an access while the generator runs completes at once with
        ``table_error``.
-     - bench at 3 lanes a group
+     - ``size3`` run
