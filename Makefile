@@ -15,6 +15,13 @@ export LIBS_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call ma
 export LIBS_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,typ_1p20V_25C)
 export LIBS_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,fast_1p32V_m55C)
 export RC_SETTINGS := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+GDS_MAP := $(PLATFORM)/sg13g2.map
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(RING_MASTER).gds $(KIT)/sg13g2_sram/gds/$(TABLE_MASTER).gds
+# the SRAM layouts hold empty placeholder cells of the bit kit
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_EXE ?= python3
 
 export THREADS ?= 8
 RTL_DIR ?= rtl
@@ -25,19 +32,25 @@ LEVELS := rbf_lanes rbf_top
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place images ci-flow
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+.PHONY: synth floorplan place route gds views signoff images ci-flow
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) route-$(level) gds-$(level) signoff-$(level))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png)
+route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
+views: $(BUILD)/rbf_lanes/abstract.lef
+signoff: $(addprefix signoff-,$(LEVELS))
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_detail.floorplan_check))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.def))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 
-# the top is floorplanned around the placed partition's abstract and timing model
+# the top is floorplanned around the routed partition's abstract and timing views
 $(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef $(BUILD)/rbf_lanes/abstract_slow.lib
 
 # CI: the partition through global placement, with its checks
@@ -51,13 +64,35 @@ $(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py
 	@cat $@.log
 	@mv $@.log $@
 
-# pictures of the placed levels
+# pictures of the placed and the routed levels
 runs/img/%_placed.png: $(BUILD)/%/4_detail.odb scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
 	    IMAGE_DEF=$(BUILD)/$*/4_detail.def IMAGE_FILE=$(abspath $(BUILD))/$*/placed.png IMAGE_WIDTH=600 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 	convert $(BUILD)/$*/placed.png -colors 32 PNG8:$@
+runs/img/%_routed.png: $(BUILD)/%/final.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
+	    IMAGE_DEF=$(BUILD)/$*/final.def IMAGE_FILE=$(abspath $(BUILD))/$*/routed.png IMAGE_WIDTH=600 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
+	convert $(BUILD)/$*/routed.png -colors 32 PNG8:$@
+
+# GDS of a routed level, with the kit's cells and SRAMs and the partitions' own layouts merged in
+BLOCK_GDS_rbf_top = $(BUILD)/rbf_lanes/final.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --map $(GDS_MAP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_$*)) \
+	    $(addprefix --gds ,$(BLOCK_GDS_$*) $(CELL_GDS) $(MACRO_GDS)) --allow-empty '$(GDS_EMPTY)' --out $@.new
+	mv $@.new $@
+$(BUILD)/rbf_top/final.gds: $(BUILD)/rbf_lanes/final.gds
+
+# full sign-off of each level, the partition first
+SIGNOFF_OUT := build/signoff
+signoff-rbf_lanes: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
+	signoff run signoff/rbf_lanes.toml --out $(SIGNOFF_OUT)/rbf_lanes
+signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
+	signoff run signoff/rbf_top.toml --out $(SIGNOFF_OUT)/rbf_top
 
 # CI: the test command of the README
 CI := build/ci
@@ -65,6 +100,7 @@ CI := build/ci
 ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
+	$(MAKE) bench-sizes
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
@@ -78,3 +114,19 @@ ci-equivalence: $(EQ_DIR)/equivalent
 ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/synth.v $(BUILD)/rbf_lanes/abstract_slow.lib
 	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
 	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/synth.v --out $(CI)/rbf_top.early
+
+# the bench at 1 and 3 lanes a group
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
+BENCH_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODELS)/$(TABLE_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+.PHONY: bench-sizes
+bench-sizes: build/bench/lanes1.pass build/bench/lanes3.pass
+build/bench/lanes%.pass: $(RTL_FILES) tb/rbf_tb.sv
+	rm -rf build/bench/lanes$* && mkdir -p build/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal +define+RBF_LANES_PER_GROUP=$* --top-module rbf_tb \
+	    -Mdir build/bench/lanes$* $(RTL_FILES) $(BENCH_MODELS) tb/rbf_tb.sv > build/bench/lanes$*.build.log 2>&1 \
+	    || { tail -20 build/bench/lanes$*.build.log; exit 1; }
+	build/bench/lanes$*/Vrbf_tb +test=size$* +period_ns=8.333 > build/bench/lanes$*.log 2>&1 || true
+	@grep -x "BENCH PASS" build/bench/lanes$*.log && ! grep -q "BENCH FAIL" build/bench/lanes$*.log || { tail -5 build/bench/lanes$*.log; exit 1; }
+	@touch $@
