@@ -65,6 +65,7 @@
       "+test=lines",
       "+test=lanes",
       "+test=frames",
+      "+test=realign",
       "+test=resets",
       "+test=regport",
       "+test=random"

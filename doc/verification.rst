@@ -24,8 +24,8 @@ core clock period with ``+period_ns``.
      - one record for each core cycle, or for a run of equal cycles: reset levels, ``in_frame``, ``in_valid``,
        ``in_data`` and the expected ``out_valid`` and ``out_data``
    * - ``accesses.hex``
-     - register accesses: the core cycle at which the host starts each one, write flag, address, data, expected read data
-       and its mask
+     - register accesses: the core cycle at which the host starts each one, how the host starts it (below), write
+       flag, address, data, expected read data and its mask
    * - ``probes.hex``
      - impulses for the latency figure: input cycle, lane, expected output value and the programmed delay in cycles
 
@@ -36,12 +36,23 @@ which the bench repeats until the host has finished every access due by then. Ho
 and its frame counters are unlocked, where the extra cycles change nothing, so that the tables can be written quickly
 before the link starts.
 
+An access can be marked to follow the one before it. The host then raises ``reg_req`` in the ``clk_reg`` cycle in which
+it sees ``reg_ack`` fall, which is the fastest rate that the protocol allows. An access can also be marked as a reference
+or as held. A held access is raised two core cycles into a core reset. The register side may forward it only when its
+two-flop copy of the core reset releases, which is one ``clk_reg`` edge later than its port register takes a request
+raised while both domains run. The bench counts ``clk_reg`` rising edges from the release of ``rst_core_n`` to the edge
+that raises ``reg_ack`` and requires exactly one more than it counted for the last reference access, from its request to
+its acknowledge. The reference is a read of ``ID`` made just before the reset, so that both see the same phase between
+the clocks.
+
 A run fails on any output or read data mismatch, an impulse that never arrives, an access that cannot start at its
-cycle, an acknowledge that rises without a request or while the core reset has been low for three ``clk_reg`` cycles,
+cycle or cannot follow the one before, an acknowledge that rises without a request or while the core reset has been low
+for three ``clk_reg`` cycles, a held access acknowledged at another edge, raised outside a core reset or with no
+reference before it, a core reset that ends on a ``clk_reg`` edge before a held access (the edge count would be open),
 missing or short vector files, a size that differs from the vectors', and the watchdog. The watchdog stops a run when an
 access is not acknowledged within 400 ``clk_reg`` cycles or the whole run overruns its vectors. The last line is
-``BENCH PASS`` or ``BENCH FAIL``. ``+report_limit=N`` prints more mismatches and ``+trace_valid`` prints every change of
-``out_valid``.
+``BENCH PASS`` or ``BENCH FAIL``. ``+report_limit=N`` prints more mismatches, ``+trace_valid`` prints every change of
+``out_valid`` and ``+trace_access`` prints the edge counts of every acknowledge.
 
 The workload run prints these figures.
 
@@ -100,23 +111,33 @@ Runs
        rejected commit while one is pending, a two-zone line, and a commit and a disable inside a last zone.
      - R2, S3
    * - ``lanes``
-     - Lanes stopped and started at five line starts while the others stream, a skew changed while its lane is stopped,
-       and words with ``in_valid`` low on two lanes.
+     - Lanes stopped and started at five line starts while the others stream (lane 1 of groups 0 and 1 among them), a
+       skew changed while its lane is stopped, and words with ``in_valid`` low on two lanes.
      - R6, S1
    * - ``frames``
      - Markers one cycle early and late, three frames without one, two in a row at a wrong phase, a candidate ended by
-       another phase and by a gap, and the frame moved for good while lines run. Then a disable, a frame move while idle
-       and a new enable.
+       another phase and by a gap, and the frame moved for good to phase 5 while lines run. Then a disable, a frame move
+       to phase 7 while idle and a new enable.
      - R3 (start after a disable), R10, S5
+   * - ``realign``
+     - Every lane runs a line at slope 0 and is realigned to phase 10 in the last frame before the take that stops
+       every lane for one line. The lanes start again in a zone at slope 0xFFFF, in which every step grows the delay by
+       a whole sample and the windows hold, so the zero samples of the realignment frame reach the first three outputs
+       of the next line. Then realignments to phases 3 and 8 end 42 and 41 frames before a line start, so that one line
+       starts on the first frame of the ready flag and another one frame before it. With phases 5 and 7 of the
+       ``frames`` run, every bit of the phase is both set and clear in a realignment.
+     - R6, R10
    * - ``resets``
      - A core reset while a table write waits for the generator, a register reset with the host idle after a
        ``STATUS`` clear, and register and both resets in the middle of a table write, all while lines run. Then each
        kind at its minimum length at 16 points of a table write, one in each ``clk_reg`` cycle, each followed by an
-       access in the first cycle after the reset ends and a read-back of the word.
+       access in the first cycle after the reset ends and a read-back of the word. A read held through a core reset,
+       with the release in each core cycle of a ``clk_reg`` period, each after a reference read.
      - R5
    * - ``regport``
-     - Reset values, writable bits, unlisted addresses including those past both tables, read-only and W1C bits of
-       ``STATUS``, every address bit of both tables, the half-word protocol and the holding registers shared by both
+     - Reset values, writable bits, back-to-back accesses at the fastest rate of the host, unlisted addresses
+       including those past both tables, read-only and W1C bits of ``STATUS``, every address bit of both tables, the
+       half-word protocol and the holding registers shared by both
        tables and kept through a core reset, and table reads and writes while the generator runs.
      - R11 (read-back)
    * - ``random``
@@ -133,6 +154,44 @@ Runs
 
 The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``. The bench
 refuses vectors made for another size.
+
+Mutants that no run shows
+-------------------------
+
+The sign-off mutants are drawn from the RTL, and a few of them change no output under the rules of the design plan.
+The runs above were extended for every survivor that the pins can show. The mutants below were kept as survivors with
+these reasons, and each was run against every run to confirm it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - In ``slot_step``, bit 1 of the update phase stuck at 1 in the compare that writes one slot's load flag
+     - With bit 1 of the slot's phase clear the slot would never load and every run fails, so the drawn slot has it set.
+       The update of the slot two phases earlier then also writes its load flag. A lane's updates arrive in phase order
+       in consecutive cycles, up to zone cycle 12 L + p + 11 for phase ``p``, and a slot swaps no earlier than zone cycle
+       100 + ``p`` of the next zone (realignments in every third frame shorten a zone to no less than 100 cycles).
+       The slot's own update thus overwrites the flag two cycles later and before its next swap, and a reset clears
+       both.
+   * - In ``slot_step``, the condition ``run && load && phase == i`` of a slot's output enable stuck at 1 (lane 1 of
+       groups 0 and 1)
+     - The slot's enable then takes, in every cycle, the enable that the slot at the current phase has or is loaded
+       with. That changes an output only where two slots of one lane hold different enables outside their load step.
+       They never do, because every slot of a lane is loaded in the same zone frame with one enable request and one
+       ready flag, takes its load flag from the same zone's updates, and is cleared with the others by a realignment
+       or a reset. The ``realign`` run starts a line on the first frame of the ready flag, and the ``lanes`` and
+       ``realign`` runs stop and restart these lanes. The same change planted in every slot of every lane passes all
+       runs.
+   * - In ``reg_side``, the term ``!ack_seen`` stuck at 1 in the start of a forwarded request
+     - The term keeps a new request back while the register side still sees the core's acknowledge of the last one.
+       The host raises a new request only after ``reg_ack`` falls, at the second ``clk_reg`` edge after it drops
+       ``reg_req``, and that request reaches the start two edges later. By then the core's acknowledge has fallen and
+       crossed. With the fastest host, as in the ``regport`` run, every acknowledge came at the same edge with and
+       without the term at 25 phases between the clocks. A core reset forces the acknowledge low and holds the
+       register side for at least three ``clk_reg`` cycles, and a register reset of the minimum length outlasts the
+       longest access (design plan, Resets).
 
 Not covered
 -----------

@@ -14,6 +14,9 @@ module rbf_tb;
   localparam int REPEAT_LSB = 30 * LANES + 8;
 
   localparam int ACCESS_BITS = 160;
+  localparam int ACCESS_FOLLOW = 114;
+  localparam int ACCESS_REFERENCE = 115;
+  localparam int ACCESS_HELD = 116;
   localparam int PROBE_BITS = 72;
   localparam int INFO_WORDS = 16;
   localparam int MAX_RECORDS = 1 << 17;
@@ -22,6 +25,7 @@ module rbf_tb;
   localparam logic [31:0] MAGIC = 32'h5242_4654;
 
   localparam real REG_HALF_PERIOD_NS = 25.0;
+  localparam real EDGE_MARGIN_NS = 0.01;
   localparam int ACK_LIMIT = 400;
   localparam int HOLD_LIMIT = 200000;
 
@@ -83,6 +87,7 @@ module rbf_tb;
   int reported = 0;
   int report_limit = 20;
   bit trace_valid = 1'b0;
+  bit trace_access = 1'b0;
 
   int record_count;
   int cycle_count;
@@ -158,6 +163,7 @@ module rbf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("report_limit=%d", report_limit)) report_limit = 20;
     trace_valid = $test$plusargs("trace_valid");
+    trace_access = $test$plusargs("trace_access");
     problem = load_vectors();
     if (problem != "") begin
       $display("ERROR %s", problem);
@@ -186,6 +192,25 @@ module rbf_tb;
       #(REG_HALF_PERIOD_NS) clk_reg = 1'b1;
       #(REG_HALF_PERIOD_NS) clk_reg = 1'b0;
     end
+  end
+
+  // clk_reg rising edges, and the edge count at the end of the last core reset
+  int reg_edges = 0;
+  int release_edge = 0;
+  realtime reg_edge_ns = -1.0;
+  realtime release_ns = -1.0;
+  bit release_on_edge = 1'b0;
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    reg_edge_ns = $realtime;
+    if ($realtime - release_ns < EDGE_MARGIN_NS) release_on_edge = 1'b1;
+  end
+
+  always @(posedge rst_core_n) begin
+    release_edge = reg_edges;
+    release_ns = $realtime;
+    release_on_edge = ($realtime - reg_edge_ns < EDGE_MARGIN_NS);
   end
 
   // holds stretch a run by about one register access each
@@ -326,30 +351,68 @@ module rbf_tb;
     stop_bench();
   endtask
 
+  // the register side forwards a request that waited out a core reset once its two-stage copy of that reset
+  // has released, one clk_reg edge later than the port register alone takes a request raised while both
+  // domains run. Edges are counted from the release and from the request, to the edge that raises reg_ack.
+  task automatic check_held(input int index, input int ack_edge, input realtime request_ns, input int reference);
+    int edges;
+    if (reference < 0) begin
+      report_error($sformatf("register access %0d waits out a core reset with no reference access before it", index));
+    end else if (release_ns < request_ns) begin
+      report_error($sformatf("register access %0d was raised after the core reset had ended", index));
+    end else if (release_on_edge) begin
+      report_error($sformatf("the core reset around register access %0d ends on a clk_reg edge", index));
+    end else begin
+      edges = ack_edge - release_edge;
+      if (trace_access)
+        $display("register access %0d acknowledged %0d clk_reg edges after the core reset ended at %.3f ns",
+                 index, edges, release_ns);
+      if (edges != reference + 1)
+        report_error($sformatf("register access %0d acknowledged %0d clk_reg edges after the core reset, expected %0d",
+                               index, edges, reference + 1));
+    end
+  endtask
+
   // register master: four-phase handshake on clk_reg, pins driven and read at its falling edge
   initial begin : register_master
     logic [ACCESS_BITS-1:0] access;
     int issue;
     bit timed;
+    bit follow;
     int waited;
+    int request_edge;
+    int reference_edges;
+    realtime request_ns;
+    realtime ack_low_ns;
     logic [31:0] wanted;
     logic [31:0] mask;
+    reference_edges = -1;
+    ack_low_ns = -1.0;
     wait (loaded);
     for (int index = 0; index < access_count; index++) begin
       access = accesses[index];
       issue = int'(access[159:128]);
       timed = access[113];
+      follow = access[ACCESS_FOLLOW];
       next_access = index;
       if (timed && model_cycle > issue)
         report_error($sformatf("register access %0d due at cycle %0d could only start at cycle %0d",
                                index, issue, model_cycle));
+      if (follow && !($realtime == ack_low_ns && model_cycle >= issue))
+        report_error($sformatf("register access %0d cannot start where reg_ack fell for the one before", index));
       wait (model_cycle >= issue);
       master_busy = 1'b1;
-      @(negedge clk_reg);
+
+      // a following request rises in the clk_reg cycle in which the host sees reg_ack low
+      if (!follow) @(negedge clk_reg);
+      if (access[ACCESS_HELD] && rst_core_n !== 1'b0)
+        report_error($sformatf("register access %0d is not raised during a core reset", index));
       reg_we = access[112];
       reg_addr = access[111:96];
       reg_wdata = access[95:64];
       reg_req = 1'b1;
+      request_edge = reg_edges;
+      request_ns = $realtime;
       waited = 0;
       forever begin
         @(negedge clk_reg);
@@ -359,6 +422,11 @@ module rbf_tb;
           watchdog_stop($sformatf("register access %0d (address %h) not acknowledged in %0d clk_reg cycles",
                                   index, reg_addr, ACK_LIMIT));
       end
+      if (trace_access)
+        $display("register access %0d (address %h) acknowledged %0d clk_reg edges after its request at cycle %0d",
+                 index, reg_addr, reg_edges - request_edge, model_cycle);
+      if (access[ACCESS_REFERENCE]) reference_edges = reg_edges - request_edge;
+      if (access[ACCESS_HELD]) check_held(index, reg_edges, request_ns, reference_edges);
       wanted = access[63:32];
       mask = access[31:0];
       if (((reg_rdata ^ wanted) & mask) !== 32'h0)
@@ -375,6 +443,7 @@ module rbf_tb;
       end
       master_busy = 1'b0;
       accesses_done = index + 1;
+      ack_low_ns = $realtime;
     end
     next_access = access_count;
   end

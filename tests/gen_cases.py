@@ -44,6 +44,11 @@ TABLE_ERROR = 1 << 3
 LOCKED = 1 << 4
 RUNNING = 1 << 5
 
+# host behaviour of an access, in the flags of accesses.hex
+HOST_FOLLOW = 1 << 2
+HOST_REFERENCE = 1 << 3
+HOST_HELD = 1 << 4
+
 FULL = 0xFFFFFFFF
 SAMPLE_LIMIT = 1900
 DELAY_ONE = 1 << 16
@@ -96,6 +101,8 @@ class Timeline:
         self.marker_guard = set()
         self.marker_override = {}
         self.word_override = {}
+        self.link_moves = {}
+        self.line_hooks = {}
         self.source = self.idle_source
         self.skews = [0] * self.lanes
 
@@ -146,6 +153,8 @@ class Timeline:
     def step(self, count=1, hold=False):
         for _ in range(count):
             self._perform_due()
+            if self.cycle in self.link_moves:
+                self.link_phase = self.link_moves.pop(self.cycle)
             frame, valid, data = self._pins()
             out_valid, out_data = self.model.step(self.rst_core, frame, valid, data)
             self.history.append((tuple(out_valid), tuple(out_data)))
@@ -156,6 +165,9 @@ class Timeline:
                 self.line_starts.append(self.cycle)
                 # the model's own settings are read only to check that the run does what it means to
                 self.taken.append(tuple(self.model._line[:3]) + (self.model._lanes_out,))
+                hook = self.line_hooks.pop(len(self.line_starts) - 1, None)
+                if hook is not None:
+                    hook(self.cycle)
             self._record(hold, frame, valid, data, out_valid, out_data)
             self.cycle += 1
             self.link_phase += 1
@@ -189,7 +201,11 @@ class Timeline:
 
     # resets
 
-    def reset(self, kind, length=None):
+    def reset(self, kind, length=None, held=False):
+        """With held, the host raises a read of ID two cycles into a core reset. The bench compares its
+        acknowledge with that of the last access marked HOST_REFERENCE."""
+        if held and kind != 'core':
+            raise ScenarioError('%s: a held request needs a core reset alone' % self.name)
         core = kind in ('core', 'both')
         register = kind in ('reg', 'both')
         if length is None:
@@ -204,7 +220,16 @@ class Timeline:
             self.rst_core = 0
         if register:
             self.rst_reg = 0
-        self.step(length)
+        if held:
+            self.step(2)
+            index = self._append(0, ID, 0, FULL, True, HOST_HELD)
+            landing = release + LAND_AFTER_RESET
+            self.due.append([landing + self.shift, landing, index])
+            self.accesses[index]['done'] = landing + ACK_RETURN
+            self.master_free = max(self.master_free, landing + ACK_RETURN)
+            self.step(length - 2)
+        else:
+            self.step(length)
         self.rst_core = 1
         self.rst_reg = 1
         if core:
@@ -245,9 +270,9 @@ class Timeline:
             access['rdata'] = self.model.access(access['we'], access['addr'], access['wdata'])
         self.due = remaining
 
-    def _append(self, we, addr, wdata, mask, timed):
+    def _append(self, we, addr, wdata, mask, timed, host=0):
         self.accesses.append({'issue': self.cycle, 'timed': timed, 'we': we, 'addr': addr & 0xFFFF,
-                              'wdata': wdata & FULL, 'mask': mask, 'rdata': 0, 'done': self.cycle})
+                              'wdata': wdata & FULL, 'mask': mask, 'rdata': 0, 'done': self.cycle, 'host': host})
         return len(self.accesses) - 1
 
     def wait_free(self):
@@ -262,7 +287,7 @@ class Timeline:
         offset = (landing - last) % ZONE
         return offset <= SPREAD + 1 or offset >= ZONE - SPREAD - 1
 
-    def access(self, we, addr, wdata=0, mask=None, table_wait=False):
+    def access(self, we, addr, wdata=0, mask=None, table_wait=False, host=0):
         """Timed access: the bench starts it in this cycle and the core performs it about LAND cycles later.
         Accesses whose effect a zone tick can change are kept clear of the ticks."""
         self.wait_free()
@@ -271,7 +296,7 @@ class Timeline:
                 self.step()
         if mask is None:
             mask = 0 if we else FULL
-        index = self._append(we, addr, wdata, mask, True)
+        index = self._append(we, addr, wdata, mask, True, host)
         nominal = max(self.cycle + LAND, self.release + LAND_AFTER_RESET)
         self.due.append([nominal + self.shift, nominal, index])
         busy = nominal + ACK_RETURN + (TABLE_WAIT if table_wait else 0)
@@ -288,13 +313,13 @@ class Timeline:
     def _table_busy(self, addr):
         return addr >= GEOMETRY and self.model.gen_state != 'idle'
 
-    def setup(self, we, addr, wdata=0, mask=None):
+    def setup(self, we, addr, wdata=0, mask=None, host=0):
         """Untimed access, done while the core is idle and unlocked; hold() waits for it in the bench."""
         if self.due:
             raise ScenarioError('%s: untimed access while timed ones are open' % self.name)
         if mask is None:
             mask = 0 if we else FULL
-        index = self._append(we, addr, wdata, mask, False)
+        index = self._append(we, addr, wdata, mask, False, host)
         self.accesses[index]['rdata'] = self.model.access(we, addr, wdata)
         # the next access must see this one's effects, as it does in the design many cycles later
         self.step(2)
@@ -385,7 +410,7 @@ class Timeline:
 
     def summary(self):
         return ([(count, body) for count, body in self.records],
-                [(a['issue'], a['timed'], a['we'], a['addr'], a['wdata'], a['rdata'] & a['mask'], a['mask'])
+                [(a['issue'], a['timed'], a['we'], a['addr'], a['wdata'], a['rdata'] & a['mask'], a['mask'], a['host'])
                  for a in self.accesses],
                 list(self.probes), self.window)
 
@@ -409,7 +434,7 @@ class Timeline:
         with open(os.path.join(folder, 'accesses.hex'), 'w') as stream:
             stream.write(header)
             for access in self.accesses:
-                flags = (2 if access['timed'] else 0) | access['we']
+                flags = access['host'] | (2 if access['timed'] else 0) | access['we']
                 value = access['issue']
                 value = (value << 16) | flags
                 value = (value << 16) | access['addr']
@@ -860,7 +885,7 @@ def run_lanes(tl):
     low = geometry_word(0, -7, 55, 4000) & FULL
     geometry = {0: random_geometry(tl, (1, 38), shared_low=low)}
     zones = {zone: random_zone(tl) for zone in range(6)}
-    masks = (0b00111111, 0b01111101, 0b11111101, 0b11111110, 0b11111111)
+    masks = (0b00111111, 0b01110101, 0b11110101, 0b11111110, 0b11111111)
     lines = [(0, 3 * (index % 2), 3, mask) for index, mask in enumerate(masks)]
 
     power_up(tl)
@@ -1001,6 +1026,85 @@ def run_frames(tl):
     tl.finish()
 
 
+def run_realign(tl):
+    """Realignments placed against line and lane boundaries. The first falls in the last frame before the take
+    that stops every lane, so that the windows keep the zero samples of its frame while the lanes are stopped
+    and, growing by one sample at every step at slope 0xFFFF, through the zone in which they start again. The
+    first three outputs of the line that loads them then carry those zeros. Two more end 42 and 41 frames
+    before a line start, which puts a line start on the partitions' first ready frame and on the frame before."""
+    lanes = tl.lane_mask
+    # line A keeps its start delays at slope 0, line B's last zone grows them by 12 whole samples
+    geometry = {0: [], 1: random_geometry(tl, (1, 40))}
+    for slot in range(tl.slots):
+        start = (tl.random.randint(2, 20) << 16) | tl.random.randint(16, 0xFFF0)
+        geometry[0].append(geometry_word(start, tl.random.randint(-8192, 8191), tl.random.randint(-8192, 8191)))
+    zones = {0: zone_word(0), 1: zone_word(0), 2: zone_word(0), 3: random_zone(tl), 4: random_zone(tl),
+             5: zone_word(0xFFFF)}
+    for zone in range(6, 10):
+        zones[zone] = random_zone(tl)
+    lines = [(0, 0, 3, lanes), (0, 3, 3, 0)] + [(1, 6 + 2 * (index % 2), 2, lanes) for index in range(7)]
+    # phases of the new frame in the old one; together with the frames run they set and clear every bit
+    phases = (10, 3, 8)
+
+    power_up(tl)
+    tl.program(geometry, zones, varied_skews(tl))
+    plan = LinePlan(tl, lines)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+
+    realigned = {}
+    windows = []
+
+    def move(line, frames, phase):
+        """Moves the link's frame so that the top takes the new phase at the given frame of a line, counted
+        from the tick that starts it. The two markers before it fall in the two frames before."""
+        def hook(tick):
+            start = tick - 1 + FRAME * (frames - 3)
+            tl.link_moves[start] = FRAME - phase
+            realigned[line] = start + phase + 2 * FRAME
+        tl.line_hooks[line] = hook
+
+    # the model's windows are read only to check that the run does what it means to
+    def keep_windows(tick):
+        windows.extend(tl.model._lane_state[lane].window[slot][0] for lane in range(tl.lanes) for slot in range(12))
+
+    def silent(first, last):
+        return not any(any(tl.history[cycle][0]) for cycle in range(first, last))
+
+    def loaded(tick):
+        return all(all(tl.history[tick + FRAME + phase][0]) for phase in range(FRAME))
+
+    # A: realignment in the last frame of its second zone, B: no lanes, C: every lane again
+    move(0, ZONE // FRAME + 11, phases[0])
+    tl.line_hooks[2] = keep_windows
+    # D: realignment at its frame 6, so that F starts on the partitions' 42nd frame
+    move(3, 6, phases[1])
+    # F: realignment at its frame 7, so that H starts one frame before the ready flag and I after it
+    move(5, 7, phases[2])
+    plan.serve()
+    tl.until(lambda: len(tl.line_starts) >= len(lines))
+    tl.run(6 * FRAME)
+    tl.finish()
+    expect_lines(tl, lines)
+    first, second, third = realigned[0], realigned[3], realigned[5]
+
+    starts = tl.line_starts
+    if starts[1] - 1 != first + FRAME + ZONE:
+        raise ScenarioError('realign: the first realignment is not in the frame before the take')
+    if not silent(first + 13, starts[2] + FRAME) or not loaded(starts[2]):
+        raise ScenarioError('realign: lanes not stopped from the realignment to the load of line C')
+    if len(windows) != tl.slots or any(windows):
+        raise ScenarioError('realign: %d windows lost the zero of the realignment frame' % sum(map(bool, windows)))
+    if starts[5] - 1 - second != 42 * FRAME or starts[7] - 1 - third != 41 * FRAME:
+        raise ScenarioError('realign: the later realignments are not 42 and 41 frames before a line start')
+    if not silent(second + 13, starts[5] + FRAME) or not loaded(starts[5]):
+        raise ScenarioError('realign: line F does not start the outputs on the 42nd frame')
+    if not silent(third + 13, starts[8] + FRAME) or not loaded(starts[8]):
+        raise ScenarioError('realign: line H starts the outputs one frame early, or line I does not')
+
+
 def run_resets(tl):
     """Each reset alone and both at their minimum length, in mid-traffic and in every clk_reg cycle of a
     register transfer, each followed by an access in the first cycle after it ends."""
@@ -1077,6 +1181,15 @@ def run_resets(tl):
     # a reset of each kind in each clk_reg cycle of a table write; the link is quiet so that it packs
     tl.markers = False
     tl.source = tl.idle_source
+
+    # a read raised during a core reset, with the release in every core cycle of a clk_reg period
+    for phase in range(8):
+        tl.access(0, ID, host=HOST_REFERENCE)
+        tl.wait_free()
+        tl.run((phase - tl.cycle - CORE_RESET_CYCLES) % 6)
+        tl.reset('core', held=True)
+        tl.wait_free()
+
     for kind, first in (('core', 0), ('reg', 3), ('both', 1)):
         for offset in range(first, 96, 6):
             word += 1
@@ -1108,6 +1221,15 @@ def run_regport(tl):
         tl.setup(0, addr)
         tl.setup(1, addr, 0)
         tl.setup(0, addr)
+    tl.hold()
+
+    # back to back: each request rises in the clk_reg cycle in which the host sees reg_ack fall
+    tl.setup(0, ID)
+    for addr in [NEXT_SET, NEXT_FIRST, NEXT_LANES] + [SKEW + lane for lane in range(0, tl.lanes, 3)]:
+        tl.setup(1, addr, tl.random.getrandbits(32), host=HOST_FOLLOW)
+        tl.setup(0, addr, host=HOST_FOLLOW)
+        tl.setup(0, ID, host=HOST_FOLLOW)
+    tl.hold()
     tl.setup(1, NEXT_COUNT, 2)
     tl.setup(1, CTRL, FULL)
     tl.setup(0, CTRL)
@@ -1349,6 +1471,7 @@ RUNS = {
     'lines': (run_lines, 2),
     'lanes': (run_lanes, 2),
     'frames': (run_frames, 2),
+    'realign': (run_realign, 2),
     'resets': (run_resets, 2),
     'regport': (run_regport, 2),
     'random': (run_random, 2),
