@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_dir $::env(FLAT_REPORTS)
+file mkdir $report_dir
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $report_dir/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $report_dir/${mode}_${corner}_hold.rpt
+
+set failed [expr {!$parasitics_complete}]
+foreach {check side} {setup max hold min} {
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    if {![string is double -strict $wns] || ![string is double -strict $tns]} {
+        error "flat_timing: no $check slack ($wns, $tns)"
+    }
+    set verdict [expr {$wns < 0 ? "FAIL" : "PASS"}]
+    if {$wns < 0} {
+        set failed 1
+    }
+    puts [format "flat_timing: %s %s %-5s WNS %8.3f ns TNS %10.3f ns %s" $mode $corner $check $wns $tns $verdict]
+}
+if {!$parasitics_complete} {
+    puts "flat_timing: $mode $corner FAIL parasitics incomplete"
+}
+exit $failed
