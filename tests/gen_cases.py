@@ -1284,6 +1284,8 @@ def run_regport(tl):
         for word in words + [3, 5]:
             tl.table_check(base, word, timed=False)
     # the holding registers serve both tables, and a high-half read ignores its word address
+    # (word 9 of the geometry table is written first: a netlist simulation starts the macros random)
+    tl.table_write(GEOMETRY, 9, 0x3C3C3C3CC3C3C3C3, timed=False)
     tl.setup(1, GEOMETRY + 2 * 9, 0xA5A5F00F)
     tl.setup(1, ZONES + 2 * 9 + 1, 0x0FF05A5A)
     tl.setup(0, ZONES + 2 * 9)
