@@ -66,6 +66,7 @@
       "+test=lanes",
       "+test=frames",
       "+test=realign",
+      "+test=restart",
       "+test=resets",
       "+test=regport",
       "+test=random"

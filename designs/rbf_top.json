@@ -77,6 +77,7 @@
       "+test=lanes",
       "+test=frames",
       "+test=realign",
+      "+test=restart",
       "+test=resets",
       "+test=regport",
       "+test=random"

@@ -154,7 +154,8 @@ taps. The first three outputs after a load are computed from the taps that the w
 start delay of a line is thus the delay of its fourth output, and delay growth starts at the fifth step.
 
 A slot does not step in a frame in which its lane does not run, and its delay, slope, hold count and window then stay as
-they are.
+they are. In a zone frame in which its lane does not run, the slot's load flag is cleared at its phase, so that a lane
+that was stopped before the generator stopped never takes a load of an old line when it starts again.
 
 After reset every slot has delay 1.0, slope 0, hold count 0, ``slot_en`` clear, and next values of slope 0, start delay 1.0
 and no load, and every window tap is zero. A lane runs for at least the 12 frames of a zone before its first load (the

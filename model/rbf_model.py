@@ -449,6 +449,9 @@ class RbfModel:
                 if valid:
                     out_valid[index] = 1
                     out_data[index] = value & 0xFFFF
+            elif zone:
+                # a lane that does not run in a zone frame drops the slot's load
+                lane.load[slot] = False
 
         if update is not None:
             index, target, load, delay, slope = update

@@ -139,6 +139,10 @@ module slot_step
         if (run && load && phase == 4'(i)) begin
           load_q[i] <= 1'b0;
         end
+        // a stopped lane drops its loads, so a later start never takes a load of an old line
+        if (!run && zone_frame && phase == 4'(i)) begin
+          load_q[i] <= 1'b0;
+        end
         if (update.valid && update_phase == 4'(i)) begin
           next_q[i].slope <= update.slope;
           load_q[i] <= update.load;

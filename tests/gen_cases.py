@@ -1467,6 +1467,45 @@ def run_size3(tl):
     check_lines(tl, ramps, lines, geometry, zones)
 
 
+def run_restart(tl):
+    """Lane 7 is off in the line that ends with a stop; a new enable with every lane must not let its
+    outputs rise before line 0, although the stop line sent it loads."""
+    low = geometry_word(0, 3, 4, 5) & FULL
+    geometry = {0: random_geometry(tl, (1, 30), shared_low=low)}
+    zones = {zone: random_zone(tl) for zone in range(4)}
+    lines = [(0, 0, 2, 0xFF), (0, 2, 2, 0x7F)]
+    power_up(tl)
+    tl.program(geometry, zones, varied_skews(tl))
+    plan = LinePlan(tl, lines)
+    plan.setup()
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link()
+    plan.serve()
+    tl.until(lambda: len(tl.line_starts) >= 2)
+    tl.run(2 * FRAME)
+    tl.write(CTRL, 0)
+    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
+    tl.run(2 * FRAME)
+    # a frame move while idle makes the new start wait for the 42-frame count, whatever the landing cycle
+    tl.until(lambda: tl.link_phase == 0)
+    tl.link_phase = FRAME - 5
+    tl.run(3 * FRAME + 5)
+    tl.write(NEXT_LANES, 0xFF)
+    tl.write(COMMIT, 1)
+    tl.write(CTRL, 1)
+    restart = tl.cycle
+    tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME)
+    tl.until(lambda: len(tl.line_starts) >= 4, limit=60 * FRAME)
+    line0 = tl.line_starts[3]
+    tl.run(3 * FRAME)
+    tl.finish()
+    first = [next((c for c in range(restart, tl.cycle) if tl.history[c][0][lane]), None) for lane in range(tl.lanes)]
+    if None in first or len(set(first)) != 1 or first[0] < line0:
+        raise ScenarioError('restart: outputs after the new enable do not all rise with line 0 (%s, line 0 at %d)'
+                            % (first, line0))
+
+
 RUNS = {
     'workload': (run_workload, 2),
     'limits': (run_limits, 2),
@@ -1474,6 +1513,7 @@ RUNS = {
     'lanes': (run_lanes, 2),
     'frames': (run_frames, 2),
     'realign': (run_realign, 2),
+    'restart': (run_restart, 2),
     'resets': (run_resets, 2),
     'regport': (run_regport, 2),
     'random': (run_random, 2),
