@@ -33,13 +33,13 @@ First review
      - After reset or enable line 0 had no loads and read unwritten ring words with valid high.
      - serious
      - ``out_valid`` low after reset; 42-frame wait, a prologue zone with line 0's loads.
-     - ``workload`` run (start after reset), ``frames`` run (start after a disable); four-state simulation of the top
-       (not built yet, first full pass)
+     - ``workload`` run (start after reset), ``frames`` and ``restart`` runs (start after a disable); four-state
+       simulation of the top (``make reset-x``)
    * - R4
      - Scan shift through a reset synchronizer clears its domain in mid-shift.
      - serious
      - ``test_mode`` bypasses every reset synchronizer.
-     - scan shift simulation of every chain (not built yet, first full pass)
+     - scan shift simulation of every chain with patterns through every synchronizer stage (``make scan-shift-*``)
    * - R5
      - Toggle handshake: a core reset acknowledges a lost write, a register reset makes a phantom access.
      - serious
@@ -58,7 +58,7 @@ First review
      - serious
      - Trunk to the die centre, equidistant partition pins, lane gates at the top of their subtrees, an always-enabled gate
        for shared flops, skew shares.
-     - flat clock report (not built yet, first full pass)
+     - flat clock report (``scripts/clock_report.tcl``)
    * - R8
      - Choosing the lane count by cell count could halve throughput.
      - minor
@@ -99,7 +99,7 @@ Second review
      - serious
      - Rings, their write path and the next values run on the free clock; the lane runs from the last zone before it
        joins; a lane stops only after the frame of its last outputs has left.
-     - ``lanes`` run
+     - ``lanes`` and ``restart`` runs
    * - S2
      - After a load the window only shifts when the delay does not grow, so at slope 0.875 seventeen outputs mix old taps.
      - serious
@@ -122,7 +122,7 @@ Second review
      - serious
      - A realignment clears every ``slot_en`` and restarts a 42-frame fill count; ``slot_en`` returns only at a line start
        after it.
-     - ``frames`` run
+     - ``frames`` and ``realign`` runs
    * - S6
      - At 3 lanes a group five sets overflow the table, and a table access while the generator runs hangs the port.
      - serious

@@ -127,6 +127,10 @@ Runs
        starts on the first frame of the ready flag and another one frame before it. With phases 5 and 7 of the
        ``frames`` run, every bit of the phase is both set and clear in a realignment.
      - R6, R10
+   * - ``restart``
+     - Lane 7 off in the line that ends with a stop, so that the stop line's loads reach it while it does not run. The
+       frame moves while idle, and a new enable with every lane must raise all lanes' outputs together with line 0.
+     - R3 (start after a disable), S1
    * - ``resets``
      - A core reset while a table write waits for the generator, a register reset with the host idle after a
        ``STATUS`` clear, and register and both resets in the middle of a table write, all while lines run. Then each
@@ -198,8 +202,32 @@ Not covered
 
 The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` low, so scan and the synchronizer bypass of R4 are left to
 the scan shift simulation. R7 and S4 are covered by the flat clock report and the placed timing. The bench cannot see
-inside the design, so it does not check that the two ports of a ring never address one word in a cycle (R10). An
-assertion in ``ring_ram`` would cover that. Because accesses are placed only to within 8 cycles, a ``COMMIT`` in the
+inside the design, so an assertion in ``ring_ram`` checks in every run that the two ports of a ring never address one
+word in a cycle (R10). Because accesses are placed only to within 8 cycles, a ``COMMIT`` in the
 cycle of a take and an access in the cycle of a reset edge are not hit, and a new enable is tested only where the
 prologue waits for a 42-frame count, after reset or after a realignment. The simulation is two-state, so unknown values
 are left to the four-state simulation of the top.
+
+Checks beside the bench
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it shows
+   * - Four-state simulation of the top (``tb/rbf_reset_x_tb.sv``)
+     - ``make reset-x``
+     - no unknown value on ``out_valid``, ``reg_ack`` or ``scan_out`` after either reset, and known ``out_data`` while
+       valid (R3)
+   * - Scan shift simulation (``scripts/scan_shift.py``)
+     - ``make scan-shift-rbf_lanes``, ``make scan-shift-rbf_top``
+     - every chain of both levels shifts 0 and 1 through every position, reset synchronizer stages included, with
+       ``test_mode`` high (R4)
+   * - Flat timing and clock report (``scripts/flat_timing.tcl``, ``scripts/clock_report.tcl``)
+     - ``make own-checks``
+     - setup and hold across both levels, skew, insertion delay and hold-buffer share (R7, S4)
+   * - Area and channels (``scripts/area_check.py``)
+     - ``make own-checks``
+     - utilization of each level and the channels between partitions
