@@ -90,9 +90,9 @@ $(BUILD)/rbf_top/final.gds: $(BUILD)/rbf_lanes/final.gds
 # full sign-off of each level, the partition first
 SIGNOFF_OUT := build/signoff
 signoff-rbf_lanes: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
-	signoff run signoff/rbf_lanes.toml --out $(SIGNOFF_OUT)/rbf_lanes
+	signoff run signoff/rbf_lanes.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes
 signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
-	signoff run signoff/rbf_top.toml --out $(SIGNOFF_OUT)/rbf_top
+	signoff run signoff/rbf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top
 
 # CI: the test command of the README
 CI := build/ci
@@ -130,3 +130,43 @@ build/bench/lanes%.pass: $(RTL_FILES) tb/rbf_tb.sv
 	build/bench/lanes$*/Vrbf_tb +test=size$* +period_ns=8.333 > build/bench/lanes$*.log 2>&1 || true
 	@grep -x "BENCH PASS" build/bench/lanes$*.log && ! grep -q "BENCH FAIL" build/bench/lanes$*.log || { tail -5 build/bench/lanes$*.log; exit 1; }
 	@touch $@
+
+# the project's own sign-off checks, on the netlists and parasitics that sign-off wrote for each level
+CHECKS := build/checks
+CHECK_THREADS := 4
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+FLAT_NETLIST ?= $(SIGNOFF_OUT)/LEVEL/layout/final.v
+FLAT_SPEF ?= $(SIGNOFF_OUT)/LEVEL/parasitics/CORNER.spef
+flat_netlist = $(subst LEVEL,$(1),$(FLAT_NETLIST))
+flat_spef = $(subst CORNER,$(SIGNOFF_CORNER_$(2)),$(subst LEVEL,$(1),$(FLAT_SPEF)))
+FLAT_DIR := $(CHECKS)/flat
+RESET_X_DIR := $(CHECKS)/reset_x
+TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODELS)/$(TABLE_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
+    clock-report-slow clock-report-fast scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew
+.PHONY: own-checks reset-x area-check clock-slew
+own-checks:
+	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
+	@echo "own-checks: PASS"
+
+# scan shift through every chain, the partition alone and then the whole top
+scan-shift-%:
+	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$*) \
+	    $(if $(filter rbf_top,$*),$(call flat_netlist,rbf_lanes))) --liberty $(firstword $(LIBS_typ)) \
+	    $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
+	    --work $(CHECKS)/scan/$* --threads $(CHECK_THREADS)
+
+# utilization over the area that each level owns, and the plain channels
+area-check:
+	python3 scripts/area_check.py --top $(BUILD)/rbf_top/final.def --partition $(BUILD)/rbf_lanes/final.def \
+	    --top-start $(BUILD)/rbf_top/1_floorplan.def --partition-start $(BUILD)/rbf_lanes/1_floorplan.def \
+	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BUILD)/rbf_lanes/abstract.lef)
+
+# The constraints set no slew limit on clock paths, so no clock-tree slew is measured here beyond
+# sign-off's own clock-pin check. A limit added to them stops this target until such a measurement exists.
+clock-slew:
+	@! grep -n -e "-clock_path" constraints/*.sdc || { echo "clock-slew: FAIL the constraints limit clock-path slew, which no check measures"; exit 1; }
+	@echo "clock-slew: no clock-path slew limit in the constraints"

@@ -10,10 +10,14 @@ foreach lef $::env(MACRO_LEFS) {
 foreach lef $::env(BLOCK_LEFS) {
     read_lef $lef
 }
-# one corner a session, the slow one unless the stage asks for another
+# one corner a session, the slow one unless the stage asks for another; the stages after the tree
+# read several, which flow/scenes.tcl then pairs with the modes
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-foreach lib [concat $::env(LIBS_$corner) [string map [list CORNER $corner] $::env(BLOCK_LIBS)]] {
-    read_liberty $lib
+foreach name $corner {
+    set corner_libs($name) [concat $::env(LIBS_$name) [string map [list CORNER $name] $::env(BLOCK_LIBS)]]
+    foreach lib $corner_libs($name) {
+        read_liberty $lib
+    }
 }
 
 # kit facts

@@ -29,3 +29,16 @@ set scan_chains {
     {scan_in[1] scan_out[1] u_lane1.}
 }
 set scan_band 15.12
+
+# clock tree and repair
+set mode_sdc {func constraints/rbf_lanes.func.sdc shift constraints/rbf_lanes.shift.sdc}
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set sdc_hold_uncertainty 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -39,3 +39,20 @@ set partition_chains {
     u_lanes3 {6 7}
 }
 set scan_band 15.12
+
+# clock tree and repair
+set mode_sdc {func constraints/rbf_top.func.sdc shift constraints/rbf_top.shift.sdc}
+set clock_port clk_core
+set partition_master rbf_lanes
+set trunk_buffer sg13g2_buf_16
+set trunk_step 250.0
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set sdc_hold_uncertainty 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -35,3 +35,21 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0.098 (placement density)
      - not run
      - 0.375 of the owned area
+   * - ``route_first``
+     - ``rbf_lanes``
+     - GDS, full sign-off (open)
+     - +1.001
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0
+     - 555,800
+   * - ``route_first``
+     - ``rbf_top``
+     - GDS, full sign-off (open)
+     - +0.778
+     - 0
+     - +0.030 (fast corner)
+     - 0 (676 tracks over the reduced capacity)
+     - 0
+     - 160,690

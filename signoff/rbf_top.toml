@@ -38,3 +38,25 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.7]
+
+# register port crossing, a four-phase handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_side.request", "u_reg_core.ack"]
+reason = "request and acknowledge are levels, each taken into the other domain by a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_side.command_write", "u_reg_side.command_address", "u_reg_side.command_data"]
+reason = "the command is held from the request until the acknowledge, and the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+reason = "the read data are held from the acknowledge until the request falls, and the register side captures them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear"

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build_dir/4_detail.odb
+source [file join [file dirname [info script]] scenes.tcl]
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# a buffer of its own at every port that switches, placed beside its pin and kept by later repairs
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+detailed_placement
+
+# one tree below each clock gate; the gates are not copied, so each stays at the top of its branch
+if {$design eq "rbf_lanes"} {
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+} else {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+    clock_tree_synthesis -clk_nets [list $trunk_end clk_reg] -sink_clustering_size $cts_cluster_size \
+        -max_skew $cts_max_skew -no_gate_clones
+}
+
+# the tree as built, before any repair
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] scenes.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+foreach scene $scene_names {
+    puts "cts: $scene setup [format %.3f [sta::worst_slack -max -scene $scene]] hold [format %.3f [sta::worst_slack -min -scene $scene]]"
+}
+report_clock_skew > $reports/5_cts_skew.rpt
+
+write_db $build_dir/5_cts.odb
+write_def $build_dir/5_cts.def
