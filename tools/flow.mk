@@ -87,11 +87,52 @@ $(BUILD)/%/3_global.checked: $(BUILD)/%/3_global.odb flow/check_placed.tcl
 	@grep "check_placed: PASS" $(@D)/check_placed.log
 	touch $@
 
-# the partition's abstract, and its timing model at each corner, each in a session of its own
-$(BUILD)/%/abstract.lef: $(BUILD)/%/4_detail.odb flow/abstract.tcl
-	CORNER=fast $(call layout_stage,flow/abstract.tcl,abstract_fast)
-	CORNER=typ $(call layout_stage,flow/abstract.tcl,abstract_typ)
-	CORNER=slow $(call layout_stage,flow/abstract.tcl,abstract_slow)
+# clock tree, routing, fill and the final database; from the tree on, every stage times both modes at
+# the slow and the fast corner
+ROUTE_VIEWS := $(KIT_VIEWS) $(LIBS_fast) $(RCX_RULES)
+ROUTE_COMMON := flow/scenes.tcl constraints/%.func.sdc constraints/%.shift.sdc $(STAGE_COMMON) $(ROUTE_VIEWS)
+ROUTE_ENV = CORNER="slow fast" RCX_RULES=$(RCX_RULES)
+
+$(BUILD)/%/5_cts.sha: $(BUILD)/%/4_detail.odb flow/%.tcl flow/cts.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/cts.tcl)
+
+$(BUILD)/%/5_repair.sha: $(BUILD)/%/5_cts.odb flow/%.tcl flow/repair_tree.tcl $(ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/5_repair.odb: $(BUILD)/%/5_repair.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/repair_tree.tcl)
+
+$(BUILD)/%/6_groute.sha: $(BUILD)/%/5_repair.odb flow/%.tcl flow/route_global.tcl $(ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/6_groute.odb: $(BUILD)/%/6_groute.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/route_global.tcl)
+
+$(BUILD)/%/7_route.sha: $(BUILD)/%/6_groute.odb flow/%.tcl flow/route_detail.tcl $(ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/route_detail.tcl)
+
+$(BUILD)/%/8_fill.sha: $(BUILD)/%/7_route.odb flow/%.tcl flow/fill.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/8_fill.odb: $(BUILD)/%/8_fill.sha
+	$(call layout_stage,flow/fill.tcl)
+
+$(BUILD)/%/final.sha: $(BUILD)/%/8_fill.odb flow/%.tcl flow/final.tcl $(ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/final.tcl)
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+# the partition's abstract, and its timing views of the routed layout at each corner, each in a
+# session of its own and from the SDC without its driving cells
+$(BUILD)/%/views.sdc: constraints/%.func.sdc
+	grep -v set_driving_cell $< > $@
+$(BUILD)/%/abstract.lef: $(BUILD)/%/final.odb $(BUILD)/%/views.sdc flow/abstract.tcl
+	VIEW_SDC=$(@D)/views.sdc RCX_RULES=$(RCX_RULES) CORNER=fast $(call layout_stage,flow/abstract.tcl,abstract_fast)
+	VIEW_SDC=$(@D)/views.sdc RCX_RULES=$(RCX_RULES) CORNER=typ $(call layout_stage,flow/abstract.tcl,abstract_typ)
+	VIEW_SDC=$(@D)/views.sdc RCX_RULES=$(RCX_RULES) CORNER=slow $(call layout_stage,flow/abstract.tcl,abstract_slow)
 $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
 	@test -f $@
 
@@ -130,3 +171,30 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) signoff verilator yosys python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# flat timing of both levels in each mode at each corner, and the flat clock report at each corner
+flat_env = FLAT_LIBS="$(LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/rbf_top.$(1).sdc \
+    FLAT_REPORTS=$(FLAT_DIR) TOP_NETLIST=$(call flat_netlist,rbf_top) PARTITION_NETLIST=$(call flat_netlist,rbf_lanes) \
+    TOP_SPEF=$(call flat_spef,rbf_top,$(2)) PARTITION_SPEF=$(call flat_spef,rbf_lanes,$(2))
+flat-timing-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
+	    -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$*.log 2>&1; status=$$?; \
+	    grep -E "^(flat_design|flat_timing|Error)" $(FLAT_DIR)/timing_$*.log || tail -5 $(FLAT_DIR)/timing_$*.log; \
+	    exit $$status
+clock-report-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,func,$*) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl \
+	    > $(FLAT_DIR)/clock_$*.log 2>&1; status=$$?; \
+	    sed -n '/^Flat clock report/,$$p' $(FLAT_DIR)/clock_$*.log | grep . || tail -5 $(FLAT_DIR)/clock_$*.log; \
+	    exit $$status
+
+# four-state simulation of the top's RTL through reset
+POPPY ?= poppy
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	python3 scripts/cell_models.py --clock-gate $(RESET_X_DIR)/clock_gate.v
+	$(POPPY) sim $(RTL_FILES) $(TABLE_RING_MODELS) $(RESET_X_DIR)/clock_gate.v tb/rbf_reset_x_tb.sv \
+	    --top rbf_reset_x_tb --seed 1 --threads $(CHECK_THREADS) -nospecify > $(RESET_X_DIR)/sim.log 2>&1 \
+	    || { grep -E "ERROR|FATAL|error" $(RESET_X_DIR)/sim.log | head -20; exit 1; }
+	@grep "^reset_x:" $(RESET_X_DIR)/sim.log
