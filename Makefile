@@ -41,7 +41,10 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
-signoff: $(addprefix signoff-,$(LEVELS))
+# every level, then the project's own checks on the signed-off netlists and parasitics
+signoff:
+	$(MAKE) $(addprefix signoff-,$(LEVELS))
+	$(MAKE) own-checks
 images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -106,8 +109,8 @@ ci: tools-check
 	$(MAKE) ci-early
 
 ci-function:
-	signoff run signoff/rbf_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/rbf_top.function
-	signoff run signoff/rbf_lanes.toml --only lock,design,bench --out $(CI)/rbf_lanes.function
+	signoff run signoff/rbf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top.function
+	signoff run signoff/rbf_lanes.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_lanes.function
 
 ci-equivalence: $(EQ_DIR)/equivalent
 
