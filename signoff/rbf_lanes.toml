@@ -51,3 +51,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through the partition's own reset_sync"
+
+# the outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 1169.0
+max = 1170.5
+
+[[goal]]
+figure = "die_height_um"
+min = 1167.5
+max = 1168.5

@@ -60,3 +60,14 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear"
+
+# the outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 2528.5
+max = 2529.5
+
+[[goal]]
+figure = "die_height_um"
+min = 2660.5
+max = 2661.5
