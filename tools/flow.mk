@@ -169,7 +169,7 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 
 # the tools that the flow and CI need
 tools-check:
-	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) signoff verilator yosys python3; do \
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) poppy signoff verilator yosys python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # flat timing of both levels in each mode at each corner, and the flat clock report at each corner
