@@ -83,9 +83,11 @@ distance from every zone tick. A run is thus independent of the exact crossing l
 Timed accesses start at least 96 core cycles apart, and a table access while the generator runs is given 100 cycles more.
 Reset pulses are at the minimum lengths of the plan, 19 core cycles (158 ns) for the core reset and 145 core cycles
 (1.21 us) for the register reset and for both. The link sends no frame marker within 8 cycles of the release of a core
-reset. Where the script can check a run without the model it does so, and it fails when the model disagrees. These checks
-are the impulse latency of 12 d + 3 k + 13 cycles, the fourth and fifth outputs after every load against a linear ramp,
-the lane on and off timing, and the silent outputs after a realignment.
+reset, except for the one marker of the ``resets`` run that is placed there on purpose. Where the script can check a run
+without the model it does so, and it fails when the model disagrees. These checks are the impulse latency of
+12 d + 3 k + 13 cycles, the fourth and fifth outputs after every load against a linear ramp, the lane on and off timing,
+the silent outputs after a realignment and after a lone marker at a reset, and the outputs of the slots that keep a load
+through a stop.
 
 Runs
 ----
@@ -123,20 +125,29 @@ Runs
      - Every lane runs a line at slope 0 and is realigned to phase 10 in the last frame before the take that stops
        every lane for one line. The lanes start again in a zone at slope 0xFFFF, in which every step grows the delay by
        a whole sample and the windows hold, so the zero samples of the realignment frame reach the first three outputs
-       of the next line. Then realignments to phases 3 and 8 end 42 and 41 frames before a line start, so that one line
-       starts on the first frame of the ready flag and another one frame before it. With phases 5 and 7 of the
-       ``frames`` run, every bit of the phase is both set and clear in a realignment.
+       of the next line. Then realignments to phases 3, 8 and 6 end 42, 41 and 34 frames before a line start, so
+       that one line starts on the first frame of the ready flag, one a frame before it, and one on the frame whose
+       fill count differs from 42 only in bit 3. With phases 5 and 7 of the ``frames`` run, every bit of the phase
+       is both set and clear in a realignment.
      - R6, R10
    * - ``restart``
      - Lane 7 off in the line that ends with a stop, so that the stop line's loads reach it while it does not run. The
        frame moves while idle, and a new enable with every lane must raise all lanes' outputs together with line 0.
-     - R3 (start after a disable), S1
+       Eleven more stops are each cut by a realignment in the stop line's zone frame, at each phase from 1 to 11.
+       The slots from that phase on keep the stop line's loads while the generator is idle and take them in the
+       prologue of the next start, so that they give valid outputs from the prologue and the other slots of their
+       lane from line 0.
+     - R3 (start after a disable), R10, S1
    * - ``resets``
      - A core reset while a table write waits for the generator, a register reset with the host idle after a
        ``STATUS`` clear, and register and both resets in the middle of a table write, all while lines run. Then each
        kind at its minimum length at 16 points of a table write, one in each ``clk_reg`` cycle, each followed by an
        access in the first cycle after the reset ends and a read-back of the word. A read held through a core reset,
-       with the release in each core cycle of a ``clk_reg`` period, each after a reference read.
+       with the release in each core cycle of a ``clk_reg`` period, each after a reference read. Last, one marker two
+       cycles after a core reset ends and none for a line and a half. The top takes it while the partitions are
+       still in reset, so the partitions keep phase 0 on their own first cycle, one cycle off the top's, and take no
+       zone tick. No output is valid through the prologue and two lines, until the markers return and realign the
+       partitions.
      - R5
    * - ``regport``
      - Reset values, writable bits, back-to-back accesses at the fastest rate of the host, unlisted addresses
@@ -179,15 +190,30 @@ these reasons, and each was run against every run to confirm it.
        100 + ``p`` of the next zone (realignments in every third frame shorten a zone to no less than 100 cycles).
        The slot's own update thus overwrites the flag two cycles later and before its next swap, and a reset clears
        both.
-   * - In ``slot_step``, the condition ``run && load && phase == i`` of a slot's output enable stuck at 1 (lane 1 of
-       groups 0 and 1)
-     - The slot's enable then takes, in every cycle, the enable that the slot at the current phase has or is loaded
-       with. That changes an output only where two slots of one lane hold different enables outside their load step.
-       They never do, because every slot of a lane is loaded in the same zone frame with one enable request and one
-       ready flag, takes its load flag from the same zone's updates, and is cleared with the others by a realignment
-       or a reset. The ``realign`` run starts a line on the first frame of the ready flag, and the ``lanes`` and
-       ``realign`` runs stop and restart these lanes. The same change planted in every slot of every lane passes all
-       runs.
+   * - In ``slot_step``, the condition ``run && load && phase == i`` of the output enable of the slot at phase 11
+       stuck at 1
+     - The slot's enable then takes the enable of every load in its lane. That changes an output only where some
+       slots of a lane load in a zone frame in which the others do not. Every slot of a lane loads in the same zone
+       frame with one enable request and one ready flag, except where a realignment cuts the stop line's zone frame.
+       The slots from the cut on then keep their loads until the next prologue, as in the ``restart`` run, which shows
+       this change for the slots at phases 0 to 10. The slot at phase 11 is always among those that keep their loads,
+       so it takes its own load in the same frame and with the same value.
+   * - In ``rbf_lanes``, ``upd_slot_q`` without its reset
+     - The slot number is read only together with ``upd_valid_q``, which is reset, and both registers load from their
+       ports in every cycle after a reset. The slot number is thus never read before it has been loaded.
+   * - In ``rbf_lanes``, ``zone_frame_q`` without its reset
+     - In reset and in the first cycle after it the frame counter is at phase 0, where the zone frame flag is taken
+       from ``zone_tick_q``, which is reset, and ``zone_frame_q`` is loaded from it. The register is never read before
+       that load.
+   * - In ``lane_run``, the term ``!rst_n`` of the gate enable inverted, or bit 0 of the drain count stuck at 1
+     - Either change moves the lane's clock gate only in cycles in which the lane does not run (the drain count then
+       stays at 8 after a run and toggles before the first one, and the inverted term opens the gate out of reset and
+       closes it in reset). In such a cycle no lane register that an output uses changes. The slot state loads only
+       with ``run``, the window only with an active step, the pipeline carries no valid step, and the valid path and
+       the read enable are on the always-enabled clock. The term ``!rst_n`` opens the gate during reset for a
+       simulation that starts with every flop at zero, where the lane's reset never falls and its flops are cleared
+       only at a clock edge. In silicon, and in a simulation that starts from ones as the sign-off mutant runs do, the
+       clear acts without a clock.
    * - In ``reg_side``, the term ``!ack_seen`` stuck at 1 in the start of a forwarded request
      - The term keeps a new request back while the register side still sees the core's acknowledge of the last one.
        The host raises a new request only after ``reg_ack`` falls, at the second ``clk_reg`` edge after it drops

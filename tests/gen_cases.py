@@ -1030,8 +1030,9 @@ def run_realign(tl):
     """Realignments placed against line and lane boundaries. The first falls in the last frame before the take
     that stops every lane, so that the windows keep the zero samples of its frame while the lanes are stopped
     and, growing by one sample at every step at slope 0xFFFF, through the zone in which they start again. The
-    first three outputs of the line that loads them then carry those zeros. Two more end 42 and 41 frames
-    before a line start, which puts a line start on the partitions' first ready frame and on the frame before."""
+    first three outputs of the line that loads them then carry those zeros. Three more end 42, 41 and 34 frames
+    before a line start, which puts a line start on the partitions' first ready frame, on the frame before and
+    on the frame whose fill count differs from 42 in one bit."""
     lanes = tl.lane_mask
     # line A keeps its start delays at slope 0, line B's last zone grows them by 12 whole samples
     geometry = {0: [], 1: random_geometry(tl, (1, 40))}
@@ -1042,9 +1043,9 @@ def run_realign(tl):
              5: zone_word(0xFFFF)}
     for zone in range(6, 10):
         zones[zone] = random_zone(tl)
-    lines = [(0, 0, 3, lanes), (0, 3, 3, 0)] + [(1, 6 + 2 * (index % 2), 2, lanes) for index in range(7)]
+    lines = [(0, 0, 3, lanes), (0, 3, 3, 0)] + [(1, 6 + 2 * (index % 2), 2, lanes) for index in range(10)]
     # phases of the new frame in the old one; together with the frames run they set and clear every bit
-    phases = (10, 3, 8)
+    phases = (10, 3, 8, 6)
 
     power_up(tl)
     tl.program(geometry, zones, varied_skews(tl))
@@ -1083,12 +1084,14 @@ def run_realign(tl):
     move(3, 6, phases[1])
     # F: realignment at its frame 7, so that H starts one frame before the ready flag and I after it
     move(5, 7, phases[2])
+    # I: realignment at its frame 14, so that K starts on the partitions' 34th frame and L after the ready flag
+    move(8, 14, phases[3])
     plan.serve()
     tl.until(lambda: len(tl.line_starts) >= len(lines))
     tl.run(6 * FRAME)
     tl.finish()
     expect_lines(tl, lines)
-    first, second, third = realigned[0], realigned[3], realigned[5]
+    first, second, third, fourth = realigned[0], realigned[3], realigned[5], realigned[8]
 
     starts = tl.line_starts
     if starts[1] - 1 != first + FRAME + ZONE:
@@ -1097,12 +1100,15 @@ def run_realign(tl):
         raise ScenarioError('realign: lanes not stopped from the realignment to the load of line C')
     if len(windows) != tl.slots or any(windows):
         raise ScenarioError('realign: %d windows lost the zero of the realignment frame' % sum(map(bool, windows)))
-    if starts[5] - 1 - second != 42 * FRAME or starts[7] - 1 - third != 41 * FRAME:
-        raise ScenarioError('realign: the later realignments are not 42 and 41 frames before a line start')
+    if (starts[5] - 1 - second != 42 * FRAME or starts[7] - 1 - third != 41 * FRAME
+            or starts[10] - 1 - fourth != 34 * FRAME):
+        raise ScenarioError('realign: the later realignments are not 42, 41 and 34 frames before a line start')
     if not silent(second + 13, starts[5] + FRAME) or not loaded(starts[5]):
         raise ScenarioError('realign: line F does not start the outputs on the 42nd frame')
     if not silent(third + 13, starts[8] + FRAME) or not loaded(starts[8]):
         raise ScenarioError('realign: line H starts the outputs one frame early, or line I does not')
+    if not silent(fourth + 13, starts[11] + FRAME) or not loaded(starts[11]):
+        raise ScenarioError('realign: line K starts the outputs on the 34th frame, or line L does not')
 
 
 def run_resets(tl):
@@ -1202,7 +1208,36 @@ def run_resets(tl):
             tl.table_check(GEOMETRY, word)
             tl.write_hold = stored & FULL
             tl.read(ID)
+
+    # one marker two cycles after a core reset ends, then none for a line and a half. The top takes it,
+    # while the partitions are still in reset, so that they count phase 0 from their own first cycle,
+    # one cycle off the top's, and never take a zone tick. Their outputs stay low through the prologue
+    # and two lines, until the markers return and realign them
+    tl.wait_free()
+    tl.source = tl.random_source
+    tl.until(lambda: tl.link_phase == (-CORE_RESET_CYCLES - 2) % FRAME)
+    tl.marker_override[tl.cycle + CORE_RESET_CYCLES + 2] = True
+    tl.reset('core')
+    tl.write(NEXT_LANES, tl.lane_mask)
+    tl.write(COMMIT, 1)
+    tl.write(CTRL, 1)
+    before = len(tl.line_starts)
+    tl.until(lambda: len(tl.line_starts) >= before + 2 and tl.cycle >= tl.line_starts[-1] + ZONE,
+             limit=100 * FRAME, what='lines without markers')
+    resumed = tl.until(lambda: tl.link_phase == 0)
+    tl.markers = True
+    tl.until(lambda: tl.line_starts[-1] >= resumed + 42 * FRAME, limit=100 * FRAME, what='a line after the markers')
+    tl.run(ZONE)
+    tl.write(CTRL, 0)
+    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
     tl.finish()
+    back = next((cycle for cycle in range(tl.release, tl.cycle) if any(tl.history[cycle][0])), None)
+    ready = [start for start in tl.line_starts if start >= resumed + 42 * FRAME]
+    if tl.line_starts[before] > resumed or back is None or back != ready[0] + 12:
+        raise ScenarioError('resets: outputs after the lone marker do not return with the first line after '
+                            'the partitions are ready again')
+    if not all(all(tl.history[cycle][0]) for cycle in range(back, back + ZONE)):
+        raise ScenarioError('resets: not every output is valid from cycle %d' % back)
 
 
 def run_regport(tl):
@@ -1469,7 +1504,9 @@ def run_size3(tl):
 
 def run_restart(tl):
     """Lane 7 is off in the line that ends with a stop; a new enable with every lane must not let its
-    outputs rise before line 0, although the stop line sent it loads."""
+    outputs rise before line 0, although the stop line sent it loads. Eleven more stops are cut by a realignment
+    inside the stop line's zone frame, at each phase but 0, so that only the slots before the cut take their
+    loads there."""
     low = geometry_word(0, 3, 4, 5) & FULL
     geometry = {0: random_geometry(tl, (1, 30), shared_low=low)}
     zones = {zone: random_zone(tl) for zone in range(4)}
@@ -1499,11 +1536,46 @@ def run_restart(tl):
     tl.until(lambda: len(tl.line_starts) >= 4, limit=60 * FRAME)
     line0 = tl.line_starts[3]
     tl.run(3 * FRAME)
-    tl.finish()
     first = [next((c for c in range(restart, tl.cycle) if tl.history[c][0][lane]), None) for lane in range(tl.lanes)]
     if None in first or len(set(first)) != 1 or first[0] < line0:
         raise ScenarioError('restart: outputs after the new enable do not all rise with line 0 (%s, line 0 at %d)'
                             % (first, line0))
+
+    # eleven more stops, each cut by a realignment that the link's frame move puts at one of the phases 1 to
+    # 11 of the stop line's zone frame. The slots from that phase on keep the stop line's loads while the
+    # generator is idle, and the prologue of the next start loads them with the enable, before the other
+    # slots of their lane
+    for cut in range(1, FRAME):
+        tl.write(CTRL, 0)
+        tl.run(LAND + SPREAD + 1)
+        takes = len(tl.takes)
+        tl.until(lambda: len(tl.takes) > takes, what='stopping take')
+        stop = tl.takes[-1] + ZONE
+        tl.link_moves[stop - 1 - 2 * FRAME] = FRAME - cut
+        tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
+        tl.run(4 * FRAME)
+        if tl.line_starts[-1] != stop:
+            raise ScenarioError('restart: the stop line does not start at cycle %d' % stop)
+        # the model's load flags are read only to check that the run does what it means to
+        kept = [[tl.model._lane_state[lane].load[SLOT_OF_PHASE[phase]] for phase in range(FRAME)]
+                for lane in range(tl.lanes)]
+        if kept != [[phase >= cut for phase in range(FRAME)]] * tl.lanes:
+            raise ScenarioError('restart: the realignment does not leave the loads of phases %d and up' % cut)
+        tl.write(CTRL, 1)
+        tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
+        prologue = tl.takes[-1]
+        starts = len(tl.line_starts)
+        tl.until(lambda: len(tl.line_starts) > starts, limit=30 * FRAME, what='line 0')
+        line0 = tl.line_starts[-1]
+        tl.run(ZONE + 2 * FRAME)
+        for cycle in range(stop + 12, line0 + 12):
+            wanted = cycle >= prologue + 12 and (cycle - prologue - 12) % FRAME >= cut
+            if any(bool(valid) != wanted for valid in tl.history[cycle][0]):
+                raise ScenarioError('restart: outputs at cycle %d are not those of the slots that kept their loads'
+                                    % cycle)
+        if not all(all(tl.history[cycle][0]) for cycle in range(line0 + 12, line0 + 12 + ZONE)):
+            raise ScenarioError('restart: not every output is valid from line 0 at %d' % line0)
+    tl.finish()
 
 
 RUNS = {
