@@ -108,7 +108,7 @@ Taking a marker, the first or a realigning one, is a realignment. The frame coun
 
 * The realignment frame, the 12 cycles from the cycle that gets phase 0, issues no ring read. A read that is not issued
   gives the window a zero sample.
-* Every slot's output enable (``slot_en``, below) is cleared.
+* Every slot's output enable (``slot_en``, below) and load flag are cleared.
 * The ring fill count restarts at 0. It counts frames up to 42, and the partition is ready when it reaches 42. The ring then
   holds only samples written under the current phase.
 

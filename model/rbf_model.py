@@ -416,6 +416,7 @@ class RbfModel:
             self._realign_frame = True
             for lane in lanes:
                 lane.enabled = [False] * SLOTS_PER_LANE
+                lane.load = [False] * SLOTS_PER_LANE
         elif phase == 0:
             self._realign_frame = False
         realign_frame = self._realign_frame

@@ -143,6 +143,9 @@ module slot_step
         if (!run && zone_frame && phase == 4'(i)) begin
           load_q[i] <= 1'b0;
         end
+        if (realign) begin
+          load_q[i] <= 1'b0;
+        end
         if (update.valid && update_phase == 4'(i)) begin
           next_q[i].slope <= update.slope;
           load_q[i] <= update.load;

@@ -1506,7 +1506,7 @@ def run_restart(tl):
     """Lane 7 is off in the line that ends with a stop; a new enable with every lane must not let its
     outputs rise before line 0, although the stop line sent it loads. Eleven more stops are cut by a realignment
     inside the stop line's zone frame, at each phase but 0, so that only the slots before the cut take their
-    loads there."""
+    loads there and the realignment drops the others' loads."""
     low = geometry_word(0, 3, 4, 5) & FULL
     geometry = {0: random_geometry(tl, (1, 30), shared_low=low)}
     zones = {zone: random_zone(tl) for zone in range(4)}
@@ -1542,9 +1542,8 @@ def run_restart(tl):
                             % (first, line0))
 
     # eleven more stops, each cut by a realignment that the link's frame move puts at one of the phases 1 to
-    # 11 of the stop line's zone frame. The slots from that phase on keep the stop line's loads while the
-    # generator is idle, and the prologue of the next start loads them with the enable, before the other
-    # slots of their lane
+    # 11 of the stop line's zone frame. The slots from that phase on have not taken the stop line's loads, and
+    # the realignment drops them, so no output may rise before line 0 of the next start
     for cut in range(1, FRAME):
         tl.write(CTRL, 0)
         tl.run(LAND + SPREAD + 1)
@@ -1559,8 +1558,8 @@ def run_restart(tl):
         # the model's load flags are read only to check that the run does what it means to
         kept = [[tl.model._lane_state[lane].load[SLOT_OF_PHASE[phase]] for phase in range(FRAME)]
                 for lane in range(tl.lanes)]
-        if kept != [[phase >= cut for phase in range(FRAME)]] * tl.lanes:
-            raise ScenarioError('restart: the realignment does not leave the loads of phases %d and up' % cut)
+        if any(any(loads) for loads in kept):
+            raise ScenarioError('restart: loads are left after the realignment at phase %d' % cut)
         tl.write(CTRL, 1)
         tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
         prologue = tl.takes[-1]
@@ -1569,10 +1568,9 @@ def run_restart(tl):
         line0 = tl.line_starts[-1]
         tl.run(ZONE + 2 * FRAME)
         for cycle in range(stop + 12, line0 + 12):
-            wanted = cycle >= prologue + 12 and (cycle - prologue - 12) % FRAME >= cut
-            if any(bool(valid) != wanted for valid in tl.history[cycle][0]):
-                raise ScenarioError('restart: outputs at cycle %d are not those of the slots that kept their loads'
-                                    % cycle)
+            if any(tl.history[cycle][0]):
+                raise ScenarioError('restart: an output is valid at cycle %d, before line 0 (prologue at %d)'
+                                    % (cycle, prologue))
         if not all(all(tl.history[cycle][0]) for cycle in range(line0 + 12, line0 + 12 + ZONE)):
             raise ScenarioError('restart: not every output is valid from line 0 at %d' % line0)
     tl.finish()
