@@ -32,3 +32,17 @@ The changes after the first synthesis, each with its reason:
 
 The outlines are frozen with the RTL as goals in ``signoff/rbf_lanes.toml`` (1169.76 by 1168.02 um) and
 ``signoff/rbf_top.toml`` (2529.12 by 2661.12 um). CI runs coverage and both levels' mutants from here on.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``539b19b``
+     - A realignment also clears every slot's load flag
+     - failing test: in the ``restart`` run, a realignment inside the zone frame of the stop line left the slots after
+       the cut holding that line's loads, and the next start raised their outputs a zone before line 0
