@@ -86,8 +86,8 @@ Reset pulses are at the minimum lengths of the plan, 19 core cycles (158 ns) for
 reset, except for the one marker of the ``resets`` run that is placed there on purpose. Where the script can check a run
 without the model it does so, and it fails when the model disagrees. These checks are the impulse latency of
 12 d + 3 k + 13 cycles, the fourth and fifth outputs after every load against a linear ramp, the lane on and off timing,
-the silent outputs after a realignment and after a lone marker at a reset, and the outputs of the slots that keep a load
-through a stop.
+the silent outputs after a realignment and after a lone marker at a reset, and the outputs that stay low after a stop
+until line 0 of the next start.
 
 Runs
 ----
@@ -134,9 +134,11 @@ Runs
      - Lane 7 off in the line that ends with a stop, so that the stop line's loads reach it while it does not run. The
        frame moves while idle, and a new enable with every lane must raise all lanes' outputs together with line 0.
        Eleven more stops are each cut by a realignment in the stop line's zone frame, at each phase from 1 to 11.
-       The slots from that phase on keep the stop line's loads while the generator is idle and take them in the
-       prologue of the next start, so that they give valid outputs from the prologue and the other slots of their
-       lane from line 0.
+       The slots before the cut load there, the realignment drops the loads of the others, and no output may rise
+       before line 0 of the next start. In the last stop a realignment at phase 6 of the stopping take's frame
+       stops every lane before the stop line's loads arrive, so only the zone frame of the stop, which no lane
+       runs, drops them. The new enable lands within the 42-frame count, and the prologue starts on the
+       partitions' first ready frame, where a kept load would raise the outputs a zone early.
      - R3 (start after a disable), R10, S1
    * - ``resets``
      - A core reset while a table write waits for the generator, a register reset with the host idle after a
@@ -190,14 +192,24 @@ these reasons, and each was run against every run to confirm it.
        100 + ``p`` of the next zone (realignments in every third frame shorten a zone to no less than 100 cycles).
        The slot's own update thus overwrites the flag two cycles later and before its next swap, and a reset clears
        both.
-   * - In ``slot_step``, the condition ``run && load && phase == i`` of the output enable of the slot at phase 11
-       stuck at 1
-     - The slot's enable then takes the enable of every load in its lane. That changes an output only where some
-       slots of a lane load in a zone frame in which the others do not. Every slot of a lane loads in the same zone
-       frame with one enable request and one ready flag, except where a realignment cuts the stop line's zone frame.
-       The slots from the cut on then keep their loads until the next prologue, as in the ``restart`` run, which shows
-       this change for the slots at phases 0 to 10. The slot at phase 11 is always among those that keep their loads,
-       so it takes its own load in the same frame and with the same value.
+   * - In ``slot_step``, the output enable of a slot written outside its own load: ``phase == i`` stuck at 1 in
+       the condition of the write, so that the slot takes the enable of every load in its lane, or the whole
+       condition ``run && load && phase == i`` stuck at 1, so that it takes the current slot's enable in every
+       cycle but a realignment. Also ``expected[10]`` stuck at 1 in the select of the current slot's enable, so
+       that the slots at phases 0 to 9 read the enable of the slot at phase 10.
+     - Each change shows only where two slots of one lane hold different output enables. A slot's enable changes
+       at its own load, to the lane's enable request anded with the ready flag, and both change only at a frame
+       start, except that a realignment drops the ready flag and clears every enable. The updates of one zone
+       write the load flags of all slots of a lane alike, so every slot of a running lane loads in one zone frame
+       and to one value. The flags of a lane differ only where a realignment falls between its updates. The next
+       zone frame then takes or drops them, and ready stays low for 42 frames after the realignment, so every load
+       until then writes a clear enable. A stop cut by a realignment leaves no slot with a load, because the
+       realignment clears the load flags too (design plan, Frame flywheel), so the slots after the cut can no longer
+       load in the prologue while the others load with line 0.
+       Inside the frame in which a lane loads, a slot that has not yet stepped may hold the old enable, but a slot
+       reads its enable only at its own step, which is then its load, and the run decision reads the enables only
+       at the next frame start. While a lane does not run, its enable request and every enable are clear, so a
+       copied enable, and the enable of a load flag that a zone frame drops, is clear as well.
    * - In ``rbf_lanes``, ``upd_slot_q`` without its reset
      - The slot number is read only together with ``upd_valid_q``, which is reset, and both registers load from their
        ports in every cycle after a reset. The slot number is thus never read before it has been loaded.

@@ -1506,7 +1506,9 @@ def run_restart(tl):
     """Lane 7 is off in the line that ends with a stop; a new enable with every lane must not let its
     outputs rise before line 0, although the stop line sent it loads. Eleven more stops are cut by a realignment
     inside the stop line's zone frame, at each phase but 0, so that only the slots before the cut take their
-    loads there and the realignment drops the others' loads."""
+    loads there and the realignment drops the others' loads. In the last stop the realignment falls in the
+    frame of the stopping take, before the stop line's loads arrive, so that no lane runs when they do and only
+    the zone frame of the stop, which no lane runs, drops them."""
     low = geometry_word(0, 3, 4, 5) & FULL
     geometry = {0: random_geometry(tl, (1, 30), shared_low=low)}
     zones = {zone: random_zone(tl) for zone in range(4)}
@@ -1541,6 +1543,27 @@ def run_restart(tl):
         raise ScenarioError('restart: outputs after the new enable do not all rise with line 0 (%s, line 0 at %d)'
                             % (first, line0))
 
+    def restart_from(stop):
+        """Enables the generator again after a stop and checks that the outputs stay low until line 0."""
+        tl.write(CTRL, 1)
+        tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
+        prologue = tl.takes[-1]
+        # the model's ready flag is read only to check that the run does what it means to
+        tl.until(lambda: tl.model._zone_frame, what='prologue zone frame')
+        if tl.model._lane_counter.aligned_frames < 42:
+            raise ScenarioError('restart: the partitions are not ready in the prologue at %d' % prologue)
+        starts = len(tl.line_starts)
+        tl.until(lambda: len(tl.line_starts) > starts, limit=30 * FRAME, what='line 0')
+        line0 = tl.line_starts[-1]
+        tl.run(ZONE + 2 * FRAME)
+        for cycle in range(stop + 12, line0 + 12):
+            if any(tl.history[cycle][0]):
+                raise ScenarioError('restart: an output is valid at cycle %d, before line 0 (prologue at %d)'
+                                    % (cycle, prologue))
+        if not all(all(tl.history[cycle][0]) for cycle in range(line0 + 12, line0 + 12 + ZONE)):
+            raise ScenarioError('restart: not every output is valid from line 0 at %d' % line0)
+        return prologue
+
     # eleven more stops, each cut by a realignment that the link's frame move puts at one of the phases 1 to
     # 11 of the stop line's zone frame. The slots from that phase on have not taken the stop line's loads, and
     # the realignment drops them, so no output may rise before line 0 of the next start
@@ -1560,19 +1583,33 @@ def run_restart(tl):
                 for lane in range(tl.lanes)]
         if any(any(loads) for loads in kept):
             raise ScenarioError('restart: loads are left after the realignment at phase %d' % cut)
-        tl.write(CTRL, 1)
-        tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
-        prologue = tl.takes[-1]
-        starts = len(tl.line_starts)
-        tl.until(lambda: len(tl.line_starts) > starts, limit=30 * FRAME, what='line 0')
-        line0 = tl.line_starts[-1]
-        tl.run(ZONE + 2 * FRAME)
-        for cycle in range(stop + 12, line0 + 12):
-            if any(tl.history[cycle][0]):
-                raise ScenarioError('restart: an output is valid at cycle %d, before line 0 (prologue at %d)'
-                                    % (cycle, prologue))
-        if not all(all(tl.history[cycle][0]) for cycle in range(line0 + 12, line0 + 12 + ZONE)):
-            raise ScenarioError('restart: not every output is valid from line 0 at %d' % line0)
+        restart_from(stop)
+
+    # in the last stop the realignment falls at phase 6 of the stopping take's frame, after the lanes have
+    # taken their enable requests low, and clears every slot_en, so no lane runs from there. The stop line's
+    # loads all arrive after it, and only the stop's zone frame drops them before a prologue that is ready
+    tl.after_take(len(tl.takes) + 1)
+    tl.write(CTRL, 0)
+    starts = len(tl.line_starts)
+    tl.until(lambda: len(tl.line_starts) > starts, what='line before the stop')
+    take = tl.line_starts[-1] + ZONE
+    tl.link_moves[take - 1 - 2 * FRAME] = FRAME - 6
+    realigned = take + 5
+    tl.run(take + 1 - tl.cycle)
+    stop = tl.next_tick()
+    if tl.takes[-1] != take or tl.line_starts[-1] != stop:
+        raise ScenarioError('restart: the stopping take is not at cycle %d' % take)
+    # the model's lane state is read only to check that the run does what it means to
+    lanes = tl.model._lane_state
+    if any(lane.running or not all(lane.load) for lane in lanes):
+        raise ScenarioError('restart: a lane runs, or lacks a load, at the stop after the realignment')
+    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
+    tl.run(4 * FRAME)
+    if any(any(lane.load) for lane in lanes):
+        raise ScenarioError('restart: loads are left after a stop that no lane runs')
+    prologue = restart_from(stop)
+    if prologue - 1 - realigned != 42 * FRAME:
+        raise ScenarioError('restart: the prologue is not on the 42nd frame after the realignment')
     tl.finish()
 
 
