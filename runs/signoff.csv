@@ -12,7 +12,7 @@ rbf_lanes,exceptions,8
 rbf_lanes,hold_slack_ns,0.056023
 rbf_lanes,max_delays_ns,24
 rbf_lanes,period_ns,8.333
-rbf_lanes,power_mw,17.6809
+rbf_lanes,power_mw,18.2359
 rbf_lanes,setup_slack_ns,1.00055
 rbf_lanes,synth_cells,31201
 rbf_lanes,timed_endpoints,24155
