@@ -173,3 +173,19 @@ area-check:
 clock-slew:
 	@! grep -n -e "-clock_path" constraints/*.sdc || { echo "clock-slew: FAIL the constraints limit clock-path slew, which no check measures"; exit 1; }
 	@echo "clock-slew: no clock-path slew limit in the constraints"
+
+# hand-off views for chip integration, from the last layout and sign-off
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top
+	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \
+	    $(BUILD)/rbf_lanes/abstract_slow.lib $(BUILD)/rbf_lanes/abstract_typ.lib $(BUILD)/rbf_lanes/abstract_fast.lib \
+	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef constraints/rbf_lanes.func.sdc constraints/rbf_lanes.shift.sdc \
+	    $(HANDOFF)/rbf_lanes/
+	cp $(BUILD)/rbf_top/final.gds $(BUILD)/rbf_top/final.v $(SIGNOFF_OUT)/rbf_top/parasitics/*.spef \
+	    constraints/rbf_top.func.sdc constraints/rbf_top.shift.sdc build/checks/flat/clock_slow.rpt \
+	    build/checks/flat/clock_fast.rpt $(HANDOFF)/rbf_top/
+	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge south > $(HANDOFF)/rbf_top/pins_south.csv
+	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge north > $(HANDOFF)/rbf_top/pins_north.csv
+	@ls -l $(HANDOFF)/*
