@@ -30,7 +30,7 @@ rbf_top,exceptions,20
 rbf_top,hold_slack_ns,0.0297
 rbf_top,max_delays_ns,32
 rbf_top,period_ns,8.333
-rbf_top,power_mw,80.7102
+rbf_top,power_mw,82.8461
 rbf_top,setup_slack_ns,0.77839
 rbf_top,synth_cells,6611
 rbf_top,timed_endpoints,8028
