@@ -53,3 +53,21 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 (676 tracks over the reduced capacity)
      - 0
      - 160,690
+   * - ``signoff_clean``
+     - ``rbf_lanes``
+     - GDS, SIGNOFF PASS
+     - +1.001
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 555,598
+   * - ``signoff_clean``
+     - ``rbf_top``
+     - GDS, SIGNOFF PASS
+     - +0.904
+     - 0
+     - +0.054
+     - 0 over the real capacity (some over the reduced one, as in ``route_first``)
+     - 0
+     - 160,282
