@@ -136,6 +136,38 @@ $(BUILD)/%/abstract.lef: $(BUILD)/%/final.odb $(BUILD)/%/views.sdc flow/abstract
 $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
 	@test -f $@
 
+# hand-off views of the top from its routed layout and sign-off parasitics: the abstract, and a timing
+# model for each mode and corner, each in a session of its own
+HANDOFF_SESSION = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
+$(HANDOFF)/rbf_top/abstract_%.lib: flow/abstract_top.tcl
+	grep -v set_driving_cell constraints/rbf_top.$(word 1,$(subst _, ,$*)).sdc > $(HANDOFF_LOGS)/rbf_top/views_$*.sdc
+	LEVEL=rbf_top BUILD_DIR=$(BUILD)/rbf_top BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
+	    THREADS=$(CHECK_THREADS) CORNER=$(word 2,$(subst _, ,$*)) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	    VIEW_SDC=$(HANDOFF_LOGS)/rbf_top/views_$*.sdc VIEW_SPEF=$(call handoff_spef,rbf_top,$(word 2,$(subst _, ,$*))) \
+	    VIEW_DIR=$(@D) $(if $(filter func_slow,$*),VIEW_LEF=$(@D)/abstract.lef) \
+	    $(HANDOFF_SESSION) flow/abstract_top.tcl > $(HANDOFF_LOGS)/rbf_top/abstract_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/rbf_top/abstract_$*.log; exit 1; }
+$(HANDOFF)/rbf_top/abstract.lef: $(HANDOFF)/rbf_top/abstract_func_slow.lib
+	@test -f $@
+
+# standalone constraints of each level, mode and corner, with the mean-arrival references resolved on
+# the routed layout
+$(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
+	SDC_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" SDC_DB=$(BUILD)/$(*D)/final.odb \
+	    SDC_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
+	    SDC_SOURCE=constraints/$(*D).$(call name_part,2,$*).sdc SDC_SIGNOFF=$(SIGNOFF_SDC) \
+	    SDC_CORNER=$(call name_part,3,$*) SDC_OUT=$@ $(HANDOFF_SESSION) scripts/standalone_sdc.tcl \
+	    > $(HANDOFF_LOGS)/$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$*.log; exit 1; }
+	@grep "^standalone_sdc:" $(HANDOFF_LOGS)/$*.log
+
+# port timing of one lane on the flat layout and on the top's timing model
+$(HANDOFF_LOGS)/rbf_top/lane_flat_%.tsv: scripts/lane_timing.tcl scripts/flat_design.tcl
+	$(call flat_env,func,$*) LANE_DESIGN=flat LANE=$(MODEL_CHECK_LANE) LANE_FIGURES=$@ LANE_WORK=$(@D) \
+	    $(HANDOFF_SESSION) scripts/lane_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+$(HANDOFF_LOGS)/rbf_top/lane_model_%.tsv: $(HANDOFF)/rbf_top/abstract_func_%.lib scripts/lane_timing.tcl
+	$(call flat_env,func,$*) LANE_DESIGN=model LANE_MODEL=$< LANE=$(MODEL_CHECK_LANE) LANE_FIGURES=$@ LANE_WORK=$(@D) \
+	    $(HANDOFF_SESSION) scripts/lane_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
 # equivalence of the partition's global-placement netlist with its RTL; the scan outputs are taken off
 # both sides, since the RTL ties them low and the netlist drives them from the chains
 EQ_DIR := $(BUILD)/eq/rbf_lanes
@@ -181,6 +213,12 @@ flat-timing-%:
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
 	    -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$*.log 2>&1; status=$$?; \
 	    grep -E "^(flat_design|flat_timing|Error)" $(FLAT_DIR)/timing_$*.log || tail -5 $(FLAT_DIR)/timing_$*.log; \
+	    exit $$status
+boundary-report-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
+	    -threads $(CHECK_THREADS) scripts/boundary_report.tcl > $(FLAT_DIR)/boundary_$*.log 2>&1; status=$$?; \
+	    grep -E "^(boundary_report|flat_design|Error)" $(FLAT_DIR)/boundary_$*.log || tail -5 $(FLAT_DIR)/boundary_$*.log; \
 	    exit $$status
 clock-report-%:
 	@mkdir -p $(FLAT_DIR)
