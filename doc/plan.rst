@@ -446,25 +446,124 @@ Partition
 The partition's core is near-square and sized for 52% of cells (at scan flop size) and macros, which gives a die of
 1169.76 um by 1168.02 um. Lane 0 fills the south half and lane 1 the north half. Each ring is flush with the outer edge
 (lane 0's mirrored about the horizontal axis, lane 1's as drawn), so that both rings' pins face the middle, and the read
-data registers are placed beside those pins. The ports sit at the middle of the spine-facing (east) edge. Signals route
-on Metal1 to Metal5.
+data registers are placed beside those pins. Signals route on Metal1 to Metal5.
+
+The ports stand in three groups, placed for the top's spine (see Top below).
+
+.. list-table:: Partition pin groups
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Place
+   * - Data
+     - ``lane_in_data``, ``lane_in_valid``, ``lane_out_data``, ``lane_out_valid``, ``cfg_lane_en``, ``frame_in``,
+       ``zone_tick``
+     - 64
+     - south edge, Metal2 at a 1.44 um step, from 15.12 um west of the east corner
+   * - Clock and test
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - 4
+     - middle of the east edge, Metal3 at a 1.68 um step
+   * - Control
+     - ``upd_*``, ``cfg_skew``, ``scan_in``, ``scan_out``
+     - 67
+     - north end of the east edge, Metal3 at a 1.68 um step, ending 15.12 um below the north corner
 
 Top
 ~~~
 
 The four partitions stand in two columns, ``u_lanes0`` south-west and ``u_lanes1`` north-west as drawn, ``u_lanes2``
-north-east and ``u_lanes3`` south-east mirrored about the vertical axis, so that all their pins face the spine. The plain
-channel between the two partitions of a column is 22.68 um. The spine between the columns is 180 um wide. At 120 um
-the trial global route put 2,413 spine edges over the reduced capacity. The south band (60.48 um) holds the I/O
-registers under the partitions and the spine, and the north band holds the two tables flush with the north edge, their
-pins facing south, with the generator and the register port below them. The die is 2529 um by 2661 um.
+north-east and ``u_lanes3`` south-east mirrored about the vertical axis, so that all their east edges face the spine
+and their data pins lie at the spine's side of their south edges. The plain channel between the two partitions of a
+column is 22.68 um.
 
-The top owns the die less the partitions and the plain channels, 1,167,425 um2. Its cells and tables fill 37.5% of that
-at the start, against the 52% that the requirements set. The partitions fix the die's width and the tables fix the north
-band's height (at least 234 um for a 191 um macro with its halo), and with 6,617 cells instead of 12,000 the bands and the
-spine cannot be filled to 52%. Reaching it needs a change of the architecture (the tables turned into the spine, with
-the bands cut to the I/O registers and the register port), which needs its own review. Until then the figure stands as
-an open item of the floorplan check.
+.. list-table:: Top floorplan
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - South band
+     - 37.80 um (10 rows)
+     - sample input and output registers, each lane's below its pins, and the frame register
+   * - Spine
+     - 81.12 um
+     - the wires between the bands and the partitions, their repeaters, the clock trunk, and beside the north
+       partitions part of the generator's logic
+   * - North band
+     - 234.36 um (62 rows)
+     - the two tables in the west and east corners, flush with the north and outer edges, pins facing south over their
+       10 um halo and 8 rows (30.24 um), and between them the generator and the register port above the spine
+   * - Core
+     - 2420.64 um by 2630.88 um
+     - 
+   * - Die
+     - 2430.24 um by 2638.44 um, 6.412 mm2
+     - core margins of 4.80 um east and west and 3.78 um north and south
+
+The top owns the core less the partitions and the plain channels, 850,141 um2. Its cells at scan flop size
+(138,012 um2) and the tables (300,205 um2) fill 51.5% of that at the start. The sizes follow from that figure. The
+partitions fix the columns (2339.52 um by 2358.72 um with the channel), the tables fix the north band at their height,
+one halo and the rows that carry their pins' wires (231.58 um), and the south band holds one row of registers per
+port with room for the output selection. The spine takes the rest of the owned area at 52%, which gives 81.12 um on
+the site grid. Rounding the north band up to whole rows (234.36 um) then leaves 51.5%. Utilization is counted over the
+core. The die adds the margin ring of 43,629 um2, which puts it at 6.412 mm2, inside the 6.33 to 6.44 mm2 that the
+limits allow.
+
+The south edge carries the 243 sample and clock pins on Metal2 at a 9.60 um step, centred, in the link block's order:
+lane by lane from lane 0 at the west end, each lane's 12 input bits and its input valid followed by its 16 output
+bits and its output valid, with ``in_frame``, ``clk_core`` and ``rst_core_n`` between lanes 3 and 4. The north edge
+carries the register port, ``clk_reg``, ``rst_reg_n``, the scan ports, ``scan_en`` and ``test_mode`` (107 pins) on
+Metal2 at a 3.84 um step, centred. The integration notes list both edges pin by pin.
+
+The generator sits between the tables because each table's 64 data, 64 write data and 9 address pins spread over the
+full 784 um of its south edge. With the tables in the corners their wires run inwards under them, and the middle of
+the band, above the spine's mouth, is left whole for the generator's 700 registers and their logic. Beside or between
+the tables in the middle the generator would have had only the spine to sit in.
+
+Spine
+~~~~~
+
+The partitions are blocked on Metal1 to Metal5, so every wire between a band and a partition, or between the bands,
+runs up the spine on Metal2 and Metal4. The pin groups set what each section of the spine carries. A south partition's
+data go straight down into the south band and a north partition's controls straight up into the north band, so each
+section carries only what passes the partitions beside it.
+
+.. list-table:: Nets that pass each section of the spine
+   :header-rows: 1
+
+   * - Section
+     - Nets
+     - Count
+   * - Beside the south partitions
+     - the north partitions' data (62 each), ``frame_in``, ``zone_tick``
+     - 126
+   * - At the channel
+     - the above, and the south partitions' controls (23 each and the shared update bus of 44)
+     - 216
+   * - Beside the north partitions
+     - the south partitions' controls
+     - 90
+   * - North band edge
+     - every partition's controls
+     - 136
+
+The update bus (``upd_slot``, ``upd_load``, ``upd_delay``, ``upd_slope``) is one set of nets to all four partitions with
+one ``upd_valid`` each, so it passes each section once. The shared reset and test nets add three. The clock trunk
+runs up the spine beside the south partitions to the split, midway between the partitions' clock pins at the channel,
+and the branches to the south partitions and the south band come back down beside it, so that section carries up to
+three clock nets. The stacked vias from the repeaters'
+rails up to the TopMetal1 straps (a pair every 75.6 um) take a few more tracks on Metal2 and Metal4. The global route
+counts all of these.
+
+At 81.12 um the spine has 169 tracks on each of Metal2 and Metal4. The global route keeps 30% of Metal1 and Metal2 for
+pin access in the rows and 15% of Metal3 to Metal5. On those terms the spine has 261 tracks, so the channel section is
+at 83%. With the pins in the middle of the east edge, as first planned, the section beside the south partitions would
+have carried both columns' data (252 nets, 97%), and with the top's logic free to spread along the spine the global
+route overflowed by 9,900 to 12,800 tracks (runs record ``floorplan_top``). The spine beside the south partitions and at
+the channel therefore has a soft placement blockage, so that only repeaters enter it.
 
 Power grid
 ~~~~~~~~~~
@@ -498,8 +597,7 @@ decode on the top's side. In ``func`` it has the core period less the setup
 uncertainty, 8.333 - 0.25 = 8.083 ns, and the budget shares this time between the two levels. Both levels count
 their share from the mean clock arrival at their own registers, as the constraints do with ``at_mean_arrival``.
 
-The partition's share is the same in all four placements. Its pins sit at the middle of the spine-facing edge and
-its port registers are placed beside them, and R0 and MY mirror the block about an upright axis, which changes no
+The partition's share is the same in all four placements. Its port registers are placed beside its pins, and R0 and MY mirror the block about an upright axis, which changes no
 distance inside it. Everything that differs between the placements falls on the top's side. The north partitions
 lie a partition height (1.2 mm) further from the south band than the south ones, the south partitions lie as far
 from the generator in the north band, and lanes at the west and east ends of the south edge are up to half the die
@@ -633,7 +731,9 @@ must outlast the longest access that the core may have copied (97 cycles of tabl
 that the core is idle with its acknowledge low when the register side leaves reset.
 
 While ``test_mode`` is high every synchronizer, at the top and in the partitions, is bypassed, so the reset pins follow
-the reset ports and a scan shift never clears a flop.
+the reset ports and a scan shift never clears a flop. This includes the register stage that drives the partitions'
+``rst_core_n`` from the top's core reset: a multiplexer behind it passes the ``rst_core_n`` port while ``test_mode`` is
+high, so a value shifted through that register never reaches a partition.
 
 Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] scenes.tcl]
 source $::env(RC_SETTINGS)
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # a buffer of its own at every port that switches, placed beside its pin and kept by later repairs
 set_opt_config -keep_port_buffers 1

@@ -58,7 +58,7 @@ if {![llength $partitions]} {
     }]
     set table_height [microns [[[lindex $tables 0] getMaster] getHeight]]
     set table_width [microns [[[lindex $tables 0] getMaster] getWidth]]
-    set north_least [expr {$table_height + $macro_halo + 8 * $row_height}]
+    set north_least [expr {$table_height + $macro_halo + $table_rows * $row_height}]
     set columns_height [expr {2 * $partition_height + $partition_channel}]
     set channels_area [expr {2 * $partition_width * $partition_channel}]
     set partitions_area [expr {4 * $partition_width * $partition_height}]
@@ -116,41 +116,59 @@ if {![llength $partitions]} {
         $inst setPlacementStatus FIRM
     }
 
-    # pins at the middle of the east edge: lane 0 to the south, shared ports in the middle, lane 1 to the north
+    # Pins in three groups. The sample and output data sit on the south edge at the east corner: in a
+    # south partition they go straight down into the south band, and in a north partition into the plain
+    # channel and from there down the spine. The updates, skews and scan sit at the north end of the east
+    # edge, so that a north partition's come straight from the north band. The spine beside a partition
+    # then carries only what passes it. Clock, reset and test pins sit at the middle of the east edge.
+    set data_pins {}
     foreach bit {0 1} {
-        set lane_pins {}
         for {set i 0} {$i < 12} {incr i} {
-            lappend lane_pins "lane_in_data\[[expr {12 * $bit + $i}]\]"
+            lappend data_pins "lane_in_data\[[expr {12 * $bit + $i}]\]"
         }
-        lappend lane_pins "lane_in_valid\[$bit\]"
+        lappend data_pins "lane_in_valid\[$bit\]"
         for {set i 0} {$i < 16} {incr i} {
-            lappend lane_pins "lane_out_data\[[expr {16 * $bit + $i}]\]"
+            lappend data_pins "lane_out_data\[[expr {16 * $bit + $i}]\]"
         }
-        lappend lane_pins "lane_out_valid\[$bit\]" "cfg_lane_en\[$bit\]"
-        for {set i 0} {$i < 9} {incr i} {
-            lappend lane_pins "cfg_skew\[[expr {9 * $bit + $i}]\]"
-        }
-        lappend lane_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
-        dict set lane_group $bit $lane_pins
+        lappend data_pins "lane_out_valid\[$bit\]" "cfg_lane_en\[$bit\]"
     }
-    set shared_pins {frame_in zone_tick upd_valid upd_load}
+    lappend data_pins frame_in zone_tick
+
+    set middle_pins {clk_core rst_core_n scan_en test_mode}
+
+    set control_pins {upd_valid upd_load}
     for {set i 0} {$i < 5} {incr i} {
-        lappend shared_pins "upd_slot\[$i\]"
+        lappend control_pins "upd_slot\[$i\]"
     }
     for {set i 0} {$i < 22} {incr i} {
-        lappend shared_pins "upd_delay\[$i\]"
+        lappend control_pins "upd_delay\[$i\]"
     }
-    lappend shared_pins clk_core rst_core_n scan_en test_mode
     for {set i 0} {$i < 16} {incr i} {
-        lappend shared_pins "upd_slope\[$i\]"
+        lappend control_pins "upd_slope\[$i\]"
     }
-    set pin_order [concat [lreverse [dict get $lane_group 0]] $shared_pins [dict get $lane_group 1]]
-    if {[llength $pin_order] != [llength [$block getBTerms]]} {
-        error "floorplan: [llength $pin_order] pins ordered, [llength [$block getBTerms]] ports"
+    for {set i 0} {$i < 18} {incr i} {
+        lappend control_pins "cfg_skew\[$i\]"
     }
-    set y [snap [expr {$core_middle_y - ([llength $pin_order] - 1) * $pin_step / 2}] 0.42]
-    foreach name $pin_order {
-        place_pin -pin_name $name -layer $pin_layer -location [list [microns [[$block getDieArea] xMax]] $y] -force_to_die_boundary
+    lappend control_pins "scan_in\[0\]" "scan_out\[0\]" "scan_in\[1\]" "scan_out\[1\]"
+
+    set pin_count [expr {[llength $data_pins] + [llength $middle_pins] + [llength $control_pins]}]
+    if {$pin_count != [llength [$block getBTerms]]} {
+        error "floorplan: $pin_count pins ordered, [llength [$block getBTerms]] ports"
+    }
+    set die_right [microns [[$block getDieArea] xMax]]
+    set x [snap [expr {$core_right - $pin_end_gap}] $site_width]
+    foreach name $data_pins {
+        place_pin -pin_name $name -layer $south_pin_layer -location [list $x 0] -force_to_die_boundary
+        set x [expr {$x - $south_pin_step}]
+    }
+    set y [snap [expr {$core_middle_y - ([llength $middle_pins] - 1) * $pin_step / 2}] 0.42]
+    foreach name $middle_pins {
+        place_pin -pin_name $name -layer $pin_layer -location [list $die_right $y] -force_to_die_boundary
+        set y [expr {$y + $pin_step}]
+    }
+    set y [snap [expr {$core_top - $pin_end_gap - ([llength $control_pins] - 1) * $pin_step}] 0.42]
+    foreach name $control_pins {
+        place_pin -pin_name $name -layer $pin_layer -location [list $die_right $y] -force_to_die_boundary
         set y [expr {$y + $pin_step}]
     }
 } else {
@@ -170,16 +188,28 @@ if {![llength $partitions]} {
         $inst setPlacementStatus FIRM
     }
 
-    # tables flush with the north edge (R0, pins facing south), one on each side of the spine
+    # The spine beside the south partitions is kept for the wires that cross the die and their repeaters:
+    # the north partitions' data and the south partitions' updates pass there. A soft blockage keeps the
+    # placer out of it, so the top's logic goes to the bands and to the spine beside the north partitions,
+    # which carries fewer wires. Buffers that later repairs insert may still be legalized into it.
+    set spine_left [expr {$west_x + $partition_width}]
+    set spine_blockage [odb::dbBlockage_create $block [expr {round($spine_left * $dbu)}] [expr {round($south_y * $dbu)}] \
+        [expr {round(($spine_left + $spine) * $dbu)}] [expr {round($north_y * $dbu)}]]
+    $spine_blockage setSoft
+
+
+    # Tables in the north corners (R0, pins facing south), flush with the north edge and the outer edges.
+    # The generator and the register port then take the middle of the band, above the spine's mouth,
+    # and the rows under each table hold its read registers and the wires to the middle.
     foreach inst $tables {
         set master [$inst getMaster]
         set width [microns [$master getWidth]]
         set height [microns [$master getHeight]]
         set y [expr {$core_bottom + floor(($core_height - $height) / $row_height) * $row_height}]
         if {[string match "*u_geom*" [$inst getName]]} {
-            set x [snap [expr {$core_middle_x - $spine / 2 - $width}] $site_width $core_left]
+            set x $core_left
         } else {
-            set x [snap [expr {$core_middle_x + $spine / 2}] $site_width $core_left]
+            set x [expr {$core_left + floor(($core_width - $width) / $site_width) * $site_width}]
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
         $inst setPlacementStatus FIRM

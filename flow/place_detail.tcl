@@ -5,7 +5,9 @@ read_sdc $sdc_file
 source $::env(RC_SETTINGS)
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 estimate_parasitics -placement
 repair_timing -setup

@@ -7,6 +7,9 @@ set core_margin {3.78 3.78 4.80 4.80}
 set macro_halo 10.0
 set pin_layer Metal3
 set pin_step 1.68
+set pin_end_gap 15.12
+set south_pin_layer Metal2
+set south_pin_step 1.44
 
 # power grid
 set rail_width 0.44
@@ -21,7 +24,7 @@ set place_density 0.62
 
 # routing
 set signal_layers Metal1-Metal5
-set layer_adjustment 0.3
+set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 
 # scan: one chain per lane, named by the instance prefix of the lane's flops
 set scan_chains {

@@ -6,8 +6,9 @@ set utilization 0.52
 set core_margin {3.78 3.78 4.80 4.80}
 set macro_halo 10.0
 set partition_channel 22.68
-set south_band 60.48
-set spine_least 180.0
+set south_band 37.8
+set spine_least 60.0
+set table_rows 8
 set south_pin_layer Metal2
 set north_pin_layer Metal2
 set north_pin_step 3.84
@@ -25,7 +26,7 @@ set place_density 0.62
 
 # routing
 set signal_layers Metal1-Metal5
-set layer_adjustment 0.3
+set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 # scan: one chain for each clock, and the partition chains passed through to the top's scan ports
 set scan_chains {
@@ -47,7 +48,7 @@ set partition_master rbf_lanes
 set trunk_buffer sg13g2_buf_16
 set trunk_step 250.0
 set cts_cluster_size 8
-set cts_max_skew 0.3
+set cts_max_skew 0.15
 set sdc_hold_uncertainty 0.05
 set hold_margin 0.03
 set sram_hold_margin 0.1

@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # setup, then hold, over both modes at both corners
 estimate_parasitics -placement

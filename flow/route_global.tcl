@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -43,3 +45,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 write_db $build_dir/6_groute.odb
 write_guides $build_dir/6_groute.guide
+write_global_route_segments $build_dir/6_groute.segments

@@ -137,7 +137,7 @@ def top_figures(layout):
     spines = []
     for pair, width, region in gaps(partitions):
         (spines if has_rows(layout, region) else channels).append((pair, width, region))
-    owned = area(layout.die) - sum(area(box) for box in partitions.values()) - sum(area(region) for _, _, region in channels)
+    owned = area(layout.core) - sum(area(box) for box in partitions.values()) - sum(area(region) for _, _, region in channels)
     return partitions, channels, spines, owned
 
 
@@ -161,7 +161,7 @@ def main():
     top = Layout(arguments.top, sizes)
     partition = Layout(arguments.partition, sizes)
 
-    # top: the die less the partitions and the plain channels
+    # top: the core less the partitions and the plain channels
     partitions, channels, spines, owned = top_figures(top)
     die_width, die_height = top.die[2] - top.die[0], top.die[3] - top.die[1]
     print(f"top die {die_width:.2f} x {die_height:.2f} um, {len(partitions)} partitions, owned area {owned:.0f} um2")

@@ -38,6 +38,17 @@ def clean(name):
     return name.replace("\\", "")
 
 
+def read_pin_table(path):
+    """Pins by edge in the order that a pin table lists them, from its CSV or reStructuredText form."""
+    order = defaultdict(list)
+    for line in open(path):
+        cells = line.strip().split(",") if path.endswith(".csv") else line.split()
+        if len(cells) != 5 or not cells[0].isdigit():
+            continue
+        order[cells[2]].append((int(cells[0]), cells[1].strip("`")))
+    return {edge: [name for index, name in sorted(rows)] for edge, rows in order.items()}
+
+
 class Def:
     def __init__(self, path):
         text = open(path).read()
@@ -110,6 +121,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and block LEF")
+    parser.add_argument("--pin-table", action="append", default=[], help="pin table of the top (CSV or rst)")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -219,13 +231,16 @@ def main():
     pins = placed.pins
     die = placed.die
     if design == "rbf_lanes":
-        east = all(abs(x - die[2]) < 1.0 for x, y in pins.values())
-        middle = sum(y for x, y in pins.values()) / len(pins)
-        centred = abs(middle - (die[1] + die[3]) / 2) < 0.05 * (die[3] - die[1])
-        lanes = max(pins[f"lane_in_data[{bit}]"][1] for bit in range(12)) < \
-            min(pins[f"lane_in_data[{bit}]"][1] for bit in range(12, 24))
-        check.report("pins", east and centred and lanes,
-                     f"{len(pins)} pins on the east edge, centred at {middle:.1f} um, lane 0 south of lane 1")
+        data = [name for name in pins if re.match(r"(lane_in_data|lane_in_valid|lane_out_data|lane_out_valid|cfg_lane_en|frame_in|zone_tick)$", name.split("[")[0])]
+        middle = ["clk_core", "rst_core_n", "scan_en", "test_mode"]
+        control = [name for name in pins if name not in data and name not in middle]
+        height = die[3] - die[1]
+        south_corner = all(abs(y - die[1]) < 1.0 and x > die[2] - 0.25 * (die[2] - die[0]) for x, y in (pins[n] for n in data))
+        east_middle = all(abs(pins[n][0] - die[2]) < 1.0 and abs(pins[n][1] - (die[1] + die[3]) / 2) < 0.05 * height for n in middle)
+        east_north = all(abs(x - die[2]) < 1.0 and y > die[1] + 0.75 * height for x, y in (pins[n] for n in control))
+        check.report("pins", south_corner and east_middle and east_north,
+                     f"{len(data)} data pins on the south edge at the east corner, {len(middle)} at the middle "
+                     f"and {len(control)} at the north end of the east edge")
     else:
         order = []
         for lane in range(SOUTH_ORDER_LANES):
@@ -241,6 +256,20 @@ def main():
         north = all(abs(pins[name][1] - die[3]) < 1.0 for name in north_names)
         check.report("north pins", north and len(north_names) + len(order) == len(pins),
                      f"{len(north_names)} register port and test pins on the north edge")
+        placed_order = {"south": by_x, "north": sorted((name for name, (x, y) in pins.items() if abs(y - die[3]) < 1.0),
+                                                       key=lambda name: pins[name][0])}
+        for table in arguments.pin_table:
+            listed_by_edge = read_pin_table(table)
+            if not listed_by_edge:
+                check.report("pin table", False, f"no pins listed in {table}")
+            for edge, listed in listed_by_edge.items():
+                placed_edge = placed_order.get(edge, [])
+                padded = zip(placed_edge + [""] * len(listed), listed + [""] * len(placed_edge))
+                differs = next(((placed_name, listed_name) for placed_name, listed_name in padded
+                                if placed_name != listed_name), None)
+                check.report("pin table", differs is None,
+                             f"{len(listed)} {edge} pins placed in the order of {table}" if differs is None
+                             else f"{edge} edge order differs from {table} at {differs} (placed, listed)")
 
     # scan chains
     driver_net = {}

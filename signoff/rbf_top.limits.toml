@@ -65,3 +65,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+min = 6330000.0
+max = 6440000.0

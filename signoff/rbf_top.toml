@@ -61,13 +61,13 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear"
 
-# the outline, frozen with the RTL
+# the outline of the floorplan at 52%, frozen with its pin order
 [[goal]]
 figure = "die_width_um"
-min = 2528.5
-max = 2529.5
+min = 2429.5
+max = 2431.0
 
 [[goal]]
 figure = "die_height_um"
-min = 2660.5
-max = 2661.5
+min = 2637.5
+max = 2639.0
