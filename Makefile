@@ -28,6 +28,8 @@ RTL_DIR ?= rtl
 export RTL_FILES := $(RTL_DIR)/rbf_pkg.sv $(filter-out $(RTL_DIR)/rbf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 BUILD := build/flow
+HANDOFF := build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
 LEVELS := rbf_lanes rbf_top
 
 include tools/flow.mk
@@ -45,7 +47,7 @@ views: $(BUILD)/rbf_lanes/abstract.lef
 signoff:
 	$(MAKE) $(addprefix signoff-,$(LEVELS))
 	$(MAKE) own-checks
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png)
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
@@ -59,11 +61,15 @@ $(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef $(BUILD)/rbf_l
 # CI: the partition through global placement, with its checks
 ci-flow: $(BUILD)/rbf_lanes/3_global.checked $(BUILD)/rbf_lanes/3_global.floorplan_check
 
-# floorplan and scan targets of a placed level
+# floorplan and scan targets of a placed level; the top's pin order is also held to the pin tables
+# of the integration notes
 CHECK_LEFS = $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_$(*D))
-$(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py
+PIN_EDGES := south north
+PIN_TABLES := $(foreach edge,$(PIN_EDGES),doc/pins_$(edge).rst)
+$(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py $(PIN_TABLES)
 	python3 scripts/floorplan_check.py --settings flow/$(*D).tcl --floorplan $(@D)/1_floorplan.def \
-	    --placed $(BUILD)/$*.def $(addprefix --lef ,$(CHECK_LEFS)) > $@.log || { cat $@.log; exit 1; }
+	    --placed $(BUILD)/$*.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	    $(if $(filter rbf_top,$(*D)),$(addprefix --pin-table ,$(PIN_TABLES))) > $@.log || { cat $@.log; exit 1; }
 	@cat $@.log
 	@mv $@.log $@
 
@@ -80,6 +86,12 @@ runs/img/%_routed.png: $(BUILD)/%/final.def scripts/layout_image.tcl
 	    IMAGE_DEF=$(BUILD)/$*/final.def IMAGE_FILE=$(abspath $(BUILD))/$*/routed.png IMAGE_WIDTH=600 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
 	convert $(BUILD)/$*/routed.png -colors 32 PNG8:$@
+
+# use of the tracks at global route
+runs/img/%_congestion.png: $(BUILD)/%/6_groute.odb scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --def $(BUILD)/$*/5_repair.def --segments $(BUILD)/$*/6_groute.segments \
+	    --settings flow/$*.tcl $(addprefix --lef ,$(MACRO_LEFS) $(BLOCK_LEFS_$*)) --out $@
 
 # GDS of a routed level, with the kit's cells and SRAMs and the partitions' own layouts merged in
 BLOCK_GDS_rbf_top = $(BUILD)/rbf_lanes/final.gds
@@ -138,6 +150,7 @@ build/bench/lanes%.pass: $(RTL_FILES) tb/rbf_tb.sv
 CHECKS := build/checks
 CHECK_THREADS := 4
 SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 FLAT_NETLIST ?= $(SIGNOFF_OUT)/LEVEL/layout/final.v
 FLAT_SPEF ?= $(SIGNOFF_OUT)/LEVEL/parasitics/CORNER.spef
@@ -149,7 +162,8 @@ TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P
     $(SRAM_MODELS)/$(TABLE_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
-    clock-report-slow clock-report-fast scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew
+    boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
+    scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew
 .PHONY: own-checks reset-x area-check clock-slew
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
@@ -174,18 +188,98 @@ clock-slew:
 	@! grep -n -e "-clock_path" constraints/*.sdc || { echo "clock-slew: FAIL the constraints limit clock-path slew, which no check measures"; exit 1; }
 	@echo "clock-slew: no clock-path slew limit in the constraints"
 
-# hand-off views for chip integration, from the last layout and sign-off
-HANDOFF := build/handoff
-.PHONY: handoff
+# The kit's antenna deck passes a net whose gate a higher metal joins to a diode, and sign-off reads
+# no antenna values across a partition's edge. A copy of the deck, made at run time, counts a net as
+# protected only by a diode that touches it below the metal being checked.
+ANTENNA_DIR := $(CHECKS)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@test $$(grep -c 'area(d) > 0.16 ? 0 :' $@) -eq 1 || { echo "antenna-strict: the deck did not take the change"; rm $@; exit 1; }
+$(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
+	rm -f $@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=$* \
+	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
+	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
+	@touch $@
+
+# hand-off views for chip integration, from the last layout and sign-off; none of its rules runs the
+# layout again
+HANDOFF_MODES := func shift
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+STA ?= sta
+MODEL_CHECK_LANE := 0
+name_part = $(word $(1),$(subst ., ,$(notdir $(2))))
+handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(HANDOFF)/rbf_lanes/abstract_$(2).lib)
+handoff_spef = $(HANDOFF)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
+
+TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
+    $(HANDOFF)/rbf_top/abstract_$(mode)_$(corner).lib))
+STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+    $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
+READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
+LANE_FIGURES := $(foreach design,flat model,$(foreach corner,slow fast,\
+    $(HANDOFF_LOGS)/rbf_top/lane_$(design)_$(corner).tsv))
+HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
+    $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
+    $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
+
+.PHONY: handoff pin-tables
 handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
 	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \
 	    $(BUILD)/rbf_lanes/abstract_slow.lib $(BUILD)/rbf_lanes/abstract_typ.lib $(BUILD)/rbf_lanes/abstract_fast.lib \
-	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef constraints/rbf_lanes.func.sdc constraints/rbf_lanes.shift.sdc \
-	    $(HANDOFF)/rbf_lanes/
+	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef $(HANDOFF)/rbf_lanes/
 	cp $(BUILD)/rbf_top/final.gds $(BUILD)/rbf_top/final.v $(SIGNOFF_OUT)/rbf_top/parasitics/*.spef \
-	    constraints/rbf_top.func.sdc constraints/rbf_top.shift.sdc build/checks/flat/clock_slow.rpt \
-	    build/checks/flat/clock_fast.rpt $(HANDOFF)/rbf_top/
-	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge south > $(HANDOFF)/rbf_top/pins_south.csv
-	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge north > $(HANDOFF)/rbf_top/pins_north.csv
-	@ls -l $(HANDOFF)/*
+	    $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF)/rbf_top/
+	$(MAKE) --no-print-directory $(TOP_MODELS) $(STANDALONE_SDC) \
+	    $(foreach edge,$(PIN_EDGES),$(HANDOFF)/rbf_top/pins_$(edge).csv) $(HANDOFF_CHECKS)
+	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log
+	@ls -l $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top
+
+# supply pins of each abstract on the level's top supply layer
+$(HANDOFF_LOGS)/%/supply_pins.log: $(HANDOFF)/%/abstract.lef scripts/supply_pins.py
+	python3 scripts/supply_pins.py $< --limits signoff/$*.limits.toml > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+# each standalone SDC read back by a plain timer, against the sign-off run's worst slacks
+$(HANDOFF_LOGS)/%.readback: $(HANDOFF)/%.sdc scripts/sdc_readback.tcl
+	READBACK_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" READBACK_NETLIST=$(HANDOFF)/$(*D)/final.v \
+	    READBACK_TOP=$(*D) READBACK_SDC=$< READBACK_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
+	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/sdc_readback.tcl > $@.new 2>&1 \
+	    || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+sdc_cases = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+    --case $(level) $(mode) $(corner) $(HANDOFF_LOGS)/$(level)/$(level).$(mode).$(corner).readback \
+    $(SIGNOFF_OUT)/$(level)/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/sta.tsv)))
+$(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
+	python3 scripts/sdc_compare.py --tolerance-ps 5 $(sdc_cases) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# the top's timing model against flat timing of one lane's sample ports; only a failure to run fails it
+$(HANDOFF_LOGS)/model_check.log: $(LANE_FIGURES) scripts/model_compare.py
+	python3 scripts/model_compare.py --lane $(MODEL_CHECK_LANE) $(foreach corner,slow fast,--corner $(corner) \
+	    $(HANDOFF_LOGS)/rbf_top/lane_flat_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/lane_model_$(corner).tsv) > $@.new \
+	    || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# pin tables of the top: the hand-off's CSV, and the committed tables of the integration notes, which
+# must match the layout
+$(HANDOFF)/rbf_top/pins_%.csv: scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $* > $@.new
+	@mv $@.new $@
+$(HANDOFF_LOGS)/rbf_top/pins_%.rst_check: doc/pins_%.rst scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $* --format rst > $(@:_check=)
+	@diff -q $(@:_check=) $< > /dev/null || { diff $< $(@:_check=) | head -8; \
+	    echo "pin tables: FAIL $< differs from the $* edge of the layout (make pin-tables writes it)"; exit 1; }
+	@echo "pin tables: $< matches the $* edge of the layout" | tee $@
+pin-tables:
+	for edge in $(PIN_EDGES); do \
+	    python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
+	    && mv doc/pins_$$edge.rst.new doc/pins_$$edge.rst || exit 1; done
