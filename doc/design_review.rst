@@ -1,8 +1,8 @@
 Emmet-RBF design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later
-from the plan alone. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, a second time later
+from the plan alone, and a third time when the top's floorplan was redone to reach 52% starting utilization. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
 column names the testbench run (``+test=NAME`` of the top's bench) or the flow run that covers the finding. The runs are
 described in the verification plan (Emmet-RBF verification).
 
@@ -129,3 +129,76 @@ Second review
      - ``SETS`` is floor(512 / ``SLOTS``); at 3 lanes an access while the generator runs completes at once with
        ``table_error``.
      - ``size3`` run
+
+Floorplan review
+----------------
+
+The reviewer had the requirements and the plan with its new Floorplan section (partition pin groups, the top's
+bands and spine, the tables in the north corners).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The spine beside the south partitions is kept free of placement, so it acts as an 81 um channel, wider than the
+       30 um allowed for plain channels, and counting it as owned area flatters the utilization (58.2% without it).
+     - none
+     - No change. The spine has rows and carries the die's crossing wires, their repeaters and the clock trunk (188
+       cells there in the final layout), and no narrower section can carry its 126 to 216 nets. The requirements' plain
+       channels are those between partitions, with no rows. The plan states the blockage and its reason.
+     - ``runs/floorplan_top.rst`` (trials A to C with the spine filled or cleared)
+   * - F2
+     - The register stage that drives the partitions' ``rst_core_n`` sits on the top's scan chain, so a 0 shifted
+       through it would clear every partition in mid-shift.
+     - none
+     - No change to the design, which already passes the ``rst_core_n`` port while ``test_mode`` is high. The plan
+       now says so under Resets.
+     - ``make scan-shift-rbf_top`` (0 and 1 through every stage of all ten chains)
+   * - F3
+     - ``zone_tick`` and ``cfg_lane_en`` mix the frame register in the south band with the generator's state in the
+       north band and reach the south partitions' pins at the south edge, a longer path than the budget table names.
+     - medium
+     - The plan's boundary table now gives the measured slack of these paths from the flat run.
+     - ``make boundary-report-func-slow``, flat timing
+   * - F4
+     - The spine's track count leaves out the clock branches at the channel and the vias from the repeaters' rails to
+       the TopMetal1 straps.
+     - low
+     - Both are named in the plan. The global route counts them: 25 tracks over the reduced capacity on 24 gcell
+       edges, none short of tracks.
+     - ``runs/floorplan_top.rst``, congestion map
+   * - F5
+     - The tables' read data cross up to 794 um to their registers, and the plan gives no budget for the table read
+       path.
+     - medium
+     - The plan gives the tables' clock-to-output and the read path's measured slack, which is the top's worst path.
+     - flat timing (``func`` slow), sign-off ``slack``
+   * - F6
+     - The plan's measured boundary delays (2.44 ns and 0.9 ns) come from the first floorplan and name paths that are no
+       longer the longest.
+     - medium
+     - The boundary table now gives the flat run's worst slack through each partition's inputs and outputs in all four
+       placements.
+     - ``make boundary-report-func-slow`` and ``-fast``
+   * - F7
+     - 52% gives a spine of 78.24 um, not the plan's 81.12 um.
+     - low
+     - The plan shows the rounding: the spine is sized before the north band is rounded up to whole rows.
+     - floorplan check, ``scripts/area_check.py``
+   * - F8
+     - The plan gives no south or north pin positions, though its distances depend on them.
+     - low
+     - The plan gives the pitch, layer and order of both edges; the integration notes list them pin by pin.
+     - pin tables held to the layout (``make handoff``), floorplan check
+   * - F9
+     - The margin ring is 43,629 um2, not 43,000, and "outline goal" is not defined.
+     - low
+     - Corrected.
+     - none needed
+

@@ -583,6 +583,11 @@ subtrees, and the shared flops hang below the always-enabled gate of the same ce
 allotted inside a partition, 0.3 ns between the partitions and the top's own sinks, and 0.1 ns is margin. Insertion
 delay is aimed at 3.5 ns against the limit of 5.1 ns.
 
+The partition's tree is built with a skew bound of 0.2 ns and the top's with 0.15 ns. With 0.3 ns at the top, its own
+sinks spread 0.355 ns at the slow corner, over the share between the levels. With 0.15 ns the flat clock report of
+run ``signoff_floorplan`` gives 0.224 ns inside a partition, 0.131 ns between the levels and 0.290 ns in all at the
+slow corner, with an insertion delay of 2.15 ns.
+
 The output budget of 3.7 ns counts from the mean clock arrival at the output registers, so the insertion delay does not
 take from it. The chip's clock is balanced to that arrival.
 
@@ -603,7 +608,7 @@ lie a partition height (1.2 mm) further from the south band than the south ones,
 from the generator in the north band, and lanes at the west and east ends of the south edge are up to half the die
 width from the spine. The top therefore gets the larger share, sized for the farthest partition from each source.
 
-.. list-table:: Delay of a boundary path at the slow corner, after placement
+.. list-table:: Delay of a boundary path at the slow corner, first placement
    :header-rows: 1
 
    * - Part of the path
@@ -616,14 +621,55 @@ width from the spine. The top therefore gets the larger share, sized for the far
      - hold cells at the port registers, clock spread inside the partition
      - clock spread inside the partition
    * - Top, measured
-     - launch register to the farthest partition pin (the generator in the north band to a south partition's
-       update pins): 2.44 ns
+     - launch register to the farthest partition pin: 2.44 ns
      - partition pin to the south band's capture register: 0.9 ns, and its setup 0.51 ns
    * - Top, room kept
      - 0.3 ns of clock skew between the top's sinks and the partitions, 5% derates, buffering after the tree
      - the same
 
 The split is 60% of the period to the top and 40% to the partition, on inputs and outputs alike.
+
+In the floorplan at 52% the longest boundary paths changed. The partition's data now leave at its south-east corner,
+so a south partition's outputs reach the south band directly, while a north partition's run down the spine. The
+longest input paths are the lane enables, which the generator in the north band forms from its registers and the
+frame marker and sends to the south partitions' pins at the south edge, and ``zone_tick``, which comes from the
+frame register's lock state through the generator's decision. The table below gives the flat run's worst slack
+through each partition's inputs and outputs, with the partition's own netlist and parasitics in each of the four
+placements. It is the whole register-to-register path, so it is the margin left over both shares together.
+
+.. list-table:: Worst slack across each partition's boundary, flat timing in ``func`` (run ``signoff_floorplan``)
+   :header-rows: 1
+
+   * - Placement
+     - Inputs, setup (slow)
+     - Inputs, hold (fast)
+     - Outputs, setup (slow)
+     - Outputs, hold (fast)
+   * - ``u_lanes0``, south-west
+     - 1.551 ns
+     - 0.253 ns
+     - 1.561 ns
+     - 0.274 ns
+   * - ``u_lanes1``, north-west
+     - 1.378 ns
+     - 0.185 ns
+     - 2.507 ns
+     - 0.351 ns
+   * - ``u_lanes2``, north-east
+     - 1.856 ns
+     - 0.188 ns
+     - 2.642 ns
+     - 0.317 ns
+   * - ``u_lanes3``, south-east
+     - 1.119 ns (``cfg_lane_en`` from the generator)
+     - 0.242 ns
+     - 1.222 ns
+     - 0.321 ns
+
+``zone_tick`` keeps 2.05 ns of slack into the south partitions at the slow corner. The tables' read data are
+registered at once, as the requirements ask, and the read register of the farthest data pin lies up to 794 um from
+it. The tables' clock to output is about 6.8 ns at the slow corner with the 5% derate, so this path is the top's
+worst: 0.715 ns of slack from the geometry table and 0.924 ns from the zone table.
 
 .. list-table:: Partition port budgets
    :header-rows: 1

@@ -71,3 +71,84 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 over the real capacity (some over the reduced one, as in ``route_first``)
      - 0
      - 160,282
+   * - ``floorplan_top`` A
+     - ``rbf_top``
+     - global route, overflow
+     - +0.538 (after the tree)
+     - 0
+     - +0.031
+     - 12,208 tracks, 3,223 edges short
+     - not run
+     - 164,859
+   * - ``floorplan_top`` B
+     - ``rbf_top``
+     - global route, overflow
+     - -0.644 (after the tree)
+     - not read
+     - +0.047
+     - 42,061 tracks, 16,319 edges short
+     - not run
+     - 177,409
+   * - ``floorplan_top`` C
+     - ``rbf_top``
+     - global route, overflow
+     - -0.699 (after the tree)
+     - not read
+     - +0.045
+     - 32,155 tracks, 10,112 edges short
+     - not run
+     - 175,673
+   * - ``floorplan_top`` D
+     - ``rbf_top``
+     - global route, overflow
+     - +0.259 (after the tree)
+     - 0
+     - +0.041
+     - 12,960 tracks, 1,555 edges short
+     - not run
+     - 165,991
+   * - ``floorplan_top`` E
+     - ``rbf_top``
+     - global route, overflow
+     - -0.575 (after the tree)
+     - not read
+     - +0.040
+     - 9,915 tracks, 819 edges short
+     - not run
+     - 169,658
+   * - ``floorplan_top`` F
+     - ``rbf_top``
+     - GDS (flow)
+     - +0.405
+     - 0
+     - +0.053
+     - 27 tracks, none short
+     - 0 (router)
+     - 160,109
+   * - ``signoff_floorplan``
+     - ``rbf_lanes``
+     - GDS, SIGNOFF PASS
+     - +1.046
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 557,523
+   * - ``signoff_floorplan``
+     - ``rbf_top``
+     - GDS, SIGNOFF PASS
+     - +0.717
+     - 0
+     - +0.049
+     - 25 tracks over the reduced capacity, none short
+     - 0
+     - 162,739
+   * - ``antenna_strict``
+     - both
+     - stricter antenna deck on the GDS
+     - as ``signoff_floorplan``
+     - 
+     - 
+     - 
+     - 0 antenna violations
+     - 

@@ -125,10 +125,12 @@ found 3,919 violations in its first pass and none after the first repair pass, s
      - 0
      - 0
    * - Top setup and hold after the flow (slow, fast)
-     - +0.904 ns, +0.054 ns
+     - +0.778 ns, +0.030 ns
      - +0.405 ns, +0.053 ns
    * - Partition setup and hold after the flow (slow, fast)
      - +1.001 ns, +0.056 ns
      - +1.081 ns, +0.046 ns
 
-Not judged here: sign-off and the flat checks, which the record ``signoff_floorplan`` gives.
+F was built with the top's tree at a skew bound of 0.3 ns. The sign-off run that followed (``signoff_floorplan``)
+used 0.15 ns, which also gave 25 tracks over the reduced capacity on 24 edges, none short, and a clean detailed route.
+Not judged here: sign-off and the flat checks, which that record gives.

@@ -32,9 +32,9 @@ def main():
     standing = collections.Counter()
     for item in root.iter("item"):
         rule = (item.findtext("category") or "").strip("'")
-        # the ratio, where the deck gives one, is a number value; shapes are left out
-        text = " ".join(value.text or "" for value in item.iter("value") if not (value.text or "").startswith("polygon"))
-        ratios = [float(number) for number in re.findall(r"[-+]?\d+\.?\d*(?:[eE][-+]?\d+)?", text)]
+        # the deck gives each ratio as a float value beside the gate's shape
+        text = " ".join(value.text or "" for value in item.iter("value"))
+        ratios = [float(number) for number in re.findall(r"float:\s*([-+]?\d+\.?\d*(?:[eE][-+]?\d+)?)", text)]
         if ratios and max(ratios) <= STANDING_RATIO and rule.startswith("Ant.b"):
             standing[rule] += 1
         else:
