@@ -116,7 +116,8 @@ Second review
      - none
      - No change. The output budget counts from the mean clock arrival at the output registers (the specification's
        port budgets), so insertion delay does not enter it; the tree still aims at 3.5 ns.
-     - placed timing of the top, port paths (``runs/``)
+     - placed timing of the top, port paths (``runs/``); after the floorplan at 52%, the boundary report's sample
+       outputs at both corners (runs record ``signoff_floorplan``)
    * - S5
      - After a realignment samples written under the old phase stay in the rings and are output as valid.
      - serious

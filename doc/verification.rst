@@ -266,6 +266,17 @@ Checks beside the bench
    * - Flat timing and clock report (``scripts/flat_timing.tcl``, ``scripts/clock_report.tcl``)
      - ``make own-checks``
      - setup and hold across both levels, skew, insertion delay and hold-buffer share (R7, S4)
+   * - Boundary margins (``scripts/boundary_report.tcl``)
+     - ``make own-checks``
+     - worst setup and hold slack through each partition's inputs and outputs in all four placements, and through the
+       sample ports against their budgets, at the slow and fast corners (F3, F6, S4)
    * - Area and channels (``scripts/area_check.py``)
      - ``make own-checks``
      - utilization of each level and the channels between partitions
+   * - Stricter antenna deck (``scripts/antenna_count.py``)
+     - ``make antenna-strict``, by hand after a layout change
+     - no antenna violation when only a diode below the checked metal counts; seen to fail on a drawn bad layout
+   * - Hand-off views (``scripts/sdc_compare.py``, ``scripts/model_compare.py``, ``scripts/supply_pins.py``)
+     - ``make handoff``
+     - standalone SDCs give the sign-off slacks within 5 ps, the top's model against flat timing of lane 0, supply
+       pins on the top supply layer, pin tables equal to the layout
