@@ -72,6 +72,9 @@ Pending
 Not covered by this release:
 
 * The static drop is computed with ideal supplies on each level's own top straps, not from the chip's bumps.
+* CI's equivalence proof of the placed partition runs with the equivalence checker's control rule off, so it does
+  not look for glitches on clocks and resets. With the rule on, the job did not finish within its 15 minutes after
+  the partition's pins were regrouped (tools notes).
 * The kit's extra DRC rules were not run. The sign-off command leaves them out of a level of over 10,000 cells, and
   both levels are larger.
 * The stricter antenna deck (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It found no

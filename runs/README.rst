@@ -152,3 +152,21 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 
      - 0 antenna violations
      - 
+   * - ``signoff_release``
+     - ``rbf_lanes``
+     - GDS, SIGNOFF PASS (clean checkout, and ``--release``)
+     - +1.046
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 557,523
+   * - ``signoff_release``
+     - ``rbf_top``
+     - GDS, SIGNOFF PASS (clean checkout, and ``--release``)
+     - +0.717
+     - 0
+     - +0.049
+     - 25 tracks over the reduced capacity, none short
+     - 0
+     - 162,739

@@ -54,7 +54,8 @@ recorded figures.
 
 Nothing stands in `signoff/pending`. What the release does not cover is listed in `doc/release.rst`: the static
 drop is computed with the grid fed over the block's own top straps rather than the chip's bumps, the kit's extra DRC
-rules are left out by the sign-off command at this size, the stricter antenna
+rules are left out by the sign-off command at this size, CI's equivalence proof of the placed partition does not
+look for glitches on clocks and resets (`tools/README.rst`), the stricter antenna
 deck runs outside `make signoff`, the top's timing model was compared with flat timing on one lane, and the mutants
 that survive and that no run can show are argued in `doc/verification.rst`.
 
