@@ -3,8 +3,9 @@ Emmet-RBF release 1.0
 
 Release 1.0 is the design at commit ``8360c0a``: the RTL as frozen (runs record ``rtl_freeze``), the floorplan at 52%
 starting utilization (runs record ``floorplan_top``), the constraints and the flow that rebuild both levels from
-synthesis to GDS, and the hand-off views that ``make handoff`` builds from them. The commits after it change only
-documents and records.
+synthesis to GDS, and the hand-off views that ``make handoff`` builds from them. The commits after it change
+documents, records and the settings of CI's equivalence job, none of which ``make signoff`` or ``make handoff``
+reads.
 
 Sign-off state
 --------------

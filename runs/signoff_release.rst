@@ -67,3 +67,7 @@ The release bars found nothing open. The partition's run noted that the kit's ex
 any release of over 10,000 cells.
 
 Not run in this clone: the stricter antenna deck, which ran on the identical layouts (runs record ``antenna_strict``).
+
+CI (``.ci/run``, that is ``make ci``) on a fresh clone of commit ``1800938`` with an empty home folder passed in 8
+minutes 3 seconds. An earlier CI run of commit ``13e5424`` failed: the equivalence job of the placed partition ran out
+of its 900 s with 180 compare points of the Farrow products open. The tools notes give the cause and the change.
