@@ -48,9 +48,9 @@ models hold no derate, so they are timed with the constraints' 5% early and late
 carry no bound between ``clk_reg`` and ``clk_core``, so the chip's constraints must keep the crossing bound of the
 top's SDC (8 ns each way, no hold check).
 
-The constraints in ``constraints/`` take the reference of each port budget from the sign-off command's helper, which
+The constraints in ``constraints/`` take the reference of each port budget from the sign-off command's Tcl procedure, which
 counts from the mean clock arrival at the level's own registers. The standalone SDCs name instead the register clock
-pin that this helper picks on the final layout at that corner, so each goes with the netlist and parasitics of its
+pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
 .. list-table:: Checks of the hand-off views (``make handoff``)
