@@ -253,6 +253,13 @@ Requests at one resource
      - Free order. Only ``COMMIT`` makes them visible to the generator.
    * - ``COMMIT`` and a take in the same cycle
      - The take sees the settings committed before that cycle. The new commit stays pending for the next take.
+   * - ``COMMIT`` in the cycle of a take that finds ``pending`` clear
+     - The take repeats the ending line's settings and sets ``repeated``. The commit stays pending for the next take.
+   * - ``STATUS`` write with bit 6 set, in the cycle in which a take sets ``repeated``
+     - ``repeated`` stays set.
+   * - ``STATUS`` or ``LINE`` read in the cycle of a take or a ``zone_tick``
+     - The read returns the values before that cycle's change. ``repeated`` reads as set, and ``LINE`` reads its new
+       count, from the next cycle.
    * - ``COMMIT`` while ``pending`` is set
      - The new valid set replaces the committed one, and ``pending`` stays set.
    * - A change of ``NEXT_LANES``
@@ -311,9 +318,10 @@ and ignores writes, and is acknowledged normally.
      - ``STATUS``
      - R, W1C
      - 0 ``pending`` (R), 1 ``commit_error`` (W1C), 2 ``frame_error`` (W1C), 3 ``table_error`` (W1C), 4 ``locked``
-       (R), 5 ``running`` (R)
+       (R), 5 ``running`` (R), 6 ``repeated`` (W1C, release 1.1)
      - 0
-     - ``running`` is set in prologue and run; ``frame_error`` is set by a misplaced marker at the top's frame counter
+     - ``running`` is set in prologue and run; ``frame_error`` is set by a misplaced marker at the top's frame counter;
+       ``repeated`` is set by a take in run that finds ``pending`` clear
    * - 0x0003
      - ``COMMIT``
      - W
@@ -349,7 +357,19 @@ and ignores writes, and is acknowledged normally.
      - RW
      - 8:0
      - 0
-     - skew of channel ``c`` of lane ``L`` in bits ``3c+2:3c``
+     - skew of channel ``c`` of lane ``L`` in bits ``3c+2:3c``, for ``L`` below 8
+   * - 0x0010
+     - ``LINE``
+     - R
+     - 15:0
+     - 0
+     - lines started since the generator last left idle, modulo 65536 (release 1.1)
+   * - 0x0010 + ``L``
+     - ``SKEW`` ``L``
+     - RW
+     - 8:0
+     - 0
+     - skew of lane ``L`` for ``L`` of 8 and above, at 3 lanes a group (release 1.1)
    * - 0x1000 + 2 ``w`` + ``h``
      - geometry table
      - RW
@@ -362,6 +382,9 @@ and ignores writes, and is acknowledged normally.
      - 31:0
      -
      - word ``w``, half ``h``
+
+Release 1.0 lacks ``STATUS.repeated`` and ``LINE``: bit 6 of ``STATUS`` and the word at 0x0010 read zero there. At 3
+lanes a group, release 1.0 places ``SKEW`` 8 to 11 at 0x0010 to 0x0013, where release 1.1 has ``LINE`` and nothing.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the

@@ -369,6 +369,18 @@ count 2 and no lane enabled.
 
 A commit that arrives after a take waits for the next take. Software polls ``pending`` low before it writes the next set.
 
+Release 1.1 shows software when a line repeated and which line is running. A take in run that finds ``pending`` clear,
+with ``CTRL.enable`` high, sets ``STATUS.repeated`` in the cycle of its ``zone_tick``, so the line that follows repeats
+the settings of the line that is ending. The take that starts the prologue never sets it, because the first line after
+an enable has no ending line, and a take with the enable low stops the generator and does not set it either. The bit is
+cleared only by a write of one to bit 6 of ``STATUS`` and by the core reset, and a set wins over a clear in the same cycle.
+
+``LINE`` counts the lines started since the generator last left idle, modulo 65536. It is 0 in idle, wait and the
+prologue. It rises by one at the ``zone_tick`` that ends the prologue, so it reads 1 while line 0 runs and ``k + 1``
+while line ``k`` runs, and again at each ``zone_tick`` that starts a later line. The ``zone_tick`` at which a stopping
+generator returns to idle clears it, so it reads 0 from the first idle cycle. A read in the cycle of a ``zone_tick`` returns
+the count before that tick. At 3 lanes a group the skews of lanes 8 to 11 move from 0x0010 to 0x0018, above ``LINE``.
+
 Start, stop and the prologue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
