@@ -31,6 +31,14 @@ BUILD := build/flow
 HANDOFF := build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 LEVELS := rbf_lanes rbf_top
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_FLOW := $(ECO)/flow
+# the top that the own checks and the hand-off read: its layout folder and its sign-off run
+TOP_DIR ?= $(BUILD)/rbf_top
+TOP_SIGNOFF ?= rbf_top
 
 include tools/flow.mk
 
@@ -43,10 +51,12 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
-# every level, then the project's own checks on the signed-off netlists and parasitics
+# every level and the ECO of release 1.1, then the project's own checks on the signed-off netlists and
+# parasitics of 1.0 and of the ECO
 signoff:
-	$(MAKE) $(addprefix signoff-,$(LEVELS))
+	$(MAKE) $(addprefix signoff-,$(LEVELS)) signoff-rbf_top_eco
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
 images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -158,27 +168,41 @@ flat_netlist = $(subst LEVEL,$(1),$(FLAT_NETLIST))
 flat_spef = $(subst CORNER,$(SIGNOFF_CORNER_$(2)),$(subst LEVEL,$(1),$(FLAT_SPEF)))
 FLAT_DIR := $(CHECKS)/flat
 RESET_X_DIR := $(CHECKS)/reset_x
+RESET_X_RTL ?= $(RTL_FILES)
 TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/$(TABLE_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
     scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew
-.PHONY: own-checks reset-x area-check clock-slew
+.PHONY: own-checks own-checks-eco reset-x area-check clock-slew
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
 	@echo "own-checks: PASS"
 
+# the same checks on the top after the ECO, with the patched RTL; the partition is that of 1.0
+OWN_CHECKS_ECO := $(filter-out scan-shift-rbf_lanes clock-slew,$(OWN_CHECKS)) $(ECO_FLOW)/final.floorplan_check
+ECO_CHECK_VARS := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_eco CHECKS=$(CHECKS)/eco RESET_X_RTL="$(ECO_RTL_FILES)"
+own-checks-eco:
+	@$(MAKE) -k --no-print-directory $(ECO_CHECK_VARS) $(OWN_CHECKS_ECO) || { echo "own-checks-eco: FAIL"; exit 1; }
+	@echo "own-checks-eco: PASS"
+$(ECO_FLOW)/final.floorplan_check: $(ECO_FLOW)/final.def scripts/floorplan_check.py $(PIN_TABLES)
+	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(BUILD)/rbf_top/1_floorplan.def \
+	    --placed $< $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
+	    $(addprefix --pin-table ,$(PIN_TABLES)) > $@.log || { cat $@.log; exit 1; }
+	@cat $@.log
+	@mv $@.log $@
+
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
-	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$*) \
+	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$(if $(filter rbf_top,$*),$(TOP_SIGNOFF),$*)) \
 	    $(if $(filter rbf_top,$*),$(call flat_netlist,rbf_lanes))) --liberty $(firstword $(LIBS_typ)) \
 	    $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
 	    --work $(CHECKS)/scan/$* --threads $(CHECK_THREADS)
 
 # utilization over the area that each level owns, and the plain channels
 area-check:
-	python3 scripts/area_check.py --top $(BUILD)/rbf_top/final.def --partition $(BUILD)/rbf_lanes/final.def \
+	python3 scripts/area_check.py --top $(TOP_DIR)/final.def --partition $(BUILD)/rbf_lanes/final.def \
 	    --top-start $(BUILD)/rbf_top/1_floorplan.def --partition-start $(BUILD)/rbf_lanes/1_floorplan.def \
 	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BUILD)/rbf_lanes/abstract.lef)
 
@@ -212,7 +236,6 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 HANDOFF_MODES := func shift
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 STA ?= sta
-MODEL_CHECK_LANE := 0
 name_part = $(word $(1),$(subst ., ,$(notdir $(2))))
 handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(HANDOFF)/rbf_lanes/abstract_$(2).lib)
 handoff_spef = $(HANDOFF)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
@@ -222,20 +245,23 @@ TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
 STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
     $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
-LANE_FIGURES := $(foreach design,flat model,$(foreach corner,slow fast,\
-    $(HANDOFF_LOGS)/rbf_top/lane_$(design)_$(corner).tsv))
+PORT_TABLES := $(foreach design,flat model,$(foreach corner,slow fast,\
+    $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(corner).tsv))
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-.PHONY: handoff pin-tables
+# The release's top is the ECO's layout (release 1.1); the partition's views are those of 1.0.
+.PHONY: handoff handoff-views pin-tables
 handoff:
+	$(MAKE) --no-print-directory handoff-views $(ECO_CHECK_VARS)
+handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
 	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \
 	    $(BUILD)/rbf_lanes/abstract_slow.lib $(BUILD)/rbf_lanes/abstract_typ.lib $(BUILD)/rbf_lanes/abstract_fast.lib \
 	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef $(HANDOFF)/rbf_lanes/
-	cp $(BUILD)/rbf_top/final.gds $(BUILD)/rbf_top/final.v $(SIGNOFF_OUT)/rbf_top/parasitics/*.spef \
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/*.spef \
 	    $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF)/rbf_top/
 	$(MAKE) --no-print-directory $(TOP_MODELS) $(STANDALONE_SDC) \
 	    $(foreach edge,$(PIN_EDGES),$(HANDOFF)/rbf_top/pins_$(edge).csv) $(HANDOFF_CHECKS)
@@ -257,25 +283,26 @@ $(HANDOFF_LOGS)/%.readback: $(HANDOFF)/%.sdc scripts/sdc_readback.tcl
 	@mv $@.new $@
 sdc_cases = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
     --case $(level) $(mode) $(corner) $(HANDOFF_LOGS)/$(level)/$(level).$(mode).$(corner).readback \
-    $(SIGNOFF_OUT)/$(level)/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/sta.tsv)))
+    $(SIGNOFF_OUT)/$(if $(filter rbf_top,$(level)),$(TOP_SIGNOFF),$(level))/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/sta.tsv)))
 $(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
 	python3 scripts/sdc_compare.py --tolerance-ps 5 $(sdc_cases) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# the top's timing model against flat timing of one lane's sample ports; only a failure to run fails it
-$(HANDOFF_LOGS)/model_check.log: $(LANE_FIGURES) scripts/model_compare.py
-	python3 scripts/model_compare.py --lane $(MODEL_CHECK_LANE) $(foreach corner,slow fast,--corner $(corner) \
-	    $(HANDOFF_LOGS)/rbf_top/lane_flat_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/lane_model_$(corner).tsv) > $@.new \
+# the top's timing model against flat timing of every sample port and the register port; only a failure
+# to run fails it
+$(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
+	python3 scripts/model_compare.py $(foreach corner,slow fast,--corner $(corner) \
+	    $(HANDOFF_LOGS)/rbf_top/port_flat_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/port_model_$(corner).tsv) > $@.new \
 	    || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
 # pin tables of the top: the hand-off's CSV, and the committed tables of the integration notes, which
 # must match the layout
 $(HANDOFF)/rbf_top/pins_%.csv: scripts/pin_order.py
-	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $* > $@.new
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def --edge $* > $@.new
 	@mv $@.new $@
 $(HANDOFF_LOGS)/rbf_top/pins_%.rst_check: doc/pins_%.rst scripts/pin_order.py
-	python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $* --format rst > $(@:_check=)
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def --edge $* --format rst > $(@:_check=)
 	@diff -q $(@:_check=) $< > /dev/null || { diff $< $(@:_check=) | head -8; \
 	    echo "pin tables: FAIL $< differs from the $* edge of the layout (make pin-tables writes it)"; exit 1; }
 	@echo "pin tables: $< matches the $* edge of the layout" | tee $@
@@ -283,3 +310,43 @@ pin-tables:
 	for edge in $(PIN_EDGES); do \
 	    python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
 	    && mv doc/pins_$$edge.rst.new doc/pins_$$edge.rst || exit 1; done
+
+# release 1.1: the patches of eco/ on a copy of the sources; the bench, the model's vectors and the
+# equivalence reference are built from the copy, and the change is made as an ECO on the routed 1.0 top
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp tests/gen_cases.py $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO_SRC)/model/test_model.py > $(ECO_SRC)/model.log 2>&1 || { tail -20 $(ECO_SRC)/model.log; exit 1; }
+	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_SRC)/cases.log 2>&1 || { tail -20 $(ECO_SRC)/cases.log; exit 1; }
+	touch $@
+$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/applied
+	@test -f $@
+
+# the patched bench at 1 and 3 lanes a group
+.PHONY: eco-bench-sizes
+eco-bench-sizes: $(ECO)/bench/lanes1.pass $(ECO)/bench/lanes3.pass
+$(ECO)/bench/lanes%.pass: $(ECO_SRC)/applied
+	rm -rf $(ECO)/bench/lanes$* && mkdir -p $(ECO)/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal +define+RBF_LANES_PER_GROUP=$* --top-module rbf_tb \
+	    -Mdir $(ECO)/bench/lanes$* $(ECO_RTL_FILES) $(BENCH_MODELS) $(ECO_SRC)/tb/rbf_tb.sv \
+	    > $(ECO)/bench/lanes$*.build.log 2>&1 || { tail -20 $(ECO)/bench/lanes$*.build.log; exit 1; }
+	$(ECO)/bench/lanes$*/Vrbf_tb +test=size$* +cases=$(ECO_SRC)/tests/cases +period_ns=8.333 > $(ECO)/bench/lanes$*.log 2>&1 || true
+	@grep -x "BENCH PASS" $(ECO)/bench/lanes$*.log && ! grep -q "BENCH FAIL" $(ECO)/bench/lanes$*.log \
+	    || { tail -5 $(ECO)/bench/lanes$*.log; exit 1; }
+	@touch $@
+
+# the ECO's GDS, sign-off and pictures
+.PHONY: eco signoff-rbf_top_eco
+eco: $(ECO_FLOW)/final.gds
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/def_to_gds.py $(BUILD)/rbf_lanes/final.gds
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --map $(GDS_MAP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
+	    $(addprefix --gds ,$(BLOCK_GDS_rbf_top) $(CELL_GDS) $(MACRO_GDS)) --allow-empty '$(GDS_EMPTY)' --out $@.new
+	mv $@.new $@
+signoff-rbf_top_eco: $(ECO_FLOW)/final.gds $(ECO)/synth.v signoff-rbf_top
+	signoff run signoff/rbf_top_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_eco

@@ -1,14 +1,17 @@
 proc fail {message} {
-    puts "lane_timing: $message"
+    puts "port_timing: $message"
     exit 1
 }
 
 # the design: the flat layout of both levels, or the top's timing model in a shell with the same ports
-set design $::env(LANE_DESIGN)
+set design $::env(PORT_DESIGN)
 if {$design eq "flat"} {
     source [file join [file dirname [info script]] flat_design.tcl]
+    if {!$parasitics_complete} {
+        fail "parasitics incomplete"
+    }
 } elseif {$design eq "model"} {
-    foreach lib [concat $::env(FLAT_LIBS) $::env(LANE_MODEL)] {
+    foreach lib [concat $::env(FLAT_LIBS) $::env(PORT_MODEL)] {
         read_liberty $lib
     }
     set ports {}
@@ -24,7 +27,7 @@ if {$design eq "flat"} {
     if {![llength $ports]} {
         fail "no ports in $::env(TOP_NETLIST)"
     }
-    set shell [file join $::env(LANE_WORK) model_shell.v]
+    set shell [file join $::env(PORT_WORK) model_shell.v]
     set file [open $shell w]
     puts $file "module model_shell ([join [lmap {direction range name} $ports { set name }] {, }]);"
     foreach {direction range name} $ports {
@@ -38,27 +41,27 @@ if {$design eq "flat"} {
     read_sdc $::env(FLAT_SDC)
     set_propagated_clock [all_clocks]
 } else {
-    fail "LANE_DESIGN is $design, flat or model expected"
+    fail "PORT_DESIGN is $design, flat or model expected"
 }
 
-# ports of the lane, by the width of each bus over the count of lanes
-set lane $::env(LANE)
-set lanes [llength [get_ports -quiet in_valid*]]
-if {!$lanes || $lane >= $lanes} {
-    fail "no lane $lane among $lanes"
-}
-proc lane_ports {bus valid} {
-    global lane lanes
-    set width [expr {[llength [get_ports $bus*]] / $lanes}]
-    set names [list "$valid\[$lane\]"]
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend names "$bus\[[expr {$lane * $width + $bit}]\]"
+# sample ports of every lane and the register port
+proc ports_of {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set matched [get_ports -quiet $pattern]
+        if {![llength $matched]} {
+            fail "no port matches $pattern"
+        }
+        lappend found {*}$matched
     }
-    return [get_ports $names]
+    return $found
 }
-set inputs [lane_ports in_data in_valid]
-set outputs [lane_ports out_data out_valid]
-set period [get_property [get_clocks clk_core] period]
+set inputs [ports_of {in_data[*] in_valid[*] in_frame reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set outputs [ports_of {out_data[*] out_valid[*] reg_ack reg_rdata[*]}]
+set lanes [llength [get_ports in_valid*]]
+if {[llength [get_ports out_valid*]] != $lanes} {
+    fail "$lanes input valids but [llength [get_ports out_valid*]] output valids"
+}
 
 # Worst path of one port, with the arrival at the port and at the end of the path. Timers differ on
 # whether a port's arrival includes its driving cell, so both designs must be timed by the same one.
@@ -78,18 +81,25 @@ proc worst_path {side direction port} {
     if {$at_port eq ""} {
         fail "the $side path $direction [get_full_name $port] does not pass the port"
     }
-    list [get_property $end slack] $at_port [get_property [lindex $points end] arrival]
+    set clock [get_property $end endpoint_clock]
+    if {$clock eq ""} {
+        fail "the $side path $direction [get_full_name $port] has no capturing clock"
+    }
+    list [get_property $end slack] $at_port [get_property [lindex $points end] arrival] \
+        [get_property $clock period]
 }
 
-# Each figure is counted from the clock edge at the clk_core pin, so that it does not depend on the
-# port delays: an input's setup and hold time at its pin, and an output's clock-to-output delay.
-set file [open $::env(LANE_FIGURES) w]
+# Each figure is counted from the clock edge at the pin of the port's own clock (clk_core or clk_reg),
+# so that it does not depend on the port delays: an input's setup and hold time at its pin, and an
+# output's clock-to-output delay.
+set figures $::env(PORT_FIGURES)
+set file [open $figures.new w]
 proc record {figure port value} {
     global file
     puts $file [format "%s\t%s\t%.4f" $figure [get_full_name $port] $value]
 }
 foreach port $inputs {
-    lassign [worst_path max from $port] slack at_port
+    lassign [worst_path max from $port] slack at_port arrival period
     record input_setup $port [expr {$period - ($slack + $at_port)}]
     lassign [worst_path min from $port] slack at_port
     record input_hold $port [expr {$at_port - $slack}]
@@ -101,4 +111,5 @@ foreach port $outputs {
     record output_min $port $arrival
 }
 close $file
-puts "lane_timing: $design, lane $lane, [llength $inputs] inputs and [llength $outputs] outputs"
+file rename -force $figures.new $figures
+puts "port_timing: $design, $lanes lanes, [llength $inputs] inputs and [llength $outputs] outputs"
