@@ -141,7 +141,7 @@ $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fas
 HANDOFF_SESSION = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
 $(HANDOFF)/rbf_top/abstract_%.lib: flow/abstract_top.tcl
 	grep -v set_driving_cell constraints/rbf_top.$(word 1,$(subst _, ,$*)).sdc > $(HANDOFF_LOGS)/rbf_top/views_$*.sdc
-	LEVEL=rbf_top BUILD_DIR=$(BUILD)/rbf_top BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
+	LEVEL=rbf_top BUILD_DIR=$(TOP_DIR) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
 	    THREADS=$(CHECK_THREADS) CORNER=$(word 2,$(subst _, ,$*)) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 	    VIEW_SDC=$(HANDOFF_LOGS)/rbf_top/views_$*.sdc VIEW_SPEF=$(call handoff_spef,rbf_top,$(word 2,$(subst _, ,$*))) \
 	    VIEW_DIR=$(@D) $(if $(filter func_slow,$*),VIEW_LEF=$(@D)/abstract.lef) \
@@ -153,20 +153,22 @@ $(HANDOFF)/rbf_top/abstract.lef: $(HANDOFF)/rbf_top/abstract_func_slow.lib
 # standalone constraints of each level, mode and corner, with the mean-arrival references resolved on
 # the routed layout
 $(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
-	SDC_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" SDC_DB=$(BUILD)/$(*D)/final.odb \
+	SDC_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" \
+	    SDC_DB=$(if $(filter rbf_top,$(*D)),$(TOP_DIR),$(BUILD)/$(*D))/final.odb \
 	    SDC_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
 	    SDC_SOURCE=constraints/$(*D).$(call name_part,2,$*).sdc SDC_SIGNOFF=$(SIGNOFF_SDC) \
 	    SDC_CORNER=$(call name_part,3,$*) SDC_OUT=$@ $(HANDOFF_SESSION) scripts/standalone_sdc.tcl \
 	    > $(HANDOFF_LOGS)/$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$*.log; exit 1; }
 	@grep "^standalone_sdc:" $(HANDOFF_LOGS)/$*.log
 
-# port timing of one lane on the flat layout and on the top's timing model
-$(HANDOFF_LOGS)/rbf_top/lane_flat_%.tsv: scripts/lane_timing.tcl scripts/flat_design.tcl
-	$(call flat_env,func,$*) LANE_DESIGN=flat LANE=$(MODEL_CHECK_LANE) LANE_FIGURES=$@ LANE_WORK=$(@D) \
-	    $(HANDOFF_SESSION) scripts/lane_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
-$(HANDOFF_LOGS)/rbf_top/lane_model_%.tsv: $(HANDOFF)/rbf_top/abstract_func_%.lib scripts/lane_timing.tcl
-	$(call flat_env,func,$*) LANE_DESIGN=model LANE_MODEL=$< LANE=$(MODEL_CHECK_LANE) LANE_FIGURES=$@ LANE_WORK=$(@D) \
-	    $(HANDOFF_SESSION) scripts/lane_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+# timing of the sample and register ports on the flat layout and on the top's timing model, every port
+# of a design and corner in one session
+$(HANDOFF_LOGS)/rbf_top/port_flat_%.tsv: scripts/port_timing.tcl scripts/flat_design.tcl
+	$(call flat_env,func,$*) PORT_DESIGN=flat PORT_FIGURES=$@ PORT_WORK=$(@D) \
+	    $(HANDOFF_SESSION) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+$(HANDOFF_LOGS)/rbf_top/port_model_%.tsv: $(HANDOFF)/rbf_top/abstract_func_%.lib scripts/port_timing.tcl
+	$(call flat_env,func,$*) PORT_DESIGN=model PORT_MODEL=$< PORT_FIGURES=$@ PORT_WORK=$(@D) \
+	    $(HANDOFF_SESSION) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 # equivalence of the partition's global-placement netlist with its RTL; the scan outputs are taken off
 # both sides, since the RTL ties them low and the netlist drives them from the chains.
@@ -211,8 +213,8 @@ tools-check:
 
 # flat timing of both levels in each mode at each corner, and the flat clock report at each corner
 flat_env = FLAT_LIBS="$(LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/rbf_top.$(1).sdc \
-    FLAT_REPORTS=$(FLAT_DIR) TOP_NETLIST=$(call flat_netlist,rbf_top) PARTITION_NETLIST=$(call flat_netlist,rbf_lanes) \
-    TOP_SPEF=$(call flat_spef,rbf_top,$(2)) PARTITION_SPEF=$(call flat_spef,rbf_lanes,$(2))
+    FLAT_REPORTS=$(FLAT_DIR) TOP_NETLIST=$(call flat_netlist,$(TOP_SIGNOFF)) PARTITION_NETLIST=$(call flat_netlist,rbf_lanes) \
+    TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF),$(2)) PARTITION_SPEF=$(call flat_spef,rbf_lanes,$(2))
 flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
@@ -237,7 +239,61 @@ POPPY ?= poppy
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	python3 scripts/cell_models.py --clock-gate $(RESET_X_DIR)/clock_gate.v
-	$(POPPY) sim $(RTL_FILES) $(TABLE_RING_MODELS) $(RESET_X_DIR)/clock_gate.v tb/rbf_reset_x_tb.sv \
+	$(POPPY) sim $(RESET_X_RTL) $(TABLE_RING_MODELS) $(RESET_X_DIR)/clock_gate.v tb/rbf_reset_x_tb.sv \
 	    --top rbf_reset_x_tb --seed 1 --threads $(CHECK_THREADS) -nospecify > $(RESET_X_DIR)/sim.log 2>&1 \
 	    || { grep -E "ERROR|FATAL|error" $(RESET_X_DIR)/sim.log | head -20; exit 1; }
 	@grep "^reset_x:" $(RESET_X_DIR)/sim.log
+
+# release 1.1: synthesis of the patched copy, the equivalence reference of the ECO
+$(ECO)/synth.sha: $(ECO_RTL_FILES) constraints/rbf_top.func.sdc $(SYNTH_COMMON) FORCE
+	$(hash_inputs)
+$(ECO)/synth.v: $(ECO)/synth.sha
+	rm -rf $(@D)/stages
+	RTL_FILES="$(ECO_RTL_FILES)" LIB_FILES="$(LIBS_slow)" $(GATESYN) tools/synth.tcl rbf_top $@ \
+	    constraints/rbf_top.func.sdc $(@D)/stages rbf_lanes > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(@D)/synth.log
+
+# release 1.1: the ECO on the routed 1.0 top, one database a stage
+ECO_START := $(BUILD)/rbf_top/final.odb
+ECO_ENV = LEVEL=rbf_top BUILD_DIR=$(ECO_FLOW) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
+    ECO_START=$(ECO_START)
+define eco_stage
+	@mkdir -p $(ECO_FLOW)
+	$(3) $(ECO_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(ECO_FLOW)/$(2).log $(1) > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_FLOW)/$(2).log; exit 1; }
+endef
+ECO_COMMON := flow/rbf_top.tcl $(STAGE_COMMON) $(BUILD)/rbf_lanes/abstract.lef $(BUILD)/rbf_lanes/abstract_slow.lib
+ECO_ROUTE_COMMON := flow/scenes.tcl constraints/rbf_top.func.sdc constraints/rbf_top.shift.sdc $(ECO_COMMON) \
+    $(ROUTE_VIEWS) $(BUILD)/rbf_lanes/abstract_fast.lib
+
+$(ECO_FLOW)/eco_1_netlist.sha: $(ECO_START) flow/eco_netlist.tcl $(ECO_COMMON) FORCE
+	$(hash_inputs)
+$(ECO_FLOW)/eco_1_netlist.odb: $(ECO_FLOW)/eco_1_netlist.sha
+	$(call eco_stage,flow/eco_netlist.tcl,eco_1_netlist)
+
+$(ECO_FLOW)/eco_2_place.sha: $(ECO_FLOW)/eco_1_netlist.odb flow/eco_place.tcl constraints/rbf_top.func.sdc $(ECO_COMMON) FORCE
+	$(hash_inputs)
+$(ECO_FLOW)/eco_2_place.odb: $(ECO_FLOW)/eco_2_place.sha
+	$(call eco_stage,flow/eco_place.tcl,eco_2_place)
+
+$(ECO_FLOW)/eco_3_tree.sha: $(ECO_FLOW)/eco_2_place.odb flow/eco_tree.tcl $(ECO_COMMON) FORCE
+	$(hash_inputs)
+$(ECO_FLOW)/eco_3_tree.odb: $(ECO_FLOW)/eco_3_tree.sha
+	$(call eco_stage,flow/eco_tree.tcl,eco_3_tree)
+
+$(ECO_FLOW)/eco_4_route.sha: $(ECO_FLOW)/eco_3_tree.odb flow/eco_route.tcl $(ECO_ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(ECO_FLOW)/eco_4_route.odb: $(ECO_FLOW)/eco_4_route.sha
+	$(call eco_stage,flow/eco_route.tcl,eco_4_route,$(ROUTE_ENV))
+
+$(ECO_FLOW)/eco_5_fill.sha: $(ECO_FLOW)/eco_4_route.odb flow/eco_fill.tcl $(ECO_COMMON) FORCE
+	$(hash_inputs)
+$(ECO_FLOW)/eco_5_fill.odb: $(ECO_FLOW)/eco_5_fill.sha
+	$(call eco_stage,flow/eco_fill.tcl,eco_5_fill)
+
+$(ECO_FLOW)/final.sha: $(ECO_FLOW)/eco_5_fill.odb flow/eco_final.tcl $(ECO_ROUTE_COMMON) FORCE
+	$(hash_inputs)
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.sha
+	$(call eco_stage,flow/eco_final.tcl,final,$(ROUTE_ENV))
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb
+	@test -f $@
