@@ -57,7 +57,8 @@ signoff:
 	$(MAKE) $(addprefix signoff-,$(LEVELS)) signoff-rbf_top_eco
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png) \
+    runs/img/rbf_top_eco_routed.png runs/img/rbf_top_eco_cells.png
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
@@ -121,7 +122,7 @@ signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
 
 # CI: the test command of the README
 CI := build/ci
-.PHONY: ci ci-function ci-equivalence ci-early
+.PHONY: ci ci-function ci-equivalence ci-early ci-eco
 ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
@@ -129,12 +130,18 @@ ci: tools-check
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
+	$(MAKE) ci-eco
 
 ci-function:
 	signoff run signoff/rbf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top.function
 	signoff run signoff/rbf_lanes.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_lanes.function
 
 ci-equivalence: $(EQ_DIR)/equivalent
+
+# the patches of release 1.1 still apply, and the patched copy passes the bench, coverage and mutants
+ci-eco: eco-source
+	signoff run signoff/rbf_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_eco.function
+	$(MAKE) eco-bench-sizes
 
 ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/synth.v $(BUILD)/rbf_lanes/abstract_slow.lib
 	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
@@ -350,3 +357,15 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/def_to_gds.py $(BUILD)/rbf_
 	mv $@.new $@
 signoff-rbf_top_eco: $(ECO_FLOW)/final.gds $(ECO)/synth.v signoff-rbf_top
 	signoff run signoff/rbf_top_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_eco
+
+# the ECO's layout, and its added cells among the old ones
+runs/img/rbf_top_eco_routed.png: $(ECO_FLOW)/final.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" \
+	    IMAGE_DEF=$< IMAGE_FILE=$(abspath $(ECO_FLOW))/routed.png IMAGE_WIDTH=600 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(ECO_FLOW)/image_routed.log 2>&1
+	convert $(ECO_FLOW)/routed.png -colors 32 PNG8:$@
+runs/img/rbf_top_eco_cells.png: $(ECO_FLOW)/final.def scripts/eco_map.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_map.py --def $< $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
+	    --new 'eco_*' --new 'u_gen.line_number*' --new 'u_reg_core.repeated*' --out $@

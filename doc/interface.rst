@@ -254,7 +254,8 @@ Requests at one resource
    * - ``COMMIT`` and a take in the same cycle
      - The take sees the settings committed before that cycle. The new commit stays pending for the next take.
    * - ``COMMIT`` in the cycle of a take that finds ``pending`` clear
-     - The take repeats the ending line's settings and sets ``repeated``. The commit stays pending for the next take.
+     - With ``enable`` high the take repeats the settings of the line before and sets ``repeated``. The commit stays
+       pending for the next take.
    * - ``STATUS`` write with bit 6 set, in the cycle in which a take sets ``repeated``
      - ``repeated`` stays set.
    * - ``STATUS`` or ``LINE`` read in the cycle of a take or a ``zone_tick``
@@ -268,8 +269,10 @@ Requests at one resource
      - Takes effect at the next ring write. Samples in flight keep their old placement, so software changes a skew only
        while the lanes of that channel are stopped, or accepts up to 42 frames of mixed samples.
    * - A ``CTRL`` write that clears ``enable``
-     - In run or prologue, the current line ends normally, the next line stops the lanes and the generator goes idle. In
-       wait, idle at once.
+     - The enable is sampled at each take (the start of the prologue and of each line's last zone). In run or prologue,
+       the line that starts after the next take's zone stops the lanes, the generator goes idle at its first
+       ``zone_tick``, and ``pending`` and the committed settings stay for the take after the next enable. A write in a
+       line's last zone, after its take, therefore lets one more full line run. In wait, idle at once.
    * - Core reset while a request is pending or waiting for a table
      - The core's acknowledge is forced low and the register side does not acknowledge while its synchronized copy of the
        core reset is high. The request stays raised, and the core performs it after the reset ends. An access whose
@@ -290,8 +293,8 @@ Requests at one resource
 Registers
 ---------
 
-Word addresses. All registers are in the core domain. Unused bits read as zero. An address that is not listed reads zero
-and ignores writes, and is acknowledged normally.
+Word addresses. All registers are in the core domain. Unused bits read as zero. Writes to read-only registers and bits
+are ignored. An address that is not listed reads zero and ignores writes, and is acknowledged normally.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +324,7 @@ and ignores writes, and is acknowledged normally.
        (R), 5 ``running`` (R), 6 ``repeated`` (W1C, release 1.1)
      - 0
      - ``running`` is set in prologue and run; ``frame_error`` is set by a misplaced marker at the top's frame counter;
-       ``repeated`` is set by a take in run that finds ``pending`` clear
+       ``repeated`` is set by a take that finds ``pending`` clear with ``enable`` high
    * - 0x0003
      - ``COMMIT``
      - W
@@ -383,8 +386,9 @@ and ignores writes, and is acknowledged normally.
      -
      - word ``w``, half ``h``
 
-Release 1.0 lacks ``STATUS.repeated`` and ``LINE``: bit 6 of ``STATUS`` and the word at 0x0010 read zero there. At 3
-lanes a group, release 1.0 places ``SKEW`` 8 to 11 at 0x0010 to 0x0013, where release 1.1 has ``LINE`` and nothing.
+Release 1.0 lacks ``STATUS.repeated`` and ``LINE``: at 1 and 2 lanes a group bit 6 of ``STATUS`` and the word at
+0x0010 read zero there. At 3 lanes a group, release 1.0 places ``SKEW`` 8 to 11 at 0x0010 to 0x0013, where release 1.1
+has ``LINE`` and nothing, so a driver must know the release it runs on. ``ID`` is the same in both releases.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the

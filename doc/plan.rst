@@ -369,17 +369,28 @@ count 2 and no lane enabled.
 
 A commit that arrives after a take waits for the next take. Software polls ``pending`` low before it writes the next set.
 
-Release 1.1 shows software when a line repeated and which line is running. A take in run that finds ``pending`` clear,
-with ``CTRL.enable`` high, sets ``STATUS.repeated`` in the cycle of its ``zone_tick``, so the line that follows repeats
-the settings of the line that is ending. The take that starts the prologue never sets it, because the first line after
-an enable has no ending line, and a take with the enable low stops the generator and does not set it either. The bit is
-cleared only by a write of one to bit 6 of ``STATUS`` and by the core reset, and a set wins over a clear in the same cycle.
+A take with the enable low takes no settings, so ``pending`` and the committed settings wait for the first take after
+the next enable, which is the prologue's.
+
+Release 1.1 shows software when a line repeated and which line is running. A take that finds ``pending`` clear with
+``CTRL.enable`` high sets ``STATUS.repeated``, so the line that follows repeats the settings of the line before it. This
+includes the take that starts the prologue: line 0 then runs the settings of the last line before the stop, or those
+after reset, which happens when software writes ``COMMIT`` after the enable and the take comes first. Software therefore
+commits line 0's settings before it sets the enable. A take with the enable low stops the generator and does not set the
+bit. The bit is cleared only by a write of one to bit 6 of ``STATUS`` and by the core reset, and a set wins over a clear
+in the same cycle. It says that at least one line repeated since software last cleared it, not how many or which.
 
 ``LINE`` counts the lines started since the generator last left idle, modulo 65536. It is 0 in idle, wait and the
 prologue. It rises by one at the ``zone_tick`` that ends the prologue, so it reads 1 while line 0 runs and ``k + 1``
 while line ``k`` runs, and again at each ``zone_tick`` that starts a later line. The ``zone_tick`` at which a stopping
-generator returns to idle clears it, so it reads 0 from the first idle cycle. A read in the cycle of a ``zone_tick`` returns
-the count before that tick. At 3 lanes a group the skews of lanes 8 to 11 move from 0x0010 to 0x0018, above ``LINE``.
+generator returns to idle clears it, so it reads 0 from the first idle cycle. After 65535 lines it wraps to 0, so
+``STATUS.running``, not ``LINE``, tells a running generator from an idle one. A take sets ``repeated`` in the last zone
+of line ``k``, while ``LINE`` reads ``k + 1``, and the repeated line is line ``k + 1``, which starts at the next
+``zone_tick``.
+
+Both registers change in the cycle in which the top drives ``zone_tick`` to the partitions, which is the cycle of the
+take, and a read performed in that cycle returns the values before it. At 3 lanes a group the skews of lanes 8 to 11
+move from 0x0010 to 0x0018, above ``LINE``.
 
 Start, stop and the prologue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,7 +401,8 @@ The generator has four states: idle, wait, prologue and run.
 * While ``CTRL.enable`` is set the generator leaves idle for wait. It waits until the top's frame counter has been locked
   for 42 frames, so that the rings have been written for 42 frames under the current phase. The locked-frame count is 0 in
   the cycle that takes the marker and rises by one at each later cycle with phase 0. The prologue starts in the cycle with
-  phase 0 in which the count reaches 42, or at the first phase 0 in wait if it is already 42 or more.
+  phase 0 in which the count reaches 42, or at the first phase 0 in wait if it is already 42 or more, and only in a
+  cycle in which the enable is high.
 * The prologue is one zone. It starts with a zone_tick and a take, and computes the first zone of line 0 with loads.
   Line 0 starts with the next zone_tick, and ``out_valid`` rises with line 0's first step for every enabled lane.
 * In run, lines follow back to back.
@@ -801,3 +813,66 @@ flops split between them. The top adds a chain for its core flops and one for it
 and ``test_mode`` are top inputs. Each lane's clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) is enabled by the lane's
 run control and forced open by ``test_mode``. The shared flops of a partition are clocked through an always-enabled gate
 of the same cell, so gated and free branches of the tree match.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS.repeated`` and ``LINE`` (Next-line settings) as an ECO on the routed top of release 1.0.
+The partitions, the outline, the pins and their order, and the place of every cell of 1.0 stay as they are. The RTL
+change is a patch of the register core, the generator and the top's wiring.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change adds 17 registers and the logic in front of them, and ORs the two new read values into the D inputs of
+the read data register, which read zero at both addresses in 1.0. The logic takes its inputs from registers of 1.0,
+from the net that drives the partitions' ``zone_tick`` pins, and from the D inputs of ``start_delay[0]`` and
+``take_zone``. The first equals the zone tick of a generator that is not stopping, and the second equals the generator's
+next take zone whenever the first is high, so their AND is a take.
+
+.. list-table:: Cells of the change
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Derivation
+   * - registers
+     - 17
+     - 16 of ``LINE``, one ``repeated``, all scan flops
+   * - line count
+     - 66
+     - per bit one XNOR of the count and the inverted step, one gate for the clear, one NAND of the step and the carry
+       (an inverter at bit 0), 14 carry ANDs, and the step and the clear made once for each half of the count within the
+       fanout limit of 8
+   * - command decode
+     - 11
+     - five gates find the address bits that are zero at both 0x0002 and 0x0010, two pick bit 1 or bit 4, and two
+       each find an access cycle that reads or writes
+   * - ``repeated``
+     - 5
+     - two for a take with the enable high and ``pending`` clear, one for the write of one to bit 6, two for the next
+       state
+   * - read path
+     - 20
+     - two selects of ``LINE`` (one for each half), one of ``STATUS``, and an AND-OR in front of each of the 16 read
+       data bits and once more at bit 6
+   * - trees
+     - 9
+     - a clock leaf, a reset buffer and a scan-enable buffer for each group of at most 8 new registers
+   * - total
+     - 128
+     -
+
+An old net that would pass the fanout limit of 8 with its new loads hands one load to a new buffer, which takes the new
+loads too, and the router's antenna repair may add diodes on the new wires. The sign-off configuration of the ECO
+therefore allows 128 to 150 added cells, and no moved or removed one. A count outside that range means that the
+netlist difference is not the change described here.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The new registers are split into groups of at most 8 along a path through them. Each group gets a new clock leaf
+buffer on a net of the level above the leaves that has room, beside leaves of the same branch, so that its registers
+see the arrival of their neighbours. Its reset and scan-enable buffers hang on the nearest net of the same tree with
+room. The registers join the top's ``clk_core`` chain (``scan_in[8]`` to ``scan_out[8]``) between the two chained
+registers nearest to them, in the order of the path, so that chain grows from 1271 to 1288 flops.

@@ -42,7 +42,7 @@
    assign next_take_zone = state == WAIT || next_zones_left == 10'd0;
    assign take_due = !stopping && next_take_zone;
    assign take = boundary && take_due && enable && pending;
-+  assign repeat_take = boundary && take_due && enable && !pending && state == RUN;
++  assign repeat_take = boundary && take_due && enable && !pending;
    assign zone_tick = boundary;
  
    always_comb

@@ -155,7 +155,6 @@ set tick_not_stopping [d_of "u_gen.start_delay\[0\]\$_DFF_PP0_"]
 set take_zone_next [d_of "u_gen.take_zone\$_DFFE_PP0P_"]
 set stopping [q_of "u_gen.stopping\$_DFFE_PP0P_"]
 set take_zone [q_of "u_gen.take_zone\$_DFFE_PP0P_"]
-set generator_state0 [q_of "u_gen.state\[0\]\$_DFFE_PP0P_"]
 set generator_state1 [q_of "u_gen.state\[1\]\$_DFFE_PP0P_"]
 set enable [q_of "u_reg_core.enable\$_DFFE_PP0P_"]
 set pending [q_of "u_reg_core.pending\$_DFFE_PP0P_"]
@@ -215,11 +214,10 @@ set access_read [gate eco_command_read sg13g2_and2_1 [list A $not_access_read B 
 set write_not_table [gate eco_command_not_table sg13g2_nor2b_1 [list A $core_state1 B_N $write Y {}]]
 set access_write [gate eco_command_write sg13g2_and2_1 [list A $write_not_table B $core_state0 X {}]]
 
-# STATUS.repeated: set by a take in run (state 3) that finds pending clear with the enable high, and
-# cleared by a write of one to bit 6, the set winning
-set take_enabled [gate eco_repeat_take sg13g2_and4_1 [list A $tick_not_stopping B $take_zone_next C $enable D $generator_state1 X {}]]
-set run_not_pending [gate eco_repeat_run sg13g2_nor2b_1 [list A $pending B_N $generator_state0 Y {}]]
-set repeat [gate eco_repeat sg13g2_and2_1 [list A $take_enabled B $run_not_pending X {}]]
+# STATUS.repeated: set by a take that finds pending clear with the enable high, and cleared by a write
+# of one to bit 6, the set winning
+set take_enabled [gate eco_repeat_take sg13g2_and3_1 [list A $tick_not_stopping B $take_zone_next C $enable X {}]]
+set repeat [gate eco_repeat sg13g2_nor2b_1 [list A $pending B_N $take_enabled Y {}]]
 set clear [gate eco_repeat_clear sg13g2_and4_1 [list A $zero B $status_address C $access_write D $data6 X {}]]
 set repeated_d [new_net ""]
 set repeated [register "u_reg_core.repeated\$_DFFE_PP0P_" $repeated_d "u_reg_core.pending\$_DFFE_PP0P_"]
