@@ -22,8 +22,6 @@ foreach stage {eco_1_netlist eco_3_tree} {
 }
 set touched [lsort -unique $touched]
 
-# The incremental router learns of a changed net from a change of its pins in this session, so each
-# touched net has one pin joined again; nets made by the earlier stages would otherwise get no guides.
 global_route -start_incremental
 set destroyed 0
 foreach name $touched {
@@ -35,9 +33,6 @@ foreach name $touched {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
 }
 global_route -end_incremental
 puts "eco_route: [llength $touched] nets touched, $destroyed of them had wires"

@@ -79,12 +79,12 @@ figure = "die_height_um"
 min = 2637.5
 max = 2639.0
 
-# the ECO's size, derived in the design plan (Release 1.1 ECO)
+# the ECO's size, derived in the design plan (Release 1.1, Netlist change)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 1
-max = 160
+min = 128
+max = 150
