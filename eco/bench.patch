@@ -353,7 +353,7 @@
                  ZONES + 2 * TABLE_WORDS, 0x2FFF, 0x3000, 0x4000, 0x8000, 0xFFFF]
      for addr in unlisted:
          tl.setup(1, addr, FULL)
-@@ -1435,6 +1494,195 @@
+@@ -1435,6 +1494,212 @@
      tl.finish()
  
  
@@ -414,8 +414,11 @@
 +    read_status(plain)
 +    tl.write(NEXT_FIRST, line_d[1])
 +
-+    # the clear in the cycle of take 5 loses to the set, the clear a cycle after take 6 wins
++    # the clear in the cycle of take 5 loses to the set, the clear a cycle after take 6 wins, and a clear
++    # of the other flags leaves it
 +    tl.exact(1, STATUS, take_ahead(tl), REPEATED)
++    read_status(plain | REPEATED)
++    tl.write(STATUS, FULL & ~REPEATED)
 +    read_status(plain | REPEATED)
 +    tl.exact(1, STATUS, take_ahead(tl) + 1, REPEATED)
 +    read_status(plain)
@@ -457,8 +460,8 @@
 +
 +
 +def run_linecount(tl):
-+    """LINE through idle, wait, the prologue and nine lines, across a stop and a restart, with reads of LINE
-+    and STATUS placed in the exact cycles of zone ticks, takes and line starts."""
++    """LINE through idle, wait, the prologue and 18 lines, across two stops and restarts and a core reset,
++    with reads of LINE and STATUS placed in the exact cycles of zone ticks, takes and line starts."""
 +    low = geometry_word(0, -4, 17, 300) & FULL
 +    geometry = {0: random_geometry(tl, (1, 40), shared_low=low)}
 +    zones = {zone: random_zone(tl) for zone in range(5)}
@@ -466,13 +469,13 @@
 +    reads = []
 +    plain = LOCKED | RUNNING
 +
-+    def read(addr, value):
-+        reads.append((tl.read(addr), FULL, value))
++    def read(addr, value, mask=FULL):
++        reads.append((tl.read(addr, mask), mask, value))
 +
 +    def exact_read(addr, cycle, value):
 +        reads.append((tl.exact(0, addr, cycle), FULL, value))
 +
-+    def ticks(count):
++    def ticks(count=ZONE):
 +        return [cycle for cycle, _ in tl.upcoming_ticks(count)]
 +
 +    power_up(tl)
@@ -486,8 +489,8 @@
 +    tl.hold()
 +    tl.start_link()
 +
-+    # every line has three zones: a start, a middle tick and a take. The reads of running a cycle after this
-+    # prologue's tick and in the cycle of the restart's tick fix the landing of a paused access
++    # lines 0 to 4 have three zones: a start, a middle tick and a take. The reads of running a cycle after
++    # this prologue's tick and in the cycle of the second prologue's tick fix the landing of a paused access
 +    read(LINE, 0)
 +    read(STATUS, LOCKED | PENDING)
 +    prologue, start, middle, take = ticks(4)
@@ -507,24 +510,28 @@
 +    exact_read(STATUS, take, plain)
 +    start, middle, take = ticks(3)
 +    exact_read(LINE, start, 3)
-+    exact_read(LINE, middle + 1, 4)
++    exact_read(STATUS, middle, plain | REPEATED)
++    exact_read(LINE, take, 4)
 +    tl.write(LINE, FULL)
++    tl.write(NEXT_COUNT, 2)
++    tl.write(COMMIT, 1)
 +
-+    # lines 4 to 8 counted mid-line
-+    for count in range(5, 10):
++    # lines 5 to 16, of two zones, counted mid-line
++    for count in range(6, 18):
 +        started = len(tl.line_starts)
 +        tl.until(lambda: len(tl.line_starts) > started, what='line start')
 +        read(LINE, count)
 +
 +    # the stop: the count holds until the tick that returns to idle
-+    tl.write(CTRL, 0)
-+    stop = ticks(4)
++    tl.exact(1, CTRL, take_ahead(tl) + FRAME, 0)
++    stop = ticks()
 +    exact_read(STATUS, stop[-2], plain | REPEATED)
-+    exact_read(LINE, stop[-1], 9)
++    exact_read(LINE, stop[-1], 18)
 +    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
 +    read(LINE, 0)
 +
-+    # a frame move while idle makes the restart wait 42 frames, and the prologue's take sets nothing
++    # a frame move while idle makes the restart wait 42 frames. The prologue's take finds nothing committed and
++    # sets repeated
 +    tl.until(lambda: tl.link_phase == 0)
 +    tl.link_phase = FRAME - 4
 +    tl.run(3 * FRAME + 4)
@@ -535,12 +542,22 @@
 +    prologue, start = ticks(2)
 +    exact_read(STATUS, prologue, LOCKED)
 +    exact_read(LINE, start + 1, 1)
-+    read(STATUS, plain)
++    read(STATUS, plain | REPEATED)
 +    tl.write(CTRL, 0)
-+    stop = ticks(3)
++    stop = ticks()
 +    exact_read(LINE, stop[-1] + 1, 0)
 +    tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
-+    read(STATUS, LOCKED)
++    read(STATUS, LOCKED | REPEATED)
++
++    # a core reset in the last zone of line 1 of a third start clears both. With the frame counter locked the
++    # prologue starts at the next frame, so the enable is placed exactly
++    tl.exact(1, CTRL, max(tl.cycle, tl.master_free) + PAUSE_LAND, 1)
++    tl.until(lambda: tl.model.line_count == 2 and tl.model.line_last_zone, what='the take of line 1')
++    tl.wait_free()
++    tl.run(FRAME)
++    tl.reset('core')
++    read(LINE, 0)
++    read(STATUS, 0, REPEATED | RUNNING)
 +    tl.finish()
 +
 +    expect_reads(tl, reads)
@@ -549,7 +566,7 @@
  def run_size1(tl):
      """One lane a group: lines over two sets, one of them the highest that NEXT_SET reaches."""
      low = geometry_word(0, 11, 12, 13) & FULL
-@@ -1460,7 +1708,7 @@
+@@ -1460,7 +1725,7 @@
  
  def run_size3(tl):
      """Three lanes a group: a table access while the generator is not idle completes at once with
@@ -558,7 +575,7 @@
      low = geometry_word(0, -5, 6, -7) & FULL
      geometry = {2: random_geometry(tl, (1, 40), shared_low=low)}
      zones = {zone: random_zone(tl) for zone in range(3)}
-@@ -1468,6 +1716,11 @@
+@@ -1468,6 +1733,11 @@
      power_up(tl)
      tl.setup(0, ID)
      tl.program(geometry, zones, varied_skews(tl))
@@ -570,7 +587,7 @@
      plan = LinePlan(tl, lines)
      plan.setup()
      tl.setup(1, CTRL, 1)
-@@ -1484,6 +1737,7 @@
+@@ -1484,6 +1754,7 @@
      plan.serve()
      tl.until(lambda: len(tl.line_starts) >= 1)
      tl.run(FRAME)
@@ -578,7 +595,7 @@
      tl.read(GEOMETRY + 2 * (2 * tl.slots + 1))
      tl.read(STATUS)
      tl.write(STATUS, TABLE_ERROR)
-@@ -1499,6 +1753,7 @@
+@@ -1499,6 +1770,7 @@
      tl.read(STATUS)
      tl.finish()
      expect_lines(tl, lines)
@@ -586,7 +603,7 @@
      check_lines(tl, ramps, lines, geometry, zones)
  
  
-@@ -1626,6 +1881,8 @@
+@@ -1626,6 +1898,8 @@
      'random': (run_random, 2),
      'size1': (run_size1, 1),
      'size3': (run_size3, 3),
