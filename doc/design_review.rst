@@ -2,7 +2,8 @@ Emmet-RBF design review
 =======================
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, a second time later
-from the plan alone, and a third time when the top's floorplan was redone to reach 52% starting utilization. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
+from the plan alone, a third time when the top's floorplan was redone to reach 52% starting utilization, and a fourth
+time for the change of release 1.1, from the requirements, the plan and the interface. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
 column names the testbench run (``+test=NAME`` of the top's bench) or the flow run that covers the finding. The runs are
 described in the verification plan (Emmet-RBF verification).
 
@@ -203,3 +204,70 @@ bands and spine, the tables in the north corners).
      - Corrected.
      - none needed
 
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the frame counter locked, software sets the enable and then commits. The prologue's take comes first and
+       finds ``pending`` clear, so line 0 runs the old settings, and ``repeated`` stays clear because the prologue's
+       take did not set it.
+     - serious
+     - A take that finds ``pending`` clear with the enable high sets ``repeated``, the prologue's included. The plan
+       tells software to commit before it enables.
+     - ``linecount`` run
+   * - E2
+     - The interface said that a disable lets the current line end and stops the next, but the plan samples the enable
+       at the next take, so a disable written after a line's take lets one more line run.
+     - serious
+     - The interface row now gives the plan's rule, with the prologue and the settings that stay pending.
+     - ``restart`` and ``linecount`` runs
+   * - E3
+     - ``repeated`` is sticky and ``LINE`` changes a zone after the take, so software cannot tell from the two alone
+       which line repeated or how many did.
+     - serious
+     - No change to the registers, which are those of the change. The plan states that the flag means at least one
+       repeat since the last clear, and which line repeats relative to ``LINE``.
+     - ``repeat`` run
+   * - E4
+     - ``ID`` is the same in both releases, and at 3 lanes a group a 1.0 driver writes ``SKEW`` 8 to 11 where 1.1 has
+       ``LINE``.
+     - minor
+     - No change, since ``LINE`` is placed at 0x0010 by the change and the release is built at 2 lanes a group. The
+       interface states that a driver must know its release.
+     - ``size3`` run of the 1.1 bench
+   * - E5
+     - The interface's ``STATUS`` row and the ``COMMIT`` row left out the enable and the prologue from the rule that
+       sets ``repeated``.
+     - minor
+     - Both rows give the plan's conditions.
+     - ``repeat`` run (the stopping take)
+   * - E6
+     - A take with the enable low and a commit pending was not specified: the commit could be taken or wait.
+     - minor
+     - The plan states that it waits for the prologue's take after the next enable, as the RTL of 1.0 does.
+     - the model; no run places a commit just before a disable
+   * - E7
+     - A disable in the very cycle in which the prologue would start was not specified.
+     - minor
+     - The plan states that the prologue starts only in a cycle with the enable high.
+     - not hit by a run
+   * - E8
+     - After 65535 lines ``LINE`` wraps to 0, the value of idle.
+     - minor
+     - The plan tells software to use ``STATUS.running`` for the state.
+     - the model's own test; no run reaches 65536 lines
+   * - E9
+     - "The cycle of its zone_tick" could be read as the partitions' registered copy.
+     - minor
+     - The plan names the cycle in which the top drives ``zone_tick``, which is the cycle of the take.
+     - ``linecount`` run (reads in the cycle of a tick)

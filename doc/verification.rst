@@ -241,9 +241,9 @@ Not covered
 The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` low, so scan and the synchronizer bypass of R4 are left to
 the scan shift simulation. R7 and S4 are covered by the flat clock report and the placed timing. The bench cannot see
 inside the design, so an assertion in ``ring_ram`` checks in every run that the two ports of a ring never address one
-word in a cycle (R10). Because accesses are placed only to within 8 cycles, a ``COMMIT`` in the
-cycle of a take and an access in the cycle of a reset edge are not hit, and a new enable is tested only where the
-prologue waits for a 42-frame count, after reset or after a realignment. The simulation is two-state, so unknown values
+word in a cycle (R10). Because the release 1.0 bench places accesses only to within 8 cycles, a ``COMMIT`` in the
+cycle of a take is hit only by the release 1.1 bench (below). An access in the cycle of a reset edge is not hit, and a
+new enable is tested only where the prologue waits for a 42-frame count, after reset or after a realignment. The simulation is two-state, so unknown values
 are left to the four-state simulation of the top.
 
 Checks beside the bench
@@ -278,5 +278,55 @@ Checks beside the bench
      - no antenna violation when only a diode below the checked metal counts; seen to fail on a drawn bad layout
    * - Hand-off views (``scripts/sdc_compare.py``, ``scripts/model_compare.py``, ``scripts/supply_pins.py``)
      - ``make handoff``
-     - standalone SDCs give the sign-off slacks within 5 ps, the top's model against flat timing of lane 0, supply
-       pins on the top supply layer, pin tables equal to the layout
+     - standalone SDCs give the sign-off slacks within 5 ps, the top's model against flat timing on every sample and
+       register port at both corners, supply pins on the top supply layer, pin tables equal to the layout
+
+Release 1.1
+-----------
+
+The release 1.1 bench is the release 1.0 bench with the patch ``eco/bench.patch``, and its model carries
+``eco/model.patch``. ``make eco-source`` regenerates every vector set from the patched model into
+``build/eco/src/tests/cases``, and the bench reads them with ``+cases=``. The release 1.0 runs stay, and the model now
+gives ``repeated`` wherever they read ``STATUS`` after a repeated line.
+
+A vector cycle can hold the rising edge of ``clk_core`` while the register side passes a request. The core then
+performs the access exactly 3 core cycles after the vector cycle in which the request was issued, so an access lands
+in a chosen cycle of the generator. This figure belongs to the register crossing of the RTL and not to the
+specification, and ``linecount`` checks it with two reads of ``running`` that release 1.0 answers as well, one in
+the cycle of the prologue's tick and one a cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``repeat``
+     - A commit in time (no ``repeated``) and a commit after the take, so that the line repeats, the flag is set and the
+       line after takes the late commit. In the exact cycle of a take, a write of one to bit 6 (the flag stays set), a
+       ``STATUS`` read (old value), a ``COMMIT`` that finds ``pending`` clear (the line repeats, the commit waits) and a
+       ``COMMIT`` with one pending. A clear and a read one cycle after a take, a ``COMMIT`` one cycle before, a write of
+       ones to the other bits, and the take that stops the generator.
+     - E3, E5
+   * - ``linecount``
+     - ``LINE`` over 18 lines, read in idle, wait and prologue and in the cycle of and after line starts, plain zone ticks
+       and takes, with ``STATUS``. A write to ``LINE`` is ignored. Two stops (the count holds until the stop's tick and
+       reads 0 from the next cycle), a restart after a moved frame with its 42-frame wait, and a core reset in mid-line
+       that clears ``LINE`` and ``repeated``.
+     - E1, E2, E9
+   * - ``regport``
+     - Adds: ``LINE`` reads 0 after reset and ignores writes, and 0x0011, 0x0018 and 0x001F read zero at 2 lanes a group.
+     -
+   * - ``size3``
+     - Adds: skews written at 0x0018 to 0x001B, 0x0010 to 0x0017 read zero and ignore writes, and the ramps show lanes
+       8 to 11 using the moved skews.
+     - E4
+
+On the patched copy ``signoff run signoff/rbf_top_eco.toml --only lock,design,bench,coverage,mutants`` passed: 16 of 16
+bench items, 99.3% of lines and 98.2% of branches, 29 of 30 mutants and 17 of 20 in control logic. The draw placed two
+mutants in the new logic (the line count without its reset, and ``stopping`` inverted), both caught by ``linecount``.
+The survivors are the release 1.0 survivors above. Because the draw reached little of the new code, 33 mutants of
+the flag, the count, the ``LINE`` read and the skew addresses were also made by hand in a scratch copy, and 32 failed
+a run. The one left is bit 15 of ``LINE`` stuck at 0, which needs 32768 lines, and the wrap at 65536 lines is covered
+only by the model's own test. The held clock was not simulated on the netlists outside sign-off's own gate-level runs.
