@@ -225,7 +225,7 @@ clock-slew:
 ANTENNA_DIR := $(CHECKS)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass
+antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass $(ANTENNA_DIR)/rbf_top_eco.pass
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -236,6 +236,13 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=$* \
 	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
 	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
+	@touch $@
+$(ANTENNA_DIR)/rbf_top_eco.pass: $(ECO_FLOW)/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
+	rm -f $@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=rbf_top \
+	    -rd report=$(abspath $(ANTENNA_DIR))/rbf_top_eco.lyrdb > $(ANTENNA_DIR)/rbf_top_eco.log 2>&1 \
+	    || { tail -5 $(ANTENNA_DIR)/rbf_top_eco.log; exit 1; }
+	python3 scripts/antenna_count.py $(ANTENNA_DIR)/rbf_top_eco.lyrdb --cell rbf_top | tee $(ANTENNA_DIR)/rbf_top_eco.count
 	@touch $@
 
 # hand-off views for chip integration, from the last layout and sign-off; none of its rules runs the
