@@ -826,7 +826,7 @@ Netlist change
 
 The change adds 17 registers and the logic in front of them, and ORs the two new read values into the D inputs of
 the read data register, which read zero at both addresses in 1.0. The logic takes its inputs from registers of 1.0,
-from the net that drives the partitions' ``zone_tick`` pins, and from the D inputs of ``start_delay[0]`` and
+from the net that drives the partitions' ``zone_tick`` pins (through a buffer of its own), and from the D inputs of ``start_delay[0]`` and
 ``take_zone``. The first equals the zone tick of a generator that is not stopping, and the second equals the generator's
 next take zone whenever the first is high, so their AND is a take.
 
@@ -856,16 +856,19 @@ next take zone whenever the first is high, so their AND is a take.
      - 20
      - two selects of ``LINE`` (one for each half), one of ``STATUS``, and an AND-OR in front of each of the 16 read
        data bits and once more at bit 6
+   * - zone tick
+     - 1
+     - a buffer, so that the net that carries the zone tick to the four partitions takes one load more, not four
    * - trees
      - 9
      - a clock leaf, a reset buffer and a scan-enable buffer for each group of at most 8 new registers
    * - total
-     - 128
+     - 129
      -
 
 An old net that would pass the fanout limit of 8 with its new loads hands one load to a new buffer, which takes the new
 loads too, and the router's antenna repair may add diodes on the new wires. The sign-off configuration of the ECO
-therefore allows 128 to 150 added cells, and no moved or removed one. A count outside that range means that the
+therefore allows 129 to 150 added cells, and no moved or removed one. A count outside that range means that the
 netlist difference is not the change described here.
 
 Clock, reset and scan

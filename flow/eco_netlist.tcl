@@ -150,7 +150,7 @@ proc register {name d_net reference} {
 # The zone tick is the net that drives the partitions' zone_tick pins. The D input of start_delay[0]
 # is the zone tick of a running generator that is not stopping, and the D input of take_zone equals
 # next_take_zone whenever that holds, so their AND is the take of the line's last zone.
-set zone_tick [source_net [[[old_inst u_lanes0] findITerm zone_tick] getNet]]
+set zone_tick_source [source_net [[[old_inst u_lanes0] findITerm zone_tick] getNet]]
 set tick_not_stopping [d_of "u_gen.start_delay\[0\]\$_DFF_PP0_"]
 set take_zone_next [d_of "u_gen.take_zone\$_DFFE_PP0P_"]
 set stopping [q_of "u_gen.stopping\$_DFFE_PP0P_"]
@@ -165,6 +165,10 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 set core_state0 [q_of "u_reg_core.state\[0\]\$_DFFE_PP0P_"]
 set core_state1 [q_of "u_reg_core.state\[1\]\$_DFFE_PP0P_"]
 set write [q_of "u_reg_core.write\$_DFFE_PP0P_"]
+
+# The zone tick reaches all four partitions and is late in the cycle, so the new logic takes it through a
+# buffer of its own, which adds one load to that net.
+set zone_tick [gate eco_zone_tick sg13g2_buf_2 [list A $zone_tick_source X {}]]
 
 # line count: cleared at a stopping zone tick, counted at a zone tick that ends a take zone in
 # prologue or run (state bit 1)

@@ -40,16 +40,16 @@ rbf_top_eco,bench_samples_in_per_cycle,8
 rbf_top_eco,bench_samples_out_per_cycle,8
 rbf_top_eco,bench_steady_end_ns,208510
 rbf_top_eco,bench_steady_start_ns,192726
-rbf_top_eco,cell_area_um2,165012
+rbf_top_eco,cell_area_um2,165021
 rbf_top_eco,core_area_um2,6.36841e+06
 rbf_top_eco,die_area_um2,6.41204e+06
 rbf_top_eco,excepted_endpoints,1634
 rbf_top_eco,exceptions,20
-rbf_top_eco,hold_slack_ns,0.048887
+rbf_top_eco,hold_slack_ns,0.048782
 rbf_top_eco,max_delays_ns,32
 rbf_top_eco,period_ns,8.333
-rbf_top_eco,power_mw,84.1223
-rbf_top_eco,setup_slack_ns,0.717099
+rbf_top_eco,power_mw,84.1261
+rbf_top_eco,setup_slack_ns,0.7171
 rbf_top_eco,synth_cells,6720
 rbf_top_eco,timed_endpoints,8130
-rbf_top_eco,wire_length_um,1.10135e+06
+rbf_top_eco,wire_length_um,1.10238e+06

@@ -86,5 +86,5 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 128
+min = 129
 max = 150
