@@ -5,7 +5,9 @@ The block is delivered as the routed top ``rbf_top`` with the four copies of the
 merged into its GDS. It is 2430.24 um wide and 2638.44 um tall, with the sample interface on the south edge and the
 register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below from the final
 databases and the sign-off parasitics into ``build/handoff``, and checks them. The figures in these notes come from
-the release run (doc/release.rst gives its commit).
+the release run of release 1.1 (doc/release.rst gives its commit), whose top is the ECO's layout on the routed top of
+release 1.0. The ECO left the partitions, the outline, the pins and their order, and every placed cell of 1.0 where
+they were, so the views of 1.1 differ from those of 1.0 only by the 17 registers and 113 other cells that it added.
 
 Views
 -----
@@ -43,6 +45,44 @@ Views
      - ``clock_slow.rpt``, ``clock_fast.rpt`` (flat, both levels)
      -
 
+.. list-table:: Top's timing model against flat timing, ``func``, model error in ps (optimistic / pessimistic)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Sample inputs (``in_data``, ``in_valid``, ``in_frame``)
+     - 105
+     - 4.1 / 0.0
+     - 0.0 / 4.5
+     - 2.8 / 0.0
+     - 0.0 / 3.1
+   * - Sample outputs (``out_data``, ``out_valid``)
+     - 136
+     - 0.0 / 7.6
+     - 4.1 / 0.0
+     - 0.0 / 4.4
+     - 2.6 / 0.0
+   * - Register inputs (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``)
+     - 50
+     - 2.3 / 0.0
+     - 0.0 / 2.5
+     - 1.3 / 0.0
+     - 0.0 / 1.4
+   * - Register outputs (``reg_ack``, ``reg_rdata``)
+     - 33
+     - 0.0 / 3.3
+     - 2.2 / 0.0
+     - 0.0 / 1.9
+     - 1.2 / 0.0
+
+Within a group the error keeps its sign and nearly its size from port to port, so it comes from the model's clock
+arrival rather than from the paths (about 4 ps late on ``clk_core`` and 2 ps on ``clk_reg`` at the slow corner). The
+shift models, the typical corner and the scan and reset ports are not compared.
+
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
 models hold no derate, so they are timed with the constraints' 5% early and late derates on cells and wires. They
 carry no bound between ``clk_reg`` and ``clk_core``, so the chip's constraints must keep the crossing bound of the
@@ -60,8 +100,9 @@ corner. They read in a plain timer session with no warning about an unmatched ob
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
      - worst setup and hold slack within 0.3 ps of sign-off's in all 16 cases (limit 5 ps)
-   * - Top's timing model against flat timing of lane 0's 13 sample inputs and 17 outputs, ``func``
-     - at most 4.1 ps optimistic and 5.3 ps pessimistic at the slow corner, 2.8 ps and 3.7 ps at the fast corner
+   * - Top's timing model against flat timing of all 324 sample and register ports, ``func``
+     - at most 4.1 ps optimistic and 7.6 ps pessimistic at the slow corner, 2.8 ps and 4.4 ps at the fast corner
+       (table below)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -77,19 +118,19 @@ clock pins. ``clk_reg`` enters on the north edge and serves only the register po
 The sample budgets (3.3 ns in, 3.7 ns out) count from the mean clock arrival at the top's own registers, midway
 between early and late, so the chip must balance its link block's and beam-sum block's registers to that arrival,
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
-spread of arrivals (0.131 ns at the slow corner) inside the block.
+spread of arrivals (0.132 ns at the slow corner) inside the block.
 
 .. list-table:: Mean clock arrival behind ``clk_core`` (release run, flat, ``func``)
    :header-rows: 1
 
    * - Corner
-     - Top's own registers (1,273)
+     - Top's own registers (1,290)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 1.975 ns
+     - 1.978 ns
      - 1.964 ns
    * - Fast (1.32 V, -40 C)
-     - 0.829 ns
+     - 0.830 ns
      - 0.822 ns
 
 .. list-table:: Flat clock report (release run, late arrivals unless marked)
@@ -105,19 +146,19 @@ spread of arrivals (0.131 ns at the slow corner) inside the block.
      - 1.857 to 1.904 ns
      - 0.826 to 0.849 ns
    * - Table clock pins (2), late
-     - 2.085 and 2.093 ns
+     - 2.086 and 2.093 ns
      - 0.876 and 0.881 ns
    * - Flops, first to last
      - 1.857 to 2.148 ns
      - 0.826 to 0.949 ns
    * - Skew over both levels (limit 0.7 ns)
-     - 0.290 ns
+     - 0.291 ns
      - 0.123 ns
    * - Inside a partition, worst
      - 0.224 ns
      - 0.117 ns
    * - Between the levels
-     - 0.131 ns
+     - 0.132 ns
      - 0.090 ns
    * - Insertion delay (limit 5.1 ns)
      - 2.148 ns
@@ -166,24 +207,24 @@ everything that differs between the placements lies on the top's side (plan, Par
      - Outputs, setup (slow)
      - Outputs, hold (fast)
    * - ``u_lanes0``
-     - 1.551 ns
+     - 1.511 ns
      - 0.253 ns
-     - 1.561 ns
+     - 1.534 ns
      - 0.274 ns
    * - ``u_lanes1``
-     - 1.378 ns
+     - 1.348 ns
      - 0.185 ns
-     - 2.507 ns
-     - 0.351 ns
+     - 2.524 ns
+     - 0.361 ns
    * - ``u_lanes2``
-     - 1.856 ns
-     - 0.188 ns
-     - 2.642 ns
-     - 0.317 ns
+     - 1.816 ns
+     - 0.189 ns
+     - 2.727 ns
+     - 0.378 ns
    * - ``u_lanes3``
-     - 1.119 ns
+     - 1.087 ns
      - 0.242 ns
-     - 1.222 ns
+     - 1.177 ns
      - 0.321 ns
 
 Resets
@@ -250,12 +291,14 @@ it by ``make handoff``.
 What is not covered
 -------------------
 
-Both levels pass sign-off and every one of the project's own checks in the release run. These points are still
+The partition, the 1.0 top and the ECO's top pass sign-off and every one of the project's own checks in the release
+run. These points are still
 worth the chip team's attention:
 
 * The static drop was computed with ideal supplies on the block's own top straps.
 * The kit's extra DRC rules were not run; the sign-off command leaves them out at this size.
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``; it
   found no violation on the release layout.
-* The timing models were compared with flat timing on lane 0's sample ports only.
+* The timing models were compared with flat timing in ``func`` at the slow and fast corners only.
+* ``ID`` reads the same in releases 1.0 and 1.1, so software must know the release it drives (interface, Registers).
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).

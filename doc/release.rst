@@ -1,5 +1,124 @@
-Emmet-RBF release 1.0
-=====================
+Emmet-RBF releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is the design at commit ``f77b243``. It adds ``STATUS.repeated`` and the ``LINE`` register (design plan,
+Next-line settings and Release 1.1) as an ECO on the routed top of release 1.0. Release 1.0's RTL, bench and scripts
+are unchanged, and ``make`` rebuilds its partition and top. The change is the patch set in ``eco/``, which ``make``
+applies to a copy of the sources, and the ECO stages that ``make eco`` runs on the routed 1.0 top (runs record
+``eco_release_1_1``). The partition, its GDS and views, the top's outline, pins and pin order, and the place of every
+cell of 1.0 are those of release 1.0.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` from a clean checkout of the release commit, followed by ``make handoff`` (runs record
+``signoff_release_1_1``), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Design
+     - ``signoff run``
+   * - ``rbf_lanes``
+     - the partition of 1.0
+     - SIGNOFF PASS, 30 checks passed
+   * - ``rbf_top``
+     - the routed top of 1.0
+     - SIGNOFF PASS, 31 checks passed
+   * - ``rbf_top_eco``
+     - the top after the ECO, against the patched RTL
+     - SIGNOFF PASS, 32 checks passed, frozen check and ECO goals included
+
+``signoff run signoff/rbf_top_eco.toml --release`` on the clone's layout also gave SIGNOFF PASS with 32 checks
+passed: the release bars found nothing open. The sign-off command was at version 1.6d.
+
+The project's own checks passed on the 1.0 top and on the ECO's top: flat timing in ``func`` and ``shift`` at the
+slow and fast corners, the flat clock report at both corners, the boundary margins of the four placements, the scan
+shift through all ten chains (the ``clk_core`` chain now of 1288 flops), the four-state simulation after reset (of
+the patched RTL for the ECO), the floorplan check and the area check.
+
+.. list-table:: Main figures of the ECO's top (release run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack, slow corner (sign-off)
+     - +0.717 ns
+     - +0.717 ns
+   * - Hold slack, fast corner (sign-off)
+     - +0.049 ns
+     - +0.049 ns
+   * - Flat timing, ``func``, setup slow and hold fast
+     - +0.715 ns, +0.049 ns
+     - +0.715 ns, +0.049 ns
+   * - Flat timing, ``shift``, setup slow and hold fast
+     - +6.890 ns, +0.049 ns
+     - +6.889 ns, +0.049 ns
+   * - Skew over both levels, insertion delay (slow)
+     - 0.291 ns, 2.15 ns
+     - 0.290 ns, 2.15 ns
+   * - Cells added, removed, resized, moved
+     - 130, 0, 0, 0
+     -
+   * - Static drop, workload power
+     - 0.131%, 84.1 mW
+     - 0.131%, 84.0 mW
+
+Pending
+~~~~~~~
+
+``signoff/pending`` has no rows. Nothing is waived.
+
+Not covered by this release:
+
+* The static drop is computed with ideal supplies on each level's own top straps, not from the chip's bumps.
+* The kit's extra DRC rules were not run. The sign-off command leaves them out of a level of over 10,000 cells.
+* The stricter antenna deck runs by hand, outside ``make signoff``. It found no violation in the ECO's GDS.
+* CI's equivalence proof of the placed partition runs with the control rule on, on a copy of the netlist in which
+  the scan data pins of the two reset synchronizer flops are tied low (tools notes). With ``scan_en`` low they are
+  never selected, and the scan shift simulation covers the chains.
+* The top's timing models are compared with flat timing on every sample and register port, but only in ``func`` and
+  only at the slow and fast corners.
+* Software cannot tell release 1.0 from 1.1 by ``ID`` (design review E4), and ``repeated`` does not say how many or
+  which lines repeated (E3).
+* The bit 15 of ``LINE`` and its wrap at 65536 lines are shown only by the model's own test, since no run reaches
+  32768 lines. Mutants that survive and that no run can show are argued in the verification plan.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` after ``make signoff`` writes, in ``build/handoff``, the views of release 1.1: the top's from the
+ECO's layout and its sign-off parasitics, the partition's as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``rbf_top``
+     - ``final.gds`` (partitions merged), ``abstract.lef``, ``abstract_func_slow.lib``, ``abstract_func_typ.lib``,
+       ``abstract_func_fast.lib``, ``abstract_shift_slow.lib``, ``abstract_shift_typ.lib``, ``abstract_shift_fast.lib``,
+       ``final.v``, ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``,
+       ``rbf_top.func.slow.sdc``, ``rbf_top.func.fast.sdc``, ``rbf_top.shift.slow.sdc``, ``rbf_top.shift.fast.sdc``,
+       ``pins_south.csv``, ``pins_north.csv``, ``clock_slow.rpt``, ``clock_fast.rpt``
+   * - ``rbf_lanes``
+     - ``final.gds``, ``abstract.lef``, ``abstract_slow.lib``, ``abstract_typ.lib``, ``abstract_fast.lib``,
+       ``final.v``, the same three SPEF files, ``rbf_lanes.func.slow.sdc``, ``rbf_lanes.func.fast.sdc``,
+       ``rbf_lanes.shift.slow.sdc``, ``rbf_lanes.shift.fast.sdc``
+   * - ``logs``
+     - the checks of the views: standalone SDCs against sign-off, the top's model against flat timing, supply pins,
+       pin tables
+
+The integration notes (Emmet-RBF integration notes) describe the views, the clock contract, resets, scan and
+supplies.
+
+Release 1.0
+-----------
 
 Release 1.0 is the design at commit ``8360c0a``: the RTL as frozen (runs record ``rtl_freeze``), the floorplan at 52%
 starting utilization (runs record ``floorplan_top``), the constraints and the flow that rebuild both levels from
@@ -8,7 +127,7 @@ documents, records and the settings of CI's equivalence job, none of which ``mak
 reads.
 
 Sign-off state
---------------
+~~~~~~~~~~~~~~
 
 One ``make signoff`` from a clean checkout of the release commit (runs record ``signoff_release``) gave:
 
@@ -66,16 +185,16 @@ chains, the four-state simulation after reset, the area check and the clock-path
      - 84.0 mW, partitions and tables included
 
 Pending
--------
+~~~~~~~
 
 ``signoff/pending`` has no rows. Nothing is waived.
 
 Not covered by this release:
 
 * The static drop is computed with ideal supplies on each level's own top straps, not from the chip's bumps.
-* CI's equivalence proof of the placed partition runs with the equivalence checker's control rule off, so it does
+* At release 1.0, CI's equivalence proof of the placed partition ran with the equivalence checker's control rule off, so it did
   not look for glitches on clocks and resets. With the rule on, the job did not finish within its 15 minutes after
-  the partition's pins were regrouped (tools notes).
+  the partition's pins were regrouped. Release 1.1 found the cause (tools notes).
 * The kit's extra DRC rules were not run. The sign-off command leaves them out of a level of over 10,000 cells, and
   both levels are larger.
 * The stricter antenna deck (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It found no
@@ -85,28 +204,6 @@ Not covered by this release:
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
-``make handoff`` after ``make signoff`` writes, in ``build/handoff``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Folder
-     - Files
-   * - ``rbf_top``
-     - ``final.gds`` (partitions merged), ``abstract.lef``, ``abstract_func_slow.lib``, ``abstract_func_typ.lib``,
-       ``abstract_func_fast.lib``, ``abstract_shift_slow.lib``, ``abstract_shift_typ.lib``, ``abstract_shift_fast.lib``,
-       ``final.v``, ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``,
-       ``rbf_top.func.slow.sdc``, ``rbf_top.func.fast.sdc``, ``rbf_top.shift.slow.sdc``, ``rbf_top.shift.fast.sdc``,
-       ``pins_south.csv``, ``pins_north.csv``, ``clock_slow.rpt``, ``clock_fast.rpt``
-   * - ``rbf_lanes``
-     - ``final.gds``, ``abstract.lef``, ``abstract_slow.lib``, ``abstract_typ.lib``, ``abstract_fast.lib``,
-       ``final.v``, the same three SPEF files, ``rbf_lanes.func.slow.sdc``, ``rbf_lanes.func.fast.sdc``,
-       ``rbf_lanes.shift.slow.sdc``, ``rbf_lanes.shift.fast.sdc``
-   * - ``logs``
-     - the checks of the views: standalone SDCs against sign-off, the top's model against flat timing, supply pins,
-       pin tables
-
-The integration notes (Emmet-RBF integration notes) describe the views, the clock contract, resets, scan and
-supplies.
+Release 1.0's hand-off held the same files, with the top's from the routed 1.0 top.

@@ -170,3 +170,21 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 25 tracks over the reduced capacity, none short
      - 0
      - 162,739
+   * - ``eco_release_1_1``
+     - ``rbf_top`` (ECO)
+     - ECO on the routed 1.0 top to GDS, SIGNOFF PASS
+     - +0.717
+     - 0
+     - +0.049
+     - incremental route of 183 touched nets (overflow not reported by it); 365 router violations after the first pass, 0 after the second
+     - 0
+     - 165,021
+   * - ``signoff_release_1_1``
+     - ``rbf_top`` (ECO)
+     - ECO to GDS from a clean checkout, SIGNOFF PASS (and ``--release``)
+     - +0.717
+     - 0
+     - +0.049
+     - as ``eco_release_1_1`` (0 opens, 0 shorts, 0 router violations)
+     - 0
+     - 165,021
