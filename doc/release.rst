@@ -33,8 +33,8 @@ One ``make signoff`` from a clean checkout of the release commit, followed by ``
      - the top after the ECO, against the patched RTL
      - SIGNOFF PASS, 32 checks passed, frozen check and ECO goals included
 
-``signoff run signoff/rbf_top_eco.toml --release`` on the clone's layout also gave SIGNOFF PASS with 32 checks
-passed: the release bars found nothing open. The sign-off command was at version 1.6d.
+``signoff run --release`` on the clone's layouts also gave SIGNOFF PASS in each of the three configurations, with
+the same counts: the release bars found nothing open. The sign-off command was at version 1.6d.
 
 The project's own checks passed on the 1.0 top and on the ECO's top: flat timing in ``func`` and ``shift`` at the
 slow and fast corners, the flat clock report at both corners, the boundary margins of the four placements, the scan

@@ -41,7 +41,11 @@ Excerpt of the run's report (``build/signoff/rbf_top_eco/report.json``)::
 
     SIGNOFF PASS rbf_top_eco: 32 passed; not applicable: rebuilt, faults
 
-The release bars found nothing open.
+The release bars found nothing open. The same command then ran on the partition and the 1.0 top, side by side with
+7 jobs each, in 9 minutes 6 seconds and 10 minutes 29 seconds::
+
+    SIGNOFF PASS rbf_lanes: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rbf_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own checks of the ECO's top
 ---------------------------
@@ -95,3 +99,7 @@ integration notes, Views) give the table by port group.
 
 Not run in this clone: the stricter antenna deck, which found no violation in the ECO's GDS (runs record
 ``eco_release_1_1``), and the kit's extra DRC rules, which the sign-off command leaves out at this size.
+
+CI (``.ci/run``, that is ``make ci``) on a fresh clone of commit ``3446968``, whose inputs to the build are those of
+``f77b243``, passed with an empty home folder in 12 minutes 51 seconds, the function checks of the ECO's
+configuration on the patched copy and its bench at 1 and 3 lanes a group included.

@@ -14,7 +14,7 @@ any (`runs/eco_release_1_1.rst`, picture `runs/img/rbf_top_eco_cells.png`). The 
 top each give **SIGNOFF PASS** from the installed `signoff` command in one `make signoff` from a clean checkout, and
 every one of the project's own checks that `make signoff` runs after it passes on the 1.0 top and on the ECO's top
 (flat timing in both modes at both corners, the flat clock report, the boundary margins, the scan shift and four-state
-simulations, the floorplan and area checks). The ECO's top also passes `signoff run --release`. `signoff/pending` is
+simulations, the floorplan and area checks). All three also pass `signoff run --release`. `signoff/pending` is
 empty. The release 1.0 RTL is frozen
 (`runs/rtl_freeze.rst`) and locked.
 
