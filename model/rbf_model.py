@@ -28,6 +28,7 @@ REG_NEXT_FIRST = 0x0005
 REG_NEXT_COUNT = 0x0006
 REG_NEXT_LANES = 0x0007
 REG_SKEW = 0x0008
+REG_LINE = 0x0010
 GEOMETRY_BASE = 0x1000
 ZONE_BASE = 0x2000
 
@@ -37,7 +38,12 @@ STATUS_FRAME_ERROR = 1 << 2
 STATUS_TABLE_ERROR = 1 << 3
 STATUS_LOCKED = 1 << 4
 STATUS_RUNNING = 1 << 5
-STATUS_STICKY = STATUS_COMMIT_ERROR | STATUS_FRAME_ERROR | STATUS_TABLE_ERROR
+STATUS_REPEATED = 1 << 6
+STATUS_STICKY = STATUS_COMMIT_ERROR | STATUS_FRAME_ERROR | STATUS_TABLE_ERROR | STATUS_REPEATED
+
+# lanes 8 and above, at 3 lanes a group, have their skews above LINE
+SKEW_LOW_LANES = 8
+LINE_MASK = 0xFFFF
 
 IDLE = 'idle'
 WAIT = 'wait'
@@ -45,6 +51,12 @@ PROLOGUE = 'prologue'
 RUN = 'run'
 
 SLOT_OF_PHASE = tuple(4 * (phase % 3) + phase // 3 for phase in range(FRAME_CYCLES))
+
+
+def skew_address(lane):
+    if lane < SKEW_LOW_LANES:
+        return REG_SKEW + lane
+    return REG_LINE + lane
 
 
 def signed(value, bits):
@@ -196,6 +208,7 @@ class RbfModel:
         self.slots = SLOTS_PER_LANE * self.lanes
         self.sets = TABLE_WORDS // self.slots
         self.lane_mask = (1 << self.lanes) - 1
+        self._skew_lane = {skew_address(lane): lane for lane in range(self.lanes)}
 
         self.geometry = [0] * TABLE_WORDS
         self.zones = [0] * TABLE_WORDS
@@ -226,6 +239,8 @@ class RbfModel:
         self._status = 0
         self._status_read = 0
         self._status_set_now = 0
+        self._line_count = 0
+        self._line_count_read = 0
         self._next_set = 0
         self._next_first = 0
         self._next_count = 2
@@ -301,6 +316,7 @@ class RbfModel:
 
         self._status_set_now = 0
         self._status_read = self._status_value()
+        self._line_count_read = self._line_count
 
         _, misplaced = counter.clock(frame_bit)
         if misplaced:
@@ -366,9 +382,11 @@ class RbfModel:
             self._zone_index = 0
             self._state = RUN
             self._activity = RUN
+            self._line_count = (self._line_count + 1) & LINE_MASK
             if self._stopping:
                 self._stopping = False
                 self._state = IDLE
+                self._line_count = 0
                 return True
         else:
             self._zone_index += 1
@@ -389,6 +407,7 @@ class RbfModel:
         if self._status & STATUS_PENDING:
             self._status &= ~STATUS_PENDING
             return self._committed, False
+        self._set_status(STATUS_REPEATED)
         return line, False
 
     def _send_zone(self, cycle, geometry_set, zone, load):
@@ -536,8 +555,10 @@ class RbfModel:
             return self._next_count
         if addr == REG_NEXT_LANES:
             return self._next_lanes
-        if REG_SKEW <= addr < REG_SKEW + self.lanes:
-            return self._skew[addr - REG_SKEW]
+        if addr == REG_LINE:
+            return self._line_count_read
+        if addr in self._skew_lane:
+            return self._skew[self._skew_lane[addr]]
         return 0
 
     def _write(self, addr, wdata):
@@ -557,8 +578,8 @@ class RbfModel:
             self._next_count = wdata & 0x3FF
         elif addr == REG_NEXT_LANES:
             self._next_lanes = wdata & self.lane_mask
-        elif REG_SKEW <= addr < REG_SKEW + self.lanes:
-            self._skew[addr - REG_SKEW] = wdata & 0x1FF
+        elif addr in self._skew_lane:
+            self._skew[self._skew_lane[addr]] = wdata & 0x1FF
 
     def _commit(self):
         valid = (self._next_set < self.sets and 2 <= self._next_count <= TABLE_WORDS
@@ -624,3 +645,7 @@ class RbfModel:
     @property
     def pending(self):
         return bool(self._status & STATUS_PENDING)
+
+    @property
+    def line_count(self):
+        return self._line_count

@@ -78,7 +78,7 @@ class Bench:
             self.write_table(rbf.GEOMETRY_BASE, slot, geometry_word(delays(slot)))
         if skews is not None:
             for lane in range(self.lanes):
-                self.write(rbf.REG_SKEW + lane, skews(lane))
+                self.write(rbf.skew_address(lane), skews(lane))
         self.write(rbf.REG_NEXT_LANES, model.lane_mask if lanes is None else lanes)
         self.write(rbf.REG_COMMIT, 1)
         self.write(rbf.REG_CTRL, 1)
@@ -405,6 +405,162 @@ class CommitTest(unittest.TestCase):
                 values = {rbf.REG_NEXT_FIRST: 500, rbf.REG_NEXT_COUNT: 12}
                 self.assertEqual(self.commit(model, [(addr, values[addr]) for addr in order]), rbf.STATUS_PENDING)
                 self.assertEqual(model._committed[1:3], (500, 12))
+
+
+class LineStatusTest(unittest.TestCase):
+
+    def start(self):
+        """Commits line 0 of two zones with lane 0, enables the generator and runs to the prologue's tick."""
+        bench = Bench()
+        model = bench.model
+        bench.write(rbf.REG_NEXT_LANES, 1)
+        bench.write(rbf.REG_COMMIT, 1)
+        bench.write(rbf.REG_CTRL, 1)
+        self.advance(bench, 1)
+        self.assertEqual(model.gen_state, rbf.PROLOGUE)
+        return bench
+
+    def advance(self, bench, ticks):
+        """Runs to the given count of further zone ticks and stops in the cycle of the last one."""
+        for _ in range(ticks):
+            for _ in range(200 * 12):
+                bench.clock()
+                if bench.model.zone_cycle == 0:
+                    break
+            else:
+                raise AssertionError('no zone tick')
+
+    def status(self, bench):
+        return bench.model.access(0, rbf.REG_STATUS)
+
+    def line(self, bench):
+        return bench.model.access(0, rbf.REG_LINE)
+
+    def test_line_count(self):
+        bench = self.start()
+        model = bench.model
+        self.assertEqual(self.line(bench), 0)
+        bench.clock()
+        self.assertEqual(self.line(bench), 0)
+
+        # every line start counts; a tick inside a line does not, and a read in the tick's cycle sees the old count
+        for count in range(1, 6):
+            self.advance(bench, 1)
+            self.assertEqual(model.line_zone, 0)
+            self.assertEqual(self.line(bench), count - 1)
+            bench.clock()
+            self.assertEqual(self.line(bench), count)
+            self.advance(bench, 1)
+            self.assertEqual(model.line_zone, 1)
+            bench.clock()
+            self.assertEqual(self.line(bench), count)
+        bench.model.access(1, rbf.REG_LINE, 0)
+        bench.clock()
+        self.assertEqual(self.line(bench), 5)
+
+        # the stop line's tick returns to idle and clears the count
+        bench.model.access(1, rbf.REG_CTRL, 0)
+        self.advance(bench, 3)
+        self.assertEqual(model.gen_state, rbf.RUN)
+        self.assertEqual(self.line(bench), 6)
+        bench.clock()
+        self.assertEqual(model.gen_state, rbf.IDLE)
+        self.assertEqual(self.line(bench), 0)
+
+        # wait and the prologue read 0 again, and line 0 of the new start reads 1
+        bench.model.access(1, rbf.REG_CTRL, 1)
+        states = set()
+        for _ in range(2 * 144):
+            bench.clock()
+            states.add(model.gen_state)
+            self.assertEqual(self.line(bench), 0)
+            if model.zone_cycle == 0 and model.gen_state == rbf.RUN:
+                break
+        self.assertEqual(states, {rbf.IDLE, rbf.WAIT, rbf.PROLOGUE, rbf.RUN})
+        bench.clock()
+        self.assertEqual(self.line(bench), 1)
+
+        # a core reset clears it in run
+        bench.clock(rst=0)
+        bench.run(3)
+        self.assertEqual(self.line(bench), 0)
+
+    def test_line_count_wraps(self):
+        bench = self.start()
+        bench.model._line_count = 0xFFFF
+        self.advance(bench, 1)
+        bench.clock()
+        self.assertEqual(self.line(bench), 0)
+
+    def test_repeat_flag(self):
+        repeated = rbf.STATUS_REPEATED
+        bench = self.start()
+        model = bench.model
+        bench.clock()
+        self.assertFalse(self.status(bench) & repeated)
+
+        # line 0's take finds nothing committed: the flag reads set from the cycle after the take
+        self.advance(bench, 2)
+        self.assertTrue(model.line_last_zone)
+        self.assertFalse(self.status(bench) & repeated)
+        model.access(1, rbf.REG_STATUS, repeated)
+        bench.clock()
+        self.assertTrue(self.status(bench) & repeated)
+        model.access(1, rbf.REG_STATUS, rbf.STATUS_STICKY & ~repeated)
+        bench.clock()
+        self.assertTrue(self.status(bench) & repeated)
+        model.access(1, rbf.REG_STATUS, repeated)
+        bench.clock()
+        self.assertFalse(self.status(bench) & repeated)
+
+        # a commit in the cycle of a take that finds pending clear stays pending for the next take
+        self.advance(bench, 2)
+        model.access(1, rbf.REG_NEXT_COUNT, 3)
+        model.access(1, rbf.REG_COMMIT, 1)
+        bench.clock()
+        self.assertEqual(self.status(bench) & (repeated | rbf.STATUS_PENDING), repeated | rbf.STATUS_PENDING)
+        self.assertEqual(model._taken[2], 2)
+        model.access(1, rbf.REG_STATUS, repeated)
+        self.advance(bench, 2)
+        self.assertEqual(model._taken[2], 3)
+        bench.clock()
+        self.assertFalse(self.status(bench) & (repeated | rbf.STATUS_PENDING))
+
+        # a take with the enable low stops the generator and leaves the flag clear
+        model.access(1, rbf.REG_CTRL, 0)
+        self.advance(bench, 4)
+        bench.clock()
+        self.assertEqual(model.gen_state, rbf.IDLE)
+        self.assertFalse(self.status(bench) & repeated)
+
+        # the prologue's take finds pending clear and sets it too
+        model.access(1, rbf.REG_CTRL, 1)
+        self.advance(bench, 1)
+        self.assertEqual(model.gen_state, rbf.PROLOGUE)
+        self.assertFalse(self.status(bench) & repeated)
+        bench.clock()
+        self.assertTrue(self.status(bench) & repeated)
+
+        # the core reset clears it
+        bench.clock(rst=0)
+        bench.run(3)
+        self.assertFalse(self.status(bench) & repeated)
+
+    def test_skew_addresses(self):
+        for lanes_per_group in (1, 2, 3):
+            with self.subTest(lanes_per_group=lanes_per_group):
+                bench = Bench(lanes_per_group)
+                model = bench.model
+                addresses = [rbf.skew_address(lane) for lane in range(model.lanes)]
+                expected = [0x0008 + lane for lane in range(min(model.lanes, 8))]
+                expected += [0x0010 + lane for lane in range(8, model.lanes)]
+                self.assertEqual(addresses, expected)
+                for address in range(0x0008, 0x0020):
+                    bench.write(address, 0x100 + address)
+                for address in range(0x0008, 0x0020):
+                    wanted = 0x100 + address if address in addresses else 0
+                    self.assertEqual(bench.read(address), wanted)
+                self.assertEqual(model._skew, [0x100 + address for address in addresses])
 
 
 if __name__ == '__main__':

@@ -22,6 +22,5 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[goal]]
-figure = "die_area_um2"
-min = 1320000.0
-max = 1420000.0
+figure = "power_mw"
+max = 14.0

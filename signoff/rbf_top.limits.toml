@@ -67,6 +67,5 @@ figure = "bench_max_latency_cycles"
 max = 18
 
 [[goal]]
-figure = "die_area_um2"
-min = 6330000.0
-max = 6440000.0
+figure = "power_mw"
+max = 66.0

@@ -17,6 +17,7 @@ module rbf_tb;
   localparam int ACCESS_FOLLOW = 114;
   localparam int ACCESS_REFERENCE = 115;
   localparam int ACCESS_HELD = 116;
+  localparam int ACCESS_PAUSED = 117;
   localparam int PROBE_BITS = 72;
   localparam int INFO_WORDS = 16;
   localparam int MAX_RECORDS = 1 << 17;
@@ -27,6 +28,7 @@ module rbf_tb;
   localparam real REG_HALF_PERIOD_NS = 25.0;
   localparam real EDGE_MARGIN_NS = 0.01;
   localparam int ACK_LIMIT = 400;
+  localparam int PAUSE_EDGES = 4;
   localparam int HOLD_LIMIT = 200000;
 
   // pins
@@ -78,6 +80,7 @@ module rbf_tb;
   logic [31:0] info [INFO_WORDS];
 
   string test_name;
+  string case_root;
   string case_dir;
   real period_ns = 8.333;
   bit loaded = 1'b0;
@@ -102,6 +105,7 @@ module rbf_tb;
   int accesses_done = 0;
   int next_access = 0;
   bit master_busy = 1'b0;
+  bit clock_held = 1'b0;
 
   task automatic report_error(input string text);
     errors++;
@@ -127,7 +131,8 @@ module rbf_tb;
 
   function automatic string load_vectors();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case_dir = $sformatf("tests/cases/%s", test_name);
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    case_dir = $sformatf("%s/%s", case_root, test_name);
     foreach (info[i]) info[i] = '0;
     $readmemh({case_dir, "/info.hex"}, info);
     if (info[0] !== MAGIC) return $sformatf("no vectors for run %s in %s", test_name, case_dir);
@@ -180,7 +185,10 @@ module rbf_tb;
   initial begin : core_clock
     wait (loaded);
     forever begin
-      #(period_ns / 2.0) clk_core = 1'b1;
+      #(period_ns / 2.0);
+      // a held edge waits until the register master has raised a paused access's request
+      if (clock_held) wait (!clock_held);
+      clk_core = 1'b1;
       #(period_ns / 2.0) clk_core = 1'b0;
     end
   end
@@ -275,6 +283,11 @@ module rbf_tb;
     samples_out += $countones(out_valid);
   endtask
 
+  function automatic bit pause_ready(input int cycle);
+    if (next_access >= access_count || accesses_done != next_access) return 1'b0;
+    return accesses[next_access][ACCESS_PAUSED] && int'(accesses[next_access][159:128]) == cycle;
+  endfunction
+
   function automatic bit due_accesses_done(input int cycle);
     if (master_busy) return 1'b0;
     if (next_access < access_count && int'(accesses[next_access][159:128]) <= cycle) return 1'b0;
@@ -286,6 +299,7 @@ module rbf_tb;
     logic [RECORD_BITS-1:0] record;
     int repeat_count;
     bit hold;
+    bit pause;
     int spins;
     wait (loaded);
     foreach (probe_found[i]) probe_found[i] = 1'b0;
@@ -293,6 +307,7 @@ module rbf_tb;
       record = records[index];
       repeat_count = int'(record[REPEAT_LSB +: 16]);
       hold = record[FLAGS_LSB + 3];
+      pause = record[FLAGS_LSB + 2];
       expect_valid = record[OUT_VALID_LSB +: LANES];
       expect_data = record[OUT_DATA_LSB +: 16*LANES];
       for (int step = 0; step < repeat_count; step++) begin
@@ -314,6 +329,11 @@ module rbf_tb;
           spins++;
           if (spins > HOLD_LIMIT)
             watchdog_stop($sformatf("register access %0d still open after %0d cycles of hold", next_access, spins));
+        end
+        if (pause) begin
+          if (pause_ready(model_cycle)) clock_held = 1'b1;
+          else report_error($sformatf("cycle %0d pauses the core clock for an access that the host cannot start",
+                                      model_cycle));
         end
         watch_probes(model_cycle);
         count_samples(model_cycle);
@@ -379,6 +399,7 @@ module rbf_tb;
     int issue;
     bit timed;
     bit follow;
+    bit paused;
     int waited;
     int request_edge;
     int reference_edges;
@@ -394,6 +415,7 @@ module rbf_tb;
       issue = int'(access[159:128]);
       timed = access[113];
       follow = access[ACCESS_FOLLOW];
+      paused = access[ACCESS_PAUSED];
       next_access = index;
       if (timed && model_cycle > issue)
         report_error($sformatf("register access %0d due at cycle %0d could only start at cycle %0d",
@@ -402,6 +424,11 @@ module rbf_tb;
         report_error($sformatf("register access %0d cannot start where reg_ack fell for the one before", index));
       wait (model_cycle >= issue);
       master_busy = 1'b1;
+
+      if (paused) begin
+        wait (clock_held || model_cycle > issue);
+        paused = clock_held;
+      end
 
       // a following request rises in the clk_reg cycle in which the host sees reg_ack low
       if (!follow) @(negedge clk_reg);
@@ -413,6 +440,10 @@ module rbf_tb;
       reg_req = 1'b1;
       request_edge = reg_edges;
       request_ns = $realtime;
+      if (paused) begin
+        repeat (PAUSE_EDGES) @(negedge clk_reg);
+        clock_held = 1'b0;
+      end
       waited = 0;
       forever begin
         @(negedge clk_reg);
