@@ -80,7 +80,9 @@
       "+test=restart",
       "+test=resets",
       "+test=regport",
-      "+test=random"
+      "+test=random",
+      "+test=repeat",
+      "+test=linecount"
     ]
   },
   "macros": [

@@ -61,6 +61,8 @@ module rbf_top
   logic [LANES-1:0]   commit_lanes;
   logic               pending;
   logic               take;
+  logic               repeat_take;
+  logic [15:0]        line_number;
   logic               running;
   logic               generator_idle;
 
@@ -176,6 +178,8 @@ module rbf_top
     .commit_lanes     (commit_lanes),
     .pending          (pending),
     .take             (take),
+    .repeat_take      (repeat_take),
+    .line_number      (line_number),
     .locked           (locked),
     .misplaced        (misplaced),
     .running          (running),
@@ -203,6 +207,8 @@ module rbf_top
     .commit_count     (commit_count),
     .commit_lanes     (commit_lanes),
     .take             (take),
+    .repeat_take      (repeat_take),
+    .line_number      (line_number),
     .running          (running),
     .idle             (generator_idle),
     .table_request    (table_request),

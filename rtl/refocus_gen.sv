@@ -15,6 +15,8 @@ module refocus_gen
   input  logic [9:0]           commit_count,
   input  logic [LANES-1:0]     commit_lanes,
   output logic                 take,
+  output logic                 repeat_take,
+  output logic [15:0]          line_number,
   output logic                 running,
   output logic                 idle,
 
@@ -112,6 +114,7 @@ module refocus_gen
   assign next_take_zone = state == WAIT || next_zones_left == 10'd0;
   assign take_due = !stopping && next_take_zone;
   assign take = boundary && take_due && enable && pending;
+  assign repeat_take = boundary && take_due && enable && !pending;
   assign zone_tick = boundary;
 
   always_comb
@@ -174,6 +177,13 @@ module refocus_gen
         end
       end
     end
+
+  // lines started since the generator left idle
+  // A stop clears the count at its zone tick, so that it reads zero from the first idle cycle on.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) line_number <= '0;
+    else if (boundary && stopping) line_number <= '0;
+    else if (boundary && running && take_zone) line_number <= line_number + 16'd1;
 
   // geometry read sequence, in order of global lane and then of phase
   // It is armed in zone cycle 3, so that the update of lane L and phase p reaches the partition's
