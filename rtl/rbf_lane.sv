@@ -4,6 +4,7 @@ module rbf_lane
   input  logic           clk_shared,
   input  logic           clk_lane,
   input  logic           rst_n,
+  input  logic           test_mode,
   input  frame_context_t frame,
   input  slot_update_t   update,
   input  logic [11:0]    in_data,
@@ -76,6 +77,7 @@ module rbf_lane
     .clk_shared      (clk_shared),
     .clk_lane        (clk_lane),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .phase           (frame.phase),
     .expected        (frame.expected),
     .realign         (frame.realign),
@@ -137,13 +139,14 @@ module rbf_lane
   end
 
   slot_window u_window (
-    .clk    (clk_lane),
-    .rst_n  (rst_n),
-    .phase  (phase_q[2]),
-    .active (active_q[2]),
-    .shift  (shift_q[2]),
-    .sample (sample),
-    .taps   (taps)
+    .clk       (clk_lane),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .phase     (phase_q[2]),
+    .active    (active_q[2]),
+    .shift     (shift_q[2]),
+    .sample    (sample),
+    .taps      (taps)
   );
 
   farrow u_farrow (

@@ -4,6 +4,7 @@ module slot_step
   input  logic           clk_shared,
   input  logic           clk_lane,
   input  logic           rst_n,
+  input  logic           test_mode,
   input  logic [3:0]     phase,
   input  logic [11:0]    expected,
   input  logic           realign,
@@ -105,19 +106,30 @@ module slot_step
     end
   end
 
-  // slot state
-  always_ff @(posedge clk_lane or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        state_q[i] <= '{delay: 22'h010000, slope: 16'd0, hold: 2'd0};
-      end
-    end else begin
-      for (int i = 0; i < N; i++) begin
-        if (run && phase == 4'(i)) begin
-          state_q[i] <= '{delay: new_delay, slope: slope, hold: new_hold};
-        end
+  // slot state, one gate a slot below the lane gate
+  // Each slot gate is also open in reset, as the lane gate is, so that a simulation that starts with the
+  // reset already low still clocks the reset values in.
+  for (genvar i = 0; i < N; i++) begin : u_state
+    logic clk_slot;
+
+    clock_gate u_gate (
+      .clk         (clk_lane),
+      .enable      (run && phase == 4'(i) || !rst_n),
+      .test_enable (test_mode),
+      .gclk        (clk_slot)
+    );
+
+    slot_state_t state_r;
+
+    always_ff @(posedge clk_slot or negedge rst_n) begin
+      if (!rst_n) begin
+        state_r <= '{delay: 22'h010000, slope: 16'd0, hold: 2'd0};
+      end else begin
+        state_r <= '{delay: new_delay, slope: slope, hold: new_hold};
       end
     end
+
+    assign state_q[i] = state_r;
   end
 
   // next values and output enables
@@ -126,12 +138,36 @@ module slot_step
   assign update_phase = 4'd3 * {2'd0, update.slot[1:0]} + {2'd0, update.slot[3:2]};
   assign any_slot_enable = |slot_enable_q;
 
-  // an update in the same cycle as the swap of its slot is kept for the next swap
+  // next values, one gate a slot below the shared gate
+  // The delay is taken with every update, not only with a load. It is read only at a load, and every
+  // update rewrites the load flag, so a delay taken without a load is never used.
+  for (genvar i = 0; i < N; i++) begin : u_next
+    logic clk_slot;
+
+    clock_gate u_gate (
+      .clk         (clk_shared),
+      .enable      (update.valid && update_phase == 4'(i) || !rst_n),
+      .test_enable (test_mode),
+      .gclk        (clk_slot)
+    );
+
+    slot_next_t next_r;
+
+    always_ff @(posedge clk_slot or negedge rst_n) begin
+      if (!rst_n) begin
+        next_r <= '{delay: 22'h010000, slope: 16'd0};
+      end else begin
+        next_r <= '{delay: update.delay, slope: update.slope};
+      end
+    end
+
+    assign next_q[i] = next_r;
+  end
+
+  // load flags and output enables; an update in the same cycle as the swap of its slot is kept for
+  // the next swap
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        next_q[i] <= '{delay: 22'h010000, slope: 16'd0};
-      end
       load_q <= '0;
       slot_enable_q <= '0;
     end else begin
@@ -147,11 +183,7 @@ module slot_step
           load_q[i] <= 1'b0;
         end
         if (update.valid && update_phase == 4'(i)) begin
-          next_q[i].slope <= update.slope;
           load_q[i] <= update.load;
-          if (update.load) begin
-            next_q[i].delay <= update.delay;
-          end
         end
         if (realign) begin
           slot_enable_q[i] <= 1'b0;

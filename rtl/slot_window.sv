@@ -3,6 +3,7 @@ module slot_window
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [3:0]       phase,
   input  logic             active,
   input  logic             shift,
@@ -28,20 +29,30 @@ module slot_window
   // tap 0 is the newest sample
   assign next_taps = shift ? {window[2:0], sample} : window;
 
-  // cleared by reset, so that the outputs after a line's first load do not depend on the state
-  // at power-up when a slot grows in every step of its run-up zone
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        window_q[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < N; i++) begin
-        if (active && shift && phase == 4'(i)) begin
-          window_q[i] <= next_taps;
-        end
+  // one gate a slot, open at the slot's shifting steps and in reset
+  // The windows are cleared by reset, so that the outputs after a line's first load do not depend on
+  // the state at power-up when a slot grows in every step of its run-up zone.
+  for (genvar i = 0; i < N; i++) begin : u_slot
+    logic clk_slot;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (active && shift && phase == 4'(i) || !rst_n),
+      .test_enable (test_mode),
+      .gclk        (clk_slot)
+    );
+
+    logic [3:0][11:0] window_r;
+
+    always_ff @(posedge clk_slot or negedge rst_n) begin
+      if (!rst_n) begin
+        window_r <= '0;
+      end else begin
+        window_r <= next_taps;
       end
     end
+
+    assign window_q[i] = window_r;
   end
 
   always_ff @(posedge clk) begin
