@@ -249,19 +249,10 @@ reset-x:
 	    || { grep -E "ERROR|FATAL|error" $(RESET_X_DIR)/sim.log | head -20; exit 1; }
 	@grep "^reset_x:" $(RESET_X_DIR)/sim.log
 
-# release 1.1: synthesis of the patched copy, the equivalence reference of the ECO
-$(ECO)/synth.sha: $(ECO_RTL_FILES) constraints/rbf_top.func.sdc $(SYNTH_COMMON) FORCE
-	$(hash_inputs)
-$(ECO)/synth.v: $(ECO)/synth.sha
-	rm -rf $(@D)/stages
-	RTL_FILES="$(ECO_RTL_FILES)" LIB_FILES="$(LIBS_slow)" $(GATESYN) tools/synth.tcl rbf_top $@ \
-	    constraints/rbf_top.func.sdc $(@D)/stages rbf_lanes > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042" $(@D)/synth.log
-
-# release 1.1: the ECO on the routed 1.0 top, one database a stage
-ECO_START := $(BUILD)/rbf_top/final.odb
+# ECO on a routed top, one database a stage; the first stage sources the change's netlist commands
+ECO_START ?= $(BUILD)/rbf_top/final.odb
 ECO_ENV = LEVEL=rbf_top BUILD_DIR=$(ECO_FLOW) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
-    ECO_START=$(ECO_START)
+    ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE)
 define eco_stage
 	@mkdir -p $(ECO_FLOW)
 	$(3) $(ECO_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(ECO_FLOW)/$(2).log $(1) > /dev/null 2>&1 \
@@ -271,10 +262,10 @@ ECO_COMMON := flow/rbf_top.tcl $(STAGE_COMMON) $(BUILD)/rbf_lanes/abstract.lef $
 ECO_ROUTE_COMMON := flow/scenes.tcl constraints/rbf_top.func.sdc constraints/rbf_top.shift.sdc $(ECO_COMMON) \
     $(ROUTE_VIEWS) $(BUILD)/rbf_lanes/abstract_fast.lib
 
-$(ECO_FLOW)/eco_1_netlist.sha: $(ECO_START) flow/eco_netlist.tcl $(ECO_COMMON) FORCE
+$(ECO_FLOW)/eco_1_netlist.sha: $(ECO_START) $(ECO_CHANGE) flow/eco_change.tcl $(ECO_COMMON) FORCE
 	$(hash_inputs)
 $(ECO_FLOW)/eco_1_netlist.odb: $(ECO_FLOW)/eco_1_netlist.sha
-	$(call eco_stage,flow/eco_netlist.tcl,eco_1_netlist)
+	$(call eco_stage,flow/eco_change.tcl,eco_1_netlist)
 
 $(ECO_FLOW)/eco_2_place.sha: $(ECO_FLOW)/eco_1_netlist.odb flow/eco_place.tcl constraints/rbf_top.func.sdc $(ECO_COMMON) FORCE
 	$(hash_inputs)
