@@ -31,11 +31,7 @@ BUILD := build/flow
 HANDOFF := build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 LEVELS := rbf_lanes rbf_top
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_FLOW := $(ECO)/flow
+ECO_FLOW := build/eco/flow
 # the top that the own checks and the hand-off read: its layout folder and its sign-off run
 TOP_DIR ?= $(BUILD)/rbf_top
 TOP_SIGNOFF ?= rbf_top
@@ -51,14 +47,11 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
-# every level and the ECO of release 1.1, then the project's own checks on the signed-off netlists and
-# parasitics of 1.0 and of the ECO
+# every level, then the project's own checks on the signed-off netlists and parasitics
 signoff:
-	$(MAKE) $(addprefix signoff-,$(LEVELS)) signoff-rbf_top_eco
+	$(MAKE) $(addprefix signoff-,$(LEVELS))
 	$(MAKE) own-checks
-	$(MAKE) own-checks-eco
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png) \
-    runs/img/rbf_top_eco_routed.png runs/img/rbf_top_eco_cells.png
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
@@ -122,7 +115,7 @@ signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
 
 # CI: the test command of the README
 CI := build/ci
-.PHONY: ci ci-function ci-equivalence ci-early ci-eco
+.PHONY: ci ci-function ci-equivalence ci-early
 ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
@@ -130,18 +123,12 @@ ci: tools-check
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
-	$(MAKE) ci-eco
 
 ci-function:
 	signoff run signoff/rbf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top.function
 	signoff run signoff/rbf_lanes.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_lanes.function
 
 ci-equivalence: $(EQ_DIR)/equivalent
-
-# the patches of release 1.1 still apply, and the patched copy passes the bench, coverage and mutants
-ci-eco: eco-source
-	signoff run signoff/rbf_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_eco.function
-	$(MAKE) eco-bench-sizes
 
 ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/synth.v $(BUILD)/rbf_lanes/abstract_slow.lib
 	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
@@ -182,23 +169,10 @@ TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
     scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew
-.PHONY: own-checks own-checks-eco reset-x area-check clock-slew
+.PHONY: own-checks reset-x area-check clock-slew
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
 	@echo "own-checks: PASS"
-
-# the same checks on the top after the ECO, with the patched RTL; the partition is that of 1.0
-OWN_CHECKS_ECO := $(filter-out scan-shift-rbf_lanes clock-slew,$(OWN_CHECKS)) $(ECO_FLOW)/final.floorplan_check
-ECO_CHECK_VARS := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_eco CHECKS=$(CHECKS)/eco RESET_X_RTL="$(ECO_RTL_FILES)"
-own-checks-eco:
-	@$(MAKE) -k --no-print-directory $(ECO_CHECK_VARS) $(OWN_CHECKS_ECO) || { echo "own-checks-eco: FAIL"; exit 1; }
-	@echo "own-checks-eco: PASS"
-$(ECO_FLOW)/final.floorplan_check: $(ECO_FLOW)/final.def scripts/floorplan_check.py $(PIN_TABLES)
-	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(BUILD)/rbf_top/1_floorplan.def \
-	    --placed $< $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
-	    $(addprefix --pin-table ,$(PIN_TABLES)) > $@.log || { cat $@.log; exit 1; }
-	@cat $@.log
-	@mv $@.log $@
 
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
@@ -225,7 +199,7 @@ clock-slew:
 ANTENNA_DIR := $(CHECKS)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass $(ANTENNA_DIR)/rbf_top_eco.pass
+antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -236,13 +210,6 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=$* \
 	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
 	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
-	@touch $@
-$(ANTENNA_DIR)/rbf_top_eco.pass: $(ECO_FLOW)/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
-	rm -f $@
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=rbf_top \
-	    -rd report=$(abspath $(ANTENNA_DIR))/rbf_top_eco.lyrdb > $(ANTENNA_DIR)/rbf_top_eco.log 2>&1 \
-	    || { tail -5 $(ANTENNA_DIR)/rbf_top_eco.log; exit 1; }
-	python3 scripts/antenna_count.py $(ANTENNA_DIR)/rbf_top_eco.lyrdb --cell rbf_top | tee $(ANTENNA_DIR)/rbf_top_eco.count
 	@touch $@
 
 # hand-off views for chip integration, from the last layout and sign-off; none of its rules runs the
@@ -265,11 +232,8 @@ HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-# The release's top is the ECO's layout (release 1.1); the partition's views are those of 1.0.
-.PHONY: handoff handoff-views pin-tables
+.PHONY: handoff pin-tables
 handoff:
-	$(MAKE) --no-print-directory handoff-views $(ECO_CHECK_VARS)
-handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
 	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \
@@ -325,54 +289,16 @@ pin-tables:
 	    python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
 	    && mv doc/pins_$$edge.rst.new doc/pins_$$edge.rst || exit 1; done
 
-# release 1.1: the patches of eco/ on a copy of the sources; the bench, the model's vectors and the
-# equivalence reference are built from the copy, and the change is made as an ECO on the routed 1.0 top
-.PHONY: eco-source
-eco-source: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp tests/gen_cases.py $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 $(ECO_SRC)/model/test_model.py > $(ECO_SRC)/model.log 2>&1 || { tail -20 $(ECO_SRC)/model.log; exit 1; }
-	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_SRC)/cases.log 2>&1 || { tail -20 $(ECO_SRC)/cases.log; exit 1; }
-	touch $@
-$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/applied
-	@test -f $@
-
-# the patched bench at 1 and 3 lanes a group
-.PHONY: eco-bench-sizes
-eco-bench-sizes: $(ECO)/bench/lanes1.pass $(ECO)/bench/lanes3.pass
-$(ECO)/bench/lanes%.pass: $(ECO_SRC)/applied
-	rm -rf $(ECO)/bench/lanes$* && mkdir -p $(ECO)/bench
-	verilator --binary --timing -j $(THREADS) -Wno-fatal +define+RBF_LANES_PER_GROUP=$* --top-module rbf_tb \
-	    -Mdir $(ECO)/bench/lanes$* $(ECO_RTL_FILES) $(BENCH_MODELS) $(ECO_SRC)/tb/rbf_tb.sv \
-	    > $(ECO)/bench/lanes$*.build.log 2>&1 || { tail -20 $(ECO)/bench/lanes$*.build.log; exit 1; }
-	$(ECO)/bench/lanes$*/Vrbf_tb +test=size$* +cases=$(ECO_SRC)/tests/cases +period_ns=8.333 > $(ECO)/bench/lanes$*.log 2>&1 || true
-	@grep -x "BENCH PASS" $(ECO)/bench/lanes$*.log && ! grep -q "BENCH FAIL" $(ECO)/bench/lanes$*.log \
-	    || { tail -5 $(ECO)/bench/lanes$*.log; exit 1; }
-	@touch $@
-
-# the ECO's GDS, sign-off and pictures
-.PHONY: eco signoff-rbf_top_eco
+# ECO on the routed top, and its GDS
+.PHONY: eco
+ifdef ECO_CHANGE
 eco: $(ECO_FLOW)/final.gds
+else
+eco:
+	$(error make eco needs ECO_CHANGE=FILE, the Tcl file with the netlist commands of the change)
+endif
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/def_to_gds.py $(BUILD)/rbf_lanes/final.gds
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --map $(GDS_MAP) \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
 	    $(addprefix --gds ,$(BLOCK_GDS_rbf_top) $(CELL_GDS) $(MACRO_GDS)) --allow-empty '$(GDS_EMPTY)' --out $@.new
 	mv $@.new $@
-signoff-rbf_top_eco: $(ECO_FLOW)/final.gds $(ECO)/synth.v signoff-rbf_top
-	signoff run signoff/rbf_top_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_eco
-
-# the ECO's layout, and its added cells among the old ones
-runs/img/rbf_top_eco_routed.png: $(ECO_FLOW)/final.def scripts/layout_image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" \
-	    IMAGE_DEF=$< IMAGE_FILE=$(abspath $(ECO_FLOW))/routed.png IMAGE_WIDTH=600 \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(ECO_FLOW)/image_routed.log 2>&1
-	convert $(ECO_FLOW)/routed.png -colors 32 PNG8:$@
-runs/img/rbf_top_eco_cells.png: $(ECO_FLOW)/final.def scripts/eco_map.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_map.py --def $< $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
-	    --new 'eco_*' --new 'u_gen.line_number*' --new 'u_reg_core.repeated*' --out $@

@@ -1,40 +1,10 @@
-Release 1.1 ECO
-===============
-
-Release 1.1 adds ``STATUS.repeated`` and the ``LINE`` register to the top (Emmet-RBF design plan, Next-line settings and
-Release 1.1). Release 1.0 stays frozen: its RTL, bench and scripts are unchanged, and ``make`` rebuilds its routed top.
-The change is made on that database as an ECO.
-
-Patches
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Changes
-   * - ``rtl.patch``
-     - ``reg_core.sv`` (``repeated``, the ``LINE`` read, the skew addresses of lanes 8 and up), ``refocus_gen.sv`` (the
-       line count and the repeat event) and ``rbf_top.sv`` (their wiring)
-   * - ``model.patch``
-     - the reference model and its tests
-   * - ``bench.patch``
-     - the vector generator's new runs, and the testbench's ``+cases=`` option for the folder of the vectors
-   * - ``rbf_top.json``
-     - the design file of the patched copy, for sign-off
-
-``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/gen_cases.py`` to ``build/eco/src``, applies the
-patches in the order of the table with no fuzz, runs the model's tests and writes every vector set into
-``build/eco/src/tests/cases``. A patch that no longer applies stops the target. The patched RTL is synthesized with the
-release's synthesis script into ``build/eco/synth.v``, which is the reference of the equivalence check.
-
-To change a patch, edit a copy of the released files and write the difference with ``diff -u``, with the paths
-``a/DIR/FILE`` and ``b/DIR/FILE`` and no time stamps.
-
 ECO stages
-----------
+==========
 
-Each stage reads the database of the one before and writes its own, in ``build/eco/flow``.
+An ECO changes the routed top without moving any of its placed cells. The change is given as a file of netlist
+commands. The stages place the new cells among the locked old ones, join the new flops to the clock, reset and
+scan-enable trees and to a scan chain, route the touched nets again and fill the gaps. Each stage reads the database of
+the stage before it and writes its own into ``build/eco/flow``.
 
 .. list-table::
    :header-rows: 1
@@ -43,24 +13,84 @@ Each stage reads the database of the one before and writes its own, in ``build/e
      - Script
      - Work
    * - ``eco_1_netlist``
-     - ``flow/eco_netlist.tcl``
-     - reads the routed 1.0 top, removes the fill, and writes the netlist difference as commands: new registers and
-       gates by name, joined to old nets found by their registers
+     - ``flow/eco_change.tcl``
+     - reads the routed top, removes the fill, sources the change file and lists the nets that are new or whose pins
+       changed
    * - ``eco_2_place``
      - ``flow/eco_place.tcl``
-     - places the new cells near the pins that they join, with every old cell locked
+     - starts each new cell at the median of the pins that it joins, then places and legalizes the new cells with every
+       old cell locked
    * - ``eco_3_tree``
      - ``flow/eco_tree.tcl``
-     - hangs the new registers on the clock, reset and scan-enable trees and inserts them into the ``clk_core`` chain
+     - hangs the new flops on the trees and inserts them into the scan chain of their reference register
    * - ``eco_4_route``
      - ``flow/eco_route.tcl``
-     - destroys the wires of the touched nets alone and routes them, global and then detailed
+     - destroys the wires of the touched nets alone, routes them globally and in detail, and repairs antennas
    * - ``eco_5_fill``
      - ``flow/eco_fill.tcl``
      - fills the gaps again
    * - ``final``
      - ``flow/eco_final.tcl``
-     - writes the final database, DEF, netlist and SPEF
+     - writes the final database, DEF, netlist and SPEF, with timing reports of both modes at the slow and fast corners
 
-``make eco`` runs them and writes the GDS. ``signoff/rbf_top_eco.toml`` signs the result off against the locked
-limits of the top, with the routed 1.0 top as the start of its frozen check.
+Running
+-------
+
+``make eco ECO_CHANGE=FILE`` runs the stages and writes ``build/eco/flow/final.gds`` with the partitions' layout merged
+in. ``ECO_START`` names the routed database and defaults to ``build/flow/rbf_top/final.odb``. Without ``ECO_CHANGE``
+the target stops with a message. As in the full flow, a stage runs again only when the content of one of its inputs
+changes, and the change file is one of the inputs of the first stage.
+
+The own checks and the hand-off read the top named by ``TOP_DIR`` (its layout folder) and ``TOP_SIGNOFF`` (its
+sign-off run), so ``make own-checks TOP_DIR=build/eco/flow TOP_SIGNOFF=NAME`` checks an ECO's top.
+
+Change file
+-----------
+
+The file is sourced after the routed database is read and its fill removed, with the settings of ``flow/rbf_top.tcl``
+and ``flow/common.tcl`` loaded. It uses the database's own commands (``odb::dbInst_create``, ``odb::dbNet_create``,
+and ``connect`` and ``disconnect`` on an instance pin). A cell made by ``odb::dbInst_create`` has the placement status
+``NONE``, which is how the placement stage tells new cells from old ones, so the file must not place any cell. It
+need not list the nets that it touches. The first stage finds them by comparing the pins of every net before and after
+the file, and stops if none changed.
+
+Every input of a new cell must be joined, and the first stage stops at one that is left open. The exceptions are the
+clock, reset, scan-enable and scan-data pins of a new flop, which the tree stage joins. A new flop must meet these
+rules:
+
+* It is a scan flop with an asynchronous reset (pins ``CLK``, ``RESET_B``, ``SCE``, ``SCD``, ``D`` and ``Q``), the
+  cell that ``scan_twin`` gives for the flop that synthesis would choose (``sg13g2_sdfrbpq_1`` for
+  ``sg13g2_dfrbpq_1``).
+* It is named as synthesis names the same register of the RTL, with the brackets escaped as the database keeps them,
+  so that the register-level checks of sign-off find it.
+* It carries the string property ``eco_tree_reference`` with the instance name of an old register on the same clock,
+  reset and scan-enable trees (``odb::dbStringProperty_create $flop eco_tree_reference $name``).
+
+The references of one change must all lie on the same clock, reset and scan-enable trees, and the tree stage stops
+otherwise. It splits the new flops into groups of at most 8 along a path through them, and gives each group a clock
+leaf buffer beside leaves of the same clock source, and a reset and a scan-enable buffer on the nearest net of those
+trees with room. The flops then go into the scan chain that holds the first flop's reference, between the two chained
+flops that lie nearest to them. A change without new flops passes through the stage unchanged.
+
+The routing stage fails if the wiring has more opens, dead ends or rings than the start, or if a net with two pins or
+more is left without wires.
+
+Sign-off
+--------
+
+The design that the ECO starts from stays as it is, with its RTL and scripts, so that ``make`` rebuilds its routed
+database. An RTL, model or bench change that goes with the ECO is kept as a patch in ``eco/``, which make applies to a
+copy of the sources. The patched RTL is synthesized as the reference of the equivalence check.
+
+An ECO is signed off with a configuration of its own in ``signoff/``. It includes the top's limits, names the ECO's
+DEF and GDS and the synthesized patched RTL, and has a ``[frozen]`` section whose start is the routed top
+(``build/flow/rbf_top/final.def``). That section keeps the ports, pins, pin order, outline and placement, with a
+written reason, and goals bound the number of added cells to the size of the change and allow no moved cell. The
+ECO's sign-off run and its own checks then join ``make signoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 (the ``LINE`` register and ``STATUS.repeated``) was built this way, as an ECO on the routed top of release
+1.0, and is now part of the RTL. Its patches and the rules that apply them, its change commands and its sign-off
+configuration are in commit ``f77b243``, which reproduces it with ``git checkout f77b243 && make signoff``.

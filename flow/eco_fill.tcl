@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build_dir/eco_4_route.odb
 
-# the same plain fill cells as the release's layout, in the gaps that the new cells left
+# the plain fill cells of the fill stage, in the gaps that the new cells left
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -2,17 +2,27 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build_dir/eco_2_place.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set touched {}
 
+# new flops, each marked with an old register whose trees it joins
 set new_flops {}
 foreach inst [$block getInsts] {
-    if {[odb::dbStringProperty_find $inst eco_reset_like] ne "NULL"} {
-        lappend new_flops $inst
+    set mark [odb::dbStringProperty_find $inst eco_tree_reference]
+    if {$mark eq "NULL"} continue
+    set name [odb::dbStringProperty_getValue $mark]
+    set reference_of($inst) [$block findInst $name]
+    if {$reference_of($inst) eq "NULL"} {
+        error "eco_tree: [$inst getName] names $name, which is not in the design"
     }
+    lappend new_flops $inst
 }
+
+# a change without new flops passes through
 if {[llength $new_flops] == 0} {
-    error "eco_tree: no new register"
+    puts "eco_tree: no new flop"
+    close [open $build_dir/eco_3_tree.nets w]
+    write_db $build_dir/eco_3_tree.odb
+    exit
 }
 
 proc driver_of {net} {
@@ -210,11 +220,11 @@ proc tree_nets {source} {
     return $nets
 }
 
-set reference [$block findInst [odb::dbStringProperty_getValue [odb::dbStringProperty_find [lindex $new_flops 0] eco_reset_like]]]
+# one set of trees for every new flop of a change
+set reference $reference_of([lindex $new_flops 0])
 foreach flop $new_flops {
-    set name [odb::dbStringProperty_getValue [odb::dbStringProperty_find $flop eco_reset_like]]
     foreach pin {CLK RESET_B SCE} {
-        if {[source_of [[[$block findInst $name] findITerm $pin] getNet]] ne [source_of [[$reference findITerm $pin] getNet]]} {
+        if {[source_of [[$reference_of($flop) findITerm $pin] getNet]] ne [source_of [[$reference findITerm $pin] getNet]]} {
             error "eco_tree: [$flop getName] and [$reference getName] need different $pin trees"
         }
     }
@@ -257,10 +267,9 @@ foreach inst [array names status] {
 }
 check_placement -verbose
 
-# scan chain of clk_core
-# The chain is walked from its scan input through the scan data pins, across buffers that hold repair
+# scan chain of the reference flop
+# Each chain is walked from its scan input through the scan data pins, across buffers that hold repair
 # put on it, and the new flops are inserted into the link whose ends lie nearest to them.
-lassign [lindex $scan_chains [lsearch -index 2 $scan_chains $clock_port]] chain_in chain_out
 proc chain_next {net {inversions 0}} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -283,10 +292,21 @@ proc chain_next {net {inversions 0}} {
     return ""
 }
 set links {}
-set net [[$block findBTerm $chain_in] getNet]
-while {[set scan_data [chain_next $net]] ne ""} {
-    lappend links $scan_data
-    set net [[[$scan_data getInst] findITerm Q] getNet]
+foreach chain $scan_chains {
+    lassign $chain chain_in chain_out
+    set chain_links {}
+    set net [[$block findBTerm $chain_in] getNet]
+    while {[set scan_data [chain_next $net]] ne ""} {
+        lappend chain_links $scan_data
+        set net [[[$scan_data getInst] findITerm Q] getNet]
+    }
+    if {[lsearch -exact [lmap link $chain_links {$link getInst}] $reference] >= 0} {
+        set links $chain_links
+        break
+    }
+}
+if {[llength $links] == 0} {
+    error "eco_tree: [$reference getName] is in no scan chain"
 }
 proc reaches_port {net port} {
     foreach bterm [$net getBTerms] {
