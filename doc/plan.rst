@@ -198,17 +198,19 @@ Lane run and clock gate
 
 The lane's slot logic (delays, slopes, hold counts, windows, the read address and the interpolator) is behind the lane's
 clock gate. The ring, its write path, the frame counter, the next values, ``slot_en`` and the run control are on the
-partition's always-enabled gate, so they work while the lane is stopped.
+partition's always-enabled gate, so they work while the lane is stopped. Below these two gates each slot's window,
+slot state and next values have a clock gate of their own, which opens only when the slot's group is written (Power).
 
 The lane takes its enable request from ``cfg_lane_en`` whenever it takes ``zone_tick``. Whether the lane runs is decided
 once per frame, before the step of the phase-0 slot:
 
 ``run = (zone frame ? cfg_lane_en : enable request) or (any slot_en set)``
 
-The gate is also open while the partition is in reset. A lane that stops runs to the end of the frame in which its slots were loaded with ``slot_en`` clear, and its gate closes
-only once the last step of that frame has left the interpolator. A lane that starts runs from the zone frame in which its
-enable request rose, which is the last zone of the line before the one that it joins, so its windows refill from the ring
-before its first load.
+In a realignment no ``slot_en`` counts, since the realignment clears them all. The gate is also open while the partition
+is in reset. A lane that stops runs to the end of the frame in which its slots were loaded with ``slot_en`` clear, and
+its gate closes only once the last step of that frame has left the interpolator. A lane that starts runs from the zone
+frame in which its enable request rose, which is the last zone of the line before the one that it joins, so its windows
+refill from the ring before its first load.
 
 Zone frames
 ~~~~~~~~~~~
@@ -219,11 +221,12 @@ The frame that starts there is a zone frame.
 Next values
 ~~~~~~~~~~~
 
-An update (``upd_valid`` with ``upd_slot``, ``upd_load``, ``upd_delay`` and ``upd_slope``) writes the slot's next slope and
-load flag, and its next start delay when ``upd_load`` is set. The local slot ``upd_slot`` is ``12l + s``. A slot number of
-a lane that the group lacks is ignored. An update that is in the partition's port register in cycle ``u`` is seen by a
-swap whose sample reaches the port register in cycle ``u + 1`` or later, and each slot swaps within 11 cycles of its sample
-reaching the port register.
+An update (``upd_valid`` with ``upd_slot``, ``upd_load``, ``upd_delay`` and ``upd_slope``) writes the slot's next slope,
+next start delay and load flag. The next start delay is read only at a swap with the load flag set, and every update
+rewrites the load flag, so a delay written by an update without ``upd_load`` is never used. The local slot ``upd_slot``
+is ``12l + s``. A slot number of a lane that the group lacks is ignored. An update that is in the partition's port
+register in cycle ``u`` is seen by a swap whose sample reaches the port register in cycle ``u + 1`` or later, and each
+slot swaps within 11 cycles of its sample reaching the port register.
 
 Latency
 -------
@@ -439,38 +442,54 @@ Floorplan
 Sizes
 ~~~~~
 
-The first synthesis of each level gave the counts below (slow corner views, scan flops not yet swapped in). The
-partition is 84% over the estimate of 17,000 cells. Most of the difference is arithmetic that the estimate did not
-count in full: per lane the slot step takes about 4,500 cells, the Farrow datapath 4,600, the fraction powers with
-their constant products 3,100 and the window 2,700. The top is 45% under its estimate of 12,000, because the register
-file and the generator hold fewer flops than estimated. Nothing was added or taken out to move either figure.
+The first synthesis of release 1.2 gave the counts below (slow corner views, scan flops not yet swapped in), with those
+of the first synthesis of release 1.0 for comparison. Both counts include the macros. The partition is 38% over the
+estimate of 17,000 cells. Most of the difference is arithmetic that the estimate did not count in full: in release 1.0
+the slot step took about 4,500 cells a lane, the Farrow datapath 4,600, the fraction powers with their constant products
+3,100 and the window 2,700. Release 1.2 removes the hold multiplexers of the 3,024 flops behind the slot gates (Power).
+Each was built from gates rather than one multiplexer cell, so the partition has about 7,760 cells fewer than the 31,284
+that sign-off counted in release 1.1 without the rings. The top is 44% under its estimate of 12,000, because the
+register file and the generator hold fewer flops than estimated, and it differs from release 1.0 only by the registers
+and logic of release 1.1. Nothing was added or taken out to move either figure.
 
-.. list-table:: First synthesis (run record ``runs/placement_first.rst``)
+.. list-table:: First synthesis of release 1.2
    :header-rows: 1
 
    * - Level
      - Cells
      - Registers
+     - Area (um2)
      - Estimate
      - Off the estimate
+     - Release 1.0 (runs record ``placement_first``)
    * - ``rbf_lanes``
-     - 31,260
+     - 23,522
      - 4,303
+     - 574,666, of which the rings 176,963
      - 17,000
-     - +84%
+     - +38%
+     - 31,260 cells, 4,303 registers
    * - ``rbf_top`` (partitions as black boxes)
-     - 6,617
-     - 1,410
+     - 6,726
+     - 1,427
+     - 419,353, of which the tables 300,205
      - 12,000
-     - -45%
+     - -44%
+     - 6,617 cells, 1,410 registers
 
 Partition
 ~~~~~~~~~
 
-The partition's core is near-square and sized for 52% of cells (at scan flop size) and macros, which gives a die of
-1169.76 um by 1168.02 um. Lane 0 fills the south half and lane 1 the north half. Each ring is flush with the outer edge
-(lane 0's mirrored about the horizontal axis, lane 1's as drawn), so that both rings' pins face the middle, and the read
-data registers are placed beside those pins. Signals route on Metal1 to Metal5.
+The partition's core is near-square and sized for 52% of its cells and macros, with every flop counted at the size of
+its scan flop. In the first synthesis and floorplan of release 1.2 the cells count 460,279 um2 at that size and the two
+rings 176,963 um2. The core then needs 637,242 / 0.52 = 1,225,465 um2. Its side of 1107.0 um is rounded up to whole
+sites and rows, which gives a core of 1107.36 um (2307 sites) by 1107.54 um (293 rows). With margins of 4.80 um east and
+west and 3.78 um north and south the die is 1116.96 um by 1115.10 um, or 1.246 mm2, against 1169.76 um by 1168.02 um
+(1.366 mm2) in releases 1.0 and 1.1.
+
+Lane 0 fills the south half and lane 1 the north half. Each ring is flush with the outer edge (lane 0's mirrored about
+the horizontal axis, lane 1's as drawn), so that both rings' pins face the middle, and the read data registers are
+placed beside those pins. Signals route on Metal1 to Metal5.
 
 The ports stand in three groups, placed for the top's spine (see Top below).
 
@@ -513,7 +532,7 @@ column is 22.68 um.
      - 37.80 um (10 rows)
      - sample input and output registers, each lane's below its pins, and the frame register
    * - Spine
-     - 81.12 um
+     - 97.44 um
      - the wires between the bands and the partitions, their repeaters, the clock trunk, and beside the north
        partitions part of the generator's logic
    * - North band
@@ -521,26 +540,31 @@ column is 22.68 um.
      - the two tables in the west and east corners, flush with the north and outer edges, pins facing south over their
        10 um halo and 8 rows (30.24 um), and between them the generator and the register port above the spine
    * - Core
-     - 2420.64 um by 2630.88 um
+     - 2331.36 um by 2525.04 um
      - 
    * - Die
-     - 2430.24 um by 2638.44 um, 6.412 mm2
+     - 2340.96 um by 2532.60 um, 5.929 mm2
      - core margins of 4.80 um east and west and 3.78 um north and south
 
-The top owns the core less the partitions and the plain channels, 850,141 um2. Its cells at scan flop size
-(138,012 um2) and the tables (300,205 um2) fill 51.5% of that at the start. The sizes follow from that figure. The
-partitions fix the columns (2339.52 um by 2358.72 um with the channel), the tables fix the north band at their height,
-one halo and the rows that carry their pins' wires (231.58 um), and the south band holds one row of registers per
-port with room for the output selection. The spine takes the rest of the owned area at 52%, which gives 81.12 um on
-the site grid. Rounding the north band up to whole rows (234.36 um) then leaves 51.5%. Utilization is counted over the
-core. The die adds the margin ring of 43,629 um2, which puts it at 6.412 mm2, inside the 6.33 to 6.44 mm2 that the
-limits allow.
+The sizes follow from the area that the top owns at 52%. In the first synthesis and floorplan of release 1.2 its cells
+count 139,897 um2 at scan flop size and the tables 300,205 um2. At 52% they need 846,351 um2 outside the partitions and
+the plain channels. The partitions fix the columns at 2233.92 um by 2252.88 um with the channel. A square core of the
+same total area would leave 134.0 um for the north band, less than the tables need: their height, one halo and the rows
+that carry their pins' wires, 231.58 um. The north band is therefore set to that, the south band holds one row of
+registers per port with room for the output selection, and the width takes the rest of the area, which gives a spine of
+97.44 um on the site grid. Rounding the core height up to whole rows puts the north band at 234.36 um (62 rows). The top
+then owns 854,024 um2 of the core and fills 51.5% of it at the start. Utilization is counted over the core. The die adds
+the margin ring of 41,938 um2, which puts it at 5.929 mm2, against 6.412 mm2 in releases 1.0 and 1.1.
 
-The south edge carries the 243 sample and clock pins on Metal2 at a 9.60 um step, centred, in the link block's order:
-lane by lane from lane 0 at the west end, each lane's 12 input bits and its input valid followed by its 16 output
-bits and its output valid, with ``in_frame``, ``clk_core`` and ``rst_core_n`` between lanes 3 and 4. The north edge
-carries the register port, ``clk_reg``, ``rst_reg_n``, the scan ports, ``scan_en`` and ``test_mode`` (107 pins) on
-Metal2 at a 3.84 um step, centred. The integration notes list both edges pin by pin.
+The spine is 16.32 um wider than the 81.12 um of release 1.0 because the narrower partitions shorten both bands while
+the top's own area stays the same. The new outlines join the limits at the RTL freeze of release 1.2.
+
+The south edge carries the 243 sample and clock pins on Metal2, centred, at the widest step on the site grid that fits
+the core width (9.12 um, against 9.60 um in release 1.0), in the link block's order: lane by lane from lane 0 at the
+west end, each lane's 12 input bits and its input valid followed by its 16 output bits and its output valid, with
+``in_frame``, ``clk_core`` and ``rst_core_n`` between lanes 3 and 4. The north edge carries the register port,
+``clk_reg``, ``rst_reg_n``, the scan ports, ``scan_en`` and ``test_mode`` (107 pins) on Metal2 at a 3.84 um step,
+centred. The integration notes list both edges pin by pin.
 
 The generator sits between the tables because each table's 64 data, 64 write data and 9 address pins spread over the
 full 784 um of its south edge. With the tables in the corners their wires run inwards under them, and the middle of
@@ -582,12 +606,13 @@ three clock nets. The stacked vias from the repeaters'
 rails up to the TopMetal1 straps (a pair every 75.6 um) take a few more tracks on Metal2 and Metal4. The global route
 counts all of these.
 
-At 81.12 um the spine has 169 tracks on each of Metal2 and Metal4. The global route keeps 30% of Metal1 and Metal2 for
-pin access in the rows and 15% of Metal3 to Metal5. On those terms the spine has 261 tracks, so the channel section is
-at 83%. With the pins in the middle of the east edge, as first planned, the section beside the south partitions would
-have carried both columns' data (252 nets, 97%), and with the top's logic free to spread along the spine the global
-route overflowed by 9,900 to 12,800 tracks (runs record ``floorplan_top``). The spine beside the south partitions and at
-the channel therefore has a soft placement blockage, so that only repeaters enter it.
+At 97.44 um the spine has 203 tracks on each of Metal2 and Metal4. The global route keeps 30% of Metal1 and Metal2 for
+pin access in the rows and 15% of Metal3 to Metal5. On those terms the spine has 314 tracks, so the channel section is
+at 69% (83% in the spine of 81.12 um of release 1.0). With the pins in the middle of the east edge, as first planned,
+the section beside the south partitions would have carried both columns' data (252 nets, 97% of the 1.0 spine), and with
+the top's logic free to spread along the spine the global route overflowed by 9,900 to 12,800 tracks (runs record
+``floorplan_top``). The spine beside the south partitions and at the channel therefore has a soft placement blockage, so
+that only repeaters enter it.
 
 Power grid
 ~~~~~~~~~~
@@ -612,6 +637,16 @@ sinks spread 0.355 ns at the slow corner, over the share between the levels. Wit
 run ``signoff_floorplan`` gives 0.224 ns inside a partition, 0.131 ns between the levels and 0.290 ns in all at the
 slow corner, with an insertion delay of 2.15 ns.
 
+A partition's tree has two gate levels. The slot gates of the windows and slot states hang below their lane's gate, and
+those of the next values below the shared gate. A slot flop thus has two gates above it and every other flop one. A slot
+gate drives its slot's 38 to 48 flops. Its own delay is about that of a lane gate (0.22 ns at the slow corner in run
+``signoff_release_1_1``), and the buffers below it add to that. The tree builder must therefore take each slot gate's
+clock from higher up its branch by that much, so that the slot flops meet their free neighbours within the partition's
+bound of 0.2 ns. The skew shares above then stand as they are, with the spread between gated and free flops counted in
+the 0.3 ns inside the partition, and the flat clock report measures them across the partition and the top. The second
+gate level should add no more than a slot gate and one buffer level to the insertion delay, about 0.4 ns, against 1.35
+ns of room between the 2.15 ns of run ``signoff_floorplan`` and the aim of 3.5 ns.
+
 The output budget of 3.7 ns counts from the mean clock arrival at the output registers, so the insertion delay does not
 take from it. The chip's clock is balanced to that arrival.
 
@@ -628,7 +663,7 @@ their share from the mean clock arrival at their own registers, as the constrain
 
 The partition's share is the same in all four placements. Its port registers are placed beside its pins, and R0 and MY mirror the block about an upright axis, which changes no
 distance inside it. Everything that differs between the placements falls on the top's side. The north partitions
-lie a partition height (1.2 mm) further from the south band than the south ones, the south partitions lie as far
+lie a partition height (1.1 mm) further from the south band than the south ones, the south partitions lie as far
 from the generator in the north band, and lanes at the west and east ends of the south edge are up to half the die
 width from the spine. The top therefore gets the larger share, sized for the farthest partition from each source.
 
@@ -811,15 +846,208 @@ Scan and clock gates
 Scan is full. Each partition has two chains of about equal length, one for each lane's flops with the partition's shared
 flops split between them. The top adds a chain for its core flops and one for its register side, 10 in all. ``scan_en``
 and ``test_mode`` are top inputs. Each lane's clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) is enabled by the lane's
-run control and forced open by ``test_mode``. The shared flops of a partition are clocked through an always-enabled gate
-of the same cell, so gated and free branches of the tree match.
+run control. The shared flops of a partition are clocked through an always-enabled gate of the same cell, so gated and
+free branches of the tree match. ``test_mode`` drives the test enable of every clock gate of a partition, the 72 slot
+gates (Power) included, so every gate is open in scan shift and capture and every flop sees each scan clock edge.
+
+Power
+-----
+
+Most of a partition's flops hold the values of one slot, which are written at most once in 12 cycles. Each slot's
+groups of such flops therefore have a clock gate of their own, and no hold multiplexer feeds them back. The rings and
+the rest of the logic are clocked as before.
+
+Slot clock gates
+~~~~~~~~~~~~~~~~
+
+Each lane has one gate (``clock_gate``, cell ``sg13g2_slgcp_1``) for each slot in each of three groups. A gate's
+enable is the condition under which its group of the slot is written, ORed with the partition's reset. The index
+``i`` of a gate is the slot's phase.
+
+.. list-table:: Slot clock gates of a lane
+   :header-rows: 1
+
+   * - Group
+     - Bits a slot
+     - Gates
+     - Gate's clock
+     - Enable of gate ``i``
+     - Enable formed from
+   * - Window (``slot_window``)
+     - 48
+     - 12
+     - lane gate
+     - ``active && shift && phase == i || !rst_n``
+     - the step tags ``active_q[2]``, ``shift_q[2]`` and ``phase_q[2]``
+   * - Slot state: delay, slope, hold count (``slot_step``)
+     - 40
+     - 12
+     - lane gate
+     - ``run && phase == i || !rst_n``
+     - ``run`` of ``lane_run``, decided at phase 0 and held for the frame, and the frame counter's phase
+   * - Next values: start delay, slope (``slot_step``)
+     - 38
+     - 12
+     - shared gate
+     - ``update.valid && update_phase == i || !rst_n``
+     - the update port registers
+
+A partition has 72 slot gates, besides the shared gate and the two lane gates, and each slot gate drives 38 to 48
+flops. 3,024 of the partition's 4,303 flops are behind a slot gate. The load flags, the ``slot_en`` bits, the step
+tags and every other flop keep the clock of release 1.1.
+
+A slot gate is open while the partition's reset is asserted, as the lane gates are. The registers clear asynchronously,
+and in silicon this changes nothing. It is needed in simulation, where a reset that is already asserted at the start
+gives no falling edge, and the registers take their reset values only at a clock edge.
+
+Gating check
+~~~~~~~~~~~~
+
+A gate's enable ends at the gate's latch, which closes at the rising edge on the gate's own clock pin. That edge
+arrives earlier than the edge at the gate's flops by the tree below the gate, and the enable must be stable before it
+by the latch's setup time. Each enable is formed in the cycle that ends with the write, from registers of the core
+clock:
+
+* Window: two levels of logic after the step tags, which are registered in step with the read data.
+* Next values: the check of the slot number against the group's lanes and its conversion to a phase, after the
+  update port registers.
+* Slot state: ``run`` and the phase, which at phase 0 come from the frame counter's marker logic and the run decision
+  in the same cycle. This is the longest of the three enables. The data path into the same flops starts from the same
+  logic and then passes the slot select and the delay adder, which take longer than the tree below a gate.
+
+Each check therefore has most of the 8.333 ns period. The sign-off slack check includes these gating checks.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of release 1.1 (runs record ``signoff_release_1_1``, the clean-checkout run of commit ``f77b243``) gives
+18.54 mW for a partition and 84.13 mW for the top, on the testbench's workload run in ``func`` at the typical corner
+(1.20 V, 25 C). The top's figure is the four partitions at 18.54 mW and the top's own 9.95 mW. The top's per-instance
+listing carries each partition as one instance with no power, and the total adds the partition's own figure four
+times.
+
+The classes below are taken from the partition's per-instance listing of that run. Flops are the scan flops. The clock
+tree is every instance whose output carries ``clk_core`` in the run's timing: the 736 buffers and inverters that the
+tree builder named ``clkbuf_*`` and the three clock gates. The rings are the two macros, and logic is the rest, hold and
+repair buffers included. Fill cells and the one antenna diode draw nothing measurable. Each class equals the sign-off's
+own figure for it.
+
+.. list-table:: Power of a partition, release 1.1 (run ``signoff_release_1_1``)
+   :header-rows: 1
+
+   * - Class
+     - Instances
+     - Power (mW)
+     - Share
+   * - Flops
+     - 4,303
+     - 7.98
+     - 43%
+   * - Rings
+     - 2
+     - 5.62
+     - 30%
+   * - Clock tree
+     - 739
+     - 3.73
+     - 20%
+   * - Logic
+     - 30,375
+     - 1.22
+     - 7%
+   * - Total
+     -
+     - 18.54
+     -
+
+Nearly all of a flop's power is the internal power of its clock pin (7.87 mW of the 7.98 mW). The lane gates are open in
+8.9% of the workload's cycles (the duty of their enable in the same run), and a flop behind a lane gate draws about a
+tenth of what a flop on the shared clock draws. The next values, on the shared clock, are for that reason the largest of
+the three groups. The groups are found by the names of their flops (``u_window.window_q``, ``u_step.state_q`` and
+``u_step.next_q`` in each lane).
+
+.. list-table:: Flops of the gated groups in release 1.1 (run ``signoff_release_1_1``)
+   :header-rows: 1
+
+   * - Group
+     - Clock in release 1.1
+     - Flops
+     - Power (mW)
+     - Per flop (uW)
+   * - Window
+     - lane gate
+     - 1,152
+     - 0.55
+     - 0.47
+   * - Slot state
+     - lane gate
+     - 960
+     - 0.44
+     - 0.46
+   * - Next values
+     - shared gate
+     - 912
+     - 4.61
+     - 5.05
+   * - Other flops
+     - either
+     - 1,279
+     - 2.39
+     - 1.87
+
+Of the clock tree's 3.73 mW, the shared gate's subtree takes 3.21 mW, the two lane subtrees 0.46 mW and the two
+cells at the root 0.06 mW. Traced through the routed netlist of the run, 417 of the tree's cells drive only flops of
+the three groups. They take 2.12 mW, of which 1.91 mW is in the 128 leaves of the shared subtree over the next values.
+Another 0.55 mW falls to these flops in cells that also drive other flops, by their share of the sinks.
+
+The top's own 9.95 mW is 6.70 mW in its 1,427 flops, 2.96 mW in its clock tree, 0.24 mW in logic and 0.05 mW in the
+two tables. Release 1.2 does not change it.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Behind the slot gates a group's flops see a clock edge only when their slot is written. A slot's next values are
+written at an update for it, and updates reach a partition in 1.4% of the workload's cycles, each for one of its 24
+slots. The slot state is written once in 12 cycles while the lane runs, and the window at most as often. The tree
+cells that served only these flops come to lie below the slot gates and are idle with them.
+
+.. list-table:: Expected power of a partition, release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Power (mW)
+   * - Partition in release 1.1
+     - 18.54
+   * - Next-value flops, clocked only at an update for their slot
+     - -4.60
+   * - Slot-state flops, 11 edges in 12 removed
+     - -0.40
+   * - Window flops, at least 11 edges in 12 removed
+     - -0.50
+   * - Tree cells that drove only these flops in release 1.1
+     - -2.12
+   * - 72 slot gates and the tree branches to them
+     - +0.50
+   * - Partition in release 1.2
+     - 11.4
+   * - Top in release 1.2, four partitions and its own 9.95 mW (84.13 mW in release 1.1)
+     - 55.6
+
+The gates draw little on this workload. A gate whose enable is low draws about 2 uW at full clock (the lane gates of
+release 1.1), and only the 24 gates of the next values see every edge. The 0.5 mW allowed for them also covers the tree
+cells that now end at the gates. The logic is taken as unchanged, and the 0.55 mW in tree cells that also drive other
+flops is not counted.
+
+The goals are 14.0 mW for the partition and 66.0 mW for the top, which is four partitions at their goal and the top's
+own 9.95 mW, rounded up. The partition's goal leaves 2.6 mW over the estimate, for a tree that comes out larger than
+the one it replaces.
 
 Release 1.1
 -----------
 
 Release 1.1 adds ``STATUS.repeated`` and ``LINE`` (Next-line settings) as an ECO on the routed top of release 1.0.
 The partitions, the outline, the pins and their order, and the place of every cell of 1.0 stay as they are. The RTL
-change is a patch of the register core, the generator and the top's wiring.
+change is a patch of the register core, the generator and the top's wiring, which release 1.2 takes into the RTL.
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -879,3 +1107,18 @@ buffer on a net of the level above the leaves that has room, beside leaves of th
 see the arrival of their neighbours. Its reset and scan-enable buffers hang on the nearest net of the same tree with
 room. The registers join the top's ``clk_core`` chain (``scan_in[8]`` to ``scan_out[8]``) between the two chained
 registers nearest to them, in the order of the path, so that chain grows from 1271 to 1288 flops.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of release 1.1 and lowers the power on the workload with the slot clock gates (Power).
+The change of release 1.1 is now part of the RTL, so both levels are built again from synthesis, and release 1.1 can
+still be built from its release commit ``f77b243``. The testbench, the model and the case generator are those of
+release 1.1.
+
+Apart from the clocking, one register is written differently. A slot's next start delay is written at every update
+for the slot, not only at one with ``upd_load`` set (Next values), and no output depends on the difference.
+
+Without the hold multiplexers the partition has about 7,760 cells fewer, and both outlines are derived again at 52%
+with the same floorplan structure, channel width, pin groups and south pin order (Floorplan). The partition's die
+falls from 1.366 mm2 to 1.246 mm2 and the top's from 6.412 mm2 to 5.929 mm2.
