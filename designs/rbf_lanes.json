@@ -69,7 +69,8 @@
       "+test=restart",
       "+test=resets",
       "+test=regport",
-      "+test=random"
+      "+test=random",
+      "+test=linecount"
     ]
   },
   "macros": [

@@ -169,8 +169,11 @@ Runs
        write nothing.
      - R8, S6
 
-The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``. The bench
-refuses vectors made for another size.
+The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``, which
+``make bench-sizes`` does. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
+``linecount`` of release 1.1 (below), are the sign-off runs. The top's configuration runs all twelve. The partition
+has no bench of its own and is tested where it stands in the top, in all four copies, by the ten runs from ``workload``
+to ``random``.
 
 Mutants that no run shows
 -------------------------
@@ -220,12 +223,12 @@ these reasons, and each was run against every run to confirm it.
    * - In ``lane_run``, the term ``!rst_n`` of the gate enable inverted, or bit 0 of the drain count stuck at 1
      - Either change moves the lane's clock gate only in cycles in which the lane does not run (the drain count then
        stays at 8 after a run and toggles before the first one, and the inverted term opens the gate out of reset and
-       closes it in reset). In such a cycle no lane register that an output uses changes. The slot state loads only
-       with ``run``, the window only with an active step, the pipeline carries no valid step, and the valid path and
-       the read enable are on the always-enabled clock. The term ``!rst_n`` opens the gate during reset for a
-       simulation that starts with every flop at zero, where the lane's reset never falls and its flops are cleared
-       only at a clock edge. In silicon, and in a simulation that starts from ones as the sign-off mutant runs do, the
-       clear acts without a clock.
+       closes it in reset). In such a cycle no lane register that an output uses changes. The slot state and the window
+       load only through their own slot gates, which open with ``run`` and with an active step, the pipeline carries no
+       valid step, and the valid path and the read enable are on the always-enabled clock. Both changes thus only cost
+       power. The term ``!rst_n`` opens the gate during reset for a simulation that starts with every flop at zero,
+       where the lane's reset never falls and its flops are cleared only at a clock edge. In silicon, and in a
+       simulation that starts from ones as the sign-off mutant runs do, the clear acts without a clock.
    * - In ``reg_side``, the term ``!ack_seen`` stuck at 1 in the start of a forwarded request
      - The term keeps a new request back while the register side still sees the core's acknowledge of the last one.
        The host raises a new request only after ``reg_ack`` falls, at the second ``clk_reg`` edge after it drops
@@ -235,16 +238,33 @@ these reasons, and each was run against every run to confirm it.
        register side for at least three ``clk_reg`` cycles, and a register reset of the minimum length outlasts the
        longest access (design plan, Resets).
 
+The slot clock gates of release 1.2 (design plan, Slot clock gates) replace hold multiplexers. A slot flop that is
+clocked when its group is not written takes its data input instead of keeping its value, and in most such cycles that
+input differs from the value held. Unlike the lane gate, a slot gate that opens too often thus changes the outputs in
+general. Where the data input equals the held value, as for a window at a step that does not shift, an extra opening
+only costs power. In the function run of commit 5c94b55 the draws of both levels placed ten mutants on slot gate
+enables, none of them of that kind. Nine were caught, among them the reset term stuck at 1 and inverted, which open a
+gate in every cycle or in every cycle outside reset. The tenth, the reset term of a window gate stuck at 0, was proved
+to change no output, because the windows clear asynchronously.
+
+One survivor of the partition's draw in the function run of commit 5c94b55 is shown by a run that only the top holds.
+With ``run`` stuck at 0 in the condition that clears a slot's load flag at its load (``slot_step``), the flag stays set
+after the load. This changes the function and not a clock gate. The ``linecount`` run fails with it (51 mismatches),
+since in the start after its second stop one slot of every mutated lane raises ``out_valid`` before line 0. The
+partition's configuration does not run ``linecount``, and the top's draw did not hold this mutant. The same draw on the
+release 1.1 sources (commit ``fa8ccde``) gives the six partition survivors of release 1.1 listed above and does not hold
+this mutant.
+
 Not covered
 -----------
 
-The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` low, so scan and the synchronizer bypass of R4 are left to
-the scan shift simulation. R7 and S4 are covered by the flat clock report and the placed timing. The bench cannot see
-inside the design, so an assertion in ``ring_ram`` checks in every run that the two ports of a ring never address one
-word in a cycle (R10). Because the release 1.0 bench places accesses only to within 8 cycles, a ``COMMIT`` in the
-cycle of a take is hit only by the release 1.1 bench (below). An access in the cycle of a reset edge is not hit, and a
-new enable is tested only where the prologue waits for a 42-frame count, after reset or after a realignment. The simulation is two-state, so unknown values
-are left to the four-state simulation of the top.
+The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` low, so scan, the synchronizer bypass of R4 and the test
+enables of the clock gates are left to the scan shift simulation. R7 and S4 are covered by the flat clock report and the
+placed timing. The bench cannot see inside the design, so an assertion in ``ring_ram`` checks in every run that the two
+ports of a ring never address one word in a cycle (R10). Because most accesses are placed only to within 8 cycles, a
+``COMMIT`` in the cycle of a take is hit only by the exact-cycle accesses of ``repeat`` (below). An access in the cycle
+of a reset edge is not hit, and a new enable is tested only where the prologue waits for a 42-frame count, after reset
+or after a realignment. The simulation is two-state, so unknown values are left to the four-state simulation of the top.
 
 Checks beside the bench
 -----------------------
@@ -281,13 +301,12 @@ Checks beside the bench
      - standalone SDCs give the sign-off slacks within 5 ps, the top's model against flat timing on every sample and
        register port at both corners, supply pins on the top supply layer, pin tables equal to the layout
 
-Release 1.1
------------
+Runs of release 1.1
+-------------------
 
-The release 1.1 bench is the release 1.0 bench with the patch ``eco/bench.patch``, and its model carries
-``eco/model.patch``. ``make eco-source`` regenerates every vector set from the patched model into
-``build/eco/src/tests/cases``, and the bench reads them with ``+cases=``. The release 1.0 runs stay, and the model now
-gives ``repeated`` wherever they read ``STATUS`` after a repeated line.
+Release 1.1 added ``STATUS.repeated`` and the ``LINE`` register, two runs, and checks in two runs of release 1.0. All of
+them are in the bench, the model and the vectors, and only the top's configuration runs ``repeat`` and ``linecount``.
+The model gives ``repeated`` wherever the release 1.0 runs read ``STATUS`` after a repeated line.
 
 A vector cycle can hold the rising edge of ``clk_core`` while the register side passes a request. The core then
 performs the access exactly 3 core cycles after the vector cycle in which the request was issued, so an access lands
@@ -323,10 +342,62 @@ the cycle of the prologue's tick and one a cycle later.
        8 to 11 using the moved skews.
      - E4
 
-On the patched copy ``signoff run signoff/rbf_top_eco.toml --only lock,design,bench,coverage,mutants`` passed: 16 of 16
-bench items, 99.3% of lines and 98.2% of branches, 29 of 30 mutants and 17 of 20 in control logic. The draw placed two
-mutants in the new logic (the line count without its reset, and ``stopping`` inverted), both caught by ``linecount``.
-The survivors are the release 1.0 survivors above. Because the draw reached little of the new code, 33 mutants of
-the flag, the count, the ``LINE`` read and the skew addresses were also made by hand in a scratch copy, and 32 failed
-a run. The one left is bit 15 of ``LINE`` stuck at 0, which needs 32768 lines, and the wrap at 65536 lines is covered
-only by the model's own test. The held clock was not simulated on the netlists outside sign-off's own gate-level runs.
+When release 1.1 was verified, the sign-off draw placed only two mutants in its logic, so 33 more mutants of the flag,
+the count, the ``LINE`` read and the skew addresses were tried in a scratch copy, and 32 failed a run. The one left is
+bit 15 of ``LINE`` stuck at 0, which needs 32768 lines, and the wrap at 65536 lines is covered only by the model's own
+test. The held clock was not simulated on the netlists outside sign-off's own gate-level runs.
+
+Results of release 1.2
+----------------------
+
+The function run of commit 5c94b55 is ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``
+at each level, with ``make bench-sizes`` and ``make reset-x`` of the same sources. Every check passed. The last column
+gives the figures of release 1.1 for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - ``rbf_lanes``
+     - ``rbf_top``
+     - Release 1.1
+   * - Sign-off runs
+     - all pass
+     - 10 of 10
+     - 12 of 12
+     - 10 of 10, 12 of 12
+   * - Lines covered
+     - 90%
+     - 99.3% (288 of 290)
+     - 99.3% (578 of 582)
+     - 99.3%, 99.3%
+   * - Branches covered
+     - 90%
+     - 98.2% (110 of 112)
+     - 98.2% (276 of 281)
+     - 98.3%, 98.2%
+   * - Mutants caught
+     - 85%
+     - 90.0% (27 of 30)
+     - 96.7% (29 of 30)
+     - 90.0%, 96.7%
+   * - Mutants caught in control logic
+     - 70%
+     - 80.0% (16 of 20)
+     - 90.0% (18 of 20)
+     - 85.0%, 85.0%
+   * - ``size1``, ``size3``
+     - pass
+     -
+     - pass, 1740 and 3148 cycles
+     - pass
+   * - Four-state simulation
+     - no unknown control output
+     -
+     - none in 14,185 cycles
+     - none in 14,185 cycles
+
+The branches that held the slot registers leave the RTL with the slot gates, so the partition counts 112 branches
+instead of 116. It misses the same two as in release 1.1. Its control score falls by the new survivor above. The top's
+draws left three survivors, all of them argued above.
