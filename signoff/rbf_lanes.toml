@@ -55,10 +55,10 @@ reason = "the core reset is asserted asynchronously and released through the par
 # the outline, frozen with the RTL
 [[goal]]
 figure = "die_width_um"
-min = 1169.0
-max = 1170.5
+min = 1116.5
+max = 1117.5
 
 [[goal]]
 figure = "die_height_um"
-min = 1167.5
-max = 1168.5
+min = 1114.6
+max = 1115.6

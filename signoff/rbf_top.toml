@@ -64,10 +64,10 @@ reason = "both resets are asserted asynchronously and released through reset_syn
 # the outline of the floorplan at 52%, frozen with its pin order
 [[goal]]
 figure = "die_width_um"
-min = 2429.5
-max = 2431.0
+min = 2340.5
+max = 2341.5
 
 [[goal]]
 figure = "die_height_um"
-min = 2637.5
-max = 2639.0
+min = 2532.1
+max = 2533.1
