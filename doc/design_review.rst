@@ -2,8 +2,9 @@ Emmet-RBF design review
 =======================
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, a second time later
-from the plan alone, a third time when the top's floorplan was redone to reach 52% starting utilization, and a fourth
-time for the change of release 1.1, from the requirements, the plan and the interface. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
+from the plan alone, a third time when the top's floorplan was redone to reach 52% starting utilization, a fourth
+time for the change of release 1.1, from the requirements, the plan and the interface, and a fifth time for the slot
+clock gates of release 1.2, from the requirements and the plan. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
 column names the testbench run (``+test=NAME`` of the top's bench) or the flow run that covers the finding. The runs are
 described in the verification plan (Emmet-RBF verification).
 
@@ -271,3 +272,104 @@ Release 1.1 review
      - minor
      - The plan names the cycle in which the top drives ``zone_tick``, which is the cycle of the take.
      - ``linecount`` run (reads in the cycle of a tick)
+
+Release 1.2 review
+------------------
+
+The review had the requirements and the plan with its new Power and Release 1.2 sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan gave next-value gate ``i`` of every lane the enable ``update.valid && update_phase == i``, with no lane
+       term. Read so, the update for slot 0 of lane 1 also opens gate 0 of lane 0, whose slot then swaps in lane 1's
+       slope and start delay, and a slot number of a lane that the group lacks is not ignored.
+     - low
+     - No change to the design. ``rbf_lanes`` gives each lane its own view of the update, valid only for local slots
+       ``12l`` to ``12l + 11`` and with the phase of lane slot ``upd_slot - 12l``, so the gates of two lanes never
+       open for one update and a missing lane's slot opens none. The plan's gate table and Next values now say so.
+     - ``workload`` and ``lanes`` runs, in which the two lanes of a group hold different geometry, and ``size1`` and
+       ``size3`` (``make bench-sizes``). The generator never sends a slot number of a missing lane, so no run shows
+       that case.
+   * - G2
+     - The plan placed neither the step nor its tags in the latency table, so the window gate could be read to open
+       one cycle before the read data of its own step, and every window would take its neighbour's sample.
+     - none
+     - No change to the design. The plan's Step pipeline gives each register of a step by cycle. The step of the slot
+       at phase ``p`` takes cycle ``c`` of its skew-0 word, its state is written at the end of ``c``, and its window at
+       the end of ``c + 4``, where ``phase_q[2]``, ``active_q[2]``, ``shift_q[2]`` and the read data register hold the
+       same step. ``active`` is the lane's ``run``, set also in a realignment frame, in which the window shifts in
+       zero.
+     - every bench run, which compares every output with the model in every cycle
+   * - G3
+     - The power figures and goals come from a workload run that is mostly set-up, with the lane gates open 8.9% of
+       the time and updates in 1.4% of the cycles. In sustained operation a partition draws far more than its goal of
+       14.0 mW.
+     - medium
+     - The plan states the basis with the run's activity and gives an estimate of about 38 mW for a partition in
+       sustained operation, by arithmetic from the listing of release 1.2. The goals, which are locked limits, stay on
+       the workload basis, so no goal bounds the power of lines run back to back.
+     - sign-off ``power`` on the ``workload`` run, 11.10 mW on the stated basis (first full pass of release 1.2). No run
+       measures sustained operation.
+   * - G4
+     - The plan called the south pin step of 9.12 um the widest on the site grid that fits the core width, yet 242
+       steps of 9.60 um fit in 2331.36 um.
+     - low
+     - No change to the layout. The plan gives the rule that the pin script applies. The step is the core width
+       divided by the 243 pins and rounded down to whole sites, which leaves 62.40 um and 61.92 um between the outer
+       pins and the ends of the core.
+     - ``scripts/floorplan_check.py`` (edge and order of the south pins), and the south pin table, which
+       ``make pin-tables`` writes from the layout and ``make handoff`` compares. The committed table holds the 9.60 um
+       positions of release 1.1 until it is written from the layout of release 1.2.
+   * - G5
+     - Slot flops within 0.2 ns of their free neighbours do not keep a partition inside its skew share of 0.3 ns, of
+       which release 1.1 used 0.224 ns.
+     - low
+     - The plan states both shares as bounds on whole arrival windows. Every flop of a partition and every ring clock
+       pin lie within 0.3 ns at the slow corner, and so do the top's own sinks with each partition's mean arrival.
+       The tree builder's skew bound is only its target.
+     - flat clock report (``make own-checks``), share inside a partition and share between levels. It marks a share
+       over 0.3 ns as over and fails only on the 0.7 ns limit, so the shares are reported, not enforced.
+   * - G6
+     - No rule said when ``test_mode`` may change. Lowered with a reset released, it switches that domain's reset from
+       the port to a synchronizer flop that scan may have left low, and after scan every flop holds an arbitrary value.
+     - low
+     - The plan (Resets) states that ``test_mode`` changes only while ``rst_core_n`` and ``rst_reg_n`` are both
+       asserted, and that both resets follow a scan test.
+     - not covered, since the bench holds ``test_mode`` low and the scan shift simulation holds it high with both
+       resets released from its start
+   * - G7
+     - Whether an update or the swap wins when both write a slot's load flag in one cycle was not stated.
+     - low
+     - No change to the design. ``slot_step`` writes the update after the clears, as the model does, so the update
+       wins over a swap, a zone-frame drop and a realignment. The plan (Next values) says so.
+     - no run has an update in the swap cycle of its own slot, which the generator's order never produces (an update
+       reaches its slot 11 to 95 cycles after the swap). ``frames``, ``realign`` and ``resets`` each have an update in
+       a realignment cycle, where the update wins as well.
+   * - G8
+     - The top was said to use up to 2.44 ns of its 5.0 ns share at the partition inputs. The figure is from the first
+       placement and stale for the floorplan at 52%, where ``cfg_lane_en`` into ``u_lanes3`` is the worst input.
+     - medium
+     - The plan marks 2.44 ns as the first placement's figure and derives the top's part in releases 1.0 and 1.1
+       from the flat slack, about 6.4 ns on ``cfg_lane_en`` into ``u_lanes3`` and 5.5 ns on ``zone_tick``. Both
+       inputs arrive later than the partition's input budget assumes and close only on the partition's unused share.
+       The budgets stay as they are, since flat timing closes every whole path, and the plan states the overrun. The
+       figures of release 1.2 come from the flat timing of the first full pass.
+     - flat timing and the boundary report (``make own-checks``, ``make boundary-report-func-slow``) check the whole
+       path. No run holds the top to its share at the partition pins.
+   * - G9
+     - Figures that disagree: 31,284 cells against 35,417 instances in the power classes, 4 x 18.54 + 9.95 = 84.11
+       against 84.13 mW, and a trunk split at the die centre against one midway between the partition clock pins.
+     - low
+     - Corrected. 31,284 counts the standard cells of the synthesized netlist, the classes the instances of the routed
+       layout with its clock tree, hold cells and repair buffers. 84.13 mW is sign-off's figure from the unrounded
+       parts. The split is where the trunk script places it, midway between the four partition clock pins at the
+       channel.
+     - none needed

@@ -131,7 +131,9 @@ Each slot holds a delay (a 6-bit whole part ``d`` and a 16-bit fraction, togethe
 0 to 65535), a hold count (0 to 3), an output enable ``slot_en``, and the next values written by the generator: next slope,
 next start delay (6.16) and a load flag.
 
-A slot steps once per frame, at its phase, in a frame in which its lane runs. The step, in order:
+A slot steps once per frame, at its phase, in a frame in which its lane runs. The step of the slot at phase ``p`` takes
+the cycle in which the partition's frame counter is at phase ``p``, which is the cycle in which the slot's skew-0 word is
+in the partition's port register (Step pipeline). The step, in order:
 
 1. Zone swap. In a zone frame (below) the slope takes the next slope. If the load flag is set, the delay takes the next
    start delay, limited to the range 1.0 to 40.0 (a whole part of 0 gives 1.0; a value above 40.0 gives 40.0), the hold
@@ -224,9 +226,16 @@ Next values
 An update (``upd_valid`` with ``upd_slot``, ``upd_load``, ``upd_delay`` and ``upd_slope``) writes the slot's next slope,
 next start delay and load flag. The next start delay is read only at a swap with the load flag set, and every update
 rewrites the load flag, so a delay written by an update without ``upd_load`` is never used. The local slot ``upd_slot``
-is ``12l + s``. A slot number of a lane that the group lacks is ignored. An update that is in the partition's port
-register in cycle ``u`` is seen by a swap whose sample reaches the port register in cycle ``u + 1`` or later, and each
-slot swaps within 11 cycles of its sample reaching the port register.
+is ``12l + s``. Each lane sees only the updates whose local slot lies in its own range, ``12l`` to ``12l + 11``, and takes
+them as lane slot ``upd_slot - 12l``, so an update writes one slot of one lane. A slot number of a lane that the group
+lacks writes nothing. An update that is in the partition's port register in cycle ``u`` is seen by a swap whose sample
+reaches the port register in cycle ``u + 1`` or later, and each slot swaps within 11 cycles of its sample reaching the
+port register.
+
+A slot's load flag is cleared at its load, at its phase in a zone frame in which its lane does not run, and at a
+realignment. An update for the slot in the same cycle as any of these clears is written after them, so the flag takes
+the update's ``upd_load``. A swap in the cycle of its own slot's update thus reads the old next values and the old flag,
+and the update is kept for the next swap.
 
 Latency
 -------
@@ -236,55 +245,127 @@ fraction 0, net of 12 cycles for each whole sample of ``d`` and 3 cycles for eac
 skew 0 an impulse leaves 12 + 13 cycles after it entered, so the net latency is 13 cycles for every lane and slot, against
 the limit of 18.
 
+Cycle ``c`` is the cycle in which the sample is in the partition's port register. The last column gives the cycle in
+which each stage's output carries the sample.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Level
      - Cycles
+     - Cycle
    * - South input register
      - top
      - 1
+     - ``c - 1``
    * - Partition port register
      - partition
      - 1
+     - ``c``
    * - Slot decode and ring write address
      - lane
      - 1
-   * - Ring write (port A edge)
+     - ``c + 1``
+   * - Ring write (port A edge at the end of ``c + 1``)
      - lane
      - 1
-   * - Ring read (port B edge)
+     - ``c + 2``
+   * - Ring read (port B edge at the end of ``c + 2``)
      - lane
      - 1
+     - ``c + 3``
    * - Read data register beside the macro pins
      - lane
      - 1
+     - ``c + 4``
    * - Window shift and tap select
      - lane
      - 1
+     - ``c + 5``
    * - Farrow coefficients
      - lane
      - 1
+     - ``c + 6``
    * - Products with the fraction powers
      - lane
-     - 2
-   * - Sum, rounding and saturation
+     - 1
+     - ``c + 7``
+   * - Sum and rounding
      - lane
      - 1
+     - ``c + 8``
+   * - Saturation
+     - lane
+     - 1
+     - ``c + 9``
    * - Partition output register
      - partition
      - 1
+     - ``c + 10``
    * - South output register
      - top
      - 1
+     - ``c + 11``
    * - Total
      -
      - 13
+     -
 
 Exactly, the output of a slot for aligned time ``t`` leaves the south pins 13 cycles after the cycle in which that slot's
 skew-0 word of frame count ``t`` entered them, so the lanes' outputs run in phase order, one slot per cycle. The read data
 register sits beside the macro because the ring's clock-to-output is 6.4 ns at the slow corner.
+
+Step pipeline
+~~~~~~~~~~~~~
+
+The step of a slot takes cycle ``c`` of its skew-0 word. The frame counter takes the marker from the port register of
+``frame_in``, so in every cycle its phase is that of the words in the lane input port registers. The step's results
+and tags then travel with the read of that step through the ring to the window, as the table gives for the slot at
+phase ``p``.
+
+.. list-table:: Registers of the step of the slot at phase ``p``
+   :header-rows: 1
+
+   * - Cycle
+     - Registers that hold the step
+     - Clock
+   * - ``c``
+     - The slot is selected by the phase, and the zone swap and the delay growth are formed. At the edge that ends
+       ``c`` the slot state is written through slot-state gate ``p``, which is open when ``run && phase == p``, and the
+       load flag and ``slot_en`` are written as well.
+     - slot-state gate, shared gate
+   * - ``c + 1``
+     - Step tags ``step_phase``, ``step_active`` (the lane's ``run``), ``step_shift`` (no growth), ``step_time``,
+       ``step_whole`` and ``step_fraction``.
+     - lane gate
+   * - ``c + 1``
+     - ``step_read`` and ``step_valid``, both low in a realignment frame.
+     - shared gate
+   * - ``c + 2``
+     - Read address and read enable at the ring, and the tags ``phase_q[0]``, ``active_q[0]`` and ``shift_q[0]``. The
+       ring is read at the edge that ends ``c + 2``, one edge after the slot's own word of cycle ``c`` was written.
+     - lane gate, shared gate
+   * - ``c + 3``
+     - Tags ``phase_q[1]``, ``active_q[1]`` and ``shift_q[1]``, and the issue tag ``issued_q[0]``. The read data are at
+       the ring's output pins.
+     - lane gate, shared gate
+   * - ``c + 4``
+     - Read data register, taken as zero unless ``issued_q[1]`` is set, and the tags ``phase_q[2]``, ``active_q[2]``
+       and ``shift_q[2]``. Window gate ``p`` is open when ``active_q[2] && shift_q[2] && phase_q[2] == p``, and the
+       window and the tap register are written at the edge that ends ``c + 4``.
+     - lane gate, window gate
+   * - ``c + 6``
+     - Fraction powers ``g1`` to ``g3``, beside the Farrow coefficients.
+     - lane gate
+   * - ``c + 9``
+     - The lane's output sample, and its output valid from the valid chain.
+     - lane gate, shared gate
+
+Both slot gates of a step follow from the phase of cycle ``c``. The slot-state gate takes it directly, and the window
+gate takes the copy that the tags carry to ``c + 4``, where the read data register holds the sample read for the same
+step. ``active`` is the lane's ``run`` in the frame of the step, so it is also set in a realignment frame. No read is
+issued there, the read data register's output is taken as zero, and the window shifts in that zero.
 
 Refocus generator
 -----------------
@@ -448,7 +529,7 @@ estimate of 17,000 cells. Most of the difference is arithmetic that the estimate
 the slot step took about 4,500 cells a lane, the Farrow datapath 4,600, the fraction powers with their constant products
 3,100 and the window 2,700. Release 1.2 removes the hold multiplexers of the 3,024 flops behind the slot gates (Power).
 Each was built from gates rather than one multiplexer cell, so the partition has about 7,760 cells fewer than the 31,284
-that sign-off counted in release 1.1 without the rings. The top is 44% under its estimate of 12,000, because the
+standard cells of the synthesized netlist that sign-off's size check counted in release 1.1. The top is 44% under its estimate of 12,000, because the
 register file and the generator hold fewer flops than estimated, and it differs from release 1.0 only by the registers
 and logic of release 1.1. Nothing was added or taken out to move either figure.
 
@@ -559,12 +640,14 @@ the margin ring of 41,938 um2, which puts it at 5.929 mm2, against 6.412 mm2 in 
 The spine is 16.32 um wider than the 81.12 um of release 1.0 because the narrower partitions shorten both bands while
 the top's own area stays the same. The new outlines join the limits at the RTL freeze of release 1.2.
 
-The south edge carries the 243 sample and clock pins on Metal2, centred, at the widest step on the site grid that fits
-the core width (9.12 um, against 9.60 um in release 1.0), in the link block's order: lane by lane from lane 0 at the
-west end, each lane's 12 input bits and its input valid followed by its 16 output bits and its output valid, with
-``in_frame``, ``clk_core`` and ``rst_core_n`` between lanes 3 and 4. The north edge carries the register port,
-``clk_reg``, ``rst_reg_n``, the scan ports, ``scan_en`` and ``test_mode`` (107 pins) on Metal2 at a 3.84 um step,
-centred. The integration notes list both edges pin by pin.
+The south edge carries the 243 sample and clock pins on Metal2, centred, in the link block's order: lane by lane from
+lane 0 at the west end, each lane's 12 input bits and its input valid followed by its 16 output bits and its output
+valid, with ``in_frame``, ``clk_core`` and ``rst_core_n`` between lanes 3 and 4. Their step is the core width shared
+out among the pins and rounded down to whole sites. The core of 2331.36 um gives 9.594 um a pin, which rounds down to
+19 sites of 0.48 um, or 9.12 um (9.60 um in releases 1.0 and 1.1). Each pin thus owns one step of the core width, and the row of pins, 2207.04 um from
+the first to the last, leaves 62.40 um to the west end of the core and 61.92 um to the east end. The north edge carries
+the register port, ``clk_reg``, ``rst_reg_n``, the scan ports, ``scan_en`` and ``test_mode`` (107 pins) on Metal2 at a
+3.84 um step, centred. The integration notes list both edges pin by pin.
 
 The generator sits between the tables because each table's 64 data, 64 write data and 9 address pins spread over the
 full 784 um of its south edge. With the tables in the corners their wires run inwards under them, and the middle of
@@ -625,12 +708,19 @@ TopMetal1 pins from TopMetal2. The static drop limit of 3% is shared as 1.5% at 
 Clock tree
 ~~~~~~~~~~
 
-One tree runs from ``clk_core`` as an unbranched trunk up the spine to the die centre, where it splits to the four
-partition clock pins and to the bands. The top balances each partition's clock pin against its own sinks with the
-partition's internal latency from its timing view. Inside a partition the two lane clock gates sit at the top of their
-subtrees, and the shared flops hang below the always-enabled gate of the same cell. Of the 0.7 ns skew limit, 0.3 ns is
-allotted inside a partition, 0.3 ns between the partitions and the top's own sinks, and 0.1 ns is margin. Insertion
-delay is aimed at 3.5 ns against the limit of 5.1 ns.
+One tree runs from ``clk_core`` as an unbranched trunk up the spine to the split, which is placed midway between the
+four partitions' clock pins, in the spine at the channel between the partitions of each column. From there the tree
+branches to the four partition clock pins, which lie at the same distance from the split, and to the bands. The top
+balances each partition's clock pin against its own sinks with the partition's internal latency from its timing view.
+Inside a partition the two lane clock gates sit at the top of their subtrees, and the shared flops hang below the
+always-enabled gate of the same cell. Insertion delay is aimed at 3.5 ns against the limit of 5.1 ns.
+
+Of the 0.7 ns skew limit, 0.3 ns is allotted inside a partition, 0.3 ns between the partitions and the top's own
+sinks, and 0.1 ns is margin. The share inside a partition bounds its whole arrival window. At the slow corner the
+latest and the earliest clock arrival over all of a partition's flops, behind one gate or two, and its ring
+clock pins differ by at most 0.3 ns. The share between the levels bounds the spread of the top's own sinks together
+with the mean arrival of each partition. The flat clock report gives both, the first for every partition. It marks a
+share above 0.3 ns as over, and it fails only on the skew limit of 0.7 ns over all sinks.
 
 The partition's tree is built with a skew bound of 0.2 ns and the top's with 0.15 ns. With 0.3 ns at the top, its own
 sinks spread 0.355 ns at the slow corner, over the share between the levels. With 0.15 ns the flat clock report of
@@ -641,11 +731,12 @@ A partition's tree has two gate levels. The slot gates of the windows and slot s
 those of the next values below the shared gate. A slot flop thus has two gates above it and every other flop one. A slot
 gate drives its slot's 38 to 48 flops. Its own delay is about that of a lane gate (0.22 ns at the slow corner in run
 ``signoff_release_1_1``), and the buffers below it add to that. The tree builder must therefore take each slot gate's
-clock from higher up its branch by that much, so that the slot flops meet their free neighbours within the partition's
-bound of 0.2 ns. The skew shares above then stand as they are, with the spread between gated and free flops counted in
-the 0.3 ns inside the partition, and the flat clock report measures them across the partition and the top. The second
-gate level should add no more than a slot gate and one buffer level to the insertion delay, about 0.4 ns, against 1.35
-ns of room between the 2.15 ns of run ``signoff_floorplan`` and the aim of 3.5 ns.
+clock from higher up its branch by that much, so that the slot flops arrive with their free neighbours. The
+builder's skew bound is its target and not the rule. The rule is the share inside the partition, which holds the spread
+between gated and free flops together with every other spread in the partition. The partition of releases 1.0 and 1.1
+spread 0.224 ns (run ``signoff_floorplan``), which leaves 0.076 ns for the second gate level. That level should add no
+more than a slot gate and one buffer level to the insertion delay, about 0.4 ns, against 1.35 ns of room between the
+2.15 ns of run ``signoff_floorplan`` and the aim of 3.5 ns.
 
 The output budget of 3.7 ns counts from the mean clock arrival at the output registers, so the insertion delay does not
 take from it. The chip's clock is balanced to that arrival.
@@ -763,7 +854,14 @@ worst: 0.715 ns of slack from the geometry table and 0.924 ns from the zone tabl
      - 4.0 ns (``func``), 20.0 ns (``shift``)
 
 The partition keeps 3.08 ns of its 40% after the uncertainty on each side, of which it uses under 0.9 ns, and the
-rest pays for the hold cells and its own clock spread. The top keeps 5.0 ns and uses up to 2.44 ns at placement.
+rest pays for the hold cells and its own clock spread. The top keeps 5.0 ns. In the first placement it used up to
+2.44 ns of it (Delay of a boundary path, above), a figure that the floorplan at 52% of releases 1.0 and 1.1 no longer
+bears out for the two inputs that the top decodes in the same cycle. With the partition's 0.57 ns from pin to port
+register and setup, the flat slack of 1.119 ns on ``cfg_lane_en`` into ``u_lanes3`` leaves about 6.4 ns for the top's
+part, and the 2.05 ns of ``zone_tick`` about 5.5 ns. Both are over the top's 5.0 ns, so these inputs arrive later than
+the partition's input delay assumes, and their paths close only because the partition uses little of its own share. No
+check holds the top to its share at the partition pins. The flat timing and the boundary report check the whole path,
+and for release 1.2 the top's part is taken from the flat timing of the first full pass.
 
 The minimum delays of 0.0 ns carry the hold check across the boundary. A partition input may change as early as
 the partition's mean clock edge, so the partition pads its own port registers for hold against that. In return the
@@ -840,6 +938,12 @@ the reset ports and a scan shift never clears a flop. This includes the register
 ``rst_core_n`` from the top's core reset: a multiplexer behind it passes the ``rst_core_n`` port while ``test_mode`` is
 high, so a value shifted through that register never reaches a partition.
 
+``test_mode`` may change only while ``rst_core_n`` and ``rst_reg_n`` are both asserted. With a reset released, a change
+would switch that domain's reset pins between the port and a synchronizer flop that a scan test may have left low.
+Scan shift and capture leave every flop at an arbitrary value, the synchronizers and the register port's handshake
+included, so both resets are asserted for at least their minimum lengths after a scan test and before the design is
+used again.
+
 Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -889,8 +993,15 @@ enable is the condition under which its group of the slot is written, ORed with 
      - 38
      - 12
      - shared gate
-     - ``update.valid && update_phase == i || !rst_n``
-     - the update port registers
+     - ``update[l].valid && update_phase == i || !rst_n`` for lane ``l`` of the group
+     - the lane's view of the update port registers, valid when ``upd_valid_q`` is set and ``upd_slot_q`` lies in
+       ``12l`` to ``12l + 11``, with ``update_phase`` the phase ``3m + c`` of lane slot ``s = upd_slot_q - 12l``
+
+Every enable of a lane's gates is formed from that lane's own signals. For the next values this is the lane's view
+``update[l]`` of the update port registers, which ``rbf_lanes`` forms for each lane. The next-value flops of both lanes
+take the shared update bus at their D inputs, but the gates of the two lanes never open for the same update, and a
+slot number of a lane that the group lacks opens no gate. The window and slot-state enables of one step both follow
+from the phase of the step's cycle (Step pipeline).
 
 A partition has 72 slot gates, besides the shared gate and the two lane gates, and each slot gate drives 38 to 48
 flops. 3,024 of the partition's 4,303 flops are behind a slot gate. The load flags, the ``slot_en`` bits, the step
@@ -917,20 +1028,53 @@ clock:
 
 Each check therefore has most of the 8.333 ns period. The sign-off slack check includes these gating checks.
 
+Workload of the power figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every measured power figure in this plan comes from sign-off's power check at the typical corner (1.20 V, 25 C) with
+the activity of the testbench's ``workload`` run, averaged over the whole simulation, and both power goals are checked
+on the same figures. That run is mostly set-up. Of its 208.8 us (25,058 core cycles), about 179 us are cycles in which the testbench holds its vectors while
+the register port loads the tables, skews and line settings, with the core idle and unlocked and the rings written
+but not read. The steady window that measures the throughput, in which every lane gives an output in every cycle,
+lasts 15.8 us (testbench cycles 1679 to 3574). Over the whole run a partition's controls are active for the shares
+below.
+
+.. list-table:: Activity of a partition on the workload run (sign-off of release 1.2, first full pass)
+   :header-rows: 1
+
+   * - Signal
+     - Share of the run
+   * - ``cfg_lane_en``, high
+     - 10.5%
+   * - Enable of each lane gate, high
+     - 8.9%
+   * - Ring read enable, high
+     - 8.3%
+   * - ``upd_valid``, high
+     - 1.4%
+   * - ``rst_core_n``, low
+     - 0.6%
+
+The figures therefore describe a mix in which the lanes run for about a tenth of the time and updates arrive in 1.4%
+of the cycles. A chip that runs lines back to back keeps every lane running in every frame and takes updates in 24 of
+every 144 cycles. No run measures that state, and its power is given below only as an estimate (Sustained operation).
+
 Power of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off of release 1.1 (runs record ``signoff_release_1_1``, the clean-checkout run of commit ``f77b243``) gives
 18.54 mW for a partition and 84.13 mW for the top, on the testbench's workload run in ``func`` at the typical corner
-(1.20 V, 25 C). The top's figure is the four partitions at 18.54 mW and the top's own 9.95 mW. The top's per-instance
-listing carries each partition as one instance with no power, and the total adds the partition's own figure four
-times.
+(1.20 V, 25 C). The top's figure, 84.126 mW in the run, is four partitions at 18.545 mW and the top's own 9.948 mW, so
+the rounded parts add up to 84.11 mW and not to the rounded total. The top's per-instance listing carries each
+partition as one instance with no power, and the total adds the partition's own figure four times.
 
 The classes below are taken from the partition's per-instance listing of that run. Flops are the scan flops. The clock
 tree is every instance whose output carries ``clk_core`` in the run's timing: the 736 buffers and inverters that the
 tree builder named ``clkbuf_*`` and the three clock gates. The rings are the two macros, and logic is the rest, hold and
-repair buffers included. Fill cells and the one antenna diode draw nothing measurable. Each class equals the sign-off's
-own figure for it.
+repair buffers included. Fill cells draw nothing and are left out, and the one antenna diode draws nothing measurable.
+Each class equals the sign-off's own figure for it. The listing holds the instances of the routed layout, so the
+classes count 35,417 instances besides the rings, against the 31,284 standard cells that sign-off's size check counts
+in the synthesized netlist. Placement, the tree builder and the repairs add the difference.
 
 .. list-table:: Power of a partition, release 1.1 (run ``signoff_release_1_1``)
    :header-rows: 1
@@ -1040,7 +1184,58 @@ flops is not counted.
 
 The goals are 14.0 mW for the partition and 66.0 mW for the top, which is four partitions at their goal and the top's
 own 9.95 mW, rounded up. The partition's goal leaves 2.6 mW over the estimate, for a tree that comes out larger than
-the one it replaces.
+the one it replaces. Both goals apply to the workload run's mix only. The sign-off of the first full pass of release
+1.2 (commit ``5c94b55``) gives 11.10 mW for a partition, against the 11.4 mW expected.
+
+Sustained operation
+~~~~~~~~~~~~~~~~~~~
+
+In sustained operation every lane runs in every frame, each ring is read in every cycle, and updates arrive in 24 of
+every 144 cycles. The estimate below starts from the per-instance listing of the release 1.2 sign-off (first full
+pass). Each cell is placed in a part by the clock gate above it in the routed netlist, and each logic cell by the
+registers that feed it. Each part is then scaled by its activity.
+
+.. list-table:: Power of a partition in sustained operation, estimate
+   :header-rows: 1
+
+   * - Part
+     - Instances
+     - Workload run (mW)
+     - Scaling
+     - Estimate (mW)
+   * - Flops and tree behind the lane gates, the window and slot-state flops included, and the logic fed only by
+       them and the rings' read data
+     - 3,096 flops, 516 tree cells, 48 slot gates, 16,886 logic cells
+     - 2.11
+     - Active only while the lane gates are open, in 8.9% of the run, so scaled by 11.2. The window and slot-state
+       flops see an edge once a frame instead of in 1.2% of the cycles, and their data inputs change in every cycle
+       of the lane's run, so the same factor is taken for them.
+     - 23.7
+   * - Rings
+     - 2
+     - 5.62
+     - Writes as in the run. A read in every cycle costs 19.57 pJ in the ring's typical view, 2.35 mW a ring.
+     - 10.3
+   * - Next-value flops and their tree
+     - 912 flops, 154 tree cells
+     - 0.12
+     - The gates open about as often as in the run, and the update bus at the data inputs changes 12 times as often.
+     - 0.8
+   * - Shared flops, shared tree and root, other logic
+     - 295 flops, 83 tree cells and gates, 5,739 logic cells
+     - 3.24
+     - As in the run, a low bound, since the input samples change about ten times as often in sustained operation.
+     - 3.2
+   * - Partition
+     -
+     - 11.10
+     -
+     - about 38
+
+A partition in sustained operation thus draws about 38 mW, nearly three times its goal of 14.0 mW, and four of them
+put the top well above its goal of 66.0 mW. Most of it is the lane side, which the workload run sees for a tenth of the
+time, and the ring reads. The figure rests on the ring's typical view and on activity scaled from the workload run.
+No run measures a partition or the top in sustained operation.
 
 Release 1.1
 -----------
