@@ -36,7 +36,7 @@ set scan_band 15.12
 # clock tree and repair
 set mode_sdc {func constraints/rbf_lanes.func.sdc shift constraints/rbf_lanes.shift.sdc}
 set cts_cluster_size 8
-set cts_max_skew 0.2
+set cts_max_skew 0.1
 set sdc_hold_uncertainty 0.05
 set hold_margin 0.03
 set sram_hold_margin 0.1
