@@ -124,6 +124,86 @@ foreach level [concat top $partitions] {
 set partition_spread [tcl::mathfunc::max {*}[lmap partition $partitions { spread [dict get $sinks_by_level $partition] }]]
 set level_spread [spread $level_times]
 
+# clock gates: the arrival at each gate's clock pin and at the sinks that it clocks through buffers and
+# inverters, down to the next gate
+set gate_master sg13g2_slgcp_1
+proc gate_kind {name} {
+    foreach {pattern kind} {
+        {u_step\.u_state\[} "slot state" {u_step\.u_next\[} "next values" {u_window\.u_slot\[} "window"
+        {u_lane[0-9]+\.u_gate\.} "lane" {u_gate_shared\.} "shared"
+    } {
+        if {[regexp $pattern $name]} {
+            return $kind
+        }
+    }
+    return "other"
+}
+
+proc clocked_by {gate} {
+    global late
+    set flops {}
+    set nets [list [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin is_hierarchical]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[dict exists $late $name]} {
+                lappend flops [dict get $late $name]
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend nets [get_nets -of_objects $out]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+set gate_lines {}
+set gate_rows {}
+foreach gate [get_cells -hierarchical -filter "ref_name == $gate_master" *] {
+    set name [get_full_name $gate]
+    set clock_time [lindex [arrival [get_pins $name/CLK]] 1]
+    set flops [clocked_by $gate]
+    set kind [gate_kind $name]
+    set level [level_of $name]
+    if {[llength $flops]} {
+        set first [tcl::mathfunc::min {*}$flops]
+        set last [tcl::mathfunc::max {*}$flops]
+        lappend gate_lines [format "%-64s %-11s %6d %9.3f %9.3f %9.3f" $name $kind [llength $flops] $clock_time $first $last]
+    } else {
+        lappend gate_lines [format "%-64s %-11s %6d %9.3f %9s %9s" $name $kind 0 $clock_time - -]
+    }
+    dict lappend gate_rows "$level|$kind" [list $clock_time [llength $flops] $flops]
+}
+if {![llength $gate_lines]} {
+    error "clock_report: no clock gate found"
+}
+
+say ""
+say [format "%-12s %-11s %5s %6s %17s %17s" "Clock gates" "group" "gates" "sinks" "gate clock ns" "its sinks ns"]
+foreach key [lsort [dict keys $gate_rows]] {
+    lassign [split $key |] level kind
+    set clock_times {}
+    set flop_times {}
+    set count 0
+    foreach row [dict get $gate_rows $key] {
+        lassign $row clock_time sink_count sinks
+        lappend clock_times $clock_time
+        incr count $sink_count
+        lappend flop_times {*}$sinks
+    }
+    set flop_range [expr {[llength $flop_times] ? [format "%.3f-%.3f" [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times]] : "-"}]
+    say [format "%-12s %-11s %5d %6d %17s %17s" $level $kind [llength $clock_times] $count \
+        [format "%.3f-%.3f" [tcl::mathfunc::min {*}$clock_times] [tcl::mathfunc::max {*}$clock_times]] $flop_range]
+}
+
 # hold buffers: the repair's cells by name, and any other delay cell
 set cell_area 0.0
 set hold_area 0.0
@@ -179,5 +259,9 @@ say "clock_report: $corner [expr {$failed ? "FAIL" : "PASS"}]"
 
 set file [open $report_dir/clock_$corner.rpt w]
 puts $file [join $lines \n]
+close $file
+set file [open $report_dir/clock_gates_$corner.rpt w]
+puts $file [format "%-64s %-11s %6s %9s %9s %9s" "Clock gate" "group" "sinks" "clock ns" "first ns" "last ns"]
+puts $file [join $gate_lines \n]
 close $file
 exit $failed
