@@ -168,8 +168,8 @@ TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P
 
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
-    scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew
-.PHONY: own-checks reset-x area-check clock-slew
+    scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew gate-distance
+.PHONY: own-checks reset-x area-check clock-slew gate-distance
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
 	@echo "own-checks: PASS"
@@ -180,6 +180,11 @@ scan-shift-%:
 	    $(if $(filter rbf_top,$*),$(call flat_netlist,rbf_lanes))) --liberty $(firstword $(LIBS_typ)) \
 	    $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
 	    --work $(CHECKS)/scan/$* --threads $(CHECK_THREADS)
+
+# each clock gate of the placed partition beside the flops that it clocks, before the tree
+GATE_DISTANCE_LIMIT := 30
+gate-distance: $(BUILD)/rbf_lanes/4_detail.odb scripts/gate_distance.py
+	python3 scripts/gate_distance.py --def $(BUILD)/rbf_lanes/4_detail.def --limit-um $(GATE_DISTANCE_LIMIT)
 
 # utilization over the area that each level owns, and the plain channels
 area-check:

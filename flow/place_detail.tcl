@@ -9,6 +9,56 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Each clock gate goes to the centre of the sinks that it clocks, the slot gates before the gates above
+# them. Placement sees no clock net and leaves a gate beside its enable logic, up to 0.4 mm from its flops.
+set clock_gate_cell sg13g2_slgcp_1
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend gates $inst
+    }
+}
+proc sinks_of_gate {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    return $sinks
+}
+set lower {}
+set upper {}
+foreach gate $gates {
+    set below_gate 0
+    foreach sink [sinks_of_gate $gate] {
+        if {[[$sink getMaster] getName] eq $clock_gate_cell} {
+            set below_gate 1
+        }
+    }
+    if {$below_gate} {
+        lappend upper $gate
+    } else {
+        lappend lower $gate
+    }
+}
+foreach gate [concat $lower $upper] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [sinks_of_gate $gate]
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set master [$gate getMaster]
+    set x [expr {int($sum_x / [llength $sinks] - [$master getWidth] / 2.0)}]
+    set y [expr {int($sum_y / [llength $sinks] - [$master getHeight] / 2.0)}]
+    $gate setLocation $x $y
+}
+puts "place_detail: [llength $lower] clock gates moved to their flops, then [llength $upper] above them"
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
