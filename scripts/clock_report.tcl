@@ -204,6 +204,22 @@ foreach key [lsort [dict keys $gate_rows]] {
         [format "%.3f-%.3f" [tcl::mathfunc::min {*}$clock_times] [tcl::mathfunc::max {*}$clock_times]] $flop_range]
 }
 
+# gating checks: the enable at each gate's latch against the gate's own clock edge
+set gating_setup {}
+set gating_hold {}
+foreach gate [get_cells -hierarchical -filter "ref_name == $gate_master" *] {
+    set pin [get_pins [get_full_name $gate]/GATE]
+    lappend gating_setup [list [get_property $pin slack_max] [get_full_name $pin]]
+    lappend gating_hold [list [get_property $pin slack_min] [get_full_name $pin]]
+}
+foreach {label pairs} [list setup $gating_setup hold $gating_hold] {
+    set worst [lindex [lsort -real -index 0 $pairs] 0]
+    if {![string is double -strict [lindex $worst 0]] || abs([lindex $worst 0]) > 1e6} {
+        error "clock_report: no $label slack at the gates' enables"
+    }
+    say [format "gating check %-5s worst %7.3f ns at %s" $label {*}$worst]
+}
+
 # hold buffers: the repair's cells by name, and any other delay cell
 set cell_area 0.0
 set hold_area 0.0
