@@ -336,7 +336,9 @@ The review had the requirements and the plan with its new Power and Release 1.2 
        pin lie within 0.3 ns at the slow corner, and so do the top's own sinks with each partition's mean arrival.
        The tree builder's skew bound is only its target.
      - flat clock report (``make own-checks``), share inside a partition and share between levels. It marks a share
-       over 0.3 ns as over and fails only on the 0.7 ns limit, so the shares are reported, not enforced.
+       over 0.3 ns as over and fails only on the 0.7 ns limit, so the shares are reported, not enforced. The first
+       full pass of release 1.2 was over, at 0.309 ns; the partition's tree bound of 0.1 ns and the gate placement
+       brought it to 0.164 ns (runs record ``power_release_1_2``).
    * - G6
      - No rule said when ``test_mode`` may change. Lowered with a reset released, it switches that domain's reset from
        the port to a synchronizer flop that scan may have left low, and after scan every flop holds an arbitrary value.
@@ -360,8 +362,8 @@ The review had the requirements and the plan with its new Power and Release 1.2 
      - The plan marks 2.44 ns as the first placement's figure and derives the top's part in releases 1.0 and 1.1
        from the flat slack, about 6.4 ns on ``cfg_lane_en`` into ``u_lanes3`` and 5.5 ns on ``zone_tick``. Both
        inputs arrive later than the partition's input budget assumes and close only on the partition's unused share.
-       The budgets stay as they are, since flat timing closes every whole path, and the plan states the overrun. The
-       figures of release 1.2 come from the flat timing of the first full pass.
+       The budgets stay as they are, since flat timing closes every whole path, and the plan states the overrun. In
+       release 1.2 the worst boundary margin into a partition is 1.166 ns (runs record ``power_release_1_2``).
      - flat timing and the boundary report (``make own-checks``, ``make boundary-report-func-slow``) check the whole
        path. No run holds the top to its share at the partition pins.
    * - G9

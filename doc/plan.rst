@@ -722,10 +722,12 @@ clock pins differ by at most 0.3 ns. The share between the levels bounds the spr
 with the mean arrival of each partition. The flat clock report gives both, the first for every partition. It marks a
 share above 0.3 ns as over, and it fails only on the skew limit of 0.7 ns over all sinks.
 
-The partition's tree is built with a skew bound of 0.2 ns and the top's with 0.15 ns. With 0.3 ns at the top, its own
-sinks spread 0.355 ns at the slow corner, over the share between the levels. With 0.15 ns the flat clock report of
-run ``signoff_floorplan`` gives 0.224 ns inside a partition, 0.131 ns between the levels and 0.290 ns in all at the
-slow corner, with an insertion delay of 2.15 ns.
+The partition's tree is built with a skew bound of 0.1 ns and the top's with 0.15 ns. With 0.3 ns at the top, its own
+sinks spread 0.355 ns at the slow corner, over the share between the levels. In release 1.2 a partition bound of
+0.2 ns left the ring clock pins 0.15 ns ahead of the earliest flop and the slot flops 0.08 ns after the latest free
+flop, 0.309 ns in all (first full pass, runs record ``power_release_1_2``). With 0.1 ns, and the clock gates placed at
+the centre of their flops, the flat clock report of the clean-checkout run of commit ``6fb50a1`` gives 0.164 ns inside
+a partition, 0.174 ns between the levels and 0.228 ns in all at the slow corner, with an insertion delay of 2.42 ns.
 
 A partition's tree has two gate levels. The slot gates of the windows and slot states hang below their lane's gate, and
 those of the next values below the shared gate. A slot flop thus has two gates above it and every other flop one. A slot
@@ -860,8 +862,9 @@ bears out for the two inputs that the top decodes in the same cycle. With the pa
 register and setup, the flat slack of 1.119 ns on ``cfg_lane_en`` into ``u_lanes3`` leaves about 6.4 ns for the top's
 part, and the 2.05 ns of ``zone_tick`` about 5.5 ns. Both are over the top's 5.0 ns, so these inputs arrive later than
 the partition's input delay assumes, and their paths close only because the partition uses little of its own share. No
-check holds the top to its share at the partition pins. The flat timing and the boundary report check the whole path,
-and for release 1.2 the top's part is taken from the flat timing of the first full pass.
+check holds the top to its share at the partition pins. The flat timing and the boundary report check the whole path.
+In release 1.2 the worst boundary margin into a partition is 1.166 ns (``u_lanes0`` inputs, setup, slow corner, in the
+clean-checkout run of commit ``6fb50a1``), so the top's part of such a path is still about 6.4 ns.
 
 The minimum delays of 0.0 ns carry the hold check across the boundary. A partition input may change as early as
 the partition's mean clock edge, so the partition pads its own port registers for hold against that. In return the
@@ -1185,7 +1188,8 @@ flops is not counted.
 The goals are 14.0 mW for the partition and 66.0 mW for the top, which is four partitions at their goal and the top's
 own 9.95 mW, rounded up. The partition's goal leaves 2.6 mW over the estimate, for a tree that comes out larger than
 the one it replaces. Both goals apply to the workload run's mix only. The sign-off of the first full pass of release
-1.2 (commit ``5c94b55``) gives 11.10 mW for a partition, against the 11.4 mW expected.
+1.2 (commit ``5c94b55``) gives 11.10 mW for a partition, against the 11.4 mW expected, and the clean-checkout run of
+commit ``6fb50a1`` gives 11.00 mW for a partition and 53.95 mW for the top.
 
 Sustained operation
 ~~~~~~~~~~~~~~~~~~~

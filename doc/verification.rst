@@ -173,7 +173,7 @@ The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_
 ``make bench-sizes`` does. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
 ``linecount`` of release 1.1 (below), are the sign-off runs. The top's configuration runs all twelve. The partition
 has no bench of its own and is tested where it stands in the top, in all four copies, by the ten runs from ``workload``
-to ``random``.
+to ``random`` and by ``linecount``.
 
 Mutants that no run shows
 -------------------------
@@ -247,13 +247,12 @@ enables, none of them of that kind. Nine were caught, among them the reset term 
 gate in every cycle or in every cycle outside reset. The tenth, the reset term of a window gate stuck at 0, was proved
 to change no output, because the windows clear asynchronously.
 
-One survivor of the partition's draw in the function run of commit 5c94b55 is shown by a run that only the top holds.
-With ``run`` stuck at 0 in the condition that clears a slot's load flag at its load (``slot_step``), the flag stays set
-after the load. This changes the function and not a clock gate. The ``linecount`` run fails with it (51 mismatches),
-since in the start after its second stop one slot of every mutated lane raises ``out_valid`` before line 0. The
-partition's configuration does not run ``linecount``, and the top's draw did not hold this mutant. The same draw on the
-release 1.1 sources (commit ``fa8ccde``) gives the six partition survivors of release 1.1 listed above and does not hold
-this mutant.
+One survivor of the partition's draw in the function run of commit 5c94b55 was shown only by a run that the top alone
+held. With ``run`` stuck at 0 in the condition that clears a slot's load flag at its load (``slot_step``), the flag
+stays set after the load. This changes the function and not a clock gate. The ``linecount`` run fails with it (51
+mismatches), since in the start after its second stop one slot of every mutated lane raises ``out_valid`` before line
+0. The partition's configuration now runs ``linecount`` as well, and the draw of the clean-checkout run of commit
+``6fb50a1`` left the partition the six survivors of release 1.1 listed above.
 
 Not covered
 -----------
@@ -384,7 +383,7 @@ gives the figures of release 1.1 for comparison.
      - 90.0%, 96.7%
    * - Mutants caught in control logic
      - 70%
-     - 80.0% (16 of 20)
+     - 80.0% (16 of 20), 85.0% (17 of 20) with ``linecount``
      - 90.0% (18 of 20)
      - 85.0%, 85.0%
    * - ``size1``, ``size3``
@@ -399,5 +398,6 @@ gives the figures of release 1.1 for comparison.
      - none in 14,185 cycles
 
 The branches that held the slot registers leave the RTL with the slot gates, so the partition counts 112 branches
-instead of 116. It misses the same two as in release 1.1. Its control score falls by the new survivor above. The top's
-draws left three survivors, all of them argued above.
+instead of 116. It misses the same two as in release 1.1. Its control score fell by the new survivor above, and rose
+back to 85.0% once the partition ran ``linecount`` (sign-off ``mutants`` in the clean-checkout run of commit ``6fb50a1``).
+The top's draws left three survivors, all of them argued above.

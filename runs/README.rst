@@ -188,3 +188,30 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - as ``eco_release_1_1`` (0 opens, 0 shorts, 0 router violations)
      - 0
      - 165,021
+   * - ``power_release_1_2``
+     - ``rbf_lanes``
+     - GDS, full sign-off of the first full pass (flow of ``5c94b55``)
+     - +0.896
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 502,610
+   * - ``power_release_1_2``
+     - ``rbf_lanes``
+     - GDS, full sign-off from a clean checkout of ``6fb50a1`` (``record`` open, then recorded)
+     - +0.742
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 501,740
+   * - ``power_release_1_2``
+     - ``rbf_top``
+     - GDS, full sign-off from a clean checkout of ``6fb50a1`` (``record`` and ``levels`` open, then recorded)
+     - +0.441
+     - 0
+     - +0.041
+     - 0 router violations
+     - 0
+     - 166,123

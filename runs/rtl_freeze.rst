@@ -1,6 +1,37 @@
 RTL freeze
 ==========
 
+Release 1.2
+-----------
+
+The RTL of release 1.2 is frozen at commit ``5c94b55``, which adds a clock gate for each slot's window, state and
+next values (design plan, Power). The first full pass of both levels called for no RTL change: every bench run passed
+at 1, 2 and 3 lanes a group, on the RTL and on the synthesized and final netlists, the final netlists were proved
+equal to the RTL, every gating check met its setup and hold at both corners, and no path missed. Its two findings were
+in the layout, and the flow was changed for them (runs record ``power_release_1_2``): the partition's tree is built
+with a skew bound of 0.1 ns (commit ``4280fd3``), and each clock gate is placed at the centre of the flops that it
+clocks (commit ``6fb50a1``).
+
+One RTL change came before the freeze, on the way to the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``5c94b55``
+     - Each slot gate is also open while the partition's reset is asserted
+     - every bench run failed in sign-off's simulator, which starts with the reset already low, so the registers
+       behind the closed slot gates never took their reset values; the same rule was already made for the lane
+       gates in release 1.0
+
+The outlines derived at 52% from the first synthesis of release 1.2 are frozen with the RTL as goals in
+``signoff/rbf_lanes.toml`` (1116.96 by 1115.10 um) and ``signoff/rbf_top.toml`` (2340.96 by 2532.60 um).
+
+Release 1.0
+-----------
+
 The RTL is frozen at commit ``4fbe1eb``. Later RTL changes need a reason from a report, a review or a failing test,
 and are recorded here.
 
