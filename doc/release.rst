@@ -1,14 +1,59 @@
 Emmet-RBF releases
 ==================
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 lowers the workload power by a clock gate for each slot's window, state and next values (design plan,
+Power). Its function is that of release 1.1, whose change is now part of the RTL, and both levels are rebuilt from
+synthesis with outlines derived again at 52%. The RTL is frozen at commit ``5c94b55`` (runs record ``rtl_freeze``),
+and the ECO configuration, patches and netlist commands of release 1.1 have left the branch.
+
+A ``make signoff`` in a clean checkout of commit ``6fb50a1`` (runs record ``power_release_1_2``) passed every check at
+both levels except ``record``, whose file still held the figures of release 1.1, and the top's ``levels``, which
+follows the partition's verdict. The figures were then recorded. The project's own checks passed. No
+``signoff run --release``, hand-off run or stricter antenna deck run of release 1.2 is recorded yet.
+
+.. list-table:: Main figures of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Workload power, partition and top (goals 14.0 and 66.0 mW)
+     - 11.00 mW, 53.95 mW
+     - 18.54 mW, 84.13 mW
+   * - Die, partition
+     - 1116.96 by 1115.10 um
+     - 1169.76 by 1168.02 um
+   * - Die, top
+     - 2340.96 by 2532.60 um
+     - 2430.24 by 2638.44 um
+   * - Setup slack, slow corner, partition and top
+     - +0.742 ns, +0.441 ns
+     - +1.046 ns, +0.717 ns
+   * - Hold slack, fast corner, partition and top
+     - +0.067 ns, +0.041 ns
+     - +0.040 ns, +0.049 ns
+   * - Flat timing, ``func``, setup slow and hold fast
+     - +0.440 ns, +0.041 ns
+     - +0.715 ns, +0.049 ns
+   * - Skew over both levels, insertion delay (slow)
+     - 0.228 ns, 2.42 ns
+     - 0.291 ns, 2.15 ns
+   * - Static drop, partition and top
+     - 0.100%, 0.149%
+     - 0.080%, 0.131%
+
 Release 1.1
 -----------
 
-Release 1.1 is the design at commit ``f77b243``. It adds ``STATUS.repeated`` and the ``LINE`` register (design plan,
-Next-line settings and Release 1.1) as an ECO on the routed top of release 1.0. Release 1.0's RTL, bench and scripts
-are unchanged, and ``make`` rebuilds its partition and top. The change is the patch set in ``eco/``, which ``make``
-applies to a copy of the sources, and the ECO stages that ``make eco`` runs on the routed 1.0 top (runs record
-``eco_release_1_1``). The partition, its GDS and views, the top's outline, pins and pin order, and the place of every
+Release 1.1 is the design at commit ``f77b243``, which builds it and its sign-off (``git checkout f77b243``, then
+``make signoff`` and ``make handoff``). The later branch no longer holds its ECO configuration. It adds
+``STATUS.repeated`` and the ``LINE`` register (design plan, Next-line settings and Release 1.1) as an ECO on the
+routed top of release 1.0. At that commit release 1.0's RTL, bench and scripts are unchanged, and ``make`` rebuilds
+its partition and top. The change is the patch set in ``eco/`` of that commit, which ``make`` applies to a copy of the
+sources, and the ECO stages that ``make eco`` runs on the routed 1.0 top (runs record ``eco_release_1_1``). The partition, its GDS and views, the top's outline, pins and pin order, and the place of every
 cell of 1.0 are those of release 1.0.
 
 Sign-off state
