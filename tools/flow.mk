@@ -252,7 +252,7 @@ reset-x:
 # ECO on a routed top, one database a stage; the first stage sources the change's netlist commands
 ECO_START ?= $(BUILD)/rbf_top/final.odb
 ECO_ENV = LEVEL=rbf_top BUILD_DIR=$(ECO_FLOW) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
-    ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE)
+    ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE) WIRING_CHECK=tools/wiring.tcl
 define eco_stage
 	@mkdir -p $(ECO_FLOW)
 	$(3) $(ECO_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(ECO_FLOW)/$(2).log $(1) > /dev/null 2>&1 \
@@ -262,7 +262,7 @@ ECO_COMMON := flow/rbf_top.tcl $(STAGE_COMMON) $(BUILD)/rbf_lanes/abstract.lef $
 ECO_ROUTE_COMMON := flow/scenes.tcl constraints/rbf_top.func.sdc constraints/rbf_top.shift.sdc $(ECO_COMMON) \
     $(ROUTE_VIEWS) $(BUILD)/rbf_lanes/abstract_fast.lib
 
-$(ECO_FLOW)/eco_1_netlist.sha: $(ECO_START) $(ECO_CHANGE) flow/eco_change.tcl $(ECO_COMMON) FORCE
+$(ECO_FLOW)/eco_1_netlist.sha: $(ECO_START) $(ECO_CHANGE) flow/eco_change.tcl tools/wiring.tcl $(ECO_COMMON) FORCE
 	$(hash_inputs)
 $(ECO_FLOW)/eco_1_netlist.odb: $(ECO_FLOW)/eco_1_netlist.sha
 	$(call eco_stage,flow/eco_change.tcl,eco_1_netlist)
@@ -277,7 +277,7 @@ $(ECO_FLOW)/eco_3_tree.sha: $(ECO_FLOW)/eco_2_place.odb flow/eco_tree.tcl $(ECO_
 $(ECO_FLOW)/eco_3_tree.odb: $(ECO_FLOW)/eco_3_tree.sha
 	$(call eco_stage,flow/eco_tree.tcl,eco_3_tree)
 
-$(ECO_FLOW)/eco_4_route.sha: $(ECO_FLOW)/eco_3_tree.odb flow/eco_route.tcl $(ECO_ROUTE_COMMON) FORCE
+$(ECO_FLOW)/eco_4_route.sha: $(ECO_FLOW)/eco_3_tree.odb flow/eco_route.tcl tools/wiring.tcl $(ECO_ROUTE_COMMON) FORCE
 	$(hash_inputs)
 $(ECO_FLOW)/eco_4_route.odb: $(ECO_FLOW)/eco_4_route.sha
 	$(call eco_stage,flow/eco_route.tcl,eco_4_route,$(ROUTE_ENV))
