@@ -8,8 +8,9 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
 # wiring faults of the start, which the routing stage must not exceed
+source $::env(WIRING_CHECK)
 set fh [open $build_dir/eco_1_netlist.wiring w]
-puts $fh [check_wiring]
+puts $fh [wiring_faults]
 close $fh
 
 remove_fillers

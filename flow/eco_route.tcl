@@ -56,9 +56,10 @@ puts "eco_route: $antenna_count antenna violations"
 set fh [open $build_dir/eco_1_netlist.wiring]
 set start_faults [string trim [read $fh]]
 close $fh
-set faults [check_wiring]
+source $::env(WIRING_CHECK)
+set faults [wiring_faults]
 if {$faults > $start_faults} {
-    error "eco_route: check_wiring finds $faults faults, the start $start_faults"
+    error "eco_route: $faults wiring faults, the start $start_faults"
 }
 
 # every net with two pins or more has wires again
