@@ -14,15 +14,16 @@ and the ECO's top (`doc/release.rst`, runs record `signoff_release_1_1`). Check 
 **Release 1.2** (this branch) lowers the workload power with a clock gate for each slot's window, state and next values,
 36 a lane, in place of their hold multiplexers (`doc/plan.rst`, Power). Its function is that of release 1.1, whose
 change is now part of the RTL, and both levels are rebuilt from synthesis with outlines derived again at 52%. The RTL is
-frozen (`runs/rtl_freeze.rst`). Both levels are routed to GDS and signed off, and the project's own checks pass (runs
-record `power_release_1_2`). Release 1.2 is not yet released: no `--release` run and no hand-off of it is recorded.
+frozen (`runs/rtl_freeze.rst`). One `make signoff` in a clean checkout of commit `6ad99ed`, with an empty home, gave
+**SIGNOFF PASS** for `rbf_lanes` (29 checks) and `rbf_top` (30 checks), and every one of the project's own checks
+passed; `make handoff` after it wrote and checked the views (runs record `power_release_1_2`). Release 1.2 is not yet
+released.
 
 ## Targets and results
 
-Figures of release 1.2 from one `make signoff` in a clean checkout of commit `6fb50a1` (runs record
-`power_release_1_2`), whose sign-off failed only `record` (the file still held the figures of release 1.1) and, at the
-top, `levels`, which follows it; the figures were then recorded. The last column names the check or run; `runs/`
-holds the records and `runs/signoff.csv` the recorded figures.
+Figures of release 1.2 from the clean-checkout run of commit `6ad99ed` (runs record `power_release_1_2`); the run of
+commit `6fb50a1` before it gave the same figures. The last column names the check or run; `runs/` holds the records
+and `runs/signoff.csv` the recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,15 +59,14 @@ holds the records and `runs/signoff.csv` the recorded figures.
 
 ## Open
 
-Nothing stands in `signoff/pending`. Release 1.2 has had no `signoff run --release`, no hand-off run and no stricter
-antenna deck run. The power figures hold on the workload run, which is mostly set-up; the plan estimates a partition in
-sustained operation at about 38 mW, and no run measures it (design review G3). The top's share at the partition pins
-of `cfg_lane_en` and `zone_tick` is over its budget, though flat timing closes the whole paths (G8). `test_mode` is
-never changed in a run (G6). The static drop is computed with the grid fed over each level's own top straps rather
-than the chip's bumps. CI's equivalence proof of the placed partition ties the reset synchronizer's two scan data pins
-low in its netlist copy (`tools/README.rst`). The top's timing model is compared with flat timing in `func` at the
-slow and fast corners only. `ID` does not tell releases 1.0, 1.1 and 1.2 apart. Mutants that survive and that no run
-can show are argued in `doc/verification.rst`.
+Nothing stands in `signoff/pending`. Release 1.2 has had no stricter antenna deck run. The power figures hold on the
+workload run, which is mostly set-up; the plan estimates a partition in sustained operation at about 38 mW, and no run
+measures it (design review G3). The top's share at the partition pins of `cfg_lane_en` and `zone_tick` is over its
+budget, though flat timing closes the whole paths (G8). `test_mode` is never changed in a run (G6). The static drop is
+computed with the grid fed over each level's own top straps rather than the chip's bumps. CI's equivalence proof of the
+placed partition ties the reset synchronizer's two scan data pins low in its netlist copy (`tools/README.rst`). The
+top's timing model is compared with flat timing in `func` at the slow and fast corners only. `ID` does not tell releases
+1.0, 1.1 and 1.2 apart. Mutants that survive and that no run can show are argued in `doc/verification.rst`.
 
 ## Layout of the repository
 
