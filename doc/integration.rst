@@ -2,12 +2,16 @@ Emmet-RBF integration notes
 ===========================
 
 The block is delivered as the routed top ``rbf_top`` with the four copies of the hardened partition ``rbf_lanes``
-merged into its GDS. It is 2430.24 um wide and 2638.44 um tall, with the sample interface on the south edge and the
-register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below from the final
-databases and the sign-off parasitics into ``build/handoff``, and checks them. The figures in these notes come from
-the release run of release 1.1 (doc/release.rst gives its commit), whose top is the ECO's layout on the routed top of
-release 1.0. The ECO left the partitions, the outline, the pins and their order, and every placed cell of 1.0 where
-they were, so the views of 1.1 differ from those of 1.0 only by the 17 registers and 113 other cells that it added.
+merged into its GDS. It is 2340.96 um wide and 2532.60 um tall, with the sample interface on the south edge and the
+register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below into
+``build/handoff`` from the branch's layouts and their sign-off parasitics, and checks them.
+
+The branch holds release 1.2, whose RTL is frozen and which is not yet released. Its function is that of release 1.1.
+Each partition has clock gates for its slots in place of the hold multiplexers, and both levels were laid out again
+with outlines derived anew (design plan, Release 1.2), so the outline, the pin positions and every timing and clock
+figure differ from those of release 1.1. The views of release 1.1, the signed-off release, are built from commit
+``f77b243`` (``git checkout f77b243``, then ``make signoff`` and ``make handoff``). The figures in these notes come from
+the clean-checkout run of commit ``6ad99ed``.
 
 Views
 -----
@@ -23,8 +27,8 @@ Views
      - ``final.gds``
    * - Abstract
      - ``abstract.lef``: signal pins on Metal2, every layer from Metal1 to TopMetal2 blocked over the die, ``VDD`` and
-       ``VSS`` pins on TopMetal2 (36 and 35 straps)
-     - ``abstract.lef``, supply pins on TopMetal1
+       ``VSS`` pins on TopMetal2 (34 straps each)
+     - ``abstract.lef``, ``VDD`` and ``VSS`` pins on TopMetal1 (14 and 15 straps)
    * - Timing
      - ``abstract_MODE_CORNER.lib`` for ``func`` and ``shift`` at the slow, typical and fast corners, ports timed
        against ``clk_core`` and ``clk_reg``
@@ -45,7 +49,8 @@ Views
      - ``clock_slow.rpt``, ``clock_fast.rpt`` (flat, both levels)
      -
 
-.. list-table:: Top's timing model against flat timing, ``func``, model error in ps (optimistic / pessimistic)
+.. list-table:: Top's timing model against flat timing (clean-checkout run of commit ``6ad99ed``, ``func``), model
+   error in ps (optimistic / pessimistic)
    :header-rows: 1
 
    * - Port group
@@ -56,31 +61,31 @@ Views
      - Hold, fast
    * - Sample inputs (``in_data``, ``in_valid``, ``in_frame``)
      - 105
-     - 4.1 / 0.0
-     - 0.0 / 4.5
-     - 2.8 / 0.0
-     - 0.0 / 3.1
+     - 5.1 / 0.0
+     - 0.0 / 5.7
+     - 3.7 / 0.0
+     - 0.0 / 4.0
    * - Sample outputs (``out_data``, ``out_valid``)
      - 136
-     - 0.0 / 7.6
-     - 4.1 / 0.0
+     - 0.0 / 6.6
+     - 5.2 / 0.0
      - 0.0 / 4.4
-     - 2.6 / 0.0
+     - 3.3 / 0.0
    * - Register inputs (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``)
      - 50
-     - 2.3 / 0.0
-     - 0.0 / 2.5
-     - 1.3 / 0.0
-     - 0.0 / 1.4
+     - 2.2 / 0.0
+     - 0.0 / 2.4
+     - 1.2 / 0.0
+     - 0.0 / 1.3
    * - Register outputs (``reg_ack``, ``reg_rdata``)
      - 33
-     - 0.0 / 3.3
+     - 0.0 / 3.1
      - 2.2 / 0.0
-     - 0.0 / 1.9
-     - 1.2 / 0.0
+     - 0.0 / 1.7
+     - 1.1 / 0.0
 
 Within a group the error keeps its sign and nearly its size from port to port, so it comes from the model's clock
-arrival rather than from the paths (about 4 ps late on ``clk_core`` and 2 ps on ``clk_reg`` at the slow corner). The
+arrival rather than from the paths (5 to 7 ps late on ``clk_core`` and 2 to 3 ps on ``clk_reg`` at the slow corner). The
 shift models, the typical corner and the scan and reset ports are not compared.
 
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
@@ -93,16 +98,16 @@ counts from the mean clock arrival at the level's own registers. The standalone 
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``6ad99ed``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
-     - worst setup and hold slack within 0.3 ps of sign-off's in all 16 cases (limit 5 ps)
+     - worst setup and hold slack within 0.1 ps of sign-off's in all 16 cases (limit 5 ps)
    * - Top's timing model against flat timing of all 324 sample and register ports, ``func``
-     - at most 4.1 ps optimistic and 7.6 ps pessimistic at the slow corner, 2.8 ps and 4.4 ps at the fast corner
-       (table below)
+     - at most 5.2 ps optimistic and 6.6 ps pessimistic at the slow corner, 3.7 ps and 4.4 ps at the fast corner
+       (table above)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -118,57 +123,73 @@ clock pins. ``clk_reg`` enters on the north edge and serves only the register po
 The sample budgets (3.3 ns in, 3.7 ns out) count from the mean clock arrival at the top's own registers, midway
 between early and late, so the chip must balance its link block's and beam-sum block's registers to that arrival,
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
-spread of arrivals (0.132 ns at the slow corner) inside the block.
+spread of arrivals (0.174 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (release run, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``6ad99ed``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
      - Top's own registers (1,290)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 1.978 ns
-     - 1.964 ns
+     - 2.175 ns
+     - 2.191 ns
    * - Fast (1.32 V, -40 C)
-     - 0.830 ns
-     - 0.822 ns
+     - 0.923 ns
+     - 0.928 ns
 
-.. list-table:: Flat clock report (release run, late arrivals unless marked)
+Each partition contains 75 clock gates (cell ``sg13g2_slgcp_1``): one for each of its two lanes, one always enabled
+for its shared flops, and below those 72 slot gates, which clock the window, the slot state and the next values of
+each of its 24 slots (design plan, Power). ``test_mode`` forces every one of them open. They concern the chip only in
+its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
+latency in the partition's timing views. In the partition's own sign-off in the same run, the mean clock arrival at
+its registers is 1.448 ns after its clock pin at the slow corner and 0.595 ns at the fast corner.
+
+.. list-table:: Flat clock report (clean-checkout run of commit ``6ad99ed``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Partition clock pins, early to late
-     - 0.842 to 0.951 ns
-     - 0.380 to 0.424 ns
-   * - Ring clock pins (16), late
-     - 1.857 to 1.904 ns
-     - 0.826 to 0.849 ns
-   * - Table clock pins (2), late
-     - 2.086 and 2.093 ns
-     - 0.876 and 0.881 ns
+     - 0.846 to 0.973 ns
+     - 0.377 to 0.435 ns
+   * - Lane and shared gates' clock pins (12)
+     - 1.119 to 1.175 ns
+     - 0.492 to 0.522 ns
+   * - Slot gates' clock pins (288)
+     - 1.686 to 1.798 ns
+     - 0.732 to 0.794 ns
+   * - Ring clock pins (16)
+     - 2.224 to 2.299 ns
+     - 0.952 to 0.985 ns
+   * - Table clock pins (2)
+     - 2.308 and 2.312 ns
+     - 0.975 and 0.985 ns
    * - Flops, first to last
-     - 1.857 to 2.148 ns
-     - 0.826 to 0.949 ns
+     - 2.196 to 2.424 ns
+     - 0.937 to 1.051 ns
    * - Skew over both levels (limit 0.7 ns)
-     - 0.291 ns
-     - 0.123 ns
+     - 0.228 ns
+     - 0.114 ns
    * - Inside a partition, worst
-     - 0.224 ns
-     - 0.117 ns
+     - 0.164 ns
+     - 0.079 ns
    * - Between the levels
-     - 0.132 ns
-     - 0.090 ns
+     - 0.174 ns
+     - 0.072 ns
    * - Insertion delay (limit 5.1 ns)
-     - 2.148 ns
-     - 0.949 ns
+     - 2.424 ns
+     - 1.051 ns
+   * - Gating checks, worst setup and hold slack
+     - 2.528 ns and 1.416 ns
+     - 5.977 ns and 0.511 ns
    * - Hold buffers (limit 10% of cell area)
-     - 942 cells, 0.46%
+     - 1,178 cells, 0.64%
      - the same cells
 
 ``clock_slow.rpt`` and ``clock_fast.rpt`` give the arrival at each partition clock pin and each macro clock pin one
-by one.
+by one, and the clock gates of each partition by group with the arrivals at the flops below them.
 
 Partition budgets
 -----------------
@@ -198,7 +219,7 @@ everything that differs between the placements lies on the top's side (plan, Par
      - ``rst_core_n``
      - 4.0 ns (``func``) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths in the flat run, ``func``
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``6ad99ed``, flat, ``func``)
    :header-rows: 1
 
    * - Placement
@@ -207,25 +228,25 @@ everything that differs between the placements lies on the top's side (plan, Par
      - Outputs, setup (slow)
      - Outputs, hold (fast)
    * - ``u_lanes0``
-     - 1.511 ns
-     - 0.253 ns
-     - 1.534 ns
-     - 0.274 ns
+     - 1.166 ns
+     - 0.260 ns
+     - 1.291 ns
+     - 0.325 ns
    * - ``u_lanes1``
-     - 1.348 ns
-     - 0.185 ns
-     - 2.524 ns
-     - 0.361 ns
+     - 2.002 ns
+     - 0.293 ns
+     - 2.641 ns
+     - 0.332 ns
    * - ``u_lanes2``
-     - 1.816 ns
-     - 0.189 ns
-     - 2.727 ns
-     - 0.378 ns
+     - 1.628 ns
+     - 0.277 ns
+     - 2.657 ns
+     - 0.356 ns
    * - ``u_lanes3``
-     - 1.087 ns
-     - 0.242 ns
-     - 1.177 ns
-     - 0.321 ns
+     - 1.169 ns
+     - 0.292 ns
+     - 1.206 ns
+     - 0.346 ns
 
 Resets
 ------
@@ -249,8 +270,10 @@ Scan
 ----
 
 Scan is full, with ten chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift and ``test_mode``
-opens every clock gate and bypasses every reset synchronizer. Both must be low in functional mode. Shift runs at
-25 MHz.
+opens every clock gate, the 300 of the four partitions included, and bypasses every reset synchronizer. Both must be
+low in functional mode. Shift runs at 25 MHz. ``test_mode`` may change only while ``rst_core_n`` and ``rst_reg_n`` are
+both asserted, and both resets must be asserted for their minimum lengths after a scan test and before the block is
+used again (design plan, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +286,7 @@ opens every clock gate and bypasses every reset synchronizer. Both must be low i
      - 2,151 and 2,152 in each partition
    * - 8
      - ``clk_core``
-     - 1,271 (top)
+     - 1,288 (top)
    * - 9
      - ``clk_reg``
      - 139 (top)
@@ -272,17 +295,21 @@ Supplies
 --------
 
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
-whole die (2.2 um wide at a 75.6 um pitch), and the chip's grid meets them on TopMetal2. Each partition's supply pins
-are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a level. The
-release run gives 0.080% in the partition and 0.131% at the top, each with its grid fed over all its top straps, not
-from the chip's bumps, so these figures show little of what the chip's grid will add.
+whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
+supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
+level. The clean-checkout run of commit ``6ad99ed`` gives 0.100% in the partition and 0.149% at the top, each with its
+grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
+will add. Sign-off's power check in the same run gives 53.95 mW for the top on the testbench's workload, the four
+partitions at 11.00 mW each included.
 
 Pin order
 ---------
 
 The south edge follows the link block's order, lane by lane from lane 0 at the west end. Positions are the pin
-centres from the die's west edge. Both tables are generated from the final layout by ``make pin-tables`` and held to
-it by ``make handoff``.
+centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
+pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
+generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
+the clean-checkout run of commit ``6ad99ed``.
 
 .. include:: pins_south.rst
 
@@ -291,14 +318,21 @@ it by ``make handoff``.
 What is not covered
 -------------------
 
-The partition, the 1.0 top and the ECO's top pass sign-off and every one of the project's own checks in the release
-run. These points are still
-worth the chip team's attention:
+In the clean-checkout run of commit ``6ad99ed`` the partition and the top give SIGNOFF PASS (29 and 30 checks passed),
+and every one of the project's own checks and of the checks of ``make handoff`` passes. Sign-off ran the kit's DRC deck
+with its extra rules at both levels and found nothing, and the top's run takes the partitions' insides as checked in
+the partition's own run. These points are still worth the chip team's attention:
 
+* Release 1.2 has had no ``signoff run --release``, so no release run of it stands behind these views.
+* The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``, and has
+  not been run on the layouts of release 1.2.
 * The static drop was computed with ideal supplies on the block's own top straps.
-* The kit's extra DRC rules were not run; the sign-off command leaves them out at this size.
-* The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``; it
-  found no violation on the release layout.
 * The timing models were compared with flat timing in ``func`` at the slow and fast corners only.
-* ``ID`` reads the same in releases 1.0 and 1.1, so software must know the release it drives (interface, Registers).
+* The power figures hold on the workload run, which is mostly set-up. No run measures sustained operation, for which
+  the design plan (Sustained operation) estimates about 38 mW a partition against its goal of 14.0 mW (design review,
+  G3).
+* No run changes ``test_mode``, since the testbench holds it low and the scan shift simulation high, so its rule rests
+  on the design alone (design review, G6).
+* ``ID`` reads the same in releases 1.0, 1.1 and 1.2, so software must know the release it drives (interface,
+  Registers).
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).

@@ -11,8 +11,12 @@ and the ECO configuration, patches and netlist commands of release 1.1 have left
 
 A ``make signoff`` in a clean checkout of commit ``6fb50a1`` (runs record ``power_release_1_2``) passed every check at
 both levels except ``record``, whose file still held the figures of release 1.1, and the top's ``levels``, which
-follows the partition's verdict. The figures were then recorded. The project's own checks passed. No
-``signoff run --release``, hand-off run or stricter antenna deck run of release 1.2 is recorded yet.
+follows the partition's verdict. The figures were then recorded. One ``make signoff`` in a clean checkout of commit
+``6ad99ed`` with an empty home then gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top`` (30 checks), with
+the same figures, the kit's extra DRC rules included. The project's own checks passed, and ``make handoff`` after it
+wrote and checked the views. ``signoff run --release`` on that clone's layouts also gave SIGNOFF PASS at both levels;
+it leaves the extra DRC rules out of a level of over 10,000 cells. The sign-off command was at version 1.6d. No
+stricter antenna deck run of release 1.2 is recorded yet.
 
 .. list-table:: Main figures of release 1.2 against release 1.1
    :header-rows: 1

@@ -17,7 +17,18 @@ The figures after the change are from one ``make signoff`` in a clean checkout o
 threads, and the own checks in it; the gating-check figures are from the flat clock report of commit ``23afaaf`` on the
 same layouts. Its sign-off failed only ``record`` at both levels, since ``runs/signoff.csv`` still held the figures of
 release 1.1, and ``levels`` at the top, which follows the partition's verdict. The figures were then recorded with
-``signoff run --record`` on those layouts.
+``signoff run --record`` on those layouts. One ``make signoff`` in a clean checkout of commit ``6ad99ed`` then gave
+SIGNOFF PASS at both levels (29 and 30 checks, the kit's extra DRC rules included) with the same figures, the own checks
+and ``make handoff`` passed after it, and ``signoff run --release`` on its layouts gave SIGNOFF PASS at both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS rbf_lanes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own-checks: PASS
+   signoff exit 0 after 1727 s
+
+``lock`` is not applicable in a clone outside the project folder; in the project folder it passes.
 
 First synthesis
 ---------------

@@ -16,8 +16,8 @@ and the ECO's top (`doc/release.rst`, runs record `signoff_release_1_1`). Check 
 change is now part of the RTL, and both levels are rebuilt from synthesis with outlines derived again at 52%. The RTL is
 frozen (`runs/rtl_freeze.rst`). One `make signoff` in a clean checkout of commit `6ad99ed`, with an empty home, gave
 **SIGNOFF PASS** for `rbf_lanes` (29 checks) and `rbf_top` (30 checks), and every one of the project's own checks
-passed; `make handoff` after it wrote and checked the views (runs record `power_release_1_2`). Release 1.2 is not yet
-released.
+passed; `make handoff` after it wrote and checked the views, and `signoff run --release` on the same layouts gave
+SIGNOFF PASS at both levels (runs record `power_release_1_2`). Release 1.2 is not yet released.
 
 ## Targets and results
 
