@@ -326,8 +326,8 @@ The review had the requirements and the plan with its new Power and Release 1.2 
        divided by the 243 pins and rounded down to whole sites, which leaves 62.40 um and 61.92 um between the outer
        pins and the ends of the core.
      - ``scripts/floorplan_check.py`` (edge and order of the south pins), and the south pin table, which
-       ``make pin-tables`` writes from the layout and ``make handoff`` compares. The committed table holds the 9.60 um
-       positions of release 1.1 until it is written from the layout of release 1.2.
+       ``make pin-tables`` writes from the layout and ``make handoff`` compares. The table was written from the layout
+       of release 1.2, and the hand-off of the clean-checkout run of commit ``6ad99ed`` found it equal.
    * - G5
      - Slot flops within 0.2 ns of their free neighbours do not keep a partition inside its skew share of 0.3 ns, of
        which release 1.1 used 0.224 ns.
