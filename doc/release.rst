@@ -15,8 +15,8 @@ follows the partition's verdict. The figures were then recorded. One ``make sign
 ``6ad99ed`` with an empty home then gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top`` (30 checks), with
 the same figures, the kit's extra DRC rules included. The project's own checks passed, and ``make handoff`` after it
 wrote and checked the views. ``signoff run --release`` on that clone's layouts also gave SIGNOFF PASS at both levels;
-it leaves the extra DRC rules out of a level of over 10,000 cells. The sign-off command was at version 1.6d. No
-stricter antenna deck run of release 1.2 is recorded yet.
+it leaves the extra DRC rules out of a level of over 10,000 cells. The sign-off command was at version 1.6d. The
+stricter antenna deck (``make antenna-strict``) found no violation in either level's GDS of that run.
 
 .. list-table:: Main figures of release 1.2 against release 1.1
    :header-rows: 1

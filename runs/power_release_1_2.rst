@@ -28,7 +28,9 @@ and ``make handoff`` passed after it, and ``signoff run --release`` on its layou
    own-checks: PASS
    signoff exit 0 after 1727 s
 
-``lock`` is not applicable in a clone outside the project folder; in the project folder it passes.
+``lock`` is not applicable in a clone outside the project folder; in the project folder it passes. The stricter
+antenna deck (``make antenna-strict``) on the GDS of that run found no violation at either level
+(``antenna_count: rbf_lanes 31 rules, 0 violations``, and the same for ``rbf_top``).
 
 First synthesis
 ---------------

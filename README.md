@@ -47,7 +47,8 @@ and `runs/signoff.csv` the recorded figures.
 | Hold buffers | under 10% of cell area | 0.64% | flat clock report |
 | Clock gates at their flops (plan) | within 30 um of their flops' centre | 26.2 um worst, slot gates 6 to 8 um median | `make gate-distance` |
 | Static IR drop | 1.5% a level | 0.100% partition, 0.149% top | sign-off `ir` |
-| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean at both levels, the kit's extra DRC rules included | sign-off `drc`, `lvs` |
+| Stricter antenna deck | no violation | none at either level | `make antenna-strict` |
 | Scan chains | 10, every position | 10 of 10 shift 0 and 1 through every stage | `make own-checks` |
 | Control outputs known after reset | no X | none in 14,185 cycles | `make reset-x` (four-state) |
 | `rbf_lanes` cells (estimate 17,000) | 1.5 x 34,000 | 23,520 (31,284 in release 1.1) | sign-off `size` |
@@ -59,7 +60,8 @@ and `runs/signoff.csv` the recorded figures.
 
 ## Open
 
-Nothing stands in `signoff/pending`. Release 1.2 has had no stricter antenna deck run. The power figures hold on the
+Nothing stands in `signoff/pending`. The stricter antenna deck found no violation in either level's GDS of the
+clean-checkout run of `6ad99ed`. The power figures hold on the
 workload run, which is mostly set-up; the plan estimates a partition in sustained operation at about 38 mW, and no run
 measures it (design review G3). The top's share at the partition pins of `cfg_lane_en` and `zone_tick` is over its
 budget, though flat timing closes the whole paths (G8). `test_mode` is never changed in a run (G6). The static drop is
