@@ -61,14 +61,14 @@ and `runs/signoff.csv` the recorded figures.
 ## Open
 
 Nothing stands in `signoff/pending`. The stricter antenna deck found no violation in either level's GDS of the
-clean-checkout run of `6ad99ed`. The power figures hold on the
-workload run, which is mostly set-up; the plan estimates a partition in sustained operation at about 38 mW, and no run
-measures it (design review G3). The top's share at the partition pins of `cfg_lane_en` and `zone_tick` is over its
-budget, though flat timing closes the whole paths (G8). `test_mode` is never changed in a run (G6). The static drop is
-computed with the grid fed over each level's own top straps rather than the chip's bumps. CI's equivalence proof of the
-placed partition ties the reset synchronizer's two scan data pins low in its netlist copy (`tools/README.rst`). The
-top's timing model is compared with flat timing in `func` at the slow and fast corners only. `ID` does not tell releases
-1.0, 1.1 and 1.2 apart. Mutants that survive and that no run can show are argued in `doc/verification.rst`.
+clean-checkout run of `6ad99ed`. The power figures hold on the workload run, which is mostly set-up; the plan estimates
+a partition in sustained operation at about 38 mW, and no run measures it (design review G3). The top's share at the
+partition pins of `cfg_lane_en` and `zone_tick` is over its budget, though flat timing closes the whole paths (G8).
+`test_mode` is never changed in a run (G6). The static drop is computed with the grid fed over each level's own top
+straps rather than the chip's bumps. CI's equivalence proof of the placed partition ties the reset synchronizer's two
+scan data pins low in its netlist copy (`tools/README.rst`). The top's timing model is compared with flat timing in
+`func` at the slow and fast corners only. `ID` does not tell releases 1.0, 1.1 and 1.2 apart. Mutants that survive and
+that no run can show are argued in `doc/verification.rst`.
 
 ## Layout of the repository
 
