@@ -21,6 +21,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[goal]]
-figure = "power_mw"
-max = 14.0
+figure = "die_area_um2"
+min = 1233000
+max = 1258000

@@ -66,6 +66,11 @@ min = 8.0
 figure = "bench_max_latency_cycles"
 max = 18
 
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[goal]]
-figure = "power_mw"
-max = 66.0
+figure = "die_area_um2"
+min = 5869000
+max = 5988000
