@@ -44,11 +44,13 @@ module slot_window
 
     logic [3:0][11:0] window_r;
 
+    // A slot is clocked only in its own shifting step, so it shifts its own window. Taking the shared
+    // next_taps instead would toggle the data pins of every slot's flops in every cycle.
     always_ff @(posedge clk_slot or negedge rst_n) begin
       if (!rst_n) begin
         window_r <= '0;
       end else begin
-        window_r <= next_taps;
+        window_r <= {window_r[2:0], sample};
       end
     end
 
