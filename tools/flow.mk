@@ -43,9 +43,12 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
 	@grep -E "FLOW-040|FLOW-042" $(@D)/synth.log
 
 # layout stages; each reads the database of the stage before it
-LAYOUT_ENV = LEVEL=$* BUILD_DIR=$(@D) BLOCK_LEFS="$(BLOCK_LEFS_$*)" BLOCK_LIBS="$(BLOCK_LIBS_$*)"
+# The top's layout is timed with the partition's budget views, so that it is repaired to the partition's
+# port budgets; the hand-off and the checks read the real views.
+LAYOUT_ENV = LEVEL=$* BUILD_DIR=$(@D) BLOCK_LEFS="$(BLOCK_LEFS_$*)" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$*)"
 BLOCK_LEFS_rbf_top = $(BUILD)/rbf_lanes/abstract.lef
 BLOCK_LIBS_rbf_top = $(BUILD)/rbf_lanes/abstract_CORNER.lib
+FLOW_BLOCK_LIBS_rbf_top = $(BUILD)/rbf_lanes/budget_CORNER.lib
 
 define layout_stage
 	$(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(@D)/$(or $(2),$(basename $(@F))).log $(1) \
@@ -161,13 +164,14 @@ $(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
 	    > $(HANDOFF_LOGS)/$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$*.log; exit 1; }
 	@grep "^standalone_sdc:" $(HANDOFF_LOGS)/$*.log
 
-# timing of the sample and register ports on the flat layout and on the top's timing model, every port
-# of a design and corner in one session
+# timing of every port but the clocks on the flat layout and on the top's timing model, one session for
+# each design, mode and corner (port_flat_MODE_CORNER.tsv)
+port_env = $(call flat_env,$(word 1,$(subst _, ,$(1))),$(word 2,$(subst _, ,$(1))))
 $(HANDOFF_LOGS)/rbf_top/port_flat_%.tsv: scripts/port_timing.tcl scripts/flat_design.tcl
-	$(call flat_env,func,$*) PORT_DESIGN=flat PORT_FIGURES=$@ PORT_WORK=$(@D) \
+	$(call port_env,$*) PORT_DESIGN=flat PORT_FIGURES=$@ \
 	    $(HANDOFF_SESSION) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
-$(HANDOFF_LOGS)/rbf_top/port_model_%.tsv: $(HANDOFF)/rbf_top/abstract_func_%.lib scripts/port_timing.tcl
-	$(call flat_env,func,$*) PORT_DESIGN=model PORT_MODEL=$< PORT_FIGURES=$@ PORT_WORK=$(@D) \
+$(HANDOFF_LOGS)/rbf_top/port_model_%.tsv: $(HANDOFF)/rbf_top/abstract_%.lib scripts/port_timing.tcl
+	$(call port_env,$*) PORT_DESIGN=model PORT_MODEL=$< PORT_FIGURES=$@ \
 	    $(HANDOFF_SESSION) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 # equivalence of the partition's global-placement netlist with its RTL, with the control rule on; the scan
@@ -232,6 +236,20 @@ boundary-report-%:
 	    -threads $(CHECK_THREADS) scripts/boundary_report.tcl > $(FLAT_DIR)/boundary_$*.log 2>&1; status=$$?; \
 	    grep -E "^(boundary_report|flat_design|Error)" $(FLAT_DIR)/boundary_$*.log || tail -5 $(FLAT_DIR)/boundary_$*.log; \
 	    exit $$status
+# the top's part of every partition port path against the partition's own budgets; every mode and
+# corner is run before the verdict
+PARTITION_BUDGET_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
+.PHONY: partition-budget
+partition-budget:
+	@status=0; for run in $(PARTITION_BUDGET_RUNS); do \
+	    $(MAKE) --no-print-directory partition-budget-$$run || status=1; done; exit $$status
+partition-budget-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
+	    PARTITION_SDC=constraints/rbf_lanes.$(firstword $(subst -, ,$*)).sdc $(LAYPNR) -exit -no_splash \
+	    -threads $(CHECK_THREADS) scripts/partition_budget.tcl > $(FLAT_DIR)/budget_$*.log 2>&1; status=$$?; \
+	    grep -E "^(partition_budget|flat_design|Error)" $(FLAT_DIR)/budget_$*.log || tail -5 $(FLAT_DIR)/budget_$*.log; \
+	    exit $$status
 clock-report-%:
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,func,$*) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl \
@@ -251,7 +269,7 @@ reset-x:
 
 # ECO on a routed top, one database a stage; the first stage sources the change's netlist commands
 ECO_START ?= $(BUILD)/rbf_top/final.odb
-ECO_ENV = LEVEL=rbf_top BUILD_DIR=$(ECO_FLOW) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
+ECO_ENV = LEVEL=rbf_top BUILD_DIR=$(ECO_FLOW) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_rbf_top)" \
     ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE) WIRING_CHECK=tools/wiring.tcl
 define eco_stage
 	@mkdir -p $(ECO_FLOW)
