@@ -231,8 +231,8 @@ TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
 STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
     $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
-PORT_TABLES := $(foreach design,flat model,$(foreach corner,slow fast,\
-    $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(corner).tsv))
+PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+    $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
@@ -271,11 +271,13 @@ $(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
 	python3 scripts/sdc_compare.py --tolerance-ps 5 $(sdc_cases) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# the top's timing model against flat timing of every sample port and the register port; only a failure
-# to run fails it
+# the top's timing models against flat timing of every port but the clocks, in both modes; a failure to
+# run fails it, and so does a port or check that only one side times, or a port that neither side times
+# without case analysis
+model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,--table $(mode) $(corner) \
+    $(HANDOFF_LOGS)/rbf_top/port_flat_$(mode)_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/port_model_$(mode)_$(corner).tsv))
 $(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
-	python3 scripts/model_compare.py $(foreach corner,slow fast,--corner $(corner) \
-	    $(HANDOFF_LOGS)/rbf_top/port_flat_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/port_model_$(corner).tsv) > $@.new \
+	python3 scripts/model_compare.py $(model_tables) --ports $(HANDOFF_LOGS)/model_check_ports.tsv > $@.new \
 	    || { cat $@.new; exit 1; }
 	@mv $@.new $@
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tabulate how far the top's timing model is from flat timing at every sample port and the register port."""
+"""Tabulate how far the top's timing models are from flat timing at every port but the clocks."""
 import argparse
 import math
 import re
@@ -9,27 +9,22 @@ import sys
 FIGURES = {
     "input_setup": ("setup", max, -1),
     "input_hold": ("hold", max, -1),
+    "input_max_delay": ("max_delay", max, -1),
+    "input_min_delay": ("min_delay", max, -1),
     "output_max": ("setup", max, -1),
     "output_min": ("hold", min, 1),
 }
-INPUT_FIGURES = ("input_setup", "input_hold")
-OUTPUT_FIGURES = ("output_max", "output_min")
+CHECKS = ("setup", "hold", "max_delay", "min_delay")
 
-# port groups in table order, with the figures that each of their ports must have
-GROUPS = {
-    "in_data": INPUT_FIGURES,
-    "in_valid": INPUT_FIGURES,
-    "in_frame": INPUT_FIGURES,
-    "out_data": OUTPUT_FIGURES,
-    "out_valid": OUTPUT_FIGURES,
-    "reg_req": INPUT_FIGURES,
-    "reg_we": INPUT_FIGURES,
-    "reg_addr": INPUT_FIGURES,
-    "reg_wdata": INPUT_FIGURES,
-    "reg_ack": OUTPUT_FIGURES,
-    "reg_rdata": OUTPUT_FIGURES,
-}
+# lines of a port with no figure: untimed (with the reason that the timer gives) or a clock source
+STATES = ("untimed", "clock")
+
+# port groups in table order
+GROUPS = ("in_data", "in_valid", "in_frame", "out_data", "out_valid",
+          "reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata",
+          "scan_in", "scan_out", "scan_en", "test_mode", "rst_core_n", "rst_reg_n", "clk_core", "clk_reg")
 PORT = re.compile(r"(\w+?)(\[\d+\])?")
+CLOCK = re.compile(r"\w+")
 
 
 def fail(message):
@@ -41,92 +36,163 @@ def group_of(port):
     return match.group(1) if match and match.group(1) in GROUPS else None
 
 
-def read_figures(path):
+def port_order(port):
+    return (GROUPS.index(group_of(port)), len(port), port)
+
+
+def read_table(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path} ({error.strerror})")
     figures = {}
+    states = {}
     for number, line in enumerate(lines, 1):
         cells = line.split("\t")
+        if len(cells) != 4 or group_of(cells[1]) is None:
+            fail(f"line {number} of {path} not understood: {line!r}")
+        figure, port, clock, text = cells
+        if figure in STATES and clock == "-" and text:
+            if port in states:
+                fail(f"line {number} of {path} repeats {port}")
+            states[port] = (figure, text)
+            continue
         try:
-            figure, port, text = cells
             value = float(text)
         except ValueError:
+            value = math.nan
+        if figure not in FIGURES or not CLOCK.fullmatch(clock) or not math.isfinite(value):
             fail(f"line {number} of {path} not understood: {line!r}")
-        group = group_of(port)
-        if group is None or figure not in GROUPS[group] or not math.isfinite(value):
-            fail(f"line {number} of {path} not understood: {line!r}")
-        if (figure, port) in figures:
-            fail(f"line {number} of {path} repeats {figure} of {port}")
-        figures[(figure, port)] = value
+        if (figure, port, clock) in figures:
+            fail(f"line {number} of {path} repeats {figure} of {port} against {clock}")
+        figures[(figure, port, clock)] = value
 
-    # every group present, and every port with both of its figures
-    ports = {port for _, port in figures}
+    timed = {port for _, port, _ in figures}
+    for port in sorted(timed & set(states)):
+        fail(f"{path} gives {port} figures and calls it {states[port][0]}")
+    ports = timed | set(states)
     for group in GROUPS:
         if not any(group_of(port) == group for port in ports):
             fail(f"no {group} port in {path}")
-    for port in sorted(ports):
-        for figure in GROUPS[group_of(port)]:
-            if (figure, port) not in figures:
-                fail(f"no {figure} of {port} in {path}")
-    return figures
+    return figures, states
 
 
-def compare(corner, flat_path, model_path):
-    flat = read_figures(flat_path)
-    model = read_figures(model_path)
-    for path, have, other in ((model_path, model, flat), (flat_path, flat, model)):
-        missing = sorted({port for _, port in set(other) - set(have)})
-        if missing:
-            fail(f"{path} lacks {len(missing)} of the other side's ports, such as {', '.join(missing[:4])}")
+def compare(mode, corner, flat_path, model_path):
+    flat, flat_states = read_table(flat_path)
+    model, model_states = read_table(model_path)
+
+    # what only one side lists or times
+    faults = []
+    flat_ports = {port for _, port, _ in flat} | set(flat_states)
+    model_ports = {port for _, port, _ in model} | set(model_states)
+    for side, ports, others in (("flat", flat_ports, model_ports), ("model", model_ports, flat_ports)):
+        for port in sorted(ports - others, key=port_order):
+            faults.append((mode, corner, port, "-", "-", f"listed by {side} only"))
+    for side, have, other in (("flat", flat, model), ("model", model, flat)):
+        for figure, port, clock in sorted(set(have) - set(other), key=lambda key: port_order(key[1])):
+            if port in flat_ports & model_ports:
+                faults.append((mode, corner, port, clock, FIGURES[figure][0], f"timed by {side} only"))
+
+    # the model's error at each port in ps, positive where it is optimistic
+    both = set(flat) & set(model)
+    errors = {}
+    for key in both:
+        optimistic = FIGURES[key[0]][2]
+        errors[key] = optimistic * 1000.0 * (model[key] - flat[key])
 
     rows = []
-    for group, figures in GROUPS.items():
-        for figure in figures:
-            check, worst, optimistic = FIGURES[figure]
-            ports = sorted((port for name, port in flat if name == figure and group_of(port) == group),
-                           key=lambda port: (len(port), port))
-            # the model's error at each port in ps, positive where it is optimistic
-            errors = {port: optimistic * 1000.0 * (model[(figure, port)] - flat[(figure, port)]) for port in ports}
-            largest = max(ports, key=lambda port: abs(errors[port]))
-            rows.append((corner, group, check, str(len(ports)),
-                         f"{worst(flat[(figure, port)] for port in ports):.4f}",
-                         f"{worst(model[(figure, port)] for port in ports):.4f}",
-                         f"{max(0.0, max(errors.values())):.1f}", f"{max(0.0, -min(errors.values())):.1f}",
-                         largest))
-    return rows
+    for group in GROUPS:
+        clocks = sorted({clock for _, port, clock in both if group_of(port) == group})
+        for clock in clocks:
+            for figure, (check, worst, _) in FIGURES.items():
+                keys = [key for key in both if key[0] == figure and key[2] == clock and group_of(key[1]) == group]
+                if not keys:
+                    continue
+                largest = max(sorted(keys, key=lambda key: port_order(key[1])), key=lambda key: abs(errors[key]))
+                rows.append((group, clock, check, str(len(keys)),
+                             f"{worst(flat[key] for key in keys):.4f}", f"{worst(model[key] for key in keys):.4f}",
+                             f"{max(0.0, max(errors[key] for key in keys)):.1f}",
+                             f"{max(0.0, -min(errors[key] for key in keys)):.1f}", largest[1]))
+
+    ports = []
+    for key in sorted(both, key=lambda key: (port_order(key[1]), key[2], CHECKS.index(FIGURES[key[0]][0]))):
+        ports.append((mode, corner, key[1], key[2], FIGURES[key[0]][0], f"{flat[key]:.4f}", f"{model[key]:.4f}",
+                      f"{errors[key]:.1f}"))
+    # A port that neither side times passes only where case analysis holds it, as scan_en and test_mode
+    # are held in both modes. Any other such port has lost its constraints.
+    untimed = [port for port in sorted(flat_states, key=port_order)
+               if flat_states[port][0] == "untimed" and model_states.get(port, ("",))[0] == "untimed"]
+    for port in untimed:
+        if not flat_states[port][1].startswith("case="):
+            faults.append((mode, corner, port, "-", "-", f"timed by neither side ({flat_states[port][1]})"))
+    untimed = [f"{port} ({flat_states[port][1]})" for port in untimed]
+    return rows, ports, faults, untimed
+
+
+def line(row, widths):
+    return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "MODEL"))
+    parser.add_argument("--table", nargs=4, action="append", required=True,
+                        metavar=("MODE", "CORNER", "FLAT", "MODEL"))
+    parser.add_argument("--ports", required=True, metavar="TSV", help="every figure of both sides, port by port")
     arguments = parser.parse_args()
 
-    rows = []
-    for corner, flat_path, model_path in arguments.corner:
-        rows.extend(compare(corner, flat_path, model_path))
+    results = [(mode, corner, *compare(mode, corner, flat_path, model_path))
+               for mode, corner, flat_path, model_path in arguments.table]
 
-    print("Top timing model against flat timing, every sample port and the register port, mode func")
-    print()
-    header = ("Corner", "Group", "Check", "Ports", "Flat ns", "Model ns", "Optimistic ps", "Pessimistic ps",
+    header = ("Group", "Clock", "Check", "Ports", "Flat ns", "Model ns", "Optimistic ps", "Pessimistic ps",
               "Largest error at")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    every_row = [header] + [row for _, _, rows, _, _, _ in results for row in rows]
+    widths = [max(len(row[column]) for row in every_row) for column in range(len(header))]
+    print("Top timing models against flat timing, every port but the clocks")
+    for mode, corner, rows, _, _, untimed in results:
+        print()
+        print(f"Mode {mode}, {corner} corner")
+        for row in [header] + rows:
+            print(line(row, widths))
+        print(f"Untimed on both sides: {', '.join(untimed) if untimed else 'none'}")
     print()
     print("An input's setup and hold are its setup and hold time at the pin, and an output's are its late and")
-    print("early clock-to-output delay, each counted from the edge at the pin of its own clock. Flat and model")
-    print("give the worst port of the group. Optimistic and pessimistic give the largest error of the model at")
-    print("any one port in that direction, and 0.0 where it never errs that way.")
+    print("early clock-to-output delay, each counted from the edge at the pin of the clock. A max_delay row is")
+    print("the input's delay to its checks, recovery included, against a set_max_delay -ignore_clock_latency")
+    print("bound, so it counts no clock latency in flat timing. Flat and model give the worst port of the group.")
+    print("Optimistic and pessimistic give the largest error of the model at any one port in that direction,")
+    print("and 0.0 where it never errs that way. Only path ends with a capturing clock give figures.")
     print()
-    for corner, _, _ in arguments.corner:
-        for check in ("setup", "hold"):
-            own = [row for row in rows if row[0] == corner and row[2] == check]
+
+    with open(arguments.ports, "w") as file:
+        file.write("\t".join(("mode", "corner", "port", "clock", "check", "flat_ns", "model_ns", "optimistic_ps"))
+                   + "\n")
+        for _, _, _, ports, faults, _ in results:
+            for row in ports:
+                file.write("\t".join(row) + "\n")
+            for mode, corner, port, clock, check, what in faults:
+                file.write("\t".join((mode, corner, port, clock, check, "-", "-", what)) + "\n")
+
+    for mode, corner, rows, ports, _, _ in results:
+        for check in CHECKS:
+            own = [row for row in rows if row[2] == check]
+            if not own:
+                continue
             optimistic = max(own, key=lambda row: float(row[6]))
             pessimistic = max(own, key=lambda row: float(row[7]))
-            print(f"{corner} {check}: at most {optimistic[6]} ps optimistic ({optimistic[1]}) and "
-                  f"{pessimistic[7]} ps pessimistic ({pessimistic[1]}) over {sum(int(row[3]) for row in own)} ports")
+            count = len({row[2] for row in ports if row[4] == check})
+            print(f"{mode} {corner} {check}: at most {optimistic[6]} ps optimistic ({optimistic[0]}) and "
+                  f"{pessimistic[7]} ps pessimistic ({pessimistic[0]}) over {count} ports")
+
+    faults = [item for _, _, _, _, items, _ in results for item in items]
+    print()
+    if faults:
+        print("Timed or listed by one side only, or by neither:")
+        for mode, corner, port, clock, check, what in faults:
+            print(f"  {mode} {corner} {port} {clock} {check}: {what}")
+        print(f"model_check: FAIL, {len(faults)} ports or checks on one side only or untimed")
+        return 1
+    compared = sum(len(ports) for _, _, _, ports, _, _ in results)
+    print(f"model_check: PASS, {compared} figures compared in {len(results)} tables, none on one side only")
     return 0
 
 
