@@ -168,7 +168,7 @@ TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P
 
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
-    scan-shift-rbf_lanes scan-shift-rbf_top reset-x area-check clock-slew gate-distance
+    partition-budget scan-shift-rbf_lanes scan-shift-rbf_top scan-entry reset-x area-check clock-slew gate-distance
 .PHONY: own-checks reset-x area-check clock-slew gate-distance
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
@@ -180,6 +180,16 @@ scan-shift-%:
 	    $(if $(filter rbf_top,$*),$(call flat_netlist,rbf_lanes))) --liberty $(firstword $(LIBS_typ)) \
 	    $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
 	    --work $(CHECKS)/scan/$* --threads $(CHECK_THREADS)
+
+# scan test of the whole top entered and left under both resets, then the ID and STATUS reads and a few
+# frames against the model
+SCAN_ENTRY_CASE ?= tests/cases/scan_entry
+.PHONY: scan-entry
+scan-entry:
+	python3 scripts/scan_entry.py $(addprefix --netlist ,$(call flat_netlist,$(TOP_SIGNOFF)) $(call flat_netlist,rbf_lanes)) \
+	    --liberty $(firstword $(LIBS_typ)) $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
+	    $(addprefix --memory-model ,$(TABLE_RING_MODELS)) --package $(RTL_DIR)/rbf_pkg.sv \
+	    --bench tb/rbf_scan_entry_tb.sv --case $(SCAN_ENTRY_CASE) --work $(CHECKS)/scan_entry --threads $(CHECK_THREADS)
 
 # each clock gate of the placed partition beside the flops that it clocks, before the tree
 GATE_DISTANCE_LIMIT := 30

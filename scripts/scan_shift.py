@@ -297,6 +297,56 @@ def trace_chains(name, modules, cells):
     return chains
 
 
+def report_chains(chains):
+    stages = 0
+    for scan_in, (scan_out, flops, inverted) in chains.items():
+        positions = [index for index, flop in enumerate(flops) if SYNCHRONIZER_FLOP.search(flop)]
+        stages += len(positions)
+        print(f"  {scan_in} to {scan_out}: {len(flops)} flops{', inverted' if inverted else ''}, "
+              f"reset synchronizer stages at {positions}")
+    if not stages:
+        raise NetlistError("no reset synchronizer stage on any chain")
+    crossed = [scan_in for scan_in, (scan_out, _, _) in chains.items() if scan_in[7:] != scan_out[8:]]
+    if crossed:
+        raise NetlistError(f"chains that end on another scan output: {crossed}")
+
+
+def write_streams(chains, seed, path):
+    """Random streams, long enough to fill every chain and then pass two chain lengths through it."""
+    width = len(chains)
+    longest = max(len(flops) for _, flops, _ in chains.values())
+    cycles = 3 * longest + 8
+    generator = random.Random(seed)
+    stream = {scan_in: [generator.getrandbits(1) for _ in range(cycles)] for scan_in in chains}
+    with open(path, "w") as memory:
+        for cycle in range(cycles):
+            memory.write("".join(str(stream[f"scan_in[{bit}]"][cycle]) for bit in reversed(range(width))) + "\n")
+    return stream, cycles
+
+
+def check_trace(chains, stream, path):
+    """Each scan output must carry its chain's input one chain length later; returns the failing chains."""
+    width = len(chains)
+    cycles = len(next(iter(stream.values())))
+    trace = Path(path).read_text().split()
+    if len(trace) != cycles or any(not re.fullmatch(r"[01]{%d}" % width, line) for line in trace):
+        raise NetlistError(f"{Path(path).name} has {len(trace)} lines of {cycles}, or unknown values")
+    failures = 0
+    for scan_in, (scan_out, flops, inverted) in chains.items():
+        length = len(flops)
+        column = width - 1 - int(scan_out[9:-1])
+        source = stream[scan_in]
+        delay = max(length - 1, 0)
+        compared = range(delay, cycles)
+        wrong = [cycle for cycle in compared if int(trace[cycle][column]) != source[cycle - delay] ^ inverted]
+        passed = source[:cycles - delay]
+        verdict = "PASS" if not wrong else f"FAIL at {len(wrong)} bits, the first at bit {wrong[0] - delay}"
+        print(f"  {scan_in} to {scan_out}: {len(compared)} bits, {passed.count(0)} zeros and {passed.count(1)} ones "
+              f"through every stage: {verdict}")
+        failures += bool(wrong)
+    return failures
+
+
 def write_bench(work, top, module, width, cycles):
     ports = [(port, module.directions[port], module.widths.get(port)) for port in module.ports]
     clocks = [port for port, direction, _ in ports if direction == "input" and port.startswith("clk")]
@@ -377,26 +427,8 @@ def main():
     if "scan_in" not in top.widths or len(bits("scan_in", top.widths["scan_in"])) != width:
         raise NetlistError(f"{arguments.top}: {width} chains for its scan_in port")
     print(f"scan_shift: {arguments.top}, {width} chains through {sum(len(flops) for _, flops, _ in chains.values())} scan flops")
-    stages = 0
-    for scan_in, (scan_out, flops, inverted) in chains.items():
-        positions = [index for index, flop in enumerate(flops) if SYNCHRONIZER_FLOP.search(flop)]
-        stages += len(positions)
-        print(f"  {scan_in} to {scan_out}: {len(flops)} flops{', inverted' if inverted else ''}, "
-              f"reset synchronizer stages at {positions}")
-    if not stages:
-        raise NetlistError("no reset synchronizer stage on any chain")
-    crossed = [scan_in for scan_in, (scan_out, _, _) in chains.items() if scan_in[7:] != scan_out[8:]]
-    if crossed:
-        raise NetlistError(f"chains that end on another scan output: {crossed}")
-
-    # random streams, long enough to fill every chain and then pass two chain lengths through it
-    longest = max(len(flops) for _, flops, _ in chains.values())
-    cycles = 3 * longest + 8
-    generator = random.Random(arguments.seed)
-    stream = {scan_in: [generator.getrandbits(1) for _ in range(cycles)] for scan_in in chains}
-    with open(work / "stream.mem", "w") as memory:
-        for cycle in range(cycles):
-            memory.write("".join(str(stream[f"scan_in[{bit}]"][cycle]) for bit in reversed(range(width))) + "\n")
+    report_chains(chains)
+    stream, cycles = write_streams(chains, arguments.seed, work / "stream.mem")
 
     write_bench(work, arguments.top, top, width, cycles)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique",
@@ -408,23 +440,7 @@ def main():
     simulation = [str((work / "obj" / "Vscan_shift_tb").resolve()), "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"]
     cell_models.run(simulation, work / "simulation.log", cwd=work)
 
-    # each scan output carries its chain's input one chain length later
-    trace = (work / "scan_out.txt").read_text().split()
-    if len(trace) != cycles or any(not re.fullmatch(r"[01]{%d}" % width, line) for line in trace):
-        raise NetlistError(f"scan_out.txt has {len(trace)} lines of {cycles}, or unknown values")
-    failures = 0
-    for scan_in, (scan_out, flops, inverted) in chains.items():
-        length = len(flops)
-        column = width - 1 - int(scan_out[9:-1])
-        source = stream[scan_in]
-        delay = max(length - 1, 0)
-        compared = range(delay, cycles)
-        wrong = [cycle for cycle in compared if int(trace[cycle][column]) != source[cycle - delay] ^ inverted]
-        passed = source[:cycles - delay]
-        verdict = "PASS" if not wrong else f"FAIL at {len(wrong)} bits, the first at bit {wrong[0] - delay}"
-        print(f"  {scan_in} to {scan_out}: {len(compared)} bits, {passed.count(0)} zeros and {passed.count(1)} ones "
-              f"through every stage: {verdict}")
-        failures += bool(wrong)
+    failures = check_trace(chains, stream, work / "scan_out.txt")
     print(f"scan_shift: {arguments.top} {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
