@@ -59,8 +59,12 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_detail.floo
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.def))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 
-# the top is floorplanned around the routed partition's abstract and timing views
-$(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef $(BUILD)/rbf_lanes/abstract_slow.lib
+# the top is floorplanned around the routed partition's abstract, and timed with its budget views
+PARTITION_CORNERS := slow typ fast
+$(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef \
+    $(foreach corner,$(PARTITION_CORNERS),$(BUILD)/rbf_lanes/budget_$(corner).lib)
+$(BUILD)/rbf_lanes/budget_%.lib: $(BUILD)/rbf_lanes/abstract_%.lib constraints/rbf_lanes.func.sdc scripts/budget_view.py
+	python3 scripts/budget_view.py $< --constraints constraints/rbf_lanes.func.sdc -o $@
 
 # CI: the partition through global placement, with its checks
 ci-flow: $(BUILD)/rbf_lanes/3_global.checked $(BUILD)/rbf_lanes/3_global.floorplan_check

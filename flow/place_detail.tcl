@@ -59,8 +59,42 @@ foreach gate [concat $lower $upper] {
 }
 puts "place_detail: [llength $lower] clock gates moved to their flops, then [llength $upper] above them"
 
+# The cells that a reset port reaches through buffers alone (the synchronizers and their test-mode
+# bypass multiplexers) go beside that port. Placement puts them by their loads, 2.4 mm from the port
+# in the top, and the port's bounded path then takes most of its bound in wire.
+if {[info exists reset_ports]} {
+    set moved 0
+    foreach port $reset_ports {
+        set bterm [$block findBTerm $port]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set nets [list [$bterm getNet]]
+        set flops {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match "sg13g2_buf_*" $master]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                } elseif {[lsearch -exact $flops $inst] < 0} {
+                    lappend flops $inst
+                }
+            }
+        }
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        foreach flop $flops {
+            $flop setLocation $x $y
+            incr moved
+        }
+    }
+    puts "place_detail: $moved cells moved beside their reset ports"
+}
+
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

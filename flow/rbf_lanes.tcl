@@ -38,6 +38,7 @@ set mode_sdc {func constraints/rbf_lanes.func.sdc shift constraints/rbf_lanes.sh
 set cts_cluster_size 8
 set cts_max_skew 0.1
 set sdc_hold_uncertainty 0.05
+set setup_margin 0.0
 set hold_margin 0.03
 set sram_hold_margin 0.1
 set antenna_diode sg13g2_antennanp

@@ -41,6 +41,9 @@ set partition_chains {
 }
 set scan_band 15.12
 
+# reset synchronizers beside their ports
+set reset_ports {rst_core_n rst_reg_n}
+
 # clock tree and repair
 set mode_sdc {func constraints/rbf_top.func.sdc shift constraints/rbf_top.shift.sdc}
 set clock_port clk_core
@@ -50,6 +53,9 @@ set trunk_step 250.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set sdc_hold_uncertainty 0.05
+# Every repair keeps setup slack in hand. Stopped at zero slack, it left weak buffers on the
+# high-fanout geometry data nets into the slope datapath.
+set setup_margin 0.5
 set hold_margin 0.03
 set sram_hold_margin 0.1
 set antenna_diode sg13g2_antennanp

@@ -14,7 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # setup, then hold, over both modes at both corners
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
