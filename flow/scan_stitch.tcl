@@ -164,14 +164,15 @@ proc remove_if_unread {net} {
     odb::dbNet_destroy $net
 }
 
-# the free flop nearest to an instance pin; a chain's last flop must also be fit to end it
-proc nearest_flop {iterm candidates taken chain_end} {
+# the free flop nearest to an instance pin, among those fit to end a chain, so that no synchronizer stage
+# drives a partition's scan pin
+proc nearest_flop {iterm candidates taken} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     foreach inst $candidates {
-        if {[lsearch -exact $taken $inst] >= 0 || ($chain_end && [unfit_chain_end $inst])} continue
+        if {[lsearch -exact $taken $inst] >= 0 || [unfit_chain_end $inst]} continue
         lassign [$inst getLocation] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -225,9 +226,9 @@ if {$design eq "rbf_lanes"} {
     dict for {name chains} $partition_chains {
         set inst [$block findInst $name]
         foreach local {0 1} chain $chains {
-            set head [nearest_flop [$inst findITerm "scan_in\[$local\]"] $core_flops $taken 0]
+            set head [nearest_flop [$inst findITerm "scan_in\[$local\]"] $core_flops $taken]
             lappend taken $head
-            set tail [nearest_flop [$inst findITerm "scan_out\[$local\]"] $core_flops $taken 1]
+            set tail [nearest_flop [$inst findITerm "scan_out\[$local\]"] $core_flops $taken]
             lappend taken $tail
             lappend links [list $inst $local $chain $head $tail]
         }

@@ -113,7 +113,9 @@ def main():
 
     counts = {"setup": 0, "hold": 0, "late": 0, "early": 0}
 
-    # the input must arrive by the reference latency plus its budget, and not before plus its minimum
+    # The input must arrive by the earliest reference latency plus its budget, and not before the latest plus
+    # its minimum. The output leaves at the latest plus its share and not before the earliest. Each side is the
+    # stricter one for the top.
     def rewrite_group(group, pin, direction):
         type_match = re.search(r"timing_type\s*:\s*(\w+);", group)
         if not type_match or 'related_pin : "clk_core"' not in group:
@@ -121,7 +123,7 @@ def main():
         timing_type = type_match.group(1)
         if direction == "input" and timing_type == "setup_rising":
             kind, reference = "setup", args.input_slew
-            value = lambda slew: period - budget["setup_uncertainty"] - budget["input_max"] - latest(slew)
+            value = lambda slew: period - budget["setup_uncertainty"] - budget["input_max"] - earliest(slew)
         elif direction == "input" and timing_type == "hold_rising":
             kind, reference = "hold", args.input_slew
             value = lambda slew: latest(slew) + budget["input_min"] - budget["hold_uncertainty"]
