@@ -3,8 +3,9 @@ Emmet-RBF design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, a second time later
 from the plan alone, a third time when the top's floorplan was redone to reach 52% starting utilization, a fourth
-time for the change of release 1.1, from the requirements, the plan and the interface, and a fifth time for the slot
-clock gates of release 1.2, from the requirements and the plan. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
+time for the change of release 1.1, from the requirements, the plan and the interface, a fifth time for the slot
+clock gates of release 1.2, and a sixth time for the changes of release 1.2 part 2, each from the requirements and
+the plan. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
 column names the testbench run (``+test=NAME`` of the top's bench) or the flow run that covers the finding. The runs are
 described in the verification plan (Emmet-RBF verification).
 
@@ -316,8 +317,9 @@ The review had the requirements and the plan with its new Power and Release 1.2 
      - The plan states the basis with the run's activity and gives an estimate of about 38 mW for a partition in
        sustained operation, by arithmetic from the listing of release 1.2. The goals, which are locked limits, stay on
        the workload basis, so no goal bounds the power of lines run back to back.
-     - sign-off ``power`` on the ``workload`` run, 11.10 mW on the stated basis (first full pass of release 1.2). No run
-       measures sustained operation.
+     - sign-off ``power`` on the steady window of the ``workload`` run, which the locked limits now name (runs record
+       ``power_sustained``): 36.32 mW a partition against 50.31 mW in release 1.1, measured on both releases'
+       layouts. The plan's Sustained operation gives the measured figures in place of the estimate.
    * - G4
      - The plan called the south pin step of 9.12 um the widest on the site grid that fits the core width, yet 242
        steps of 9.60 um fit in 2331.36 um.
@@ -345,8 +347,9 @@ The review had the requirements and the plan with its new Power and Release 1.2 
      - low
      - The plan (Resets) states that ``test_mode`` changes only while ``rst_core_n`` and ``rst_reg_n`` are both
        asserted, and that both resets follow a scan test.
-     - not covered, since the bench holds ``test_mode`` low and the scan shift simulation holds it high with both
-       resets released from its start
+     - ``make scan-entry``: the final netlists with ``test_mode`` raised under both resets, every chain shifted,
+       ``test_mode`` lowered under both resets, then ``ID``, ``STATUS`` and one line of frames against the model. The
+       resets are released during the shift, since with ``test_mode`` high they reach every flop's clear.
    * - G7
      - Whether an update or the swap wins when both write a slot's load flag in one cycle was not stated.
      - low
@@ -364,8 +367,11 @@ The review had the requirements and the plan with its new Power and Release 1.2 
        inputs arrive later than the partition's input budget assumes and close only on the partition's unused share.
        The budgets stay as they are, since flat timing closes every whole path, and the plan states the overrun. In
        release 1.2 the worst boundary margin into a partition is 1.166 ns (runs record ``power_release_1_2``).
-     - flat timing and the boundary report (``make own-checks``, ``make boundary-report-func-slow``) check the whole
-       path. No run holds the top to its share at the partition pins.
+     - Fixed in release 1.2 part 2: the top's layout is timed with budget views of the partition, and
+       ``make partition-budget`` (in ``make own-checks``) holds the top's part at every partition pin to the budgets
+       in both modes at both corners. It failed on the layout of ``6ad99ed`` (``zone_tick`` 5.547 ns, ``scan_out``
+       10.1 to 11.8 ns in ``shift``) and passes after the fix, worst top part 3.67 ns (runs record
+       ``power_sustained``).
    * - G9
      - Figures that disagree: 31,284 cells against 35,417 instances in the power classes, 4 x 18.54 + 9.95 = 84.11
        against 84.13 mW, and a trunk split at the die centre against one midway between the partition clock pins.
@@ -375,3 +381,66 @@ The review had the requirements and the plan with its new Power and Release 1.2 
        parts. The split is where the trunk script places it, midway between the four partition clock pins at the
        channel.
      - none needed
+
+Release 1.2 part 2 review
+-------------------------
+
+The review had the requirements and the plan with its changed sections: the budget views and the check of the top's
+part at the partition pins (Partition port budgets), the partition chains between top flops (Scan and clock gates),
+the window flops' own shift (Slot clock gates) and the power on the steady window (Sustained operation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The budget view counted an input's setup arc from the partition's latest reference latency, which lets an
+       input arrive up to the spread of the reference above the partition's budget.
+     - high
+     - Fixed in the view: an input's setup arc counts from the earliest reference latency and its hold arc from the
+       latest, an output's late arc from the latest and its early arc from the earliest. The plan says so.
+     - ``make partition-budget``, which counts from the reference register that the partition's constraints use,
+       passes in both modes at both corners with the worst input at 3.67 ns against 5.0 ns
+   * - H2
+     - ``scan_en`` and ``test_mode`` run from top ports straight to every partition, so in ``shift`` their top part
+       would exceed the 10 ns budget, and ``rst_core_n`` has no top share in either mode.
+     - medium
+     - No change. Both are held by case analysis in every mode, since no capture mode is timed and ``test_mode``
+       changes only under both resets, so no budget applies to them. ``rst_core_n`` is bounded on each side
+       (``set_max_delay -ignore_clock_latency``), and the check lists its top part without judging it.
+     - ``make partition-budget`` confirms the constants and lists ``rst_core_n``. A timed capture mode, which would
+       time ``scan_en``, is not part of the design.
+   * - H3
+     - The plan did not say which latency the top's tree balances to once the layout reads the budget views.
+     - low
+     - The budget views keep the real views' clock tree latency; the plan says so.
+     - flat clock report (``make own-checks``)
+   * - H4
+     - A partition at its 75% goal (37.73 mW) puts the top at 167.91 mW, over its goal of 163.73 mW, since the top's
+       own 17 mW is unchanged.
+     - medium
+     - The plan states that the top's goal binds and holds a partition to 36.68 mW. The locked goals stay as the
+       lock gives them.
+     - sign-off ``power`` at both levels, runs record ``power_sustained``
+   * - H5
+     - The plan still gave the whole-run goals of 14.0 and 66.0 mW beside the steady-window goals.
+     - low
+     - The plan marks them as the goals of release 1.2 part 1, retired with the change of basis.
+     - none needed
+   * - H6
+     - The whole-run figures of release 1.2 were credited to ``6fb50a1`` in one section and to ``6ad99ed`` in another.
+     - low
+     - Both runs gave the same figures, and the table names both.
+     - none needed
+   * - H7
+     - The nearest free core flop to a partition's scan pin could be a synchronizer's first stage, which would then
+       drive a long wire to the partition.
+     - low
+     - Fixed in the scan stitch: the flops that begin and end a partition chain are chosen among those fit to end a
+       chain, which excludes synchronizer first stages and reset stages with a tied input.
+     - sign-off ``crossings`` at the top, and ``make scan-shift-rbf_top`` and ``make scan-entry``

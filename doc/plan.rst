@@ -857,14 +857,24 @@ worst: 0.715 ns of slack from the geometry table and 0.924 ns from the zone tabl
 
 The partition keeps 3.08 ns of its 40% after the uncertainty on each side, of which it uses under 0.9 ns, and the
 rest pays for the hold cells and its own clock spread. The top keeps 5.0 ns. In the first placement it used up to
-2.44 ns of it (Delay of a boundary path, above), a figure that the floorplan at 52% of releases 1.0 and 1.1 no longer
-bears out for the two inputs that the top decodes in the same cycle. With the partition's 0.57 ns from pin to port
-register and setup, the flat slack of 1.119 ns on ``cfg_lane_en`` into ``u_lanes3`` leaves about 6.4 ns for the top's
-part, and the 2.05 ns of ``zone_tick`` about 5.5 ns. Both are over the top's 5.0 ns, so these inputs arrive later than
-the partition's input delay assumes, and their paths close only because the partition uses little of its own share. No
-check holds the top to its share at the partition pins. The flat timing and the boundary report check the whole path.
-In release 1.2 the worst boundary margin into a partition is 1.166 ns (``u_lanes0`` inputs, setup, slow corner, in the
-clean-checkout run of commit ``6fb50a1``), so the top's part of such a path is still about 6.4 ns.
+2.44 ns of it (Delay of a boundary path, above).
+
+The budgets are the contract of the hand-off, so the top must meet them at every partition pin in every placement,
+whatever share the partition leaves unused. The top's layout is therefore timed with a budget view of the partition
+instead of its real timing view. In the budget view each budgeted input must arrive by the partition's reference
+clock arrival plus its ``-max`` budget and not before that arrival plus its ``-min`` budget, and each output arrives at
+the reference arrival plus the period, less the setup uncertainty and the ``-max`` budget, and no earlier than the
+reference arrival plus the hold uncertainty. The reference arrival is the partition's own clock tree latency from its
+view, taken on the stricter side for the top: the earliest for an input's setup and an output's hold, the latest for
+an input's hold and an output's setup. Each arc keeps the real view's change with slew and load around the budgets'
+driving cell and load, and the view keeps the real view's clock tree latency, to which the top's tree is balanced. Sign-off, the flat timing and the hand-off read the real
+views. The own check ``partition-budget`` then measures the top's part of every path through every partition pin,
+from the reference register that the partition's constraints count from, in both modes at both corners.
+
+Before this, the top was closed against the real views only, and its part reached 5.55 ns on ``zone_tick`` (a chain
+of single-drive buffers across the spine) and 5.42 ns on ``cfg_lane_en[1]`` (the take decision of the generator)
+in the clean-checkout layout of release 1.2 (commit ``6ad99ed``). Both paths closed only because the partition uses
+little of its own share.
 
 The minimum delays of 0.0 ns carry the hold check across the boundary. A partition input may change as early as
 the partition's mean clock edge, so the partition pads its own port registers for hold against that. In return the
@@ -873,8 +883,9 @@ earlier than that by more than the register's fastest clock to output and wire, 
 own side. A partition output changes no earlier than the clock to output of its register, and the top holds its
 capture registers against that.
 
-In ``shift`` every port of both levels has 10 ns of the 40 ns period each way. The scan data pass straight from the
-top's scan ports to the partitions' scan ports, so a chain's partition and top parts together use well under it.
+In ``shift`` every port of both levels has 10 ns of the 40 ns period each way. A top scan port and a partition scan
+port cannot share one path under these budgets, since the top's port budget alone takes the top's 10 ns. Each
+partition chain therefore starts and ends on a top flop beside the partition's scan pins (Scan and clock gates).
 
 ``rst_core_n`` is asynchronous to the registers it clears. In ``func`` it reaches only the first two stages of the
 partition's ``reset_sync``, so its wire is bounded to half a core period. In ``shift`` the synchronizer is bypassed
@@ -951,7 +962,10 @@ Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 Scan is full. Each partition has two chains of about equal length, one for each lane's flops with the partition's shared
-flops split between them. The top adds a chain for its core flops and one for its register side, 10 in all. ``scan_en``
+flops split between them. The top adds a chain for its core flops and one for its register side, 10 in all. Each of the
+eight partition chains runs from its top scan input through one top core flop into the partition and out through a
+second top core flop to its top scan output. The two flops are the free core flops nearest to the partition's scan
+pins, and the top's own core chain takes the rest. ``scan_en``
 and ``test_mode`` are top inputs. Each lane's clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) is enabled by the lane's
 run control. The shared flops of a partition are clocked through an always-enabled gate of the same cell, so gated and
 free branches of the tree match. ``test_mode`` drives the test enable of every clock gate of a partition, the 72 slot
@@ -1006,6 +1020,11 @@ take the shared update bus at their D inputs, but the gates of the two lanes nev
 slot number of a lane that the group lacks opens no gate. The window and slot-state enables of one step both follow
 from the phase of the step's cycle (Step pipeline).
 
+A slot's window flops take the slot's own window shifted by the new sample, the value that the shared
+``next_taps`` carries in the slot's shifting step, so that their data pins change only when the slot shifts or the
+sample bus changes. The slot-state flops take the step's result and the next-value flops the update bus, both shared
+by the slots of the lane.
+
 A partition has 72 slot gates, besides the shared gate and the two lane gates, and each slot gate drives 38 to 48
 flops. 3,024 of the partition's 4,303 flops are behind a slot gate. The load flags, the ``slot_en`` bits, the step
 tags and every other flop keep the clock of release 1.1.
@@ -1035,8 +1054,11 @@ Workload of the power figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every measured power figure in this plan comes from sign-off's power check at the typical corner (1.20 V, 25 C) with
-the activity of the testbench's ``workload`` run, averaged over the whole simulation, and both power goals are checked
-on the same figures. That run is mostly set-up. Of its 208.8 us (25,058 core cycles), about 179 us are cycles in which the testbench holds its vectors while
+the activity of the testbench's ``workload`` run. Sign-off now counts that activity over the run's steady window, from
+the ``steady_start_ns`` to the ``steady_end_ns`` that the testbench prints (192,726 to 208,510 ns, 1,894 core cycles),
+in which every lane gives an output in every cycle (Sustained operation). The figures of this section up to Sustained
+operation were taken over the whole simulation, as the goals of release 1.2 part 1 were, and are given as such. That
+run is mostly set-up. Of its 208.8 us (25,058 core cycles), about 179 us are cycles in which the testbench holds its vectors while
 the register port loads the tables, skews and line settings, with the core idle and unlocked and the rings written
 but not read. The steady window that measures the throughput, in which every lane gives an output in every cycle,
 lasts 15.8 us (testbench cycles 1679 to 3574). Over the whole run a partition's controls are active for the shares
@@ -1060,7 +1082,7 @@ below.
 
 The figures therefore describe a mix in which the lanes run for about a tenth of the time and updates arrive in 1.4%
 of the cycles. A chip that runs lines back to back keeps every lane running in every frame and takes updates in 24 of
-every 144 cycles. No run measures that state, and its power is given below only as an estimate (Sustained operation).
+every 144 cycles, as the steady window does.
 
 Power of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -1185,8 +1207,9 @@ release 1.1), and only the 24 gates of the next values see every edge. The 0.5 m
 cells that now end at the gates. The logic is taken as unchanged, and the 0.55 mW in tree cells that also drive other
 flops is not counted.
 
-The goals are 14.0 mW for the partition and 66.0 mW for the top, which is four partitions at their goal and the top's
-own 9.95 mW, rounded up. The partition's goal leaves 2.6 mW over the estimate, for a tree that comes out larger than
+The goals of release 1.2 part 1 were 14.0 mW for the partition and 66.0 mW for the top, which is four partitions at
+their goal and the top's own 9.95 mW, rounded up. They applied to the whole run and were retired with the change of
+basis to the steady window (Sustained operation). The partition's goal leaves 2.6 mW over the estimate, for a tree that comes out larger than
 the one it replaces. Both goals apply to the workload run's mix only. The sign-off of the first full pass of release
 1.2 (commit ``5c94b55``) gives 11.10 mW for a partition, against the 11.4 mW expected, and the clean-checkout run of
 commit ``6fb50a1`` gives 11.00 mW for a partition and 53.95 mW for the top.
@@ -1194,52 +1217,86 @@ commit ``6fb50a1`` gives 11.00 mW for a partition and 53.95 mW for the top.
 Sustained operation
 ~~~~~~~~~~~~~~~~~~~
 
-In sustained operation every lane runs in every frame, each ring is read in every cycle, and updates arrive in 24 of
-every 144 cycles. The estimate below starts from the per-instance listing of the release 1.2 sign-off (first full
-pass). Each cell is placed in a part by the clock gate above it in the routed netlist, and each logic cell by the
-registers that feed it. Each part is then scaled by its activity.
+In sustained operation every lane runs in every frame, each ring is written and read in every cycle, and updates
+arrive in 24 of every 144 cycles. The workload run's steady window is such a stretch, and sign-off's power check is
+judged on it at both levels. Release 1.1 was measured the same way on its own layouts (commit ``f77b243``, the
+partition and the top after its ECO), with the same testbench, cases and window, by ``scripts/reference_power.sh``
+(runs record ``power_sustained``). The goals are 75% of the release 1.1 figures. Since the top counts four partitions
+and its own 17 mW, which release 1.2 does not change, the top's goal binds first: it holds a partition to
+(163.73 - 16.99) / 4 = 36.68 mW, 72.9% of release 1.1.
 
-.. list-table:: Power of a partition in sustained operation, estimate
+.. list-table:: Power of a partition and of the top, steady window and whole run (typical corner)
    :header-rows: 1
 
-   * - Part
-     - Instances
-     - Workload run (mW)
-     - Scaling
-     - Estimate (mW)
-   * - Flops and tree behind the lane gates, the window and slot-state flops included, and the logic fed only by
-       them and the rings' read data
-     - 3,096 flops, 516 tree cells, 48 slot gates, 16,886 logic cells
-     - 2.11
-     - Active only while the lane gates are open, in 8.9% of the run, so scaled by 11.2. The window and slot-state
-       flops see an edge once a frame instead of in 1.2% of the cycles, and their data inputs change in every cycle
-       of the lane's run, so the same factor is taken for them.
-     - 23.7
-   * - Rings
-     - 2
-     - 5.62
-     - Writes as in the run. A read in every cycle costs 19.57 pJ in the ring's typical view, 2.35 mW a ring.
-     - 10.3
-   * - Next-value flops and their tree
-     - 912 flops, 154 tree cells
-     - 0.12
-     - The gates open about as often as in the run, and the update bus at the data inputs changes 12 times as often.
-     - 0.8
-   * - Shared flops, shared tree and root, other logic
-     - 295 flops, 83 tree cells and gates, 5,739 logic cells
-     - 3.24
-     - As in the run, a low bound, since the input samples change about ten times as often in sustained operation.
-     - 3.2
-   * - Partition
+   * - Release, run
+     - Partition, steady window (mW)
+     - Top, steady window (mW)
+     - Partition, whole run (mW)
+     - Top, whole run (mW)
+   * - 1.1, commit ``f77b243``
+     - 50.31
+     - 218.31
+     - 18.54
+     - 84.13
+   * - 1.2 as frozen, commit ``6ad99ed`` (whole run also ``6fb50a1``)
+     - 38.10
+     - 169.39
+     - 11.00
+     - 53.95
+   * - 1.2 with the window change, commit @FINAL@
+     - @P12@
+     - @T12@
+     - not measured
+     - not measured
+   * - Goal, 75% of release 1.1
+     - 37.73
+     - 163.73
      -
-     - 11.10
      -
-     - about 38
 
-A partition in sustained operation thus draws about 38 mW, nearly three times its goal of 14.0 mW, and four of them
-put the top well above its goal of 66.0 mW. Most of it is the lane side, which the workload run sees for a tenth of the
-time, and the ring reads. The figure rests on the ring's typical view and on activity scaled from the workload run.
-No run measures a partition or the top in sustained operation.
+The top's steady figure counts each partition at the partition run's figure, as sign-off does. For commit ``6ad99ed``
+it is the top's own 16.99 mW, measured with the partition left out, and four partitions at 38.10 mW. Whole-run figures
+are those of the runs that signed off each release on that basis, and are given only for comparison.
+
+.. list-table:: A partition on the steady window by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - 1.2 as frozen
+     - 1.2 with the window change
+   * - Flops
+     - 22.43
+     - 15.18
+     - @SEQ@
+   * - Clock tree and gates
+     - 8.39
+     - 3.77
+     - @CLK@
+   * - Logic
+     - 9.07
+     - 8.74
+     - @COMB@
+   * - Rings
+     - 10.41
+     - 10.42
+     - @RING@
+   * - Total
+     - 50.31
+     - 38.10
+     - @P12@
+
+In the window the shared gate and both lane gates are open in every cycle, a slot-state gate in 8.3% of the cycles
+(once a frame), a window gate in 6.0% to 7.3% and a next-value gate in 0.7%. The rings are written and read in every
+cycle and draw the same in both releases, 5.21 mW each. Of the flops that stay clocked in every cycle, those of the
+Farrow interpolators and the fraction powers take 5.7 mW.
+
+A gated flop still draws power when its data pins change, since its master latch follows the data while the clock is
+held low. As frozen, every slot's window flops took the shared ``next_taps`` of the selected slot, which changes in
+every cycle, and the 1,152 window flops drew 3.23 mW while clocked in 6.6% of the cycles. Each slot's flops now take
+their own window shifted by the new sample (Slot clock gates), and only the newest tap of each slot still sees the
+shared sample bus. The slot-state flops take the step's new delay, which is that of a different slot in every cycle,
+so their 1.57 mW stays.
 
 Release 1.1
 -----------

@@ -29,6 +29,23 @@ One RTL change came before the freeze, on the way to the first pass:
 The outlines derived at 52% from the first synthesis of release 1.2 are frozen with the RTL as goals in
 ``signoff/rbf_lanes.toml`` (1116.96 by 1115.10 um) and ``signoff/rbf_top.toml`` (2340.96 by 2532.60 um).
 
+One RTL change came after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``2d2bfdb``
+     - Each slot's window flops take their own window shifted by the new sample, not the shared ``next_taps``
+     - power report of the steady window (runs record ``power_sustained``): the 1,152 window flops drew 3.23 mW of a
+       partition's 38.10 mW while clocked in 6.6% of the cycles, almost all of it internal power of data pins that
+       the shared bus toggled in every cycle. A slot's gate opens only in its own shifting step, where the two
+       values are equal, so no output changes. The bench passes at 2, 1 and 3 lanes a group on the RTL and both
+       netlists, and the final netlist is proved equal to the RTL. The partition was taken to its routed layout in
+       one flow run of about two minutes and judged there, not at placement.
+
 Release 1.0
 -----------
 
