@@ -79,6 +79,16 @@ if {![llength $partitions]} {
     puts "floorplan: spine [format %.2f $spine] um, south band $south_band um, north band [format %.2f $north_band] um"
 }
 
+# the outline frozen with the RTL stands, whatever the netlist's area
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    if {[llength $partitions]} {
+        set spine [expr {$core_width - 2 * $partition_width}]
+        set north_band [expr {$core_height - $south_band - $columns_height}]
+        puts "floorplan: frozen core, spine [format %.2f $spine] um, north band [format %.2f $north_band] um"
+    }
+}
+
 set core_left $margin_left
 set core_bottom $margin_bottom
 set core_right [expr {$core_left + $core_width}]

@@ -4,6 +4,8 @@ set sdc_file constraints/rbf_lanes.func.sdc
 # floorplan
 set utilization 0.52
 set core_margin {3.78 3.78 4.80 4.80}
+# core of the outline frozen with the RTL of release 1.2 (derived at 52% from its first synthesis)
+set frozen_core {1107.36 1107.54}
 set macro_halo 10.0
 set pin_layer Metal3
 set pin_step 1.68

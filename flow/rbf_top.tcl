@@ -4,6 +4,8 @@ set sdc_file constraints/rbf_top.func.sdc
 # floorplan
 set utilization 0.52
 set core_margin {3.78 3.78 4.80 4.80}
+# core of the outline frozen with the RTL of release 1.2 (derived at 52% from its first synthesis)
+set frozen_core {2331.36 2525.04}
 set macro_halo 10.0
 set partition_channel 22.68
 set south_band 37.8
@@ -28,7 +30,7 @@ set place_density 0.62
 set signal_layers Metal1-Metal5
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
-# scan: one chain for each clock, and the partition chains passed through to the top's scan ports
+# scan: one chain for each clock; each partition chain runs between two scan stages of the top
 set scan_chains {
     {scan_in[8] scan_out[8] clk_core}
     {scan_in[9] scan_out[9] clk_reg}

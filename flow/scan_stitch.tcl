@@ -164,28 +164,6 @@ proc remove_if_unread {net} {
     odb::dbNet_destroy $net
 }
 
-# the free flop nearest to an instance pin, among those fit to end a chain, so that no synchronizer stage
-# drives a partition's scan pin
-proc nearest_flop {iterm candidates taken} {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach inst $candidates {
-        if {[lsearch -exact $taken $inst] >= 0 || [unfit_chain_end $inst]} continue
-        lassign [$inst getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "scan_stitch: no free flop for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return $best
-}
-
 set flops [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? $inst : ""} }] ""]
 
 if {$design eq "rbf_lanes"} {
@@ -217,64 +195,43 @@ if {$design eq "rbf_lanes"} {
         stitch [string trimright $owner .] $scan_in $scan_out [dict get $members $owner]
     }
 } else {
-    # Each partition chain starts and ends on a top flop beside the partition's scan pins, so that the
-    # partition's scan ports are timed against top flops and not against the top's scan ports, whose own
-    # budgets would leave nothing for the wire to the partition.
-    set core_flops [lsearch -all -inline -not [lmap inst $flops { expr {[clock_port $inst] eq "clk_core" ? $inst : ""} }] ""]
-    set taken {}
-    set links {}
-    dict for {name chains} $partition_chains {
-        set inst [$block findInst $name]
-        foreach local {0 1} chain $chains {
-            set head [nearest_flop [$inst findITerm "scan_in\[$local\]"] $core_flops $taken]
-            lappend taken $head
-            set tail [nearest_flop [$inst findITerm "scan_out\[$local\]"] $core_flops $taken]
-            lappend taken $tail
-            lappend links [list $inst $local $chain $head $tail]
+    # The scan stages of the partition chains (rbf_top) take the chain at their data input in every mode, so
+    # their scan data input is tied to it and they stay out of the top's own chains.
+    set stages {}
+    foreach inst $flops {
+        set d_net [[$inst findITerm D] getNet]
+        if {$d_net eq "NULL"} continue
+        set chain_net 0
+        foreach bterm [$d_net getBTerms] {
+            if {[string match "scan_in*" [$bterm getName]]} {
+                set chain_net 1
+            }
+        }
+        foreach iterm [$d_net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $partition_master && [string match "scan_out*" [[$iterm getMTerm] getName]]} {
+                set chain_net 1
+            }
+        }
+        if {$chain_net} {
+            [$inst findITerm SCD] connect $d_net
+            lappend stages $inst
         }
     }
+    set expected [expr {2 * [llength [concat {*}[dict values $partition_chains]]]}]
+    if {[llength $stages] != $expected} {
+        error "scan_stitch: [llength $stages] scan stages of partition chains, $expected expected"
+    }
+    puts "scan_stitch: [llength $stages] scan stages of the partition chains"
 
     # the top's flops by clock
     foreach chain $scan_chains {
         lassign $chain scan_in scan_out clock
         set members [lsearch -all -inline -not [lmap inst $flops {
-            expr {[clock_port $inst] eq $clock && [lsearch -exact $taken $inst] < 0 ? $inst : ""}
+            expr {[clock_port $inst] eq $clock && [lsearch -exact $stages $inst] < 0 ? $inst : ""}
         }] ""]
         stitch $clock $scan_in $scan_out $members
     }
     if {[llength $flops] != [llength [lsearch -all -inline -not [lmap inst $flops { clock_port $inst }] ""]]} {
         error "scan_stitch: flops without a clock port"
-    }
-
-    # partition chains: scan input, head flop, partition, tail flop, scan output
-    foreach link $links {
-        lassign $link inst local chain head tail
-        set name [$inst getName]
-        [$head findITerm SCD] connect [port_net "scan_in\[$chain\]"]
-        set input [$inst findITerm "scan_in\[$local\]"]
-        set old [$input getNet]
-        if {$old ne "NULL"} {
-            $input disconnect
-            remove_if_unread $old
-        }
-        set q [$head findITerm Q]
-        if {[$q getNet] eq "NULL"} {
-            $q connect [odb::dbNet_create $block "scan_${name}_head_$local"]
-        }
-        $input connect [$q getNet]
-        # the partition's output leaves the port's net, which keeps the port's name
-        set output [$inst findITerm "scan_out\[$local\]"]
-        if {[$output getNet] ne "NULL"} {
-            $output disconnect
-        }
-        set net [odb::dbNet_create $block "scan_${name}_$local"]
-        $output connect $net
-        [$tail findITerm SCD] connect $net
-        set q [$tail findITerm Q]
-        if {[$q getNet] eq "NULL"} {
-            $q connect [odb::dbNet_create $block "scan_${name}_tail_$local"]
-        }
-        move_output "scan_out\[$chain\]" [$q getNet]
-        puts "scan_stitch: chain $chain, [$head getName] and [$tail getName] around $name scan $local"
     }
 }

@@ -83,6 +83,9 @@ module rbf_top
   logic [15:0]          upd_slope;
 
   logic unused_scan_in;
+  logic [7:0] scan_head;
+  logic [7:0] scan_tail;
+  logic [7:0] lanes_scan_out;
 
   // resets
   reset_sync u_core_reset (
@@ -246,8 +249,8 @@ module rbf_top
     .cfg_skew       (skew[0*GROUP_SKEW +: GROUP_SKEW]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[1:0]),
-    .scan_out       (scan_out[1:0])
+    .scan_in        (scan_head[1:0]),
+    .scan_out       (lanes_scan_out[1:0])
   );
 
   rbf_lanes u_lanes1 (
@@ -268,8 +271,8 @@ module rbf_top
     .cfg_skew       (skew[1*GROUP_SKEW +: GROUP_SKEW]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[3:2]),
-    .scan_out       (scan_out[3:2])
+    .scan_in        (scan_head[3:2]),
+    .scan_out       (lanes_scan_out[3:2])
   );
 
   rbf_lanes u_lanes2 (
@@ -290,8 +293,8 @@ module rbf_top
     .cfg_skew       (skew[2*GROUP_SKEW +: GROUP_SKEW]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[5:4]),
-    .scan_out       (scan_out[5:4])
+    .scan_in        (scan_head[5:4]),
+    .scan_out       (lanes_scan_out[5:4])
   );
 
   rbf_lanes u_lanes3 (
@@ -312,9 +315,19 @@ module rbf_top
     .cfg_skew       (skew[3*GROUP_SKEW +: GROUP_SKEW]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[7:6]),
-    .scan_out       (scan_out[7:6])
+    .scan_in        (scan_head[7:6]),
+    .scan_out       (lanes_scan_out[7:6])
   );
+
+  // scan stages of the partition chains
+  // Each partition chain starts and ends on a top flop, so that a partition's scan pins are timed against
+  // top flops. Straight from the top's scan ports, the ports' own budgets left nothing for the wire.
+  always_ff @(posedge clk_core) begin
+    scan_head <= scan_in[7:0];
+    scan_tail <= lanes_scan_out;
+  end
+
+  assign scan_out[7:0] = scan_tail;
 
   // The chains of the top are stitched after placement, so their outputs start tied low.
   assign scan_out[9:8] = 2'b00;
