@@ -370,7 +370,7 @@ The review had the requirements and the plan with its new Power and Release 1.2 
      - Fixed in release 1.2 part 2: the top's layout is timed with budget views of the partition, and
        ``make partition-budget`` (in ``make own-checks``) holds the top's part at every partition pin to the budgets
        in both modes at both corners. It failed on the layout of ``6ad99ed`` (``zone_tick`` 5.547 ns, ``scan_out``
-       10.1 to 11.8 ns in ``shift``) and passes after the fix, worst top part 3.67 ns (runs record
+       10.1 to 11.8 ns in ``shift``) and passes after the fix, worst top part 3.553 ns (runs record
        ``power_sustained``).
    * - G9
      - Figures that disagree: 31,284 cells against 35,417 instances in the power classes, 4 x 18.54 + 9.95 = 84.11
@@ -405,7 +405,7 @@ the window flops' own shift (Slot clock gates) and the power on the steady windo
      - Fixed in the view: an input's setup arc counts from the earliest reference latency and its hold arc from the
        latest, an output's late arc from the latest and its early arc from the earliest. The plan says so.
      - ``make partition-budget``, which counts from the reference register that the partition's constraints use,
-       passes in both modes at both corners with the worst input at 3.67 ns against 5.0 ns
+       passes in both modes at both corners with the worst input at 3.553 ns against 5.0 ns
    * - H2
      - ``scan_en`` and ``test_mode`` run from top ports straight to every partition, so in ``shift`` their top part
        would exceed the 10 ns budget, and ``rst_core_n`` has no top share in either mode.
@@ -424,8 +424,8 @@ the window flops' own shift (Slot clock gates) and the power on the steady windo
      - A partition at its 75% goal (37.73 mW) puts the top at 167.91 mW, over its goal of 163.73 mW, since the top's
        own 17 mW is unchanged.
      - medium
-     - The plan states that the top's goal binds and holds a partition to 36.68 mW. The locked goals stay as the
-       lock gives them.
+     - The plan states that the top's goal binds and, with the final top's own 17.24 mW, holds a partition to
+       36.62 mW. The locked goals stay as the lock gives them.
      - sign-off ``power`` at both levels, runs record ``power_sustained``
    * - H5
      - The plan still gave the whole-run goals of 14.0 and 66.0 mW beside the steady-window goals.

@@ -198,7 +198,10 @@ The partition is placed four times (``u_lanes0`` and ``u_lanes1`` as drawn in th
 ``u_lanes3`` mirrored about the vertical axis in the east column) with one set of budgets. Every partition port is
 registered at its edge, so a boundary path runs from a register on one side to a register on the other. The
 available 8.083 ns (the period less the setup uncertainty) is split 60% to the top and 40% to the partition, since
-everything that differs between the placements lies on the top's side (plan, Partition port budgets).
+everything that differs between the placements lies on the top's side (plan, Partition port budgets). The top's layout
+is timed with budget views of the partition, so that it meets these budgets at every pin, and ``make
+partition-budget`` measures the top's part of every path through every partition pin in both modes at the slow and
+fast corners. A partition built again against the same budgets therefore closes wherever the top stands.
 
 .. list-table:: Budgets in the partition's own constraints
    :header-rows: 1
@@ -269,7 +272,9 @@ What each reset clears and keeps is given in the plan (Resets) and the interface
 Scan
 ----
 
-Scan is full, with ten chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift and ``test_mode``
+Scan is full, with ten chains from ``scan_in[i]`` to ``scan_out[i]``. Each of chains 0 to 7 runs through a scan
+stage of the top (``scan_head[i]``), the partition's chain and a second stage (``scan_tail[i]``), so it is two flops
+longer than the partition's chain. ``scan_en`` selects shift and ``test_mode``
 opens every clock gate, the 300 of the four partitions included, and bypasses every reset synchronizer. Both must be
 low in functional mode. Shift runs at 25 MHz. ``test_mode`` may change only while ``rst_core_n`` and ``rst_reg_n`` are
 both asserted, and both resets must be asserted for their minimum lengths after a scan test and before the block is
@@ -283,7 +288,7 @@ used again (design plan, Resets).
      - Flops
    * - 0 and 1 (``u_lanes0``), 2 and 3 (``u_lanes1``), 4 and 5 (``u_lanes2``), 6 and 7 (``u_lanes3``)
      - ``clk_core``
-     - 2,151 and 2,152 in each partition
+     - 2,151 and 2,152 in each partition, and two scan stages of the top
    * - 8
      - ``clk_core``
      - 1,288 (top)
@@ -299,8 +304,14 @@ whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meet
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
 level. The clean-checkout run of commit ``6ad99ed`` gives 0.100% in the partition and 0.149% at the top, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
-will add. Sign-off's power check in the same run gives 53.95 mW for the top on the testbench's workload, the four
-partitions at 11.00 mW each included.
+will add.
+
+The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
+it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
+run of commit ``b38e6bb`` gives 36.32 mW for a partition and 162.51 mW for the top, the four partitions included
+(release 1.1: 50.31 and 218.31 mW). Averaged over the whole workload run, which is mostly register set-up with the
+lanes stopped, release 1.2 as frozen drew 11.00 and 53.95 mW; that figure describes the test, not the chip's budget.
+The static drop is judged at the steady-window power.
 
 Pin order
 ---------
@@ -323,16 +334,17 @@ and every one of the project's own checks and of the checks of ``make handoff`` 
 with its extra rules at both levels and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
-* Release 1.2 has had no ``signoff run --release``, so no release run of it stands behind these views.
+* Release 1.2 waits for its power goals to join the locked limits, so it is not released. The ``signoff run
+  --release`` of the clean-checkout run judged the layouts on the limits as they stand.
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``, and has
-  not been run on the layouts of release 1.2.
+  not been run on the layouts of commit ``b38e6bb``.
 * The static drop was computed with ideal supplies on the block's own top straps.
-* The timing models were compared with flat timing in ``func`` at the slow and fast corners only.
-* The power figures hold on the workload run, which is mostly set-up. No run measures sustained operation, for which
-  the design plan (Sustained operation) estimates about 38 mW a partition against its goal of 14.0 mW (design review,
-  G3).
-* No run changes ``test_mode``, since the testbench holds it low and the scan shift simulation high, so its rule rests
-  on the design alone (design review, G6).
+* The timing models were compared with flat timing at the slow and fast corners, not at the typical one. On the reset
+  ports the models are optimistic (table above), since they take the clock latency out of the bounded reset paths.
+* ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so neither is timed. Scan capture is not
+  timed as a mode of its own.
+* ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of
+  frames after it. The resets are released during the shift, since with ``test_mode`` high they reach every flop.
 * ``ID`` reads the same in releases 1.0, 1.1 and 1.2, so software must know the release it drives (interface,
   Registers).
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).

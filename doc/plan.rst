@@ -1222,8 +1222,8 @@ arrive in 24 of every 144 cycles. The workload run's steady window is such a str
 judged on it at both levels. Release 1.1 was measured the same way on its own layouts (commit ``f77b243``, the
 partition and the top after its ECO), with the same testbench, cases and window, by ``scripts/reference_power.sh``
 (runs record ``power_sustained``). The goals are 75% of the release 1.1 figures. Since the top counts four partitions
-and its own 17 mW, which release 1.2 does not change, the top's goal binds first: it holds a partition to
-(163.73 - 16.99) / 4 = 36.68 mW, 72.9% of release 1.1.
+and its own 17 mW, which the slot gates do not change, the top's goal binds first: with the top's own 17.24 mW of the
+final layout it holds a partition to (163.73 - 17.24) / 4 = 36.62 mW, 72.8% of release 1.1.
 
 .. list-table:: Power of a partition and of the top, steady window and whole run (typical corner)
    :header-rows: 1
@@ -1243,9 +1243,9 @@ and its own 17 mW, which release 1.2 does not change, the top's goal binds first
      - 169.39
      - 11.00
      - 53.95
-   * - 1.2 with the window change, commit @FINAL@
-     - @P12@
-     - @T12@
+   * - 1.2 with the window change, commit ``b38e6bb``
+     - 36.32
+     - 162.51
      - not measured
      - not measured
    * - Goal, 75% of release 1.1
@@ -1255,7 +1255,8 @@ and its own 17 mW, which release 1.2 does not change, the top's goal binds first
      -
 
 The top's steady figure counts each partition at the partition run's figure, as sign-off does. For commit ``6ad99ed``
-it is the top's own 16.99 mW, measured with the partition left out, and four partitions at 38.10 mW. Whole-run figures
+it is the top's own 16.99 mW, measured with the partition left out, and four partitions at 38.10 mW. The final figures
+come from the clean-checkout run of commit ``b38e6bb``, in which the top's own part is 17.24 mW. Whole-run figures
 are those of the runs that signed off each release on that basis, and are given only for comparison.
 
 .. list-table:: A partition on the steady window by class (mW)
@@ -1268,23 +1269,23 @@ are those of the runs that signed off each release on that basis, and are given 
    * - Flops
      - 22.43
      - 15.18
-     - @SEQ@
+     - 13.26
    * - Clock tree and gates
      - 8.39
      - 3.77
-     - @CLK@
+     - 4.01
    * - Logic
      - 9.07
      - 8.74
-     - @COMB@
+     - 8.63
    * - Rings
      - 10.41
      - 10.42
-     - @RING@
+     - 10.42
    * - Total
      - 50.31
      - 38.10
-     - @P12@
+     - 36.32
 
 In the window the shared gate and both lane gates are open in every cycle, a slot-state gate in 8.3% of the cycles
 (once a frame), a window gate in 6.0% to 7.3% and a next-value gate in 0.7%. The rings are written and read in every

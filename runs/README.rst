@@ -215,3 +215,48 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 166,123
+   * - ``power_sustained``
+     - ``rbf_lanes``
+     - release 1.1 (``f77b243``) rebuilt, sign-off ``power`` on the steady window: 50.31 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.1
+   * - ``power_sustained``
+     - ``rbf_top`` (ECO)
+     - release 1.1 (``f77b243``) rebuilt, sign-off ``power`` on the steady window: 218.31 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.1
+   * - ``power_sustained``
+     - ``rbf_lanes``
+     - GDS with the window change (``a555c73``), full sign-off: ``record`` open, then recorded; 36.32 mW
+     - +0.682
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 499,804
+   * - ``power_sustained``
+     - ``rbf_top``
+     - GDS with stage flops chosen in the layout (``52fd86c``): ``equiv`` and ``rtl`` fail; 162.42 mW
+     - +0.750
+     - 0
+     - +0.034
+     - 0 router violations
+     - 0
+     - 167,130
+   * - ``power_sustained``
+     - ``rbf_top``
+     - GDS with the RTL scan stages (``73bc687`` before the frozen outline): ``goals`` (width 2342.88 um), ``levels`` and ``record`` fail; 162.80 mW
+     - +0.653
+     - 0
+     - +0.036
+     - 0 router violations
+     - 0
+     - 170,380

@@ -29,7 +29,7 @@ One RTL change came before the freeze, on the way to the first pass:
 The outlines derived at 52% from the first synthesis of release 1.2 are frozen with the RTL as goals in
 ``signoff/rbf_lanes.toml`` (1116.96 by 1115.10 um) and ``signoff/rbf_top.toml`` (2340.96 by 2532.60 um).
 
-One RTL change came after the freeze:
+Two RTL changes came after the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,12 @@ One RTL change came after the freeze:
        values are equal, so no output changes. The bench passes at 2, 1 and 3 lanes a group on the RTL and both
        netlists, and the final netlist is proved equal to the RTL. The partition was taken to its routed layout in
        one flow run of about two minutes and judged there, not at placement.
+   * - ``73bc687``
+     - Scan stages in ``rbf_top`` between the top's scan ports and each partition chain
+     - ``make partition-budget`` failed on the partitions' scan pins in ``shift`` (10.1 to 11.8 ns against 10.0 ns),
+       since the top's scan ports met them directly; the same stages chosen in the layout failed sign-off's ``equiv``
+       and ``rtl`` (runs record ``power_sustained``). Functional outputs are unchanged, and the bench passes at 2, 1
+       and 3 lanes a group.
 
 Release 1.0
 -----------
