@@ -11,7 +11,7 @@ Each partition has clock gates for its slots in place of the hold multiplexers, 
 with outlines derived anew (design plan, Release 1.2), so the outline, the pin positions and every timing and clock
 figure differ from those of release 1.1. The views of release 1.1, the signed-off release, are built from commit
 ``f77b243`` (``git checkout f77b243``, then ``make signoff`` and ``make handoff``). The figures in these notes come from
-the clean-checkout run of commit ``6ad99ed``.
+the clean-checkout run of commit ``b38e6bb``.
 
 Views
 -----
@@ -49,44 +49,39 @@ Views
      - ``clock_slow.rpt``, ``clock_fast.rpt`` (flat, both levels)
      -
 
-.. list-table:: Top's timing model against flat timing (clean-checkout run of commit ``6ad99ed``, ``func``), model
-   error in ps (optimistic / pessimistic)
+.. list-table:: Top's timing models against flat timing (``make handoff`` in the clean-checkout run of commit
+   ``b38e6bb``), largest model error in ps (optimistic / pessimistic) over setup and hold
    :header-rows: 1
 
-   * - Port group
-     - Ports
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - Sample inputs (``in_data``, ``in_valid``, ``in_frame``)
-     - 105
-     - 5.1 / 0.0
-     - 0.0 / 5.7
-     - 3.7 / 0.0
-     - 0.0 / 4.0
-   * - Sample outputs (``out_data``, ``out_valid``)
-     - 136
-     - 0.0 / 6.6
-     - 5.2 / 0.0
-     - 0.0 / 4.4
-     - 3.3 / 0.0
-   * - Register inputs (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``)
-     - 50
-     - 2.2 / 0.0
-     - 0.0 / 2.4
-     - 1.2 / 0.0
-     - 0.0 / 1.3
-   * - Register outputs (``reg_ack``, ``reg_rdata``)
-     - 33
-     - 0.0 / 3.1
-     - 2.2 / 0.0
-     - 0.0 / 1.7
-     - 1.1 / 0.0
+   * - Mode, corner
+     - Sample and register ports (324)
+     - Scan ports (20)
+     - Reset ports (``rst_core_n``, ``rst_reg_n``)
+   * - ``func``, slow
+     - 5.5 / 10.1
+     - 10.8 / 15.0
+     - 2,222 / 0
+   * - ``func``, fast
+     - 4.2 / 6.0
+     - 16.4 / 17.6
+     - 903 / 0
+   * - ``shift``, slow
+     - 5.5 / 10.1
+     - 10.8 / 15.0
+     - 4,517 / 0
+   * - ``shift``, fast
+     - 4.2 / 6.0
+     - 16.4 / 17.6
+     - 1,641 / 0
 
-Within a group the error keeps its sign and nearly its size from port to port, so it comes from the model's clock
-arrival rather than from the paths (5 to 7 ps late on ``clk_core`` and 2 to 3 ps on ``clk_reg`` at the slow corner). The
-shift models, the typical corner and the scan and reset ports are not compared.
+Every port but the clocks is compared, 2,764 figures in all, and no port or check is timed by one side only.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes and timed by neither side. On the sample,
+register and scan ports the error keeps its sign and nearly its size from port to port, so it comes from the model's
+clock arrival rather than from the paths. The reset ports are bounded in the constraints by ``set_max_delay
+-ignore_clock_latency``, and the model writes that bound as a setup arc with the capture clock's latency taken out,
+so it reports the reset ports by up to the clock insertion delay too well. A chip team that times the resets against
+the model must add the latency of the table above (Clock) or keep the bounds of the top's own SDC.
+``build/handoff/logs/model_check_ports.tsv`` gives every figure side by side.
 
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
 models hold no derate, so they are timed with the constraints' 5% early and late derates on cells and wires. They
@@ -98,16 +93,15 @@ counts from the mean clock arrival at the level's own registers. The standalone 
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``6ad99ed``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``b38e6bb``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
-     - worst setup and hold slack within 0.1 ps of sign-off's in all 16 cases (limit 5 ps)
-   * - Top's timing model against flat timing of all 324 sample and register ports, ``func``
-     - at most 5.2 ps optimistic and 6.6 ps pessimistic at the slow corner, 3.7 ps and 4.4 ps at the fast corner
-       (table above)
+     - worst setup and hold slack within 0.2 ps of sign-off's in all 16 cases (limit 5 ps)
+   * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``
+     - sample, register and scan ports within 17.6 ps, reset ports optimistic by up to 4.5 ns (table above)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -123,69 +117,68 @@ clock pins. ``clk_reg`` enters on the north edge and serves only the register po
 The sample budgets (3.3 ns in, 3.7 ns out) count from the mean clock arrival at the top's own registers, midway
 between early and late, so the chip must balance its link block's and beam-sum block's registers to that arrival,
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
-spread of arrivals (0.174 ns at the slow corner) inside the block.
+spread of arrivals (0.160 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``6ad99ed``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``b38e6bb``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
-     - Top's own registers (1,290)
+     - Top's own registers (1,306)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 2.175 ns
-     - 2.191 ns
+     - 2.326 ns
+     - 2.362 ns
    * - Fast (1.32 V, -40 C)
-     - 0.923 ns
-     - 0.928 ns
+     - 0.970 ns
+     - 0.968 ns
 
 Each partition contains 75 clock gates (cell ``sg13g2_slgcp_1``): one for each of its two lanes, one always enabled
 for its shared flops, and below those 72 slot gates, which clock the window, the slot state and the next values of
 each of its 24 slots (design plan, Power). ``test_mode`` forces every one of them open. They concern the chip only in
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
-latency in the partition's timing views. In the partition's own sign-off in the same run, the mean clock arrival at
-its registers is 1.448 ns after its clock pin at the slow corner and 0.595 ns at the fast corner.
+latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``6ad99ed``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``b38e6bb``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Partition clock pins, early to late
-     - 0.846 to 0.973 ns
-     - 0.377 to 0.435 ns
+     - 0.825 to 0.947 ns
+     - 0.370 to 0.424 ns
    * - Lane and shared gates' clock pins (12)
-     - 1.119 to 1.175 ns
-     - 0.492 to 0.522 ns
+     - 1.190 to 1.334 ns
+     - 0.532 to 0.599 ns
    * - Slot gates' clock pins (288)
-     - 1.686 to 1.798 ns
-     - 0.732 to 0.794 ns
+     - 1.801 to 1.920 ns
+     - 0.790 to 0.857 ns
    * - Ring clock pins (16)
-     - 2.224 to 2.299 ns
-     - 0.952 to 0.985 ns
+     - 2.338 to 2.403 ns
+     - 0.990 to 1.049 ns
    * - Table clock pins (2)
-     - 2.308 and 2.312 ns
-     - 0.975 and 0.985 ns
+     - 2.449 and 2.425 ns
+     - 1.017 and 1.020 ns
    * - Flops, first to last
-     - 2.196 to 2.424 ns
-     - 0.937 to 1.051 ns
+     - 2.338 to 2.532 ns
+     - 0.987 to 1.091 ns
    * - Skew over both levels (limit 0.7 ns)
-     - 0.228 ns
-     - 0.114 ns
+     - 0.193 ns
+     - 0.103 ns
    * - Inside a partition, worst
-     - 0.164 ns
-     - 0.079 ns
+     - 0.141 ns
+     - 0.085 ns
    * - Between the levels
-     - 0.174 ns
-     - 0.072 ns
+     - 0.160 ns
+     - 0.077 ns
    * - Insertion delay (limit 5.1 ns)
-     - 2.424 ns
-     - 1.051 ns
+     - 2.532 ns
+     - 1.091 ns
    * - Gating checks, worst setup and hold slack
-     - 2.528 ns and 1.416 ns
-     - 5.977 ns and 0.511 ns
+     - 2.168 ns and 1.314 ns
+     - 5.775 ns and 0.495 ns
    * - Hold buffers (limit 10% of cell area)
-     - 1,178 cells, 0.64%
+     - 1,827 cells, 0.90%
      - the same cells
 
 ``clock_slow.rpt`` and ``clock_fast.rpt`` give the arrival at each partition clock pin and each macro clock pin one
@@ -222,7 +215,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``6ad99ed``, flat, ``func``)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``b38e6bb``, flat, ``func``)
    :header-rows: 1
 
    * - Placement
@@ -231,25 +224,29 @@ fast corners. A partition built again against the same budgets therefore closes 
      - Outputs, setup (slow)
      - Outputs, hold (fast)
    * - ``u_lanes0``
-     - 1.166 ns
-     - 0.260 ns
-     - 1.291 ns
-     - 0.325 ns
+     - 3.513 ns
+     - 0.316 ns
+     - 5.528 ns
+     - 0.433 ns
    * - ``u_lanes1``
-     - 2.002 ns
-     - 0.293 ns
-     - 2.641 ns
-     - 0.332 ns
+     - 3.453 ns
+     - 0.251 ns
+     - 5.145 ns
+     - 0.465 ns
    * - ``u_lanes2``
-     - 1.628 ns
-     - 0.277 ns
-     - 2.657 ns
-     - 0.356 ns
+     - 3.481 ns
+     - 0.258 ns
+     - 5.136 ns
+     - 0.438 ns
    * - ``u_lanes3``
-     - 1.169 ns
-     - 0.292 ns
-     - 1.206 ns
-     - 0.346 ns
+     - 3.515 ns
+     - 0.268 ns
+     - 5.570 ns
+     - 0.356 ns
+
+The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
+most 3.553 ns in ``func`` (``cfg_lane_en[0]`` into ``u_lanes0``, budget 5.0 ns), and no input reaches a partition pin
+before the partition's reference clock edge (worst hold margin 0.115 ns at the fast corner).
 
 Resets
 ------
@@ -302,7 +299,8 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``6ad99ed`` gives 0.100% in the partition and 0.149% at the top, each with its
+level. The clean-checkout run of commit ``b38e6bb`` gives 0.085% in the partition and 0.216% at the top at the
+steady-window power, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
@@ -320,7 +318,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``6ad99ed``.
+the clean-checkout run of commit ``b38e6bb``.
 
 .. include:: pins_south.rst
 
@@ -329,7 +327,7 @@ the clean-checkout run of commit ``6ad99ed``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``6ad99ed`` the partition and the top give SIGNOFF PASS (29 and 30 checks passed),
+In the clean-checkout run of commit ``b38e6bb`` the partition and the top give SIGNOFF PASS (29 and 30 checks passed),
 and every one of the project's own checks and of the checks of ``make handoff`` passes. Sign-off ran the kit's DRC deck
 with its extra rules at both levels and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:

@@ -4,19 +4,19 @@ Emmet-RBF releases
 Release 1.2, in progress
 ------------------------
 
-Release 1.2 lowers the workload power by a clock gate for each slot's window, state and next values (design plan,
-Power). Its function is that of release 1.1, whose change is now part of the RTL, and both levels are rebuilt from
-synthesis with outlines derived again at 52%. The RTL is frozen at commit ``5c94b55`` (runs record ``rtl_freeze``),
-and the ECO configuration, patches and netlist commands of release 1.1 have left the branch.
+Release 1.2 lowers the power by a clock gate for each slot's window, state and next values, and by window flops that
+shift their own window (design plan, Power). Its function is that of release 1.1, whose change is now part of the
+RTL, and both levels are rebuilt from synthesis with the outlines derived at 52%, which the floorplan now takes as
+frozen. The top's layout is held to the partition's port budgets, with scan stages at both ends of each partition
+chain (design plan, Partition port budgets). The RTL was frozen at commit ``5c94b55``, and two changes followed with
+their reasons (runs record ``rtl_freeze``).
 
-A ``make signoff`` in a clean checkout of commit ``6fb50a1`` (runs record ``power_release_1_2``) passed every check at
-both levels except ``record``, whose file still held the figures of release 1.1, and the top's ``levels``, which
-follows the partition's verdict. The figures were then recorded. One ``make signoff`` in a clean checkout of commit
-``6ad99ed`` with an empty home then gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top`` (30 checks), with
-the same figures, the kit's extra DRC rules included. The project's own checks passed, and ``make handoff`` after it
-wrote and checked the views. ``signoff run --release`` on that clone's layouts also gave SIGNOFF PASS at both levels;
-it leaves the extra DRC rules out of a level of over 10,000 cells. The sign-off command was at version 1.6d. The
-stricter antenna deck (``make antenna-strict``) found no violation in either level's GDS of that run.
+Power is judged on the steady window of the workload run, and the goals are 75% of release 1.1's figures on that
+window. They are met, but are not yet part of the locked limits, so release 1.2 is not released. One ``make
+signoff`` in a clean checkout of commit ``b38e6bb`` with an empty home gave SIGNOFF PASS for ``rbf_lanes`` (29 checks)
+and ``rbf_top`` (30 checks), the kit's extra DRC rules included, and the project's own checks passed. ``make handoff``
+after it wrote and checked the views, and ``signoff run --release`` on the same layouts gave @RELEASE@ (runs record
+``power_sustained``). The sign-off command was at version 1.6d. The stricter antenna deck was not run on these layouts.
 
 .. list-table:: Main figures of release 1.2 against release 1.1
    :header-rows: 1
@@ -24,8 +24,11 @@ stricter antenna deck (``make antenna-strict``) found no violation in either lev
    * - Figure
      - Release 1.2
      - Release 1.1
-   * - Workload power, partition and top (goals 14.0 and 66.0 mW)
-     - 11.00 mW, 53.95 mW
+   * - Power on the steady window, partition and top (goals 37.73 and 163.73 mW)
+     - 36.32 mW, 162.51 mW
+     - 50.31 mW, 218.31 mW
+   * - Power on the whole workload run, partition and top
+     - 11.00 mW, 53.95 mW (as frozen, commit ``6ad99ed``)
      - 18.54 mW, 84.13 mW
    * - Die, partition
      - 1116.96 by 1115.10 um
@@ -34,20 +37,23 @@ stricter antenna deck (``make antenna-strict``) found no violation in either lev
      - 2340.96 by 2532.60 um
      - 2430.24 by 2638.44 um
    * - Setup slack, slow corner, partition and top
-     - +0.742 ns, +0.441 ns
+     - +0.682 ns, +0.600 ns
      - +1.046 ns, +0.717 ns
    * - Hold slack, fast corner, partition and top
-     - +0.067 ns, +0.041 ns
+     - +0.085 ns, +0.039 ns
      - +0.040 ns, +0.049 ns
    * - Flat timing, ``func``, setup slow and hold fast
-     - +0.440 ns, +0.041 ns
+     - +0.588 ns, +0.041 ns
      - +0.715 ns, +0.049 ns
+   * - Top's part at a partition pin, worst (budget 5.0 ns)
+     - 3.553 ns
+     - not measured
    * - Skew over both levels, insertion delay (slow)
-     - 0.228 ns, 2.42 ns
+     - 0.193 ns, 2.53 ns
      - 0.291 ns, 2.15 ns
    * - Static drop, partition and top
-     - 0.100%, 0.149%
-     - 0.080%, 0.131%
+     - 0.085%, 0.216% (steady-window power)
+     - 0.080%, 0.131% (whole-run power)
 
 Release 1.1
 -----------

@@ -258,7 +258,9 @@ Not covered
 -----------
 
 The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` low, so scan, the synchronizer bypass of R4 and the test
-enables of the clock gates are left to the scan shift simulation. R7 and S4 are covered by the flat clock report and the
+enables of the clock gates are left to the scan shift simulation and to ``make scan-entry``, which raises and
+lowers ``test_mode`` under both resets on the final netlists and then checks ``ID``, ``STATUS`` and one line of frames
+against the model. R7 and S4 are covered by the flat clock report and the
 placed timing. The bench cannot see inside the design, so an assertion in ``ring_ram`` checks in every run that the two
 ports of a ring never address one word in a cycle (R10). Because most accesses are placed only to within 8 cycles, a
 ``COMMIT`` in the cycle of a take is hit only by the exact-cycle accesses of ``repeat`` (below). An access in the cycle
@@ -400,4 +402,6 @@ gives the figures of release 1.1 for comparison.
 The branches that held the slot registers leave the RTL with the slot gates, so the partition counts 112 branches
 instead of 116. It misses the same two as in release 1.1. Its control score fell by the new survivor above, and rose
 back to 85.0% once the partition ran ``linecount`` (sign-off ``mutants`` in the clean-checkout run of commit ``6fb50a1``).
-The top's draws left three survivors, all of them argued above.
+The top's draws left three survivors, all of them argued above. In the clean-checkout run of commit ``b38e6bb``, whose
+top RTL adds the scan stages, they left four (96.7% and 85.0%), all of them argued above, and the partition the same
+six as before.

@@ -260,3 +260,21 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 170,380
+   * - ``power_sustained``
+     - ``rbf_lanes``
+     - GDS from a clean checkout of ``b38e6bb``, SIGNOFF PASS; 36.32 mW on the steady window
+     - +0.682
+     - 0
+     - +0.085
+     - 0 router violations
+     - 0
+     - 499,804
+   * - ``power_sustained``
+     - ``rbf_top``
+     - GDS from a clean checkout of ``b38e6bb``, SIGNOFF PASS and own checks; 162.51 mW on the steady window
+     - +0.600
+     - 0
+     - +0.039
+     - 0 router violations
+     - 0
+     - 170,200

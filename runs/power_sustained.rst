@@ -154,6 +154,25 @@ placement and repair, not of the floorplan. The final layout is back at the tabl
      - +0.197 / +0.041 ns
      - +0.137 / +0.041 ns
 
+Closing run
+-----------
+
+One ``make signoff`` in a clean checkout of ``b38e6bb`` with an empty home (2,004 s on 8 threads), then ``make
+handoff`` and ``signoff run --release`` on the same layouts:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+           note: activity is counted from 192726 to 208510 ns of the run's 208844
+   SIGNOFF PASS rbf_lanes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  power        4 of 4 items passed
+   SIGNOFF PASS rbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   partition_budget: func slow 1048 checks on 4 instances, 0 over budget, 0 without a figure
+   scan_entry: rbf_top PASS
+   own-checks: PASS
+
+``lock`` has nothing to compare in a clone outside the project folder; it passes in the project folder.
+
 What failed or was not checked
 ------------------------------
 
