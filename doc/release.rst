@@ -15,7 +15,7 @@ Power is judged on the steady window of the workload run, and the goals are 75% 
 window. They are met, but are not yet part of the locked limits, so release 1.2 is not released. One ``make
 signoff`` in a clean checkout of commit ``b38e6bb`` with an empty home gave SIGNOFF PASS for ``rbf_lanes`` (29 checks)
 and ``rbf_top`` (30 checks), the kit's extra DRC rules included, and the project's own checks passed. ``make handoff``
-after it wrote and checked the views, and ``signoff run --release`` on the same layouts gave @RELEASE@ (runs record
+after it wrote and checked the views, and ``signoff run --release`` on the same layouts gave SIGNOFF PASS at both levels (runs record
 ``power_sustained``). The sign-off command was at version 1.6d. The stricter antenna deck was not run on these layouts.
 
 .. list-table:: Main figures of release 1.2 against release 1.1

@@ -170,6 +170,8 @@ handoff`` and ``signoff run --release`` on the same layouts:
    partition_budget: func slow 1048 checks on 4 instances, 0 over budget, 0 without a figure
    scan_entry: rbf_top PASS
    own-checks: PASS
+   handoff: sdc_check: PASS, model_check: PASS, 2764 figures compared in 4 tables, none on one side only
+   --release: SIGNOFF PASS rbf_lanes: 29 passed; SIGNOFF PASS rbf_top: 30 passed
 
 ``lock`` has nothing to compare in a clone outside the project folder; it passes in the project folder.
 

@@ -18,7 +18,7 @@ with outlines derived at 52%. The top's layout is held to the partition's port b
 scan stages of the top at both ends of each partition chain (`doc/plan.rst`, Partition port budgets). One `make
 signoff` in a clean checkout of commit `b38e6bb`, with an empty home, gave **SIGNOFF PASS** for `rbf_lanes` and
 `rbf_top`, and every one of the project's own checks passed; `make handoff` after it wrote and checked the views, and
-`signoff run --release` on the same layouts gave @RELEASE@ (runs record `power_sustained`). **Release 1.2 is not
+`signoff run --release` on the same layouts gave SIGNOFF PASS at both levels (runs record `power_sustained`). **Release 1.2 is not
 released**: it waits for its power goals, 75% of release 1.1's figures on the steady window, to join the locked limits.
 
 ## Targets and results
