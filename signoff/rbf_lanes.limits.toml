@@ -29,3 +29,7 @@ to_ns = "steady_end_ns"
 figure = "die_area_um2"
 min = 1233000
 max = 1258000
+
+[[goal]]
+figure = "power_mw"
+max = 37.73

@@ -74,3 +74,7 @@ to_ns = "steady_end_ns"
 figure = "die_area_um2"
 min = 5869000
 max = 5988000
+
+[[goal]]
+figure = "power_mw"
+max = 163.73
