@@ -72,7 +72,7 @@ $(BUILD)/%/3_global.sha: $(BUILD)/%/2_pdn.odb flow/%.tcl flow/place_global.tcl f
 $(BUILD)/%/3_global.odb: $(BUILD)/%/3_global.sha
 	$(call layout_stage,flow/place_global.tcl)
 
-$(BUILD)/%/4_detail.sha: $(BUILD)/%/3_global.odb flow/%.tcl flow/place_detail.tcl \
+$(BUILD)/%/4_detail.sha: $(BUILD)/%/3_global.odb flow/%.tcl flow/place_detail.tcl flow/scan_enable.tcl \
         constraints/%.func.sdc $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 $(BUILD)/%/4_detail.odb: $(BUILD)/%/4_detail.sha
@@ -130,8 +130,11 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.
 
 # the partition's abstract, and its timing views of the routed layout at each corner, each in a
 # session of its own and from the SDC without its driving cells
+# The views serve both modes of the top. scan_en is left free in them, so that they carry its arcs for the
+# shift mode; the top's functional mode holds it low at its own port.
 $(BUILD)/%/views.sdc: constraints/%.func.sdc
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@test $$(grep -c 'get_ports scan_en' $@) -eq 0 || { echo "views.sdc: scan_en still held"; exit 1; }
 $(BUILD)/%/abstract.lef: $(BUILD)/%/final.odb $(BUILD)/%/views.sdc flow/abstract.tcl
 	VIEW_SDC=$(@D)/views.sdc RCX_RULES=$(RCX_RULES) CORNER=fast $(call layout_stage,flow/abstract.tcl,abstract_fast)
 	VIEW_SDC=$(@D)/views.sdc RCX_RULES=$(RCX_RULES) CORNER=typ $(call layout_stage,flow/abstract.tcl,abstract_typ)
