@@ -2,8 +2,9 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-# scan shift: chains selected and every synchronizer bypassed
-set_case_analysis 1 [get_ports scan_en]
+# scan test: every synchronizer bypassed
+# test_mode is a static test pin, raised before the first shift and held through every shift and
+# capture cycle, so it is held by case analysis instead of timed.
 set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -27,6 +28,12 @@ set_input_delay {*}$core_reference -min 0.0 $partition_inputs
 set partition_outputs [get_ports {lane_out_data[*] lane_out_valid[*] scan_out[*]}]
 set_output_delay {*}$core_reference -max 10.0 $partition_outputs
 set_output_delay {*}$core_reference -min 0.0 $partition_outputs
+
+# scan enable
+# scan_en reaches this pin from the top's port through the top's buffers alone, so its budget is the
+# chip's 10 ns at that port plus 4 ns for the top's tree.
+set_input_delay {*}$core_reference -max 14.0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
 
 # core reset
 set_input_delay {*}$core_reference 0.0 [get_ports rst_core_n]

@@ -6,8 +6,9 @@ create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_reg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
 
-# scan shift: chains selected and every synchronizer bypassed
-set_case_analysis 1 [get_ports scan_en]
+# scan test: every synchronizer bypassed
+# test_mode is a static test pin, raised before the first shift and held through every shift and
+# capture cycle, so it is held by case analysis instead of timed.
 set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -71,6 +72,17 @@ set_input_delay {*}$reg_reference 0.0 [get_ports rst_reg_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # rst_reg_n does not change during shift, so removal against the asynchronous port is not checked.
 set_false_path -hold -from [get_ports rst_reg_n]
+
+# scan enable, to the scan flops of both clocks and to the partitions
+set_input_delay {*}$core_reference -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
+set_input_delay {*}$reg_reference -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_reference -min 0.0 -add_delay [get_ports scan_en]
+# The tester sets scan_en against each shift clock, so each of its two input delays holds only the
+# flops of its own clock. Without these, the clock crossing bounds below would also take the delay
+# against one clock into the flops of the other.
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
 
 # crossing from clk_reg to clk_core
 # The request enters the core through sync_bit, and the address, data and write flag that the core

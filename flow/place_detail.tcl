@@ -93,6 +93,8 @@ if {[info exists reset_ports]} {
     puts "place_detail: $moved cells moved beside their reset ports"
 }
 
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

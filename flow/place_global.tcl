@@ -12,6 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -density $place_density -routability_driven
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+# the scan enable is buffered once the cells have their places, in detailed placement
+set_dont_touch [get_nets scan_en]
 
 global_placement -incremental -density $place_density -routability_driven -timing_driven
 

@@ -34,6 +34,10 @@ set scan_chains {
     {scan_in[1] scan_out[1] u_lane1.}
 }
 set scan_band 15.12
+# scan enable tree: the cells' fanout limit, and leaf groups short enough for a small buffer
+set scan_enable_fanout 8
+set scan_enable_span 120.0
+set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_8}
 
 # clock tree and repair
 set mode_sdc {func constraints/rbf_lanes.func.sdc shift constraints/rbf_lanes.shift.sdc}

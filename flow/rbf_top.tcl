@@ -42,6 +42,10 @@ set partition_chains {
     u_lanes3 {6 7}
 }
 set scan_band 15.12
+# scan enable tree: the cells' fanout limit, and leaf groups short enough for a small buffer
+set scan_enable_fanout 8
+set scan_enable_span 120.0
+set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_8}
 
 # reset synchronizers beside their ports
 set reset_ports {rst_core_n rst_reg_n}

@@ -173,6 +173,28 @@ foreach name [lsort $partitions] {
         $mode $corner $name $label $early($name) $late($name) [llength $registers($name)] $mean]
 }
 
+# Arrival at a pin that several clocks reach (scan_en) on the paths that one clock launches, read at the
+# first cell pin inside the partition, rising and falling. The top's port delays against the other clocks
+# do not count here.
+proc launched_arrival {pin clock side} {
+    set inside "[get_full_name [get_property $pin instance]]/"
+    set worst ""
+    foreach through {-rise_through -fall_through} {
+        foreach path [find_timing_paths -from [get_clocks $clock] $through $pin -path_delay $side] {
+            foreach point [get_property $path points] {
+                if {[string first $inside [get_full_name [get_property $point pin]]] == 0} {
+                    set arrival [get_property $point arrival]
+                    if {$worst eq "" || ($side eq "max" ? $arrival > $worst : $arrival < $worst)} {
+                        set worst $arrival
+                    }
+                    break
+                }
+            }
+        }
+    }
+    return [expr {$worst eq "" ? "INF" : $worst}]
+}
+
 # top part of every partition pin
 set rows {}
 set notes {}
@@ -212,13 +234,21 @@ foreach name [lsort $partitions] {
         }
         set budget [lindex $budget 1]
         set domains [lmap domain [get_property $pin clock_domains] { get_name $domain }]
-        if {$domains ne [list [dict get $budget clock]]} {
+        set shared [expr {$direction eq "input" && [dict get $budget clock] in $domains}]
+        if {$domains ne [list [dict get $budget clock]] && !$shared} {
             lappend rows [list $name $port $direction - - - - "launched by [join $domains /]"]
             continue
         }
         if {$direction eq "input"} {
-            set latest [get_property $pin arrival_max]
-            set earliest [get_property $pin arrival_min]
+            if {[llength $domains] > 1} {
+                set latest [launched_arrival $pin [dict get $budget clock] max]
+                set earliest [launched_arrival $pin [dict get $budget clock] min]
+                set others [lsearch -all -inline -not $domains [dict get $budget clock]]
+                dict set notes "$port of each partition also reached from [join $others /], judged on its [dict get $budget clock] arrival" 1
+            } else {
+                set latest [get_property $pin arrival_max]
+                set earliest [get_property $pin arrival_min]
+            }
             set checks [list setup $latest [expr {$latest - $late($name)}] hold $earliest [expr {$earliest - $early($name)}]]
         } else {
             # an output is judged as the output delay that the top imposes, -max and -min alike
