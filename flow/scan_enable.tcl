@@ -58,7 +58,7 @@ proc add_buffer {master group name} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     foreach point $group {
         set iterm [lindex $point 2]
         $iterm disconnect
