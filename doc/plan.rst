@@ -847,9 +847,13 @@ worst: 0.715 ns of slack from the geometry table and 0.924 ns from the zone tabl
      - output delay, ``-min``
      - 0.0 ns
    * - ``shift``
-     - every input and output
+     - every input and output but ``scan_en``
      - input and output delay, ``-max`` and ``-min``
      - 10.0 ns and 0.0 ns
+   * - ``shift``
+     - ``scan_en``
+     - input delay, ``-max`` and ``-min``
+     - 14.0 ns and 0.0 ns
    * - both
      - ``rst_core_n``
      - input delay 0.0 ns, then ``set_max_delay -ignore_clock_latency`` and no removal check
@@ -887,6 +891,10 @@ In ``shift`` every port of both levels has 10 ns of the 40 ns period each way. A
 port cannot share one path under these budgets, since the top's port budget alone takes the top's 10 ns. Each
 partition chain therefore starts and ends on a top flop beside the partition's scan pins (Scan and clock gates).
 
+``scan_en`` has no register in the top. It runs from the top's port through the top's enable tree to the four
+partition pins, and the top's port already takes the chip's 10 ns. The partition's ``scan_en`` budget is therefore
+14.0 ns, which leaves the top 4 ns for its tree and the partition 25.75 ns after the setup uncertainty for its own.
+
 ``rst_core_n`` is asynchronous to the registers it clears. In ``func`` it reaches only the first two stages of the
 partition's ``reset_sync``, so its wire is bounded to half a core period. In ``shift`` the synchronizer is bypassed
 and the port drives every clear pin of the partition, so its tree is bounded to half a shift period. Removal against
@@ -912,7 +920,11 @@ Clocks, resets and modes
      - register port side only
 
 The clocks are asynchronous. The register port is a four-phase request and acknowledge, synchronous to ``clk_reg``.
-Its crossing is described in the interface document. The modes are ``func`` and ``shift``.
+Its crossing is described in the interface document. The modes are ``func`` and ``shift``. ``func`` holds
+``scan_en`` and ``test_mode`` low. ``shift`` holds ``test_mode`` high, as a static test pin that changes only under
+both resets, and times ``scan_en`` from its port against both clocks, so it covers the shift, the enable tree to every
+scan flop and partition pin, and the capture cycle that follows a shift, all at the 40 ns test period. The tester sets
+``scan_en`` against each clock, and each of the two input delays holds only the flops of its own clock.
 
 Resets
 ~~~~~~
@@ -964,9 +976,12 @@ Scan and clock gates
 Scan is full. Each partition has two chains of about equal length, one for each lane's flops with the partition's shared
 flops split between them. The top adds a chain for its core flops and one for its register side, 10 in all. Each of the
 eight partition chains runs from its top scan input through one top core flop into the partition and out through a
-second top core flop to its top scan output. The two flops are the free core flops nearest to the partition's scan
-pins, and the top's own core chain takes the rest. ``scan_en``
-and ``test_mode`` are top inputs. Each lane's clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) is enabled by the lane's
+second top core flop to its top scan output. The two flops are the scan stages ``scan_head[i]`` and ``scan_tail[i]``
+of the top's RTL, which take the chain at their data input in every mode, and the top's own core chain takes the rest
+of the top's core flops. ``scan_en`` and ``test_mode`` are top inputs. The flow buffers ``scan_en`` at each level as a tree of its own, built in detailed
+placement on the placed loads: groups of at most eight loads (the cells' fanout limit), the leaf groups no wider than
+120 um and driven by ``sg13g2_buf_2``, the levels above by ``sg13g2_buf_8``, and the last buffer beside the port. Later
+repairs leave the tree alone. Each lane's clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) is enabled by the lane's
 run control. The shared flops of a partition are clocked through an always-enabled gate of the same cell, so gated and
 free branches of the tree match. ``test_mode`` drives the test enable of every clock gate of a partition, the 72 slot
 gates (Power) included, so every gate is open in scan shift and capture and every flop sees each scan clock edge.
