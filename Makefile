@@ -286,12 +286,12 @@ $(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
 	@mv $@.new $@
 
 # the top's timing models against flat timing of every port but the clocks, in both modes; a failure to
-# run fails it, and so does a port or check that only one side times, or a port that neither side times
-# without case analysis
+# run fails it, and so does a port or check that only one side times, a port that neither side times
+# without case analysis, or a port at which the model is more than 20 ps optimistic
 model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,--table $(mode) $(corner) \
     $(HANDOFF_LOGS)/rbf_top/port_flat_$(mode)_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/port_model_$(mode)_$(corner).tsv))
 $(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
-	python3 scripts/model_compare.py $(model_tables) --ports $(HANDOFF_LOGS)/model_check_ports.tsv > $@.new \
+	python3 scripts/model_compare.py $(model_tables) --tolerance-ps 20 --ports $(HANDOFF_LOGS)/model_check_ports.tsv > $@.new \
 	    || { cat $@.new; exit 1; }
 	@mv $@.new $@
 

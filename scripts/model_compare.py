@@ -138,7 +138,11 @@ def main():
     parser.add_argument("--table", nargs=4, action="append", required=True,
                         metavar=("MODE", "CORNER", "FLAT", "MODEL"))
     parser.add_argument("--ports", required=True, metavar="TSV", help="every figure of both sides, port by port")
+    parser.add_argument("--tolerance-ps", type=float, required=True,
+                        help="largest optimistic error of the model at any one port")
     arguments = parser.parse_args()
+    if not math.isfinite(arguments.tolerance_ps) or arguments.tolerance_ps < 0:
+        fail(f"tolerance of {arguments.tolerance_ps} ps not understood")
 
     results = [(mode, corner, *compare(mode, corner, flat_path, model_path))
                for mode, corner, flat_path, model_path in arguments.table]
@@ -147,7 +151,7 @@ def main():
               "Largest error at")
     every_row = [header] + [row for _, _, rows, _, _, _ in results for row in rows]
     widths = [max(len(row[column]) for row in every_row) for column in range(len(header))]
-    print("Top timing models against flat timing, every port but the clocks")
+    print(f"Top timing models against flat timing, every port but the clocks (limit {arguments.tolerance_ps:g} ps optimistic)")
     for mode, corner, rows, _, _, untimed in results:
         print()
         print(f"Mode {mode}, {corner} corner")
@@ -160,7 +164,9 @@ def main():
     print("the input's delay to its checks, recovery included, against a set_max_delay -ignore_clock_latency")
     print("bound, so it counts no clock latency in flat timing. Flat and model give the worst port of the group.")
     print("Optimistic and pessimistic give the largest error of the model at any one port in that direction,")
-    print("and 0.0 where it never errs that way. Only path ends with a capturing clock give figures.")
+    print("and 0.0 where it never errs that way. Only path ends with a capturing clock give figures. A port")
+    print(f"on which the model is more than {arguments.tolerance_ps:g} ps optimistic fails the check, and pessimistic errors are")
+    print("only reported.")
     print()
 
     with open(arguments.ports, "w") as file:
@@ -183,18 +189,31 @@ def main():
             print(f"{mode} {corner} {check}: at most {optimistic[6]} ps optimistic ({optimistic[0]}) and "
                   f"{pessimistic[7]} ps pessimistic ({pessimistic[0]}) over {count} ports")
 
+    # optimistic beyond the limit, port by port
+    optimistic = [row for _, _, _, ports, _, _ in results for row in ports if float(row[7]) > arguments.tolerance_ps]
     faults = [item for _, _, _, _, items, _ in results for item in items]
+    errors = [float(row[7]) for _, _, _, ports, _, _ in results for row in ports]
     print()
+    if optimistic:
+        print(f"Optimistic by more than {arguments.tolerance_ps:g} ps:")
+        for mode, corner, port, clock, check, flat, model, error in optimistic:
+            print(f"  {mode} {corner} {port} {clock} {check}: flat {flat} ns, model {model} ns, {error} ps optimistic")
     if faults:
         print("Timed or listed by one side only, or by neither:")
         for mode, corner, port, clock, check, what in faults:
             print(f"  {mode} {corner} {port} {clock} {check}: {what}")
-        print(f"model_check: FAIL, {len(faults)} ports or checks on one side only or untimed")
+    if optimistic or faults:
+        reasons = []
+        if optimistic:
+            reasons.append(f"{len(optimistic)} figures more than {arguments.tolerance_ps:g} ps optimistic "
+                           f"(worst {max(errors):.1f} ps)")
+        if faults:
+            reasons.append(f"{len(faults)} ports or checks on one side only or untimed")
+        print(f"model_check: FAIL, {' and '.join(reasons)}")
         return 1
-    compared = sum(len(ports) for _, _, _, ports, _, _ in results)
-    print(f"model_check: PASS, {compared} figures compared in {len(results)} tables, none on one side only")
+    print(f"model_check: PASS, {len(errors)} figures compared in {len(results)} tables, none on one side only, "
+          f"at most {max(0.0, max(errors)):.1f} ps optimistic and {max(0.0, -min(errors)):.1f} ps pessimistic")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
