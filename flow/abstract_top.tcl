@@ -10,8 +10,7 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 set mode $::env(VIEW_MODE)
-set view_dir $::env(VIEW_DIR)
-write_timing_model -library_name ${design}_${mode}_$corner $view_dir/abstract_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $::env(VIEW_MODEL)
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
