@@ -49,8 +49,8 @@ Views
      - ``clock_slow.rpt``, ``clock_fast.rpt`` (flat, both levels)
      -
 
-.. list-table:: Top's timing models against flat timing (``make handoff`` in the clean-checkout run of commit
-   ``b38e6bb``), largest model error in ps (optimistic / pessimistic) over setup and hold
+.. list-table:: Top's timing models against flat timing (``make handoff`` on the layouts of commit ``b38e6bb``),
+   largest model error in ps (optimistic / pessimistic) over every check
    :header-rows: 1
 
    * - Mode, corner
@@ -60,28 +60,32 @@ Views
    * - ``func``, slow
      - 5.5 / 10.1
      - 10.8 / 15.0
-     - 2,222 / 0
+     - 0 / 15.7
    * - ``func``, fast
      - 4.2 / 6.0
      - 16.4 / 17.6
-     - 903 / 0
+     - 0 / 3.8
    * - ``shift``, slow
      - 5.5 / 10.1
      - 10.8 / 15.0
-     - 4,517 / 0
+     - 0 / 16.4
    * - ``shift``, fast
      - 4.2 / 6.0
      - 16.4 / 17.6
-     - 1,641 / 0
+     - 0 / 4.3
 
 Every port but the clocks is compared, 2,764 figures in all, and no port or check is timed by one side only.
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes and timed by neither side. On the sample,
 register and scan ports the error keeps its sign and nearly its size from port to port, so it comes from the model's
-clock arrival rather than from the paths. The reset ports are bounded in the constraints by ``set_max_delay
--ignore_clock_latency``, and the model writes that bound as a setup arc with the capture clock's latency taken out,
-so it reports the reset ports by up to the clock insertion delay too well. A chip team that times the resets against
-the model must add the latency of the table above (Clock) or keep the bounds of the top's own SDC.
-``build/handoff/logs/model_check_ports.tsv`` gives every figure side by side.
+clock arrival rather than from the paths. The check fails where the model is more than 20 ps optimistic at any
+port, and pessimistic errors are only reported. ``build/handoff/logs/model_check_ports.tsv`` gives every figure side
+by side.
+
+The reset ports are bounded in the constraints by ``set_max_delay -ignore_clock_latency``, which counts no clock
+latency. Their checks in the models are therefore taken from a model of both levels flat with ideal clocks, and count
+the reset path and the recovery time as flat timing does. The chip's constraints should keep these bounds. A reset
+check timed against the clock without such a bound counts no clock latency inside the block, which can only make it
+pessimistic. The models of ``b38e6bb`` took that latency off, and reported the reset ports up to 4,517 ps optimistic.
 
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
 models hold no derate, so they are timed with the constraints' 5% early and late derates on cells and wires. They
@@ -101,7 +105,8 @@ corner. They read in a plain timer session with no warning about an unmatched ob
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
      - worst setup and hold slack within 0.2 ps of sign-off's in all 16 cases (limit 5 ps)
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``
-     - sample, register and scan ports within 17.6 ps, reset ports optimistic by up to 4.5 ns (table above)
+     - no port more than 20 ps optimistic, sample, register and scan ports within 17.6 ps, reset ports at most
+       16.4 ps pessimistic (table above, with the reset-port checks of commit ``e5c122f``)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -337,8 +342,8 @@ the partition's own run. These points are still worth the chip team's attention:
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``, and has
   not been run on the layouts of commit ``b38e6bb``.
 * The static drop was computed with ideal supplies on the block's own top straps.
-* The timing models were compared with flat timing at the slow and fast corners, not at the typical one. On the reset
-  ports the models are optimistic (table above), since they take the clock latency out of the bounded reset paths.
+* ``make handoff`` compares the timing models with flat timing at the slow and fast corners, not at the typical one.
+  The typical models are written in the same way.
 * ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so neither is timed. Scan capture is not
   timed as a mode of its own.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of

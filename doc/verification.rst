@@ -299,8 +299,10 @@ Checks beside the bench
      - no antenna violation when only a diode below the checked metal counts; seen to fail on a drawn bad layout
    * - Hand-off views (``scripts/sdc_compare.py``, ``scripts/model_compare.py``, ``scripts/supply_pins.py``)
      - ``make handoff``
-     - standalone SDCs give the sign-off slacks within 5 ps, the top's model against flat timing on every sample and
-       register port at both corners, supply pins on the top supply layer, pin tables equal to the layout
+     - standalone SDCs give the sign-off slacks within 5 ps, the top's models at most 20 ps optimistic against flat
+       timing on every port but the clocks in both modes at the slow and fast corners, supply pins on the top supply
+       layer, pin tables equal to the layout. The model check was seen to fail on the reset ports of the models of
+       ``b38e6bb``.
 
 Runs of release 1.1
 -------------------

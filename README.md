@@ -56,7 +56,7 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 | Scan chains | 10, every position | 10 of 10 shift 0 and 1 through every stage | `make own-checks` |
 | Scan entered and left under both resets | `ID`, `STATUS` and frames as the model | pass, 656 outputs compared | `make scan-entry` |
 | Control outputs known after reset | no X | none in 14,185 cycles | `make reset-x` (four-state) |
-| Top timing model against flat timing | listed | sample, register and scan ports within 17.6 ps in `func` and `shift`; reset ports optimistic by up to 4.5 ns (listed in the integration notes) | `make handoff` |
+| Top timing model against flat timing | at most 20 ps optimistic | sample, register and scan ports within 17.6 ps in `func` and `shift`, reset ports at most 16.4 ps pessimistic (layouts of `b38e6bb`) | `make handoff` |
 | `rbf_lanes` cells (estimate 17,000) | 1.5 x 34,000 | 23,572 (31,284 in release 1.1) | sign-off `size` |
 | `rbf_top` cells (estimate 12,000) | 1.5 x 24,000 | 7,008 | sign-off `size` |
 | Die, partition | 1.233 to 1.258 mm2 (lock) | 1116.96 x 1115.10 um, 1.246 mm2 (1.366 in release 1.1) | sign-off `goals` |
@@ -68,8 +68,8 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 
 Nothing stands in `signoff/pending`. The power goals of 75% of release 1.1 are met on the steady window at both levels,
 but are not yet part of the locked limits, so release 1.2 is not released. The top's own 17.24 mW makes the top's goal
-the binding one: a partition may draw at most 36.62 mW of its 37.73 mW goal. The top's timing model is optimistic on
-the reset ports (it takes the clock latency out of their bounded paths) and is not compared at the typical corner.
+the binding one: a partition may draw at most 36.62 mW of its 37.73 mW goal. The top's timing model is not compared
+at the typical corner.
 `scan_en` and `test_mode` are held by case analysis in every mode, so neither is timed. The stricter antenna deck was
 not run on the layouts of `b38e6bb`. The static drop is computed with the grid fed over each level's own top straps
 rather than the chip's bumps. CI's equivalence proof of the placed partition ties the reset synchronizer's two scan
