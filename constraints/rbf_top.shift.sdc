@@ -76,13 +76,11 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # scan enable, to the scan flops of both clocks and to the partitions
 set_input_delay {*}$core_reference -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
-set_input_delay {*}$reg_reference -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_reference -min 0.0 -add_delay [get_ports scan_en]
-# The tester sets scan_en against each shift clock, so each of its two input delays holds only the
-# flops of its own clock. Without these, the clock crossing bounds below would also take the delay
-# against one clock into the flops of the other.
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# The tester sets scan_en against clk_core, so the register side's scan flops take it across the clock
+# crossing. Their paths are bounded to the test period less the port's budget instead of timed against clk_reg.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
+# Hold has no meaning across the two asynchronous clocks.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_reg]
 
 # crossing from clk_reg to clk_core
 # The request enters the core through sync_bit, and the address, data and write flag that the core

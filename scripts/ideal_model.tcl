@@ -9,10 +9,11 @@ if {!$parasitics_complete} {
 }
 
 # The top's model takes the capturing register's clock latency off every check of an input, but a
-# set_max_delay or set_min_delay -ignore_clock_latency bound never counts that latency. An input whose
-# late or early paths all end in such a bound gets the checks of that side from the model written below
-# with ideal clocks. It is written from both levels flat, because the partition's own abstract takes
-# its latency off in the same way and is timed in mission mode only.
+# set_max_delay or set_min_delay -ignore_clock_latency bound never counts that latency. Where every late or
+# early path of an input to one clock ends in such a bound, the model's checks of that input against that
+# clock on that side come from the model written below with ideal clocks. It is written from both levels
+# flat, because the partition's own abstract takes its latency off in the same way and is timed in mission
+# mode only.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -26,18 +27,25 @@ foreach port [all_inputs] {
     if {$name in $clock_ports} {
         continue
     }
-    foreach side {max min} {
-        set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
-        set bounded [llength $ends]
-        foreach end $ends {
-            if {![$end is_path_delay] || [$end target_clk_delay] != 0.0} {
-                set bounded 0
-                break
-            }
+    foreach clock [all_clocks] {
+        set sources [get_property $clock sources]
+        if {[llength $sources] != 1} {
+            fail "[get_name $clock] has [llength $sources] sources, one expected"
         }
-        if {$bounded} {
-            puts $file "$name\t$side\t[llength $ends]"
-            lappend bounded_ports "$name $side ([llength $ends] ends)"
+        set clock_pin [get_full_name [lindex $sources 0]]
+        foreach side {max min} {
+            set ends [find_timing_paths -from $port -to $clock -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
+            set bounded [llength $ends]
+            foreach end $ends {
+                if {![$end is_path_delay] || [$end target_clk_delay] != 0.0} {
+                    set bounded 0
+                    break
+                }
+            }
+            if {$bounded} {
+                puts $file "$name\t$clock_pin\t$side\t[llength $ends]"
+                lappend bounded_ports "$name to [get_name $clock] $side ([llength $ends] ends)"
+            }
         }
     }
 }

@@ -11,6 +11,7 @@ SIDES = {
 }
 TOKEN = re.compile(r'/\*.*?\*/|"(?:\\.|[^"\\])*"|[{}]', re.S)
 HEADER = re.compile(r'\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*')
+RELATED_PIN = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+?)"?\s*;', re.M)
 TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;", re.M)
 TABLE = re.compile(r"\b(\w+_constraint)\(\s*(\w+)\s*\)")
 UNITS = re.compile(r"^\s*(time_unit|capacitive_load_unit|voltage_unit)\b.*$", re.M)
@@ -98,6 +99,13 @@ def timing_type(group):
     return kinds[0] if kinds else "combinational"
 
 
+def related_pin(group):
+    pins = RELATED_PIN.findall(group.body())
+    if len(pins) != 1:
+        fail(f"timing group with {len(pins)} related pins")
+    return pins[0]
+
+
 def template_key(group):
     return " ".join(group.body().split())
 
@@ -106,7 +114,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("model", help="model with propagated clocks")
     parser.add_argument("--ideal", required=True, help="model of the same session with ideal clocks")
-    parser.add_argument("--bounded", required=True, metavar="TSV", help="port, side (max or min) and ends of each")
+    parser.add_argument("--bounded", required=True, metavar="TSV",
+                        help="port, clock pin, side (max or min) and ends of each")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -125,9 +134,9 @@ def main():
     bounded = []
     for number, line in enumerate(lines, 1):
         cells = line.split("\t")
-        if len(cells) != 3 or cells[1] not in SIDES or not cells[2].isdigit() or (cells[0], cells[1]) in bounded:
+        if len(cells) != 4 or cells[2] not in SIDES or not cells[3].isdigit() or tuple(cells[:3]) in bounded:
             fail(f"line {number} of {arguments.bounded} not understood: {line!r}")
-        bounded.append((cells[0], cells[1]))
+        bounded.append(tuple(cells[:3]))
 
     # templates of the model, by content
     templates = {template_key(group): group.name for group in library.children("lu_table_template")}
@@ -157,24 +166,25 @@ def main():
     # replace the check arcs of each bounded side, pin by pin
     edits = []
     summary = []
-    for port in dict.fromkeys(port for port, _ in bounded):
+    for port in dict.fromkeys(port for port, _, _ in bounded):
         pin = find_pin(cell, port)
         ideal_pin = find_pin(ideal_cell, port)
         if pin is None or ideal_pin is None:
             fail(f"no pin {port} in {arguments.model if pin is None else arguments.ideal}")
-        kinds = [kind for name, side in bounded if name == port for kind in SIDES[side]]
-        arcs = [group for group in ideal_pin.children("timing") if timing_type(group) in kinds]
-        if not arcs:
-            fail(f"the ideal-clock model has no {' or '.join(kinds)} arc of {port}")
+        checks = {(clock, kind) for name, clock, side in bounded if name == port for kind in SIDES[side]}
+        arcs = [group for group in ideal_pin.children("timing") if (related_pin(group), timing_type(group)) in checks]
+        for clock, side in {(clock, side) for name, clock, side in bounded if name == port}:
+            if not any(related_pin(group) == clock and timing_type(group) in SIDES[side] for group in arcs):
+                fail(f"the ideal-clock model has no {side} check of {port} against {clock}")
         for group in pin.children("timing"):
-            if timing_type(group) in kinds:
+            if (related_pin(group), timing_type(group)) in checks:
                 edits.append((group.start, group.end, ""))
         indent = re.match(r"\s*", arcs[0].whole()).group()
         note = f"{indent}/* checks of an input bounded without clock latency, with ideal clocks */\n"
         spliced = note + "".join(TABLE.sub(own_template, group.whole()) for group in arcs)
         closing = text.rfind("\n", pin.start, pin.close_brace) + 1
         edits.append((closing, closing, spliced))
-        summary.append(f"{port} ({len(arcs)} arcs)")
+        summary.append(f"{port} ({len(arcs)} arcs against {'/'.join(sorted({related_pin(group) for group in arcs}))})")
     if added_templates:
         edits.append((last_template, last_template, "".join(added_templates)))
 

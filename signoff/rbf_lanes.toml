@@ -62,3 +62,10 @@ max = 1117.5
 figure = "die_height_um"
 min = 1114.6
 max = 1115.6
+
+# scan test: the synchronizer is bypassed and the reset also reaches data and gate-enable pins
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset port drives every clear and every reset term of the partition directly; the tester changes it between scan clock edges, and every path from it is bounded to half the 40 ns test period"

@@ -61,6 +61,13 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear"
 
+# scan test: the synchronizers are bypassed and the resets also reach data and gate-enable pins
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "with test_mode high both reset ports drive every clear and every reset term of their domains directly; the tester changes them between scan clock edges, and every path from them is bounded to half the 40 ns test period"
+
 # the outline of the floorplan at 52%, frozen with its pin order
 [[goal]]
 figure = "die_width_um"
