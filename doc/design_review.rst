@@ -410,11 +410,14 @@ the window flops' own shift (Slot clock gates) and the power on the steady windo
      - ``scan_en`` and ``test_mode`` run from top ports straight to every partition, so in ``shift`` their top part
        would exceed the 10 ns budget, and ``rst_core_n`` has no top share in either mode.
      - medium
-     - No change. Both are held by case analysis in every mode, since no capture mode is timed and ``test_mode``
-       changes only under both resets, so no budget applies to them. ``rst_core_n`` is bounded on each side
-       (``set_max_delay -ignore_clock_latency``), and the check lists its top part without judging it.
-     - ``make partition-budget`` confirms the constants and lists ``rst_core_n``. A timed capture mode, which would
-       time ``scan_en``, is not part of the design.
+     - ``test_mode`` changes only under both resets and stays held by case analysis. ``scan_en`` is timed in
+       ``shift`` since release 1.2 (part 3). It passes through the top without a register, so the partition's
+       ``scan_en`` budget is the chip's 10 ns at the top's port plus 4 ns for the top's tree (plan, Partition port
+       budgets). ``rst_core_n`` is bounded on each side (``set_max_delay -ignore_clock_latency``), and the check lists
+       its top part without judging it.
+     - ``make partition-budget`` judges ``scan_en`` on its ``clk_core`` arrival in ``shift``, confirms the constants
+       and lists ``rst_core_n``. It failed on the layout of ``b38e6bb`` with the new constraints (``scan_en`` 14.749 ns
+       into ``u_lanes0`` against 14.0 ns, runs record ``scan_enable``).
    * - H3
      - The plan did not say which latency the top's tree balances to once the layout reads the budget views.
      - low

@@ -75,7 +75,8 @@ Views
      - 0 / 4.3
 
 Every port but the clocks is compared, 2,764 figures in all, and no port or check is timed by one side only.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes and timed by neither side. On the sample,
+``test_mode`` is held by case analysis in both modes and ``scan_en`` in ``func``, and neither side times them
+there. On the sample,
 register and scan ports the error keeps its sign and nearly its size from port to port, so it comes from the model's
 clock arrival rather than from the paths. The check fails where the model is more than 20 ps optimistic at any
 port, and pessimistic errors are only reported. ``build/handoff/logs/model_check_ports.tsv`` gives every figure side
@@ -214,8 +215,11 @@ fast corners. A partition built again against the same budgets therefore closes 
      - every output
      - output delay 5.0 ns max, 0.0 ns min
    * - ``shift``
-     - every input and output
+     - every input and output but ``scan_en``
      - 10.0 ns max, 0.0 ns min
+   * - ``shift``
+     - ``scan_en``
+     - input delay 14.0 ns max, 0.0 ns min
    * - both
      - ``rst_core_n``
      - 4.0 ns (``func``) and 20.0 ns (``shift``) from the port, no removal check
@@ -298,6 +302,12 @@ used again (design plan, Resets).
      - ``clk_reg``
      - 139 (top)
 
+``shift`` times ``scan_en`` from the top's port, set by the tester within 10 ns after a ``clk_core`` edge and held
+until that edge. It reaches every scan flop of the ``clk_core`` domain, the four partitions' ``scan_en`` pins and the
+partitions' own enable trees within the 40 ns test period, so the capture cycle after a shift is timed at that period
+too. The register side's scan flops take ``scan_en`` across the clock crossing, bounded to 30 ns with no hold check.
+Each level buffers ``scan_en`` as a tree of its own (design plan, Scan and clock gates).
+
 Supplies
 --------
 
@@ -344,8 +354,7 @@ the partition's own run. These points are still worth the chip team's attention:
 * The static drop was computed with ideal supplies on the block's own top straps.
 * ``make handoff`` compares the timing models with flat timing at the slow and fast corners, not at the typical one.
   The typical models are written in the same way.
-* ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so neither is timed. Scan capture is not
-  timed as a mode of its own.
+* ``test_mode`` is held by case analysis in every mode as a static test pin, so it is not timed.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of
   frames after it. The resets are released during the shift, since with ``test_mode`` high they reach every flop.
 * ``ID`` reads the same in releases 1.0, 1.1 and 1.2, so software must know the release it drives (interface,

@@ -286,11 +286,18 @@ Checks beside the bench
        ``test_mode`` high (R4)
    * - Flat timing and clock report (``scripts/flat_timing.tcl``, ``scripts/clock_report.tcl``)
      - ``make own-checks``
-     - setup and hold across both levels, skew, insertion delay and hold-buffer share (R7, S4)
+     - setup and hold across both levels in ``func`` and ``shift`` at the slow and fast corners, skew, insertion delay
+       and hold-buffer share (R7, S4). ``shift`` times the scan shift, the ``scan_en`` tree to every scan flop and the
+       capture cycle after a shift at the 40 ns test period
    * - Boundary margins (``scripts/boundary_report.tcl``)
      - ``make own-checks``
      - worst setup and hold slack through each partition's inputs and outputs in all four placements, and through the
        sample ports against their budgets, at the slow and fast corners (F3, F6, S4)
+   * - Partition budgets (``scripts/partition_budget.tcl``)
+     - ``make partition-budget``
+     - the top's part of every path through every partition pin within the partition's budgets, ``func`` and
+       ``shift``, slow and fast, ``scan_en`` on its ``clk_core`` arrival (G8, H2). Seen to fail on the layout of
+       ``6ad99ed`` and, with the ``shift`` constraints that time ``scan_en``, on that of ``b38e6bb``
    * - Area and channels (``scripts/area_check.py``)
      - ``make own-checks``
      - utilization of each level and the channels between partitions

@@ -23,6 +23,28 @@ foreach {check side} {setup max hold min} {
     }
     puts [format "flat_timing: %s %s %-5s WNS %8.3f ns TNS %10.3f ns %s" $mode $corner $check $wns $tns $verdict]
 }
+
+# the scan enable tree, in the modes that time it
+set enable [get_ports scan_en]
+with_output_to_variable constant { report_constant $enable }
+if {![regexp {case=} $constant]} {
+    foreach {check side} {setup max hold min} {
+        report_checks -from $enable -path_delay $side -group_path_count 4 -fields {slew cap fanout} -digits 3 \
+            > $report_dir/${mode}_${corner}_scan_enable_$check.rpt
+        set worst {}
+        foreach end [find_timing_paths -from $enable -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $end endpoint]]]
+            }
+        }
+        if {![llength $worst]} {
+            error "flat_timing: no $check path from scan_en in $mode"
+        }
+        puts [format "flat_timing: %s %s %-5s scan_en worst slack %8.3f ns at %s" $mode $corner $check {*}$worst]
+    }
+}
+
 if {!$parasitics_complete} {
     puts "flat_timing: $mode $corner FAIL parasitics incomplete"
 }
