@@ -31,17 +31,23 @@ if {![regexp {case=} $constant]} {
     foreach {check side} {setup max hold min} {
         report_checks -from $enable -path_delay $side -group_path_count 4 -fields {slew cap fanout} -digits 3 \
             > $report_dir/${mode}_${corner}_scan_enable_$check.rpt
-        set worst {}
-        foreach end [find_timing_paths -from $enable -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $end slack]
-            if {![llength $worst] || $slack < [lindex $worst 0]} {
-                set worst [list $slack [get_full_name [get_property $end endpoint]]]
+        # over the whole tree, then through the partitions' pins
+        foreach {scope through} [list "anywhere" {} "in a partition" [list -through [get_pins -quiet */scan_en]]] {
+            set worst {}
+            foreach end [find_timing_paths -from $enable {*}$through -path_delay $side -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                set slack [get_property $end slack]
+                if {![llength $worst] || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $end endpoint]] [get_property $end arrival]]
+                }
             }
+            if {![llength $worst]} {
+                error "flat_timing: no $check path from scan_en $scope in $mode"
+            }
+            lassign $worst slack endpoint arrival
+            puts [format "flat_timing: %s %s %-5s scan_en %s, worst slack %.3f ns, arrival %.3f ns, at %s" \
+                $mode $corner $check $scope $slack $arrival $endpoint]
         }
-        if {![llength $worst]} {
-            error "flat_timing: no $check path from scan_en in $mode"
-        }
-        puts [format "flat_timing: %s %s %-5s scan_en worst slack %8.3f ns at %s" $mode $corner $check {*}$worst]
     }
 }
 
