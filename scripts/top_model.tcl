@@ -1,5 +1,5 @@
 proc fail {message} {
-    puts "ideal_model: $message"
+    puts "top_model: $message"
     exit 1
 }
 
@@ -51,7 +51,12 @@ foreach port [all_inputs] {
 }
 close $file
 
+# The model is written from both levels flat, with the netlists and sign-off parasitics that flat timing
+# reads. Written from the top with the partition's abstract, it carried the abstract's own error on every path
+# into a partition, 23 ps optimistic on scan_en in shift at the slow corner.
+write_timing_model -library_name ${top_cell}_$::env(FLAT_MODE)_$::env(FLAT_CORNER) $::env(FLAT_MODEL)
+
 unset_propagated_clock [all_clocks]
 write_timing_model -library_name ${top_cell}_$::env(FLAT_MODE)_$::env(FLAT_CORNER)_ideal $::env(IDEAL_MODEL)
-puts "ideal_model: $::env(FLAT_MODE) $::env(FLAT_CORNER), bounded without clock latency:\
+puts "top_model: $::env(FLAT_MODE) $::env(FLAT_CORNER), bounded without clock latency:\
     [expr {[llength $bounded_ports] ? [join $bounded_ports {, }] : "none"}]"
