@@ -142,29 +142,24 @@ $(BUILD)/%/abstract.lef: $(BUILD)/%/final.odb $(BUILD)/%/views.sdc flow/abstract
 $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fast.lib: $(BUILD)/%/abstract.lef
 	@test -f $@
 
-# hand-off views of the top from its routed layout and sign-off parasitics: the abstract, and a timing
-# model for each mode and corner, each in a session of its own. The checks of inputs bounded without
-# clock latency are then taken from a model of both levels flat with ideal clocks.
+# hand-off views of the top: the abstract from its routed layout, and a timing model for each mode and
+# corner, each in a session of its own on both levels flat with the sign-off parasitics. The checks of inputs
+# bounded without clock latency are then taken from a model of the same session with ideal clocks.
 HANDOFF_SESSION = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
-$(HANDOFF)/rbf_top/abstract_%.lib: flow/abstract_top.tcl scripts/ideal_model.tcl scripts/flat_design.tcl \
-        scripts/model_splice.py
+$(HANDOFF)/rbf_top/abstract_%.lib: scripts/top_model.tcl scripts/flat_design.tcl scripts/model_splice.py
 	grep -v set_driving_cell constraints/rbf_top.$(word 1,$(subst _, ,$*)).sdc > $(HANDOFF_LOGS)/rbf_top/views_$*.sdc
-	LEVEL=rbf_top BUILD_DIR=$(TOP_DIR) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
-	    THREADS=$(CHECK_THREADS) CORNER=$(word 2,$(subst _, ,$*)) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
-	    VIEW_SDC=$(HANDOFF_LOGS)/rbf_top/views_$*.sdc VIEW_SPEF=$(call handoff_spef,rbf_top,$(word 2,$(subst _, ,$*))) \
-	    VIEW_MODEL=$(HANDOFF_LOGS)/rbf_top/abstract_$*_propagated.lib $(if $(filter func_slow,$*),VIEW_LEF=$(@D)/abstract.lef) \
-	    $(HANDOFF_SESSION) flow/abstract_top.tcl > $(HANDOFF_LOGS)/rbf_top/abstract_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/rbf_top/abstract_$*.log; exit 1; }
-	$(call port_env,$*) FLAT_SDC=$(HANDOFF_LOGS)/rbf_top/views_$*.sdc \
+	$(call port_env,$*) FLAT_SDC=$(HANDOFF_LOGS)/rbf_top/views_$*.sdc FLAT_MODEL=$(HANDOFF_LOGS)/rbf_top/abstract_$*_propagated.lib \
 	    IDEAL_MODEL=$(HANDOFF_LOGS)/rbf_top/abstract_$*_ideal.lib IDEAL_BOUNDED=$(HANDOFF_LOGS)/rbf_top/abstract_$*_bounded.tsv \
-	    $(HANDOFF_SESSION) scripts/ideal_model.tcl > $(HANDOFF_LOGS)/rbf_top/ideal_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/rbf_top/ideal_$*.log; exit 1; }
-	@grep "^ideal_model:" $(HANDOFF_LOGS)/rbf_top/ideal_$*.log
+	    $(HANDOFF_SESSION) scripts/top_model.tcl > $(HANDOFF_LOGS)/rbf_top/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/rbf_top/model_$*.log; exit 1; }
+	@grep "^top_model:" $(HANDOFF_LOGS)/rbf_top/model_$*.log
 	python3 scripts/model_splice.py $(HANDOFF_LOGS)/rbf_top/abstract_$*_propagated.lib \
 	    --ideal $(HANDOFF_LOGS)/rbf_top/abstract_$*_ideal.lib --bounded $(HANDOFF_LOGS)/rbf_top/abstract_$*_bounded.tsv -o $@.new
 	@mv $@.new $@
-$(HANDOFF)/rbf_top/abstract.lef: $(HANDOFF)/rbf_top/abstract_func_slow.lib
-	@test -f $@
+$(HANDOFF)/rbf_top/abstract.lef: flow/abstract_top.tcl
+	LEVEL=rbf_top BUILD_DIR=$(TOP_DIR) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(BLOCK_LIBS_rbf_top)" \
+	    THREADS=$(CHECK_THREADS) VIEW_LEF=$@ $(HANDOFF_SESSION) flow/abstract_top.tcl > $(HANDOFF_LOGS)/rbf_top/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/rbf_top/abstract.log; exit 1; }
 
 # standalone constraints of each level, mode and corner, with the mean-arrival references resolved on
 # the routed layout
