@@ -94,12 +94,18 @@ while {[llength $points] > 1} {
     lappend levels [format "%d %s (widest group %.0f um)" [llength $next] [$master getName] [expr {$widest / double($dbu)}]]
     set points $next
 }
-# The last buffer goes beside the port, so that the port drives one short wire. The tree is then kept
-# out of later repairs, which would otherwise rebuild it into chains of small buffers (16 levels deep).
+
+# The root stays at the centre of its loads and a buffer beside the port drives it. With the root at the
+# port, its wire spanned the top's die and reached 1.14 ns of transition at the slow corner. The tree is
+# kept out of later repairs, which would otherwise rebuild it into chains of small buffers (16 levels deep).
 set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
-set master [$root getMaster]
-$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}] \
-    [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set port_cell [lindex $scan_enable_cells 1]
+add_buffer [$db findMaster $port_cell] [list [list $pin_x $pin_y [$root findITerm A]]] scan_enable_port
+lappend levels "1 $port_cell beside the port"
+incr buffers
+
 set_dont_touch [get_nets [list scan_en scan_enable_*]]
 set_dont_touch [get_cells scan_enable_*]
 puts "scan_enable: [llength $loads] loads, $buffers buffers in $level levels: [join $levels {, }]"
