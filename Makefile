@@ -134,9 +134,11 @@ ci-function:
 
 ci-equivalence: $(EQ_DIR)/equivalent
 
-ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/synth.v $(BUILD)/rbf_lanes/abstract_slow.lib
+# The top is judged after global placement, where its scan flops are in: the scan_en bounds of shift
+# match no path in the synthesized netlist.
+ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/3_global.odb
 	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
-	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/synth.v --out $(CI)/rbf_top.early
+	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/3_global.def --out $(CI)/rbf_top.early
 
 # the bench at 1 and 3 lanes a group
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog

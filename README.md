@@ -105,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bench at
 1 and 3 lanes a group, the partition through global placement with its placement checks, the equivalence of that
-netlist with the RTL, and `signoff run --early` at both levels. `make signoff` rebuilds both levels from synthesis to
+netlist with the RTL, and `signoff run --early` on both levels after global placement. `make signoff` rebuilds both levels from synthesis to
 GDS, runs the full sign-off of the partition and then of the top, and then the project's own checks (`make
 own-checks`). `make handoff`, after it, writes and checks the hand-off views in `build/handoff`
 (`doc/integration.rst`). `make eco ECO_CHANGE=FILE` makes a change on the routed top (`eco/README.rst`). Other targets:
