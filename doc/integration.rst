@@ -6,12 +6,12 @@ merged into its GDS. It is 2340.96 um wide and 2532.60 um tall, with the sample 
 register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below into
 ``build/handoff`` from the branch's layouts and their sign-off parasitics, and checks them.
 
-The branch holds release 1.2, whose RTL is frozen and which is not yet released. Its function is that of release 1.1.
+The branch holds release 1.2, the signed-off release, built by commit ``300aca1``. Its function is that of release 1.1.
 Each partition has clock gates for its slots in place of the hold multiplexers, and both levels were laid out again
 with outlines derived anew (design plan, Release 1.2), so the outline, the pin positions and every timing and clock
-figure differ from those of release 1.1. The views of release 1.1, the signed-off release, are built from commit
-``f77b243`` (``git checkout f77b243``, then ``make signoff`` and ``make handoff``). The figures in these notes come from
-the clean-checkout run of commit ``b38e6bb``.
+figure differ from those of release 1.1. The views of release 1.1 are built from commit ``f77b243`` (``git checkout
+f77b243``, then ``make signoff`` and ``make handoff``). The figures in these notes come from the clean-checkout run of
+commit ``300aca1`` and the ``make handoff`` after it.
 
 Views
 -----
@@ -49,8 +49,8 @@ Views
      - ``clock_slow.rpt``, ``clock_fast.rpt`` (flat, both levels)
      -
 
-.. list-table:: Top's timing models against flat timing (``make handoff`` on the layouts of commit ``b38e6bb``),
-   largest model error in ps (optimistic / pessimistic) over every check
+.. list-table:: Top's timing models against flat timing (``make handoff`` of the clean-checkout run of commit
+   ``300aca1``), largest model error in ps (optimistic / pessimistic) over every check
    :header-rows: 1
 
    * - Mode, corner
@@ -58,23 +58,25 @@ Views
      - Scan ports (20)
      - Reset ports (``rst_core_n``, ``rst_reg_n``)
    * - ``func``, slow
-     - 5.5 / 10.1
-     - 10.8 / 15.0
-     - 0 / 15.7
+     - 5.3 / 6.8
+     - 8.6 / 9.8
+     - 0 / 14.5
    * - ``func``, fast
-     - 4.2 / 6.0
-     - 16.4 / 17.6
-     - 0 / 3.8
+     - 4.1 / 4.7
+     - 10.8 / 12.7
+     - 0 / 3.6
    * - ``shift``, slow
-     - 5.5 / 10.1
-     - 10.8 / 15.0
-     - 0 / 16.4
+     - 5.3 / 6.8
+     - 8.6 / 9.8
+     - 0 / 11.1
    * - ``shift``, fast
-     - 4.2 / 6.0
-     - 16.4 / 17.6
-     - 0 / 4.3
+     - 4.1 / 4.7
+     - 10.8 / 12.7
+     - 0 / 3.0
 
-Every port but the clocks is compared, 2,764 figures in all, and no port or check is timed by one side only.
+Every port but the clocks is compared, 2,770 figures in all, and no port or check is timed by one side only.
+``scan_en`` in ``shift`` is at most 4.5 ps optimistic against ``clk_core`` and 5.6 ps pessimistic on its bound into the
+register side.
 ``test_mode`` is held by case analysis in both modes and ``scan_en`` in ``func``, and neither side times them
 there. On the sample,
 register and scan ports the error keeps its sign and nearly its size from port to port, so it comes from the model's
@@ -86,7 +88,9 @@ The reset ports are bounded in the constraints by ``set_max_delay -ignore_clock_
 latency. Their checks in the models are therefore taken from a model of both levels flat with ideal clocks, and count
 the reset path and the recovery time as flat timing does. The chip's constraints should keep these bounds. A reset
 check timed against the clock without such a bound counts no clock latency inside the block, which can only make it
-pessimistic. The models of ``b38e6bb`` took that latency off, and reported the reset ports up to 4,517 ps optimistic.
+pessimistic. The models of ``b38e6bb`` took that latency off, and reported the reset ports up to 4,517 ps optimistic. The models
+are written from both levels flat with the sign-off parasitics, since a model written from the top with the
+partition's abstract carries the abstract's own error on every path into a partition (23 ps on ``scan_en``).
 
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
 models hold no derate, so they are timed with the constraints' 5% early and late derates on cells and wires. They
@@ -98,7 +102,7 @@ counts from the mean clock arrival at the level's own registers. The standalone 
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``b38e6bb``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``300aca1``)
    :header-rows: 1
 
    * - Check
@@ -106,8 +110,8 @@ corner. They read in a plain timer session with no warning about an unmatched ob
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
      - worst setup and hold slack within 0.2 ps of sign-off's in all 16 cases (limit 5 ps)
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``
-     - no port more than 20 ps optimistic, sample, register and scan ports within 17.6 ps, reset ports at most
-       16.4 ps pessimistic (table above, with the reset-port checks of commit ``e5c122f``)
+     - no port more than 20 ps optimistic (at most 10.8 ps, a scan port), reset ports at most 14.5 ps pessimistic
+       (table above)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -123,20 +127,20 @@ clock pins. ``clk_reg`` enters on the north edge and serves only the register po
 The sample budgets (3.3 ns in, 3.7 ns out) count from the mean clock arrival at the top's own registers, midway
 between early and late, so the chip must balance its link block's and beam-sum block's registers to that arrival,
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
-spread of arrivals (0.160 ns at the slow corner) inside the block.
+spread of arrivals (0.141 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``b38e6bb``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``300aca1``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
      - Top's own registers (1,306)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 2.326 ns
-     - 2.362 ns
+     - 2.250 ns
+     - 2.298 ns
    * - Fast (1.32 V, -40 C)
-     - 0.970 ns
-     - 0.968 ns
+     - 0.951 ns
+     - 0.947 ns
 
 Each partition contains 75 clock gates (cell ``sg13g2_slgcp_1``): one for each of its two lanes, one always enabled
 for its shared flops, and below those 72 slot gates, which clock the window, the slot state and the next values of
@@ -144,47 +148,47 @@ each of its 24 slots (design plan, Power). ``test_mode`` forces every one of the
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
 latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``b38e6bb``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``300aca1``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Partition clock pins, early to late
-     - 0.825 to 0.947 ns
-     - 0.370 to 0.424 ns
+     - 0.855 to 0.951 ns
+     - 0.374 to 0.417 ns
    * - Lane and shared gates' clock pins (12)
-     - 1.190 to 1.334 ns
-     - 0.532 to 0.599 ns
+     - 1.125 to 1.297 ns
+     - 0.486 to 0.557 ns
    * - Slot gates' clock pins (288)
-     - 1.801 to 1.920 ns
-     - 0.790 to 0.857 ns
+     - 1.798 to 1.881 ns
+     - 0.763 to 0.816 ns
    * - Ring clock pins (16)
-     - 2.338 to 2.403 ns
-     - 0.990 to 1.049 ns
+     - 2.310 to 2.359 ns
+     - 0.984 to 0.999 ns
    * - Table clock pins (2)
-     - 2.449 and 2.425 ns
-     - 1.017 and 1.020 ns
+     - 2.332 and 2.350 ns
+     - 0.977 and 1.002 ns
    * - Flops, first to last
-     - 2.338 to 2.532 ns
-     - 0.987 to 1.091 ns
+     - 2.287 to 2.487 ns
+     - 0.962 to 1.052 ns
    * - Skew over both levels (limit 0.7 ns)
-     - 0.193 ns
-     - 0.103 ns
+     - 0.200 ns
+     - 0.090 ns
    * - Inside a partition, worst
-     - 0.141 ns
-     - 0.085 ns
+     - 0.170 ns
+     - 0.062 ns
    * - Between the levels
-     - 0.160 ns
-     - 0.077 ns
+     - 0.141 ns
+     - 0.073 ns
    * - Insertion delay (limit 5.1 ns)
-     - 2.532 ns
-     - 1.091 ns
+     - 2.487 ns
+     - 1.052 ns
    * - Gating checks, worst setup and hold slack
-     - 2.168 ns and 1.314 ns
-     - 5.775 ns and 0.495 ns
+     - 2.008 ns and 1.367 ns
+     - 5.716 ns and 0.494 ns
    * - Hold buffers (limit 10% of cell area)
-     - 1,827 cells, 0.90%
+     - 1,197 cells, 0.67%
      - the same cells
 
 ``clock_slow.rpt`` and ``clock_fast.rpt`` give the arrival at each partition clock pin and each macro clock pin one
@@ -224,7 +228,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``b38e6bb``, flat, ``func``)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``300aca1``, flat, ``func``)
    :header-rows: 1
 
    * - Placement
@@ -233,29 +237,30 @@ fast corners. A partition built again against the same budgets therefore closes 
      - Outputs, setup (slow)
      - Outputs, hold (fast)
    * - ``u_lanes0``
-     - 3.513 ns
-     - 0.316 ns
-     - 5.528 ns
-     - 0.433 ns
+     - 3.390 ns
+     - 0.290 ns
+     - 5.326 ns
+     - 0.552 ns
    * - ``u_lanes1``
-     - 3.453 ns
-     - 0.251 ns
-     - 5.145 ns
-     - 0.465 ns
+     - 3.334 ns
+     - 0.224 ns
+     - 5.274 ns
+     - 0.454 ns
    * - ``u_lanes2``
-     - 3.481 ns
-     - 0.258 ns
-     - 5.136 ns
-     - 0.438 ns
+     - 3.337 ns
+     - 0.232 ns
+     - 5.157 ns
+     - 0.466 ns
    * - ``u_lanes3``
-     - 3.515 ns
-     - 0.268 ns
-     - 5.570 ns
-     - 0.356 ns
+     - 3.403 ns
+     - 0.262 ns
+     - 5.121 ns
+     - 0.561 ns
 
 The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
-most 3.553 ns in ``func`` (``cfg_lane_en[0]`` into ``u_lanes0``, budget 5.0 ns), and no input reaches a partition pin
-before the partition's reference clock edge (worst hold margin 0.115 ns at the fast corner).
+most 3.378 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns) and 12.081 ns on ``scan_en`` in
+``shift`` (budget 14.0 ns), and no input reaches a partition pin before the partition's reference clock edge (worst
+hold margin 0.087 ns at the fast corner, ``scan_in[1]`` of ``u_lanes3``).
 
 Resets
 ------
@@ -314,15 +319,15 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``b38e6bb`` gives 0.085% in the partition and 0.216% at the top at the
+level. The clean-checkout run of commit ``300aca1`` gives 0.089% in the partition and 0.197% at the top at the
 steady-window power, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``b38e6bb`` gives 36.32 mW for a partition and 162.51 mW for the top, the four partitions included
-(release 1.1: 50.31 and 218.31 mW). Averaged over the whole workload run, which is mostly register set-up with the
+run of commit ``300aca1`` gives 36.39 mW for a partition and 162.75 mW for the top, the four partitions included
+(release 1.1: 50.31 and 218.31 mW; goals 37.73 and 163.73 mW). Averaged over the whole workload run, which is mostly register set-up with the
 lanes stopped, release 1.2 as frozen drew 11.00 and 53.95 mW; that figure describes the test, not the chip's budget.
 The static drop is judged at the steady-window power.
 
@@ -333,7 +338,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``b38e6bb``.
+the clean-checkout run of commit ``300aca1``.
 
 .. include:: pins_south.rst
 
@@ -342,15 +347,15 @@ the clean-checkout run of commit ``b38e6bb``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``b38e6bb`` the partition and the top give SIGNOFF PASS (29 and 30 checks passed),
+In the clean-checkout run of commit ``300aca1`` the partition and the top give SIGNOFF PASS (29 and 30 checks passed),
 and every one of the project's own checks and of the checks of ``make handoff`` passes. Sign-off ran the kit's DRC deck
 with its extra rules at both levels and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
-* Release 1.2 waits for its power goals to join the locked limits, so it is not released. The ``signoff run
-  --release`` of the clean-checkout run judged the layouts on the limits as they stand.
-* The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``, and has
-  not been run on the layouts of commit ``b38e6bb``.
+* The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
+  found no violation at either level on the layouts of commit ``300aca1``.
+* The partition's own timing views (``rbf_lanes/abstract_*.lib``) take the partition's clock latency off the bounded
+  ``rst_core_n`` check, as the top's models did before. The top's models and flat timing count it.
 * The static drop was computed with ideal supplies on the block's own top straps.
 * ``make handoff`` compares the timing models with flat timing at the slow and fast corners, not at the typical one.
   The typical models are written in the same way.
@@ -358,5 +363,6 @@ the partition's own run. These points are still worth the chip team's attention:
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of
   frames after it. The resets are released during the shift, since with ``test_mode`` high they reach every flop.
 * ``ID`` reads the same in releases 1.0, 1.1 and 1.2, so software must know the release it drives (interface,
-  Registers).
+  Registers). The load-flag write by an update in the swap cycle of its own slot is reached by no run (design review
+  G7). Both wait for a testbench change in the next release.
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).

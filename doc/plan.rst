@@ -1237,8 +1237,8 @@ arrive in 24 of every 144 cycles. The workload run's steady window is such a str
 judged on it at both levels. Release 1.1 was measured the same way on its own layouts (commit ``f77b243``, the
 partition and the top after its ECO), with the same testbench, cases and window, by ``scripts/reference_power.sh``
 (runs record ``power_sustained``). The goals are 75% of the release 1.1 figures. Since the top counts four partitions
-and its own 17 mW, which the slot gates do not change, the top's goal binds first: with the top's own 17.24 mW of the
-final layout it holds a partition to (163.73 - 17.24) / 4 = 36.62 mW, 72.8% of release 1.1.
+and its own 17 mW, which the slot gates do not change, the top's goal binds first: with the top's own 17.20 mW of the
+final layout it holds a partition to (163.73 - 17.20) / 4 = 36.63 mW, 72.8% of release 1.1.
 
 .. list-table:: Power of a partition and of the top, steady window and whole run (typical corner)
    :header-rows: 1
@@ -1263,6 +1263,11 @@ final layout it holds a partition to (163.73 - 17.24) / 4 = 36.62 mW, 72.8% of r
      - 162.51
      - not measured
      - not measured
+   * - 1.2 with the scan enable tree, commit ``300aca1`` (release)
+     - 36.39
+     - 162.75
+     - not measured
+     - not measured
    * - Goal, 75% of release 1.1
      - 37.73
      - 163.73
@@ -1271,7 +1276,8 @@ final layout it holds a partition to (163.73 - 17.24) / 4 = 36.62 mW, 72.8% of r
 
 The top's steady figure counts each partition at the partition run's figure, as sign-off does. For commit ``6ad99ed``
 it is the top's own 16.99 mW, measured with the partition left out, and four partitions at 38.10 mW. The final figures
-come from the clean-checkout run of commit ``b38e6bb``, in which the top's own part is 17.24 mW. Whole-run figures
+come from the clean-checkout runs of commits ``b38e6bb`` and ``300aca1``, in which the top's own part is 17.24 and
+17.20 mW. Whole-run figures
 are those of the runs that signed off each release on that basis, and are given only for comparison.
 
 .. list-table:: A partition on the steady window by class (mW)

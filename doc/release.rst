@@ -1,22 +1,43 @@
 Emmet-RBF releases
 ==================
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Release 1.2 lowers the power by a clock gate for each slot's window, state and next values, and by window flops that
-shift their own window (design plan, Power). Its function is that of release 1.1, whose change is now part of the
-RTL, and both levels are rebuilt from synthesis with the outlines derived at 52%, which the floorplan now takes as
-frozen. The top's layout is held to the partition's port budgets, with scan stages at both ends of each partition
-chain (design plan, Partition port budgets). The RTL was frozen at commit ``5c94b55``, and two changes followed with
-their reasons (runs record ``rtl_freeze``).
+Release 1.2 is the design at commit ``300aca1``, which builds it and its sign-off (``make signoff``, then ``make
+handoff``). It lowers the power by a clock gate for each slot's window, state and next values, and by window flops
+that shift their own window (design plan, Power). Its function is that of release 1.1, whose change is now part of
+the RTL, and both levels are rebuilt from synthesis with the outlines derived at 52%, which the floorplan takes as
+frozen. The RTL was frozen at commit ``5c94b55``, and two changes followed with their reasons (runs record
+``rtl_freeze``).
 
-Power is judged on the steady window of the workload run, and the goals are 75% of release 1.1's figures on that
-window. They are met, but are not yet part of the locked limits, so release 1.2 is not released. One ``make
-signoff`` in a clean checkout of commit ``b38e6bb`` with an empty home gave SIGNOFF PASS for ``rbf_lanes`` (29 checks)
-and ``rbf_top`` (30 checks), the kit's extra DRC rules included, and the project's own checks passed. ``make handoff``
-after it wrote and checked the views, and ``signoff run --release`` on the same layouts gave SIGNOFF PASS at both levels (runs record
-``power_sustained``). The sign-off command was at version 1.6d. The stricter antenna deck was not run on these layouts.
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Slot clock gates in each partition in place of the hold multiplexers, and window flops that take their own
+  shifted window (design plan, Power).
+* Partition outline 1116.96 by 1115.10 um and top outline 2340.96 by 2532.60 um, both derived at 52% utilization,
+  with new pin positions (pin tables of the integration notes).
+* The top's layout is held to the partition's port budgets at every partition pin, with scan stages of the top at
+  both ends of each partition chain (design plan, Partition port budgets).
+* ``shift`` times ``scan_en`` from its port, and so the enable tree and the capture cycle after a shift. The flow
+  builds the enable tree at both levels, and the partition's ``scan_en`` budget is 14 ns (runs record
+  ``scan_enable``).
+* The top's timing models are written from both levels flat, and the checks of inputs bounded without clock latency
+  (the resets, and ``scan_en`` into the register side) come from an ideal-clock model. The model check fails where
+  a model is more than 20 ps optimistic (runs record ``model_reset_ports``).
+* The power goals of the locked limits are 75% of release 1.1's figures on the steady window of the workload run.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` in a clean checkout of commit ``300aca1`` with an empty home gave SIGNOFF PASS for ``rbf_lanes``
+(29 checks) and ``rbf_top`` (30 checks, the power goal and the partition's level included; the lock is compared only in
+the project's own folder, where ``signoff run --only lock`` passes), the kit's extra DRC rules
+included, and the project's own checks passed. ``make handoff`` after it wrote and checked the views, and ``signoff run
+--release`` on the same layouts gave SIGNOFF PASS at both levels. The sign-off command was at version 1.6d. The
+stricter antenna deck found no violation at either level, on the GDS of a build of the same commit whose DEF files
+equal those of the clean run.
 
 .. list-table:: Main figures of release 1.2 against release 1.1
    :header-rows: 1
@@ -25,9 +46,9 @@ after it wrote and checked the views, and ``signoff run --release`` on the same 
      - Release 1.2
      - Release 1.1
    * - Power on the steady window, partition and top (goals 37.73 and 163.73 mW)
-     - 36.32 mW, 162.51 mW
+     - 36.39 mW, 162.75 mW
      - 50.31 mW, 218.31 mW
-   * - Power on the whole workload run, partition and top
+   * - Power on the whole workload run, partition and top (for comparison only)
      - 11.00 mW, 53.95 mW (as frozen, commit ``6ad99ed``)
      - 18.54 mW, 84.13 mW
    * - Die, partition
@@ -37,29 +58,52 @@ after it wrote and checked the views, and ``signoff run --release`` on the same 
      - 2340.96 by 2532.60 um
      - 2430.24 by 2638.44 um
    * - Setup slack, slow corner, partition and top
-     - +0.682 ns, +0.600 ns
+     - +0.773 ns, +0.616 ns
      - +1.046 ns, +0.717 ns
    * - Hold slack, fast corner, partition and top
-     - +0.085 ns, +0.039 ns
+     - +0.059 ns, +0.042 ns
      - +0.040 ns, +0.049 ns
    * - Flat timing, ``func``, setup slow and hold fast
-     - +0.588 ns, +0.041 ns
+     - +0.604 ns, +0.042 ns
      - +0.715 ns, +0.049 ns
+   * - Flat timing, ``shift``, setup slow and hold fast
+     - +6.542 ns, +0.042 ns (``scan_en`` timed)
+     - +6.890 ns, +0.049 ns (``scan_en`` held)
    * - Top's part at a partition pin, worst (budget 5.0 ns)
-     - 3.553 ns
+     - 3.378 ns
      - not measured
    * - Skew over both levels, insertion delay (slow)
-     - 0.193 ns, 2.53 ns
+     - 0.200 ns, 2.49 ns
      - 0.291 ns, 2.15 ns
    * - Static drop, partition and top
-     - 0.085%, 0.216% (steady-window power)
+     - 0.089%, 0.197% (steady-window power)
      - 0.080%, 0.131% (whole-run power)
+   * - Top's timing models against flat timing
+     - at most 10.8 ps optimistic, reset ports pessimistic
+     - reset ports optimistic by the clock insertion delay
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` has no rows, and nothing is waived. These points are listed for the next release:
+
+* ``ID`` reads the same in releases 1.0, 1.1 and 1.2 (design review E4), and the load-flag write by an update in the
+  swap cycle of its own slot is reached by no run (design review G7). Both need a change of the testbench, which is
+  locked for this release.
+* ``test_mode`` is held by case analysis in every mode, as a static test pin that changes only under both resets.
+* The partition's own timing views take its clock latency off the bounded ``rst_core_n`` check. The top's models
+  and flat timing count it.
+* The timing models are compared with flat timing at the slow and fast corners, not at the typical one.
+* The static drop is computed with ideal supplies on each level's own top straps, not from the chip's bumps.
+* The stricter antenna deck runs by hand, outside ``make signoff``.
+* CI's equivalence proof of the placed partition ties the scan data pins of the two reset synchronizer flops low in
+  its netlist copy (tools notes).
 
 Release 1.1
 -----------
 
 Release 1.1 is the design at commit ``f77b243``, which builds it and its sign-off (``git checkout f77b243``, then
-``make signoff`` and ``make handoff``). The later branch no longer holds its ECO configuration. It adds
+``make signoff`` and ``make handoff``). It was the signed-off release until release 1.2. The later branch no longer holds its ECO configuration. It adds
 ``STATUS.repeated`` and the ``LINE`` register (design plan, Next-line settings and Release 1.1) as an ECO on the
 routed top of release 1.0. At that commit release 1.0's RTL, bench and scripts are unchanged, and ``make`` rebuilds
 its partition and top. The change is the patch set in ``eco/`` of that commit, which ``make`` applies to a copy of the

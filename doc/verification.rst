@@ -413,4 +413,7 @@ instead of 116. It misses the same two as in release 1.1. Its control score fell
 back to 85.0% once the partition ran ``linecount`` (sign-off ``mutants`` in the clean-checkout run of commit ``6fb50a1``).
 The top's draws left three survivors, all of them argued above. In the clean-checkout run of commit ``b38e6bb``, whose
 top RTL adds the scan stages, they left four (96.7% and 85.0%), all of them argued above, and the partition the same
-six as before.
+six as before. In the clean-checkout run of commit ``300aca1`` the top's draw left the same four
+(96.7% and 85.0%) and the partition's the same six. A run of the same commit in the project's build, with other
+jobs on the machine, left a fifth in the top, ``active_q`` of a lane without its reset, which the clean run proved
+to change no output: the proof is given about a minute, and under load it stayed undecided.

@@ -278,3 +278,51 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 170,200
+   * - ``model_reset_ports``
+     - ``rbf_top``
+     - hand-off of the layouts of ``b38e6bb``: model check with a 20 ps limit fails on the reset ports (4,517 ps
+       optimistic), then passes with the ideal-clock checks (``e5c122f``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as ``power_sustained``
+   * - ``scan_enable``
+     - ``rbf_lanes``
+     - GDS with the scan enable tree (``ee1a066``), ``scan_en`` timed in ``shift``, full sign-off: ``crossings`` and
+       ``record`` fail; 36.26 mW
+     - +0.787
+     - 0
+     - +0.050
+     - 0 router violations
+     - 0
+     - 504,356
+   * - ``scan_enable``
+     - ``rbf_top``
+     - same, root of the tree beside the port (``0325ba8``), SIGNOFF PASS; 162.16 mW; hand-off model check fails on
+       ``scan_en`` (23.3 ps optimistic)
+     - +0.605
+     - 0
+     - +0.036
+     - 0 router violations
+     - 0
+     - 168,775
+   * - ``scan_enable``
+     - ``rbf_lanes``
+     - GDS from a clean checkout of ``300aca1`` (root at the centre, a buffer beside the port), SIGNOFF PASS; 36.39 mW
+     - +0.773
+     - 0
+     - +0.059
+     - 0 router violations
+     - 0
+     - 504,269
+   * - ``scan_enable``
+     - ``rbf_top``
+     - GDS from a clean checkout of ``300aca1``, SIGNOFF PASS, own checks, hand-off and ``--release``; 162.75 mW
+     - +0.616
+     - 0
+     - +0.042
+     - 0 router violations
+     - 0
+     - 170,053

@@ -21,3 +21,14 @@ poly contact carries a Metal1 plate of 100 um by 98 um and no diode. It reported
 Metal1 to TopMetal2 (``Ant.b_Metal1`` ratio 75,385), and the count failed with 7 violations.
 
 The deck runs outside ``make signoff`` because of its time; it is rerun by hand after a layout change.
+
+Release 1.2
+-----------
+
+The deck was run again on the GDS of both levels from the project's build of commit ``300aca1``, whose DEF files equal
+those of that commit's clean-checkout run (the GDS files differ only in their time stamps)::
+
+    antenna_count: rbf_lanes 31 rules, 0 violations, 0 within 220 PASS
+    antenna_count: rbf_top 31 rules, 0 violations, 0 within 220 PASS
+
+The partition took 7 minutes and the top 11 minutes, each on one core.

@@ -154,6 +154,31 @@ spliced models read in the router, OpenROAD and OpenSTA with no warning. The rem
 every case. The ideal clocks reach the registers with no transition, which changes their recovery time, and this is
 the likely cause. It was not looked into further.
 
+Scan enable and the flat model
+------------------------------
+
+Once ``shift`` timed ``scan_en`` (runs record ``scan_enable``), the top's ``scan_en`` was bounded into the register
+side's scan flops (30 ns, ``-ignore_clock_latency``) and timed against ``clk_core`` everywhere else. The bounded
+inputs are therefore found clock by clock, and only the checks against that clock are spliced::
+
+    top_model: shift slow, bounded without clock latency: rst_core_n to clk_core max (14221 ends), rst_core_n to
+      clk_reg max (85 ends), rst_reg_n to clk_reg max (39 ends), scan_en to clk_reg max (139 ends)
+    model_splice: rst_core_n (2 arcs against clk_core/clk_reg), rst_reg_n (1 arcs against clk_reg), scan_en (1 arcs
+      against clk_reg) from the ideal-clock model, 3 templates added
+
+The models written from the top with the partition's abstract then failed the check on ``scan_en`` against
+``clk_core`` in ``shift`` at the slow corner, 23.3 ps optimistic: the worst path runs through a partition's own
+enable tree, and the abstract's arc carries its own error on it. Both models of each mode and corner are now written
+in one session on both levels flat (``scripts/top_model.tcl``), and the top's own session writes only the abstract.
+On the layouts of the scan enable tree (build of commit ``300aca1``, the same layouts as the closing run)::
+
+    scan_en     clk_core  setup      1      1.9977   1.9932    4.5            0.0             scan_en
+    model_check: PASS, 2770 figures compared in 4 tables, none on one side only, at most 10.8 ps optimistic and
+      14.5 ps pessimistic
+
+Reset ports there: at most 14.5 ps pessimistic (``func`` slow), 11.1 ps (``shift`` slow), 3.6 and 3.0 ps at the fast
+corner, none optimistic.
+
 Not checked
 -----------
 

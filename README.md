@@ -8,32 +8,33 @@ SRAMs each) sit in the top `rbf_top` with the refocus generator and its two tabl
 
 ![rbf_top after routing](runs/img/rbf_top_routed.png)
 
-**Release 1.1** is the signed-off release: commit `f77b243` builds it and gives SIGNOFF PASS for `rbf_lanes`, `rbf_top`
-and the ECO's top (`doc/release.rst`, runs record `signoff_release_1_1`). Check it out there to rebuild it.
+**Release 1.2** is the signed-off release: commit `300aca1` builds it. One `make signoff` in a clean checkout of that
+commit, with an empty home, gave **SIGNOFF PASS** for `rbf_lanes` and `rbf_top` with the power goals of the locked
+limits, and every one of the project's own checks passed; `make handoff` after it wrote and checked the views, and
+`signoff run --release` on the same layouts gave SIGNOFF PASS at both levels (`doc/release.rst`, runs records
+`scan_enable` and `model_reset_ports`). Later commits change only documents, records and pictures. Release 1.2
+lowers the power with a clock gate for each slot's window, state and next values, 36 a lane, in place of their hold
+multiplexers, and each slot's window flops shift their own window (`doc/plan.rst`, Power). Its function is that of
+release 1.1. The top's layout is held to the partition's port budgets at every partition pin, `scan_en` is timed in
+`shift` through a tree that the flow builds, and the top's timing models agree with flat timing on every port.
 
-**Release 1.2** (this branch) lowers the power with a clock gate for each slot's window, state and next values, 36 a
-lane, in place of their hold multiplexers, and each slot's window flops shift their own window (`doc/plan.rst`, Power).
-Its function is that of release 1.1, whose change is now part of the RTL, and both levels are rebuilt from synthesis
-with outlines derived at 52%. The top's layout is held to the partition's port budgets at every partition pin, with
-scan stages of the top at both ends of each partition chain (`doc/plan.rst`, Partition port budgets). One `make
-signoff` in a clean checkout of commit `b38e6bb`, with an empty home, gave **SIGNOFF PASS** for `rbf_lanes` and
-`rbf_top`, and every one of the project's own checks passed; `make handoff` after it wrote and checked the views, and
-`signoff run --release` on the same layouts gave SIGNOFF PASS at both levels (runs record `power_sustained`). **Release 1.2 is not
-released**: it waits for its power goals, 75% of release 1.1's figures on the steady window, to join the locked limits.
+**Release 1.1** stays rebuildable at commit `f77b243` (`git checkout f77b243`, then `make signoff` and
+`make handoff`; runs record `signoff_release_1_1`).
 
 ## Targets and results
 
-Figures of release 1.2 from the clean-checkout run of commit `b38e6bb` (runs record `power_sustained`), unless the row
-says otherwise. Power is judged on the steady window of the workload run (192,726 to 208,510 ns), in which every lane
-gives an output in every cycle; the whole-run figures beside it are those of the runs named. The last column names the
-check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figures.
+Figures of release 1.2 from the clean-checkout run of commit `300aca1` and the `make handoff` after it, unless the
+row says otherwise. Power is judged on the steady window of the workload run (192,726 to 208,510 ns), in which every
+lane gives an output in every cycle; the whole-run figures beside it are those of the runs named. The last column
+names the check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power on the steady window, partition | 75% of 1.1: 37.73 mW (to join the lock) | 36.32 mW; 1.1: 50.31 mW (`scripts/reference_power.sh` on `f77b243`) | sign-off `power` |
-| Power on the steady window, top | 75% of 1.1: 163.73 mW (to join the lock) | 162.51 mW; 1.1: 218.31 mW (same) | sign-off `power` |
+| Power on the steady window, partition | 37.73 mW (75% of 1.1, locked goal) | 36.39 mW; 1.1: 50.31 mW (`scripts/reference_power.sh` on `f77b243`) | sign-off `power`, `goals` |
+| Power on the steady window, top | 163.73 mW (75% of 1.1, locked goal) | 162.75 mW, of which the top's own 17.20 mW; 1.1: 218.31 mW (same) | sign-off `power`, `goals` |
 | Power on the whole workload run (for comparison only) | none | 1.2 as frozen (`6ad99ed`): 11.00 and 53.95 mW; 1.1 (`f77b243`): 18.54 and 84.13 mW | sign-off `power` of those runs |
-| Top's part at every partition pin | within the partition budgets (5.0 ns `func`, 10.0 ns `shift`) | worst 3.553 ns (`cfg_lane_en[0]` into `u_lanes0`); 5.547 ns on `6ad99ed` | `make partition-budget` |
+| Top's part at every partition pin | within the partition budgets (5.0 ns `func`, 10.0 ns `shift`, 14.0 ns `scan_en`) | worst 3.378 ns in `func` (`cfg_lane_en[1]` into `u_lanes0`), `scan_en` 12.081 ns | `make partition-budget` |
+| `scan_en` in `shift`, flat | at least 0 | setup +15.258 ns (slow), hold +0.548 ns (fast); into a partition +25.585 and +0.919 ns | `make own-checks` (flat timing) |
 | Samples in and out per cycle | at least 8 | 8.000, 8.000 | bench `+test=workload` |
 | Net latency | at most 18 cycles | 13 (raw 25 at d = 1) | bench `+test=workload` |
 | Bench runs | all pass | 11 of 11 partition, 12 of 12 top, and the size runs at 1 and 3 lanes a group | sign-off `bench`, `make bench-sizes` |
@@ -41,22 +42,23 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 | Coverage, lines and branches | 90% | 99.3%, 98.2% at both levels | sign-off `coverage` |
 | Mutants, partition | 85% and 70% | 90.0%, 85.0% | sign-off `mutants`, `rbf_lanes` |
 | Mutants, top | 85% and 70% | 96.7%, 85.0% | sign-off `mutants`, `rbf_top` |
-| Setup slack, slow corner | at least 0 | +0.682 ns partition, +0.600 ns top | sign-off `slack` |
-| Hold slack | at least 0 | +0.085 ns partition, +0.039 ns top | sign-off `slack` |
-| Gating checks of the clock gates | at least 0 | setup +2.168 ns (slow), hold +0.495 ns (fast) | flat clock report |
-| Flat timing, `func` slow / fast | at least 0 | setup +0.588 / +2.758 ns, hold +0.137 / +0.041 ns | `make own-checks` |
-| Flat timing, `shift` slow / fast | at least 0 | setup +6.613 / +7.483 ns, hold +0.137 / +0.041 ns | `make own-checks` |
-| Clock skew over both levels | at most 0.7 ns | 0.193 ns slow, 0.103 ns fast | flat clock report |
-| Skew shares (plan) | 0.3 ns inside a partition, 0.3 ns between levels | 0.141 ns, 0.160 ns slow | flat clock report |
-| Insertion delay | at most 5.1 ns | 2.53 ns slow, 1.09 ns fast | flat clock report |
-| Hold buffers | under 10% of cell area | 0.90% | flat clock report |
-| Clock gates at their flops (plan) | within 30 um of their flops' centre | 27.0 um worst, slot gates 6 to 8 um median | `make gate-distance` |
-| Static IR drop at the steady-window power | 1.5% a level | 0.085% partition, 0.216% top | sign-off `ir` |
+| Setup slack, slow corner | at least 0 | +0.773 ns partition, +0.616 ns top | sign-off `slack` |
+| Hold slack | at least 0 | +0.059 ns partition, +0.042 ns top | sign-off `slack` |
+| Gating checks of the clock gates | at least 0 | setup +2.008 ns (slow), hold +0.494 ns (fast) | flat clock report |
+| Flat timing, `func` slow / fast | at least 0 | setup +0.604 / +2.786 ns, hold +0.185 / +0.042 ns | `make own-checks` |
+| Flat timing, `shift` slow / fast | at least 0 | setup +6.542 / +7.463 ns, hold +0.185 / +0.042 ns | `make own-checks` |
+| Clock skew over both levels | at most 0.7 ns | 0.200 ns slow, 0.090 ns fast | flat clock report |
+| Skew shares (plan) | 0.3 ns inside a partition, 0.3 ns between levels | 0.170 ns, 0.141 ns slow | flat clock report |
+| Insertion delay | at most 5.1 ns | 2.49 ns slow, 1.05 ns fast | flat clock report |
+| Hold buffers | under 10% of cell area | 0.67% | flat clock report |
+| Clock gates at their flops (plan) | within 30 um of their flops' centre | 29.4 um worst (a lane gate), slot gates 7 to 9 um median | `make gate-distance` |
+| Static IR drop at the steady-window power | 1.5% a level | 0.089% partition, 0.197% top | sign-off `ir` |
 | DRC, LVS | clean | clean at both levels, the kit's extra DRC rules included | sign-off `drc`, `lvs` |
+| Stricter antenna deck | no violation | 0 at both levels (GDS of the build of `300aca1`, same DEF as the clean run) | `make antenna-strict` |
 | Scan chains | 10, every position | 10 of 10 shift 0 and 1 through every stage | `make own-checks` |
 | Scan entered and left under both resets | `ID`, `STATUS` and frames as the model | pass, 656 outputs compared | `make scan-entry` |
 | Control outputs known after reset | no X | none in 14,185 cycles | `make reset-x` (four-state) |
-| Top timing model against flat timing | at most 20 ps optimistic | sample, register and scan ports within 17.6 ps in `func` and `shift`, reset ports at most 16.4 ps pessimistic (layouts of `b38e6bb`) | `make handoff` |
+| Top timing model against flat timing | at most 20 ps optimistic | at most 10.8 ps optimistic (scan ports) on 2,770 figures; reset ports at most 14.5 ps pessimistic (4,517 ps optimistic in `b38e6bb`) | `make handoff` |
 | `rbf_lanes` cells (estimate 17,000) | 1.5 x 34,000 | 23,572 (31,284 in release 1.1) | sign-off `size` |
 | `rbf_top` cells (estimate 12,000) | 1.5 x 24,000 | 7,008 | sign-off `size` |
 | Die, partition | 1.233 to 1.258 mm2 (lock) | 1116.96 x 1115.10 um, 1.246 mm2 (1.366 in release 1.1) | sign-off `goals` |
@@ -66,16 +68,16 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 
 ## Open
 
-Nothing stands in `signoff/pending`. The power goals of 75% of release 1.1 are met on the steady window at both levels,
-but are not yet part of the locked limits, so release 1.2 is not released. The top's own 17.24 mW makes the top's goal
-the binding one: a partition may draw at most 36.62 mW of its 37.73 mW goal. The top's timing model is not compared
-at the typical corner.
-`scan_en` and `test_mode` are held by case analysis in every mode, so neither is timed. The stricter antenna deck was
-not run on the layouts of `b38e6bb`. The static drop is computed with the grid fed over each level's own top straps
-rather than the chip's bumps. CI's equivalence proof of the placed partition ties the reset synchronizer's two scan
-data pins low in its netlist copy (`tools/README.rst`). A load-flag write by an update in the swap cycle of its own slot
-is reached by no run (design review G7). `ID` does not tell releases 1.0, 1.1 and 1.2 apart. Mutants that survive and
-that no run can show are argued in `doc/verification.rst`.
+Nothing stands in `signoff/pending`, and nothing is waived. The top's goal leaves 0.98 mW of margin on the steady
+window. `ID` does not tell releases 1.0, 1.1 and 1.2 apart, and a load-flag write by an update in the swap cycle of
+its own slot is reached by no run (design review G7); both need a change of the testbench, which is locked for this
+release, so they wait for the next one. `test_mode` is held by case analysis in every mode as a static test pin. The
+partition's own timing views still take its clock latency off the bounded `rst_core_n` check; the top's models and
+flat timing do not. The timing models are compared with flat timing at the slow and fast corners, not at the
+typical one. The static drop is computed with the grid fed over each level's own top straps rather than the chip's
+bumps. CI's equivalence proof of the placed partition ties the reset synchronizer's two scan data pins low in its
+netlist copy (`tools/README.rst`). Mutants that survive and that no run can show are argued in
+`doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -104,7 +106,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bench at
-1 and 3 lanes a group, the partition through global placement with its placement checks, the equivalence of that
+1 and 3 lanes a group, the partition through global placement with its placement checks (and on to its timing views, which the top's floorplan reads), the equivalence of that
 netlist with the RTL, and `signoff run --early` on both levels after global placement. `make signoff` rebuilds both levels from synthesis to
 GDS, runs the full sign-off of the partition and then of the top, and then the project's own checks (`make
 own-checks`). `make handoff`, after it, writes and checks the hand-off views in `build/handoff`
