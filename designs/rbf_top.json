@@ -20,6 +20,7 @@
     "rtl/slope_datapath.sv",
     "rtl/refocus_gen.sv",
     "rtl/reg_side.sv",
+    "rtl/revision_bit.sv",
     "rtl/reg_core.sv",
     "rtl/south_io.sv",
     "rtl/rbf_top.sv"

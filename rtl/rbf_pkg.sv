@@ -16,6 +16,9 @@ package rbf_pkg;
   localparam int SLOT_BITS = $clog2(GROUP_SLOTS);
   localparam int SETS = 512 / SLOTS;
 
+  // major, minor and metal revision
+  localparam logic [23:0] REVISION = 24'h01_03_00;
+
   // frame state at the port registers
   typedef struct packed {
     logic [3:0]                phase;

@@ -74,11 +74,21 @@ module reg_core
   logic        settings_valid;
   logic [10:0] last_zone_end;
   logic [31:0] register_value;
+  logic [23:0] revision;
 
   // skews of lanes 8 and up sit above LINE
   function automatic logic [15:0] skew_address(int lane);
     return lane < 8 ? 16'(8 + lane) : 16'(16 + lane);
   endfunction
+
+  // revision cells, one pair a bit
+  for (genvar index = 0; index < 24; index++) begin : g_revision
+    revision_bit #(
+      .VALUE (REVISION[index])
+    ) u_bit (
+      .value (revision[index])
+    );
+  end
 
   sync_bit u_request_sync (
     .clk   (clk),
@@ -150,6 +160,7 @@ module reg_core
       16'h0006: register_value[9:0] = next_count;
       16'h0007: register_value[LANES-1:0] = next_lanes;
       16'h0010: register_value[15:0] = line_number;
+      16'h0011: register_value[23:0] = revision;
       default:
         for (int lane = 0; lane < LANES; lane++)
           if (address == skew_address(lane)) register_value[8:0] = skew_lane[lane];

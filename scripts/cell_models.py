@@ -21,6 +21,19 @@ module sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK);
 endmodule
 """
 
+# the revision cells that the RTL instantiates beside the clock gate
+TIE_MODELS = """
+module sg13g2_tiehi (L_HI);
+  output L_HI;
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (L_LO);
+  output L_LO;
+  assign L_LO = 1'b0;
+endmodule
+"""
+
 
 class ModelError(Exception):
     pass
@@ -50,14 +63,14 @@ def make_models(work, liberty, macro_liberty):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--clock-gate", help="write only the clock gate's model to this file")
+    parser.add_argument("--clock-gate", help="write only the models of the cells that the RTL instantiates to this file")
     parser.add_argument("--liberty", help="standard cell Liberty")
     parser.add_argument("--macro-liberty", action="append", default=[])
     parser.add_argument("--work", help="folder for all models")
     arguments = parser.parse_args()
     if arguments.clock_gate:
         Path(arguments.clock_gate).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.clock_gate).write_text(CLOCK_GATE_MODEL)
+        Path(arguments.clock_gate).write_text(CLOCK_GATE_MODEL + TIE_MODELS)
         return 0
     if not (arguments.liberty and arguments.macro_liberty and arguments.work):
         parser.error("--liberty, --macro-liberty and --work are needed")
