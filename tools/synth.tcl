@@ -25,6 +25,10 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # the always-enabled gates have a constant enable and would otherwise be removed
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# the revision cells keep both ties of each bit, and their constants are not propagated into the read
+# multiplexer, so that a bit can later change in metal alone
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+set_dont_touch [get_nets -hierarchical -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]]
 
 set_thread_count $::env(THREADS)
 synthesize -stages $stages
