@@ -367,6 +367,12 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - 15:0
      - 0
      - lines started since the generator last left idle, modulo 65536 (release 1.1)
+   * - 0x0011
+     - ``REVISION``
+     - R
+     - 23:16 major, 15:8 minor, 7:0 metal
+     - 0x00010300
+     - release of the layout (release 1.3); bits 31:24 read zero
    * - 0x0010 + ``L``
      - ``SKEW`` ``L``
      - RW
@@ -389,6 +395,15 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
 Release 1.0 lacks ``STATUS.repeated`` and ``LINE``: at 1 and 2 lanes a group bit 6 of ``STATUS`` and the word at
 0x0010 read zero there. At 3 lanes a group, release 1.0 places ``SKEW`` 8 to 11 at 0x0010 to 0x0013, where release 1.1
 has ``LINE`` and nothing, so a driver must know the release it runs on. ``ID`` is the same in both releases.
+
+Release 1.3 adds ``REVISION``, and ``ID`` is the same in every release. A driver tells the releases apart by the
+major field of the word at 0x0011. A major field that is not zero gives the release in ``REVISION``, and its metal
+revision in bits 7:0 changes with a metal-only change of the layout. A zero major field means release 1.0, 1.1 or
+1.2. Releases 1.1 and 1.2 read zero there at every lane count, since the address was unlisted. Release 1.0 reads zero
+there at 1 and 2 lanes a group, but at 3 lanes it holds ``SKEW`` 9 (bits 8:0), which reads zero only until it is
+written. A read alone cannot tell 1.0 from 1.1 or 1.2 at 1 and 2 lanes a group, nor 1.1 from 1.2 at any size, since
+their registers are the same. A read of ``REVISION`` is served like any other register, including in the first access
+after a reset.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the
