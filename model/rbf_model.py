@@ -19,6 +19,8 @@ OUTPUT_STAGES = 11
 UPDATE_LEAD = 11
 
 ID_BASE = 0x52424600
+# release 1.3, metal revision 0
+REVISION = 0x00010300
 REG_ID = 0x0000
 REG_CTRL = 0x0001
 REG_STATUS = 0x0002
@@ -29,6 +31,7 @@ REG_NEXT_COUNT = 0x0006
 REG_NEXT_LANES = 0x0007
 REG_SKEW = 0x0008
 REG_LINE = 0x0010
+REG_REVISION = 0x0011
 GEOMETRY_BASE = 0x1000
 ZONE_BASE = 0x2000
 
@@ -557,6 +560,8 @@ class RbfModel:
             return self._next_lanes
         if addr == REG_LINE:
             return self._line_count_read
+        if addr == REG_REVISION:
+            return REVISION
         if addr in self._skew_lane:
             return self._skew[self._skew_lane[addr]]
         return 0

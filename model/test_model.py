@@ -335,6 +335,28 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(bench.read(0x0400), 0)
         self.assertEqual(bench.read(rbf.ZONE_BASE + 2 * rbf.TABLE_WORDS), 0)
 
+    def test_revision_and_id(self):
+        for lanes_per_group in (1, 2, 3):
+            with self.subTest(lanes_per_group=lanes_per_group):
+                bench = Bench(lanes_per_group)
+                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010300)
+                self.assertEqual(bench.read(rbf.REG_ID), 0x52424600 + lanes_per_group)
+                bench.write(rbf.REG_REVISION, 0xFFFFFFFF)
+                bench.write(rbf.REG_ID, 0)
+                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010300)
+                self.assertEqual(bench.read(rbf.REG_ID), 0x52424600 + lanes_per_group)
+
+    def test_revision_in_first_access_after_reset(self):
+        model = RbfModel()
+        zeros = [0] * model.lanes
+        model.step(0, 0, zeros, zeros)
+        model.step(1, 0, zeros, zeros)
+        self.assertRaises(RuntimeError, model.access, 0, rbf.REG_REVISION)
+        model.step(1, 0, zeros, zeros)
+        model.step(1, 0, zeros, zeros)
+        self.assertEqual(model.access(0, rbf.REG_REVISION), 0x00010300)
+        self.assertEqual(model.access(0, rbf.REG_ID), 0x52424602)
+
     def test_three_lane_table_access_while_running(self):
         bench = Bench(3)
         bench.write(rbf.REG_NEXT_LANES, 1)
@@ -559,6 +581,8 @@ class LineStatusTest(unittest.TestCase):
                     bench.write(address, 0x100 + address)
                 for address in range(0x0008, 0x0020):
                     wanted = 0x100 + address if address in addresses else 0
+                    if address == rbf.REG_REVISION:
+                        wanted = rbf.REVISION
                     self.assertEqual(bench.read(address), wanted)
                 self.assertEqual(model._skew, [0x100 + address for address in addresses])
 

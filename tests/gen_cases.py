@@ -39,6 +39,7 @@ NEXT_COUNT = 0x0006
 NEXT_LANES = 0x0007
 SKEW = 0x0008
 LINE = 0x0010
+REVISION = 0x0011
 GEOMETRY = 0x1000
 ZONES = 0x2000
 
@@ -57,6 +58,8 @@ HOST_HELD = 1 << 4
 HOST_PAUSED = 1 << 5
 
 FULL = 0xFFFFFFFF
+ID_BASE = 0x52424600
+REVISION_VALUE = 0x00010300
 SAMPLE_LIMIT = 1900
 DELAY_ONE = 1 << 16
 DELAY_MAX = 40 << 16
@@ -1736,7 +1739,8 @@ def run_size3(tl):
     # the words from LINE up to SKEW 8 ignore writes, so the skews written above must stay
     for addr in range(LINE, skew_register(8)):
         tl.setup(1, addr, FULL)
-    reads = [(tl.setup(0, addr), FULL, 0) for addr in range(LINE, skew_register(8))]
+    reads = [(tl.setup(0, addr), FULL, REVISION_VALUE if addr == REVISION else 0)
+             for addr in range(LINE, skew_register(8))]
     reads += [(tl.setup(0, skew_register(lane)), FULL, tl.skews[lane]) for lane in range(8, 12)]
     plan = LinePlan(tl, lines)
     plan.setup()
