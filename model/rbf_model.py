@@ -14,8 +14,10 @@ HOLD_STEPS = 3
 DELAY_ONE = 1 << 16
 DELAY_MAX = 40 << 16
 
-# cycles from the partition port register to the pins, and from a zone_tick to the zone's first update
+# cycles from the partition port register to the top's pins and to the partition's own, and from a
+# zone_tick to the zone's first update
 OUTPUT_STAGES = 11
+PARTITION_OUTPUT_STAGES = 10
 UPDATE_LEAD = 11
 
 ID_BASE = 0x52424600
@@ -194,6 +196,120 @@ class _Lane:
         self.running = False
 
 
+class LaneLogic:
+    """Lanes from the partition port registers to the saturation stage. All partitions see the same marker and
+    zone tick, so one instance can stand for any number of lanes. cycle() takes the port registers of one
+    cycle; an update is (lane, slot, load, delay, slope)."""
+
+    def __init__(self, lanes):
+        self.lanes = [_Lane() for _ in range(lanes)]
+        self.reset()
+
+    def reset(self):
+        self.counter = FrameCounter()
+        self.realign_frame = False
+        self.zone_frame = False
+        for lane in self.lanes:
+            lane.reset()
+
+    def cycle(self, port):
+        frame_bit, data, zone_tick, lanes_en, skew, update = port
+        counter = self.counter
+        realigned, _ = counter.clock(frame_bit)
+        phase = counter.phase
+        lanes = self.lanes
+
+        if realigned:
+            self.realign_frame = True
+            for lane in lanes:
+                lane.enabled = [False] * SLOTS_PER_LANE
+                lane.load = [False] * SLOTS_PER_LANE
+        elif phase == 0:
+            self.realign_frame = False
+        realign_frame = self.realign_frame
+        ready = counter.aligned_frames >= FILL_FRAMES
+        frame = counter.frame
+
+        if phase == 0:
+            self.zone_frame = zone = bool(zone_tick)
+            for index, lane in enumerate(lanes):
+                if zone:
+                    lane.request = bool((lanes_en >> index) & 1)
+                lane.running = lane.request or any(lane.enabled)
+        else:
+            zone = self.zone_frame
+
+        channel = phase % 3
+        sample = phase // 3
+        slot = SLOT_OF_PHASE[phase]
+        shift = 3 * channel
+        out_valid = [0] * len(lanes)
+        out_data = [0] * len(lanes)
+
+        for index, lane in enumerate(lanes):
+            # ring write with the channel skew
+            aligned = sample + ((skew[index] >> shift) & 7)
+            address = RING_WORDS * (4 * channel + (aligned & 3)) + (frame + (aligned >> 2)) % RING_WORDS
+            lane.ring[address] = data[index]
+
+            if lane.running:
+                valid, value = self.slot_step(lane, slot, zone, ready, realign_frame, frame)
+                if valid:
+                    out_valid[index] = 1
+                    out_data[index] = value & 0xFFFF
+            elif zone:
+                # a lane that does not run in a zone frame drops the slot's load
+                lane.load[slot] = False
+
+        if update is not None:
+            index, target, load, delay, slope = update
+            lane = lanes[index]
+            lane.next_slope[target] = slope
+            lane.load[target] = load
+            if load:
+                lane.next_delay[target] = delay
+
+        return out_valid, out_data
+
+    def slot_step(self, lane, slot, zone, ready, realign_frame, frame):
+        delay = lane.delay[slot]
+        loaded = False
+
+        if zone:
+            lane.slope[slot] = lane.next_slope[slot]
+            if lane.load[slot]:
+                delay = clamp_load(lane.next_delay[slot])
+                lane.hold[slot] = HOLD_STEPS
+                lane.enabled[slot] = lane.request and ready
+                lane.load[slot] = False
+                loaded = True
+
+        whole = delay >> 16
+        if not loaded:
+            if lane.hold[slot]:
+                lane.hold[slot] -= 1
+            else:
+                delay += lane.slope[slot]
+                if delay > DELAY_MAX:
+                    delay = DELAY_MAX
+        lane.delay[slot] = delay
+        grown = (delay >> 16) != whole
+
+        window = lane.window[slot]
+        if loaded or not grown:
+            if realign_frame:
+                newest = 0
+            else:
+                word = lane.ring[RING_WORDS * slot + (frame - (delay >> 16) + 1) % RING_WORDS]
+                newest = word - 4096 if word & 2048 else word
+            window = (newest, window[0], window[1], window[2])
+            lane.window[slot] = window
+
+        if lane.enabled[slot] and not realign_frame:
+            return True, farrow(window[0], window[1], window[2], window[3], delay & 0xFFFF)
+        return False, 0
+
+
 class RbfModel:
     """Cycle model of rbf_top at its pins.
 
@@ -217,7 +333,7 @@ class RbfModel:
         self.zones = [0] * TABLE_WORDS
         self._write_hold = 0
         self._read_hold = 0
-        self._lane_state = [_Lane() for _ in range(self.lanes)]
+        self.partitions = LaneLogic(self.lanes)
 
         self._zero_out = ((0,) * self.lanes, (0,) * self.lanes)
         self._zero_top_in = (0, (0,) * self.lanes)
@@ -232,11 +348,7 @@ class RbfModel:
 
     def _reset_core(self):
         self._top_counter = FrameCounter()
-        self._lane_counter = FrameCounter()
-        self._realign_frame = False
-        self._zone_frame = False
-        for lane in self._lane_state:
-            lane.reset()
+        self.partitions.reset()
 
         self._enable = False
         self._status = 0
@@ -288,7 +400,7 @@ class RbfModel:
         self._reset_chain = new_chain
 
         if lanes_active:
-            result = self._lanes_cycle(self._port)
+            result = self.partitions.cycle(self._port)
         else:
             result = self._zero_out
 
@@ -425,105 +537,6 @@ class RbfModel:
                 arrival = cycle + SLOTS_PER_LANE * lane + phase + UPDATE_LEAD
                 schedule[arrival] = (lane, slot, load, delay, zone_slope(word, zone_word))
 
-    # partitions
-
-    def _lanes_cycle(self, port):
-        frame_bit, data, zone_tick, lanes_en, skew, update = port
-        counter = self._lane_counter
-        realigned, _ = counter.clock(frame_bit)
-        phase = counter.phase
-        lanes = self._lane_state
-
-        if realigned:
-            self._realign_frame = True
-            for lane in lanes:
-                lane.enabled = [False] * SLOTS_PER_LANE
-                lane.load = [False] * SLOTS_PER_LANE
-        elif phase == 0:
-            self._realign_frame = False
-        realign_frame = self._realign_frame
-        ready = counter.aligned_frames >= FILL_FRAMES
-        frame = counter.frame
-
-        if phase == 0:
-            self._zone_frame = zone = bool(zone_tick)
-            for index, lane in enumerate(lanes):
-                if zone:
-                    lane.request = bool((lanes_en >> index) & 1)
-                lane.running = lane.request or any(lane.enabled)
-        else:
-            zone = self._zone_frame
-
-        channel = phase % 3
-        sample = phase // 3
-        slot = SLOT_OF_PHASE[phase]
-        shift = 3 * channel
-        out_valid = [0] * self.lanes
-        out_data = [0] * self.lanes
-
-        for index, lane in enumerate(lanes):
-            # ring write with the channel skew
-            aligned = sample + ((skew[index] >> shift) & 7)
-            address = RING_WORDS * (4 * channel + (aligned & 3)) + (frame + (aligned >> 2)) % RING_WORDS
-            lane.ring[address] = data[index]
-
-            if lane.running:
-                valid, value = self._slot_step(lane, slot, zone, ready, realign_frame, frame)
-                if valid:
-                    out_valid[index] = 1
-                    out_data[index] = value & 0xFFFF
-            elif zone:
-                # a lane that does not run in a zone frame drops the slot's load
-                lane.load[slot] = False
-
-        if update is not None:
-            index, target, load, delay, slope = update
-            lane = lanes[index]
-            lane.next_slope[target] = slope
-            lane.load[target] = load
-            if load:
-                lane.next_delay[target] = delay
-
-        return out_valid, out_data
-
-    def _slot_step(self, lane, slot, zone, ready, realign_frame, frame):
-        delay = lane.delay[slot]
-        loaded = False
-
-        if zone:
-            lane.slope[slot] = lane.next_slope[slot]
-            if lane.load[slot]:
-                delay = clamp_load(lane.next_delay[slot])
-                lane.hold[slot] = HOLD_STEPS
-                lane.enabled[slot] = lane.request and ready
-                lane.load[slot] = False
-                loaded = True
-
-        whole = delay >> 16
-        if not loaded:
-            if lane.hold[slot]:
-                lane.hold[slot] -= 1
-            else:
-                delay += lane.slope[slot]
-                if delay > DELAY_MAX:
-                    delay = DELAY_MAX
-        lane.delay[slot] = delay
-        grown = (delay >> 16) != whole
-
-        window = lane.window[slot]
-        if loaded or not grown:
-            if realign_frame:
-                newest = 0
-            else:
-                word = lane.ring[RING_WORDS * slot + (frame - (delay >> 16) + 1) % RING_WORDS]
-                newest = word - 4096 if word & 2048 else word
-            window = (newest, window[0], window[1], window[2])
-            lane.window[slot] = window
-
-        if lane.enabled[slot] and not realign_frame:
-            return True, farrow(window[0], window[1], window[2], window[3], delay & 0xFFFF)
-        return False, 0
-
     # register port
 
     def access(self, we, addr, wdata=0):
@@ -654,3 +667,76 @@ class RbfModel:
     @property
     def line_count(self):
         return self._line_count
+
+
+class LanesModel:
+    """Cycle model of one rbf_lanes at its own pins.
+
+    step(n) covers pin cycle n. The lanes act on the port registers, which hold the pins of cycle n - 1, and a
+    step's output leaves the partition's output register PARTITION_OUTPUT_STAGES cycles later. The reset pin is
+    released again by the partition's two-flop synchronizer.
+    """
+
+    def __init__(self, lanes_per_group=2):
+        if lanes_per_group not in (1, 2, 3):
+            raise ValueError('lanes_per_group must be 1, 2 or 3')
+        self.lanes_per_group = lanes_per_group
+        self.logic = LaneLogic(lanes_per_group)
+        self._zero_out = ((0,) * lanes_per_group, (0,) * lanes_per_group)
+        self._zero_port = (0, (0,) * lanes_per_group, 0, 0, (0,) * lanes_per_group, None)
+        self._reset_chain = [0, 0]
+        self._rst_last = 0
+        self._reset()
+
+    def _reset(self):
+        self.logic.reset()
+        self._port = self._zero_port
+        self._pipe = collections.deque([self._zero_out] * PARTITION_OUTPUT_STAGES)
+
+    def step(self, rst_core_n, frame_in, lane_in_valid, lane_in_data, zone_tick=0, cfg_lane_en=0, cfg_skew=None,
+             update=None):
+        """Advance one core cycle and return (lane_out_valid, lane_out_data). cfg_skew has one 9-bit value a
+        lane, and update is (upd_slot, upd_load, upd_delay, upd_slope) or None for upd_valid low."""
+        lanes = self.lanes_per_group
+        if len(lane_in_valid) != lanes or len(lane_in_data) != lanes:
+            raise ValueError('lane_in_valid and lane_in_data need one entry per lane')
+        if not rst_core_n:
+            self._reset_chain = [0, 0]
+            self._rst_last = 0
+            self._reset()
+            return [0] * lanes, [0] * lanes
+        self._reset_chain = [self._rst_last, self._reset_chain[0]]
+        self._rst_last = 1
+        active = self._reset_chain[1]
+
+        result = self.logic.cycle(self._port) if active else self._zero_out
+
+        if active:
+            skew = tuple((cfg_skew or (0,) * lanes)[lane] & 0x1FF for lane in range(lanes))
+            data = tuple((word & 0xFFF) if bit else 0 for word, bit in zip(lane_in_data, lane_in_valid))
+            self._port = (1 if frame_in else 0, data, 1 if zone_tick else 0, cfg_lane_en & ((1 << lanes) - 1),
+                          skew, self._lane_update(update))
+        else:
+            self._port = self._zero_port
+
+        pipe = self._pipe
+        pipe.append(result)
+        out_valid, out_data = pipe.popleft()
+        return list(out_valid), list(out_data)
+
+    def _lane_update(self, update):
+        if update is None:
+            return None
+        slot, load, delay, slope = update
+        lane, target = divmod(slot, SLOTS_PER_LANE)
+        if lane >= self.lanes_per_group:
+            return None
+        return (lane, target, bool(load), delay & 0x3FFFFF, slope & 0xFFFF)
+
+    @property
+    def phase(self):
+        return self.logic.counter.phase
+
+    @property
+    def zone_frame(self):
+        return self.logic.zone_frame

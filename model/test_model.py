@@ -6,7 +6,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rbf_model as rbf
-from rbf_model import FrameCounter, RbfModel
+from rbf_model import FrameCounter, LanesModel, RbfModel
 
 # worst case of the fixed-point interpolator against exact cubic Lagrange, in output LSBs (1/16 sample)
 FARROW_TOLERANCE = 2.0
@@ -287,7 +287,7 @@ class ResetTest(unittest.TestCase):
                 for cycle in range(1, 40):
                     model.step(1, cycle == 1 + offset, zeros, zeros)
                 self.assertEqual(bool(model.access(0, rbf.REG_STATUS) & rbf.STATUS_LOCKED), top)
-                self.assertEqual(model._lane_counter.locked, lanes)
+                self.assertEqual(model.partitions.counter.locked, lanes)
 
     def test_access_waits_for_release(self):
         model = RbfModel()
@@ -313,6 +313,54 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(bench.read(rbf.REG_NEXT_LANES), 0)
         self.assertEqual(bench.read(rbf.GEOMETRY_BASE + 2 * 5), 0)
         self.assertEqual(bench.read(rbf.GEOMETRY_BASE + 2 * 5 + 1), rbf.DELAY_ONE << 10)
+
+
+class PartitionTest(unittest.TestCase):
+
+    def test_pins_against_top(self):
+        """Group 0 of the top model, fed to the partition model at its pins, leaves one cycle earlier."""
+        for lanes_per_group in (1, 2, 3):
+            with self.subTest(lanes_per_group=lanes_per_group):
+                bench = Bench(lanes_per_group)
+                model = bench.model
+                partition = LanesModel(lanes_per_group)
+                outputs = []
+                top_step = model.step
+
+                def step(rst, marker, valid, data):
+                    result = top_step(rst, marker, valid, data)
+                    frame, words, tick, enables, skews, update = model._port
+                    if update is not None and update[0] < lanes_per_group:
+                        update = (12 * update[0] + update[1],) + update[2:]
+                    else:
+                        update = None
+                    outputs.append(partition.step(model._reset_chain[2], frame, [1] * lanes_per_group,
+                                                  list(words[:lanes_per_group]), tick, enables, skews, update))
+                    return result
+
+                model.step = step
+                for _ in range(3):
+                    bench.clock(rst=0)
+                bench.run(3)
+                samples = random.Random(lanes_per_group)
+                bench.impulses = {(cycle, lane): samples.randint(-2000, 2000)
+                                  for cycle in range(3000) for lane in range(bench.lanes)}
+                bench.write_table(rbf.ZONE_BASE, 0, zone_word(3000, 100, -50, 20))
+                bench.write_table(rbf.ZONE_BASE, 1, zone_word(40000, -70, 10, 300))
+                bench.start(lambda slot: ((slot % 40) + 1) << 16 | (slot * 2731) & 0xFFFF,
+                            skews=lambda lane: 0o123 * (lane + 1) & 0x1FF)
+                bench.run(1500)
+                start = len(bench.outputs) - len(outputs)
+                top = [(valid[:lanes_per_group], data[:lanes_per_group])
+                       for valid, data in bench.outputs[start + 1:]]
+                self.assertGreater(sum(any(valid) for valid, _ in top), 500)
+                self.assertEqual(outputs[:-1], top)
+
+    def test_slot_numbers(self):
+        partition = LanesModel(2)
+        self.assertEqual(partition._lane_update((13, 1, 5 << 16, 7)), (1, 1, True, 5 << 16, 7))
+        self.assertIsNone(partition._lane_update((24, 1, 5 << 16, 7)))
+        self.assertIsNone(partition._lane_update((31, 0, 0, 0)))
 
 
 class RegisterTest(unittest.TestCase):

@@ -1130,7 +1130,7 @@ def run_realign(tl):
 
     # the model's windows are read only to check that the run does what it means to
     def keep_windows(tick):
-        windows.extend(tl.model._lane_state[lane].window[slot][0] for lane in range(tl.lanes) for slot in range(12))
+        windows.extend(tl.model.partitions.lanes[lane].window[slot][0] for lane in range(tl.lanes) for slot in range(12))
 
     def silent(first, last):
         return not any(any(tl.history[cycle][0]) for cycle in range(first, last))
@@ -1825,8 +1825,8 @@ def run_restart(tl):
         tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
         prologue = tl.takes[-1]
         # the model's ready flag is read only to check that the run does what it means to
-        tl.until(lambda: tl.model._zone_frame, what='prologue zone frame')
-        if tl.model._lane_counter.aligned_frames < 42:
+        tl.until(lambda: tl.model.partitions.zone_frame, what='prologue zone frame')
+        if tl.model.partitions.counter.aligned_frames < 42:
             raise ScenarioError('restart: the partitions are not ready in the prologue at %d' % prologue)
         starts = len(tl.line_starts)
         tl.until(lambda: len(tl.line_starts) > starts, limit=30 * FRAME, what='line 0')
@@ -1855,7 +1855,7 @@ def run_restart(tl):
         if tl.line_starts[-1] != stop:
             raise ScenarioError('restart: the stop line does not start at cycle %d' % stop)
         # the model's load flags are read only to check that the run does what it means to
-        kept = [[tl.model._lane_state[lane].load[SLOT_OF_PHASE[phase]] for phase in range(FRAME)]
+        kept = [[tl.model.partitions.lanes[lane].load[SLOT_OF_PHASE[phase]] for phase in range(FRAME)]
                 for lane in range(tl.lanes)]
         if any(any(loads) for loads in kept):
             raise ScenarioError('restart: loads are left after the realignment at phase %d' % cut)
@@ -1876,7 +1876,7 @@ def run_restart(tl):
     if tl.takes[-1] != take or tl.line_starts[-1] != stop:
         raise ScenarioError('restart: the stopping take is not at cycle %d' % take)
     # the model's lane state is read only to check that the run does what it means to
-    lanes = tl.model._lane_state
+    lanes = tl.model.partitions.lanes
     if any(lane.running or not all(lane.load) for lane in lanes):
         raise ScenarioError('restart: a lane runs, or lacks a load, at the stop after the realignment')
     tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
