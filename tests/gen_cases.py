@@ -218,9 +218,9 @@ class Timeline:
 
     # resets
 
-    def reset(self, kind, length=None, held=False):
-        """With held, the host raises a read of ID two cycles into a core reset. The bench compares its
-        acknowledge with that of the last access marked HOST_REFERENCE."""
+    def reset(self, kind, length=None, held=False, held_addr=ID):
+        """With held, the host raises a read of held_addr (ID or REVISION) two cycles into a core reset. The
+        bench compares its acknowledge with that of the last access marked HOST_REFERENCE."""
         if held and kind != 'core':
             raise ScenarioError('%s: a held request needs a core reset alone' % self.name)
         core = kind in ('core', 'both')
@@ -239,7 +239,9 @@ class Timeline:
             self.rst_reg = 0
         if held:
             self.step(2)
-            index = self._append(0, ID, 0, FULL, True, HOST_HELD)
+            if held_addr not in (ID, REVISION):
+                raise ScenarioError('%s: a held read must give the same value before and after the reset' % self.name)
+            index = self._append(0, held_addr, 0, FULL, True, HOST_HELD)
             landing = release + LAND_AFTER_RESET
             self.due.append([landing + self.shift, landing, index])
             self.accesses[index]['done'] = landing + ACK_RETURN
@@ -255,13 +257,13 @@ class Timeline:
 
     def _replay_in_flight(self, start, landing):
         """An access that the host has not seen acknowledged when a reset starts is served again after it.
-        Only table accesses and ID reads give the same outcome whether the core served them before the
-        reset, after it or both, so no other access may be in flight."""
+        Only table accesses and reads of ID and REVISION give the same outcome whether the core served them
+        before the reset, after it or both, so no other access may be in flight."""
         for access in self.accesses:
             if access['done'] <= start or access['issue'] > start:
                 continue
             table = access['addr'] >= GEOMETRY
-            if not (table or (access['addr'] == ID and not access['we'])):
+            if not (table or (access['addr'] in (ID, REVISION) and not access['we'])):
                 raise ScenarioError('%s: access to %04x in flight at the reset at %d'
                                     % (self.name, access['addr'], start))
             index = self.accesses.index(access)
@@ -1270,6 +1272,32 @@ def run_resets(tl):
             tl.write_hold = stored & FULL
             tl.read(ID)
 
+    # REVISION and ID after each kind of reset: read in the first cycle after it with the host idle, then
+    # with a REVISION read in flight at points across the handshake, which the reset makes the first access
+    # after it. Last, REVISION reads held through a core reset, each after a reference read of REVISION.
+    reads = []
+    for kind, first in (('core', 0), ('reg', 5), ('both', 9)):
+        tl.wait_free()
+        tl.reset(kind)
+        index = tl.read(REVISION)
+        if tl.accesses[index]['issue'] != tl.release:
+            raise ScenarioError('resets: the REVISION read after a %s reset does not start as it ends' % kind)
+        reads.append((index, FULL, REVISION_VALUE))
+        reads.append((tl.read(ID), FULL, ID_BASE + tl.lanes_per_group))
+        for offset in range(first, ACK_RETURN, 14):
+            tl.wait_free()
+            reads.append((tl.read(REVISION), FULL, REVISION_VALUE))
+            tl.run(offset)
+            tl.reset(kind)
+            reads.append((tl.read(ID), FULL, ID_BASE + tl.lanes_per_group))
+    for phase in range(6):
+        reads.append((tl.access(0, REVISION, host=HOST_REFERENCE), FULL, REVISION_VALUE))
+        tl.wait_free()
+        tl.run((phase - tl.cycle - CORE_RESET_CYCLES) % 6)
+        tl.reset('core', held=True, held_addr=REVISION)
+        reads.append((len(tl.accesses) - 1, FULL, REVISION_VALUE))
+        tl.wait_free()
+
     # one marker two cycles after a core reset ends, then none for a line and a half. The top takes it,
     # while the partitions are still in reset, so that they count phase 0 from their own first cycle,
     # one cycle off the top's, and never take a zone tick. Their outputs stay low through the prologue
@@ -1299,13 +1327,14 @@ def run_resets(tl):
                             'the partitions are ready again')
     if not all(all(tl.history[cycle][0]) for cycle in range(back, back + ZONE)):
         raise ScenarioError('resets: not every output is valid from cycle %d' % back)
+    expect_reads(tl, reads)
 
 
 def run_regport(tl):
     """Register map, reset values, unlisted addresses, the half-word table protocol and table accesses while
     the generator runs."""
     power_up(tl)
-    tl.setup(0, ID)
+    reads = [(tl.setup(0, ID), FULL, ID_BASE + tl.lanes_per_group), (tl.setup(0, REVISION), FULL, REVISION_VALUE)]
     for addr in (CTRL, STATUS, COMMIT, NEXT_SET, NEXT_FIRST, NEXT_COUNT, NEXT_LANES, LINE):
         tl.setup(0, addr)
     for lane in range(tl.lanes):
@@ -1326,6 +1355,14 @@ def run_regport(tl):
         tl.setup(0, addr, host=HOST_FOLLOW)
         tl.setup(0, ID, host=HOST_FOLLOW)
     tl.hold()
+
+    # ID and REVISION are read-only, also back to back with writes of ones and zeros between the reads
+    for addr in (ID, REVISION):
+        for value in (FULL, 0, ~REVISION_VALUE & FULL):
+            tl.setup(1, addr, value, host=HOST_FOLLOW)
+            reads.append((tl.setup(0, REVISION, host=HOST_FOLLOW), FULL, REVISION_VALUE))
+            reads.append((tl.setup(0, ID, host=HOST_FOLLOW), FULL, ID_BASE + tl.lanes_per_group))
+    tl.hold()
     tl.setup(1, NEXT_COUNT, 2)
     tl.setup(1, CTRL, FULL)
     tl.setup(0, CTRL)
@@ -1336,7 +1373,7 @@ def run_regport(tl):
     tl.hold()
 
     # LINE is read-only and reads 0 while idle
-    unlisted = [LINE, LINE + 1, 0x0018, 0x001F, 0x00FF, 0x0800, 0x0FFF, GEOMETRY + 2 * TABLE_WORDS, 0x1FFF,
+    unlisted = [LINE, 0x0012, 0x0018, 0x001F, 0x00FF, 0x0800, 0x0FFF, GEOMETRY + 2 * TABLE_WORDS, 0x1FFF,
                 ZONES + 2 * TABLE_WORDS, 0x2FFF, 0x3000, 0x4000, 0x8000, 0xFFFF]
     for addr in unlisted:
         tl.setup(1, addr, FULL)
@@ -1428,7 +1465,10 @@ def run_regport(tl):
     tl.table_write(ZONES, 400, tl.random.getrandbits(64))
     tl.table_check(ZONES, 400)
     tl.read(STATUS)
+    reads.append((tl.read(REVISION), FULL, REVISION_VALUE))
+    reads.append((tl.read(ID), FULL, ID_BASE + tl.lanes_per_group))
     tl.finish()
+    expect_reads(tl, reads)
 
 
 def run_random(tl):
@@ -1710,7 +1750,7 @@ def run_size1(tl):
     zones = {zone: random_zone(tl) for zone in range(4)}
     lines = [(7, 0, 2, 0b1111), (0, 2, 2, 0b1011), (7, 1, 2, 0b0111)]
     power_up(tl)
-    tl.setup(0, ID)
+    reads = [(tl.setup(0, ID), FULL, ID_BASE + 1), (tl.setup(0, REVISION), FULL, REVISION_VALUE)]
     tl.program(geometry, zones, varied_skews(tl))
     plan = LinePlan(tl, lines)
     plan.setup()
@@ -1720,9 +1760,12 @@ def run_size1(tl):
     tl.start_link(source=ramps.source)
     plan.serve()
     tl.until(lambda: len(tl.line_starts) >= len(lines))
+    reads.append((tl.read(REVISION), FULL, REVISION_VALUE))
+    reads.append((tl.read(ID), FULL, ID_BASE + 1))
     tl.run(6 * FRAME)
     tl.finish()
     expect_lines(tl, lines)
+    expect_reads(tl, reads)
     check_lines(tl, ramps, lines, geometry, zones)
 
 
@@ -1734,13 +1777,13 @@ def run_size3(tl):
     zones = {zone: random_zone(tl) for zone in range(3)}
     lines = [(2, 0, 2, tl.lane_mask), (2, 1, 2, 0b101010101010)]
     power_up(tl)
-    tl.setup(0, ID)
+    identity = [(tl.setup(0, ID), FULL, ID_BASE + 3), (tl.setup(0, REVISION), FULL, REVISION_VALUE)]
     tl.program(geometry, zones, varied_skews(tl))
     # the words from LINE up to SKEW 8 ignore writes, so the skews written above must stay
     for addr in range(LINE, skew_register(8)):
         tl.setup(1, addr, FULL)
-    reads = [(tl.setup(0, addr), FULL, REVISION_VALUE if addr == REVISION else 0)
-             for addr in range(LINE, skew_register(8))]
+    reads = identity + [(tl.setup(0, addr), FULL, REVISION_VALUE if addr == REVISION else 0)
+                        for addr in range(LINE, skew_register(8))]
     reads += [(tl.setup(0, skew_register(lane)), FULL, tl.skews[lane]) for lane in range(8, 12)]
     plan = LinePlan(tl, lines)
     plan.setup()
@@ -1759,6 +1802,8 @@ def run_size3(tl):
     tl.until(lambda: len(tl.line_starts) >= 1)
     tl.run(FRAME)
     reads.append((tl.read(LINE), FULL, 1))
+    reads.append((tl.read(REVISION), FULL, REVISION_VALUE))
+    reads.append((tl.read(ID), FULL, ID_BASE + 3))
     tl.read(GEOMETRY + 2 * (2 * tl.slots + 1))
     tl.read(STATUS)
     tl.write(STATUS, TABLE_ERROR)
