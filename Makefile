@@ -124,6 +124,7 @@ ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
 	$(MAKE) bench-sizes
+	$(MAKE) bench-partition
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
@@ -156,6 +157,21 @@ build/bench/lanes%.pass: $(RTL_FILES) tb/rbf_tb.sv
 	@grep -x "BENCH PASS" build/bench/lanes$*.log && ! grep -q "BENCH FAIL" build/bench/lanes$*.log || { tail -5 build/bench/lanes$*.log; exit 1; }
 	@touch $@
 
+# the partition alone at its pins, with updates in the cycles of their slots' swaps (design review G7)
+PARTITION_RUNS := update_swap
+.PHONY: bench-partition
+bench-partition: $(foreach run,$(PARTITION_RUNS),build/bench/partition.$(run).pass)
+build/bench/partition/Vrbf_lanes_tb: $(RTL_FILES) tb/rbf_lanes_tb.sv
+	rm -rf build/bench/partition && mkdir -p build/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module rbf_lanes_tb -Mdir build/bench/partition \
+	    $(RTL_FILES) $(BENCH_MODELS) tb/rbf_lanes_tb.sv > build/bench/partition.build.log 2>&1 \
+	    || { tail -20 build/bench/partition.build.log; exit 1; }
+build/bench/partition.%.pass: build/bench/partition/Vrbf_lanes_tb tests/cases/%/cycles.hex tests/cases/%/info.hex
+	rm -f $@
+	build/bench/partition/Vrbf_lanes_tb +test=$* +period_ns=8.333 > build/bench/partition.$*.log 2>&1 || true
+	@grep -x "BENCH PASS" build/bench/partition.$*.log && ! grep -q "BENCH FAIL" build/bench/partition.$*.log || { tail -5 build/bench/partition.$*.log; exit 1; }
+	@touch $@
+
 # the project's own sign-off checks, on the netlists and parasitics that sign-off wrote for each level
 CHECKS := build/checks
 CHECK_THREADS := 4
@@ -174,7 +190,8 @@ TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P
 
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
-    partition-budget scan-shift-rbf_lanes scan-shift-rbf_top scan-entry reset-x area-check clock-slew gate-distance
+    partition-budget scan-shift-rbf_lanes scan-shift-rbf_top scan-entry reset-x area-check clock-slew gate-distance \
+    bench-partition
 .PHONY: own-checks reset-x area-check clock-slew gate-distance
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }

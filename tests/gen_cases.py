@@ -8,9 +8,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from rbf_model import RbfModel  # noqa: E402
+from rbf_model import LanesModel, RbfModel  # noqa: E402
 
 MAGIC = 0x52424654
+PARTITION_MAGIC = 0x52424650
 FRAME = 12
 ZONE = 144
 TABLE_WORDS = 512
@@ -64,6 +65,7 @@ SAMPLE_LIMIT = 1900
 DELAY_ONE = 1 << 16
 DELAY_MAX = 40 << 16
 SLOT_OF_PHASE = tuple(4 * (phase % 3) + phase // 3 for phase in range(FRAME))
+SLOTS_PER_LANE = 12
 
 
 class ScenarioError(Exception):
@@ -1934,6 +1936,177 @@ def run_restart(tl):
     tl.finish()
 
 
+# the partition alone at its pins
+
+class PartitionTimeline:
+    """Pins and expected pins of one rbf_lanes, cycle by cycle against the partition model. The link sends
+    random valid words and a marker in every pin cycle that is a multiple of 12; zone ticks and updates are
+    placed by pin cycle."""
+
+    def __init__(self, name, lanes_per_group=2, seed=1):
+        self.name = name
+        self.lanes_per_group = lanes_per_group
+        self.model = LanesModel(lanes_per_group)
+        self.samples = random.Random(seed)
+        self.cycle = 0
+        self.rst = 0
+        self.markers = False
+        self.lane_enables = 0
+        self.skews = [0] * lanes_per_group
+        self.ticks = {}
+        self.updates = {}
+        self.records = []
+        self.history = []
+
+    def step(self, count=1):
+        lanes = self.lanes_per_group
+        for _ in range(count):
+            frame = 1 if self.markers and self.cycle % FRAME == 0 else 0
+            tick = self.cycle in self.ticks
+            if tick:
+                if not frame:
+                    raise ScenarioError('%s: zone tick without a marker at cycle %d' % (self.name, self.cycle))
+                self.lane_enables = self.ticks.pop(self.cycle)
+            if self.markers:
+                data = [self.samples.randint(-SAMPLE_LIMIT, SAMPLE_LIMIT) & 0xFFF for _ in range(lanes)]
+            else:
+                data = [0] * lanes
+            update = self.updates.pop(self.cycle, None)
+            out_valid, out_data = self.model.step(self.rst, frame, [1] * lanes, data, tick, self.lane_enables,
+                                                  self.skews, update)
+            self.history.append((tuple(out_valid), tuple(out_data)))
+            expect_valid = sum(bit << lane for lane, bit in enumerate(out_valid))
+            expect_data = sum(word << (16 * lane) for lane, word in enumerate(out_data))
+            skew = sum(value << (9 * lane) for lane, value in enumerate(self.skews))
+            in_data = sum(word << (12 * lane) for lane, word in enumerate(data))
+            slot, load, delay, slope = update or (0, 0, 0, 0)
+            body = (self.rst, frame, 1 if tick else 0, 1 if update else 0, load, slot, delay, slope,
+                    self.lane_enables, skew, (1 << lanes) - 1, in_data, expect_valid, expect_data)
+            last = self.records[-1] if self.records else None
+            if last is not None and last[1] == body and last[0] < 0xFFFF:
+                last[0] += 1
+            else:
+                self.records.append([1, body])
+            self.cycle += 1
+
+    def frame_cycle(self, frame):
+        """Pin cycle of the marker that starts frame count frame, with the markers started at cycle 24."""
+        return 24 + FRAME * frame
+
+    def swap_cycle(self, frame, phase):
+        """Pin cycle of an update that meets the step at phase of the given zone frame in the port registers."""
+        return self.frame_cycle(frame) + phase
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        header = '// made by tests/gen_cases.py (run %s, partition, %d lanes a group); do not edit\n' % (
+            self.name, self.lanes_per_group)
+        lanes = self.lanes_per_group
+        widths = (1, 1, 1, 1, 1, 8, 22, 16, lanes, 9 * lanes, lanes, 12 * lanes, lanes, 16 * lanes)
+        record_bits = 16 + sum(widths)
+        with open(os.path.join(folder, 'cycles.hex'), 'w') as stream:
+            stream.write(header)
+            for count, body in self.records:
+                value = count
+                for width, field in zip(widths, body):
+                    value = (value << width) | field
+                stream.write('%0*x\n' % ((record_bits + 3) // 4, value))
+        info = [PARTITION_MAGIC, lanes, len(self.records), self.cycle]
+        info += [0] * (16 - len(info))
+        with open(os.path.join(folder, 'info.hex'), 'w') as stream:
+            stream.write(header)
+            for word in info:
+                stream.write('%08x\n' % word)
+
+
+def run_update_swap(pt):
+    """Updates that reach a slot in the cycle of its own swap, and in the cycle in which a zone frame drops the
+    load flag of a lane that does not run. In both the update is written after the clear, so it wins."""
+    lanes = pt.lanes_per_group
+    model = pt.model
+    phases = range(FRAME)
+    pt.skews = [sum(((3 * lane + channel + 1) % 8) << (3 * channel) for channel in range(3)) for lane in range(lanes)]
+
+    def update(cycle, lane, phase, load, delay, slope):
+        pt.updates[cycle] = (SLOTS_PER_LANE * lane + SLOT_OF_PHASE[phase], load, delay, slope)
+
+    def spread(frame, values, first_lane=0):
+        """One update a cycle from the marker of frame on, for every slot of the lanes from first_lane."""
+        cycle = pt.frame_cycle(frame)
+        for lane in range(first_lane, lanes):
+            for phase in phases:
+                update(cycle, lane, phase, *values(lane, phase))
+                cycle += 1
+
+    def slot_state(lane, phase):
+        state = model.logic.lanes[lane]
+        slot = SLOT_OF_PHASE[phase]
+        return state.delay[slot], state.load[slot], state.next_delay[slot], state.enabled[slot]
+
+    def delay(step, lane, phase):
+        return whole(1 + (7 * step + 5 * lane + 3 * phase) % 38) | (0x1111 * (step + phase)) & 0xFFFF
+
+    def slope(step, lane, phase):
+        return (0x0400 * step + 0x0123 * phase + 0x0800 * lane) & 0xFFFF
+
+    # reset, then markers from cycle 24; the partitions are ready from frame 42
+    pt.step(CORE_RESET_CYCLES)
+    pt.rst = 1
+    pt.step(pt.frame_cycle(0) - pt.cycle)
+    pt.markers = True
+    zone_a, zone_b, zone_c, zone_d, zone_e = 30, 44, 56, 68, 80
+    both = (1 << lanes) - 1
+
+    # zone A starts every lane; zone B loads them with their outputs enabled
+    pt.ticks[pt.frame_cycle(zone_a)] = both
+    spread(zone_a + 1, lambda lane, phase: (1, delay(1, lane, phase), slope(1, lane, phase)))
+    pt.ticks[pt.frame_cycle(zone_b)] = both
+    spread(zone_b + 1, lambda lane, phase: (1, delay(2, lane, phase), slope(2, lane, phase)))
+
+    # zone C: lane 0 takes an update in the swap cycle of each slot, with and without a load. The swap takes
+    # the values of zone B, and the update stays for zone D. The other lanes stop with zone C's loads.
+    pt.ticks[pt.frame_cycle(zone_c)] = 1
+    for phase in phases:
+        update(pt.swap_cycle(zone_c, phase), 0, phase, phase % 2 == 0, delay(3, 0, phase), slope(3, 0, phase))
+    pt.step(pt.swap_cycle(zone_c, FRAME) + 1 - pt.cycle)
+    for phase in phases:
+        swapped, flag, kept, enabled = slot_state(0, phase)
+        if swapped != delay(2, 0, phase) or flag != (phase % 2 == 0) or (flag and kept != delay(3, 0, phase)):
+            raise ScenarioError('update_swap: slot at phase %d of lane 0 after zone C: delay %x, load %s, next %x'
+                                % (phase, swapped, flag, kept))
+
+    # zone D: the stopped lanes drop their load flags at their phases, but an update in that cycle is kept
+    spread(zone_c + 1, lambda lane, phase: (1, delay(4, lane, phase), slope(4, lane, phase)), first_lane=1)
+    for phase in range(0, FRAME, 2):
+        update(pt.swap_cycle(zone_d, phase), lanes - 1, phase, 1, delay(5, lanes - 1, phase), slope(5, lanes - 1, phase))
+    pt.ticks[pt.frame_cycle(zone_d)] = 1
+    pt.step(pt.swap_cycle(zone_d, FRAME) + 1 - pt.cycle)
+    for phase in phases:
+        loaded, flag, _, _ = slot_state(0, phase)
+        if phase % 2 == 0 and loaded != delay(3, 0, phase):
+            raise ScenarioError('update_swap: slot at phase %d of lane 0 did not load in zone D' % phase)
+        flag = slot_state(lanes - 1, phase)[1]
+        if flag != (phase % 2 == 0):
+            raise ScenarioError('update_swap: load flag of the stopped lane at phase %d is %s' % (phase, flag))
+
+    # zone E starts every lane again: the kept loads enable their slots, the dropped ones do not
+    pt.ticks[pt.frame_cycle(zone_e)] = both
+    pt.step(pt.frame_cycle(zone_e + 3) - pt.cycle)
+    for phase in phases:
+        if slot_state(lanes - 1, phase)[3] != (phase % 2 == 0):
+            raise ScenarioError('update_swap: output enable of the restarted lane at phase %d' % phase)
+    pt.step(6 * FRAME)
+
+    valid = [sum(entry[0][lane] for entry in pt.history) for lane in range(lanes)]
+    if min(valid) < 100:
+        raise ScenarioError('update_swap: too few valid outputs (%s)' % valid)
+
+
+PARTITION_RUNS = {
+    'update_swap': (run_update_swap, 2),
+}
+
+
 RUNS = {
     'workload': (run_workload, 2),
     'limits': (run_limits, 2),
@@ -1950,6 +2123,13 @@ RUNS = {
     'repeat': (run_repeat, 2),
     'linecount': (run_linecount, 2),
 }
+
+
+def generate_partition(name):
+    function, lanes_per_group = PARTITION_RUNS[name]
+    pt = PartitionTimeline(name, lanes_per_group, seed=sum(map(ord, name)))
+    function(pt)
+    return pt
 
 
 def generate(name, shift):
@@ -1991,12 +2171,22 @@ def main():
     parser.add_argument('--no-margin', action='store_true', help='skip the landing margin check')
     args = parser.parse_args()
 
-    names = args.runs or sorted(RUNS)
+    names = args.runs or sorted(RUNS) + sorted(PARTITION_RUNS)
     for name in names:
-        if name not in RUNS:
+        if name not in RUNS and name not in PARTITION_RUNS:
             parser.error('unknown run %s' % name)
     failed = False
     for name in names:
+        if name in PARTITION_RUNS:
+            try:
+                partition = generate_partition(name)
+            except ScenarioError as error:
+                print('error: %s' % error)
+                failed = True
+                continue
+            partition.write_files(os.path.join(args.out, name))
+            print('%-10s %6d cycles %5d records, partition' % (name, partition.cycle, len(partition.records)))
+            continue
         try:
             reference = generate(name, 0)
             if not args.no_margin:
