@@ -1359,6 +1359,7 @@ def run_regport(tl):
     tl.hold()
 
     # ID and REVISION are read-only, also back to back with writes of ones and zeros between the reads
+    reads.append((tl.setup(0, REVISION), FULL, REVISION_VALUE))
     for addr in (ID, REVISION):
         for value in (FULL, 0, ~REVISION_VALUE & FULL):
             tl.setup(1, addr, value, host=HOST_FOLLOW)
