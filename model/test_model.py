@@ -356,6 +356,40 @@ class PartitionTest(unittest.TestCase):
                 self.assertGreater(sum(any(valid) for valid, _ in top), 500)
                 self.assertEqual(outputs[:-1], top)
 
+    def test_update_in_swap_cycle(self):
+        """An update that meets its slot's swap or zone-frame drop is written after it and kept."""
+        partition = LanesModel(2)
+        state = partition.logic.lanes
+        zeros = [0, 0]
+        ticks = {}
+        updates = {}
+
+        def run(cycles):
+            for cycle in cycles:
+                partition.step(cycle >= 3, cycle % 12 == 0 and cycle >= 12, [1, 1], zeros, cycle in ticks,
+                               ticks.get(cycle, 0), None, updates.get(cycle))
+
+        # zone ticks at pin cycles 24, 48 and 72; pin cycle 12 k + p meets phase p of the frame that starts there
+        phase = 4
+        slot = rbf.SLOT_OF_PHASE[phase]
+        kept = rbf.SLOT_OF_PHASE[phase + 1]
+        dropped = rbf.SLOT_OF_PHASE[phase + 2]
+        ticks = {24: 0b01, 48: 0b01, 72: 0b01}
+        updates = {40: (slot, 1, 7 << 16, 100), 41: (12 + kept, 1, 3 << 16, 0), 42: (12 + dropped, 1, 3 << 16, 0),
+                   48 + phase: (slot, 1, 9 << 16, 200), 48 + phase + 1: (12 + kept, 1, 4 << 16, 0)}
+        run(range(0, 61))
+        self.assertEqual(state[0].delay[slot], 7 << 16)
+        self.assertEqual(state[0].slope[slot], 100)
+        self.assertTrue(state[0].load[slot])
+        self.assertEqual(state[0].next_delay[slot], 9 << 16)
+        self.assertFalse(state[1].running)
+        self.assertTrue(state[1].load[kept])
+        self.assertEqual(state[1].next_delay[kept], 4 << 16)
+        self.assertFalse(state[1].load[dropped])
+        run(range(61, 85))
+        self.assertEqual(state[0].delay[slot], 9 << 16)
+        self.assertEqual(state[0].slope[slot], 200)
+
     def test_slot_numbers(self):
         partition = LanesModel(2)
         self.assertEqual(partition._lane_update((13, 1, 5 << 16, 7)), (1, 1, True, 5 << 16, 7))
