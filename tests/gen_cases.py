@@ -2026,23 +2026,13 @@ def run_update_swap(pt):
     lanes = pt.lanes_per_group
     model = pt.model
     phases = range(FRAME)
+    every = (1 << lanes) - 1
     pt.skews = [sum(((3 * lane + channel + 1) % 8) << (3 * channel) for channel in range(3)) for lane in range(lanes)]
 
     def update(cycle, lane, phase, load, delay, slope):
+        if cycle < pt.cycle or cycle in pt.updates:
+            raise ScenarioError('update_swap: no room for an update in cycle %d' % cycle)
         pt.updates[cycle] = (SLOTS_PER_LANE * lane + SLOT_OF_PHASE[phase], load, delay, slope)
-
-    def spread(frame, values, first_lane=0):
-        """One update a cycle from the marker of frame on, for every slot of the lanes from first_lane."""
-        cycle = pt.frame_cycle(frame)
-        for lane in range(first_lane, lanes):
-            for phase in phases:
-                update(cycle, lane, phase, *values(lane, phase))
-                cycle += 1
-
-    def slot_state(lane, phase):
-        state = model.logic.lanes[lane]
-        slot = SLOT_OF_PHASE[phase]
-        return state.delay[slot], state.load[slot], state.next_delay[slot], state.enabled[slot]
 
     def delay(step, lane, phase):
         return whole(1 + (7 * step + 5 * lane + 3 * phase) % 38) | (0x1111 * (step + phase)) & 0xFFFF
@@ -2050,52 +2040,100 @@ def run_update_swap(pt):
     def slope(step, lane, phase):
         return (0x0400 * step + 0x0123 * phase + 0x0800 * lane) & 0xFFFF
 
-    # reset, then markers from cycle 24; the partitions are ready from frame 42
+    def spread(frame, step, first_lane=0):
+        """Loads for every slot of the lanes from first_lane, one update a cycle from the marker of frame on."""
+        cycle = pt.frame_cycle(frame)
+        for lane in range(first_lane, lanes):
+            for phase in phases:
+                update(cycle, lane, phase, 1, delay(step, lane, phase), slope(step, lane, phase))
+                cycle += 1
+
+    def slot(lane, phase):
+        return model.logic.lanes[lane], SLOT_OF_PHASE[phase]
+
+    def frame_end(frame):
+        """Steps through the last phase of frame, which the port registers see one cycle after its pins."""
+        pt.step(pt.frame_cycle(frame) + FRAME + 1 - pt.cycle)
+
+    def check(condition, text):
+        if not condition:
+            raise ScenarioError('update_swap: %s' % text)
+
+    # reset, then markers from cycle 24; the partition is ready from frame 42
     pt.step(CORE_RESET_CYCLES)
     pt.rst = 1
     pt.step(pt.frame_cycle(0) - pt.cycle)
     pt.markers = True
-    zone_a, zone_b, zone_c, zone_d, zone_e = 30, 44, 56, 68, 80
-    both = (1 << lanes) - 1
 
-    # zone A starts every lane; zone B loads them with their outputs enabled
-    pt.ticks[pt.frame_cycle(zone_a)] = both
-    spread(zone_a + 1, lambda lane, phase: (1, delay(1, lane, phase), slope(1, lane, phase)))
-    pt.ticks[pt.frame_cycle(zone_b)] = both
-    spread(zone_b + 1, lambda lane, phase: (1, delay(2, lane, phase), slope(2, lane, phase)))
+    # zone frame 30 starts every lane, and zone frame 44 loads them with their outputs enabled
+    pt.ticks[pt.frame_cycle(30)] = every
+    spread(31, 1)
+    pt.ticks[pt.frame_cycle(44)] = every
+    spread(45, 2)
 
-    # zone C: lane 0 takes an update in the swap cycle of each slot, with and without a load. The swap takes
-    # the values of zone B, and the update stays for zone D. The other lanes stop with zone C's loads.
-    pt.ticks[pt.frame_cycle(zone_c)] = 1
+    # zone frame 56: every slot of lane 0 takes an update in the cycle of its own swap, a load where bit 1
+    # of the phase is set. The swap takes the values sent before it and the update is kept for zone frame 68.
+    pt.ticks[pt.frame_cycle(56)] = every
+    loads = [phase & 2 != 0 for phase in phases]
     for phase in phases:
-        update(pt.swap_cycle(zone_c, phase), 0, phase, phase % 2 == 0, delay(3, 0, phase), slope(3, 0, phase))
-    pt.step(pt.swap_cycle(zone_c, FRAME) + 1 - pt.cycle)
+        update(pt.frame_cycle(56) + phase, 0, phase, loads[phase], delay(3, 0, phase), slope(3, 0, phase))
+    spread(57, 4, first_lane=1)
+    frame_end(56)
     for phase in phases:
-        swapped, flag, kept, enabled = slot_state(0, phase)
-        if swapped != delay(2, 0, phase) or flag != (phase % 2 == 0) or (flag and kept != delay(3, 0, phase)):
-            raise ScenarioError('update_swap: slot at phase %d of lane 0 after zone C: delay %x, load %s, next %x'
-                                % (phase, swapped, flag, kept))
+        state, index = slot(0, phase)
+        check(state.delay[index] == delay(2, 0, phase) and state.slope[index] == slope(2, 0, phase),
+              'the swap at phase %d of lane 0 took the update of its own cycle' % phase)
+        check(state.load[index] == loads[phase] and state.next_slope[index] == slope(3, 0, phase),
+              'the update at phase %d of lane 0 was not kept' % phase)
+    # zone frame 68 takes them, while the other lanes take updates of the same kind in their own swap cycles
+    pt.ticks[pt.frame_cycle(68)] = every
+    for lane in range(1, lanes):
+        for phase in range(lane - 1, FRAME, lanes - 1):
+            update(pt.frame_cycle(68) + phase, lane, phase, loads[phase], delay(12, lane, phase),
+                   slope(12, lane, phase))
+    spread(69, 5)
+    frame_end(68)
+    for phase in phases:
+        state, index = slot(0, phase)
+        wanted = delay(3, 0, phase) if loads[phase] else None
+        check(state.slope[index] == slope(3, 0, phase) and (wanted is None or state.delay[index] == wanted),
+              'the kept update at phase %d of lane 0 was not taken at the next swap' % phase)
+        for lane in range(1, lanes):
+            state, index = slot(lane, phase)
+            check(state.delay[index] == delay(4, lane, phase), 'the swap at phase %d of lane %d' % (phase, lane))
 
-    # zone D: the stopped lanes drop their load flags at their phases, but an update in that cycle is kept
-    spread(zone_c + 1, lambda lane, phase: (1, delay(4, lane, phase), slope(4, lane, phase)), first_lane=1)
-    for phase in range(0, FRAME, 2):
-        update(pt.swap_cycle(zone_d, phase), lanes - 1, phase, 1, delay(5, lanes - 1, phase), slope(5, lanes - 1, phase))
-    pt.ticks[pt.frame_cycle(zone_d)] = 1
-    pt.step(pt.swap_cycle(zone_d, FRAME) + 1 - pt.cycle)
-    for phase in phases:
-        loaded, flag, _, _ = slot_state(0, phase)
-        if phase % 2 == 0 and loaded != delay(3, 0, phase):
-            raise ScenarioError('update_swap: slot at phase %d of lane 0 did not load in zone D' % phase)
-        flag = slot_state(lanes - 1, phase)[1]
-        if flag != (phase % 2 == 0):
-            raise ScenarioError('update_swap: load flag of the stopped lane at phase %d is %s' % (phase, flag))
-
-    # zone E starts every lane again: the kept loads enable their slots, the dropped ones do not
-    pt.ticks[pt.frame_cycle(zone_e)] = both
-    pt.step(pt.frame_cycle(zone_e + 3) - pt.cycle)
-    for phase in phases:
-        if slot_state(lanes - 1, phase)[3] != (phase % 2 == 0):
-            raise ScenarioError('update_swap: output enable of the restarted lane at phase %d' % phase)
+    # Two rounds stop every lane, drop their loads in a zone frame in which they do not run, and start
+    # them again. In the drop frame each phase carries one update, on lane 0 at the even phases in the
+    # first round and the odd ones in the second, and on lane 1 the other way round. Only those slots keep
+    # their loads, so in one of the rounds each slot stays silent while its neighbours start.
+    frame = 68
+    for round_index in range(2):
+        pt.ticks[pt.frame_cycle(frame + 12)] = 0
+        spread(frame + 13, 6 + 3 * round_index)
+        pt.ticks[pt.frame_cycle(frame + 24)] = 0
+        kept = {}
+        for phase in phases:
+            lane = (phase + round_index) % 2 if lanes > 1 else 0
+            kept[(lane, phase)] = True
+            update(pt.frame_cycle(frame + 24) + phase, lane, phase, 1, delay(7 + 3 * round_index, lane, phase),
+                   slope(7 + 3 * round_index, lane, phase))
+        frame_end(frame + 24)
+        for lane in range(lanes):
+            check(not model.logic.lanes[lane].running, 'lane %d runs in the drop frame' % lane)
+            for phase in phases:
+                state, index = slot(lane, phase)
+                check(state.load[index] == kept.get((lane, phase), False),
+                      'load flag at phase %d of lane %d after the drop frame' % (phase, lane))
+        pt.ticks[pt.frame_cycle(frame + 36)] = every
+        if round_index == 0:
+            spread(frame + 37, 8)
+        frame_end(frame + 36)
+        for lane in range(lanes):
+            for phase in phases:
+                state, index = slot(lane, phase)
+                check(state.enabled[index] == kept.get((lane, phase), False),
+                      'output enable at phase %d of lane %d after the restart' % (phase, lane))
+        frame += 36
     pt.step(6 * FRAME)
 
     valid = [sum(entry[0][lane] for entry in pt.history) for lane in range(lanes)]
