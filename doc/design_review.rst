@@ -355,9 +355,12 @@ The review had the requirements and the plan with its new Power and Release 1.2 
      - low
      - No change to the design. ``slot_step`` writes the update after the clears, as the model does, so the update
        wins over a swap, a zone-frame drop and a realignment. The plan (Next values) says so.
-     - no run has an update in the swap cycle of its own slot, which the generator's order never produces (an update
-       reaches its slot 11 to 95 cycles after the swap). ``frames``, ``realign`` and ``resets`` each have an update in
-       a realignment cycle, where the update wins as well.
+     - ``make bench-partition`` (run ``update_swap`` of the partition's own bench), since the generator's order never
+       produces the case at the top (an update reaches its slot 11 to 95 cycles after the swap). Every slot of both
+       lanes takes an update in its own swap cycle. The swap takes the values sent before it, and the update's values
+       are kept for the next swap. In two rounds half the slots of each stopped lane take an update in the cycle in
+       which the zone frame drops their load flags, and only these load when the lanes start again. ``frames``,
+       ``realign`` and ``resets`` each have an update in a realignment cycle, where the update wins as well.
    * - G8
      - The top was said to use up to 2.44 ns of its 5.0 ns share at the partition inputs. The figure is from the first
        placement and stale for the floorplan at 52%, where ``cfg_lane_en`` into ``u_lanes3`` is the worst input.
@@ -447,3 +450,28 @@ the window flops' own shift (Slot clock gates) and the power on the steady windo
      - Fixed in the scan stitch: the flops that begin and end a partition chain are chosen among those fit to end a
        chain, which excludes synchronizer first stages and reset stages with a tied input.
      - sign-off ``crossings`` at the top, and ``make scan-shift-rbf_top`` and ``make scan-entry``
+
+Release 1.3 review
+------------------
+
+One reviewer had the requirements and the plan, and read its section on the revision register and the spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V3
+     - The plan read ``REVISION`` on ``clk_reg``, yet every register is read through the core's multiplexer and its
+       acknowledge crosses back. A second decoder on the register side would disagree with the core's or acknowledge
+       during a core reset.
+     - serious
+     - The 24 bits enter the core's read multiplexer, with the row of revision cells beside it.
+     - ``regport``, ``size1`` and ``size3`` read ``REVISION`` and ``ID`` at 2, 1 and 3 lanes a group (``make
+       bench-sizes`` for the last two). ``resets`` reads them first after each kind of reset, with the host idle and
+       with a ``REVISION`` read in flight, and holds six ``REVISION`` reads through a core reset, whose acknowledge
+       must come one ``clk_reg`` edge after that of a reference read.

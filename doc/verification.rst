@@ -171,9 +171,9 @@ Runs
 
 The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``, which
 ``make bench-sizes`` does. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
-``linecount`` of release 1.1 (below), are the sign-off runs. The top's configuration runs all twelve. The partition
-has no bench of its own and is tested where it stands in the top, in all four copies, by the ten runs from ``workload``
-to ``random`` and by ``linecount``.
+``linecount`` of release 1.1 (below), are the sign-off runs. The top's configuration runs all twelve. In sign-off the
+partition is tested where it stands in the top, in all four copies, by the ten runs from ``workload`` to ``random`` and
+by ``linecount``. Its own bench of release 1.3 (below) runs outside sign-off.
 
 Mutants that no run shows
 -------------------------
@@ -345,11 +345,11 @@ the cycle of the prologue's tick and one a cycle later.
        that clears ``LINE`` and ``repeated``.
      - E1, E2, E9
    * - ``regport``
-     - Adds: ``LINE`` reads 0 after reset and ignores writes, and 0x0011, 0x0018 and 0x001F read zero at 2 lanes a group.
+     - Adds: ``LINE`` reads 0 after reset and ignores writes, and 0x0012, 0x0018 and 0x001F read zero at 2 lanes a group.
      -
    * - ``size3``
-     - Adds: skews written at 0x0018 to 0x001B, 0x0010 to 0x0017 read zero and ignore writes, and the ramps show lanes
-       8 to 11 using the moved skews.
+     - Adds: skews written at 0x0018 to 0x001B, 0x0010 and 0x0012 to 0x0017 read zero and ignore writes, and the ramps
+       show lanes 8 to 11 using the moved skews.
      - E4
 
 When release 1.1 was verified, the sign-off draw placed only two mutants in its logic, so 33 more mutants of the flag,
@@ -417,3 +417,170 @@ six as before. In the clean-checkout run of commit ``300aca1`` the top's draw le
 (96.7% and 85.0%) and the partition's the same six. A run of the same commit in the project's build, with other
 jobs on the machine, left a fifth in the top, ``active_q`` of a lane without its reset, which the clean run proved
 to change no output: the proof is given about a minute, and under load it stayed undecided.
+
+Runs of release 1.3
+-------------------
+
+Release 1.3 adds ``REVISION``, which the model returns and the bench reads at every lane count and after every kind of
+reset, and a bench of the partition at its own pins. The generator checks every ``REVISION`` and ``ID`` read against
+the values of the interface document (0x00010300 and 0x52424600 plus the lanes a group) as well as against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``regport``
+     - Adds: ``REVISION`` and ``ID`` read after reset, after writes of ones, zeros and the inverted value to each of
+       them, back to back at the fastest rate of the host, and while the generator runs.
+     - V3
+   * - ``resets``
+     - Adds: each kind of reset with the host idle, followed by a ``REVISION`` read raised in the first cycle after the
+       reset ends and an ``ID`` read. Each kind again with a ``REVISION`` read in flight, six points 14 core cycles
+       apart across its handshake, so that the read is served again after the reset, then an ``ID`` read. Six
+       ``REVISION`` reads held through a core reset, one for each core cycle of a ``clk_reg`` period, each after a
+       reference read of ``REVISION``, and acknowledged exactly one ``clk_reg`` edge later than the reference.
+     - V3
+   * - ``size1``, ``size3``
+     - Adds: ``REVISION`` and ``ID`` read while idle and while lines run, at 1 and 3 lanes a group. At 3 lanes 0x0011
+       is read among the words between ``LINE`` and ``SKEW`` 8, which otherwise read zero.
+     - V3
+
+A second decoder of ``REVISION`` on the register side, answering without the core (design review V3), passes every run
+but ``resets``. There it acknowledges the held reads during the core reset, and the bench reports the acknowledge and
+the held reads.
+
+The partition bench ``tb/rbf_lanes_tb.sv`` drives ``rbf_lanes`` at its ports from ``tests/cases/<run>/cycles.hex``,
+which ``tests/gen_cases.py`` writes with the partition model of ``model/rbf_model.py`` (``LanesModel``). Each record
+holds the pins of one core cycle or of a run of equal cycles (reset, ``frame_in``, ``zone_tick``, the update port,
+``cfg_lane_en``, ``cfg_skew``, the lane inputs) and the expected ``lane_out_valid`` and ``lane_out_data``, which the
+bench compares in every cycle a quarter period before the rising edge. ``info.hex`` gives the lanes a group and the
+counts. The model's self-test feeds the partition model the partition pins of the top model and finds the top's outputs
+one cycle later at 1, 2 and 3 lanes a group. ``make bench-partition`` builds the bench at 2 lanes a group and runs it,
+and ``make ci`` and ``make own-checks`` run that target. Sign-off does not run it, because the partition's design file
+names one bench, the top's, and a further bench of a sign-off configuration would not count at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``update_swap``
+     - Random words on every lane, markers in every frame, and zone ticks placed by hand. Both lanes are loaded with
+       their outputs enabled once the partition is ready. In one zone frame each of the 12 slots of lane 0 takes an
+       update in the cycle of its own swap, with a load where bit 1 of the phase is set, and in the next one each
+       slot of lane 1 does the same. The swap takes the slope and start delay sent before it, and the update's
+       load flag and values are kept for the next swap. Then two rounds stop both lanes, send loads to every slot
+       and, in the next zone frame, in which no lane runs, an update in the cycle that drops each phase's load
+       flag, on lane 0 at the even phases and on lane 1 at the odd ones, and the other way round in the second
+       round. When the lanes start again only the slots with such an update load and raise their outputs. The
+       generator checks the slot state of the model at each of these points.
+     - G7
+
+The check was seen to fail once on a bad input, a copy of the model that writes the swap's clear and the zone frame's
+drop after the update. The generator's checks of the slot state refused it 60 times. With those checks removed from a
+copy of the generator, its vectors gave 290 mismatches from cycle 853, the first load of a kept update, and
+``make bench-partition`` failed on them. The committed vectors pass.
+
+The run also shows the output-enable and load-flag mutants of ``slot_step`` that sign-off's draws leave as survivors
+(above, Mutants that no run shows), since these show only where the slots of one lane hold different enables or where
+an update writes a load flag that no later update rewrites. In a scratch copy each kind was placed by hand in lane 0
+and in lane 1 in turn, at every slot: ``phase == i`` stuck at 1 and the whole condition stuck at 1 in the write of a
+slot's output enable, each bit of ``expected`` stuck at 1 in the select of the current slot's enable, and bit 1 of the
+update phase stuck at 1 in the load-flag write of each slot whose phase has bit 1 set. Of these 84, all failed the run
+but the two of ``expected[0]`` stuck at 1, which change nothing, since any other bit overrides it. Sign-off does not run
+this bench, so its scores below still count those survivors.
+
+Results of release 1.3
+----------------------
+
+The function runs of commit ``aed2e5d`` are ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+-j 4`` at each level. Before is the same run on commit ``6d3da6d``, which has the model's ``REVISION`` and the
+vectors of release 1.2 with 0x0011 expected to read it. On commit ``cded262``, before the model was changed, the top's
+``regport`` run fails, because 0x0011 no longer reads zero. ``make bench-sizes`` passes on both commits, and
+``make bench-partition``, ``make reset-x`` (14,185 cycles, no unknown control output) and the model's self-test pass
+on commit ``e2e2bc6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - ``rbf_lanes`` before
+     - ``rbf_lanes``
+     - ``rbf_top`` before
+     - ``rbf_top``
+   * - Sign-off runs
+     - all pass
+     - 11 of 11
+     - 11 of 11
+     - 12 of 12
+     - 12 of 12
+   * - Lines covered
+     - 90%
+     - 99.3% (288 of 290)
+     - 99.3% (288 of 290)
+     - 99.3% (583 of 587)
+     - 99.3% (583 of 587)
+   * - Branches covered
+     - 90%
+     - 98.2% (110 of 112)
+     - 98.2% (110 of 112)
+     - 98.2% (279 of 284)
+     - 98.2% (279 of 284)
+   * - Mutants caught
+     - 85%
+     - 90.0% (27 of 30)
+     - 90.0% (27 of 30)
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+   * - Mutants caught in control logic
+     - 70%
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+   * - ``size1``, ``size3``
+     - pass
+     -
+     -
+     - pass, 1740 and 3148 cycles
+     - pass, 1838 and 3150 cycles
+   * - ``update_swap``
+     - pass
+     -
+     - pass, 1789 cycles
+     -
+     -
+
+The draws are the same before and after, and leave the survivors of release 1.2, all argued above: at the partition
+``upd_slot_q`` and ``zone_frame_q`` without their resets, ``phase == i`` in a slot's enable write, ``expected[10]``,
+and the two ``lane_run`` mutants, and at the top the update phase bit, two enable writes and ``!ack_seen``. The top's
+draw places five mutants in ``reg_core`` and its request synchronizer (a write decode, the table decode twice, the
+clear of ``pending`` and the synchronized request), all caught, and none in the ``REVISION`` read or its cells.
+Mutants of that read were therefore tried in a scratch copy against the twelve runs at 2 lanes a group, and after the
+change also against ``size1`` and ``size3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Mutant
+     - Vectors of ``6d3da6d``
+     - Vectors of ``aed2e5d``
+   * - Each of the 24 ``REVISION`` bits inverted (24)
+     - caught (``regport``)
+     - caught (``regport``, ``size1``, ``size3``)
+   * - 0x0011 decoded as no register, or as 0x0013
+     - caught
+     - caught
+   * - Bits 31:24 not zero, fields in the wrong order, ``ID`` read at 0x0011, ``REVISION`` in ``ID``
+     - caught
+     - caught
+   * - A second ``REVISION`` decoder on the register side
+     - survived
+     - caught (``resets``)
