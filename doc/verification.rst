@@ -489,10 +489,10 @@ copy of the generator, its vectors gave 290 mismatches from cycle 853, the first
 The run also shows the output-enable and load-flag mutants of ``slot_step`` that sign-off's draws leave as survivors
 (above, Mutants that no run shows), since these show only where the slots of one lane hold different enables or where
 an update writes a load flag that no later update rewrites. In a scratch copy each kind was placed by hand in lane 0
-and in lane 1 in turn, at every slot: ``phase == i`` stuck at 1 and the whole condition stuck at 1 in the write of a
-slot's output enable, each bit of ``expected`` stuck at 1 in the select of the current slot's enable, and bit 1 of the
-update phase stuck at 1 in the load-flag write of each slot whose phase has bit 1 set. Of these 84, all failed the run
-but the two of ``expected[0]`` stuck at 1, which change nothing, since any other bit overrides it. Sign-off does not run
+and in lane 1 in turn, at every slot: ``phase == i`` stuck at 1, and the whole condition stuck at 1 or inverted, in the
+write of a slot's output enable, each bit of ``expected`` stuck at 1 in the select of the current slot's enable, and
+bit 1 of the update phase stuck at 1 in the load-flag write of each slot whose phase has bit 1 set. Of these 108, all
+failed the run but the two of ``expected[0]`` stuck at 1, which change nothing, since any other bit overrides it. Sign-off does not run
 this bench, so its scores below still count those survivors.
 
 Results of release 1.3
@@ -584,3 +584,11 @@ change also against ``size1`` and ``size3``.
    * - A second ``REVISION`` decoder on the register side
      - survived
      - caught (``resets``)
+
+A second draw of the top on commit ``e2e2bc6`` (``--only design,mutants --seed 2``) placed nine mutants in ``reg_core``,
+``reg_side`` and the request synchronizer, and one of them survived. Bit 6 of the address stuck at 1 in the compare
+with 0x0010 that Yosys keeps for bits 15:10 of the read value clears those bits of ``LINE`` and leaves ``ID`` and
+``REVISION``, which share the compare's multiplexer, as they are. It shows only after 1024 lines, about 295,000
+cycles, like bit 15 of ``LINE`` above. That draw scored 90.0% (27 of 30) and 80.0% (16 of 20). Its other six
+survivors lie in the lanes and the frame counters and are not argued here. One of them, the condition of a slot's
+enable write inverted, is of a kind that fails ``update_swap``.

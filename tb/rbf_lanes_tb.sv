@@ -79,6 +79,7 @@ module rbf_lanes_tb;
   int errors = 0;
   int compared = 0;
   int report_limit = 20;
+  bit loaded = 1'b0;
   bit stopped = 1'b0;
 
   task automatic stop_bench();
@@ -124,8 +125,9 @@ module rbf_lanes_tb;
   end
 
   initial begin : watchdog
-    #(real'(MAX_RECORDS) * 4.0 * period_ns);
-    report_error($sformatf("watchdog: run still going at cycle %0d", model_cycle));
+    wait (loaded);
+    #((real'(cycle_count) + 1000.0) * period_ns);
+    report_error($sformatf("watchdog: run of %0d cycles still going at cycle %0d", cycle_count, model_cycle));
     stop_bench();
   end
 
@@ -141,6 +143,7 @@ module rbf_lanes_tb;
     end
     $display("run %s: %0d cycles of rbf_lanes at %0d lanes a group, clk_core %.3f ns", test_name, cycle_count, L,
              period_ns);
+    loaded = 1'b1;
     for (int index = 0; index < record_count; index++) begin
       record = records[index];
       for (int step = 0; step < int'(record[REPEAT_LSB +: 16]); step++) begin
