@@ -1991,12 +1991,9 @@ class PartitionTimeline:
             self.cycle += 1
 
     def frame_cycle(self, frame):
-        """Pin cycle of the marker that starts frame count frame, with the markers started at cycle 24."""
+        """Pin cycle of the marker of the given frame, counted from the first marker at cycle 24. An update in
+        pin cycle frame_cycle(f) + p meets the step at phase p of that frame in the port registers."""
         return 24 + FRAME * frame
-
-    def swap_cycle(self, frame, phase):
-        """Pin cycle of an update that meets the step at phase of the given zone frame in the port registers."""
-        return self.frame_cycle(frame) + phase
 
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
