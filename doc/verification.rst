@@ -499,7 +499,7 @@ Results of release 1.3
 ----------------------
 
 The function runs of commit ``aed2e5d`` are ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
--j 4`` at each level. Before is the same run on commit ``6d3da6d``, which has the model's ``REVISION`` and the
+-j 4`` at each level, and gave the same figures and survivors again on commit ``046ee74``. Before is the same run on commit ``6d3da6d``, which has the model's ``REVISION`` and the
 vectors of release 1.2 with 0x0011 expected to read it. On commit ``cded262``, before the model was changed, the top's
 ``regport`` run fails, because 0x0011 no longer reads zero. ``make bench-sizes`` passes on both commits, and
 ``make bench-partition``, ``make reset-x`` (14,185 cycles, no unknown control output) and the model's self-test pass
