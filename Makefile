@@ -66,18 +66,18 @@ $(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef \
 $(BUILD)/rbf_lanes/budget_%.lib: $(BUILD)/rbf_lanes/abstract_%.lib constraints/rbf_lanes.func.sdc scripts/budget_view.py
 	python3 scripts/budget_view.py $< --constraints constraints/rbf_lanes.func.sdc -o $@
 
-# CI: the partition through global placement, with its checks
-ci-flow: $(BUILD)/rbf_lanes/3_global.checked $(BUILD)/rbf_lanes/3_global.floorplan_check
+# CI: the partition through global placement, with its checks, and the floorplan check of the top
+ci-flow: $(BUILD)/rbf_lanes/3_global.checked $(BUILD)/rbf_lanes/3_global.floorplan_check $(BUILD)/rbf_top/3_global.floorplan_check
 
 # floorplan and scan targets of a placed level; the top's pin order is also held to the pin tables
 # of the integration notes
 CHECK_LEFS = $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_$(*D))
 PIN_EDGES := south north
 PIN_TABLES := $(foreach edge,$(PIN_EDGES),doc/pins_$(edge).rst)
-$(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py $(PIN_TABLES)
+$(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py $(PIN_TABLES) $(RTL_DIR)/rbf_pkg.sv
 	python3 scripts/floorplan_check.py --settings flow/$(*D).tcl --floorplan $(@D)/1_floorplan.def \
 	    --placed $(BUILD)/$*.def $(addprefix --lef ,$(CHECK_LEFS)) \
-	    $(if $(filter rbf_top,$(*D)),$(addprefix --pin-table ,$(PIN_TABLES))) > $@.log || { cat $@.log; exit 1; }
+	    $(if $(filter rbf_top,$(*D)),$(addprefix --pin-table ,$(PIN_TABLES)) --revision-package $(RTL_DIR)/rbf_pkg.sv) > $@.log || { cat $@.log; exit 1; }
 	@cat $@.log
 	@mv $@.log $@
 

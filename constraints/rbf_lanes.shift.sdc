@@ -2,6 +2,12 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+# spare clock gates
+# Their enables are tied low until a metal change moves one to its tie-high. The timer takes such a
+# gate's output as constant from its enable alone, whatever test_mode, so the output is set unknown:
+# each spare branch is then timed in both modes as that change will use it.
+set_logic_dc [get_pins spare_clock_*/GCLK]
+
 # scan test: every synchronizer bypassed
 # test_mode is a static test pin, raised before the first shift and held through every shift and
 # capture cycle, so it is held by case analysis instead of timed.

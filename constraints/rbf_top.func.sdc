@@ -6,6 +6,12 @@ create_clock -name clk_reg -period 50.0 [get_ports clk_reg]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_reg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
 
+# spare clock gates, the partitions' too where both levels are read flat
+# Their enables are tied low until a metal change moves one to its tie-high. The timer takes such a
+# gate's output as constant from its enable alone, whatever test_mode, so the output is set unknown:
+# each spare branch is then timed in both modes as that change will use it.
+set_logic_dc [get_pins -hierarchical spare_clock_*/GCLK]
+
 # mission mode: scan shift off and every synchronizer in circuit
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -29,4 +29,17 @@ set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+# a spare group: its logic, its flops and the tie cells for their inputs
+set spare_logic {
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_inv_1 2
+    sg13g2_mux2_1 1
+    sg13g2_buf_4 1
+    sg13g2_a21o_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set tie_fanout 8
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}

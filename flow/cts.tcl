@@ -19,8 +19,25 @@ if {$design eq "rbf_lanes"} {
     clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
 } else {
     source [file join [file dirname [info script]] clock_trunk.tcl]
+
+    # The spare gate's branch spans the die. The tree builder does not balance a listed gated net
+    # against the rest, so the gate is taken off the trunk while the main tree is built and then hung
+    # on the trunk's end, from where its own tree spans the die as the main one does.
+    set spare_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" spare_clock_*]
+    unset_dont_touch $spare_gates
+    foreach gate $spare_gates {
+        disconnect_pin $trunk_end [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    }
     clock_tree_synthesis -clk_nets [list $trunk_end clk_reg] -sink_clustering_size $cts_cluster_size \
         -max_skew $cts_max_skew -no_gate_clones
+    set spare_nets {}
+    foreach gate $spare_gates {
+        connect_pin $trunk_end [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        lappend spare_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+    }
+    clock_tree_synthesis -clk_nets $spare_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+        -no_gate_clones
+    set_dont_touch $spare_gates
 }
 
 # the tree as built, before any repair

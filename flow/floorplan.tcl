@@ -49,9 +49,9 @@ if {![llength $partitions]} {
 } else {
     # top: partitions in two columns with the spine between them, the south band below and the
     # north band above; the bands and the spine hold the area that the top owns
-    set partition_master [[lindex $partitions 0] getMaster]
-    set partition_width [microns [$partition_master getWidth]]
-    set partition_height [microns [$partition_master getHeight]]
+    set block_master [[lindex $partitions 0] getMaster]
+    set partition_width [microns [$block_master getWidth]]
+    set partition_height [microns [$block_master getHeight]]
     set tables [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(TABLE_MASTER)} continue
         set inst
@@ -247,6 +247,7 @@ if {![llength $partitions]} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 report_design_area
 write_db $build_dir/1_floorplan.odb

@@ -13,6 +13,12 @@ set pin_end_gap 15.12
 set south_pin_layer Metal2
 set south_pin_step 1.44
 
+# spare groups on a grid over the standard-cell area; each lane's spare flops take a clock gate of
+# their own and sit on the lane's chain
+set spare_pitch 200.0
+set spare_gates {spare_clock_lane0 u_lane0. spare_clock_lane1 u_lane1.}
+set spare_flop_clocks {spare_clock_lane0 spare_clock_lane1}
+
 # power grid
 set rail_width 0.44
 set strap_width 2.2

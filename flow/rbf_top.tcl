@@ -15,6 +15,12 @@ set south_pin_layer Metal2
 set north_pin_layer Metal2
 set north_pin_step 3.84
 
+# spare groups: the flops of the two beside the register port take clk_reg, the others a clock gate of
+# the core logic
+set spare_register_offset 80.0
+set spare_gates {spare_clock_core clk_core}
+set spare_flop_clocks {spare_clock_core spare_clock_core}
+
 # power grid
 set rail_width 0.44
 set strap_width 2.2

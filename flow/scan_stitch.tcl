@@ -167,7 +167,8 @@ proc remove_if_unread {net} {
 set flops [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? $inst : ""} }] ""]
 
 if {$design eq "rbf_lanes"} {
-    # each lane's flops, and the shared ones split by height to balance the two chains
+    # each lane's flops, its spare flops by their clock gate, and the shared ones split by height to
+    # balance the two chains
     set members {}
     set shared {}
     foreach inst $flops {
@@ -176,6 +177,9 @@ if {$design eq "rbf_lanes"} {
             if {[string match "[lindex $chain 2]*" [$inst getName]]} {
                 set owner [lindex $chain 2]
             }
+        }
+        if {[string match "spare_*" [$inst getName]]} {
+            set owner [dict get $spare_gates [[[driver_of [[$inst findITerm CLK] getNet]] getInst] getName]]
         }
         if {$owner eq ""} {
             lappend shared [list [lindex [$inst getLocation] 1] $inst]

@@ -10,6 +10,13 @@ TOLERANCE = 0.02
 MAX_CHANNEL = 30.0
 CHAIN_SPREAD = 0.10
 SOUTH_ORDER_LANES = 8
+# a spare group's cells by kind, and the inputs of each logic cell, all tied low
+SPARE_GROUP = {"nand2_1": 2, "nor2_1": 2, "inv_1": 2, "mux2_1": 1, "buf_4": 1, "a21o_1": 1, "sdfrbpq_1": 2,
+               "tielo": 3, "tiehi": 1}
+SPARE_INPUTS = {"nand2_1": 2, "nor2_1": 2, "inv_1": 1, "mux2_1": 3, "buf_4": 1, "a21o_1": 3}
+TIE_FANOUT = 8
+SPARE_GRID_TOLERANCE = 50.0
+REVISION_BITS = 24
 
 
 def read_settings(path):
@@ -63,15 +70,17 @@ class Def:
         for axis, step, layer in re.findall(r"^TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
             self.tracks[layer].add((axis, int(step) / self.dbu))
         self.components = {}
+        self.status = {}
         section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
         for entry in section.split(";"):
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)", entry)
             if not match:
                 continue
             name, master = match.groups()
-            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
             if place:
-                x, y, orient = place.groups()
+                status, x, y, orient = place.groups()
+                self.status[clean(name)] = status
                 self.components[clean(name)] = (master, int(x) / self.dbu, int(y) / self.dbu, orient)
             else:
                 self.components[clean(name)] = (master, None, None, None)
@@ -115,6 +124,201 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
+def centre(component, sizes):
+    left, bottom, right, top = box(component, sizes)
+    return (left + right) / 2, (bottom + top) / 2
+
+
+def kind_of(master):
+    return master.replace("sg13g2_", "").replace("sdfrbpq", "sdfrbpq")
+
+
+def check_spares(check, placed, settings, design, core, blocks, partitions, sizes, driver_net, reached):
+    """Spare groups: count, grid, fixed status, contents, tie and clear connections, clock gates."""
+    groups = defaultdict(dict)
+    for name, component in placed.components.items():
+        match = re.match(r"spare_(\d\d)_", name)
+        if match:
+            groups[match.group(1)][name] = component
+    loads = defaultdict(list)
+    for net, connections in placed.nets.items():
+        loads[net] = connections
+
+    def tie_kind(inst, pin):
+        """The kind of tie cell that drives a pin, or None."""
+        net = driver_net.get((inst, pin))
+        for other, other_pin in loads.get(net, []):
+            if other_pin in ("L_LO", "L_HI"):
+                return placed.components[other][0].replace("sg13g2_", ""), other
+        return None, None
+
+    # contents and fixed status
+    wrong = []
+    loose = []
+    for number, members in sorted(groups.items()):
+        kinds = defaultdict(int)
+        for name, component in members.items():
+            kinds[component[0].replace("sg13g2_", "")] += 1
+            if placed.status.get(name) != "FIXED":
+                loose.append(name)
+        if dict(kinds) != SPARE_GROUP:
+            wrong.append(f"spare_{number}: {dict(kinds)}")
+    check.report("spare contents", groups and not wrong,
+                 f"{len(groups)} groups of {sum(SPARE_GROUP.values())} cells" if groups and not wrong
+                 else f"groups differ from the plan: {wrong[:3]}" if groups else "no spare groups")
+    check.report("spare fixed", groups and not loose,
+                 "every spare cell fixed" if not loose else f"{len(loose)} spare cells not fixed, such as {loose[:3]}")
+
+    # grid: a partition has a group at each grid point outside the keep-outs; the top has two beside the
+    # register port, and two each in the north band, the spine and the south band
+    halo = float(settings["macro_halo"])
+    centres = {number: (sum(centre(c, sizes)[0] for c in members.values()) / len(members),
+                        sum(centre(c, sizes)[1] for c in members.values()) / len(members))
+               for number, members in groups.items()}
+    if design == "rbf_lanes":
+        pitch = float(settings["spare_pitch"])
+        columns = max(1, int((core[2] - core[0]) / pitch))
+        lines = max(1, int((core[3] - core[1]) / pitch))
+        keepouts = [box(c, sizes) for c in blocks.values()]
+        points = []
+        for line in range(lines):
+            for column in range(columns):
+                x = core[0] + (column + 0.5) * (core[2] - core[0]) / columns
+                y = core[1] + (line + 0.5) * (core[3] - core[1]) / lines
+                if not any(k[0] - halo <= x <= k[2] + halo and k[1] - halo <= y <= k[3] + halo for k in keepouts):
+                    points.append((x, y))
+        unserved = [point for point in points
+                    if not any(abs(point[0] - x) + abs(point[1] - y) <= SPARE_GRID_TOLERANCE for x, y in centres.values())]
+        check.report("spare grid", len(centres) == len(points) and not unserved,
+                     f"{len(centres)} groups at {len(points)} grid points of {pitch:.0f} um"
+                     if len(centres) == len(points) and not unserved else
+                     f"{len(centres)} groups for {len(points)} grid points, {len(unserved)} points without a group")
+    else:
+        boxes = [box(c, sizes) for c in partitions.values()]
+        south_top = min(b[1] for b in boxes)
+        north_bottom = max(b[1] for b in boxes)
+        north_top = max(b[3] for b in boxes)
+        west_right = min(b[2] for b in boxes)
+        east_left = max(b[0] for b in boxes)
+        register_x = [x for name, (x, y) in placed.pins.items() if name.startswith("reg_")]
+        middle = (min(register_x) + max(register_x)) / 2 if register_x else None
+        places = defaultdict(int)
+        for number, (x, y) in centres.items():
+            if middle is not None and abs(x - middle) <= 200.0 and y >= core[3] - 4 * 3.78:
+                places["register"] += 1
+            elif y >= north_top:
+                places["north"] += 1
+            elif west_right <= x <= east_left and north_bottom <= y <= north_top:
+                places["spine"] += 1
+            elif y <= south_top:
+                places["south"] += 1
+            else:
+                places["elsewhere"] += 1
+        planned = {"register": 2, "north": 2, "spine": 2, "south": 2}
+        check.report("spare grid", dict(places) == planned, f"groups by place {dict(places)}, planned {planned}")
+
+    # ties: every logic input and flop data pin on a tie-low of its group, every clear on a tie-high,
+    # and no tie over its fanout
+    untied = []
+    for number, members in sorted(groups.items()):
+        for name, component in members.items():
+            kind = component[0].replace("sg13g2_", "")
+            if kind in SPARE_INPUTS:
+                pins = [pin for (inst, pin) in driver_net if inst == name]
+                tied = [pin for pin in pins if tie_kind(name, pin)[0] == "tielo" and tie_kind(name, pin)[1] in members]
+                if len(tied) != SPARE_INPUTS[kind] or len(pins) != len(tied):
+                    untied.append(f"{name} ({len(tied)} of {SPARE_INPUTS[kind]} inputs tied low, {len(pins)} pins wired)")
+            elif kind.startswith("sdf"):
+                if tie_kind(name, "D") != ("tielo", tie_kind(name, "D")[1]) or tie_kind(name, "D")[1] not in members:
+                    untied.append(f"{name}/D")
+                if tie_kind(name, "RESET_B")[0] != "tiehi" or tie_kind(name, "RESET_B")[1] not in members:
+                    untied.append(f"{name}/RESET_B")
+    check.report("spare ties", groups and not untied,
+                 "logic inputs and flop data tied low and every flop's RESET_B tied high, each in its group"
+                 if not untied else f"{len(untied)} pins not tied as planned, such as {untied[:3]}")
+    over = []
+    for name, component in placed.components.items():
+        if name.startswith("spare_") and component[0] in ("sg13g2_tielo", "sg13g2_tiehi"):
+            pin = "L_LO" if component[0] == "sg13g2_tielo" else "L_HI"
+            fanout = len(loads.get(driver_net.get((name, pin)), [])) - 1
+            if fanout > TIE_FANOUT or fanout < 1:
+                over.append(f"{name} ({fanout})")
+    check.report("spare tie fanout", not over, f"every spare tie drives 1 to {TIE_FANOUT} inputs" if not over
+                 else f"{len(over)} ties out of range, such as {over[:3]}")
+
+    # clock gates: enable tied low, test enable from test_mode, and their flops on the gate's output
+    gate_names = settings.get("spare_gates", "").split()[0::2]
+    faults = []
+    flops_on = defaultdict(int)
+    for gate in gate_names:
+        if placed.components.get(gate, ("",))[0] != "sg13g2_slgcp_1":
+            faults.append(f"{gate} missing")
+            continue
+        if tie_kind(gate, "GATE")[0] != "tielo":
+            faults.append(f"{gate}/GATE not tied low")
+        net = driver_net.get((gate, "SCE"))
+        seen = 0
+        while net is not None and ("PIN", "test_mode") not in loads.get(net, []) and seen < 8:
+            drivers = [inst for inst, pin in loads.get(net, []) if pin in ("X", "Y")]
+            net = driver_net.get((drivers[0], "A")) if drivers else None
+            seen += 1
+        if net is None or ("PIN", "test_mode") not in loads.get(net, []):
+            faults.append(f"{gate}/SCE not on test_mode")
+        clock = driver_net.get((gate, "GCLK"))
+        for inst, pin in loads.get(clock, []):
+            if pin == "CLK" and inst.startswith("spare_"):
+                flops_on[gate] += 1
+    spare_flops = [name for members in groups.values() for name, c in members.items() if c[0].startswith("sg13g2_sdf")]
+    register_flops = 0
+    for name in spare_flops:
+        if ("PIN", "clk_reg") in loads.get(driver_net.get((name, "CLK")), []):
+            register_flops += 1
+    planned_register = 0 if design == "rbf_lanes" else 4
+    clocked = sum(flops_on.values()) + register_flops == len(spare_flops) and register_flops == planned_register
+    check.report("spare clocks", not faults and clocked,
+                 f"{len(gate_names)} spare clock gates, enable tied low and test enable on test_mode, clocking "
+                 f"{dict(flops_on)}, {register_flops} flops on clk_reg" if not faults and clocked else
+                 f"{faults[:3]}, {dict(flops_on)} and {register_flops} on clk_reg of {len(spare_flops)} spare flops")
+
+
+def check_revision(check, placed, package, driver_net):
+    """The revision row: both cells of every bit, one output open, the value of the package, one fixed row."""
+    if not package:
+        check.report("revision", False, "no --revision-package given")
+        return
+    match = re.search(r"localparam logic \[23:0\] REVISION = 24'h([0-9a-fA-F_]+);", open(package).read())
+    if not match:
+        check.report("revision", False, f"no REVISION in {package}")
+        return
+    expected = int(match.group(1).replace("_", ""), 16)
+    loads = {net: connections for net, connections in placed.nets.items()}
+    value = 0
+    faults = []
+    cells = []
+    for bit in range(REVISION_BITS):
+        used = []
+        for kind, master, pin in (("high", "sg13g2_tiehi", "L_HI"), ("low", "sg13g2_tielo", "L_LO")):
+            name = f"u_reg_core.g_revision[{bit}].u_bit.u_{kind}"
+            component = placed.components.get(name)
+            if component is None or component[0] != master:
+                faults.append(f"{name} missing")
+                continue
+            cells.append((name, component))
+            if placed.status.get(name) != "FIXED":
+                faults.append(f"{name} not fixed")
+            if len(loads.get(driver_net.get((name, pin)), [])) > 1:
+                used.append(kind)
+        if len(used) != 1:
+            faults.append(f"bit {bit} drives from {used or 'neither cell'}")
+        elif used[0] == "high":
+            value |= 1 << bit
+    rows = {round(component[2], 3) for name, component in cells}
+    check.report("revision", not faults and value == expected and len(rows) == 1,
+                 f"{REVISION_BITS} bits of both cells with one output open, value 0x{value:06x}, one fixed row"
+                 if not faults and value == expected and len(rows) == 1 else
+                 f"{faults[:3]}, value 0x{value:06x} for 0x{expected:06x}, {len(rows)} rows")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", required=True)
@@ -122,6 +326,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and block LEF")
     parser.add_argument("--pin-table", action="append", default=[], help="pin table of the top (CSV or rst)")
+    parser.add_argument("--revision-package", help="package that gives the top's REVISION value")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -289,6 +494,23 @@ def main():
                 found.append((inst, pin))
         return found
 
+    # the scan stages of the partition chains at the top, between a port and a partition pin
+    def through_stage(net):
+        found = reached(net)
+        for inst, pin in list(found):
+            if inst in flops and pin in ("D", "SCD"):
+                found += reached(driver_net.get((inst, "Q"), ""))
+        return found
+
+    stages = set()
+    if design != "rbf_lanes":
+        for (inst, pin), net in driver_net.items():
+            if inst in flops and pin == "Q" and any(c[0] in partitions and c[1].startswith("scan_in")
+                                                    for c in reached(net)):
+                stages.add(inst)
+            if inst in partitions and pin.startswith("scan_out"):
+                stages.update(other for other, other_pin in reached(net) if other in flops and other_pin == "D")
+
     chains = {}
     if design == "rbf_lanes":
         chain_ports = [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(2)]
@@ -309,10 +531,11 @@ def main():
             broken.append(scan_in)
         chains[scan_in] = seen
     covered = sorted(sum(chains.values(), []))
-    whole = not broken and covered == sorted(flops)
-    check.report("scan chains", whole, f"{len(chains)} chains through all {len(flops)} scan flops"
+    whole = not broken and covered == sorted(flops - stages)
+    check.report("scan chains", whole, f"{len(chains)} chains through all {len(flops) - len(stages)} scan flops"
+                 + (f" ({len(stages)} scan stages of the partition chains apart)" if stages else "")
                  if whole else f"chains from {broken} do not reach their outputs, or flops are left out "
-                 f"({len(covered)} of {len(flops)} on chains)")
+                 f"({len(covered)} of {len(flops) - len(stages)} on chains)")
     if design == "rbf_lanes":
         lengths = [len(members) for members in chains.values()]
         spread = (max(lengths) - min(lengths)) / max(1, max(lengths))
@@ -322,11 +545,15 @@ def main():
         for index, name in enumerate(sorted(partitions)):
             for local in range(2):
                 chain = 2 * index + local
-                into = (name, f"scan_in[{local}]") in reached(driver_net.get(("PIN", f"scan_in[{chain}]"), ""))
-                out = ("PIN", f"scan_out[{chain}]") in reached(driver_net.get((name, f"scan_out[{local}]"), ""))
+                into = (name, f"scan_in[{local}]") in through_stage(driver_net.get(("PIN", f"scan_in[{chain}]"), ""))
+                out = ("PIN", f"scan_out[{chain}]") in through_stage(driver_net.get((name, f"scan_out[{local}]"), ""))
                 passing.append(into and out)
         check.report("partition chains", len(passing) == 8 and all(passing),
                      f"{sum(passing)} of 8 partition chains joined to the top's scan ports")
+
+    check_spares(check, placed, settings, design, core, blocks, partitions, sizes, driver_net, reached)
+    if design != "rbf_lanes":
+        check_revision(check, placed, arguments.revision_package, driver_net)
 
     # routing layers and tracks
     layers = [f"Metal{index}" for index in range(1, 6)]
