@@ -55,7 +55,7 @@ define layout_stage
 	    > /dev/null 2>&1 || { tail -30 $(@D)/$(or $(2),$(basename $(@F))).log; exit 1; }
 endef
 
-$(BUILD)/%/1_floorplan.sha: $(BUILD)/%/synth.v flow/%.tcl flow/floorplan.tcl flow/pins_south.tcl \
+$(BUILD)/%/1_floorplan.sha: $(BUILD)/%/synth.v flow/%.tcl flow/floorplan.tcl flow/pins_south.tcl flow/spare_cells.tcl \
         flow/scan_swap.tcl constraints/%.func.sdc $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sha
