@@ -1400,3 +1400,152 @@ for the slot, not only at one with ``upd_load`` set (Next values), and no output
 Without the hold multiplexers the partition has about 7,760 cells fewer, and both outlines are derived again at 52%
 with the same floorplan structure, channel width, pin groups and south pin order (Floorplan). The partition's die
 falls from 1.366 mm2 to 1.246 mm2 and the top's from 6.412 mm2 to 5.929 mm2.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a revision register whose value can be changed in metal alone, and spare cells at both levels, so that
+a fix after tape-out can be made in the metal layers of the routed database. It is otherwise release 1.2: the same
+function, outline, south pin order, floorplan structure, clock structure and power goals. Both levels are built again
+from synthesis, and release 1.2 can still be built from its release commit ``300aca1``. The release after 1.3 is planned
+as a metal-only change on the routed database of 1.3, so every cell that such a change needs is placed and connected in
+1.3.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (0x0011) gives the major release in bits 23:16, the minor release in bits 15:8 and the metal revision in
+bits 7:0, and reads 0x00010300 in release 1.3 (Emmet-RBF interface, Registers). Each bit comes from a ``revision_bit``
+wrapper that holds a tie-high cell (``u_high``) and a tie-low cell (``u_low``) side by side and wires the bit to the one
+that its parameter selects, so the other cell's output is open. A new value moves the wire from one output to the other
+within the pair's footprint, on any metal layer and via. The 24 bits enter the core's register read multiplexer like
+every other register, so a read of ``REVISION`` follows the handshake of every other read, in every reset case.
+
+Synthesis keeps both cells of every pair and their nets, so no constant is propagated into the multiplexer. The layout
+places the 48 cells as one fixed row, bit 0 at the west end and the tie-high of each bit first, 92.16 um long, in the
+top row of the north band at the middle of the register port's pins. The row is placed before global placement, which
+then pulls the read multiplexer to it. No repair, resizing or buffering touches the row.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds the cells below. The logic inputs and the flops' data inputs are tied low and the flops' clears
+(``RESET_B``, active low) high, each tie cell driving at most eight inputs (the kit's fanout limit). That gives 19
+inputs on three tie-low cells and two clears on one tie-high cell, 15 cells in all. The logic outputs are left open.
+
+.. list-table:: A spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 4 low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 4 low
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2 low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3 low
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1 low
+   * - ``sg13g2_a21o_1`` (AND-OR)
+     - 1
+     - 3 low
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with clear)
+     - 2
+     - ``D`` low, ``RESET_B`` high
+   * - ``sg13g2_tielo``
+     - 3
+     - 8, 8 and 3 inputs
+   * - ``sg13g2_tiehi``
+     - 1
+     - 2 clears
+
+A group takes two rows 33.6 um wide, the flops in the lower row and the logic and ties in the upper one, 241.3 um2. A
+script of the floorplan stage places the groups as fixed cells after the macros and before global placement. For each
+planned point it queries the rows and takes the nearest two-row footprint of free sites, clear of the macros and their
+halo, the placement blockages (the spine's bus stretch beside the south partitions is one) and every cell already
+fixed. Repair, resizing, buffering and filler insertion leave the groups alone.
+
+A partition has its groups on a grid over its standard-cell area. The core of 1107.36 um by 1107.54 um holds five
+columns and five lines of points at about 221.5 um, the nearest that a pitch of 200 um divides evenly, and the two
+points inside the rings' keep-outs are left out, so a partition has 23 groups. No standard cell is then further than
+about 221 um of Manhattan distance from a group. The top has 8 groups: two beside the register port, whose flops are
+clocked by ``clk_reg`` directly, so that a change to the crossing finds a synchronizer's two flops in place; two in the
+north band at a quarter and three quarters of the core's width; two in the spine beside the north partitions at a third
+and two thirds of their height; and two in the south band at a quarter and three quarters of the width.
+
+Spare clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane, and the top's core logic, clocks its spare flops through a clock gate of its own (``spare_clock_lane0``,
+``spare_clock_lane1`` and ``spare_clock_core``, ``sg13g2_slgcp_1``) on ``clk_core``. Its enable is tied low and
+``test_mode`` drives its test enable, as it does for every gate, so the spare flops are clocked in scan shift and capture
+and never in mission mode, where their branch draws no clock power. A change that uses a spare flop moves its gate's
+enable to the group's tie-high. In each partition group the first flop is on lane 0's gate and the second on lane 1's,
+so each gate clocks 23 flops. The top's gate clocks 12 and ``clk_reg`` 4.
+
+The tree builder builds and balances each partition's spare branches with the slot and lane branches. At the top the
+tree is built from the end of the clock trunk with the trunk's nets named, and a named gated net is not balanced against
+the rest. The top's spare gate is therefore taken off the trunk while the main tree is built and then hung on the
+trunk's end, and its own tree is built below it, spanning the die as the main tree does.
+
+The timer takes a gate's output as constant when its enable is constant, whatever the test enable, so it would leave the
+spare flops unclocked in both modes. The constraints of both modes set the spare gates' outputs unknown
+(``set_logic_dc``), with that reason, so every spare flop and its neighbours on the chain are timed in both modes as a
+change that uses them will use them, and the repairs hold them to the same margins.
+
+The spare flops take ``scan_en`` and join the chains by location like every other flop. A partition's flops of lane 0's
+spare gate join lane 0's chain and the others lane 1's, so both chains gain 23 flops and stay within one flop of each
+other. The top's spare flops join the chain of their clock. The scan enable tree (Scan and clock gates) takes the
+spare flops with the rest. With ``scan_en`` low no spare cell drives a used net, so the equivalence of the netlist with
+the RTL holds with the spare cells in it.
+
+Spare cell budget
+~~~~~~~~~~~~~~~~~
+
+The spare cells are 1 to 1.5% of each level's cells. The figures below are from the layouts of the build that
+``runs/spare_cells`` records. The top's share of its synthesized netlist is higher than 1.5%, and the routed netlist,
+with its port buffers, tree and repair buffers, is the count that the share is judged on.
+
+.. list-table:: Spare cells and utilization
+   :header-rows: 1
+
+   * - Level
+     - Spare cells (groups, gates, gate ties)
+     - Area (um2)
+     - Share of cells at floorplan / routed
+     - Share of cell area at floorplan / routed
+     - Utilization at floorplan, with / without spares
+     - Utilization routed, with / without spares
+   * - ``rbf_lanes``
+     - 349 (23 x 15, 2, 2)
+     - 5,626
+     - 1.46% / 1.25%
+     - 1.21% / 1.11%
+     - 52.4% / 51.9%
+     - 55.9% / 55.4%
+   * - ``rbf_top``
+     - 122 (8 x 15, 1, 1)
+     - 1,969
+     - 1.76% / 1.20%
+     - 1.37% / 1.11%
+     - 52.0% / 51.8%
+     - 55.9% / 55.7%
+
+Utilization is the standard-cell and macro area over the area that the level owns (Floorplan), fill cells not counted.
+The frozen outlines stand. The spare cells raise the utilization at the floorplan by 0.5 points in a partition and 0.2
+points at the top, within the 52% plan's tolerance of 2 points.
+
+What a metal-only change may use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change may rewire any spare cell's inputs from its ties to the logic, connect its output, move a spare gate's
+enable to the tie-high of a group, and move a revision bit to its other cell, on any metal layer and via. It must not
+move, add or resize a cell. The metal revision in ``REVISION`` bits 7:0 then counts the change.
