@@ -166,7 +166,7 @@ proc tie_inputs {prefix kind iterms} {
         if {$count % $tie_fanout == 0} {
             set name ${prefix}_tie${kind}_[llength $ties]
             set tie [odb::dbInst_create $block [master $cell] $name]
-            set net [new_net $name]
+            set net [new_net ${name}_out]
             [$tie findITerm $pin] connect $net
             lappend ties $tie
         }
