@@ -247,7 +247,7 @@ TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
 STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
     $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
-PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
@@ -287,10 +287,10 @@ $(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
 	python3 scripts/sdc_compare.py --tolerance-ps 5 $(sdc_cases) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# the top's timing models against flat timing of every port but the clocks, in both modes; a failure to
+# the top's timing models against flat timing of every port but the clocks, in both modes at each corner; a failure to
 # run fails it, and so does a port or check that only one side times, a port that neither side times
 # without case analysis, or a port at which the model is more than 20 ps optimistic
-model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,--table $(mode) $(corner) \
+model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,--table $(mode) $(corner) \
     $(HANDOFF_LOGS)/rbf_top/port_flat_$(mode)_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/port_model_$(mode)_$(corner).tsv))
 $(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
 	python3 scripts/model_compare.py $(model_tables) --tolerance-ps 20 --ports $(HANDOFF_LOGS)/model_check_ports.tsv > $@.new \

@@ -130,7 +130,7 @@ set gate_master sg13g2_slgcp_1
 proc gate_kind {name} {
     foreach {pattern kind} {
         {u_step\.u_state\[} "slot state" {u_step\.u_next\[} "next values" {u_window\.u_slot\[} "window"
-        {u_lane[0-9]+\.u_gate\.} "lane" {u_gate_shared\.} "shared"
+        {u_lane[0-9]+\.u_gate\.} "lane" {u_gate_shared\.} "shared" {spare_clock_} "spare"
     } {
         if {[regexp $pattern $name]} {
             return $kind

@@ -4,7 +4,8 @@
 Reads the run's power/instances.tsv and the groups of power/clocks.log. Macros are the SRAMs and the
 partitions; the groups give the clock network and the registers; fill cells and antenna diodes stand
 apart, and every other cell is combinational.
-The slot registers behind the clock gates are also given apart, by the names of their flops.
+The slot registers behind the clock gates are also given apart, by the names of their flops, and so are the
+spare cells with the clock buffers below their gates.
 """
 
 import argparse
@@ -41,6 +42,7 @@ def main():
 
     totals = {name: [0, 0.0] for name in ("sequential", "clock", "combinational", "macro", "fill")}
     slots = {name: [0, 0.0] for name, _ in SLOT_GROUPS}
+    spares = {"spare cells": [0, 0.0], "spare clock buffers": [0, 0.0]}
     with instances.open() as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             power = float(row["total_w"]) * 1e3
@@ -55,6 +57,12 @@ def main():
                 kind = "combinational"
             totals[kind][0] += 1
             totals[kind][1] += power
+            if re.match(r"(.*/)?spare_", row["instance"]):
+                spares["spare cells"][0] += 1
+                spares["spare cells"][1] += power
+            elif re.search(r"spare_clock_\w+_clock", row["instance"]):
+                spares["spare clock buffers"][0] += 1
+                spares["spare clock buffers"][1] += power
             if kind == "sequential":
                 for name, pattern in SLOT_GROUPS:
                     if re.search(pattern, row["instance"]):
@@ -66,6 +74,10 @@ def main():
     for name, (count, power) in totals.items():
         print(f"{name:<16} {count:>9} {power:>8.3f} {100 * power / total:>5.1f}%")
     print(f"{'total':<16} {sum(count for count, _ in totals.values()):>9} {total:>8.3f}")
+    if any(count for count, _ in spares.values()):
+        print(f"{'spare':<20} {'instances':>9} {'mW':>8} {'share':>7}")
+        for name, (count, power) in spares.items():
+            print(f"{name:<20} {count:>9} {power:>8.4f} {100 * power / total:>6.3f}%")
     if any(count for count, _ in slots.values()):
         print(f"{'slot registers':<16} {'flops':>9} {'mW':>8}")
         for name, (count, power) in slots.items():
