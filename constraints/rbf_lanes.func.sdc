@@ -3,10 +3,9 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # spare clock gates
-# Their enables are tied low until a metal change moves one to its tie-high. The timer takes such a
-# gate's output as constant from its enable alone, whatever test_mode, so the output is set unknown:
-# each spare branch is then timed in both modes as that change will use it.
-set_logic_dc [get_pins spare_clock_*/GCLK]
+# Their enables are tied low until a metal change that uses a spare flop moves one to its tie-high.
+# Each spare branch is timed in both modes as that change will clock it, with its enable high.
+set_case_analysis 1 [get_pins spare_clock_*/GATE]
 
 # mission mode: scan shift off and every synchronizer in circuit
 set_case_analysis 0 [get_ports scan_en]

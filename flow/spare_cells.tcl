@@ -255,8 +255,8 @@ set tie_width [expr {(($low_inputs + $tie_fanout - 1) / $tie_fanout) * [[master 
 set group_width [expr {max($logic_width + $tie_width, $flop_width)}]
 
 # Group sites. A partition has them on a grid over its standard-cell area, a point inside a keep-out
-# being no site. The top has two beside the register port, whose flops take clk_reg, and two each in
-# the north band, along the spine beside the north partitions and in the south band.
+# being no site. The top has two beside the register port, whose flops take clk_reg, two in the north
+# band between the tables, two along the spine beside the north partitions and two in the south band.
 set spare_sites {}
 set core_left [$core xMin]
 set core_bottom [$core yMin]
@@ -311,8 +311,21 @@ if {$design eq "rbf_lanes"} {
     set offset [to_dbu $spare_register_offset]
     lappend spare_sites [list register [expr {$register_x - $offset}] $core_top]
     lappend spare_sites [list register [expr {$register_x + $offset}] $core_top]
-    lappend spare_sites [list north [expr {$core_left + $core_width / 4}] $north_y]
-    lappend spare_sites [list north [expr {$core_left + 3 * $core_width / 4}] $north_y]
+    # the north band's groups between the tables, beside the generator, clear of the rows under the
+    # tables that carry their pins' wires
+    set table_right $core_left
+    set table_left [expr {$core_left + $core_width}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master || [$box yMin] < $north_top} continue
+        if {[$box xMin] == $core_left} {
+            set table_right [$box xMax]
+        } else {
+            set table_left [$box xMin]
+        }
+    }
+    lappend spare_sites [list north [expr {(3 * $table_right + $table_left) / 4}] $north_y]
+    lappend spare_sites [list north [expr {($table_right + 3 * $table_left) / 4}] $north_y]
     set north_height [expr {$north_top - $north_bottom}]
     lappend spare_sites [list spine $spine_x [expr {$north_bottom + $north_height / 3}]]
     lappend spare_sites [list spine $spine_x [expr {$north_bottom + 2 * $north_height / 3}]]
