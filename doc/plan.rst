@@ -1474,12 +1474,14 @@ halo, the placement blockages (the spine's bus stretch beside the south partitio
 fixed. Repair, resizing, buffering and filler insertion leave the groups alone.
 
 A partition has its groups on a grid over its standard-cell area. The core of 1107.36 um by 1107.54 um holds five
-columns and five lines of points at about 221.5 um, the nearest that a pitch of 200 um divides evenly, and the two
-points inside the rings' keep-outs are left out, so a partition has 23 groups. No standard cell is then further than
-about 221 um of Manhattan distance from a group. The top has 8 groups: two beside the register port, whose flops are
-clocked by ``clk_reg`` directly, so that a change to the crossing finds a synchronizer's two flops in place; two in the
-north band at a quarter and three quarters of the core's width; two in the spine beside the north partitions at a third
-and two thirds of their height; and two in the south band at a quarter and three quarters of the width.
+whole pitches of 200 um each way, so the grid has five columns and five lines of points at about 221.5 um, and the two
+points inside the rings' keep-outs are left out, which leaves 23 groups. No standard cell is then further than about
+221 um of Manhattan distance from a group. Six each way (184.6 um) would give 32 groups, 484 spare cells or about 1.7%
+of the routed cells, over the share of 1.5%. The top has 8 groups: two beside the register port, whose flops are clocked
+by ``clk_reg`` directly, so that a change to the crossing finds a synchronizer's two flops in place; two in the north
+band between the tables, at a quarter and three quarters of the gap, beside the generator and clear of the rows under
+the tables that carry their pins' wires; two in the spine beside the north partitions at a third and two thirds of
+their height; and two in the south band at a quarter and three quarters of the width.
 
 Spare clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1492,14 +1494,17 @@ enable to the group's tie-high. In each partition group the first flop is on lan
 so each gate clocks 23 flops. The top's gate clocks 12 and ``clk_reg`` 4.
 
 The tree builder builds and balances each partition's spare branches with the slot and lane branches. At the top the
-tree is built from the end of the clock trunk with the trunk's nets named, and a named gated net is not balanced against
-the rest. The top's spare gate is therefore taken off the trunk while the main tree is built and then hung on the
-trunk's end, and its own tree is built below it, spanning the die as the main tree does.
+tree is built from the end of the clock trunk with the trunk's nets named, and a named gated net is not balanced
+against the rest. The top's spare gate is therefore taken off the trunk while the main tree is built and then hung on
+the trunk's end, where the main tree starts, and its own tree is built below it. It spans the die from the split as the
+main tree does, so its flops arrive within the spread of the top's other sinks, and the flat clock report gives the
+spare gates' arrivals as a group of their own.
 
-The timer takes a gate's output as constant when its enable is constant, whatever the test enable, so it would leave the
-spare flops unclocked in both modes. The constraints of both modes set the spare gates' outputs unknown
-(``set_logic_dc``), with that reason, so every spare flop and its neighbours on the chain are timed in both modes as a
-change that uses them will use them, and the repairs hold them to the same margins.
+With a spare gate's enable held low, the layout's timer stops its clock in mission mode, and the sign-off timer stops it
+in both modes, since it takes the gate's output as constant from its enable alone, whatever the test enable. The
+constraints of both modes therefore hold the spare gates' enables high by case analysis, with that reason, so every spare
+flop and its neighbours on the chain are timed in both modes as a change that uses them will clock them, and the repairs
+hold them to the same margins as every other path.
 
 The spare flops take ``scan_en`` and join the chains by location like every other flop. A partition's flops of lane 0's
 spare gate join lane 0's chain and the others lane 1's, so both chains gain 23 flops and stay within one flop of each
@@ -1541,11 +1546,20 @@ with its port buffers, tree and repair buffers, is the count that the share is j
 
 Utilization is the standard-cell and macro area over the area that the level owns (Floorplan), fill cells not counted.
 The frozen outlines stand. The spare cells raise the utilization at the floorplan by 0.5 points in a partition and 0.2
-points at the top, within the 52% plan's tolerance of 2 points.
+points at the top. The floorplan check holds the start to the planned 52% within 2 points, and both levels stay
+inside it.
 
 What a metal-only change may use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A later change may rewire any spare cell's inputs from its ties to the logic, connect its output, move a spare gate's
-enable to the tie-high of a group, and move a revision bit to its other cell, on any metal layer and via. It must not
-move, add or resize a cell. The metal revision in ``REVISION`` bits 7:0 then counts the change.
+enable to the tie-high of a group or to a lane's run enable (the net on the enable of the lane's clock gate), and move a
+revision bit to its other cell, on any metal layer and via. It must not move, add or resize a cell, so antennas on its
+new wires are repaired by changes of layer alone, and the groups hold no diode. The metal revision in ``REVISION`` bits
+7:0 then counts the change.
+
+A spare gate clocks every spare flop of its lane, and the partition is used four times, so a change that opens one gate
+clocks 23 flops and their branch in each partition. Its clock power counts against the top's power margin (Power), and
+no run of release 1.3 measures it. The pool is sized by the share of 1 to 1.5% and not by a worked change. The top's 12
+core-clock spare flops and 72 logic cells would not hold a change the size of release 1.1's (17 registers and about
+100 gates with 16 exclusive-NOR functions, which the groups must build from NAND and NOR cells).
