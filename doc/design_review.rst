@@ -4,7 +4,8 @@ Emmet-RBF design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, a second time later
 from the plan alone, a third time when the top's floorplan was redone to reach 52% starting utilization, a fourth
 time for the change of release 1.1, from the requirements, the plan and the interface, a fifth time for the slot
-clock gates of release 1.2, and a sixth time for the changes of release 1.2 part 2, each from the requirements and
+clock gates of release 1.2, a sixth time for the changes of release 1.2 part 2, each from the requirements and
+the plan, and a seventh time for the revision register and spare cells of release 1.3, from the requirements and
 the plan. Each finding below was worked as a concrete failing case, and the plan carries the fix. The last
 column names the testbench run (``+test=NAME`` of the top's bench) or the flow run that covers the finding. The runs are
 described in the verification plan (Emmet-RBF verification).
@@ -447,3 +448,83 @@ the window flops' own shift (Slot clock gates) and the power on the steady windo
      - Fixed in the scan stitch: the flops that begin and end a partition chain are chosen among those fit to end a
        chain, which excludes synchronizer first stages and reset stages with a tied input.
      - sign-off ``crossings`` at the top, and ``make scan-shift-rbf_top`` and ``make scan-entry``
+
+Release 1.3 review
+------------------
+
+The plan's section on the revision register and the spare cells was reviewed twice, from the requirements and the
+plan: rows V1 to V4 come from the review before the section was written into this plan, and rows W1 to W6 from the
+review of the section as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - About 100 spare flops on free branches across the four partitions and the top, each with its own clock wire,
+       would cost an estimated 0.4 to 0.9 mW at the top against 0.98 mW of margin.
+     - serious
+     - Each lane and the top's core logic clock their spare flops through a clock gate of their own, enable tied low
+       and ``test_mode`` on its test enable, so the branch is built, balanced and timed but never switches in mission
+       mode.
+     - sign-off ``power`` on the steady window at both levels, with the spare cells' share from
+       ``scripts/power_classes.py`` (runs record ``spare_cells``)
+   * - V2
+     - The kit's scan flops with a clear have an active-low ``RESET_B``, and a group with only a tie-low would hold
+       every spare flop in clear.
+     - serious
+     - Each group has a tie-high, and every spare flop's ``RESET_B`` is tied to it.
+     - the floorplan check (``spare ties``) in CI, seen to fail on a layout with one clear moved to a tie-low
+   * - V4
+     - A spare flop off the chains that a change puts to use would hold state that no chain loads or observes, and
+       restitching in metal would unbalance the chains.
+     - serious
+     - The spare flops are on the chains (``D`` tied low, scan enable ``scan_en``), each partition's two chains within
+       one flop of each other.
+     - ``make scan-shift-rbf_lanes`` and ``make scan-shift-rbf_top``, which shift through every chain with the spare
+       flops in it; the floorplan check (``scan chains``, ``scan balance``)
+   * - W1
+     - The top's pool holds 12 core-clock flops and 72 logic cells with no exclusive-OR, and the two north-band groups
+       of the first placement sat under the tables, in the rows that carry their pins' wires, 480 to 680 um from the
+       generator. Release 1.1's change needed 17 registers and about 100 gates.
+     - high
+     - The north-band groups move between the tables, beside the generator. The pool keeps the planned contents and
+       share, and the plan states what it will not hold.
+     - the floorplan check (``spare grid``); the pool's size is not covered
+   * - W2
+     - The top's spare gate had its own tree hung on the trunk's end, which a named gated net does not balance, so the
+       skew of its flops was bounded by nothing.
+     - medium
+     - The gate is hung where the main tree starts and its tree spans the die as the main tree does. The flat clock
+       report gives the spare gates' arrivals as a group, and the skew limit takes their flops with every other.
+     - ``make clock-report-slow`` and ``make clock-report-fast``
+   * - W3
+     - A change that uses one spare flop opens a gate that clocks 23 flops in each of the four partitions, an estimated
+       0.66 mW against the top's margin, and a flop added to a lane's logic with the enable on the tie-high would go on
+       clocking while the lane is stopped.
+     - low
+     - The plan lets a change move the enable to the lane's run enable as well as to the tie-high, and states that the
+       opened branch's power counts against the margin.
+     - not measured in release 1.3
+   * - W4
+     - A metal-only change may add no cell, and the groups hold no antenna diode, so a long new wire that breaks the
+       antenna rule had no stated repair.
+     - low
+     - The plan states that such a change repairs antennas by changes of layer alone.
+     - none needed
+   * - W5
+     - The plan called five points a side the even pitch nearest 200 um, but six (184.6 um) is nearer.
+     - low
+     - The plan derives five from the whole pitches that the core holds, and states that six would give 32 groups, over
+       the 1.5% share.
+     - the floorplan check (``spare grid``)
+   * - W6
+     - The plan said that the spare cells keep the utilization within a tolerance of 2 points that it did not define.
+     - low
+     - The plan names the floorplan check's bar of 52% within 2 points.
+     - the floorplan check (``utilization``)
