@@ -12,6 +12,7 @@ from pathlib import Path
 import cell_models
 
 SYNCHRONIZER_FLOP = re.compile(r"reset[^./$]*\.(first|second)\$|reset_stage\$")
+SPARE_FLOP = re.compile(r"(^|/)spare_\d+_flop_\d+$")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate4sd[0-9])_")
 INVERTER = re.compile(r"sg13g2_inv_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},.;:=]|(\S)")
@@ -302,8 +303,9 @@ def report_chains(chains):
     for scan_in, (scan_out, flops, inverted) in chains.items():
         positions = [index for index, flop in enumerate(flops) if SYNCHRONIZER_FLOP.search(flop)]
         stages += len(positions)
+        spares = sum(1 for flop in flops if SPARE_FLOP.search(flop))
         print(f"  {scan_in} to {scan_out}: {len(flops)} flops{', inverted' if inverted else ''}, "
-              f"reset synchronizer stages at {positions}")
+              f"reset synchronizer stages at {positions}, {spares} spare flops")
     if not stages:
         raise NetlistError("no reset synchronizer stage on any chain")
     crossed = [scan_in for scan_in, (scan_out, _, _) in chains.items() if scan_in[7:] != scan_out[8:]]
