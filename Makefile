@@ -180,6 +180,20 @@ own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
 	@echo "own-checks: PASS"
 
+# the spare and revision cells of each level in its routed layout as the floorplan fixed them
+OWN_CHECKS += spare-kept
+.PHONY: spare-kept
+spare-kept:
+	@mkdir -p $(CHECKS)
+	python3 scripts/floorplan_check.py --settings flow/rbf_lanes.tcl --floorplan $(BUILD)/rbf_lanes/1_floorplan.def \
+	    --placed $(BUILD)/rbf_lanes/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) \
+	    --routed $(BUILD)/rbf_lanes/final.def > $(CHECKS)/spare_kept_rbf_lanes.log || { cat $(CHECKS)/spare_kept_rbf_lanes.log; exit 1; }
+	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(TOP_DIR)/1_floorplan.def \
+	    --placed $(TOP_DIR)/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
+	    --revision-package $(RTL_DIR)/rbf_pkg.sv $(addprefix --pin-table ,$(PIN_TABLES)) \
+	    --routed $(TOP_DIR)/final.def > $(CHECKS)/spare_kept_rbf_top.log || { cat $(CHECKS)/spare_kept_rbf_top.log; exit 1; }
+	@grep -h "spare cells kept" $(CHECKS)/spare_kept_rbf_lanes.log $(CHECKS)/spare_kept_rbf_top.log
+
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
 	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$(if $(filter rbf_top,$*),$(TOP_SIGNOFF),$*)) \

@@ -319,6 +319,17 @@ def check_revision(check, placed, package, driver_net):
                  f"{faults[:3]}, value 0x{value:06x} for 0x{expected:06x}, {len(rows)} rows")
 
 
+def check_kept(check, floorplan, routed):
+    """The spare and revision cells of the floorplan, unmoved, unresized and fixed in the routed layout."""
+    kept = [name for name in floorplan.components if name.startswith("spare_") or ".g_revision[" in name]
+    fixed = [name for name in kept if floorplan.status.get(name) == "FIXED"]
+    changed = [name for name in fixed if routed.components.get(name) != floorplan.components[name]
+               or routed.status.get(name) != "FIXED"]
+    check.report("spare cells kept", fixed and not changed,
+                 f"{len(fixed)} fixed spare and revision cells of the floorplan unchanged in the routed layout"
+                 if fixed and not changed else f"{len(changed)} of {len(fixed)} changed, such as {changed[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", required=True)
@@ -327,6 +338,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and block LEF")
     parser.add_argument("--pin-table", action="append", default=[], help="pin table of the top (CSV or rst)")
     parser.add_argument("--revision-package", help="package that gives the top's REVISION value")
+    parser.add_argument("--routed", help="DEF of the routed level, whose spare and revision cells must be those of the floorplan")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -554,6 +566,9 @@ def main():
     check_spares(check, placed, settings, design, core, blocks, partitions, sizes, driver_net, reached)
     if design != "rbf_lanes":
         check_revision(check, placed, arguments.revision_package, driver_net)
+
+    if arguments.routed:
+        check_kept(check, floorplan, Def(arguments.routed))
 
     # routing layers and tracks
     layers = [f"Metal{index}" for index in range(1, 6)]
