@@ -66,18 +66,18 @@ $(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef \
 $(BUILD)/rbf_lanes/budget_%.lib: $(BUILD)/rbf_lanes/abstract_%.lib constraints/rbf_lanes.func.sdc scripts/budget_view.py
 	python3 scripts/budget_view.py $< --constraints constraints/rbf_lanes.func.sdc -o $@
 
-# CI: the partition through global placement, with its checks
-ci-flow: $(BUILD)/rbf_lanes/3_global.checked $(BUILD)/rbf_lanes/3_global.floorplan_check
+# CI: the partition through global placement, with its checks, and the floorplan check of the top
+ci-flow: $(BUILD)/rbf_lanes/3_global.checked $(BUILD)/rbf_lanes/3_global.floorplan_check $(BUILD)/rbf_top/3_global.floorplan_check
 
 # floorplan and scan targets of a placed level; the top's pin order is also held to the pin tables
 # of the integration notes
 CHECK_LEFS = $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_$(*D))
 PIN_EDGES := south north
 PIN_TABLES := $(foreach edge,$(PIN_EDGES),doc/pins_$(edge).rst)
-$(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py $(PIN_TABLES)
+$(BUILD)/%.floorplan_check: $(BUILD)/%.odb scripts/floorplan_check.py $(PIN_TABLES) $(RTL_DIR)/rbf_pkg.sv
 	python3 scripts/floorplan_check.py --settings flow/$(*D).tcl --floorplan $(@D)/1_floorplan.def \
 	    --placed $(BUILD)/$*.def $(addprefix --lef ,$(CHECK_LEFS)) \
-	    $(if $(filter rbf_top,$(*D)),$(addprefix --pin-table ,$(PIN_TABLES))) > $@.log || { cat $@.log; exit 1; }
+	    $(if $(filter rbf_top,$(*D)),$(addprefix --pin-table ,$(PIN_TABLES)) --revision-package $(RTL_DIR)/rbf_pkg.sv) > $@.log || { cat $@.log; exit 1; }
 	@cat $@.log
 	@mv $@.log $@
 
@@ -197,6 +197,20 @@ own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
 	@echo "own-checks: PASS"
 
+# the spare and revision cells of each level in its routed layout as the floorplan fixed them
+OWN_CHECKS += spare-kept
+.PHONY: spare-kept
+spare-kept:
+	@mkdir -p $(CHECKS)
+	python3 scripts/floorplan_check.py --settings flow/rbf_lanes.tcl --floorplan $(BUILD)/rbf_lanes/1_floorplan.def \
+	    --placed $(BUILD)/rbf_lanes/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) \
+	    --routed $(BUILD)/rbf_lanes/final.def > $(CHECKS)/spare_kept_rbf_lanes.log || { cat $(CHECKS)/spare_kept_rbf_lanes.log; exit 1; }
+	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(TOP_DIR)/1_floorplan.def \
+	    --placed $(TOP_DIR)/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
+	    --revision-package $(RTL_DIR)/rbf_pkg.sv $(addprefix --pin-table ,$(PIN_TABLES)) \
+	    --routed $(TOP_DIR)/final.def > $(CHECKS)/spare_kept_rbf_top.log || { cat $(CHECKS)/spare_kept_rbf_top.log; exit 1; }
+	@grep -h "spare cells kept" $(CHECKS)/spare_kept_rbf_lanes.log $(CHECKS)/spare_kept_rbf_top.log
+
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
 	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$(if $(filter rbf_top,$*),$(TOP_SIGNOFF),$*)) \
@@ -264,7 +278,7 @@ TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
 STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
     $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
-PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
@@ -304,10 +318,10 @@ $(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
 	python3 scripts/sdc_compare.py --tolerance-ps 5 $(sdc_cases) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# the top's timing models against flat timing of every port but the clocks, in both modes; a failure to
+# the top's timing models against flat timing of every port but the clocks, in both modes at each corner; a failure to
 # run fails it, and so does a port or check that only one side times, a port that neither side times
 # without case analysis, or a port at which the model is more than 20 ps optimistic
-model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,--table $(mode) $(corner) \
+model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,--table $(mode) $(corner) \
     $(HANDOFF_LOGS)/rbf_top/port_flat_$(mode)_$(corner).tsv $(HANDOFF_LOGS)/rbf_top/port_model_$(mode)_$(corner).tsv))
 $(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
 	python3 scripts/model_compare.py $(model_tables) --tolerance-ps 20 --ports $(HANDOFF_LOGS)/model_check_ports.tsv > $@.new \
