@@ -4,19 +4,19 @@ rbf_lanes,bench_samples_in_per_cycle,8
 rbf_lanes,bench_samples_out_per_cycle,8
 rbf_lanes,bench_steady_end_ns,208510
 rbf_lanes,bench_steady_start_ns,192726
-rbf_lanes,cell_area_um2,504269
+rbf_lanes,cell_area_um2,508262
 rbf_lanes,core_area_um2,1.22645e+06
 rbf_lanes,die_area_um2,1.24552e+06
 rbf_lanes,excepted_endpoints,6888
-rbf_lanes,exceptions,7
-rbf_lanes,hold_slack_ns,0.058765
+rbf_lanes,exceptions,9
+rbf_lanes,hold_slack_ns,0.06222
 rbf_lanes,max_delays_ns,24
 rbf_lanes,period_ns,8.333
-rbf_lanes,power_mw,36.3861
-rbf_lanes,setup_slack_ns,0.773323
+rbf_lanes,power_mw,36.258
+rbf_lanes,setup_slack_ns,0.838234
 rbf_lanes,synth_cells,23572
-rbf_lanes,timed_endpoints,28602
-rbf_lanes,wire_length_um,1.24187e+06
+rbf_lanes,timed_endpoints,28740
+rbf_lanes,wire_length_um,1.29287e+06
 rbf_top,bench_latency_cycles,13
 rbf_top,bench_samples_in_per_cycle,8
 rbf_top,bench_samples_out_per_cycle,8
