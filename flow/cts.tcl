@@ -45,6 +45,51 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The top's spare gate hangs at the trunk's end, so its flops arrive about 0.85 ns before the top's other flops.
+# Buffers ahead of the gate, one at a time, bring their mean arrival to that of the others.
+if {$design ne "rbf_lanes"} {
+    proc flop_clock_pins {spare} {
+        set pins {}
+        foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
+            if {[string match spare_* [get_full_name $cell]] == $spare} {
+                lappend pins $pin
+            }
+        }
+        return $pins
+    }
+    proc mean_late {pins} {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        expr {$sum / [llength $pins]}
+    }
+    set main_pins [flop_clock_pins 0]
+    set spare_pins [flop_clock_pins 1]
+    set gap [expr {[mean_late $main_pins] - [mean_late $spare_pins]}]
+    set delays 0
+    unset_dont_touch $spare_gates
+    foreach gate $spare_gates {
+        lassign [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation] x y
+        set location [list [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+            [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+        while {$gap > $spare_balance_tolerance && $delays < 20} {
+            set buffer [insert_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+                -buffer_cell $spare_balance_cell -location $location -buffer_name spare_clock_delay_$delays \
+                -net_name spare_clock_delay_$delays]
+            set_dont_touch $buffer
+            estimate_parasitics -placement
+            set gap [expr {[mean_late $main_pins] - [mean_late $spare_pins]}]
+            incr delays
+        }
+    }
+    set_dont_touch $spare_gates
+    puts "cts: $delays buffers ahead of the spare gate, its flops [format %.3f $gap] ns before the others on average"
+}
+
 set reports $build_dir/reports
 file mkdir $reports
 foreach scene $scene_names {

@@ -20,6 +20,9 @@ set north_pin_step 3.84
 set spare_register_offset 80.0
 set spare_gates {spare_clock_core clk_core}
 set spare_flop_clocks {spare_clock_core spare_clock_core}
+# buffers that bring the spare gate's flops to the others' arrival, and the gap left
+set spare_balance_cell sg13g2_buf_1
+set spare_balance_tolerance 0.05
 
 # power grid
 set rail_width 0.44

@@ -41,6 +41,7 @@ $reader eval {
     }
 
     proc get_ports {patterns} { list ports $patterns }
+    proc get_pins {patterns} { list pins $patterns }
     proc get_clocks {names} { list clocks $names }
     proc all_inputs {} { list ports * }
     proc all_outputs {} { list ports * }
@@ -69,8 +70,12 @@ $reader eval {
             }
         }
     }
-    proc set_case_analysis {value ports} {
-        foreach pattern [patterns $ports ports] {
+    # a case on cell pins (the spare gates' enables) sets no port budget
+    proc set_case_analysis {value objects} {
+        if {[lindex $objects 0] eq "pins"} {
+            return
+        }
+        foreach pattern [patterns $objects ports] {
             dict set ::found case $pattern $value
         }
     }
