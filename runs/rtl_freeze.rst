@@ -1,6 +1,17 @@
 RTL freeze
 ==========
 
+Release 1.3
+-----------
+
+The RTL of release 1.3 is frozen at commit ``ac12d23``, which adds the ``REVISION`` register: 24 ``revision_bit``
+wrappers, each a tie-high and a tie-low cell with the bit wired to the one that its parameter selects, enter the
+core's register read multiplexer at 0x0011 (design plan, Release 1.3). Nothing else in ``rtl/`` changed, and the RTL
+has not changed since. The freeze is taken there because the release after 1.3 is planned as a metal-only change on
+its routed database, so every later change of function must be made in metal on the spare cells that the flow
+places, and the revision bits record it. The outlines of release 1.2 stand as the locked goals. The testbench, the
+model and the case generator gain the ``REVISION`` reads and the partition bench (verification plan).
+
 Release 1.2
 -----------
 
