@@ -68,6 +68,29 @@ proc unfit_chain_end {inst} {
     expr {[is_scan_flop $source] && [clock_port $source] ne [clock_port $inst]}
 }
 
+# Cells that detailed placement moves beside a reset port: those that the port reaches through buffers
+# alone. A chain must not begin on one, or its scan input's wire follows the cell across the die (at the top,
+# 2.5 mm from the north edge to rst_core_n's pin, which left the timing model of scan_in[9] 33 ps optimistic).
+set reset_cells [dict create]
+if {[info exists reset_ports]} {
+    foreach port $reset_ports {
+        set nets [list [[$block findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                } else {
+                    dict set reset_cells $inst 1
+                }
+            }
+        }
+    }
+}
+
 # The flops of a chain are visited in bands of rows, serpentine, from the band furthest from the chain's
 # scan output to the nearest, so that the chain ends beside its pin.
 proc chain_order {flops end_x end_y} {
@@ -94,6 +117,13 @@ proc chain_order {flops end_x end_y} {
         set ascending [expr {(($count - 1 - $i) % 2 == 0) == $east_end}]
         set members [lsort -real -index 1 [expr {$ascending ? "-increasing" : "-decreasing"}] $members]
         lappend order {*}[lmap entry $members { lindex $entry 2 }]
+    }
+
+    global reset_cells
+    for {set i 0} {$i < [llength $order] && [dict exists $reset_cells [lindex $order $i]]} {incr i} {}
+    if {$i > 0 && $i < [llength $order]} {
+        set first [lindex $order $i]
+        set order [linsert [lreplace $order $i $i] 0 $first]
     }
 
     set last [expr {[llength $order] - 1}]
