@@ -22,16 +22,16 @@ rbf_top,bench_samples_in_per_cycle,8
 rbf_top,bench_samples_out_per_cycle,8
 rbf_top,bench_steady_end_ns,208510
 rbf_top,bench_steady_start_ns,192726
-rbf_top,cell_area_um2,178082
+rbf_top,cell_area_um2,177107
 rbf_top,core_area_um2,5.88678e+06
 rbf_top,die_area_um2,5.92872e+06
 rbf_top,excepted_endpoints,2206
 rbf_top,exceptions,23
-rbf_top,hold_slack_ns,0.02751
+rbf_top,hold_slack_ns,0.043308
 rbf_top,max_delays_ns,62
 rbf_top,period_ns,8.333
-rbf_top,power_mw,162.557
-rbf_top,setup_slack_ns,0.836572
+rbf_top,power_mw,162.592
+rbf_top,setup_slack_ns,0.826758
 rbf_top,synth_cells,6819
 rbf_top,timed_endpoints,9689
-rbf_top,wire_length_um,1.13736e+06
+rbf_top,wire_length_um,1.12865e+06
