@@ -299,19 +299,40 @@ used again (design plan, Resets).
      - Flops
    * - 0 and 1 (``u_lanes0``), 2 and 3 (``u_lanes1``), 4 and 5 (``u_lanes2``), 6 and 7 (``u_lanes3``)
      - ``clk_core``
-     - 2,151 and 2,152 in each partition, and two scan stages of the top
+     - 2,174 and 2,175 in each partition, 23 spare flops on each, and two scan stages of the top
    * - 8
      - ``clk_core``
-     - 1,288 (top)
+     - 1,300 (top), 12 spare flops among them
    * - 9
      - ``clk_reg``
-     - 139 (top)
+     - 143 (top), 4 spare flops among them
 
 ``shift`` times ``scan_en`` from the top's port, set by the tester within 10 ns after a ``clk_core`` edge and held
 until that edge. It reaches every scan flop of the ``clk_core`` domain, the four partitions' ``scan_en`` pins and the
 partitions' own enable trees within the 40 ns test period, so the capture cycle after a shift is timed at that period
 too. The register side's scan flops take ``scan_en`` across the clock crossing, bounded to 30 ns with no hold check.
 Each level buffers ``scan_en`` as a tree of its own (design plan, Scan and clock gates).
+
+Spare cells and the revision register
+-------------------------------------
+
+``REVISION`` (0x0011) reads 0x00010300 in release 1.3, and software tells the releases apart by its major field
+(interface, Registers). Its 24 bits come from one fixed row of 48 tie cells at the top row of the north band, in the
+middle of the register port's pins (instances ``u_reg_core.g_revision[i].u_bit.u_high`` and ``u_low``). Each bit is
+wired to one cell of its pair, and the other cell's output is open, so a metal-only change moves a bit within the
+pair's footprint.
+
+Each partition holds 23 spare groups on a grid of about 221 um, and the top holds 8: two beside the register port,
+two in the north band between the tables, two in the spine beside the north partitions and two in the south band. A
+group (``spare_NN_*``) holds two NAND2, two NOR2, two inverters, a MUX2, a buffer of drive 4, an AND-OR, two scan flops
+with clear and their four tie cells. Every cell is fixed, its inputs are tied low, the flops' clears high, and its
+outputs open. The spare flops are on the scan chains (table above). Those of each lane are clocked through a spare
+clock gate (``spare_clock_lane0`` and ``spare_clock_lane1`` in each partition, ``spare_clock_core`` at the top)
+whose enable is tied low and whose test enable is ``test_mode``, so they switch only in test. The four spare flops
+beside the register port are clocked by ``clk_reg`` directly. A metal-only change may rewire these cells and move a
+gate's enable to a tie-high or to a lane's run enable. It may not move, add or resize a cell (design plan, Release
+1.3). The constraints hold the spare gates' enables high by case analysis, so the chip's timing sees the spare
+branches as such a change will clock them.
 
 Supplies
 --------
@@ -357,12 +378,11 @@ the partition's own run. These points are still worth the chip team's attention:
 * The partition's own timing views (``rbf_lanes/abstract_*.lib``) take the partition's clock latency off the bounded
   ``rst_core_n`` check, as the top's models did before. The top's models and flat timing count it.
 * The static drop was computed with ideal supplies on the block's own top straps.
-* ``make handoff`` compares the timing models with flat timing at the slow and fast corners, not at the typical one.
-  The typical models are written in the same way.
 * ``test_mode`` is held by case analysis in every mode as a static test pin, so it is not timed.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of
   frames after it. The resets are released during the shift, since with ``test_mode`` high they reach every flop.
-* ``ID`` reads the same in releases 1.0, 1.1 and 1.2, so software must know the release it drives (interface,
-  Registers). The load-flag write by an update in the swap cycle of its own slot is reached by no run (design review
-  G7). Both wait for a testbench change in the next release.
+* ``REVISION`` tells release 1.3 and later from the earlier ones, but a read alone cannot tell 1.0 from 1.1 or 1.2
+  at 1 and 2 lanes a group, nor 1.1 from 1.2 (interface, Registers).
+* The spare pool is sized by its share of the cells, not by a worked change. A change that opens a spare gate clocks
+  23 flops and their branch in each partition, and that power was not measured (design review W1 and W3).
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).

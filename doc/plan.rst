@@ -1495,10 +1495,12 @@ so each gate clocks 23 flops. The top's gate clocks 12 and ``clk_reg`` 4.
 
 The tree builder builds and balances each partition's spare branches with the slot and lane branches. At the top the
 tree is built from the end of the clock trunk with the trunk's nets named, and a named gated net is not balanced
-against the rest. The top's spare gate is therefore taken off the trunk while the main tree is built and then hung on
-the trunk's end, where the main tree starts, and its own tree is built below it. It spans the die from the split as the
-main tree does, so its flops arrive within the spread of the top's other sinks, and the flat clock report gives the
-spare gates' arrivals as a group of their own.
+against the rest. The top's spare gate is therefore taken off the trunk while the main tree is built, then hung on the
+trunk's end, where the main tree starts, and its own tree is built below it. Its flops then arrive about 0.85 ns before
+the top's other flops at the slow corner, since the main tree's levels lie between the trunk's end and every other
+flop, so buffers (``spare_clock_delay_N``, ``sg13g2_buf_1``) are put ahead of the gate one at a time until the spare
+flops' mean arrival is within 50 ps of the others'. Eight buffers do it, and the flat clock report gives the spare
+gates' arrivals as a group of their own. These buffers switch in mission mode, since they are ahead of the gate.
 
 With a spare gate's enable held low, the layout's timer stops its clock in mission mode, and the sign-off timer stops it
 in both modes, since it takes the gate's output as constant from its enable alone, whatever the test enable. The
@@ -1537,12 +1539,12 @@ with its port buffers, tree and repair buffers, is the count that the share is j
      - 52.4% / 51.9%
      - 55.9% / 55.4%
    * - ``rbf_top``
-     - 122 (8 x 15, 1, 1)
-     - 1,969
+     - 122 (8 x 15, 1, 1), and 8 buffers ahead of the gate
+     - 1,969, and 58 for the buffers
      - 1.76% / 1.20%
      - 1.37% / 1.11%
      - 52.0% / 51.8%
-     - 55.9% / 55.7%
+     - 56.0% / 55.8%
 
 Utilization is the standard-cell and macro area over the area that the level owns (Floorplan), fill cells not counted.
 The frozen outlines stand. The spare cells raise the utilization at the floorplan by 0.5 points in a partition and 0.2
