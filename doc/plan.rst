@@ -1517,8 +1517,8 @@ the RTL holds with the spare cells in it.
 Spare cell budget
 ~~~~~~~~~~~~~~~~~
 
-The spare cells are 1 to 1.5% of each level's cells. The figures below are from the layouts of the build that
-``runs/spare_cells`` records. The top's share of its synthesized netlist is higher than 1.5%, and the routed netlist,
+The spare cells are 1 to 1.5% of each level's cells. The figures below are from the layouts of the clean-checkout
+run of commit ``162d3e1`` (runs record ``spare_cells``), whose routed cell counts are sign-off's (27,766 and 10,149). The top's share of its synthesized netlist is higher than 1.5%, and the routed netlist,
 with its port buffers, tree and repair buffers, is the count that the share is judged on.
 
 .. list-table:: Spare cells and utilization
@@ -1544,7 +1544,7 @@ with its port buffers, tree and repair buffers, is the count that the share is j
      - 1.76% / 1.20%
      - 1.37% / 1.11%
      - 52.0% / 51.8%
-     - 56.0% / 55.8%
+     - 55.9% / 55.7%
 
 Utilization is the standard-cell and macro area over the area that the level owns (Floorplan), fill cells not counted.
 The frozen outlines stand. The spare cells raise the utilization at the floorplan by 0.5 points in a partition and 0.2

@@ -1,11 +1,127 @@
 Emmet-RBF releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the design at commit ``162d3e1``, which builds it and its sign-off (``make signoff``, then ``make
+handoff``). It adds the ``REVISION`` register, whose value can be changed in metal alone, and spare cells at both
+levels, so that the next release can be a metal-only change on its routed database (design plan, Release 1.3). Its
+function is otherwise that of release 1.2, with the same outline, south pin order, floorplan structure, clock
+structure and power goals. Both levels are rebuilt from synthesis. The RTL was frozen at commit ``ac12d23`` and has
+not changed since (runs record ``rtl_freeze``). Release 1.2 stays buildable from commit ``300aca1``.
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``REVISION`` at 0x0011 reads 0x00010300 at every lane count, from a fixed row of 24 tie-cell pairs in the north
+  band beside the core's read multiplexer (interface, Registers).
+* 23 spare groups in each partition and 8 at the top, of 15 cells each, fixed before global placement, with a spare
+  clock gate for each lane and one for the top's core logic, and the spare flops on the scan chains (runs record
+  ``spare_cells``).
+* The constraints hold the spare gates' enables high by case analysis in both modes, so every spare branch is timed.
+* The testbench reads ``REVISION`` and ``ID`` at 1, 2 and 3 lanes a group and first after every reset, and a bench of
+  the partition at its own pins covers an update in the swap cycle of its own slot (design review G7, verification
+  plan).
+* The top's timing models are compared with flat timing at the typical corner too.
+* The floorplan check in CI reads the spare groups and the revision row at both levels, and ``make spare-kept`` holds
+  the routed layouts to them.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` in a clean checkout of commit ``162d3e1`` with an empty home gave SIGNOFF PASS for ``rbf_lanes``
+(29 checks) and ``rbf_top`` (30 checks, the power goal and the partition's level included; the lock is compared only in
+the project's own folder, where ``signoff run --only lock`` passes), the kit's extra DRC rules included, and the
+project's own checks passed. ``make handoff`` after it wrote and checked the views, the timing models now at the
+typical corner too, and ``signoff run --release`` on the same layouts gave SIGNOFF PASS at both levels. The sign-off
+command was at version 1.6d. The stricter antenna deck found no violation at either level on the same GDS. The run took 24 minutes for ``make signoff`` and 4 for ``make
+handoff`` with 8 threads.
+
+.. list-table:: Main figures of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - Power on the steady window, partition and top (goals 37.73 and 163.73 mW)
+     - 36.26 mW, 162.59 mW
+     - 36.39 mW, 162.75 mW
+   * - Spare cells' power, partition and top
+     - 0.016 mW; 0.010 mW, and 0.016 mW for the 8 buffers ahead of the top's spare gate
+     -
+   * - Spare cells, partition and top
+     - 349 (1.26% of 27,766 cells, 1.11% of the cell area); 122 (1.20% of 10,149, 1.11%)
+     -
+   * - Utilization at the floorplan, partition and top, with and without spare cells
+     - 52.4% and 51.9%; 52.0% and 51.8%
+     - 52.0%; 51.8%
+   * - Utilization routed, partition and top, with and without spare cells
+     - 55.9% and 55.4%; 55.9% and 55.7%
+     -
+   * - Setup slack, slow corner, partition and top
+     - +0.838 ns, +0.827 ns
+     - +0.773 ns, +0.616 ns
+   * - Hold slack, fast corner, partition and top
+     - +0.062 ns, +0.043 ns
+     - +0.059 ns, +0.042 ns
+   * - Flat timing, ``func``, setup slow and hold fast
+     - +0.826 ns, +0.043 ns
+     - +0.604 ns, +0.042 ns
+   * - Flat timing, ``shift``, setup slow and hold fast
+     - +6.551 ns, +0.043 ns
+     - +6.542 ns, +0.042 ns
+   * - Skew over both levels, insertion delay (slow)
+     - 0.170 ns, 2.51 ns
+     - 0.200 ns, 2.49 ns
+   * - Hold buffers, share of cell area
+     - 0.84%
+     - 0.67%
+   * - Scan chains, partition and top
+     - 2,174 and 2,175 in the partition (2,176 and 2,177 with the top's stages), 1,300 and 143
+     - 2,151 and 2,152, 1,288 and 139
+   * - Static drop, partition and top
+     - 0.088%, 0.199%
+     - 0.089%, 0.197%
+   * - Top's timing models against flat timing
+     - at most 11.4 ps optimistic at the slow, typical and fast corners (4,155 figures)
+     - at most 10.8 ps optimistic at the slow and fast corners (2,770 figures)
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The runs record ``spare_cells`` gives each failure with its lines. In short: the sign-off timer saw the spare flops
+unclocked through their gates with the enable tied low, whatever ``test_mode``, and the layout's timer saw them
+unclocked in ``func``, so the constraints now hold the enables high; a tie net named like its cell stopped sign-off's
+netlist reader; the top's spare branch was first left without a tree and then, with one, 0.85 ns early (flat skew
+0.941 ns), and now has buffers ahead of its gate; the first clean-checkout run (commit ``4072646``) failed the
+hand-off's model check on ``scan_in[9]`` (32.9 ps optimistic), whose chain began on a flop that later moved to the
+south edge.
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` has no rows, and nothing is waived. These points are listed for the next release:
+
+* A read alone cannot tell release 1.0 from 1.1 or 1.2 at 1 and 2 lanes a group, nor 1.1 from 1.2.
+* The spare pool is sized by its share of the cells, not by a worked change. The top's 12 core-clock spare flops and
+  72 logic cells would not hold a change the size of release 1.1's (design review W1). A change that opens a spare gate
+  clocks 23 flops in each partition, and that power was not measured (W3).
+* The partition's own bench runs in CI and the own checks, not in sign-off, so the sign-off mutant scores do not count
+  it.
+* ``test_mode`` is held by case analysis in every mode, as a static test pin that changes only under both resets.
+* The partition's own timing views take its clock latency off the bounded ``rst_core_n`` check. The top's models
+  and flat timing count it.
+* The static drop is computed with ideal supplies on each level's own top straps, not from the chip's bumps.
+* The stricter antenna deck runs by hand, outside ``make signoff``.
+* CI's equivalence proof of the placed partition ties the scan data pins of the two reset synchronizer flops low in
+  its netlist copy (tools notes).
+
 Release 1.2
 -----------
 
 Release 1.2 is the design at commit ``300aca1``, which builds it and its sign-off (``make signoff``, then ``make
-handoff``). It lowers the power by a clock gate for each slot's window, state and next values, and by window flops
+handoff``). It was the signed-off release until release 1.3. It lowers the power by a clock gate for each slot's window, state and next values, and by window flops
 that shift their own window (design plan, Power). Its function is that of release 1.1, whose change is now part of
 the RTL, and both levels are rebuilt from synthesis with the outlines derived at 52%, which the floorplan takes as
 frozen. The RTL was frozen at commit ``5c94b55``, and two changes followed with their reasons (runs record

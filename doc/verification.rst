@@ -503,7 +503,9 @@ The function runs of commit ``aed2e5d`` are ``signoff run signoff/NAME.toml --on
 vectors of release 1.2 with 0x0011 expected to read it. On commit ``cded262``, before the model was changed, the top's
 ``regport`` run fails, because 0x0011 no longer reads zero. ``make bench-sizes`` passes on both commits, and
 ``make bench-partition``, ``make reset-x`` (14,185 cycles, no unknown control output) and the model's self-test pass
-on commit ``e2e2bc6``.
+on commit ``e2e2bc6``. The full sign-off of the clean-checkout run of commit ``162d3e1`` gave the same coverage and
+mutant figures at both levels, with every bench run passing on the RTL and on the synthesized and final netlists,
+and its own checks ran ``make bench-partition``, ``make reset-x`` and ``make scan-entry`` on that commit and passed.
 
 .. list-table::
    :header-rows: 1

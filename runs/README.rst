@@ -326,3 +326,22 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 170,053
+   * - ``spare_cells``
+     - ``rbf_lanes``
+     - GDS from a clean checkout of ``162d3e1`` with 23 spare groups, SIGNOFF PASS; 36.26 mW
+     - +0.838
+     - 0
+     - +0.062
+     - 0 router violations
+     - 0
+     - 508,262
+   * - ``spare_cells``
+     - ``rbf_top``
+     - GDS from a clean checkout of ``162d3e1`` with 8 spare groups and the revision row, SIGNOFF PASS, own checks,
+       hand-off and ``--release``; 162.59 mW
+     - +0.827
+     - 0
+     - +0.043
+     - 0 router violations
+     - 0
+     - 177,107
