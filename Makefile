@@ -31,7 +31,11 @@ BUILD := build/flow
 HANDOFF := build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 LEVELS := rbf_lanes rbf_top
-ECO_FLOW := build/eco/flow
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_FLOW := $(ECO)/flow
 # the top that the own checks and the hand-off read: its layout folder and its sign-off run
 TOP_DIR ?= $(BUILD)/rbf_top
 TOP_SIGNOFF ?= rbf_top
@@ -343,14 +347,37 @@ pin-tables:
 	    python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
 	    && mv doc/pins_$$edge.rst.new doc/pins_$$edge.rst || exit 1; done
 
-# ECO on the routed top, and its GDS
+# release 1.3.1: the patches of eco/ on a copy of the sources; the bench, the model's vectors and the
+# equivalence reference are built from the copy, and the change is made in metal on the routed 1.3 top
+.PHONY: eco-source eco-bench-sizes
+eco-source: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp tests/gen_cases.py $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/test_model.py > model.log 2>&1 || { tail -20 model.log; exit 1; }
+	cd $(ECO_SRC) && python3 tests/gen_cases.py > cases.log 2>&1 || { tail -20 cases.log; exit 1; }
+	touch $@
+$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/applied
+	@test -f $@
+
+# the patched bench at 1 and 3 lanes a group
+eco-bench-sizes: $(ECO)/bench/lanes1.pass $(ECO)/bench/lanes3.pass
+$(ECO)/bench/lanes%.pass: $(ECO_SRC)/applied
+	rm -rf $(ECO)/bench/lanes$* && mkdir -p $(ECO)/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal +define+RBF_LANES_PER_GROUP=$* --top-module rbf_tb \
+	    -Mdir $(ECO)/bench/lanes$* $(ECO_RTL_FILES) $(BENCH_MODELS) $(ECO_SRC)/tb/rbf_tb.sv \
+	    > $(ECO)/bench/lanes$*.build.log 2>&1 || { tail -20 $(ECO)/bench/lanes$*.build.log; exit 1; }
+	$(ECO)/bench/lanes$*/Vrbf_tb +test=size$* +cases=$(ECO_SRC)/tests/cases +period_ns=8.333 > $(ECO)/bench/lanes$*.log 2>&1 || true
+	@grep -x "BENCH PASS" $(ECO)/bench/lanes$*.log && ! grep -q "BENCH FAIL" $(ECO)/bench/lanes$*.log \
+	    || { tail -5 $(ECO)/bench/lanes$*.log; exit 1; }
+	@touch $@
+
+# the metal-only change on the routed 1.3 top, and its GDS with the partitions merged in
 .PHONY: eco
-ifdef ECO_CHANGE
 eco: $(ECO_FLOW)/final.gds
-else
-eco:
-	$(error make eco needs ECO_CHANGE=FILE, the Tcl file with the netlist commands of the change)
-endif
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/def_to_gds.py $(BUILD)/rbf_lanes/final.gds
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --map $(GDS_MAP) \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \

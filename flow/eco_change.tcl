@@ -9,11 +9,9 @@ set block [ord::get_db_block]
 
 # wiring faults of the start, which the routing stage must not exceed
 source $::env(WIRING_CHECK)
-set fh [open $build_dir/eco_1_netlist.wiring w]
+set fh [open $build_dir/eco_1_change.wiring w]
 puts $fh [wiring_faults]
 close $fh
-
-remove_fillers
 
 proc pins_of {net} {
     set pins {}
@@ -26,17 +24,47 @@ proc pins_of {net} {
     lsort $pins
 }
 
+proc instance_table {block} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        lappend rows [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+    lsort -index 0 $rows
+}
+
+set start_cells [instance_table $block]
 foreach net [$block getNets] {
     set start_pins([$net getName]) [pins_of $net]
 }
 
 source $::env(ECO_CHANGE)
 
+# A metal-only change keeps every cell, fill included, with its master, place, orientation and status.
+set cells [instance_table $block]
+if {[llength $cells] != [llength $start_cells]} {
+    error "eco_change: the change leaves [llength $cells] cells of [llength $start_cells]"
+}
+set differ 0
+foreach row $cells start_row $start_cells {
+    if {$row ne $start_row} {
+        puts "eco_change: $start_row became $row"
+        incr differ
+    }
+}
+if {$differ > 0} {
+    error "eco_change: the change moves, resizes, adds or removes $differ cells"
+}
+
 # nets that are new or whose pins changed, for the routing stage
 set touched {}
+set new_nets 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![info exists start_pins($name)] || $start_pins($name) ne [pins_of $net]} {
+    if {![info exists start_pins($name)]} {
+        lappend touched $name
+        incr new_nets
+    } elseif {$start_pins($name) ne [pins_of $net]} {
         lappend touched $name
     }
 }
@@ -44,25 +72,21 @@ if {[llength $touched] == 0} {
     error "eco_change: $::env(ECO_CHANGE) changes no net"
 }
 
-# Every input of a new cell must be joined, except the pins that the tree stage joins on a marked flop.
-set tree_pins {CLK RESET_B SCE SCD}
-set new_cells 0
-set new_flops 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "NONE"} continue
-    incr new_cells
-    set marked [expr {[odb::dbStringProperty_find $inst eco_tree_reference] ne "NULL"}]
-    incr new_flops $marked
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} continue
-        if {$marked && [[$iterm getMTerm] getName] in $tree_pins} continue
-        error "eco_change: [$inst getName]/[[$iterm getMTerm] getName] is not joined"
+# every input of a cell that the change uses is joined
+foreach name $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] eq "NULL"} {
+                error "eco_change: [[$iterm getInst] getName]/[[$pin getMTerm] getName] is not joined"
+            }
+        }
     }
 }
 
-set fh [open $build_dir/eco_1_netlist.nets w]
+set fh [open $build_dir/eco_1_change.nets w]
 puts $fh [join $touched \n]
 close $fh
-puts "eco_change: $new_cells new cells, $new_flops of them flops for the trees, [llength $touched] nets touched"
+puts "eco_change: [llength $cells] cells kept, [llength $touched] nets touched, $new_nets of them new"
 
-write_db $build_dir/eco_1_netlist.odb
+write_db $build_dir/eco_1_change.odb
+write_def $build_dir/eco_1_change.def

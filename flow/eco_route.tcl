@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
+source eco/settings.tcl
 
-read_db $build_dir/eco_3_tree.odb
+read_db $build_dir/eco_1_change.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
@@ -11,17 +12,45 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the nets that the netlist and tree stages touched lose their wires; every other wire stays
-set touched {}
-foreach stage {eco_1_netlist eco_3_tree} {
-    set fh [open $build_dir/$stage.nets]
-    foreach name [split [string trim [read $fh]] \n] {
-        lappend touched $name
-    }
-    close $fh
-}
-set touched [lsort -unique $touched]
+set fh [open $build_dir/eco_1_change.nets]
+set touched [split [string trim [read $fh]] \n]
+close $fh
 
+# Every other net keeps its wires exactly. The router moves wires of ordinary nets to make way, so in
+# this session each of them becomes a special net with its wires as fixed shapes; only the touched nets'
+# new wires leave the session, and a later stage splices them into the start.
+set held {}
+proc hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+}
+
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getName] in $touched || [$net getWire] eq "NULL"} continue
+    hold_net $net
+    lappend held $net
+    incr kept
+}
+
+# the touched nets lose their wires and are routed again, globally by increment and then in detail
 global_route -start_incremental
 set destroyed 0
 foreach name $touched {
@@ -34,26 +63,18 @@ foreach name $touched {
         incr destroyed
     }
 }
+set_net_routing -layers $eco_route_layers $touched
 global_route -end_incremental
-puts "eco_route: [llength $touched] nets touched, $destroyed of them had wires"
+puts "eco_route: [llength $touched] nets touched, $destroyed of them had wires, $kept nets kept"
 
 set reports $build_dir/reports
 file mkdir $reports
-detailed_route -output_drc $reports/eco_4_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
-
-# antennas left after the router's own cure get diodes, and the touched nets are routed again
-set antenna_count [check_antennas -report_file $reports/eco_4_route_antenna.rpt]
-if {$antenna_count > 0} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_placement
-    detailed_route -output_drc $reports/eco_4_route_drc.rpt
-    set antenna_count [check_antennas -report_file $reports/eco_4_route_antenna.rpt]
-}
+detailed_route -output_drc $reports/eco_2_route_drc.rpt -bridge_antennas
+set antenna_count [check_antennas -report_file $reports/eco_2_route_antenna.rpt]
 puts "eco_route: $antenna_count antenna violations"
 
 # no open, dead end or ring beyond those of the start
-set fh [open $build_dir/eco_1_netlist.wiring]
+set fh [open $build_dir/eco_1_change.wiring]
 set start_faults [string trim [read $fh]]
 close $fh
 source $::env(WIRING_CHECK)
@@ -62,10 +83,10 @@ if {$faults > $start_faults} {
     error "eco_route: $faults wiring faults, the start $start_faults"
 }
 
-# every net with two pins or more has wires again
+# every touched net with two pins or more has wires again
 set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+foreach name $touched {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
         puts "eco_route: [$net getName] has no wire"
         incr unrouted
@@ -75,4 +96,11 @@ if {$unrouted > 0} {
     error "eco_route: $unrouted nets have no wire"
 }
 
-write_db $build_dir/eco_4_route.odb
+# the touched nets' wires, for the splice; the held shapes are dropped, since DEF can't give a wire's
+# end patches as special wires
+foreach net $held {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+write_def $build_dir/eco_2_route.def
