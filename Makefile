@@ -211,6 +211,19 @@ spare-kept:
 	    --routed $(TOP_DIR)/final.def > $(CHECKS)/spare_kept_rbf_top.log || { cat $(CHECKS)/spare_kept_rbf_top.log; exit 1; }
 	@grep -h "spare cells kept" $(CHECKS)/spare_kept_rbf_lanes.log $(CHECKS)/spare_kept_rbf_top.log
 
+# The start of a metal-only change is the rebuilt routed database of its release, so each level's placed instances
+# and GDS base layers must match the release's digest in eco/start. Both levels are checked before the verdict.
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: start-digest
+start-digest:
+	@mkdir -p $(CHECKS)/start_digest
+	@status=0; for level in $(LEVELS); do \
+	    $(PYTHON_EXE) scripts/start_digest.py --def $(BUILD)/$$level/final.def --gds $(BUILD)/$$level/final.gds \
+	        --layers $(KIT_LAYERS) --check eco/start/$$level.digest --out $(CHECKS)/start_digest/$$level.digest \
+	        || status=1; \
+	done; [ $$status -eq 0 ] || { echo "start-digest: FAIL"; exit 1; }
+	@echo "start-digest: PASS"
+
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
 	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$(if $(filter rbf_top,$*),$(TOP_SIGNOFF),$*)) \

@@ -88,6 +88,37 @@ DEF and GDS and the synthesized patched RTL, and has a ``[frozen]`` section whos
 written reason, and goals bound the number of added cells to the size of the change and allow no moved cell. The
 ECO's sign-off run and its own checks then join ``make signoff``.
 
+Start digest
+------------
+
+A metal-only change starts from the routed top of its release as ``make`` rebuilds it, and that rebuild is only the
+release if it matches the release's database. ``eco/start`` holds a digest of each level (``rbf_lanes.digest`` and
+``rbf_top.digest``), written by ``scripts/start_digest.py`` from ``final.def`` and ``final.gds`` of a clean build of
+the commit that the file names. ``make start-digest`` checks ``build/flow/rbf_lanes`` and ``build/flow/rbf_top``
+against them and fails when either level differs. A digest contains:
+
+* every instance of the DEF, fill cells included, with its master, location, orientation and placement status. These
+  are kept as a sha256 over the name-sorted lines, the counts by master and status, and a hash of every 16 instances
+  in name order.
+* every base layer of the GDS, as a hierarchical sha256 and its flat shape count.
+
+The base layers are the kit's layers below Metal1 (wells, implants, ``Activ``, ``GatPoly``, ``Cont`` and the rest of
+the front end) in every datatype, and the device markers ``DigiBnd``, ``Recog``, ``DigiSub`` and ``SRAM``. Metal1 to
+TopMetal2 with their vias, ``MIM``, ``Vmim``, ``TEXT`` and ``prBoundary`` are left out, and a layer in none of these
+classes stops the script. The hash of a layer covers the shapes of every cell that holds the layer and the placement
+of every instance of such a cell. The router's via cells hold no base layer, so vias can be added and removed without
+changing the digest.
+
+The check prints PASS, or FAIL with the first records that differ. A bucket that differs is listed with its instances
+from the rebuilt DEF. Given the release's DEF (``--reference-def``), only the instances that differ are listed. The
+script exits with 1 on a difference and with 2 when it cannot run (a missing file, an unparsed line or a layer of no
+class).
+
+A new release's digests are written from its clean build, for example::
+
+    $PYTHON_EXE scripts/start_digest.py --def build/flow/rbf_top/final.def --gds build/flow/rbf_top/final.gds \
+        --layers $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --commit COMMIT --out eco/start/rbf_top.digest
+
 Release 1.1
 -----------
 
