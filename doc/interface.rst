@@ -258,6 +258,14 @@ Requests at one resource
        pending for the next take.
    * - ``STATUS`` write with bit 6 set, in the cycle in which a take sets ``repeated``
      - ``repeated`` stays set.
+   * - ``STATUS`` write with bit 7 set, in the cycle in which a realignment sets ``realigned``
+     - ``realigned`` stays set.
+   * - ``STATUS`` read in the cycle of a realignment
+     - The read returns ``realigned`` as it was before that cycle. It reads as set from the next read.
+   * - A realignment while a ``STATUS`` read is held for the register side
+     - The read data were taken in the one cycle of the access and do not change, so the read returns ``realigned``
+       as it was in that cycle. A write of one to bit 7 clears the bit in its own access cycle only, so a realignment
+       in any later cycle sets it again.
    * - ``STATUS`` or ``LINE`` read in the cycle of a take or a ``zone_tick``
      - The read returns the values before that cycle's change. ``repeated`` reads as set, and ``LINE`` reads its new
        count, from the next cycle.
@@ -321,10 +329,11 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - ``STATUS``
      - R, W1C
      - 0 ``pending`` (R), 1 ``commit_error`` (W1C), 2 ``frame_error`` (W1C), 3 ``table_error`` (W1C), 4 ``locked``
-       (R), 5 ``running`` (R), 6 ``repeated`` (W1C, release 1.1)
+       (R), 5 ``running`` (R), 6 ``repeated`` (W1C, release 1.1), 7 ``realigned`` (W1C, release 1.3.1)
      - 0
      - ``running`` is set in prologue and run; ``frame_error`` is set by a misplaced marker at the top's frame counter;
-       ``repeated`` is set by a take that finds ``pending`` clear with ``enable`` high
+       ``repeated`` is set by a take that finds ``pending`` clear with ``enable`` high; ``realigned`` is set in the cycle
+       in which the top's frame counter takes a marker while it is locked (a realignment)
    * - 0x0003
      - ``COMMIT``
      - W
@@ -371,8 +380,8 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - ``REVISION``
      - R
      - 23:16 major, 15:8 minor, 7:0 metal
-     - 0x00010300
-     - release of the layout (release 1.3); bits 31:24 read zero
+     - 0x00010301
+     - release of the layout (release 1.3, which reads 0x00010300); bits 31:24 read zero
    * - 0x0010 + ``L``
      - ``SKEW`` ``L``
      - RW
@@ -404,6 +413,15 @@ there at 1 and 2 lanes a group, but at 3 lanes it holds ``SKEW`` 9 (bits 8:0), w
 written. A read alone cannot tell 1.0 from 1.1 or 1.2 at 1 and 2 lanes a group, nor 1.1 from 1.2 at any size, since
 their registers are the same. A read of ``REVISION`` is served like any other register, including in the first access
 after a reset.
+
+Release 1.3.1 adds ``STATUS.realigned`` and reads 0x00010301 at ``REVISION``. A marker that the top's frame counter
+takes while it is locked restarts the 42-frame fill of every partition, so the partitions hold ``out_valid`` low until
+the first line that starts after their own 42 frames. The same marker is misplaced, so it sets ``frame_error`` in the
+same cycle as ``realigned``. A lone misplaced marker sets ``frame_error`` alone and changes no output. The first lock
+after a core reset takes a marker while the counter is not locked and sets neither bit. A core reset clears
+``realigned``, and a register reset alone leaves it, as it leaves every register of the core domain. A driver tells
+1.3.1 from 1.3 by the metal field of ``REVISION`` (0x01 against 0x00). Release 1.3 and every earlier release read bit 7
+of ``STATUS`` as zero, so there a zero bit tells nothing of a realignment.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the
