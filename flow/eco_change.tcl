@@ -33,9 +33,19 @@ proc instance_table {block} {
     lsort -index 0 $rows
 }
 
+proc net_name {iterm} {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "-" : [$net getName]}
+}
+
 set start_cells [instance_table $block]
 foreach net [$block getNets] {
     set start_pins([$net getName]) [pins_of $net]
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set start_net([$inst getName]/[[$iterm getMTerm] getName]) [net_name $iterm]
+    }
 }
 
 source $::env(ECO_CHANGE)
@@ -86,7 +96,22 @@ foreach name $touched {
 set fh [open $build_dir/eco_1_change.nets w]
 puts $fh [join $touched \n]
 close $fh
-puts "eco_change: [llength $cells] cells kept, [llength $touched] nets touched, $new_nets of them new"
+
+# each pin that the change moved, with the net that it leaves and the net that it joins
+set moved {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {$start_net($pin) ne [net_name $iterm]} {
+            lappend moved "$pin\t[[$inst getMaster] getName]\t$start_net($pin)\t[net_name $iterm]"
+        }
+    }
+}
+set fh [open $build_dir/eco_1_change.pins w]
+puts $fh "pin\tmaster\tleaves\tjoins"
+puts $fh [join [lsort $moved] \n]
+close $fh
+puts "eco_change: [llength $cells] cells kept, [llength $moved] pins moved, [llength $touched] nets touched, $new_nets of them new"
 
 write_db $build_dir/eco_1_change.odb
 write_def $build_dir/eco_1_change.def
