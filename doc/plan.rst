@@ -1565,3 +1565,209 @@ clocks 23 flops and their branch in each partition. Its clock power counts again
 no run of release 1.3 measures it. The pool is sized by the share of 1 to 1.5% and not by a worked change. The top's 12
 core-clock spare flops and 72 logic cells would not hold a change the size of release 1.1's (17 registers and about
 100 gates with 16 exclusive-NOR functions, which the groups must build from NAND and NOR cells).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 tells a realignment of the top's frame counter from a lone misplaced marker. Both set
+``STATUS.frame_error``, but only a realignment restarts the 42-frame fill of every partition, which then holds
+``out_valid`` low for at least 504 core cycles, while a lone misplaced marker changes no output. The release adds
+``STATUS.realigned`` and counts the change in the metal field of ``REVISION``, which reads 0x00010301 (Emmet-RBF
+interface, Registers). It is a change of metal and vias alone on the routed top of release 1.3. Every cell, fill
+included, keeps its master, place and orientation, so the base layers are those of release 1.3, and the partition with
+its layout and views is that of release 1.3. Release 1.3 stays buildable from its release commit ``162d3e1``.
+
+``realigned`` is set in the cycle in which the frame counter takes a marker while it is locked, which is
+``realign && locked`` of the frame counter. A core reset clears it, and a ``STATUS`` write with bit 7 set clears it in
+the write's one access cycle, where a set in the same cycle wins. The read adds the bit to bit 7 of the register read
+value ahead of the read data register's load and hold, so a held read never changes under the crossing (design review
+X1). Bit 7 of ``STATUS`` reads zero in release 1.3, so the read is an OR with the ``STATUS`` select.
+
+Start
+~~~~~
+
+The change starts from the routed top of release 1.3 that make rebuilds from the frozen RTL, constraints and stage
+scripts. A rebuild is only that start if it equals the release, so ``eco/start`` holds a digest of both levels of a
+clean build of ``162d3e1``: every placed instance (name, master, location, orientation, status) and each base layer of
+the GDS (Activ, GatPoly, Cont, pSD, NWell and the cells' DigiBnd, SRAM and Recog markers). ``make start-digest``,
+which ``make signoff`` runs, fails when a rebuilt level differs from it (design review X2).
+
+Nets of the change
+~~~~~~~~~~~~~~~~~~
+
+The nets that the change joins were found in the netlist of the routed 1.3 top by their function. Every register
+output, port and macro output was given random values, biased so that the register addresses, the ``STATUS``
+address and equal candidate and expected phases occur often, the netlist's gates were evaluated over 16,384 such
+states, and each net's values were compared with the RTL expression of the signal. ``make net-check`` then simulates
+the RTL and the 1.3 netlist with the same testbench cases and compares each net with its RTL signal in every cycle.
+
+.. list-table:: Nets that the change joins
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - RTL signal
+   * - ``_00334_``
+     - ``remap2373`` (NOR3), in the frame counter in the spine
+     - ``u_frame.realign && u_frame.locked``, a marker taken while locked
+   * - ``_05582_``
+     - ``_10932_`` (inverter), north band
+     - ``u_reg_core.status_write``, the one-cycle ``STATUS`` write strobe
+   * - ``u_reg_core.data[7]``
+     - the register's flop
+     - write data bit 7
+   * - ``_01143_``
+     - ``_06493_`` (NOR2), north band
+     - ``u_reg_core.address == 16'h0002``, the ``STATUS`` select
+   * - ``_04986_``
+     - ``_10336_`` (AND-OR)
+     - bit 7 of the register read value outside the table words, zero at ``STATUS``; it feeds only the read data
+       register's load term
+   * - ``net1397``
+     - ``rebuffer1397`` (buffer), a leaf of the core reset tree with 5 of the register file's flops
+     - ``u_reg_core.rst_n``, the register file's core reset
+   * - ``_05612_``
+     - ``u_reg_core.g_revision[0].u_bit.u_high``
+     - the tie-high of ``REVISION`` bit 0, open in release 1.3
+
+Synthesis merged ``realign`` and ``locked`` into one net, ``_00334_``, so the change takes that net and needs no gate
+to form it.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change uses seven cells of the north-band group 3 (``spare_03``, east of the generator, beside the register file),
+the buffer of the spine group 5 (``spare_05``, 70 um from the frame counter), the tie-high of the spine group 4 and one
+pin of the revision row. It moves 24 pins and creates seven nets for spare outputs that had none. The file is
+``eco/change.tcl``, and the first stage writes the table below from the database.
+
+.. list-table:: Pins moved
+   :header-rows: 1
+
+   * - Cell (group, master)
+     - Pin
+     - Leaves
+     - Joins
+     - Signal
+   * - ``spare_05_buf_0`` (5, ``sg13g2_buf_4``)
+     - ``A``, ``X``
+     - ``spare_05_tielow_1_out``, open
+     - ``_00334_``, ``realigned_set``
+     - the set term, buffered beside its driver
+   * - ``spare_03_nand2_0`` (3, ``sg13g2_nand2_1``)
+     - ``A``, ``B``, ``Y``
+     - ``spare_03_tielow_0_out``, open
+     - ``_05582_``, ``u_reg_core.data[7]``, ``realigned_clear_n``
+     - the clear, inverted
+   * - ``spare_03_nand2_1`` (3, ``sg13g2_nand2_1``)
+     - ``A``, ``B``, ``Y``
+     - ``spare_03_tielow_0_out``, open
+     - ``scan_clk_core_10``, ``realigned_clear_n``, ``realigned_hold_n``
+     - the bit held unless cleared, inverted
+   * - ``spare_03_inv_0`` (3, ``sg13g2_inv_1``)
+     - ``A``, ``Y``
+     - ``spare_03_tielow_1_out``, open
+     - ``realigned_hold_n``, ``realigned_hold``
+     - the bit held unless cleared
+   * - ``spare_03_nor2_0`` (3, ``sg13g2_nor2_1``)
+     - ``A``, ``B``, ``Y``
+     - ``spare_03_tielow_0_out``, open
+     - ``realigned_set``, ``realigned_hold``, ``realigned_next_n``
+     - the next value, inverted
+   * - ``spare_03_nor2_1`` (3, ``sg13g2_nor2_1``)
+     - ``A``, ``Y``
+     - ``spare_03_tielow_1_out``, open
+     - ``realigned_next_n``, ``realigned_next``
+     - the next value (``B`` stays on its tie-low, so the gate inverts)
+   * - ``spare_03_flop_0`` (3, ``sg13g2_sdfrbpq_1``)
+     - ``D``, ``RESET_B``
+     - ``spare_03_tielow_0_out``, ``spare_03_tiehigh_0_out``
+     - ``realigned_next``, ``net1397``
+     - ``realigned``; its ``Q`` net ``scan_clk_core_10`` keeps the chain link to the next scan flop
+   * - ``spare_03_a21o_0`` (3, ``sg13g2_a21o_1``)
+     - ``A1``, ``A2``, ``B1``, ``X``
+     - ``spare_03_tielow_2_out``, open
+     - ``_01143_``, ``scan_clk_core_10``, ``_04986_``, ``status_read_bit7``
+     - bit 7 of the read value with ``realigned`` under the ``STATUS`` select
+   * - ``_10342_`` (read multiplexer, ``sg13g2_a22oi_1``)
+     - ``A1``
+     - ``_04986_``
+     - ``status_read_bit7``
+     - the new bit 7 into the load term of ``read_data[7]``
+   * - ``spare_clock_core`` (``sg13g2_slgcp_1``)
+     - ``GATE``
+     - ``spare_clock_core_tielow_0_out``
+     - ``spare_04_tiehigh_0_out``
+     - the top's 12 core-clock spare flops clock in ``func``
+   * - ``_10306_`` (read multiplexer, ``sg13g2_a221oi_1``)
+     - ``B2``
+     - ``u_reg_core.g_revision[0].u_bit.low``
+     - ``_05612_``
+     - ``REVISION`` bit 0 from its tie-low to its tie-high
+
+The next value is ``set | (realigned & !clear)``, formed as NOR of the set and the held bit, inverted by a NOR whose
+other input stays tied low. The used flop keeps its name, its clock branch and its place in the ``clk_core`` chain.
+Its clear moves to a leaf of the core reset tree 24 um away that clears five flops of the register file.
+
+Three cells differ from the first plan of the change, each for a cause that a routing trial showed:
+
+* The MUX2 was to put the flop into bit 7. Its output pin lies under Metal2 and Metal3 wires of other nets
+  (``u_reg_core.next_first[3]`` on the Metal2 track above it), and the only way in left a Metal1 spacing fault against
+  the neighbouring buffer's output that no route mends while those wires are held. The AND-OR serves instead, as
+  ``_04986_ | (select & realigned)``, which equals the plan's multiplexer because ``_04986_`` is zero at ``STATUS``.
+  The second inverter (``spare_03_inv_1``) stands against the MUX2 and its output could not be reached either, so the
+  next value uses the second NOR2 as its inverter.
+* ``_00334_`` is driven by a NOR3 in the frame counter, 730 um of wire from group 3. Loaded with that wire, its
+  transition at the slow corner was 1.56 ns and the frame counter's path into the generator lost 0.67 ns of its setup
+  slack. The buffer of group 5, beside the driver, now drives the long wire, and the path keeps the slack of release 1.3.
+* ``spare_clock_core`` stands at the end of the clock trunk in the spine, where the tree stage moved it, and its tie-low
+  still stands at group 3's place, 1 mm north. Its enable moves to the tie-high of group 4, 160 um away. A wire to
+  group 3's tie-high broke the antenna rule on Metal4 (ratio 660 against 200) in the trial.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The stages read the routed 1.3 database and write one database or DEF each into ``build/eco/flow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - ``eco_1_change``
+     - ``flow/eco_change.tcl``
+     - sources the change, stops if any cell was added, removed, resized, moved or had its status changed, lists the
+       touched nets and the moved pins
+   * - ``eco_2_route``
+     - ``flow/eco_route.tcl``
+     - holds every other net as fixed special wires, destroys the touched nets' wires inside an incremental global
+       route, routes them in detail and mends antennas with bridges only
+   * - ``eco_3_splice``
+     - ``scripts/eco_splice.py``
+     - puts the touched nets' new wires into the change's DEF, every other line as in the start
+   * - ``final``
+     - ``flow/eco_final.tcl``
+     - checks wiring and antennas, writes the database, DEF, netlist and SPEF with timing reports
+
+The router moves other nets' wires to make way where it can (a trial that only marked the other nets dont_touch moved
+53 of them), so the routing session holds them as special wires and only the touched nets' wires leave it.
+``scripts/eco_wires.py`` then compares the final DEF with the start: every cell and every other net must be the same,
+and the layers that the touched nets' old and new wires use are the masks that change.
+
+The old wires of ``REVISION`` bit 0 and of the spare gate's enable run on Metal5, so the change's masks are Metal1 to
+Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry only the top's supply straps, are held,
+and the frozen check proves it together with the base layers. The new wires are allowed Metal1 to Metal5, since no
+lower limit would hold another mask. No diode is added, and hold can only be mended by route or by group 3's buffer.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rbf_top_131.toml`` includes the top's locked limits, names the change's DEF and GDS and the synthesized
+patched RTL, and has a ``[frozen]`` table whose start is the rebuilt 1.3 top. It keeps ports, pins, pin order,
+outline, placement, base layers and the clock tree, holds the four top layers, and its goals allow no cell added,
+removed, resized or moved. Equivalence matches the used flop with ``u_reg_core.realigned`` and proves the opened gate
+as an enable. The RTL, model, bench and vectors of the change are patches in ``eco/`` that make applies to a copy.
+``make signoff`` signs off the partition, the 1.3 top and the change in one run, and the project's checks run on the
+changed top as well. Opening ``spare_clock_core`` clocks 12 flops and their branch of 17 buffers in ``func``, which the
+steady-window power counts against the top's margin of 1.14 mW (design review W3).
