@@ -1769,5 +1769,5 @@ outline, placement, base layers and the clock tree, holds the four top layers, a
 removed, resized or moved. Equivalence matches the used flop with ``u_reg_core.realigned`` and proves the opened gate
 as an enable. The RTL, model, bench and vectors of the change are patches in ``eco/`` that make applies to a copy.
 ``make signoff`` signs off the partition, the 1.3 top and the change in one run, and the project's checks run on the
-changed top as well. Opening ``spare_clock_core`` clocks 12 flops and their branch of 17 buffers in ``func``, which the
+changed top as well. Opening ``spare_clock_core`` clocks 12 flops and the 15 buffers of their branch in ``func``, which the
 steady-window power counts against the top's margin of 1.14 mW (design review W3).
