@@ -51,10 +51,15 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
-# every level, then the project's own checks on the signed-off netlists and parasitics
+# every level rebuilt and held to the start digest of release 1.3, then sign-off of both levels and of the
+# metal-only change of release 1.3.1, and the project's own checks on the signed-off netlists and parasitics of
+# the 1.3 top and of the changed one
 signoff:
-	$(MAKE) $(addprefix signoff-,$(LEVELS))
+	$(MAKE) $(addprefix gds-,$(LEVELS))
+	$(MAKE) start-digest
+	$(MAKE) $(addprefix signoff-,$(LEVELS)) signoff-rbf_top_131
 	$(MAKE) own-checks
+	$(MAKE) own-checks-131
 images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -123,7 +128,7 @@ signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
 
 # CI: the test command of the README
 CI := build/ci
-.PHONY: ci ci-function ci-equivalence ci-early
+.PHONY: ci ci-function ci-equivalence ci-early ci-eco
 ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
@@ -132,12 +137,18 @@ ci: tools-check
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
+	$(MAKE) ci-eco
 
 ci-function:
 	signoff run signoff/rbf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top.function
 	signoff run signoff/rbf_lanes.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_lanes.function
 
 ci-equivalence: $(EQ_DIR)/equivalent
+
+# release 1.3.1: the patches still apply, and the patched copy passes the bench, coverage and mutants
+ci-eco: eco-source
+	signoff run signoff/rbf_top_131.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_131.function
+	$(MAKE) eco-bench-sizes
 
 # The top is judged after global placement, where its scan flops are in: the scan_en bounds of shift
 # match no path in the synthesized netlist.
@@ -209,8 +220,8 @@ spare-kept:
 	python3 scripts/floorplan_check.py --settings flow/rbf_lanes.tcl --floorplan $(BUILD)/rbf_lanes/1_floorplan.def \
 	    --placed $(BUILD)/rbf_lanes/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) \
 	    --routed $(BUILD)/rbf_lanes/final.def > $(CHECKS)/spare_kept_rbf_lanes.log || { cat $(CHECKS)/spare_kept_rbf_lanes.log; exit 1; }
-	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(TOP_DIR)/1_floorplan.def \
-	    --placed $(TOP_DIR)/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
+	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(BUILD)/rbf_top/1_floorplan.def \
+	    --placed $(BUILD)/rbf_top/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
 	    --revision-package $(RTL_DIR)/rbf_pkg.sv $(addprefix --pin-table ,$(PIN_TABLES)) \
 	    --routed $(TOP_DIR)/final.def > $(CHECKS)/spare_kept_rbf_top.log || { cat $(CHECKS)/spare_kept_rbf_top.log; exit 1; }
 	@grep -h "spare cells kept" $(CHECKS)/spare_kept_rbf_lanes.log $(CHECKS)/spare_kept_rbf_top.log
@@ -227,6 +238,18 @@ start-digest:
 	        || status=1; \
 	done; [ $$status -eq 0 ] || { echo "start-digest: FAIL"; exit 1; }
 	@echo "start-digest: PASS"
+
+# the same checks on the changed top of release 1.3.1, with the patched RTL; the partition is that of 1.3
+OWN_CHECKS_131 := $(filter-out scan-shift-rbf_lanes gate-distance bench-partition clock-slew,$(OWN_CHECKS)) \
+    $(ECO_FLOW)/wires.log
+CHECK_VARS_131 := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_131 CHECKS=$(CHECKS)/rbf_top_131 RESET_X_RTL="$(ECO_RTL_FILES)" \
+    RTL_DIR=$(ECO_SRC)/rtl
+.PHONY: own-checks-131 signoff-rbf_top_131
+own-checks-131: eco-source
+	@$(MAKE) -k --no-print-directory $(CHECK_VARS_131) $(OWN_CHECKS_131) || { echo "own-checks-131: FAIL"; exit 1; }
+	@echo "own-checks-131: PASS"
+signoff-rbf_top_131: $(ECO_FLOW)/final.gds $(ECO_FLOW)/wires.log $(ECO)/synth.v eco-source signoff-rbf_top
+	signoff run signoff/rbf_top_131.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_131
 
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
@@ -268,7 +291,7 @@ clock-slew:
 ANTENNA_DIR := $(CHECKS)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass
+antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass $(ANTENNA_DIR)/rbf_top_131.pass
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -279,6 +302,13 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=$* \
 	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
 	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
+	@touch $@
+$(ANTENNA_DIR)/rbf_top_131.pass: $(ECO_FLOW)/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
+	rm -f $@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=rbf_top \
+	    -rd report=$(abspath $(ANTENNA_DIR))/rbf_top_131.lyrdb > $(ANTENNA_DIR)/rbf_top_131.log 2>&1 \
+	    || { tail -5 $(ANTENNA_DIR)/rbf_top_131.log; exit 1; }
+	python3 scripts/antenna_count.py $(ANTENNA_DIR)/rbf_top_131.lyrdb --cell rbf_top | tee $(ANTENNA_DIR)/rbf_top_131.count
 	@touch $@
 
 # hand-off views for chip integration, from the last layout and sign-off; none of its rules runs the
