@@ -331,8 +331,11 @@ HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-.PHONY: handoff pin-tables
-handoff:
+# The release's top is the changed layout of release 1.3.1; the partition's views are those of 1.3.
+.PHONY: handoff handoff-views pin-tables
+handoff: eco-source
+	$(MAKE) --no-print-directory handoff-views $(CHECK_VARS_131)
+handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
 	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \

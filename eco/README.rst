@@ -1,10 +1,32 @@
-ECO stages
-==========
+Metal-only change
+=================
 
-An ECO changes the routed top without moving any of its placed cells. The change is given as a file of netlist
-commands. The stages place the new cells among the locked old ones, join the new flops to the clock, reset and
-scan-enable trees and to a scan chain, route the touched nets again and fill the gaps. Each stage reads the database of
-the stage before it and writes its own into ``build/eco/flow``.
+Release 1.3.1 changes the routed top of release 1.3 in metal and vias alone. The design that it starts from stays as it
+is, with its RTL, constraints and stage scripts, so that ``make`` rebuilds the routed 1.3 top. The change is a file of
+pin moves onto spare cells, and stages on the rebuilt database make the new layout from it. Every cell keeps its
+master, place, orientation and status, fill included, so the base layers are those of 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``change.tcl``
+     - the netlist change: new nets for spare outputs, and ``disconnect`` and ``connect`` of existing instance pins
+   * - ``settings.tcl``
+     - the layers of the new wires and the layers that must stay as in the start
+   * - ``rtl.patch``, ``model.patch``, ``bench.patch``
+     - the RTL, model, case generator and testbench of release 1.3.1, applied to a copy in ``build/eco/src``
+   * - ``rbf_top.json``
+     - the design description of the patched copy, for sign-off
+   * - ``start/``
+     - the start digests of both levels of release 1.3
+
+Stages
+------
+
+Each stage reads the database or DEF of the stage before it and writes its own into ``build/eco/flow``. A stage runs
+again only when the content of one of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -12,81 +34,54 @@ the stage before it and writes its own into ``build/eco/flow``.
    * - Stage
      - Script
      - Work
-   * - ``eco_1_netlist``
+   * - ``eco_1_change``
      - ``flow/eco_change.tcl``
-     - reads the routed top, removes the fill, sources the change file and lists the nets that are new or whose pins
-       changed
-   * - ``eco_2_place``
-     - ``flow/eco_place.tcl``
-     - starts each new cell at the median of the pins that it joins, then places and legalizes the new cells with every
-       old cell locked
-   * - ``eco_3_tree``
-     - ``flow/eco_tree.tcl``
-     - hangs the new flops on the trees and inserts them into the scan chain of their reference register
-   * - ``eco_4_route``
+     - reads the routed 1.3 top (``build/flow/rbf_top/final.odb``), sources ``change.tcl``, stops if a cell was added,
+       removed, resized, moved or changed its status, and writes the touched nets (``eco_1_change.nets``) and each
+       moved pin with the net that it leaves and joins (``eco_1_change.pins``)
+   * - ``eco_2_route``
      - ``flow/eco_route.tcl``
-     - destroys the wires of the touched nets alone, routes them globally and in detail, and repairs antennas
-   * - ``eco_5_fill``
-     - ``flow/eco_fill.tcl``
-     - fills the gaps again
+     - turns every other routed net into a special net with its wires as fixed shapes, destroys the touched nets'
+       wires inside an incremental global route, routes them in detail within the layers of ``settings.tcl`` and
+       mends antennas with metal bridges only
+   * - ``eco_3_splice``
+     - ``scripts/eco_splice.py``
+     - puts the touched nets' new wires into the DEF of the first stage; every other line stays as in the start
    * - ``final``
      - ``flow/eco_final.tcl``
-     - writes the final database, DEF, netlist and SPEF, with timing reports of both modes at the slow and fast corners
+     - reads the spliced DEF, checks wiring and antennas, and writes the database, DEF, netlist and SPEF with timing
+       reports of both modes at the slow and fast corners
+   * - ``wires.log``
+     - ``scripts/eco_wires.py``
+     - compares the final DEF with the start: every cell and every net outside the change must be the same, and the
+       layers that the touched nets' old and new wires use are the masks that change; a held layer among them fails
 
-Running
--------
+The router moves other nets' wires to make way, and marking them dont_touch does not stop it, so the routing session
+holds them as special nets. DEF cannot carry the held wires' end patches as special wires, so the session writes only
+the touched nets' wiring, and the splice puts it back into the start.
 
-``make eco ECO_CHANGE=FILE`` runs the stages and writes ``build/eco/flow/final.gds`` with the partitions' layout merged
-in. ``ECO_START`` names the routed database and defaults to ``build/flow/rbf_top/final.odb``. Without ``ECO_CHANGE``
-the target stops with a message. As in the full flow, a stage runs again only when the content of one of its inputs
-changes, and the change file is one of the inputs of the first stage.
-
-The own checks and the hand-off read the top named by ``TOP_DIR`` (its layout folder) and ``TOP_SIGNOFF`` (its
-sign-off run), so ``make own-checks TOP_DIR=build/eco/flow TOP_SIGNOFF=NAME`` checks an ECO's top.
+``make eco`` runs the stages and writes ``build/eco/flow/final.gds`` with the partitions' layout merged in.
+``ECO_CHANGE`` names the change file (default ``eco/change.tcl``) and ``ECO_START`` the routed database. The own checks
+and the hand-off read the top named by ``TOP_DIR`` (its layout folder) and ``TOP_SIGNOFF`` (its sign-off run);
+``make own-checks-131`` and ``make handoff`` set them to the change.
 
 Change file
 -----------
 
-The file is sourced after the routed database is read and its fill removed, with the settings of ``flow/rbf_top.tcl``
-and ``flow/common.tcl`` loaded. It uses the database's own commands (``odb::dbInst_create``, ``odb::dbNet_create``,
-and ``connect`` and ``disconnect`` on an instance pin). A cell made by ``odb::dbInst_create`` has the placement status
-``NONE``, which is how the placement stage tells new cells from old ones, so the file must not place any cell. It
-need not list the nets that it touches. The first stage finds them by comparing the pins of every net before and after
-the file, and stops if none changed.
-
-Every input of a new cell must be joined, and the first stage stops at one that is left open. The exceptions are the
-clock, reset, scan-enable and scan-data pins of a new flop, which the tree stage joins. A new flop must meet these
-rules:
-
-* It is a scan flop with an asynchronous reset (pins ``CLK``, ``RESET_B``, ``SCE``, ``SCD``, ``D`` and ``Q``), the
-  cell that ``scan_twin`` gives for the flop that synthesis would choose (``sg13g2_sdfrbpq_1`` for
-  ``sg13g2_dfrbpq_1``).
-* It is named as synthesis names the same register of the RTL, with the brackets escaped as the database keeps them,
-  so that the register-level checks of sign-off find it.
-* It carries the string property ``eco_tree_reference`` with the instance name of an old register on the same clock,
-  reset and scan-enable trees (``odb::dbStringProperty_create $flop eco_tree_reference $name``).
-
-The references of one change must all lie on the same clock, reset and scan-enable trees, and the tree stage stops
-otherwise. It splits the new flops into groups of at most 8 along a path through them, and gives each group a clock
-leaf buffer beside leaves of the same clock source, and a reset and a scan-enable buffer on the nearest net of those
-trees with room. The flops then go into the scan chain that holds the first flop's reference, between the two chained
-flops that lie nearest to them. A change without new flops passes through the stage unchanged.
-
-The routing stage fails if the wiring has more opens, dead ends or rings than the start, or if a net with two pins or
-more is left without wires.
+The file is sourced after the routed database is read, with the settings of ``flow/rbf_top.tcl`` and
+``flow/common.tcl`` loaded. It creates a net for each spare output that it uses, since an open output has none, and
+moves pins with ``disconnect`` and ``connect``. The spare and revision cells and their tie nets carry dont_touch, which
+also bars their pins from a new net, so the file lifts the mark for each move and sets it again. It creates, destroys,
+resizes and places no cell, and the first stage stops if it did.
 
 Sign-off
 --------
 
-The design that the ECO starts from stays as it is, with its RTL and scripts, so that ``make`` rebuilds its routed
-database. An RTL, model or bench change that goes with the ECO is kept as a patch in ``eco/``, which make applies to a
-copy of the sources. The patched RTL is synthesized as the reference of the equivalence check.
-
-An ECO is signed off with a configuration of its own in ``signoff/``. It includes the top's limits, names the ECO's
-DEF and GDS and the synthesized patched RTL, and has a ``[frozen]`` section whose start is the routed top
-(``build/flow/rbf_top/final.def``). That section keeps the ports, pins, pin order, outline and placement, with a
-written reason, and goals bound the number of added cells to the size of the change and allow no moved cell. The
-ECO's sign-off run and its own checks then join ``make signoff``.
+``signoff/rbf_top_131.toml`` includes the top's locked limits, names the change's DEF and GDS and the synthesized
+patched RTL (``build/eco/synth.v``), and has a ``[frozen]`` table whose start is the rebuilt 1.3 top. It keeps the
+ports, pins, pin order, outline, placement, base layers and clock tree, holds the layers that ``settings.tcl`` names,
+and its goals allow no cell added, removed, resized or moved. ``make signoff`` runs it after the partition and the 1.3
+top, and ``make own-checks-131`` runs the project's checks on the changed top.
 
 Start digest
 ------------
