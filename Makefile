@@ -242,8 +242,9 @@ start-digest:
 # the same checks on the changed top of release 1.3.1, with the patched RTL; the partition is that of 1.3
 OWN_CHECKS_131 := $(filter-out scan-shift-rbf_lanes gate-distance bench-partition clock-slew,$(OWN_CHECKS)) \
     $(ECO_FLOW)/wires.log
+# The RTL of the layout stages is never overridden here, since their inputs' content decides what is rebuilt.
 CHECK_VARS_131 := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_131 CHECKS=$(CHECKS)/rbf_top_131 RESET_X_RTL="$(ECO_RTL_FILES)" \
-    RTL_DIR=$(ECO_SRC)/rtl
+    CHECK_PACKAGE=$(ECO_SRC)/rtl/rbf_pkg.sv
 .PHONY: own-checks-131 signoff-rbf_top_131
 own-checks-131: eco-source
 	@$(MAKE) -k --no-print-directory $(CHECK_VARS_131) $(OWN_CHECKS_131) || { echo "own-checks-131: FAIL"; exit 1; }
@@ -261,11 +262,12 @@ scan-shift-%:
 # scan test of the whole top entered and left under both resets, then the ID and STATUS reads and a few
 # frames against the model
 SCAN_ENTRY_CASE ?= tests/cases/scan_entry
+CHECK_PACKAGE ?= $(RTL_DIR)/rbf_pkg.sv
 .PHONY: scan-entry
 scan-entry:
 	python3 scripts/scan_entry.py $(addprefix --netlist ,$(call flat_netlist,$(TOP_SIGNOFF)) $(call flat_netlist,rbf_lanes)) \
 	    --liberty $(firstword $(LIBS_typ)) $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
-	    $(addprefix --memory-model ,$(TABLE_RING_MODELS)) --package $(RTL_DIR)/rbf_pkg.sv \
+	    $(addprefix --memory-model ,$(TABLE_RING_MODELS)) --package $(CHECK_PACKAGE) \
 	    --bench tb/rbf_scan_entry_tb.sv --case $(SCAN_ENTRY_CASE) --work $(CHECKS)/scan_entry --threads $(CHECK_THREADS)
 
 # each clock gate of the placed partition beside the flops that it clocks, before the tree
