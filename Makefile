@@ -60,7 +60,8 @@ signoff:
 	$(MAKE) $(addprefix signoff-,$(LEVELS)) signoff-rbf_top_131
 	$(MAKE) own-checks
 	$(MAKE) own-checks-131
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png) \
+    runs/img/rbf_top_131_change.png
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
@@ -103,6 +104,12 @@ runs/img/%_routed.png: $(BUILD)/%/final.def scripts/layout_image.tcl
 	    IMAGE_DEF=$(BUILD)/$*/final.def IMAGE_FILE=$(abspath $(BUILD))/$*/routed.png IMAGE_WIDTH=600 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
 	convert $(BUILD)/$*/routed.png -colors 32 PNG8:$@
+
+# the cells and wires of the change of release 1.3.1, from the register file down the spine to the frame counter
+runs/img/rbf_top_131_change.png: $(ECO_FLOW)/final.def scripts/change_map.py
+	@mkdir -p $(@D)
+	python3 scripts/change_map.py --def $< --nets $(ECO_FLOW)/eco_1_change.nets --pins $(ECO_FLOW)/eco_1_change.pins \
+	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --window 1000 1300 1500 2540 --scale 0.6 --out $@
 
 # use of the tracks at global route
 runs/img/%_congestion.png: $(BUILD)/%/6_groute.odb scripts/congestion_map.py
