@@ -95,11 +95,12 @@ against them and fails when either level differs. A digest contains:
 * every instance of the DEF, fill cells included, with its master, location, orientation and placement status. These
   are kept as a sha256 over the name-sorted lines, the counts by master and status, and a hash of every 16 instances
   in name order.
-* every base layer of the GDS, as a hierarchical sha256 and its flat shape count.
+* every base layer of the GDS, and the four top layers that the change holds (TopVia1, TopMetal1, TopVia2 and
+  TopMetal2, which carry only supply straps at both levels), each as a hierarchical sha256 and its flat shape count.
 
 The base layers are the kit's layers below Metal1 (wells, implants, ``Activ``, ``GatPoly``, ``Cont`` and the rest of
 the front end) in every datatype, and the device markers ``DigiBnd``, ``Recog``, ``DigiSub`` and ``SRAM``. Metal1 to
-TopMetal2 with their vias, ``MIM``, ``Vmim``, ``TEXT`` and ``prBoundary`` are left out, and a layer in none of these
+Metal5 with their vias, ``MIM``, ``Vmim``, ``TEXT`` and ``prBoundary`` are left out, and a layer in none of these
 classes stops the script. The hash of a layer covers the shapes of every cell that holds the layer and the placement
 of every instance of such a cell. The router's via cells hold no base layer, so vias can be added and removed without
 changing the digest.

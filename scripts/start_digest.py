@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Digest of a routed level's placed instances and GDS base layers, the start that a metal-only change must keep."""
+"""Digest of a routed level's placed instances, GDS base layers and held top layers, the start that a metal-only
+change must keep."""
 
 import argparse
 import bisect
@@ -17,8 +18,9 @@ FRONT_END = {"Substrate", "Activ", "GatPoly", "PolyRes", "NWell", "nBuLay", "PWe
              "ThickGateOx", "Cont"}
 # Device markers are drawn in the cells and SRAMs beside their devices, so they are held with the front end.
 MARKERS = {"Recog", "DigiBnd", "DigiSub", "SRAM"}
-METAL = {"Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-         "TopVia2", "TopMetal2", "MIM", "Vmim"}
+# The top layers carry only the supply straps, which a metal-only change holds, so the release's are kept too.
+HELD = {"TopVia1", "TopMetal1", "TopVia2", "TopMetal2"}
+METAL = {"Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "MIM", "Vmim"}
 ANNOTATION = {"TEXT", "prBoundary"}
 
 PLACEMENT = {"PLACED", "FIXED", "COVER"}
@@ -95,7 +97,7 @@ def read_layer_names(path):
 
 def layer_class(name):
     layer = name.split(".")[0]
-    if layer in FRONT_END or layer in MARKERS:
+    if layer in FRONT_END or layer in MARKERS or layer in HELD:
         return "base"
     if layer in METAL:
         return "metal"
