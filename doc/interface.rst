@@ -419,8 +419,9 @@ takes while it is locked restarts the 42-frame fill of every partition, so the p
 the first line that starts after their own 42 frames. The same marker is misplaced, so it sets ``frame_error`` in the
 same cycle as ``realigned``. A lone misplaced marker sets ``frame_error`` alone and changes no output. The first lock
 after a core reset takes a marker while the counter is not locked and sets neither bit. A core reset clears
-``realigned``, and a register reset alone leaves it, as it leaves every register of the core domain. A driver tells
-1.3.1 from 1.3 by the metal field of ``REVISION`` (0x01 against 0x00). Release 1.3 and every earlier release read bit 7
+``realigned``, and a register reset alone leaves it, as it leaves every register of the core domain. After a core reset every partition fills its ring again before its first output, as at
+power-up, whichever marker the top and each partition lock on first (they leave the reset a few cycles apart), so
+that fill sets neither bit. A driver tells 1.3.1 from 1.3 by the metal field of ``REVISION`` (0x01 against 0x00). Release 1.3 and every earlier release read bit 7
 of ``STATUS`` as zero, so there a zero bit tells nothing of a realignment.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
