@@ -228,6 +228,19 @@ start-digest:
 	done; [ $$status -eq 0 ] || { echo "start-digest: FAIL"; exit 1; }
 	@echo "start-digest: PASS"
 
+# The nets that the metal-only change of release 1.3.1 joins, each against the RTL signal that it stands for,
+# in the top testbench on the RTL and on the routed 1.3 top with its partitions as RTL.
+NET_TABLE ?= eco/nets.tsv
+NET_CASES := realign regport resets random frames restart
+.PHONY: net-check
+net-check:
+	python3 scripts/net_check.py --netlist $(BUILD)/rbf_top/final.v --table $(NET_TABLE) --rtl $(RTL_FILES) \
+	    --liberty $(firstword $(LIBS_typ)) $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
+	    $(addprefix --memory-model ,$(TABLE_RING_MODELS)) \
+	    $(addprefix --cell-model ,$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v) \
+	    --bench tb/rbf_tb.sv --cases tests/cases $(addprefix --case ,$(NET_CASES)) --work $(CHECKS)/nets \
+	    --threads $(CHECK_THREADS)
+
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
 	python3 scripts/scan_shift.py --top $* $(addprefix --netlist ,$(call flat_netlist,$(if $(filter rbf_top,$*),$(TOP_SIGNOFF),$*)) \

@@ -119,6 +119,29 @@ A new release's digests are written from its clean build, for example::
     $PYTHON_EXE scripts/start_digest.py --def build/flow/rbf_top/final.def --gds build/flow/rbf_top/final.gds \
         --layers $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --commit COMMIT --out eco/start/rbf_top.digest
 
+Nets of a change
+----------------
+
+A metal-only change joins spare cells to nets of the routed netlist, and each such net must carry the RTL signal that
+it stands for. ``eco/nets.tsv`` lists the nets of release 1.3.1 by their names in ``final.v``, each with its RTL
+signal (a hierarchical name or expression under ``rbf_top``, or a constant), the condition under which it is compared
+(``-`` for every cycle) and the condition under which it must be 0.
+
+``make net-check`` runs ``scripts/net_check.py``. It builds the top testbench twice, on the RTL and on
+``build/flow/rbf_top/final.v`` with the partitions as RTL, and runs the cases named by ``NET_CASES`` on both. A
+monitor bound into the testbench writes the signals, or the nets, of every core clock cycle at the point where the
+testbench reads the outputs. The traces are kept in ``build/checks/nets/traces``.
+
+The simulator has no unknown value, so each case runs from an all-zero and from an all-one start state, and a signal
+is known in a cycle where both runs of its model agree. Comparison starts at the first cycle after both resets are
+released in which every signal is known. The all-one runs have assertions off, because the rings' port assertion fires
+on that state before the reset has reached the partitions.
+
+A net fails on a mismatch, on a cycle in which it is unknown after the start or is not 0 where it must be, and when it
+takes 0 or 1 in fewer than 3 compared cycles (a constant excepted). The script prints one line a net and exits with 1
+on a failure. It exits with 2 when it cannot run (a build failure, a missing file or net, a testbench failure of the
+RTL, or no cycle compared).
+
 Release 1.1
 -----------
 

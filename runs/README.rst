@@ -345,3 +345,13 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 177,107
+   * - ``net_check_1_3_1``
+     - ``rbf_top``
+     - routed top of ``162d3e1`` in the top testbench against the RTL, 6 cases: the 9 nets that the 1.3.1 change
+       joins match their RTL signals, and a wrong net (``_00335_``) fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as ``spare_cells``
