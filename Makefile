@@ -246,9 +246,22 @@ start-digest:
 	done; [ $$status -eq 0 ] || { echo "start-digest: FAIL"; exit 1; }
 	@echo "start-digest: PASS"
 
+# The nets that the metal-only change of release 1.3.1 joins, each against the RTL signal that it stands for,
+# in the top testbench on the RTL and on the routed 1.3 top with its partitions as RTL.
+NET_TABLE ?= eco/nets.tsv
+NET_CASES := realign regport resets random frames restart
+.PHONY: net-check
+net-check:
+	python3 scripts/net_check.py --netlist $(BUILD)/rbf_top/final.v --table $(NET_TABLE) --rtl $(RTL_FILES) \
+	    --liberty $(firstword $(LIBS_typ)) $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
+	    $(addprefix --memory-model ,$(TABLE_RING_MODELS)) \
+	    $(addprefix --cell-model ,$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v) \
+	    --bench tb/rbf_tb.sv --cases tests/cases $(addprefix --case ,$(NET_CASES)) --work $(CHECKS)/nets \
+	    --threads $(CHECK_THREADS)
+
 # the same checks on the changed top of release 1.3.1, with the patched RTL; the partition is that of 1.3
 OWN_CHECKS_131 := $(filter-out scan-shift-rbf_lanes gate-distance bench-partition clock-slew,$(OWN_CHECKS)) \
-    $(ECO_FLOW)/wires.log
+    $(ECO_FLOW)/wires.log net-check
 # The RTL of the layout stages is never overridden here, since their inputs' content decides what is rebuilt.
 CHECK_VARS_131 := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_131 CHECKS=$(CHECKS)/rbf_top_131 RESET_X_RTL="$(ECO_RTL_FILES)" \
     CHECK_PACKAGE=$(ECO_SRC)/rtl/rbf_pkg.sv
