@@ -264,8 +264,10 @@ Requests at one resource
      - The read returns ``realigned`` as it was before that cycle. It reads as set from the next read.
    * - A realignment while a ``STATUS`` read is held for the register side
      - The read data were taken in the one cycle of the access and do not change, so the read returns ``realigned``
-       as it was in that cycle. A write of one to bit 7 clears the bit in its own access cycle only, so a realignment
-       in any later cycle sets it again.
+       as it was in that cycle.
+   * - A realignment after a ``STATUS`` write with bit 7 set
+     - The write clears the bit in its own access cycle only, so a realignment in any later cycle sets it again,
+       while the acknowledge is still high too.
    * - ``STATUS`` or ``LINE`` read in the cycle of a take or a ``zone_tick``
      - The read returns the values before that cycle's change. ``repeated`` reads as set, and ``LINE`` reads its new
        count, from the next cycle.
@@ -381,7 +383,7 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - R
      - 23:16 major, 15:8 minor, 7:0 metal
      - 0x00010301
-     - release of the layout (release 1.3, which reads 0x00010300); bits 31:24 read zero
+     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300)
    * - 0x0010 + ``L``
      - ``SKEW`` ``L``
      - RW

@@ -103,7 +103,8 @@ wraps to 0.
   ``q``. A marker at phase 0, a marker at a third phase, or a cycle at the candidate phase without a marker ends the
   candidate (the third-phase marker starts a new one). The third marker in a row at ``q`` is taken: that cycle gets phase 0.
 
-Taking a marker, the first or a realigning one, is a realignment. The frame count advances at every cycle that gets phase
+Taking a marker, the first or a realigning one, is a realignment. ``STATUS.realigned`` (release 1.3.1) counts only a
+marker taken while the counter is locked, not the first lock. The frame count advances at every cycle that gets phase
 0. A realignment in a partition has three effects:
 
 * The realignment frame, the 12 cycles from the cycle that gets phase 0, issues no ring read. A read that is not issued
