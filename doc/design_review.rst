@@ -542,3 +542,80 @@ review of the section as written.
      - low
      - The plan names the floorplan check's bar of 52% within 2 points.
      - the floorplan check (``utilization``)
+
+Release 1.3.1 review
+--------------------
+
+The plan of the metal-only change was reviewed twice from the requirements and the plan: rows X1 and X2 come from the
+review before the change was written, and rows X3 to X8 from the review of the written plan and the change (X8 from the
+writer of the 1.3.1 bench, who read only the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A read term at the read data register's D pin changes a held bit: a ``STATUS`` read loads bit 7 as 0 at cycle
+       0, a realignment at cycle 4 sets ``realigned``, and at cycle 5 the held data turn to 1 while the register side
+       may be taking them. A clear built from the copied address and write flag would clear the bit at any later
+       cycle.
+     - serious
+     - The read term goes into bit 7 of the read value ahead of the load and hold (``_04986_``, through the AND-OR),
+       and the clear comes from the one-cycle write strobe (``_05582_``).
+     - bench ``regport``: ``STATUS`` reads 1, 2, 4, 9 and 16 cycles before a realignment, and writes of 0x80 1 to 26
+       cycles before one, on the RTL and both netlists; a scratch RTL whose read data follow ``STATUS`` while the
+       acknowledge is high fails it, and so does one whose clear stays active; sign-off ``equiv`` and ``rtl`` of the
+       changed netlist
+   * - X2
+     - Nothing tied the frozen start to the released database: a rebuild of 1.3 that differed by one cell would pass
+       the frozen check and equivalence while the metal no longer fitted the base layers that were made.
+     - serious
+     - ``eco/start`` holds digests of both levels of a clean build of ``162d3e1``, and ``make signoff`` runs ``make
+       start-digest`` before any sign-off run.
+     - ``make start-digest``, seen failing on a top with one cell moved by one site (runs record ``metal_change``)
+   * - X3
+     - The change's model and vectors were those of 1.3: the patched bench read 0x00010301 at ``REVISION`` where the
+       vectors expected 0x00010300 (``regport``, 9 errors), and read ``STATUS`` 0x000000f4 after a realignment where
+       the model gave 0x00000074 (``frames``).
+     - serious
+     - ``eco/model.patch`` and ``eco/bench.patch`` carry the model and the case generator of 1.3.1, with the new
+       checks in ``frames``, ``regport`` and ``resets``.
+     - CI (``ci-eco``: bench, coverage and mutants of the patched copy), ``make eco-bench-sizes``, sign-off ``bench``
+       and ``gatesim`` of ``rbf_top_131``; ten scratch RTL faults each fail a run (verification plan, Results of
+       release 1.3.1)
+   * - X4
+     - The held layers TopVia1 to TopMetal2 were compared only between the change and the rebuild: a rebuild with one
+       TopMetal1 strap moved would have passed both the digest and the frozen check.
+     - serious
+     - The start digest also holds TopVia1, TopMetal1, TopVia2 and TopMetal2 of both levels.
+     - ``make start-digest``, seen failing on a top GDS with one TopMetal1 shape moved by 0.48 um
+   * - X5
+     - The plan named a net check that did not exist, so the nets that the change joins rested on the signature search
+       alone.
+     - low
+     - ``make net-check`` simulates the RTL and the 1.3 netlist with six testbench cases and compares each net with its
+       RTL signal in every cycle.
+     - ``make net-check`` in ``make own-checks-131``, seen failing with ``_00335_`` in place of ``_00334_``
+   * - X6
+     - After a core reset the top may lock on a marker two cycles after the release while the partitions are still in
+       reset; they lock on a later marker and fill for 42 frames with neither ``realigned`` nor ``frame_error`` set,
+       which the plan's sentence that only a realignment restarts the fill did not allow.
+     - low
+     - The interface states that a core reset restarts every partition's fill and sets neither bit.
+     - bench ``resets``: the first lock after a core reset, on the first marker the top can see and on one two cycles
+       later, leaves ``realigned`` clear, and the outputs follow the model
+   * - X7
+     - The plan cited review rows X1 and X2, which this table did not hold.
+     - low
+     - This section.
+     - none needed
+   * - X8
+     - The plan called the first lock a realignment, so a reader of the plan alone would set ``realigned`` on it.
+     - low
+     - The plan says that ``realigned`` counts only a marker taken while locked.
+     - bench ``frames``: the first lock leaves the bit clear; a scratch RTL that sets it there fails
