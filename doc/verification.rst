@@ -594,3 +594,79 @@ with 0x0010 that Yosys keeps for bits 15:10 of the read value clears those bits 
 cycles, like bit 15 of ``LINE`` above. That draw scored 90.0% (27 of 30) and 80.0% (16 of 20). Its other six
 survivors lie in the lanes and the frame counters and are not argued here. One of them, the condition of a slot's
 enable write inverted, is of a kind that fails ``update_swap``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds ``STATUS.realigned`` and reads 0x00010301 at ``REVISION``. Its model and case generator are patches
+in ``eco/`` on release 1.3's, which stay as they are for the 1.3 top, and ``make eco-source`` applies them to a copy in
+``build/eco/src``, runs the model's self-test there and writes the copy's vectors. The model sets ``realigned`` on a
+marker that the top's counter takes while locked, takes it into the write-one-to-clear bits of ``STATUS``, where a set
+wins over a clear, and clears it on a core reset. Six new self-tests check these rules, and each failed on a copy of
+the model with one rule broken. The testbench itself is unchanged. The sign-off tool takes at most twelve runs for a
+bench, and the top has twelve, so the new checks are appended to three runs, each after a reset of both domains, and
+the earlier steps of those runs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``frames``
+     - Adds: the first lock, at counter phase 6, leaves ``realigned`` clear. Five patterns of misplaced markers that are
+       never taken set ``frame_error`` alone. A clear of ``frame_error`` in the cycle before the third marker, after
+       which that marker sets both bits. A read in the realignment cycle returns the bit clear, and a read in the next
+       cycle returns it set. Two realignments without a clear leave it set.
+     - X1, X8
+   * - ``regport``
+     - Adds: a write of 0x80 in the realignment cycle (the set wins), a write of the other flags (the bit stays), a
+       write of 0x80 one cycle after the realignment (the bit clears). Writes of 0x80 1, 2, 7, 13 and 26 cycles before a
+       realignment, after which the bit is set again. ``STATUS`` reads started 1, 2, 4, 9 and 16 cycles before a
+       realignment return the bit clear, and the next read returns it set. ``REVISION`` reads 0x00010301.
+     - X1, X3
+   * - ``resets``
+     - Adds: a register reset alone leaves ``realigned`` set. A core reset, with the link's frame moved during it, and
+       both resets together clear it, read in the first access after the reset. The first lock after a core reset
+       leaves it clear, on the first marker that the top can see two cycles after the release and on one two cycles
+       later. ``REVISION`` reads 0x00010301 in the first access after each reset.
+     - X3, X6
+   * - ``size1``, ``size3``
+     - ``REVISION`` reads 0x00010301 at 1 and 3 lanes a group.
+     - X3
+   * - ``linecount``
+     - Its idle frame move now sets ``realigned``, so its ``STATUS`` clear also writes bit 7.
+     -
+
+Each new check was seen to fail on a scratch copy of the patched RTL with one fault, and the first failing line of
+each was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the RTL
+     - First failure
+   * - set on the first lock
+     - ``frames``: register access 141 read 00000090 from 0x0002, expected 00000010
+   * - set by any misplaced marker
+     - ``frames``: access 142 read 00000094, expected 00000014
+   * - ``frame_error`` not set by the marker that is taken
+     - ``frames``: access 158 read 00000090, expected 00000094
+   * - read in the realignment cycle sees the new bit
+     - ``frames``: access 163 read 00000094, expected 00000014
+   * - clear wins over set
+     - ``regport``: access 457 read 00000014, expected 00000094
+   * - clear active while the acknowledge is high
+     - ``regport``: access 467 read 00000014, expected 00000094
+   * - read data follow ``STATUS`` while the acknowledge is high
+     - ``regport``: access 486 read 00000094, expected 00000014
+   * - core reset does not clear the bit
+     - ``resets``: access 457 read 00000090, expected 00000000 under mask 00000084
+   * - register reset clears the bit
+     - ``resets``: access 452 read 00000010, expected 00000090
+   * - ``REVISION`` left at 0x00010300
+     - ``regport``: access 1 read 00010300 from 0x0011, expected 00010301; ``size1``, ``size3`` and ``resets`` fail too
+
+Sign-off draws 30 mutants of the top and 20 of its control logic. None of the draw of the patched top falls in the new
+logic, so these hand-placed faults stand in for mutants there.
