@@ -76,3 +76,78 @@ digest of ``162d3e1``. ``scripts/eco_wires.py`` compares the DEF files and gives
 
 The old wires of ``REVISION`` bit 0's tie-low and of the spare gate's enable ran on Metal5, so every mask from Metal1
 to Metal5 changes whatever the new route. The four top layers carry only the supply straps and are held.
+
+The top's own power from release 1.2 to 1.3
+-------------------------------------------
+
+The top's own power on the steady window rose from 17.204 mW (release 1.2, clean-checkout run of ``300aca1``) to
+17.560 mW (release 1.3, clean-checkout run of ``162d3e1``), and the spare cells with their balance buffers were
+0.026 mW of it. Both runs use the same workload and window, and all 1,443 flop outputs that both netlists hold toggle
+at the same rates, so the rise comes from cells and capacitance, not from activity. ``scripts/power_classes.py`` on
+both runs gives it by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.2 (mW)
+     - 1.3 (mW)
+     - Difference (mW)
+   * - sequential
+     - 8.055
+     - 8.118
+     - +0.063
+   * - clock
+     - 2.996
+     - 3.095
+     - +0.099
+   * - combinational
+     - 2.413
+     - 2.609
+     - +0.196
+   * - macros (2 tables, 4 partitions' pins)
+     - 3.740
+     - 3.738
+     - -0.002
+   * - total
+     - 17.204
+     - 17.560
+     - +0.356
+
+Each buffer and delay cell was then charged to the register, port or pin at the start of its chain, whose names both
+netlists share. The rise sits in these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Difference (mW)
+     - Cause
+   * - partition outputs into ``u_south.out_data``
+     - +0.116
+     - hold buffers on these paths 106 to 167 and slew buffers 1 to 10; the fast corner's clock reaches the top's
+       flops 15 to 50 ps later than in 1.2, which takes hold margin from these buses
+   * - core clock tree
+     - +0.081
+     - 239 buffers against 217 (188 leaves against 168), and the trunk +0.010 mW
+   * - ``u_south.lane_in_data`` into the partitions, and the south ports
+     - +0.011
+     - heavier loads on the flops' outputs (+0.069), less on the port paths (-0.058)
+   * - ``u_gen.geometry_data`` and ``geometry_address``
+     - +0.064
+     - 70 repair buffers against 57, 11 of them of drive 4 or 8
+   * - ``u_gen.u_slope`` flops
+     - +0.054
+     - their own output loads
+   * - spare cells and the buffers ahead of their gate
+     - +0.026
+     - as planned
+   * - the rest
+     - +0.004
+     - the revision row and the read multiplexer's new input add nothing measurable; about 0.01 mW is spread over
+       many small groups
+
+About 95% of the rise is buffering that repair added or sized up and a somewhat larger clock tree. Which placement
+change moved the clock's arrival and grew the tree was not traced cell by cell; the spare groups and the revision row,
+fixed before global placement, are the likely cause. The signal wiring of the top grew from 166.9 to 177.7 pF, of which
+the idle scan-enable tree (+1.06 pF) and the spare branch (+0.75 pF) draw nothing in ``func``.
