@@ -35,3 +35,21 @@ rbf_top,setup_slack_ns,0.826758
 rbf_top,synth_cells,6819
 rbf_top,timed_endpoints,9689
 rbf_top,wire_length_um,1.12865e+06
+rbf_top_131,bench_latency_cycles,13
+rbf_top_131,bench_samples_in_per_cycle,8
+rbf_top_131,bench_samples_out_per_cycle,8
+rbf_top_131,bench_steady_end_ns,208510
+rbf_top_131,bench_steady_start_ns,192726
+rbf_top_131,cell_area_um2,177107
+rbf_top_131,core_area_um2,5.88678e+06
+rbf_top_131,die_area_um2,5.92872e+06
+rbf_top_131,excepted_endpoints,2208
+rbf_top_131,exceptions,23
+rbf_top_131,hold_slack_ns,0.043854
+rbf_top_131,max_delays_ns,62
+rbf_top_131,period_ns,8.333
+rbf_top_131,power_mw,162.85
+rbf_top_131,setup_slack_ns,0.826758
+rbf_top_131,synth_cells,6864
+rbf_top_131,timed_endpoints,9693
+rbf_top_131,wire_length_um,1.1291e+06
