@@ -151,3 +151,98 @@ About 95% of the rise is buffering that repair added or sized up and a somewhat 
 change moved the clock's arrival and grew the tree was not traced cell by cell; the spare groups and the revision row,
 fixed before global placement, are the likely cause. The signal wiring of the top grew from 166.9 to 177.7 pF, of which
 the idle scan-enable tree (+1.06 pF) and the spare branch (+0.75 pF) draw nothing in ``func``.
+
+Sign-off of the change
+----------------------
+
+``signoff/rbf_top_131.toml`` gave SIGNOFF PASS (31 checks) on the change in the project's build, with the partition
+signed off on the same GDS. Its frozen check against the rebuilt 1.3 top::
+
+    PASS  frozen       11 of 11 items passed
+          ports, pins, pin_order, outline, placement, base_layers, clock_tree: 0 changes
+          layer/TopVia1, layer/TopMetal1, layer/TopVia2, layer/TopMetal2: 0 changes
+    cells_added 0   cells_removed 0   cells_resized 0   cells_moved 0   nets_rerouted 23
+
+Equivalence with the synthesized patched RTL proved every register, the used flop matched with
+``u_reg_core.realigned`` and the opened gate proved as an enable (``equiv`` 6 of 6). The bench passed all 12 runs on
+the patched RTL and on the synthesized and final netlists from three random starts and all ones, coverage was 99.3%
+of lines and 98.3% of branches, and 29 of 30 mutants (17 of 20 in control logic) were caught.
+
+Before and after
+----------------
+
+The 1.3 column is the clean-checkout run of ``162d3e1``; the 1.3.1 column is the change's sign-off and own checks in
+the project's build, which the clean-checkout run of the release commit repeats (release notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.3.1
+   * - Sign-off setup slack, slow corner
+     - +0.827 ns
+     - +0.827 ns
+   * - Sign-off hold slack, fast corner
+     - +0.043 ns
+     - +0.044 ns
+   * - Flat timing ``func``, setup slow / fast
+     - +0.826 / +2.805 ns
+     - +0.826 / +2.805 ns
+   * - Flat timing ``func``, hold slow / fast
+     - +0.188 / +0.043 ns
+     - +0.190 / +0.044 ns
+   * - Flat timing ``shift``, setup slow / fast
+     - +6.551 / +7.468 ns
+     - +6.552 / +7.468 ns
+   * - Flat timing ``shift``, hold slow / fast
+     - +0.188 / +0.043 ns
+     - +0.190 / +0.044 ns
+   * - ``realigned``'s next value, setup slow / hold fast (layout timer)
+     - 
+     - +3.34 / +0.28 ns
+   * - Skew over both levels, slow / fast
+     - 0.170 / 0.089 ns
+     - 0.163 / 0.089 ns
+   * - Insertion delay, slow / fast
+     - 2.509 / 1.083 ns
+     - 2.509 / 1.083 ns
+   * - Hold buffers
+     - 0.84% of the cell area
+     - 0.84%, none added
+   * - Power on the steady window, top with its partitions (goal 163.73 mW)
+     - 162.59 mW
+     - 162.85 mW
+   * - The top's own power
+     - 17.560 mW
+     - 17.818 mW
+   * - The top's clock class, sequential class
+     - 3.095, 8.118 mW
+     - 3.292, 8.180 mW
+   * - Static drop, top (VSS)
+     - 0.199%
+     - 0.200%
+
+Opening ``spare_clock_core`` (design review W3) added 0.258 mW to the top: the 15 buffers of its branch went from
+0.000 to 0.190 mW, and the spare cells, whose 12 flops now take the clock, from 0.026 to 0.093 mW
+(``scripts/power_classes.py`` on both runs). That leaves 0.88 mW of the top's margin.
+
+What failed on the way
+----------------------
+
+* The first check target of the change's own checks overrode the RTL folder for the patched package. Since the flow's
+  stages are redone when their inputs' content changes, a leftover check process began to rebuild the 1.3 top from
+  the patched RTL; it was stopped at its last stage, the build restored from the clean build of ``162d3e1`` (``make
+  start-digest`` passes on it), and the checks now take the package by a variable of their own.
+* A sign-off run of the change in a build copied from another folder failed ``lvs`` on the partition: the partition's
+  GDS had been written again after its own sign-off run, so the top's run found no signed-off partition and checked
+  its inside, which took the extra DRC rules over 40 minutes. The partition was signed off again in the build, and the
+  change then passed.
+* The routing trials above.
+
+Not run or not checked
+----------------------
+
+* None of the 50 mutants that sign-off draws on the patched top falls in the new logic. Ten faults placed by hand in
+  copies of the patched RTL stand in, and each fails a bench run (verification plan, Release 1.3.1).
+* The hold of the new paths was met by route alone; group 3's buffer was not needed and stays a spare.
