@@ -327,8 +327,8 @@ Each level buffers ``scan_en`` as a tree of its own (design plan, Scan and clock
 Spare cells and the revision register
 -------------------------------------
 
-``REVISION`` (0x0011) reads 0x00010300 in release 1.3, and software tells the releases apart by its major field
-(interface, Registers). Its 24 bits come from one fixed row of 48 tie cells at the top row of the north band, in the
+``REVISION`` (0x0011) reads 0x00010301 in release 1.3.1 and 0x00010300 in release 1.3, and software tells the
+releases apart by its major field and a metal-only change by its metal field (interface, Registers). Its 24 bits come from one fixed row of 48 tie cells at the top row of the north band, in the
 middle of the register port's pins (instances ``u_reg_core.g_revision[i].u_bit.u_high`` and ``u_low``). Each bit is
 wired to one cell of its pair, and the other cell's output is open, so a metal-only change moves a bit within the
 pair's footprint.
@@ -344,6 +344,14 @@ beside the register port are clocked by ``clk_reg`` directly. A metal-only chang
 gate's enable to a tie-high or to a lane's run enable. It may not move, add or resize a cell (design plan, Release
 1.3). The constraints hold the spare gates' enables high by case analysis, so the chip's timing sees the spare
 branches as such a change will clock them.
+
+Release 1.3.1 is such a change (design plan, Release 1.3.1). It uses seven cells of the north-band group east of the
+generator (``spare_03_*``): the flop ``spare_03_flop_0`` holds ``STATUS.realigned`` at its place in the ``clk_core``
+chain, its clear on a leaf of the core reset tree, and the two NAND2, an inverter, the two NOR2 and the AND-OR form its
+next value and its read. The buffer of the spine group ``spare_05`` carries the frame counter's term to them.
+``spare_clock_core``'s enable is on the tie-high of the spine group ``spare_04``, so the top's 12 core-clock spare
+flops clock in ``func``; the eleven unused ones load zero. ``REVISION`` bit 0 is wired to its tie-high. Every other
+spare cell is as in release 1.3, and the partitions' spare gates stay closed.
 
 Supplies
 --------
@@ -395,6 +403,10 @@ the partition's own run. These points are still worth the chip team's attention:
   frames after it. The resets are released during the shift, since with ``test_mode`` high they reach every flop.
 * ``REVISION`` tells release 1.3 and later from the earlier ones, but a read alone cannot tell 1.0 from 1.1 or 1.2
   at 1 and 2 lanes a group, nor 1.1 from 1.2 (interface, Registers).
-* The spare pool is sized by its share of the cells, not by a worked change. A change that opens a spare gate clocks
-  23 flops and their branch in each partition, and that power was not measured (design review W1 and W3).
+* The spare pool is sized by its share of the cells, not by a worked change. Release 1.3.1 used seven cells of one
+  north-band group, a buffer of the spine and a tie-high, and opening the top's spare gate cost 0.26 mW. A change that
+  opens a partition's spare gate clocks 23 flops and their branch in each partition, which no run has measured (design
+  review W1 and W3).
+* A later metal-only change must start from release 1.3.1's layout, not from 1.3's: ``eco/change.tcl`` is the
+  difference, and the start digest holds the 1.3 layout that it applies to.
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).
