@@ -1589,9 +1589,10 @@ Start
 
 The change starts from the routed top of release 1.3 that make rebuilds from the frozen RTL, constraints and stage
 scripts. A rebuild is only that start if it equals the release, so ``eco/start`` holds a digest of both levels of a
-clean build of ``162d3e1``: every placed instance (name, master, location, orientation, status) and each base layer of
-the GDS (Activ, GatPoly, Cont, pSD, NWell and the cells' DigiBnd, SRAM and Recog markers). ``make start-digest``,
-which ``make signoff`` runs, fails when a rebuilt level differs from it (design review X2).
+clean build of ``162d3e1``: every placed instance (name, master, location, orientation, status), each base layer of
+the GDS (Activ, GatPoly, Cont, pSD, NWell and the cells' DigiBnd, SRAM and Recog markers) and the four top layers that
+the change holds (TopVia1, TopMetal1, TopVia2, TopMetal2). ``make start-digest``, which ``make signoff`` runs before
+any sign-off run, fails when a rebuilt level differs from it (design review X2 and X4).
 
 Nets of the change
 ~~~~~~~~~~~~~~~~~~
@@ -1770,5 +1771,6 @@ outline, placement, base layers and the clock tree, holds the four top layers, a
 removed, resized or moved. Equivalence matches the used flop with ``u_reg_core.realigned`` and proves the opened gate
 as an enable. The RTL, model, bench and vectors of the change are patches in ``eco/`` that make applies to a copy.
 ``make signoff`` signs off the partition, the 1.3 top and the change in one run, and the project's checks run on the
-changed top as well. Opening ``spare_clock_core`` clocks 12 flops and the 15 buffers of their branch in ``func``, which the
-steady-window power counts against the top's margin of 1.14 mW (design review W3).
+changed top as well. Opening ``spare_clock_core`` clocks 12 flops and the 15 buffers of their branch in ``func``. On the
+steady window it adds 0.26 mW to the top's own power (17.56 to 17.82 mW), which leaves 0.88 mW of the top's margin of
+1.14 mW (design review W3, runs record ``metal_change``).
