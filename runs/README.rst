@@ -355,3 +355,23 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - not run
      - not run
      - as ``spare_cells``
+   * - ``metal_change``
+     - ``rbf_top``
+     - the change of release 1.3.1 on the routed 1.3 top, routing trials (plan's cells, dont_touch neighbours, the MUX2,
+       the long set wire): each stopped at the change's own route or the flow's timing
+     - +0.173 to +0.842
+     - 0
+     - +0.148 to +0.153
+     - 1 router violation, 1 antenna, or 53 nets moved (trials)
+     - not run
+     - 177,107
+   * - ``metal_change``
+     - ``rbf_top``
+     - GDS of the change, no cell added, removed, resized or moved, 23 nets rerouted, SIGNOFF PASS of ``rbf_top_131``,
+       own checks, hand-off and ``--release``; 162.85 mW
+     - +0.827
+     - 0
+     - +0.044
+     - 0 router violations
+     - 0
+     - 177,107
