@@ -6,12 +6,14 @@ merged into its GDS. It is 2340.96 um wide and 2532.60 um tall, with the sample 
 register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below into
 ``build/handoff`` from the branch's layouts and their sign-off parasitics, and checks them.
 
-The branch holds release 1.3, the signed-off release, built by commit ``162d3e1``. It is release 1.2 with the
-``REVISION`` register and spare cells at both levels (design plan, Release 1.3), rebuilt from synthesis with the same
-outline, pin order and floorplan structure, so the pin positions are those of release 1.2 and every timing and clock
-figure is new. The views of release 1.2 are built from commit ``300aca1`` and those of release 1.1 from commit
-``f77b243`` (``git checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come
-from the clean-checkout run of commit ``162d3e1`` and the ``make handoff`` after it.
+The branch holds release 1.3.1, the signed-off release, built by commit ``5e7fc76``. It is a change of metal and
+vias alone on the routed top of release 1.3 (design plan, Release 1.3.1): ``STATUS.realigned`` and ``REVISION``
+0x00010301, made by rewiring spare cells. Every cell, the base layers, the outline, the pins and the top layers
+TopVia1 to TopMetal2 are those of release 1.3, and the masks from Metal1 to Metal5 with their vias change. The
+partition and its views are those of release 1.3. The top's views below come from the changed layout. The views of
+release 1.3 are built from commit ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1 from
+``f77b243`` (``git checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come from
+the clean-checkout run of commit ``5e7fc76`` and the ``make handoff`` after it.
 
 Views
 -----
@@ -50,7 +52,7 @@ Views
      -
 
 .. list-table:: Top's timing models against flat timing (``make handoff`` of the clean-checkout run of commit
-   ``162d3e1``), largest model error in ps (optimistic / pessimistic) over every check
+   ``5e7fc76``), largest model error in ps (optimistic / pessimistic) over every check
    :header-rows: 1
 
    * - Mode, corner
@@ -109,13 +111,13 @@ counts from the mean clock arrival at the level's own registers. The standalone 
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``162d3e1``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``5e7fc76``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
-     - worst setup and hold slack within 0.2 ps of sign-off's in all 16 cases (limit 5 ps)
+     - worst setup and hold slack within 0.3 ps of sign-off's in all 16 cases (limit 5 ps)
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``, slow, typical
        and fast
      - no port more than 20 ps optimistic (at most 11.4 ps), reset ports at most 24.7 ps pessimistic (table above)
@@ -134,19 +136,19 @@ clock pins. ``clk_reg`` enters on the north edge and serves only the register po
 The sample budgets (3.3 ns in, 3.7 ns out) count from the mean clock arrival at the top's own registers, midway
 between early and late, so the chip must balance its link block's and beam-sum block's registers to that arrival,
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
-spread of arrivals (0.115 ns at the slow corner) inside the block.
+spread of arrivals (0.112 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``162d3e1``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``5e7fc76``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
      - Top's own registers (1,318)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 2.276 ns
+     - 2.280 ns
      - 2.283 ns
    * - Fast (1.32 V, -40 C)
-     - 0.976 ns
+     - 0.977 ns
      - 0.963 ns
 
 Each partition contains 77 clock gates (cell ``sg13g2_slgcp_1``): one for each of its two lanes, one always enabled
@@ -156,7 +158,7 @@ it that bring its flops to the arrival of the others. ``test_mode`` forces every
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
 latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``162d3e1``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``5e7fc76``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
@@ -178,20 +180,20 @@ latency in the partition's timing views.
      - 2.381 to 2.397 ns
      - 1.032 to 1.040 ns
    * - Table clock pins (2)
-     - 2.361 and 2.389 ns
-     - 1.015 and 1.013 ns
+     - 2.365 and 2.393 ns
+     - 1.017 and 1.015 ns
    * - Flops, first to last, spare flops included
-     - 2.339 to 2.509 ns
+     - 2.346 to 2.509 ns
      - 0.994 to 1.083 ns
    * - Skew over both levels (limit 0.7 ns)
-     - 0.170 ns
+     - 0.163 ns
      - 0.089 ns
    * - Inside a partition, worst
      - 0.150 ns
      - 0.083 ns
    * - Between the levels
-     - 0.115 ns
-     - 0.055 ns
+     - 0.112 ns
+     - 0.056 ns
    * - Insertion delay (limit 5.1 ns)
      - 2.509 ns
      - 1.083 ns
@@ -239,7 +241,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``162d3e1``, flat, ``func``)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``5e7fc76``, flat, ``func``)
    :header-rows: 1
 
    * - Placement
@@ -248,30 +250,30 @@ fast corners. A partition built again against the same budgets therefore closes 
      - Outputs, setup (slow)
      - Outputs, hold (fast)
    * - ``u_lanes0``
-     - 3.465 ns
+     - 3.461 ns
      - 0.295 ns
      - 5.000 ns
      - 0.678 ns
    * - ``u_lanes1``
-     - 3.469 ns
-     - 0.322 ns
-     - 4.698 ns
+     - 3.465 ns
+     - 0.324 ns
+     - 4.669 ns
      - 0.562 ns
    * - ``u_lanes2``
-     - 3.570 ns
-     - 0.269 ns
+     - 3.566 ns
+     - 0.272 ns
      - 4.729 ns
      - 0.528 ns
    * - ``u_lanes3``
-     - 3.530 ns
-     - 0.242 ns
+     - 3.526 ns
+     - 0.244 ns
      - 4.596 ns
      - 0.643 ns
 
 The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
-most 3.362 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns) and 12.457 ns on ``scan_en`` in
+most 3.366 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns) and 12.457 ns on ``scan_en`` in
 ``shift`` (``u_lanes3``, budget 14.0 ns), and no input reaches a partition pin before the partition's reference clock
-edge (worst hold margin 0.104 ns at the fast corner, ``scan_in[0]`` of ``u_lanes3``).
+edge (worst hold margin 0.106 ns at the fast corner, ``scan_in[0]`` of ``u_lanes3``).
 
 Resets
 ------
@@ -359,16 +361,17 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``162d3e1`` gives 0.088% in the partition and 0.199% at the top at the
+level. The clean-checkout run of commit ``5e7fc76`` gives 0.088% in the partition and 0.200% at the top at the
 steady-window power, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``162d3e1`` gives 36.26 mW for a partition and 162.59 mW for the top, the four partitions included
-(release 1.2: 36.39 and 162.75 mW; release 1.1: 50.31 and 218.31 mW; goals 37.73 and 163.73 mW). The spare cells
-draw 0.016 mW in a partition and 0.026 mW at the top, of which 0.016 mW in the buffers ahead of the top's spare gate. Averaged over the whole workload run, which is mostly register set-up with the
+run of commit ``5e7fc76`` gives 36.26 mW for a partition and 162.85 mW for the top, the four partitions included
+(release 1.3: 162.59 mW; release 1.2: 36.39 and 162.75 mW; release 1.1: 50.31 and 218.31 mW; goals 37.73 and
+163.73 mW). The spare cells draw 0.016 mW in a partition. At the top, with its spare gate open since release 1.3.1,
+they draw 0.093 mW and the 15 buffers of their branch 0.190 mW. Averaged over the whole workload run, which is mostly register set-up with the
 lanes stopped, release 1.2 as frozen drew 11.00 and 53.95 mW; that figure describes the test, not the chip's budget.
 The static drop is judged at the steady-window power.
 
@@ -379,7 +382,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``162d3e1``.
+the clean-checkout run of commit ``5e7fc76``.
 
 .. include:: pins_south.rst
 
@@ -388,13 +391,13 @@ the clean-checkout run of commit ``162d3e1``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``162d3e1`` the partition and the top give SIGNOFF PASS (29 and 30 checks passed),
-and every one of the project's own checks and of the checks of ``make handoff`` passes. Sign-off ran the kit's DRC deck
-with its extra rules at both levels and found nothing, and the top's run takes the partitions' insides as checked in
+In the clean-checkout run of commit ``5e7fc76`` the partition, the 1.3 top and the change give SIGNOFF PASS (29, 30
+and 31 checks passed), and every one of the project's own checks and of the checks of ``make handoff`` passes.
+Sign-off ran the kit's DRC deck with its extra rules at every level and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
-  found no violation at either level on the layouts of commit ``162d3e1``.
+  found no violation at any level on the layouts of commit ``5e7fc76``, the change included.
 * The partition's own timing views (``rbf_lanes/abstract_*.lib``) take the partition's clock latency off the bounded
   ``rst_core_n`` check, as the top's models did before. The top's models and flat timing count it.
 * The static drop was computed with ideal supplies on the block's own top straps.

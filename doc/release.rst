@@ -1,6 +1,149 @@
 Emmet-RBF releases
 ==================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the design at commit ``5e7fc76``, which builds it and its sign-off (``make signoff``, then ``make
+handoff``). It is a change of metal and vias alone on the routed top of release 1.3: ``STATUS.realigned`` tells a
+realignment of the top's frame counter from a lone misplaced marker, and ``REVISION`` reads 0x00010301 (design plan,
+Release 1.3.1). Every cell of the 1.3 top, fill included, keeps its master, place, orientation and status, so the base
+layers are those of 1.3, and the partition with its layout and views is that of 1.3. Release 1.3 stays buildable from
+commit ``162d3e1``, whose RTL, constraints and stage scripts are unchanged here, since ``make`` rebuilds the 1.3 top as
+the start of the change.
+
+Changes against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``STATUS`` bit 7 ``realigned`` (write one to clear), set when the top's frame counter takes a marker while locked,
+  cleared by a core reset and kept by a register reset alone (interface, Registers).
+* ``REVISION`` reads 0x00010301: its bit 0 moves from the tie-low to the tie-high of its pair.
+* The top's spare gate ``spare_clock_core`` is open, so its 12 spare flops clock in ``func``, and one of them,
+  ``spare_03_flop_0``, holds ``realigned`` at its place in the ``clk_core`` chain.
+* Netlist change: 24 pins of ten cells moved (seven of spare group 3, the buffer of group 5, the spare gate and two
+  inputs of the read multiplexer), seven nets created for spare outputs, no cell added, removed, resized or moved.
+* Masks changed: Metal1 to Metal5 and Via1 to Via4. Held: every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Pins moved
+     - Function in the change
+   * - ``spare_05_buf_0`` (``sg13g2_buf_4``)
+     - ``A`` to ``_00334_`` (``realign && locked``), ``X`` to ``realigned_set``
+     - drives the set term from the frame counter to group 3
+   * - ``spare_03_nand2_0``, ``spare_03_nand2_1`` (``sg13g2_nand2_1``)
+     - ``A``, ``B``, ``Y`` each
+     - the inverted clear (``status_write`` and write data bit 7), and the held bit inverted
+   * - ``spare_03_inv_0`` (``sg13g2_inv_1``)
+     - ``A``, ``Y``
+     - the held bit
+   * - ``spare_03_nor2_0``, ``spare_03_nor2_1`` (``sg13g2_nor2_1``)
+     - ``A``, ``B``, ``Y``; ``A``, ``Y``
+     - the next value, inverted and then inverted back
+   * - ``spare_03_flop_0`` (``sg13g2_sdfrbpq_1``)
+     - ``D``, ``RESET_B`` to ``net1397`` (core reset of the register file)
+     - ``realigned``
+   * - ``spare_03_a21o_0`` (``sg13g2_a21o_1``)
+     - ``A1`` (``STATUS`` select ``_01143_``), ``A2`` (``realigned``), ``B1`` (``_04986_``), ``X``
+     - bit 7 of the register read value with ``realigned`` added
+   * - ``_10342_`` (``sg13g2_a22oi_1``)
+     - ``A1`` from ``_04986_`` to the AND-OR's output
+     - takes the new bit 7 into the read data register's load term
+   * - ``spare_clock_core`` (``sg13g2_slgcp_1``)
+     - ``GATE`` to group 4's tie-high
+     - opens the top's spare branch
+   * - ``_10306_`` (``sg13g2_a221oi_1``)
+     - ``B2`` from ``REVISION`` bit 0's tie-low to its tie-high
+     - metal revision 1
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` in a clean checkout of commit ``5e7fc76`` with an empty home rebuilt both levels of release 1.3,
+found them equal to the start digests of ``162d3e1`` (every instance, the base layers and the held top layers), made
+the change, and gave SIGNOFF PASS for ``rbf_lanes`` (29 checks), the 1.3 ``rbf_top`` (30 checks) and the change
+``rbf_top_131`` (31 checks, the frozen check, the zero-cell goals, the power goal and the partition's level included;
+the lock is compared only in the project's own folder, where ``signoff run --only lock`` passes). The kit's extra DRC
+rules ran at every level. The project's own checks passed on the 1.3 top and on the changed one, the net check and the
+wire comparison included. ``make handoff`` after it wrote and checked the views from the changed top, the stricter
+antenna deck found no violation at any level, and ``signoff run --release`` on the same layouts gave SIGNOFF PASS for
+all three configurations. The sign-off command was at version 1.6d. ``make signoff`` took 48 minutes with 8 threads.
+
+.. list-table:: Main figures of release 1.3.1 against release 1.3 (the partition is that of 1.3)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.3
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 23
+     -
+   * - Masks changed
+     - Metal1 to Metal5, Via1 to Via4
+     -
+   * - Power on the steady window, top with its partitions (goal 163.73 mW)
+     - 162.85 mW, the top's own 17.82 mW
+     - 162.59 mW, the top's own 17.56 mW
+   * - Setup slack, slow corner, top
+     - +0.827 ns
+     - +0.827 ns
+   * - Hold slack, fast corner, top
+     - +0.044 ns
+     - +0.043 ns
+   * - Flat timing, ``func``, setup slow / fast, hold slow / fast
+     - +0.826 / +2.805 ns, +0.190 / +0.044 ns
+     - +0.826 / +2.805 ns, +0.188 / +0.043 ns
+   * - Flat timing, ``shift``, setup slow / fast, hold slow / fast
+     - +6.552 / +7.468 ns, +0.190 / +0.044 ns
+     - +6.551 / +7.468 ns, +0.188 / +0.043 ns
+   * - Skew over both levels, slow / fast; insertion delay, slow / fast
+     - 0.163 / 0.089 ns; 2.509 / 1.083 ns
+     - 0.170 / 0.089 ns; 2.509 / 1.083 ns
+   * - Hold buffers, share of cell area
+     - 0.84%
+     - 0.84%
+   * - Static drop, top
+     - 0.200%
+     - 0.199%
+   * - Coverage, lines and branches, top
+     - 99.3% (586 of 590), 98.3% (282 of 287)
+     - 99.3% (583 of 587), 98.2% (279 of 284)
+   * - Mutants, top, all and control
+     - 96.7%, 85.0%
+     - 96.7%, 85.0%
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The runs record ``metal_change`` gives each failure with its lines. In short: the router moved 53 other nets' wires when
+they were only marked dont_touch, so the routing session holds them as special wires; the MUX2 of the plan and the
+inverter beside it could not be reached under other nets' wires, so the read uses the AND-OR and the next value the
+NAND2, NOR2 and inverter cells; the frame counter's NOR3 lost 0.67 ns driving the long wire to group 3, so group 5's
+buffer drives it; the spare gate's enable on group 3's tie-high broke the antenna rule on Metal4, so it takes group 4's;
+the first check target of the change overrode the RTL folder and a leftover process began to rebuild the 1.3 top from
+the patched RTL, which the content-hashed stages allowed, and was stopped; the first bench of the change had the model
+and vectors of 1.3 (design review X3).
+
+Open in release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` has no rows, and nothing is waived. These points are listed for the next release:
+
+* None of the mutants that sign-off draws on the patched top falls in the new logic. Ten hand-placed faults stand in,
+  and each fails a bench run.
+* The new checks are appended to three bench runs, since sign-off takes at most twelve runs a bench.
+* A later metal-only change starts from this release's change file on the rebuilt 1.3 top, since ``make`` rebuilds 1.3
+  and applies ``eco/change.tcl``; its own change must be written after that one.
+* The open points of release 1.3 stand: a read alone cannot tell 1.0 from 1.1 or 1.2 at 1 and 2 lanes a group, nor 1.1
+  from 1.2; the spare pool is sized by share, and opening a partition's spare gate is not measured; the partition's
+  own bench is not in sign-off; ``test_mode`` is held by case analysis; the partition's views take latency off the
+  bounded ``rst_core_n``; the static drop uses the levels' own straps; CI's equivalence copy ties two scan data pins.
+
 Release 1.3
 -----------
 

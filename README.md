@@ -8,13 +8,13 @@ SRAMs each) sit in the top `rbf_top` with the refocus generator and its two tabl
 
 ![rbf_top after routing](runs/img/rbf_top_routed.png)
 
-**Release 1.3.1** is the signed-off release: commit `@R@` builds it. It is a **metal-only change** on the routed top of
+**Release 1.3.1** is the signed-off release: commit `5e7fc76` builds it. It is a **metal-only change** on the routed top of
 release 1.3: `STATUS` bit 7 `realigned` tells a realignment of the top's frame counter from a lone misplaced marker, and
 `REVISION` reads 0x00010301. The change moves 24 pins onto spare cells that release 1.3 placed (seven of one north-band
 group, a buffer and a tie-high of the spine groups, the top's spare clock gate, `REVISION` bit 0) and adds, removes,
 resizes or moves no cell. The masks that change are **Metal1 to Metal5 and Via1 to Via4**; every base layer and
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are held. The partition and its views are those of release 1.3. One
-`make signoff` in a clean checkout of `@R@`, with an empty home, rebuilt both levels of 1.3, held them to the start
+`make signoff` in a clean checkout of `5e7fc76`, with an empty home, rebuilt both levels of 1.3, held them to the start
 digests of `162d3e1`, made the change and gave **SIGNOFF PASS** for `rbf_lanes`, the 1.3 `rbf_top` and the change
 `rbf_top_131`, with every one of the project's own checks passing on both tops; `make handoff` after it wrote and
 checked the views from the changed top, and `signoff run --release` gave SIGNOFF PASS for all three (`doc/release.rst`,
@@ -27,7 +27,7 @@ only documents, records and pictures.
 
 ## Targets and results
 
-Figures of release 1.3.1 from the clean-checkout run of commit `@R@` and the `make handoff` after it, unless the row
+Figures of release 1.3.1 from the clean-checkout run of commit `5e7fc76` and the `make handoff` after it, unless the row
 says otherwise; the partition's are those of its layout of release 1.3, which that run rebuilds. Power is judged on the
 steady window of the workload run (192,726 to 208,510 ns), in which every lane gives an output in every cycle. The last
 column names the check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figures.
@@ -44,7 +44,7 @@ column names the check or run; `runs/` holds the records and `runs/signoff.csv` 
 | Power on the steady window, partition | 37.73 mW (75% of 1.1, locked goal) | 36.26 mW (1.2: 36.39 mW; 1.1: 50.31 mW) | sign-off `power`, `goals` |
 | Power on the steady window, top | 163.73 mW (75% of 1.1, locked goal) | 162.85 mW, of which the top's own 17.82 mW; opening its spare gate added 0.26 mW (1.3: 162.59 mW; 1.2: 162.75 mW; 1.1: 218.31 mW) | sign-off `power`, `goals` |
 | Spare cells, partition / top | 1 to 1.5% of the cells (plan) | 349 of 27,766 cells (1.26%) / 122 of 10,149 (1.20%), 9 of them and a tie-high now in use | sign-off `size`, `doc/plan.rst` |
-| Top's part at every partition pin | within the partition budgets (5.0 ns `func`, 10.0 ns `shift`, 14.0 ns `scan_en`) | worst 3.362 ns in `func`, `scan_en` 12.457 ns | `make own-checks-131` |
+| Top's part at every partition pin | within the partition budgets (5.0 ns `func`, 10.0 ns `shift`, 14.0 ns `scan_en`) | worst 3.366 ns in `func` (`cfg_lane_en[1]` into `u_lanes0`), `scan_en` 12.457 ns | `make own-checks-131` |
 | `scan_en` in `shift`, flat | at least 0 | setup +14.918 ns (slow), hold +0.599 ns (fast); into a partition +25.231 and +1.047 ns | `make own-checks-131` |
 | Samples in and out per cycle | at least 8 | 8.000, 8.000 | bench `+test=workload` |
 | Net latency | at most 18 cycles | 13 (raw 25 at d = 1) | bench `+test=workload` |
