@@ -155,8 +155,8 @@ the idle scan-enable tree (+1.06 pF) and the spare branch (+0.75 pF) draw nothin
 Sign-off of the change
 ----------------------
 
-``signoff/rbf_top_131.toml`` gave SIGNOFF PASS (31 checks) on the change in the project's build, with the partition
-signed off on the same GDS. Its frozen check against the rebuilt 1.3 top::
+``signoff/rbf_top_131.toml`` gave SIGNOFF PASS (31 checks) on the change, in the project's build and in the
+clean-checkout run of ``5e7fc76``, each with the partition signed off on the same GDS. Its frozen check against the rebuilt 1.3 top::
 
     PASS  frozen       11 of 11 items passed
           ports, pins, pin_order, outline, placement, base_layers, clock_tree: 0 changes
@@ -172,7 +172,9 @@ Before and after
 ----------------
 
 The 1.3 column is the clean-checkout run of ``162d3e1``; the 1.3.1 column is the change's sign-off and own checks in
-the project's build, which the clean-checkout run of the release commit repeats (release notes).
+the clean-checkout run of ``5e7fc76`` (48 minutes of ``make signoff`` with 8 threads), which gave the same figures as
+the run in the project's build. That run's rebuild of release 1.3 matched the start digests at both levels, and its
+hand-off of the changed top passed with the same model errors as release 1.3 (at most 11.4 ps optimistic).
 
 .. list-table::
    :header-rows: 1
