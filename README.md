@@ -36,7 +36,7 @@ column names the check or run; `runs/` holds the records and `runs/signoff.csv` 
 |---|---|---|---|
 | Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 24 pins moved, 23 nets rerouted | sign-off `frozen`, `goals` (`rbf_top_131`) |
 | Base layers and held layers of the change | as the rebuilt 1.3 top | 0 changes on the base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2; ports, pins, pin order, outline, placement and clock tree unchanged | sign-off `frozen` |
-| Rebuilt 1.3 start | as the digest of `162d3e1` | 77,408 and 32,743 instances and 8 base and 8 held layers a level match | `make start-digest` |
+| Rebuilt 1.3 start | as the digest of `162d3e1` | 77,408 and 32,743 instances, 8 base layers a level and 4 and 8 layer records of TopVia1 to TopMetal2 match | `make start-digest` |
 | Masks changed | only those of the touched nets' wires | Metal1 to Metal5, Via1 to Via4; every other net's wires as in 1.3 | `scripts/eco_wires.py` |
 | Nets that the change joins | carry their RTL signals | 9 of 9 in every one of 183,442 cycles of six cases | `make net-check` |
 | `STATUS.realigned` | interface | set by a realignment while locked and not by a lone misplaced marker or the first lock, cleared by a write of one (a set in the same cycle wins) and by a core reset, kept by a register reset, unchanged under a held read | bench `frames`, `regport`, `resets` |
