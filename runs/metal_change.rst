@@ -248,3 +248,23 @@ Not run or not checked
 * None of the 50 mutants that sign-off draws on the patched top falls in the new logic. Ten faults placed by hand in
   copies of the patched RTL stand in, and each fails a bench run (verification plan, Release 1.3.1).
 * The hold of the new paths was met by route alone; group 3's buffer was not needed and stays a spare.
+
+Closing run
+-----------
+
+A clean checkout of ``5e7fc76`` with an empty home and 8 threads::
+
+    start-digest rbf_lanes: PASS 77408 instances and 12 base layers as in eco/start/rbf_lanes.digest (162d3e1)
+    start-digest rbf_top: PASS 32743 instances and 16 base layers as in eco/start/rbf_top.digest (162d3e1)
+    SIGNOFF PASS rbf_lanes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS rbf_top_131: 31 passed; not applicable: lock, rebuilt, faults
+    own-checks: PASS
+    own-checks-131: PASS
+    model_check: PASS, 4155 figures compared in 6 tables, none on one side only, at most 11.4 ps optimistic and 24.7 ps pessimistic
+    sdc_check: PASS
+    antenna_count: rbf_top 31 rules, 0 violations, 0 within 220 PASS      (the changed GDS)
+
+``make signoff`` took 48 minutes and ``make handoff`` 5. ``signoff run --release`` on the same layouts gave SIGNOFF
+PASS for ``rbf_lanes``, ``rbf_top`` and ``rbf_top_131``, and the stricter antenna deck found no violation in the
+partition, the 1.3 top or the changed top.
