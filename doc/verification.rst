@@ -670,3 +670,14 @@ each was:
 
 Sign-off draws 30 mutants of the top and 20 of its control logic. None of the draw of the patched top falls in the new
 logic, so these hand-placed faults stand in for mutants there.
+
+Results of release 1.3.1
+------------------------
+
+The full sign-off of the change in the clean-checkout run of commit ``5e7fc76`` passed all 12 runs of the patched bench
+on the patched RTL and on the synthesized and final netlists (three random starts and all ones), with 99.3% of lines
+(586 of 590) and 98.3% of branches (282 of 287) covered and 96.7% of mutants (29 of 30) and 85.0% in control logic (17
+of 20) caught. ``make eco-bench-sizes`` passed at 1 and 3 lanes a group (1,838 and 3,150 cycles), and ``make
+reset-x`` on the patched RTL found no unknown control output in 14,185 cycles. The bench of release 1.3 passed
+unchanged on the 1.3 top in the same run. ``make net-check`` found each of the nine nets that the change joins equal to
+its RTL signal in all 183,442 compared cycles.

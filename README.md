@@ -67,7 +67,7 @@ column names the check or run; `runs/` holds the records and `runs/signoff.csv` 
 | Scan chains | 10, every position, spare flops included | 10 of 10 shift 0 and 1 through every stage; 2,176 and 2,177 flops a partition chain, 1,300 and 143 at the top, the used spare flop in its place | `make own-checks-131` |
 | Spare and revision cells | fixed and unchanged to the routed layouts | 345 and 168 fixed cells unchanged, the used ones included | `make spare-kept` |
 | Scan entered and left under both resets | `ID`, `STATUS` and frames as the model | pass, 656 outputs compared | `make scan-entry` |
-| Control outputs known after reset | no X | none, patched RTL | `make reset-x` (four-state) |
+| Control outputs known after reset | no X | none in 14,185 cycles, patched RTL | `make reset-x` (four-state) |
 | Top timing model against flat timing, slow, typical and fast | at most 20 ps optimistic | at most 11.4 ps optimistic on 4,155 figures; reset ports at most 24.7 ps pessimistic | `make handoff` |
 | `rbf_lanes` cells (estimate 17,000) | 1.5 x 34,000 | 23,572 synthesized, 27,766 routed | sign-off `size` |
 | `rbf_top` cells (estimate 12,000) | 1.5 x 24,000 | 6,864 synthesized from the patched RTL, 10,149 routed | sign-off `size` |
