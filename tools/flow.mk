@@ -229,9 +229,9 @@ tools-check:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # flat timing of both levels in each mode at each corner, and the flat clock report at each corner
-flat_env = FLAT_LIBS="$(LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/rbf_top.$(1).sdc \
-    FLAT_REPORTS=$(FLAT_DIR) TOP_NETLIST=$(call flat_netlist,$(TOP_SIGNOFF)) PARTITION_NETLIST=$(call flat_netlist,rbf_lanes) \
-    TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF),$(2)) PARTITION_SPEF=$(call flat_spef,rbf_lanes,$(2))
+flat_env = FLAT_LIBS="$(LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(TOP_SDC_$(1)) \
+    FLAT_REPORTS=$(FLAT_DIR) TOP_NETLIST=$(call flat_netlist,$(TOP_SIGNOFF)) PARTITION_NETLIST=$(call flat_netlist,$(PARTITION_SIGNOFF)) \
+    TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF),$(2)) PARTITION_SPEF=$(call flat_spef,$(PARTITION_SIGNOFF),$(2))
 flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
@@ -254,7 +254,7 @@ partition-budget:
 partition-budget-%:
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
-	    PARTITION_SDC=constraints/rbf_lanes.$(firstword $(subst -, ,$*)).sdc $(LAYPNR) -exit -no_splash \
+	    PARTITION_SDC=$(PARTITION_SDC_$(firstword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
 	    -threads $(CHECK_THREADS) scripts/partition_budget.tcl > $(FLAT_DIR)/budget_$*.log 2>&1; status=$$?; \
 	    grep -E "^(partition_budget|flat_design|Error)" $(FLAT_DIR)/budget_$*.log || tail -5 $(FLAT_DIR)/budget_$*.log; \
 	    exit $$status
