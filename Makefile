@@ -39,6 +39,12 @@ ECO_FLOW := $(ECO)/flow
 # the top that the own checks and the hand-off read: its layout folder and its sign-off run
 TOP_DIR ?= $(BUILD)/rbf_top
 TOP_SIGNOFF ?= rbf_top
+PARTITION_SIGNOFF ?= rbf_lanes
+# the constraints that the own checks read, by mode; the 133 MHz grade gives its own for func
+TOP_SDC_func ?= constraints/rbf_top.func.sdc
+TOP_SDC_shift ?= constraints/rbf_top.shift.sdc
+PARTITION_SDC_func ?= constraints/rbf_lanes.func.sdc
+PARTITION_SDC_shift ?= constraints/rbf_lanes.shift.sdc
 
 include tools/flow.mk
 
@@ -271,6 +277,50 @@ own-checks-131: eco-source
 	@echo "own-checks-131: PASS"
 signoff-rbf_top_131: $(ECO_FLOW)/final.gds $(ECO_FLOW)/wires.log $(ECO)/synth.v eco-source signoff-rbf_top
 	signoff run signoff/rbf_top_131.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_131
+
+# Release 1.3.2: a metal-only change on the routed 1.3.1 top, made by the stages of release 1.3.1 with the
+# patches of both releases, and the top and the partition signed off at 120 MHz and at 133 MHz.
+ECO_132 := build/eco132
+ECO_132_PATCHES := $(ECO_PATCHES) $(wildcard eco/132/rtl.patch eco/132/model.patch eco/132/bench.patch)
+ECO_132_SRC := $(ECO_132)/src
+ECO_132_FLOW := $(ECO_132)/flow
+ECO_132_RTL_FILES = $(patsubst rtl/%,$(ECO_132_SRC)/rtl/%,$(RTL_FILES))
+ECO_132_VARS := ECO=$(ECO_132) ECO_PATCHES="$(ECO_132_PATCHES)" ECO_CHANGE=eco/132/change.tcl \
+    ECO_START=$(ECO_FLOW)/final.odb ECO_START_DEF=$(ECO_FLOW)/final.def
+.PHONY: eco-132 eco-132-source eco-132-bench-sizes
+eco-132: $(ECO_FLOW)/final.gds
+	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-source $(ECO_132)/synth.v $(ECO_132_FLOW)/final.gds $(ECO_132_FLOW)/wires.log
+eco-132-source:
+	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-source
+eco-132-bench-sizes:
+	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-bench-sizes
+
+.PHONY: signoff-rbf_lanes_133 signoff-rbf_top_132 signoff-rbf_top_133
+signoff-rbf_lanes_133: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
+	signoff run signoff/rbf_lanes_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes_133
+signoff-rbf_top_132: eco-132 signoff-rbf_lanes
+	signoff run signoff/rbf_top_132.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_132
+signoff-rbf_top_133: eco-132 signoff-rbf_lanes_133
+	signoff run signoff/rbf_top_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_133
+
+# The own checks of the final top: every check at 120 MHz, with the wire comparison, the net check of the
+# revision ties and the full equivalence proof, and at 133 MHz those whose figures follow the period.
+OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top
+CHECK_VARS_132 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_132 CHECKS=$(CHECKS)/rbf_top_132 \
+    RESET_X_RTL="$(ECO_132_RTL_FILES)" CHECK_PACKAGE=$(ECO_132_SRC)/rtl/rbf_pkg.sv NET_TABLE=eco/132/nets.tsv \
+    EQ_TOP_NETLIST=$(ECO_132_FLOW)/final.v EQ_TOP_RTL=$(ECO_132_SRC)/rtl
+OWN_CHECKS_133 := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
+    boundary-report-func-slow boundary-report-func-fast partition-budget
+CHECK_VARS_133 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_133 PARTITION_SIGNOFF=rbf_lanes_133 \
+    CHECKS=$(CHECKS)/rbf_top_133 TOP_SDC_func=constraints/rbf_top_133.func.sdc \
+    PARTITION_SDC_func=constraints/rbf_lanes_133.func.sdc
+.PHONY: own-checks-132 own-checks-133
+own-checks-132: eco-132-source
+	@$(MAKE) -k --no-print-directory $(CHECK_VARS_132) $(OWN_CHECKS_132) || { echo "own-checks-132: FAIL"; exit 1; }
+	@echo "own-checks-132: PASS"
+own-checks-133:
+	@$(MAKE) -k --no-print-directory $(CHECK_VARS_133) $(OWN_CHECKS_133) || { echo "own-checks-133: FAIL"; exit 1; }
+	@echo "own-checks-133: PASS"
 
 # scan shift through every chain, the partition alone and then the whole top
 scan-shift-%:
