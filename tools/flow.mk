@@ -223,6 +223,47 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 	@grep "Verdict: EQUIVALENT" $(EQ_DIR)/eq.log
 	@touch $@
 
+# equivalence of the routed top with its RTL, the partitions and the table SRAMs compared at their pins
+# Both clocks are listed, so the control rule is off. Glitches on clocks and clears, and the crossings between
+# clk_core and clk_reg, are then left to timing and to sign-off's crossing check. The scan outputs are taken off
+# both sides as in the partition's job; in the netlist copy the port becomes a wire that nothing reads.
+EQ_TOP_DIR := $(BUILD)/eq/rbf_top
+EQ_TOP_NETLIST ?= $(ECO_FLOW)/final.v
+EQ_TOP_RTL ?= $(ECO_SRC)/rtl
+EQ_TOP_RTL_FILES = $(patsubst rtl/%,$(EQ_TOP_RTL)/%,$(RTL_FILES))
+EQ_TOP_BUDGET ?= 1200
+.PHONY: eq-top
+eq-top: $(EQ_TOP_DIR)/equivalent
+$(EQ_TOP_DIR).sha: $(EQ_TOP_NETLIST) $(EQ_TOP_RTL_FILES) tools/flow.mk FORCE
+	$(hash_inputs)
+$(EQ_TOP_DIR)/equivalent: $(EQ_TOP_DIR).sha
+	rm -rf $(EQ_TOP_DIR) && mkdir -p $(EQ_TOP_DIR)/in
+	$(GATESYN) ref --top rbf_top $(addprefix --lib ,$(EQ_LIBS)) --blackbox rbf_lanes --remove-port scan_out \
+	    -o $(EQ_TOP_DIR)/in/ref.v $(EQ_TOP_RTL_FILES) > $(EQ_TOP_DIR)/ref.log 2>&1 || { cat $(EQ_TOP_DIR)/ref.log; exit 1; }
+	sed -E -z -e 's/,\n *scan_out\);/);/; s/\n *scan_out,\n/\n/' \
+	    -e 's/\n( *)output (\[[0-9]+:0\] )?scan_out;/\n\1wire \2scan_out;/' $(EQ_TOP_NETLIST) > $(EQ_TOP_DIR)/in/net.v
+	@! grep -q -E '^ *(output .*scan_out;|scan_out[,)])' $(EQ_TOP_DIR)/in/net.v \
+	    && grep -q -E '^ *wire (\[[0-9]+:0\] )?scan_out;' $(EQ_TOP_DIR)/in/net.v \
+	    || { echo "eq-top: scan_out was not taken off the netlist copy"; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rbf_top'"; \
+	  echo "verilog_design2_top: 'rbf_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_reg']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(EQ_TOP_BUDGET)"; \
+	  echo "threads: $(CHECK_THREADS)"; } > $(EQ_TOP_DIR)/job.yaml
+	cd $$(realpath $(EQ_TOP_DIR)) && $(EQCHECK) --config job.yaml > eq.log 2>&1 \
+	    || { status=$$?; tail -20 eq.log; echo "eq-top: FAIL, exit $$status of the checker"; exit 1; }
+	@grep "Verdict: EQUIVALENT" $(EQ_TOP_DIR)/eq.log
+	@touch $@
+
 # the tools that the flow and CI need
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) poppy signoff verilator yosys python3; do \
