@@ -259,9 +259,10 @@ net-check:
 	    --bench tb/rbf_tb.sv --cases tests/cases $(addprefix --case ,$(NET_CASES)) --work $(CHECKS)/nets \
 	    --threads $(CHECK_THREADS)
 
-# the same checks on the changed top of release 1.3.1, with the patched RTL; the partition is that of 1.3
+# the same checks on the changed top of release 1.3.1, with the patched RTL, and its equivalence with that RTL;
+# the partition is that of 1.3
 OWN_CHECKS_131 := $(filter-out scan-shift-rbf_lanes gate-distance bench-partition clock-slew,$(OWN_CHECKS)) \
-    $(ECO_FLOW)/wires.log net-check
+    $(ECO_FLOW)/wires.log net-check eq-top
 # The RTL of the layout stages is never overridden here, since their inputs' content decides what is rebuilt.
 CHECK_VARS_131 := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_131 CHECKS=$(CHECKS)/rbf_top_131 RESET_X_RTL="$(ECO_RTL_FILES)" \
     CHECK_PACKAGE=$(ECO_SRC)/rtl/rbf_pkg.sv

@@ -310,6 +310,12 @@ Checks beside the bench
        timing on every port but the clocks in both modes at the slow and fast corners, supply pins on the top supply
        layer, pin tables equal to the layout. The model check was seen to fail on the reset ports of the models of
        ``b38e6bb``.
+   * - Equivalence of the routed top with its RTL
+     - ``make eq-top``, ``make own-checks-131``
+     - the routed top equal to its RTL at every output and at the pins of the four partitions and the two table SRAMs,
+       with ``scan_en`` and ``test_mode`` low, and every compare point decided. Glitches on clocks and clears and the
+       crossings between ``clk_core`` and ``clk_reg`` are not judged. Seen to fail on netlist copies with one gate
+       changed (tools notes)
 
 Runs of release 1.1
 -------------------
@@ -681,3 +687,7 @@ of 20) caught. ``make eco-bench-sizes`` passed at 1 and 3 lanes a group (1,838 a
 reset-x`` on the patched RTL found no unknown control output in 14,185 cycles. The bench of release 1.3 passed
 unchanged on the 1.3 top in the same run. ``make net-check`` found each of the nine nets that the change joins equal to
 its RTL signal in all 183,442 compared cycles.
+
+``make eq-top`` proves the changed top equal to the patched RTL with every compare point decided. Sign-off's check
+against the RTL leaves 93 of its 5,441 compare points, the slope products of the generator, to 64 random runs of
+20,000 cycles. These products reach the partitions' ``upd_slope`` pins, which the proof compares.

@@ -83,6 +83,10 @@ ports, pins, pin order, outline, placement, base layers and clock tree, holds th
 and its goals allow no cell added, removed, resized or moved. ``make signoff`` runs it after the partition and the 1.3
 top, and ``make own-checks-131`` runs the project's checks on the changed top.
 
+``make eq-top`` proves the changed top equal to the patched copy at every output and at the pins of the partitions
+and table SRAMs, and ``make own-checks-131`` runs it. ``EQ_TOP_NETLIST`` and ``EQ_TOP_RTL`` name another netlist and
+RTL folder, so that a later change is proved in the same way (tools notes).
+
 Start digest
 ------------
 
