@@ -147,7 +147,7 @@ $(BUILD)/%/abstract_slow.lib $(BUILD)/%/abstract_typ.lib $(BUILD)/%/abstract_fas
 # bounded without clock latency are then taken from a model of the same session with ideal clocks.
 HANDOFF_SESSION = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
 $(HANDOFF)/rbf_top/abstract_%.lib: scripts/top_model.tcl scripts/flat_design.tcl scripts/model_splice.py
-	grep -v set_driving_cell constraints/rbf_top.$(word 1,$(subst _, ,$*)).sdc > $(HANDOFF_LOGS)/rbf_top/views_$*.sdc
+	grep -v set_driving_cell $(TOP_SDC_$(word 1,$(subst _, ,$*))) > $(HANDOFF_LOGS)/rbf_top/views_$*.sdc
 	$(call port_env,$*) FLAT_SDC=$(HANDOFF_LOGS)/rbf_top/views_$*.sdc FLAT_MODEL=$(HANDOFF_LOGS)/rbf_top/abstract_$*_propagated.lib \
 	    IDEAL_MODEL=$(HANDOFF_LOGS)/rbf_top/abstract_$*_ideal.lib IDEAL_BOUNDED=$(HANDOFF_LOGS)/rbf_top/abstract_$*_bounded.tsv \
 	    $(HANDOFF_SESSION) scripts/top_model.tcl > $(HANDOFF_LOGS)/rbf_top/model_$*.log 2>&1 \
@@ -167,7 +167,7 @@ $(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
 	SDC_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" \
 	    SDC_DB=$(if $(filter rbf_top,$(*D)),$(TOP_DIR),$(BUILD)/$(*D))/final.odb \
 	    SDC_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
-	    SDC_SOURCE=constraints/$(*D).$(call name_part,2,$*).sdc SDC_SIGNOFF=$(SIGNOFF_SDC) \
+	    SDC_SOURCE=$(if $(filter rbf_top,$(*D)),$(TOP_SDC_$(call name_part,2,$*)),$(PARTITION_SDC_$(call name_part,2,$*))) SDC_SIGNOFF=$(SIGNOFF_SDC) \
 	    SDC_CORNER=$(call name_part,3,$*) SDC_OUT=$@ $(HANDOFF_SESSION) scripts/standalone_sdc.tcl \
 	    > $(HANDOFF_LOGS)/$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$*.log; exit 1; }
 	@grep "^standalone_sdc:" $(HANDOFF_LOGS)/$*.log
