@@ -57,15 +57,16 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
-# every level rebuilt and held to the start digest of release 1.3, then sign-off of both levels and of the
-# metal-only change of release 1.3.1, and the project's own checks on the signed-off netlists and parasitics of
-# the 1.3 top and of the changed one
+# every level rebuilt and held to the start digest of release 1.3, the metal-only changes of releases 1.3.1 and
+# 1.3.2 made on it, sign-off of the partition and of the final top at 120 MHz and at 133 MHz, two runs at a time,
+# and the project's own checks of the final top at both grades
 signoff:
 	$(MAKE) $(addprefix gds-,$(LEVELS))
 	$(MAKE) start-digest
-	$(MAKE) $(addprefix signoff-,$(LEVELS)) signoff-rbf_top_131
-	$(MAKE) own-checks
-	$(MAKE) own-checks-131
+	$(MAKE) eco-132
+	$(MAKE) -j 2 signoff-rbf_top_132 signoff-rbf_top_133
+	$(MAKE) own-checks-132
+	$(MAKE) own-checks-133
 images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png) \
     runs/img/rbf_top_131_change.png
 
@@ -141,7 +142,7 @@ signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
 
 # CI: the test command of the README
 CI := build/ci
-.PHONY: ci ci-function ci-equivalence ci-early ci-eco
+.PHONY: ci ci-function ci-equivalence ci-early ci-eco ci-132
 ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
@@ -151,6 +152,7 @@ ci: tools-check
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
 	$(MAKE) ci-eco
+	$(MAKE) ci-132
 
 ci-function:
 	signoff run signoff/rbf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top.function
@@ -162,6 +164,14 @@ ci-equivalence: $(EQ_DIR)/equivalent
 ci-eco: eco-source
 	signoff run signoff/rbf_top_131.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_131.function
 	$(MAKE) eco-bench-sizes
+
+# release 1.3.2: its patches still apply after those of 1.3.1, the patched copy passes the bench, coverage and
+# mutants, the bench passes at 1 and 3 lanes, and both levels' benches pass at 7.5 ns
+ci-132: eco-132-source
+	signoff run signoff/rbf_top_132.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_132.function
+	signoff run signoff/rbf_top_133.toml --only lock,design,bench -j $(THREADS) --out $(CI)/rbf_top_133.function
+	signoff run signoff/rbf_lanes_133.toml --only lock,design,bench -j $(THREADS) --out $(CI)/rbf_lanes_133.function
+	$(MAKE) eco-132-bench-sizes
 
 # The top is judged after global placement, where its scan flops are in: the scan_en bounds of shift
 # match no path in the synthesized netlist.
@@ -364,7 +374,8 @@ clock-slew:
 ANTENNA_DIR := $(CHECKS)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass $(ANTENNA_DIR)/rbf_top_131.pass
+antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass $(ANTENNA_DIR)/rbf_top_131.pass \
+    $(ANTENNA_DIR)/rbf_top_132.pass
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -376,22 +387,29 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
 	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
 	@touch $@
-$(ANTENNA_DIR)/rbf_top_131.pass: $(ECO_FLOW)/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
-	rm -f $@
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=rbf_top \
-	    -rd report=$(abspath $(ANTENNA_DIR))/rbf_top_131.lyrdb > $(ANTENNA_DIR)/rbf_top_131.log 2>&1 \
-	    || { tail -5 $(ANTENNA_DIR)/rbf_top_131.log; exit 1; }
-	python3 scripts/antenna_count.py $(ANTENNA_DIR)/rbf_top_131.lyrdb --cell rbf_top | tee $(ANTENNA_DIR)/rbf_top_131.count
-	@touch $@
+# the changed tops, each from the GDS of its change
+define antenna_change
+$(ANTENNA_DIR)/$(1).pass: $(2) $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
+	rm -f $$@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$(abspath $$<) -rd topcell=rbf_top \
+	    -rd report=$$(abspath $(ANTENNA_DIR))/$(1).lyrdb > $(ANTENNA_DIR)/$(1).log 2>&1 \
+	    || { tail -5 $(ANTENNA_DIR)/$(1).log; exit 1; }
+	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$(1).lyrdb --cell rbf_top | tee $(ANTENNA_DIR)/$(1).count
+	@touch $$@
+endef
+$(eval $(call antenna_change,rbf_top_131,$(ECO_FLOW)/final.gds))
+$(eval $(call antenna_change,rbf_top_132,$(ECO_132_FLOW)/final.gds))
 
 # hand-off views for chip integration, from the last layout and sign-off; none of its rules runs the
 # layout again
-HANDOFF_MODES := func shift
+HANDOFF_MODES ?= func shift
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 STA ?= sta
 name_part = $(word $(1),$(subst ., ,$(notdir $(2))))
-handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(HANDOFF)/rbf_lanes/abstract_$(2).lib)
-handoff_spef = $(HANDOFF)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
+# the views that the checks read; the 133 MHz grade's checks read those of the 120 MHz hand-off
+HANDOFF_VIEWS ?= $(HANDOFF)
+handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(HANDOFF_VIEWS)/rbf_lanes/abstract_$(2).lib)
+handoff_spef = $(HANDOFF_VIEWS)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
 
 TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF)/rbf_top/abstract_$(mode)_$(corner).lib))
@@ -404,10 +422,20 @@ HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-# The release's top is the changed layout of release 1.3.1; the partition's views are those of 1.3.
+# The release's top is the changed layout of release 1.3.2; the partition's views are those of 1.3.
 .PHONY: handoff handoff-views pin-tables
-handoff: eco-source
-	$(MAKE) --no-print-directory handoff-views $(CHECK_VARS_131)
+handoff: eco-132-source
+	$(MAKE) --no-print-directory handoff-views $(CHECK_VARS_132)
+	$(MAKE) --no-print-directory handoff-grade $(CHECK_VARS_133) HANDOFF_VIEWS=$(HANDOFF) HANDOFF=$(HANDOFF)/grade_133 \
+	    HANDOFF_MODES=func
+
+# the 133 MHz grade: the top's models and the standalone constraints in func at 7.5 ns, each checked as at 120 MHz
+.PHONY: handoff-grade
+handoff-grade:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
+	$(MAKE) --no-print-directory $(TOP_MODELS) $(STANDALONE_SDC) $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log
+	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
@@ -429,14 +457,14 @@ $(HANDOFF_LOGS)/%/supply_pins.log: $(HANDOFF)/%/abstract.lef scripts/supply_pins
 
 # each standalone SDC read back by a plain timer, against the sign-off run's worst slacks
 $(HANDOFF_LOGS)/%.readback: $(HANDOFF)/%.sdc scripts/sdc_readback.tcl
-	READBACK_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" READBACK_NETLIST=$(HANDOFF)/$(*D)/final.v \
+	READBACK_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" READBACK_NETLIST=$(HANDOFF_VIEWS)/$(*D)/final.v \
 	    READBACK_TOP=$(*D) READBACK_SDC=$< READBACK_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/sdc_readback.tcl > $@.new 2>&1 \
 	    || { tail -5 $@.new; exit 1; }
 	@mv $@.new $@
 sdc_cases = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
     --case $(level) $(mode) $(corner) $(HANDOFF_LOGS)/$(level)/$(level).$(mode).$(corner).readback \
-    $(SIGNOFF_OUT)/$(if $(filter rbf_top,$(level)),$(TOP_SIGNOFF),$(level))/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/sta.tsv)))
+    $(SIGNOFF_OUT)/$(if $(filter rbf_top,$(level)),$(TOP_SIGNOFF),$(PARTITION_SIGNOFF))/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/sta.tsv)))
 $(HANDOFF_LOGS)/sdc_check.log: $(READBACKS) scripts/sdc_compare.py
 	python3 scripts/sdc_compare.py --tolerance-ps 5 $(sdc_cases) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@

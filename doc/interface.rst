@@ -22,7 +22,7 @@ Top ports
      - 1
      -
      - south
-     - core clock, 120 MHz
+     - core clock, 120 MHz, or 133.3 MHz in the faster grade of release 1.3.2
    * - ``rst_core_n``
      - in
      - 1
@@ -382,8 +382,8 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - ``REVISION``
      - R
      - 23:16 major, 15:8 minor, 7:0 metal
-     - 0x00010301
-     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300)
+     - 0x00010302
+     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300, release 1.3.1 0x00010301)
    * - 0x0010 + ``L``
      - ``SKEW`` ``L``
      - RW
@@ -425,6 +425,33 @@ after a core reset takes a marker while the counter is not locked and sets neith
 power-up, whichever marker the top and each partition lock on first (they leave the reset a few cycles apart), so
 that fill sets neither bit. A driver tells 1.3.1 from 1.3 by the metal field of ``REVISION`` (0x01 against 0x00). Release 1.3 and every earlier release read bit 7
 of ``STATUS`` as zero, so there a zero bit tells nothing of a realignment.
+
+Release 1.3.2 reads 0x00010302 at ``REVISION`` and has the function of release 1.3.1. Its masks serve two grades of
+the chip, with ``clk_core`` at 120 MHz and at 133.3 MHz, which are test bins of one chip: every die has the same
+layout, function and registers, and production test sorts the dies by the core clock at which they pass. A driver
+sees no difference between the grades apart from the clock it may apply, and a read of ``REVISION`` names the mask
+set, not the grade. The release's change depends on how the masks of release 1.3.1 time at 7.5 ns, and each outcome
+reads its own value:
+
+.. list-table:: ``REVISION`` of each outcome of the 133 MHz grade
+   :header-rows: 1
+
+   * - Outcome
+     - Release
+     - ``REVISION``
+   * - the 1.3.1 masks meet 7.5 ns as they stand, and the grade is a test bin of them
+     - 1.3.1
+     - 0x00010301
+   * - a change of metal and vias alone on the 1.3.1 top or on the partition
+     - 1.3.2
+     - 0x00010302
+   * - a change of cells on the failing paths
+     - 1.4.0
+     - 0x00010400
+
+The masks of release 1.3.1 miss 7.5 ns by a few picoseconds on three bits of the geometry table's read register, so
+the outcome is the metal change of release 1.3.2, which closes both grades. A die of release 1.3.1 may run at 120 MHz
+only.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the

@@ -1774,3 +1774,191 @@ as an enable. The RTL, model, bench and vectors of the change are patches in ``e
 changed top as well. Opening ``spare_clock_core`` clocks 12 flops and the 15 buffers of their branch in ``func``. On the
 steady window it adds 0.26 mW to the top's own power (17.56 to 17.82 mW), which leaves 0.88 mW of the top's margin of
 1.14 mW (design review W3, runs record ``metal_change``).
+
+Release 1.3.2: a 133 MHz grade
+------------------------------
+
+Release 1.3.2 makes one set of masks serve two grades of the chip. The same database signs off with ``clk_core`` at
+8.333 ns (120 MHz, a cable at 40 MSPS) and at 7.5 ns (133.3 MHz, a cable at 44.4 MSPS). The grades are test bins of one
+chip, and the function is that of release 1.3.1. A driver sees no difference between them apart from the clock it
+may apply. ``REVISION`` reads 0x00010302, since the masks of release 1.3.1 miss 7.5 ns and the release changes metal
+(Emmet-RBF interface, Registers).
+
+Clocks and budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the core clock changes, in ``func``. It keeps its 0.25 ns setup and 0.05 ns hold uncertainty and the 5% derates,
+and is judged at the slow corner for setup and at the fast corner for hold. Everything else stays as absolute figures:
+
+* the south budgets, 3.3 ns in and 3.7 ns out, which are the link and beam-sum blocks' own delays, so the south port
+  paths lose 0.833 ns like every other core path;
+* ``clk_reg`` at 50 ns, its register port budgets of 22 ns and the 4.0 ns bound on ``rst_reg_n``;
+* ``shift`` at 40 ns, with its 10 ns port budgets, the 20 ns bounds on the resets and the 30 ns bound on ``scan_en``.
+
+The 133 MHz constraints are ``constraints/rbf_top_133.func.sdc`` and ``constraints/rbf_lanes_133.func.sdc``. ``shift``
+reads the constraints of release 1.3 at both grades.
+
+.. list-table:: Bounds written in core periods
+   :header-rows: 1
+
+   * - Path
+     - Level
+     - In core periods
+     - 120 MHz
+     - 133 MHz
+   * - ``rst_core_n`` to the first stages of ``reset_sync``
+     - top and partition
+     - 0.48 T
+     - 4.0 ns
+     - 3.6 ns
+   * - register port crossing, ``clk_reg`` to ``clk_core``
+     - top
+     - 0.96 T
+     - 8.0 ns
+     - 7.2 ns
+   * - register port crossing, ``clk_core`` to ``clk_reg``
+     - top
+     - 0.96 T
+     - 8.0 ns
+     - 7.2 ns
+   * - partition inputs and outputs, ``-max``
+     - partition
+     - 0.6 T
+     - 5.0 ns
+     - 4.5 ns
+
+The crossing bounds keep the crossing inside one core period, less the rounding of 8.333 ns, so they follow the core
+clock although their other end is ``clk_reg``.
+
+The partition budgets keep the split of 60% of the period to the top and 40% to the partition, one set for all four
+placements (Partition port budgets). At 7.5 ns a boundary path has 7.25 ns after the setup uncertainty.
+
+.. list-table:: Partition budgets at 7.5 ns
+   :header-rows: 1
+
+   * - Side
+     - Share
+     - Used (release 1.3.1 layout)
+     - Left
+   * - Top, launch register to partition pin or pin to capture register
+     - 4.5 ns
+     - 3.366 ns (``cfg_lane_en[1]`` into ``u_lanes0``)
+     - 1.13 ns
+   * - Partition, pin to port register or port register to pin
+     - 2.75 ns
+     - under 0.9 ns
+     - 1.85 ns
+
+The top's part is measured by ``make own-checks-133`` against the partition's 133 MHz constraints, and the partition's
+own sign-off at 7.5 ns (``rbf_lanes_133``) judges its part.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The power goals at 7.5 ns keep the energy of a cycle that the 120 MHz goals allow: 37.73 x 8.333 / 7.5 = 41.92 mW
+for a partition and 163.73 x 8.333 / 7.5 = 181.91 mW for the top. The top's goal binds, since four partitions at
+their goal would leave the top's own logic 14.23 mW. The bench runs at 7.5 ns with ``+period_ns=7.5``, so the steady
+window, the activity and the power of the 133 MHz grade come from a run at that clock. Static drop is judged at each
+grade's own power against 1.5% a level.
+
+.. list-table:: Power on the steady window and static drop
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Power
+     - Goal
+     - Static drop
+   * - Partition
+     - 120 MHz
+     - POWER_LANES_120 mW
+     - 37.73 mW
+     - IR_LANES_120%
+   * - Partition
+     - 133 MHz
+     - POWER_LANES_133 mW
+     - 41.92 mW
+     - IR_LANES_133%
+   * - Top
+     - 120 MHz
+     - POWER_TOP_120 mW
+     - 163.73 mW
+     - IR_TOP_120%
+   * - Top
+     - 133 MHz
+     - POWER_TOP_133 mW
+     - 181.91 mW
+     - IR_TOP_133%
+
+The figures are those of the sign-off runs ``rbf_lanes``, ``rbf_lanes_133``, ``rbf_top_132`` and ``rbf_top_133``.
+
+Closure at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+Every path with less than 0.833 ns of setup slack at 8.333 ns misses at 7.5 ns by the difference. Hold does not depend
+on the period. The target is the worst of the top's sign-off, the partition's sign-off and flat timing of both levels,
+in both modes and at both corners (design review Z1). The first run therefore times the routed 1.3.1 top and the 1.3
+partition at 7.5 ns in sign-off and flat, and takes power and static drop from the bench at 7.5 ns (Z4), before any
+change is chosen. For each failing bit of a macro read it gives the load, the wire and its layers, and what a route can
+gain (Z2).
+
+Each path that fails at 7.5 ns must close with at least +10 ps of setup slack at the slow corner, in the top's
+sign-off and in flat timing. The margin covers the difference between the two timers on the same path (under 1 ps on
+these paths) and between the router's estimate and the extracted layout after a reroute. A path that passes at 7.5 ns
+as the layout stands is not changed. The partition's worst path passes by +5 ps, in its own sign-off and flat, and
+stays as it is.
+
+The fix is the smallest change that closes every failing path, in this order:
+
+1. None, if sign-off and flat timing pass at 7.5 ns as the layout stands. The grade is then a test bin of the 1.3.1
+   masks, and ``REVISION`` stays 0x00010301.
+2. A metal-only change, written after the 1.3.1 change and run on its result: a failing net rerouted on a shorter path
+   or on Metal5, or a read register's clock pin moved to an existing later leaf of the same tree. The next stage and
+   fast-corner hold are then checked again. A spare buffer is never put on a macro output, since its own delay (90 to
+   150 ps at the slow corner) exceeds what it can save. No cell is added, removed, resized or moved, the fill stays,
+   only the touched nets are rerouted with no diode, and the base layers and TopVia1 to TopMetal2 are held. The release
+   is 1.3.2 and ``REVISION`` reads 0x00010302.
+3. Only after three well-founded metal-only attempts have failed, a change of the cells on the failing paths alone
+   (sizing, a moved register, a delayed leaf), scripted on the routed 1.3.1 top, with ports, pins, pin order, outline,
+   the macros and the tree above its leaf nets held (Z5). The leaf nets of moved registers may change, and skew and hold
+   are checked again. The release is then 1.4.0 throughout, and ``REVISION`` reads 0x00010400.
+
+A flat path inside the partition that fails is fixed in the partition by the same order. Its four instances share one
+GDS, so a change to it reaches all of them, and the top is signed off again on it. Any change of either level's masks
+moves ``REVISION`` through its tie pins in the top, the metal revision for a metal change and the minor release for a
+base-layer change, so that every mask set reads its own value (Z3).
+
+The change
+~~~~~~~~~~
+
+At 7.5 ns the routed 1.3.1 top misses by 6.2 ps in sign-off and by 7 ps flat, on three bits of the geometry table's
+read data (bits 32, 2 and 4), and every other path passes. The failing bits run from the table's output pin through a
+repair buffer beside it and a 260 to 355 um wire on Metal5 to their read registers, which sit in one row under the
+table. The wires are already on Metal5 and as short as the buffer and register places allow, so a reroute gains less
+than a picosecond. The read registers' leaves of the core tree lie within 15 ps of each other, so only the load that
+a moved clock pin brings makes a leaf later.
+
+The change moves two clock pins within the eight leaves that clock the read register:
+
+* Bit 32's register, 260 um east of its neighbours, leaves its own leaf for the leaf of bits 41 to 45 and 47. Its
+  100 um of new wire delays that leaf, and bit 32 with it.
+* Bit 35's register joins the leaf of bits 2, 4, 13 and 17, so the same kind of load delays that leaf.
+
+The registers keep their place, their chain position and their next stage, which has at least 0.45 ns of setup slack
+at 7.5 ns, and their data pins keep over 2 ns of hold at the fast corner. The change also moves the two ``REVISION``
+read inputs of bits 0 and 1 to their other ties (0x00010302). It is ``eco/132/change.tcl``, with the patches of
+release 1.3.2 in ``eco/132/``, made by the stages of release 1.3.1 on the rebuilt 1.3.1 top (Release 1.3.1, Routing
+and masks). The runs record ``grade_133`` gives the first run, each attempt and the figures.
+
+Sign-off and records
+~~~~~~~~~~~~~~~~~~~~
+
+The final database signs off twice: as ``rbf_top_132`` against the top's locked limits at 8.333 ns, with a
+``[frozen]`` table whose start is the rebuilt 1.3.1 top, and as ``rbf_top_133`` against the 133 MHz limits. The frozen
+table keeps ports, pins, pin order, outline, placement, base layers and the clock tree, holds TopVia1 to TopMetal2, and
+excepts the two registers whose clock pins move, with that reason. The partition signs off as ``rbf_lanes`` and as
+``rbf_lanes_133``. ``make signoff`` rebuilds both levels of 1.3, holds them to the start digests, makes the 1.3.1
+change and the 1.3.2 change, signs off the four configurations and runs the project's checks: every check at 120 MHz
+(``make own-checks-132``), and those whose figures follow the period at 133 MHz (``make own-checks-133``: flat timing in
+both modes at both corners, the boundary report and the top's part at the partition pins against the 4.5 ns
+budgets). The hand-off gives an SDC for each grade.
