@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Put the checks of inputs bounded without clock latency into the top's timing model from its ideal-clock model."""
+"""Put the checks of inputs bounded without clock latency into a timing model from an ideal-clock model."""
 import argparse
 import re
 import sys
@@ -113,9 +113,10 @@ def template_key(group):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("model", help="model with propagated clocks")
-    parser.add_argument("--ideal", required=True, help="model of the same session with ideal clocks")
+    parser.add_argument("--ideal", required=True, help="model of the same design, mode and corner with ideal clocks")
     parser.add_argument("--bounded", required=True, metavar="TSV",
                         help="port, clock pin, side (max or min) and ends of each")
+    parser.add_argument("--library-name", help="name of the written library; default the model's")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -187,6 +188,10 @@ def main():
         summary.append(f"{port} ({len(arcs)} arcs against {'/'.join(sorted({related_pin(group) for group in arcs}))})")
     if added_templates:
         edits.append((last_template, last_template, "".join(added_templates)))
+    if arguments.library_name:
+        if not re.fullmatch(r"\w+", arguments.library_name):
+            fail(f"library name {arguments.library_name!r} is not a plain name")
+        edits.append((library.start, library.open_brace, f"library ({arguments.library_name}) "))
 
     for start, end, replacement in sorted(edits, key=lambda edit: (edit[0], edit[1]), reverse=True):
         text = text[:start] + replacement + text[end:]
