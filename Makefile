@@ -408,7 +408,8 @@ STA ?= sta
 name_part = $(word $(1),$(subst ., ,$(notdir $(2))))
 # the views that the checks read; the 133 MHz grade's checks read those of the 120 MHz hand-off
 HANDOFF_VIEWS ?= $(HANDOFF)
-handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(HANDOFF_VIEWS)/rbf_lanes/abstract_$(2).lib)
+# the top's constraints are read back with the partition's views that its sign-off read
+handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(BUILD)/rbf_lanes/abstract_$(2).lib)
 handoff_spef = $(HANDOFF_VIEWS)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
 
 TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
@@ -418,11 +419,15 @@ STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(fo
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
 PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
+PARTITION_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(mode)_$(corner)))
+PARTITION_VIEWS := $(foreach case,$(PARTITION_CASES),$(HANDOFF)/rbf_lanes/abstract_$(case).lib)
+BOUNDED_TABLES := $(foreach design,own flow handoff,$(foreach case,$(PARTITION_CASES),\
+    $(HANDOFF_LOGS)/rbf_lanes/bounded_$(design)_$(case).tsv))
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
-    $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log \
+    $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-# The release's top is the changed layout of release 1.3.2; the partition's views are those of 1.3.
+# The release's top is the changed layout of release 1.3.2; the partition's views are those of 1.3, by mode.
 .PHONY: handoff handoff-views pin-tables
 handoff: eco-132-source
 	$(MAKE) --no-print-directory handoff-views $(CHECK_VARS_132)
@@ -440,13 +445,12 @@ handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
 	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \
-	    $(BUILD)/rbf_lanes/abstract_slow.lib $(BUILD)/rbf_lanes/abstract_typ.lib $(BUILD)/rbf_lanes/abstract_fast.lib \
 	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef $(HANDOFF)/rbf_lanes/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/*.spef \
 	    $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF)/rbf_top/
-	$(MAKE) --no-print-directory $(TOP_MODELS) $(STANDALONE_SDC) \
+	$(MAKE) --no-print-directory $(PARTITION_VIEWS) $(TOP_MODELS) $(STANDALONE_SDC) \
 	    $(foreach edge,$(PIN_EDGES),$(HANDOFF)/rbf_top/pins_$(edge).csv) $(HANDOFF_CHECKS)
-	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log
+	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log
 	@ls -l $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top
 
 # supply pins of each abstract on the level's top supply layer
@@ -477,6 +481,16 @@ model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,--
 $(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
 	python3 scripts/model_compare.py $(model_tables) --tolerance-ps 20 --ports $(HANDOFF_LOGS)/model_check_ports.tsv > $@.new \
 	    || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# the partition's hand-off views against its own timing of every input bounded without clock latency, in both modes
+# at each corner, and their other arcs against the flow's views; a failure to run fails it, and so does a view that
+# is optimistic on such an input, a bound that only the view has, or any other table more than 1 ps from the flow's
+view_cases = $(foreach case,$(PARTITION_CASES),--case $(subst _, ,$(case)) \
+    $(foreach design,own flow handoff,$(HANDOFF_LOGS)/rbf_lanes/bounded_$(design)_$(case).tsv) \
+    $(BUILD)/rbf_lanes/abstract_$(lastword $(subst _, ,$(case))).lib $(HANDOFF)/rbf_lanes/abstract_$(case).lib)
+$(HANDOFF_LOGS)/rbf_lanes/view_check.log: $(BOUNDED_TABLES) scripts/view_check.py
+	python3 scripts/view_check.py $(view_cases) --tolerance-ps 1 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
 # pin tables of the top: the hand-off's CSV, and the committed tables of the integration notes, which
