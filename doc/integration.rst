@@ -34,7 +34,7 @@ Views
    * - Timing
      - ``abstract_MODE_CORNER.lib`` for ``func`` and ``shift`` at the slow, typical and fast corners, ports timed
        against ``clk_core`` and ``clk_reg``
-     - ``abstract_slow.lib``, ``abstract_typ.lib``, ``abstract_fast.lib``
+     - ``abstract_MODE_CORNER.lib`` for ``func`` and ``shift`` at the slow, typical and fast corners
    * - Netlist
      - ``final.v``
      - ``final.v``
@@ -101,6 +101,57 @@ pessimistic. The models of ``b38e6bb`` took that latency off, and reported the r
 are written from both levels flat with the sign-off parasitics, since a model written from the top with the
 partition's abstract carries the abstract's own error on every path into a partition (23 ps on ``scan_en``).
 
+The partition's ``rst_core_n`` is bounded in the same way (4.0 ns in ``func``, 20.0 ns in ``shift``). The layout
+flow writes one timing view a corner from the ``func`` constraints, and the top was floorplanned and signed off with
+these views. They take the partition's clock latency off the ``rst_core_n`` check, and they cannot see the
+synchronizer bypass of ``shift``, through which the reset reaches every clear pin of the partition. The hand-off
+therefore holds a view for each mode and corner. Each is the flow's view of its corner with the ``rst_core_n`` check
+taken from a model of the routed partition with ideal clocks, written with that mode's constraints and the sign-off
+parasitics in a session of its own. Every other table is the flow's. ``make handoff`` times the path on the partition
+with its sign-off parasitics and on each view, and fails where a view is more than 1 ps optimistic or another of its
+tables is more than 1 ps from the flow's view.
+
+.. list-table:: ``rst_core_n`` of the partition, time from the port to the worst clear pin with its recovery time
+   (``make build/handoff/logs/rbf_lanes/view_check.log`` on the routed partition of release 1.3 and its sign-off
+   parasitics), in ns, and the view's error in ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - Partition's own timing
+     - Flow's view
+     - Hand-off view
+   * - ``func``, slow
+     - 1.0378
+     - -0.3247 (1,362.5 optimistic)
+     - 1.0504 (12.6 pessimistic)
+   * - ``func``, typical
+     - 0.6203
+     - -0.2405 (860.8 optimistic)
+     - 0.6275 (7.2 pessimistic)
+   * - ``func``, fast
+     - 0.3951
+     - -0.1759 (571.0 optimistic)
+     - 0.3992 (4.1 pessimistic)
+   * - ``shift``, slow
+     - 5.4012
+     - -0.3247 (5,725.9 optimistic)
+     - 5.4113 (10.1 pessimistic)
+   * - ``shift``, typical
+     - 3.3272
+     - -0.2405 (3,567.7 optimistic)
+     - 3.3340 (6.8 pessimistic)
+   * - ``shift``, fast
+     - 2.1349
+     - -0.1759 (2,310.8 optimistic)
+     - 2.1395 (4.6 pessimistic)
+
+The other 4,080 tables of the six views equal the flow's. The views' checks do not depend on the clock period. Written
+from the constraints of the 133 MHz grade (``clk_core`` at 7.5 ns, a bound of 3.6 ns), the ``func`` views are the
+same byte for byte, and the partition's own slack on the path at the slow corner falls from 1.306 ns to 0.906 ns,
+by the 0.4 ns of the bound. At the top, the release of the partitions' reset from the top's register stage is timed
+against the clock, where a view that counts no latency inside the partition is pessimistic by that latency (about
+1.34 ns at the slow corner).
+
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
 models hold no derate, so they are timed with the constraints' 5% early and late derates on cells and wires. They
 carry no bound between ``clk_reg`` and ``clk_core``, so the chip's constraints must keep the crossing bound of the
@@ -121,6 +172,10 @@ corner. They read in a plain timer session with no warning about an unmatched ob
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``, slow, typical
        and fast
      - no port more than 20 ps optimistic (at most 11.4 ps), reset ports at most 24.7 ps pessimistic (table above)
+   * - Partition's views against the partition's own timing of ``rst_core_n``, and their other tables against the
+       flow's views, ``func`` and ``shift``, slow, typical and fast
+     - none optimistic, at most 12.6 ps pessimistic, every other table equal (limit 1 ps), on the routed partition
+       of release 1.3 (table above)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -398,8 +453,13 @@ the partition's own run. These points are still worth the chip team's attention:
 
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
   found no violation at any level on the layouts of commit ``5e7fc76``, the change included.
-* The partition's own timing views (``rbf_lanes/abstract_*.lib``) take the partition's clock latency off the bounded
-  ``rst_core_n`` check, as the top's models did before. The top's models and flat timing count it.
+* The partition's views are written with the layout tool's own extraction, as the top was closed and signed off
+  with them. Written from the sign-off parasitics, which flat timing reads, their tables come out up to 136 ps
+  higher on clock to output and 84 ps on input hold at the slow corner (25 and 53 ps at the fast corner), and up to
+  76 ps lower on input setup, and their pin loads differ by up to 15%. At the top, ``rst_core_n`` in ``shift`` at
+  the slow corner is timed 14.3 ps optimistic with the hand-off view against flat timing, because the view's pin load
+  is 2 fF under the sign-off one (runs record ``partition_views``). Flat timing of both levels with the sign-off
+  parasitics covers every boundary path.
 * The static drop was computed with ideal supplies on the block's own top straps.
 * ``test_mode`` is held by case analysis in every mode as a static test pin, so it is not timed.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of

@@ -375,3 +375,14 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 177,107
+   * - ``partition_views``
+     - ``rbf_lanes``
+     - hand-off views of the routed 1.3 partition: the view check fails on the flow's views (``rst_core_n`` up to
+       5,726 ps optimistic), passes on a view for each mode and corner with the ideal-clock checks (at most 12.6 ps
+       pessimistic, every other table equal)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as ``spare_cells``
