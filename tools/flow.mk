@@ -166,7 +166,7 @@ $(HANDOFF)/rbf_top/abstract.lef: flow/abstract_top.tcl
 # ideal clocks and the sign-off parasitics, written in a session of its own
 view_part = $(word $(1),$(subst _, ,$(2)))
 $(HANDOFF)/rbf_lanes/abstract_%.lib: scripts/partition_model.tcl scripts/model_splice.py
-	grep -v set_driving_cell constraints/rbf_lanes.$(call view_part,1,$*).sdc > $(HANDOFF_LOGS)/rbf_lanes/views_$*.sdc
+	grep -v set_driving_cell $(PARTITION_SDC_$(call view_part,1,$*)) > $(HANDOFF_LOGS)/rbf_lanes/views_$*.sdc
 	MODEL_MODE=$(call view_part,1,$*) MODEL_CORNER=$(call view_part,2,$*) MODEL_LIBS="$(LIBS_$(call view_part,2,$*))" \
 	    MODEL_DB=$(BUILD)/rbf_lanes/final.odb MODEL_SPEF=$(call handoff_spef,rbf_lanes,$(call view_part,2,$*)) \
 	    MODEL_SDC=$(HANDOFF_LOGS)/rbf_lanes/views_$*.sdc IDEAL_MODEL=$(HANDOFF_LOGS)/rbf_lanes/abstract_$*_ideal.lib \
@@ -181,7 +181,7 @@ $(HANDOFF)/rbf_lanes/abstract_%.lib: scripts/partition_model.tcl scripts/model_s
 # the time that each bounded input of the partition needs, on the routed partition with the sign-off parasitics and
 # on the flow's and the hand-off's views, one session for each design, mode and corner (bounded_DESIGN_MODE_CORNER.tsv)
 view_env = TIMING_MODE=$(call view_part,1,$(1)) TIMING_CORNER=$(call view_part,2,$(1)) \
-    TIMING_LIBS="$(LIBS_$(call view_part,2,$(1)))" TIMING_SDC=constraints/rbf_lanes.$(call view_part,1,$(1)).sdc \
+    TIMING_LIBS="$(LIBS_$(call view_part,2,$(1)))" TIMING_SDC=$(PARTITION_SDC_$(call view_part,1,$(1))) \
     TIMING_NETLIST=$(BUILD)/rbf_lanes/final.v
 view_timing = $(HANDOFF_SESSION) scripts/view_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 $(HANDOFF_LOGS)/rbf_lanes/bounded_own_%.tsv: scripts/view_timing.tcl
