@@ -434,13 +434,15 @@ handoff: eco-132-source
 	$(MAKE) --no-print-directory handoff-grade $(CHECK_VARS_133) HANDOFF_VIEWS=$(HANDOFF) HANDOFF=$(HANDOFF)/grade_133 \
 	    HANDOFF_MODES=func
 
-# the 133 MHz grade: the top's models and the standalone constraints in func at 7.5 ns, each checked as at 120 MHz
+# the 133 MHz grade: the top's models, the partition's views and the standalone constraints in func at 7.5 ns,
+# each checked as at 120 MHz
 .PHONY: handoff-grade
 handoff-grade:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
-	$(MAKE) --no-print-directory $(TOP_MODELS) $(STANDALONE_SDC) $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log
-	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log
+	$(MAKE) --no-print-directory $(TOP_MODELS) $(PARTITION_VIEWS) $(STANDALONE_SDC) $(HANDOFF_LOGS)/sdc_check.log \
+	    $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log
+	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
