@@ -146,9 +146,9 @@ tables is more than 1 ps from the flow's view.
      - 2.1395 (4.6 pessimistic)
 
 The other 4,080 tables of the six views equal the flow's. The views' checks do not depend on the clock period. Written
-from the constraints of the 133 MHz grade (``clk_core`` at 7.5 ns, a bound of 3.6 ns), the ``func`` views are the
-same byte for byte, and the partition's own slack on the path at the slow corner falls from 1.306 ns to 0.906 ns,
-by the 0.4 ns of the bound. At the top, the release of the partitions' reset from the top's register stage is timed
+from the constraints of the 133 MHz grade (``clk_core`` at 7.5 ns, a bound of 3.6 ns), as ``make handoff`` also
+does, the ``func`` views are the same byte for byte, and the partition's own slack on the path at the slow corner
+falls from 1.306 ns to 0.906 ns, by the 0.4 ns of the bound. At the top, the release of the partitions' reset from the top's register stage is timed
 against the clock, where a view that counts no latency inside the partition is pessimistic by that latency (about
 1.34 ns at the slow corner).
 

@@ -52,7 +52,7 @@ kept. The six model sessions, the 18 timing sessions and the check took 23 s in 
     Other arcs of the hand-off views against the flow's views: 4080 tables, at most 0.00 ps apart
     view_check: PASS, 6 bounded checks in 6 views, none optimistic by more than 1 ps, every other table within 1 ps of the flow's view
 
-The six views read in laypnr, OpenROAD and OpenSTA with no warning.
+The six views read in the router, OpenROAD and OpenSTA with no warning.
 
 Results
 -------
@@ -111,9 +111,10 @@ from their date, and gave the same views byte for byte.
 The ideal clock reaches the registers with no transition, which raises their recovery time. In ``func`` at the slow
 corner that is 12.5 ps of the 12.6 ps.
 
-The checks do not depend on the period. Written with ``constraints/rbf_lanes_133.func.sdc`` (7.5 ns, bound 3.6 ns)
-in place of the ``func`` constraints, the ideal-clock models and the three ``func`` views were the same byte for
-byte, and the partition's own figures too. Its slack on the path at the slow corner went from 1.306 ns to 0.906 ns.
+The checks do not depend on the period. ``make handoff`` also writes and checks the ``func`` views of the 133 MHz
+grade (``constraints/rbf_lanes_133.func.sdc``, 7.5 ns and a bound of 3.6 ns) in ``build/handoff/grade_133``. Run
+alone on the same partition they were the same byte for byte as those of 120 MHz, and so were the ideal-clock models
+and the partition's own figures. Its slack on the path at the slow corner went from 1.306 ns to 0.906 ns.
 
 At the top
 ----------
@@ -184,9 +185,9 @@ corner, where ``rst_core_n`` has the largest rise, and by -15% to -2% at the fas
 Not checked
 -----------
 
-* ``make handoff`` as a whole was not run. The build held the partition and its sign-off run, but no sign-off run of
-  the 1.3.1 top, so the top's models, standalone constraints and their checks were not made. The top's standalone
-  constraints are still read back with the flow's views, which the top's sign-off read.
+* ``make handoff`` as a whole was not run, only its partition views and their check at both grades. The build held
+  no finished sign-off run of the final top, so the top's models, standalone constraints and their checks were not
+  made. The top's standalone constraints are still read back with the flow's views, which the top's sign-off read.
 * The views' other attributes and arcs were left as the flow wrote them, so the extraction difference above and the
   lower pin loads stay in the hand-off views. The top's figures above were taken by hand, and ``make handoff`` does
   not compare the partition's views with flat timing.
