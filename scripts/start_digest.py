@@ -95,9 +95,9 @@ def read_layer_names(path):
     return names
 
 
-def layer_class(name):
+def layer_class(name, with_metal=False):
     layer = name.split(".")[0]
-    if layer in FRONT_END or layer in MARKERS or layer in HELD:
+    if layer in FRONT_END or layer in MARKERS or layer in HELD or (with_metal and layer in METAL):
         return "base"
     if layer in METAL:
         return "metal"
@@ -106,7 +106,7 @@ def layer_class(name):
     return None
 
 
-def layer_digests(path, top_name, layer_names):
+def layer_digests(path, top_name, layer_names, with_metal=False):
     layout = db.Layout()
     layout.read(path)
     top = layout.cell(top_name)
@@ -121,7 +121,7 @@ def layer_digests(path, top_name, layer_names):
         info = layout.get_info(index)
         number = f"{info.layer}/{info.datatype}"
         name = layer_names.get((info.layer, info.datatype), "unnamed")
-        kind = layer_class(name)
+        kind = layer_class(name, with_metal)
         if kind == "base":
             taken[index] = (name, number)
         elif kind:
@@ -223,6 +223,8 @@ def main():
     parser.add_argument("--commit", help="commit that the DEF and GDS were built from")
     parser.add_argument("--check", metavar="COMMITTED", help="digest that the DEF and GDS must match")
     parser.add_argument("--reference-def", help="DEF of the committed digest, to name the instances that differ")
+    parser.add_argument("--with-metal", action="store_true",
+                        help="hold Metal1 to Metal5 and their vias too, for the start of a change on a changed level")
     arguments = parser.parse_args()
 
     committed, commit = read_digest(arguments.check) if arguments.check else (None, None)
@@ -230,7 +232,7 @@ def main():
     if committed and committed[("design",)] != design:
         raise DigestError(f"{arguments.check} is of {committed[('design',)]}, the DEF is of {design}")
     starts = sorted(key[1] for key in committed if key[0] == "bucket") if committed else None
-    layers, left = layer_digests(arguments.gds, design, read_layer_names(arguments.layers))
+    layers, left = layer_digests(arguments.gds, design, read_layer_names(arguments.layers), arguments.with_metal)
     records = digest_records(design, lines, layers, starts)
     header = ["written by scripts/start_digest.py",
               f"def {arguments.def_file} sha256 {checksum}",
@@ -263,7 +265,7 @@ def main():
         for line in report[:40]:
             print(f"  {line}")
         return 1
-    print(f"{label}: PASS {len(lines)} instances and {len(layers)} base layers as in {arguments.check} ({commit})")
+    print(f"{label}: PASS {len(lines)} instances and {len(layers)} layers as in {arguments.check} ({commit})")
     return 0
 
 
