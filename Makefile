@@ -63,6 +63,7 @@ views: $(BUILD)/rbf_lanes/abstract.lef
 signoff:
 	$(MAKE) $(addprefix gds-,$(LEVELS))
 	$(MAKE) start-digest
+	$(MAKE) start-digest-132
 	$(MAKE) eco-132
 	$(MAKE) -j 2 signoff-rbf_top_132 signoff-rbf_top_133
 	$(MAKE) own-checks-132
@@ -305,6 +306,13 @@ eco-132-source:
 	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-source
 eco-132-bench-sizes:
 	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-bench-sizes
+
+# The start of the change is the rebuilt 1.3.1 top, held to a digest of its layout with the metal layers.
+.PHONY: start-digest-132
+start-digest-132: $(ECO_FLOW)/final.gds
+	@mkdir -p $(CHECKS)/start_digest
+	$(PYTHON_EXE) scripts/start_digest.py --def $(ECO_FLOW)/final.def --gds $(ECO_FLOW)/final.gds --layers $(KIT_LAYERS) \
+	    --with-metal --check eco/132/start/rbf_top.digest --out $(CHECKS)/start_digest/rbf_top_131.digest
 
 .PHONY: signoff-rbf_lanes_133 signoff-rbf_top_132 signoff-rbf_top_133
 signoff-rbf_lanes_133: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef

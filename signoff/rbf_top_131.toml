@@ -104,5 +104,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# at most the nets of the change, as its first stage lists them
 [[goal]]
 figure = "nets_rerouted"
+max = 23

@@ -7,7 +7,7 @@ synth = "build/eco132/synth.v"
 def = "build/eco132/flow/final.def"
 gds = "build/eco132/flow/final.gds"
 
-# the routed top of release 1.3.1, which make rebuilds from the frozen RTL, scripts and change and holds to its digest
+# the routed top of release 1.3.1, which make rebuilds from the frozen RTL, scripts and change and holds to its digest (eco/132/start)
 [frozen]
 start = "build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -105,5 +105,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# at most the two clock leaves that gain a register, the two that lose one, and the four nets of REVISION bits 0 and 1
 [[goal]]
 figure = "nets_rerouted"
+max = 8

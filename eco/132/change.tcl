@@ -29,7 +29,7 @@ proc move {pin_name net_name} {
 }
 
 # geometry table read register at 7.5 ns
-# Bit 32 joins the leaf of bits 41 to 47, whose sinks its longer wire also delays. Bit 35 joins the leaf of
+# Bit 32 joins the leaf of bits 41 to 45 and 47, whose sinks its longer wire also delays. Bit 35 joins the leaf of
 # bits 2, 4, 13 and 17 and delays it the same way. Both registers keep their place and their chain position.
 move {u_gen.geometry_data\[32\]$_DFF_P_/CLK} clknet_leaf_88_clock_trunk_12870
 move {u_gen.geometry_data\[35\]$_DFF_P_/CLK} clknet_leaf_86_clock_trunk_12870
