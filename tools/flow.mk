@@ -317,10 +317,19 @@ boundary-report-%:
 	    -threads $(CHECK_THREADS) scripts/boundary_report.tcl > $(FLAT_DIR)/boundary_$*.log 2>&1; status=$$?; \
 	    grep -E "^(boundary_report|flat_design|Error)" $(FLAT_DIR)/boundary_$*.log || tail -5 $(FLAT_DIR)/boundary_$*.log; \
 	    exit $$status
+# setup slack at the endpoints that a timing change had to close, against its margin
+MARGIN_PINS ?= u_gen.geometry_data*/D
+MARGIN_NS ?= 0.010
+endpoint-margin:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,func,slow) MARGIN_PINS="$(MARGIN_PINS)" MARGIN_NS=$(MARGIN_NS) $(LAYPNR) -exit -no_splash \
+	    -threads $(CHECK_THREADS) scripts/endpoint_margin.tcl > $(FLAT_DIR)/margin.log 2>&1; status=$$?; \
+	    grep -E "^(endpoint_margin|flat_design|Error)" $(FLAT_DIR)/margin.log || tail -5 $(FLAT_DIR)/margin.log; \
+	    exit $$status
 # the top's part of every partition port path against the partition's own budgets; every mode and
 # corner is run before the verdict
 PARTITION_BUDGET_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
-.PHONY: partition-budget
+.PHONY: partition-budget endpoint-margin
 partition-budget:
 	@status=0; for run in $(PARTITION_BUDGET_RUNS); do \
 	    $(MAKE) --no-print-directory partition-budget-$$run || status=1; done; exit $$status
