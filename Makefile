@@ -329,7 +329,7 @@ CHECK_VARS_132 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_132 CHECKS=$(CHECK
     RESET_X_RTL="$(ECO_132_RTL_FILES)" CHECK_PACKAGE=$(ECO_132_SRC)/rtl/rbf_pkg.sv NET_TABLE=eco/132/nets.tsv \
     EQ_TOP_NETLIST=$(ECO_132_FLOW)/final.v EQ_TOP_RTL=$(ECO_132_SRC)/rtl
 OWN_CHECKS_133 := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
-    boundary-report-func-slow boundary-report-func-fast partition-budget
+    boundary-report-func-slow boundary-report-func-fast partition-budget endpoint-margin
 CHECK_VARS_133 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_133 PARTITION_SIGNOFF=rbf_lanes_133 \
     CHECKS=$(CHECKS)/rbf_top_133 TOP_SDC_func=constraints/rbf_top_133.func.sdc \
     PARTITION_SDC_func=constraints/rbf_lanes_133.func.sdc
