@@ -427,11 +427,38 @@ that fill sets neither bit. A driver tells 1.3.1 from 1.3 by the metal field of 
 of ``STATUS`` as zero, so there a zero bit tells nothing of a realignment.
 
 Release 1.3.2 reads 0x00010302 at ``REVISION`` and has the function of release 1.3.1. Its masks serve two grades of
-the chip, with ``clk_core`` at 120 MHz and at 133.3 MHz, which are test bins of one chip: every die has the same
-layout, function and registers, and production test sorts the dies by the core clock at which they pass. A driver
-sees no difference between the grades apart from the clock it may apply, and a read of ``REVISION`` names the mask
-set, not the grade. The release's change depends on how the masks of release 1.3.1 time at 7.5 ns, and each outcome
-reads its own value:
+the chip, with ``clk_core`` at 120 MHz and at 133.3 MHz. Every die has the same layout, function and registers, and
+both grades are signed off at the slow corner, so every die that is free of defects meets both. The grades are bins of
+the chip's production test, which runs a functional test at 7.5 ns, since the block's scan test captures at the
+40 ns test period only. A die that fails at 7.5 ns and passes at 8.333 ns is a 120 MHz part. A read of ``REVISION``
+names the mask set, not the grade.
+
+The registers, tables and outputs count cable samples, frames and core cycles, and the core clock is three times the
+cable's sample rate in both grades. A driver therefore loads the same words for the same delays in samples, but the
+tables of a probe geometry, which give delays and slopes in samples, are computed for the grade's sample rate. The
+times of the grades differ by 8.333 / 7.5:
+
+.. list-table:: Times of the two grades
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz grade
+     - 133 MHz grade
+   * - cable sample rate
+     - 40 MSPS
+     - 44.4 MSPS
+   * - whole-sample delay, 1.0 to 40.0 samples
+     - 25 ns to 1.00 us
+     - 22.5 ns to 0.90 us
+   * - zone, 12 frames (144 cycles)
+     - 1.20 us
+     - 1.08 us
+   * - refocused output rate of a slot
+     - 10 MSPS
+     - 11.1 MSPS
+
+The release's change depends on how the masks of release 1.3.1 time at 7.5 ns, and each outcome reads its own
+value:
 
 .. list-table:: ``REVISION`` of each outcome of the 133 MHz grade
    :header-rows: 1

@@ -1780,9 +1780,12 @@ Release 1.3.2: a 133 MHz grade
 
 Release 1.3.2 makes one set of masks serve two grades of the chip. The same database signs off with ``clk_core`` at
 8.333 ns (120 MHz, a cable at 40 MSPS) and at 7.5 ns (133.3 MHz, a cable at 44.4 MSPS). The grades are test bins of one
-chip, and the function is that of release 1.3.1. A driver sees no difference between them apart from the clock it
-may apply. ``REVISION`` reads 0x00010302, since the masks of release 1.3.1 miss 7.5 ns and the release changes metal
-(Emmet-RBF interface, Registers).
+chip, and the function is that of release 1.3.1. Both grades are signed off at the slow corner, so every die free of
+defects meets both, and the chip's production test sorts the dies by a functional test at 7.5 ns, since the block's
+scan test captures at 40 ns only. The registers count samples, frames and cycles, so a driver loads the same words in
+both grades, and only the tables of a geometry, which hold delays and slopes in samples, follow the sample rate
+(Emmet-RBF interface, Registers). ``REVISION`` reads 0x00010302, since the masks of release 1.3.1 miss 7.5 ns and the
+release changes metal.
 
 Clocks and budgets at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
