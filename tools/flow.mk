@@ -216,10 +216,9 @@ $(HANDOFF_LOGS)/rbf_top/port_model_%.tsv: $(HANDOFF)/rbf_top/abstract_%.lib scri
 
 # equivalence of the partition's global-placement netlist with its RTL, with the control rule on; the scan
 # outputs are taken off both sides, since the RTL ties them low and the netlist drives them from the chains.
-# The scan data pins of the two reset synchronizer flops are tied low in the netlist copy. eqcheck judges the
-# reset synchronizer by its wiring and does not apply scan_en: 0 there, so a chain neighbour on a lane clock
-# at u_reset_sync.second left the core reset undecided. Those pins are never selected with scan_en low, and
-# in test mode the reset bypasses the synchronizer.
+# eqcheck judges the reset synchronizer by its wiring, scan data pins included, and does not apply scan_en: 0
+# there. A stitch that feeds the scan data pin of u_reset_sync.second from a flop on a lane clock leaves the core
+# reset undecided, and the proof then runs out of time.
 EQ_DIR := $(BUILD)/eq/rbf_lanes
 EQ_NETLIST ?= $(BUILD)/rbf_lanes/3_global.v
 comma := ,
@@ -229,11 +228,7 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top rbf_lanes $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
-	grep -v -E '^ *(scan_out,|output \[1:0\] scan_out;|assign scan_out\[)' $(EQ_NETLIST) \
-	    | awk '/^ *sg13g2_sdf[a-z0-9_]* \\u_reset_sync\./ {sync = 1} \
-	    sync && /\.SCD\(/ {sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)"); tied++} \
-	    /\);$$/ {sync = 0} {print} END {exit (tied != 2)}' > $(EQ_DIR)/in/net.v \
-	    || { echo "eq: the scan data pins of the reset synchronizer were not found"; exit 1; }
+	grep -v -E '^ *(scan_out,|output \[1:0\] scan_out;|assign scan_out\[)' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	@test $$(grep -c scan_out $(EQ_DIR)/in/net.v) -eq 0 || { echo "eq: scan_out left in the netlist copy"; exit 1; }
 	cp -r $(BUILD)/rbf_lanes/stages $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
