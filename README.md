@@ -88,9 +88,9 @@ a change that opens a partition's spare gate clocks 23 flops in each partition, 
 review W1, W3). The partition's own bench runs in CI and the own checks, not in sign-off. `test_mode` is held by case
 analysis in every mode as a static test pin. The partition's own timing views still take its clock latency off the
 bounded `rst_core_n` check; the top's models and flat timing do not. The static drop is computed with the grid fed
-over each level's own top straps rather than the chip's bumps. CI's equivalence proof of the placed partition ties the
-reset synchronizer's two scan data pins low in its netlist copy (`tools/README.rst`). Mutants that survive and that no
-run can show are argued in `doc/verification.rst`.
+over each level's own top straps rather than the chip's bumps. CI's equivalence proof of the placed partition reaches an
+answer only while the scan stitch feeds the reset synchronizer's last stage from a flop on the shared clock, as it does
+now (`tools/README.rst`). Mutants that survive and that no run can show are argued in `doc/verification.rst`.
 
 ## Layout of the repository
 
