@@ -36,6 +36,12 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_FLOW := $(ECO)/flow
+# release 1.3.2, made on the result of release 1.3.1
+ECO_132 := build/eco132
+ECO_132_PATCHES := $(ECO_PATCHES) $(wildcard eco/132/rtl.patch eco/132/model.patch eco/132/bench.patch)
+ECO_132_SRC := $(ECO_132)/src
+ECO_132_FLOW := $(ECO_132)/flow
+ECO_132_RTL_FILES = $(patsubst rtl/%,$(ECO_132_SRC)/rtl/%,$(RTL_FILES))
 # the top that the own checks and the hand-off read: its layout folder and its sign-off run
 TOP_DIR ?= $(BUILD)/rbf_top
 TOP_SIGNOFF ?= rbf_top
@@ -69,7 +75,7 @@ signoff:
 	$(MAKE) own-checks-132
 	$(MAKE) own-checks-133
 images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png) \
-    runs/img/rbf_top_131_change.png
+    runs/img/rbf_top_131_change.png runs/img/rbf_top_132_change.png
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
@@ -118,6 +124,12 @@ runs/img/rbf_top_131_change.png: $(ECO_FLOW)/final.def scripts/change_map.py
 	@mkdir -p $(@D)
 	python3 scripts/change_map.py --def $< --nets $(ECO_FLOW)/eco_1_change.nets --pins $(ECO_FLOW)/eco_1_change.pins \
 	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --window 1000 1300 1500 2540 --scale 0.6 --out $@
+
+# the clock wires of the change of release 1.3.2 along the geometry table's read register, under the table
+runs/img/rbf_top_132_change.png: $(ECO_132_FLOW)/final.def scripts/change_map.py
+	@mkdir -p $(@D)
+	python3 scripts/change_map.py --def $< --nets $(ECO_132_FLOW)/eco_1_change.nets --pins $(ECO_132_FLOW)/eco_1_change.pins \
+	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --window 280 2290 800 2345 --scale 2.2 --out $@
 
 # use of the tracks at global route
 runs/img/%_congestion.png: $(BUILD)/%/6_groute.odb scripts/congestion_map.py
@@ -292,11 +304,6 @@ signoff-rbf_top_131: $(ECO_FLOW)/final.gds $(ECO_FLOW)/wires.log $(ECO)/synth.v 
 
 # Release 1.3.2: a metal-only change on the routed 1.3.1 top, made by the stages of release 1.3.1 with the
 # patches of both releases, and the top and the partition signed off at 120 MHz and at 133 MHz.
-ECO_132 := build/eco132
-ECO_132_PATCHES := $(ECO_PATCHES) $(wildcard eco/132/rtl.patch eco/132/model.patch eco/132/bench.patch)
-ECO_132_SRC := $(ECO_132)/src
-ECO_132_FLOW := $(ECO_132)/flow
-ECO_132_RTL_FILES = $(patsubst rtl/%,$(ECO_132_SRC)/rtl/%,$(RTL_FILES))
 ECO_132_VARS := ECO=$(ECO_132) ECO_PATCHES="$(ECO_132_PATCHES)" ECO_CHANGE=eco/132/change.tcl \
     ECO_START=$(ECO_FLOW)/final.odb ECO_START_DEF=$(ECO_FLOW)/final.def
 .PHONY: eco-132 eco-132-source eco-132-bench-sizes

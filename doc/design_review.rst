@@ -619,3 +619,115 @@ writer of the 1.3.1 bench, who read only the specification).
      - low
      - The plan says that ``realigned`` counts only a marker taken while locked.
      - bench ``frames``: the first lock leaves the bit clear; a scratch RTL that sets it there fails
+
+Release 1.3.2 review
+--------------------
+
+The plan of the 133 MHz grade was reviewed twice from the requirements and the plan. Rows Z1 to Z5 come from a review
+of the plan before the first run, which recomputed its figures against the kit's Liberty and LEF files. Rows Z6 to Z14
+come from a review of the written plan section by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Flat setup slack is +0.826 ns at 8.333 ns, so flat timing misses at 7.5 ns by more than the top's sign-off,
+       and a flat miss inside a partition could not be fixed under a plan that aimed at the top alone.
+     - serious
+     - The first run times both levels flat at 7.5 ns in both modes and corners. The target is the worst of the top,
+       the partition and flat timing, and a flat miss inside the partition is fixed there by the same order.
+     - flat timing at 7.5 ns before the change (runs record ``grade_133``: −7 ps on three read bits, +5 ps inside the
+       partition) and after it (``make own-checks-133``)
+   * - Z2
+     - A spare buffer on a macro output makes the path slower, and a reroute gains about 3 ps a femtofarad.
+     - serious
+     - The first run gives each failing bit's load, wire and layers and what a route can gain before a change is
+       written; no spare buffer goes on a macro output, and a read register's clock pin may move to a later leaf.
+     - runs record ``grade_133``, Failing paths and The change (the wires are on Metal5 at their shortest, so the
+       change moves two clock pins)
+   * - Z3
+     - A change of the partition alone left ``REVISION`` unchanged, so two mask sets would read 0x00010301.
+     - serious
+     - Any change of either level's masks moves ``REVISION`` by its tie pins in the top.
+     - bench ``regport``, ``resets``, ``size1`` and ``size3`` read 0x00010302 on the patched RTL (sign-off ``bench``
+       of ``rbf_top_132`` and ``rbf_top_133``, ``make eco-132-bench-sizes``) and on both netlists (``gatesim``);
+       ``make net-check`` with the table of release 1.3.2
+   * - Z4
+     - Power and static drop at 7.5 ns were not known before the fix was chosen.
+     - serious
+     - The first run takes power and static drop from the bench at 7.5 ns, and sign-off judges both at each grade's
+       power.
+     - runs record ``grade_133`` (first run: top 180.94 mW of 181.91, 0.222%; partition 40.29 mW of 41.92, 0.098%);
+       sign-off ``power``, ``ir`` and ``goals`` of ``rbf_top_133`` and ``rbf_lanes_133``
+   * - Z5
+     - The cell-change step held the tree that a moved register changes, and its ``REVISION`` (0x00010400) did not
+       match the release's name.
+     - low
+     - That step holds the tree above its leaf nets, lets the leaf nets of moved registers change with skew and hold
+       checked again, and names the release 1.4.0 throughout.
+     - the plan's order of fixes; the step was not needed, since the metal-only change closed the grade
+   * - Z6
+     - The grades were called test bins, but the block's only test mode captures at 40 ns, and every good die meets
+       both grades by sign-off at the slow corner.
+     - serious
+     - The plan and the interface say that every die free of defects meets both grades and that the chip's
+       production test sorts the dies by a functional test at 7.5 ns, which the block's scan test does not replace.
+     - not testable in the block; the integration notes give the chip's test team the functional test and its clock
+   * - Z7
+     - "A driver sees no difference" was wrong: delays and slopes are in cable samples, so a geometry's tables and
+       the delay range in time follow the grade's sample rate (1.00 us against 0.90 us at 40 samples).
+     - serious
+     - The interface gives the times of both grades and says that a geometry's tables are computed for the grade's
+       sample rate.
+     - document only; the bench counts cycles and samples and runs both grades (``+period_ns``)
+   * - Z8
+     - The +10 ps margin had no check, and the plan predicted no gain for the moved clock pins.
+     - serious
+     - ``make own-checks-133`` runs ``endpoint-margin``, which fails below +10 ps at any bit of the geometry read
+       register flat at the slow corner, and the runs record gives the leaves' cells and gains.
+     - ``endpoint-margin``, seen failing on the 1.3.1 top at 7.5 ns (three bits, worst −6.6 ps)
+   * - Z9
+     - The leaves that lose a sink get earlier, their next stages lose hold, a moved pin could leave a leaf buffer
+       with no load, the scan inputs of the delayed registers were not checked for hold, and clock-pin slew was not
+       named.
+     - serious
+     - The runs record lists the sinks of the four touched leaves with setup and hold before and after, the
+       clock-pin slew, and what stays on each leaf; the flat clock report runs on the changed top.
+     - runs record ``grade_133``, The change; sign-off ``slack``, ``clocks`` and ``electrical`` of ``rbf_top_132`` and
+       ``rbf_top_133``; flat timing in ``shift`` and ``clock-report`` of ``make own-checks-132``
+   * - Z10
+     - The macros' clock to output is 6.68 to 6.94 ns of the 7.25 ns left at the slow corner, their views give no
+       cycle time, and the partition's worst path was not named.
+     - serious
+     - The plan names the partition's worst path (fraction powers, not a ring read) and states that the grade rests
+       on the kit's views of the macros, which give a minimum pulse width but no cycle time.
+     - sign-off ``slack`` of ``rbf_lanes_133`` and ``rbf_top_133`` (worst macro paths in the runs record); the cycle
+       time itself is not checked and stays open
+   * - Z11
+     - The 1.3.2 change started from a rebuilt 1.3.1 top that nothing held to the release's metal.
+     - serious
+     - ``make start-digest-132`` holds the rebuilt 1.3.1 top to a digest of its instances and of every layer, metal
+       included, before the change.
+     - ``make start-digest-132``, seen failing on the 1.3.2 layout (nine layer records differ)
+   * - Z12
+     - No decision for a power or static-drop miss at 7.5 ns, where the top's margin is under 1 mW.
+     - low
+     - A miss stays in ``signoff/pending`` with its figure and cause, and the grade is not released while it stands.
+     - sign-off ``power``, ``ir`` and ``goals`` of ``rbf_top_133`` and ``rbf_lanes_133``
+   * - Z13
+     - The ``nets_rerouted`` goal had no bound, so a change that rerouted more than its nets passed.
+     - low
+     - ``rbf_top_132`` bounds it to 8, and ``rbf_top_131`` to 23.
+     - sign-off ``goals`` of both configurations
+   * - Z14
+     - "Every path misses by the difference" does not hold for port paths, reset bounds, crossings and ``clk_reg``
+       paths, and the partition's used share was a release 1.0 figure.
+     - low
+     - The plan gives the loss of each class of path and takes the partition's share from its 133 MHz sign-off.
+     - sign-off ``slack`` of ``rbf_lanes_133`` and ``rbf_top_133``, ``partition-budget`` in ``make own-checks-133``
