@@ -63,7 +63,7 @@ the touched nets' wiring, and the splice puts it back into the start.
 ``make eco`` runs the stages and writes ``build/eco/flow/final.gds`` with the partitions' layout merged in.
 ``ECO_CHANGE`` names the change file (default ``eco/change.tcl``) and ``ECO_START`` the routed database. The own checks
 and the hand-off read the top named by ``TOP_DIR`` (its layout folder) and ``TOP_SIGNOFF`` (its sign-off run);
-``make own-checks-131`` and ``make handoff`` set them to the change.
+``make own-checks-131``, ``make own-checks-132`` and ``make handoff`` set them to a change.
 
 Change file
 -----------
@@ -141,6 +141,37 @@ A net fails on a mismatch, on a cycle in which it is unknown after the start or 
 takes 0 or 1 in fewer than 3 compared cycles (a constant excepted). The script prints one line a net and exits with 1
 on a failure. It exits with 2 when it cannot run (a build failure, a missing file or net, a testbench failure of the
 RTL, or no cycle compared).
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 is a second metal-only change, made by the same stages on the result of the first. ``eco/132`` holds
+its files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``change.tcl``
+     - two clock pins of the geometry table's read register moved to other leaves of the core tree, and ``REVISION``
+       bits 0 and 1 moved to their other ties (0x00010302)
+   * - ``rtl.patch``, ``model.patch``, ``bench.patch``
+     - ``REVISION`` of release 1.3.2, applied after the patches of release 1.3.1 to a copy in ``build/eco132/src``
+   * - ``rbf_top.json``, ``rbf_top_133.json``
+     - the design descriptions of the patched copy at 120 MHz and at 133 MHz, for sign-off
+   * - ``nets.tsv``
+     - the tie nets that the change joins, for ``make net-check``
+   * - ``start/rbf_top.digest``
+     - the digest of the rebuilt 1.3.1 top with every layer, metal included, written with ``--with-metal``
+
+``make eco-132`` calls the stages with ``ECO`` set to ``build/eco132``, the change file ``eco/132/change.tcl`` and the
+routed 1.3.1 top (``build/eco/flow/final.odb``) as the start, and the same ``settings.tcl``. ``make start-digest-132``
+holds that start to its digest before the change, since the digest of release 1.3 leaves the metal out.
+``signoff/rbf_top_132.toml`` is the change's configuration at 120 MHz, with a ``[frozen]`` table whose start is the
+rebuilt 1.3.1 top and which excepts the two registers whose clock pins move, and ``signoff/rbf_top_133.toml`` signs
+off the same database at 133 MHz. The clock nets that the change joins are leaves of the core tree, so flat timing and
+the flat clock report show what they carry; ``eco/132/nets.tsv`` holds the tie nets.
 
 Release 1.1
 -----------

@@ -163,8 +163,13 @@ clean-checkout run of ``5e7fc76``, each with the partition signed off on the sam
           layer/TopVia1, layer/TopMetal1, layer/TopVia2, layer/TopMetal2: 0 changes
     cells_added 0   cells_removed 0   cells_resized 0   cells_moved 0   nets_rerouted 23
 
-Equivalence with the synthesized patched RTL proved every register, the used flop matched with
-``u_reg_core.realigned`` and the opened gate proved as an enable (``equiv`` 6 of 6). The bench passed all 12 runs on
+Sign-off's ``equiv`` proved the changed netlist equal to the synthesized patched RTL at every compare point, with the
+used flop matched with ``u_reg_core.realigned`` and the opened gate proved as an enable (6 of 6). That is a proof
+against the synthesized netlist, not against the RTL: sign-off's ``rtl`` check of the same netlist against the patched
+RTL left 93 of its 5,441 compare points (the generator's slope products) to 64 random runs of 20,000 cycles. An
+earlier version of this record said that equivalence proved every register, which the run did not support. The
+own equivalence proof of release 1.3.2 (``make eq-top``) compares the routed top with its patched RTL at every output
+and at the pins of the partitions and table SRAMs, with every point decided. The bench passed all 12 runs on
 the patched RTL and on the synthesized and final netlists from three random starts and all ones, coverage was 99.3%
 of lines and 98.3% of branches, and 29 of 30 mutants (17 of 20 in control logic) were caught.
 

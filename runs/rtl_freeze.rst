@@ -54,7 +54,8 @@ Two RTL changes came after the freeze:
        partition's 38.10 mW while clocked in 6.6% of the cycles, almost all of it internal power of data pins that
        the shared bus toggled in every cycle. A slot's gate opens only in its own shifting step, where the two
        values are equal, so no output changes. The bench passes at 2, 1 and 3 lanes a group on the RTL and both
-       netlists, and the final netlist is proved equal to the RTL. The partition was taken to its routed layout in
+       netlists, and the final netlist passes sign-off's ``equiv`` and ``rtl`` (the latter with the Farrow products on
+       random cycles). The partition was taken to its routed layout in
        one flow run of about two minutes and judged there, not at placement.
    * - ``73bc687``
      - Scan stages in ``rbf_top`` between the top's scan ports and each partition chain
