@@ -691,3 +691,51 @@ its RTL signal in all 183,442 compared cycles.
 ``make eq-top`` proves the changed top equal to the patched RTL with every compare point decided. Sign-off's check
 against the RTL leaves 93 of its 5,441 compare points, the slope products of the generator, to 64 random runs of
 20,000 cycles. These products reach the partitions' ``upd_slope`` pins, which the proof compares.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 has the function of release 1.3.1 and reads 0x00010302 at ``REVISION``. Its patches in ``eco/132`` change
+only that value in the RTL, the model and the case generator, and ``make eco-132-source`` applies them after those of
+release 1.3.1 to a copy in ``build/eco132/src``. The bench reads ``REVISION`` in ``regport``, in the first access after
+each reset in ``resets``, and in ``size1`` and ``size3``. The 1.3.1 RTL fails the patched bench in both runs at 2 lanes
+(``regport``: register access 1 read 00010301 from 0x0011, expected 00010302, 9 errors; ``resets``: 21 errors).
+
+Sign-off runs the bench, coverage, mutants and the gate-level runs of both netlists in ``rbf_top_132`` at 8.333 ns and
+in ``rbf_top_133`` at 7.5 ns, and the partition's runs in ``rbf_lanes`` and ``rbf_lanes_133``. The bench takes its
+period from ``+period_ns``, so the 133 MHz runs drive every cycle, access and reset at 7.5 ns, and the throughput,
+latency and steady window of that grade come from them. CI runs the bench of the patched copy at both grades, its
+coverage and mutants, and ``make eco-132-bench-sizes`` at 1 and 3 lanes a group.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's ``equiv`` compares a level's routed netlist with its synthesized netlist and fails on any point it cannot
+decide, so it is a full proof against synthesis. Its ``rtl`` check compares the routed netlist with the RTL itself and
+leaves what it cannot prove to 64 random runs of 20,000 cycles, which the report counts. The project's own proofs close
+that gap with the equivalence checker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Against synthesis (sign-off ``equiv``)
+     - Against the RTL (sign-off ``rtl``)
+     - Own proof against the RTL
+   * - ``rbf_lanes``
+     - every point decided
+     - 410 of 13,312 points on random cycles (the Farrow products and the fraction powers)
+     - CI proves the placed netlist (chains stitched) equal to the RTL, 627 points, every one decided, with the control
+       rule on and no pin tied; the routed netlist rests on ``equiv`` against synthesis and on ``rtl``
+   * - ``rbf_top``, 1.3.2
+     - every point decided
+     - 93 of 5,441 points on random cycles (the generator's slope products)
+     - ``make eq-top`` (in ``make own-checks-132``) proves the routed top equal to the patched RTL at every output and
+       at the pins of the four partitions and the two table SRAMs, every point decided; the slope products reach the
+       partitions' ``upd_slope`` pins, which it compares
+
+Both own proofs hold ``scan_en`` and ``test_mode`` low. The top's proof lists both clocks and so runs without the
+checker's control rule, which leaves glitches on clocks and clears and the crossings to sign-off's crossing check and
+timing. What is inside a partition is proved at the partition's level. No proof of the routed partition against the
+RTL is made, so the CTS and repair buffers of the partition's layout rest on ``equiv`` against synthesis, and its
+Farrow products on the random runs of ``rtl``.
