@@ -17,6 +17,24 @@ rbf_lanes,setup_slack_ns,0.838234
 rbf_lanes,synth_cells,23572
 rbf_lanes,timed_endpoints,28740
 rbf_lanes,wire_length_um,1.29287e+06
+rbf_lanes_133,bench_latency_cycles,13
+rbf_lanes_133,bench_samples_in_per_cycle,8
+rbf_lanes_133,bench_samples_out_per_cycle,8
+rbf_lanes_133,bench_steady_end_ns,206229
+rbf_lanes_133,bench_steady_start_ns,192024
+rbf_lanes_133,cell_area_um2,508262
+rbf_lanes_133,core_area_um2,1.22645e+06
+rbf_lanes_133,die_area_um2,1.24552e+06
+rbf_lanes_133,excepted_endpoints,6888
+rbf_lanes_133,exceptions,9
+rbf_lanes_133,hold_slack_ns,0.06222
+rbf_lanes_133,max_delays_ns,23.6
+rbf_lanes_133,period_ns,7.5
+rbf_lanes_133,power_mw,40.2898
+rbf_lanes_133,setup_slack_ns,0.005235
+rbf_lanes_133,synth_cells,23572
+rbf_lanes_133,timed_endpoints,28740
+rbf_lanes_133,wire_length_um,1.29287e+06
 rbf_top,bench_latency_cycles,13
 rbf_top,bench_samples_in_per_cycle,8
 rbf_top,bench_samples_out_per_cycle,8
@@ -53,3 +71,39 @@ rbf_top_131,setup_slack_ns,0.826758
 rbf_top_131,synth_cells,6864
 rbf_top_131,timed_endpoints,9693
 rbf_top_131,wire_length_um,1.1291e+06
+rbf_top_132,bench_latency_cycles,13
+rbf_top_132,bench_samples_in_per_cycle,8
+rbf_top_132,bench_samples_out_per_cycle,8
+rbf_top_132,bench_steady_end_ns,208510
+rbf_top_132,bench_steady_start_ns,192726
+rbf_top_132,cell_area_um2,177107
+rbf_top_132,core_area_um2,5.88678e+06
+rbf_top_132,die_area_um2,5.92872e+06
+rbf_top_132,excepted_endpoints,2208
+rbf_top_132,exceptions,23
+rbf_top_132,hold_slack_ns,0.043274
+rbf_top_132,max_delays_ns,62
+rbf_top_132,period_ns,8.333
+rbf_top_132,power_mw,162.856
+rbf_top_132,setup_slack_ns,0.851077
+rbf_top_132,synth_cells,6828
+rbf_top_132,timed_endpoints,9693
+rbf_top_132,wire_length_um,1.12921e+06
+rbf_top_133,bench_latency_cycles,13
+rbf_top_133,bench_samples_in_per_cycle,8
+rbf_top_133,bench_samples_out_per_cycle,8
+rbf_top_133,bench_steady_end_ns,206229
+rbf_top_133,bench_steady_start_ns,192024
+rbf_top_133,cell_area_um2,177107
+rbf_top_133,core_area_um2,5.88678e+06
+rbf_top_133,die_area_um2,5.92872e+06
+rbf_top_133,excepted_endpoints,2208
+rbf_top_133,exceptions,23
+rbf_top_133,hold_slack_ns,0.043274
+rbf_top_133,max_delays_ns,72.8
+rbf_top_133,period_ns,7.5
+rbf_top_133,power_mw,180.942
+rbf_top_133,setup_slack_ns,0.018077
+rbf_top_133,synth_cells,6828
+rbf_top_133,timed_endpoints,9693
+rbf_top_133,wire_length_um,1.12921e+06
