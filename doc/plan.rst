@@ -1841,16 +1841,16 @@ placements (Partition port budgets). At 7.5 ns a boundary path has 7.25 ns after
 
    * - Side
      - Share
-     - Used (release 1.3.1 layout)
+     - Used at 7.5 ns
      - Left
    * - Top, launch register to partition pin or pin to capture register
      - 4.5 ns
-     - 3.366 ns (``cfg_lane_en[1]`` into ``u_lanes0``)
+     - 3.366 ns (``cfg_lane_en[1]`` into ``u_lanes0``, flat)
      - 1.13 ns
    * - Partition, pin to port register or port register to pin
      - 2.75 ns
-     - under 0.9 ns
-     - 1.85 ns
+     - 1.28 ns in, 1.33 ns out (``rbf_lanes_133``, with hold cells and clock spread)
+     - 1.47 ns, 1.42 ns
 
 The top's part is measured by ``make own-checks-133`` against the partition's 133 MHz constraints, and the partition's
 own sign-off at 7.5 ns (``rbf_lanes_133``) judges its part.
@@ -1898,8 +1898,10 @@ The figures are those of the sign-off runs ``rbf_lanes``, ``rbf_lanes_133``, ``r
 Closure at 7.5 ns
 ~~~~~~~~~~~~~~~~~
 
-Every path with less than 0.833 ns of setup slack at 8.333 ns misses at 7.5 ns by the difference. Hold does not depend
-on the period. The target is the worst of the top's sign-off, the partition's sign-off and flat timing of both levels,
+A register-to-register path of the core clock loses 0.833 ns at 7.5 ns, and so do the south port paths, whose
+budgets stay. The other classes lose less: a partition port path 0.333 ns of its own share (5.0 to 4.5 ns of budget),
+the top's part at a partition pin 0.5 ns of its budget, the ``rst_core_n`` bound 0.4 ns and the register port
+crossing 0.8 ns. ``clk_reg`` paths and ``shift`` lose nothing, and hold does not depend on the period. The target is the worst of the top's sign-off, the partition's sign-off and flat timing of both levels,
 in both modes and at both corners (design review Z1). The first run therefore times the routed 1.3.1 top and the 1.3
 partition at 7.5 ns in sign-off and flat, and takes power and static drop from the bench at 7.5 ns (Z4), before any
 change is chosen. For each failing bit of a macro read it gives the load, the wire and its layers, and what a route can
@@ -1907,9 +1909,18 @@ gain (Z2).
 
 Each path that fails at 7.5 ns must close with at least +10 ps of setup slack at the slow corner, in the top's
 sign-off and in flat timing. The margin covers the difference between the two timers on the same path (under 1 ps on
-these paths) and between the router's estimate and the extracted layout after a reroute. A path that passes at 7.5 ns
-as the layout stands is not changed. The partition's worst path passes by +5 ps, in its own sign-off and flat, and
-stays as it is.
+these paths) and between the router's estimate and the extracted layout after a reroute. ``make own-checks-133``
+holds every bit of the geometry read register to it flat (``endpoint-margin``). A path that passes at 7.5 ns as the
+layout stands is not changed. The partition's worst path, in the fraction powers, passes by +5 ps in its own sign-off
+and flat, and stays as it is.
+
+The macros set the tightest paths of the grade. At the slow corner with the 5% derate their clock to output is 6.68
+to 6.94 ns of the 7.25 ns after the setup uncertainty, and the rings' worst read keeps +89 ps flat at 7.5 ns. The
+kit's views of the macros give a minimum pulse width (0.4 ns, against a 3.75 ns half period) but no cycle time, so
+the grade rests on the views' timing arcs at 7.5 ns, as the 120 MHz grade does at 8.333 ns.
+
+Power and static drop have no fix in a metal-only change, which holds the supply straps. A miss of either at 7.5 ns
+stays in ``signoff/pending`` with its figure and cause, and the grade is not released while it stands.
 
 The fix is the smallest change that closes every failing path, in this order:
 
@@ -1936,22 +1947,29 @@ The change
 
 At 7.5 ns the routed 1.3.1 top misses by 6.2 ps in sign-off and by 7 ps flat, on three bits of the geometry table's
 read data (bits 32, 2 and 4), and every other path passes. The failing bits run from the table's output pin through a
-repair buffer beside it and a 260 to 355 um wire on Metal5 to their read registers, which sit in one row under the
-table. The wires are already on Metal5 and as short as the buffer and register places allow, so a reroute gains less
-than a picosecond. The read registers' leaves of the core tree lie within 15 ps of each other, so only the load that
-a moved clock pin brings makes a leaf later.
+repair buffer in the row below it and a 250 to 355 um wire on Metal5 to their read registers, which sit in one row
+under the table. The wires are already on Metal5 and as short as the buffer and register places allow, so a reroute gains less
+than a picosecond. The read registers' eight leaves of the core tree (``sg13g2_buf_4``) reach their registers within
+16 ps of each other, and a leaf's delay rises about 2 ps a femtofarad, so the load that a moved clock pin brings makes
+a leaf later by more than the spread between leaves.
 
 The change moves two clock pins within the eight leaves that clock the read register:
 
-* Bit 32's register, 260 um east of its neighbours, leaves its own leaf for the leaf of bits 41 to 45 and 47. Its
-  100 um of new wire delays that leaf, and bit 32 with it.
-* Bit 35's register joins the leaf of bits 2, 4, 13 and 17, so the same kind of load delays that leaf.
+* Bit 32's register, 265 um east of bit 31, leaves its own leaf for the leaf of bits 41 to 45 and 47. Its 100 um of
+  new wire adds 20 fF to that leaf, which delays it by 37 ps, and bit 32 with it (+28.7 ps flat at 7.5 ns).
+* Bit 35's register joins the leaf of bits 2, 4, 13 and 17, whose wire grows by 12 fF, which delays that leaf by
+  24 ps (bit 2 +17.7 ps, bit 4 +21.2 ps).
 
-The registers keep their place, their chain position and their next stage, which has at least 0.45 ns of setup slack
-at 7.5 ns, and their data pins keep over 2 ns of hold at the fast corner. The change also moves the two ``REVISION``
-read inputs of bits 0 and 1 to their other ties (0x00010302). It is ``eco/132/change.tcl``, with the patches of
-release 1.3.2 in ``eco/132/``, made by the stages of release 1.3.1 on the rebuilt 1.3.1 top (Release 1.3.1, Routing
-and masks). The runs record ``grade_133`` gives the first run, each attempt and the figures.
+The registers keep their place, their chain position and their next stage. The next stages of the four touched
+leaves keep at least +0.20 ns of setup slack at 7.5 ns and +0.21 ns of hold at the fast corner, and the data pins over
+2 ns of hold. Every leaf keeps at least six sinks. The change also moves the two ``REVISION`` read inputs of bits 0
+and 1 to their other ties (0x00010302). It is ``eco/132/change.tcl``, with the patches of release 1.3.2 in
+``eco/132/``, made by the stages of release 1.3.1 on the rebuilt 1.3.1 top (Release 1.3.1, Routing and masks). The
+runs record ``grade_133`` gives the first run, each attempt and the figures.
+
+The rebuilt 1.3.1 top is the start only if it equals the released one, and the digests of release 1.3 leave the metal
+out. ``eco/132/start`` therefore holds a digest of the rebuilt 1.3.1 top with every layer, metal included, and ``make
+start-digest-132`` checks the start against it before the change (review Z11).
 
 Sign-off and records
 ~~~~~~~~~~~~~~~~~~~~
@@ -1961,7 +1979,8 @@ The final database signs off twice: as ``rbf_top_132`` against the top's locked 
 table keeps ports, pins, pin order, outline, placement, base layers and the clock tree, holds TopVia1 to TopMetal2, and
 excepts the two registers whose clock pins move, with that reason. The partition signs off as ``rbf_lanes`` and as
 ``rbf_lanes_133``. ``make signoff`` rebuilds both levels of 1.3, holds them to the start digests, makes the 1.3.1
-change and the 1.3.2 change, signs off the four configurations and runs the project's checks: every check at 120 MHz
+change, holds it to its digest, makes the 1.3.2 change, signs off the four configurations two at a time and runs the
+project's checks: every check at 120 MHz
 (``make own-checks-132``), and those whose figures follow the period at 133 MHz (``make own-checks-133``: flat timing in
-both modes at both corners, the boundary report and the top's part at the partition pins against the 4.5 ns
-budgets). The hand-off gives an SDC for each grade.
+both modes at both corners, the boundary report, the top's part at the partition pins against the 4.5 ns budgets and
+the margin of the read register). The hand-off gives an SDC for each grade.
