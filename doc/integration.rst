@@ -6,14 +6,71 @@ merged into its GDS. It is 2340.96 um wide and 2532.60 um tall, with the sample 
 register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below into
 ``build/handoff`` from the branch's layouts and their sign-off parasitics, and checks them.
 
-The branch holds release 1.3.1, the signed-off release, built by commit ``5e7fc76``. It is a change of metal and
-vias alone on the routed top of release 1.3 (design plan, Release 1.3.1): ``STATUS.realigned`` and ``REVISION``
-0x00010301, made by rewiring spare cells. Every cell, the base layers, the outline, the pins and the top layers
-TopVia1 to TopMetal2 are those of release 1.3, and the masks from Metal1 to Metal5 with their vias change. The
-partition and its views are those of release 1.3. The top's views below come from the changed layout. The views of
-release 1.3 are built from commit ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1 from
-``f77b243`` (``git checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come from
-the clean-checkout run of commit ``5e7fc76`` and the ``make handoff`` after it.
+The branch holds release 1.3.2, the signed-off release, built by commit ``RELEASE_COMMIT``. It is a change of metal and
+vias alone on the routed top of release 1.3.1 (design plan, Release 1.3.2: a 133 MHz grade): two clock pins of the
+geometry table's read register move to other leaves of the core tree, and ``REVISION`` reads 0x00010302. Every cell,
+the base layers, the outline, the pins and the top layers TopVia1 to TopMetal2 are those of release 1.3, and the
+masks from Metal1 to Metal5 with their vias change. The partition and its layout are those of release 1.3. The top's
+views below come from the changed layout. The views of release 1.3.1 are built from commit ``5e7fc76``, those of
+release 1.3 from ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1 from ``f77b243`` (``git
+checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come from the
+clean-checkout run of commit ``RELEASE_COMMIT`` and the ``make handoff`` after it.
+
+Grades
+------
+
+The masks serve two grades, which differ only in the core clock. The function, registers, pins, views and supplies
+are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz grade
+     - 133 MHz grade
+   * - ``clk_core`` in ``func``
+     - 8.333 ns
+     - 7.5 ns
+   * - cable sample rate
+     - 40 MSPS
+     - 44.4 MSPS
+   * - sample input budget, sample output budget
+     - 3.3 ns, 3.7 ns
+     - 3.3 ns, 3.7 ns
+   * - register port (``clk_reg``), ``shift``
+     - 50 ns, 40 ns
+     - 50 ns, 40 ns
+   * - ``rst_core_n`` bound, register port crossing bound
+     - 4.0 ns, 8.0 ns
+     - 3.6 ns, 7.2 ns
+   * - partition budgets in ``func``
+     - 5.0 ns
+     - 4.5 ns
+   * - power on the steady window, top (partition)
+     - 162.86 mW (36.26 mW)
+     - 180.94 mW (40.29 mW)
+   * - static drop, top (partition)
+     - 0.200% (0.088%)
+     - 0.222% (0.098%)
+   * - worst setup slack, top's sign-off and flat
+     - +0.851 ns, +0.838 ns
+     - +0.018 ns, +0.005 ns
+   * - constraints of the hand-off
+     - ``rbf_top.MODE.CORNER.sdc``, ``rbf_lanes.MODE.CORNER.sdc``
+     - ``grade_133/rbf_top/rbf_top.func.CORNER.sdc``, ``grade_133/rbf_lanes/rbf_lanes.func.CORNER.sdc``
+
+The south budgets are the link and beam-sum blocks' own delays, so they stay in both grades, and the chip's other
+blocks must meet them at 7.5 ns too. The tables of a probe geometry hold delays and slopes in cable samples, so they
+are computed for the grade's sample rate (Emmet-RBF interface, Registers). ``REVISION`` names the mask set and reads
+0x00010302 in both grades.
+
+Both grades are signed off at the slow corner with the same 0.25 ns setup uncertainty and 5% derates, so every die
+that is free of defects meets both. Production test sorts the dies by running the chip's functional test with the core
+clock at 7.5 ns, for example the workload of the block's testbench (``tests/cases/workload``) driven at the sample
+interface with its outputs compared: a die that passes it is a 133 MHz part, and one that fails it and passes at
+8.333 ns a 120 MHz part. The block's scan test shifts and captures at the 40 ns test period, so it finds stuck-at
+faults and does not grade speed. The macros' views give no cycle time, and at 7.5 ns the tables' and rings' read paths
+keep the least slack of the block, so a functional test at speed is the test of the grade.
 
 Views
 -----

@@ -1,6 +1,38 @@
 Emmet-RBF releases
 ==================
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is the design at commit ``RELEASE_COMMIT``, which builds it and its sign-off (``make signoff``, then ``make
+handoff``). Its masks serve two grades of the chip, with ``clk_core`` at 120 MHz (8.333 ns) and at 133.3 MHz (7.5 ns),
+and its function is that of release 1.3.1 (design plan, Release 1.3.2: a 133 MHz grade). It is a change of metal and
+vias alone on the routed top of release 1.3.1, and ``REVISION`` reads 0x00010302. The partition with its layout is that
+of release 1.3. Release 1.3.1 stays buildable from commit ``5e7fc76``, and this commit rebuilds it, holds it to its
+digest and makes the change on it.
+
+Changes against release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 133 MHz grade: constraints of both levels at 7.5 ns (``constraints/rbf_top_133.func.sdc``,
+  ``constraints/rbf_lanes_133.func.sdc``), with partition budgets of 4.5 ns and the bounds written in core periods
+  scaled, and the sign-off configurations ``rbf_lanes_133`` and ``rbf_top_133`` with the locked 133 MHz limits.
+* Clock pins of two registers of the geometry table's read data moved to other existing leaves of the core tree:
+  ``u_gen.geometry_data[32]`` from ``clknet_leaf_90`` to ``clknet_leaf_88``, and ``u_gen.geometry_data[35]`` from
+  ``clknet_leaf_87`` to ``clknet_leaf_86``. The added wire delays the two leaves by 37 and 24 ps at the slow corner,
+  which closes the three read bits that missed 7.5 ns by up to 6.6 ps.
+* ``REVISION`` reads 0x00010302: the read inputs of its bits 0 and 1 move to their other ties.
+* Netlist change: 4 pins moved, 8 nets rerouted, no cell added, removed, resized or moved, no net created.
+* Masks changed: Metal1 to Metal5 and Via1 to Via4. Held: every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+* Hand-off: the constraints and the top's models of the 133 MHz grade in ``build/handoff/grade_133``, and the
+  partition's views by mode and corner (``abstract_MODE_CORNER.lib``), accurate or pessimistic on the bounded
+  ``rst_core_n`` check.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+CLOSING_RUN
+
 Release 1.3.1
 -------------
 
