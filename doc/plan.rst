@@ -1969,7 +1969,8 @@ runs record ``grade_133`` gives the first run, each attempt and the figures.
 
 The rebuilt 1.3.1 top is the start only if it equals the released one, and the digests of release 1.3 leave the metal
 out. ``eco/132/start`` therefore holds a digest of the rebuilt 1.3.1 top with every layer, metal included, and ``make
-start-digest-132`` checks the start against it before the change (review Z11).
+start-digest-132`` checks the start against it before the change (review Z11). The layout of the clean-checkout run of
+``5e7fc76`` passes the same digest, and its DEF equals the rebuild's.
 
 Sign-off and records
 ~~~~~~~~~~~~~~~~~~~~

@@ -163,7 +163,9 @@ its files:
    * - ``nets.tsv``
      - the tie nets that the change joins, for ``make net-check``
    * - ``start/rbf_top.digest``
-     - the digest of the rebuilt 1.3.1 top with every layer, metal included, written with ``--with-metal``
+     - the digest of the rebuilt 1.3.1 top with every layer, metal included, written with ``--with-metal``. The
+       rebuild's DEF equals that of the clean-checkout run of ``5e7fc76`` byte for byte, and that run's GDS passes the
+       digest
 
 ``make eco-132`` calls the stages with ``ECO`` set to ``build/eco132``, the change file ``eco/132/change.tcl`` and the
 routed 1.3.1 top (``build/eco/flow/final.odb``) as the start, and the same ``settings.tcl``. ``make start-digest-132``
