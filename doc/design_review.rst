@@ -714,7 +714,8 @@ come from a review of the written plan section by a reviewer who had no part in 
      - serious
      - ``make start-digest-132`` holds the rebuilt 1.3.1 top to a digest of its instances and of every layer, metal
        included, before the change.
-     - ``make start-digest-132``, seen failing on the 1.3.2 layout (nine layer records differ)
+     - ``make start-digest-132``, seen failing on the 1.3.2 layout (nine layer records differ) and passing on the
+       layout of the clean-checkout run of ``5e7fc76``
    * - Z12
      - No decision for a power or static-drop miss at 7.5 ns, where the top's margin is under 1 mW.
      - low

@@ -386,3 +386,42 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - not run
      - not run
      - as ``spare_cells``
+   * - ``grade_133``
+     - ``rbf_lanes``
+     - first run at 7.5 ns: the 1.3 partition as ``rbf_lanes_133``, SIGNOFF PASS; 40.29 mW of 41.92, 0.098% drop
+     - +0.005
+     - 0
+     - +0.062
+     - 0 router violations
+     - 0
+     - as ``spare_cells``
+   * - ``grade_133``
+     - ``rbf_top``
+     - first run at 7.5 ns: the routed 1.3.1 top, three bits of the geometry read register miss (flat −0.007 ns);
+       180.94 mW of 181.91, 0.222% drop
+     - −0.006
+     - −0.014
+     - +0.044
+     - 0 router violations
+     - not run
+     - 177,107
+   * - ``grade_133``
+     - ``rbf_top``
+     - attempts A to C of the change (read-register clock pins on other leaves), each judged at sign-off's slack and
+       flat: A −0.010 (coupling into the table's clock branch), B +0.007, C +0.020 with 127 ps clock-pin slew
+     - −0.010 to +0.020
+     - 0 to −0.010
+     - +0.043
+     - 0 router violations
+     - not run
+     - 177,107
+   * - ``grade_133``
+     - ``rbf_top``
+     - attempt D, the change of release 1.3.2: 4 pins moved, 8 nets rerouted, no cell changed; SIGNOFF PASS of
+       ``rbf_top_132`` and ``rbf_top_133``; 162.86 and 180.94 mW
+     - +0.851 (8.333 ns), +0.018 (7.5 ns)
+     - 0
+     - +0.043
+     - 0 router violations
+     - 0
+     - 177,107
