@@ -1830,8 +1830,9 @@ reads the constraints of release 1.3 at both grades.
      - 5.0 ns
      - 4.5 ns
 
-The crossing bounds keep the crossing inside one core period, less the rounding of 8.333 ns, so they follow the core
-clock although their other end is ``clk_reg``.
+The bound from ``clk_reg`` to ``clk_core`` keeps that crossing inside one core period, less the rounding of 8.333 ns,
+so it follows the core clock. The bound back to ``clk_reg`` stays equal to it, which is stricter than its capture
+needs, since the acknowledge passes two ``clk_reg`` flops before the register side takes the read data.
 
 The partition budgets keep the split of 60% of the period to the top and 40% to the partition, one set for all four
 placements (Partition port budgets). At 7.5 ns a boundary path has 7.25 ns after the setup uncertainty.
