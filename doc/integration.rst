@@ -325,8 +325,9 @@ Partition budgets
 The partition is placed four times (``u_lanes0`` and ``u_lanes1`` as drawn in the west column, ``u_lanes2`` and
 ``u_lanes3`` mirrored about the vertical axis in the east column) with one set of budgets. Every partition port is
 registered at its edge, so a boundary path runs from a register on one side to a register on the other. The
-available 8.083 ns (the period less the setup uncertainty) is split 60% to the top and 40% to the partition, since
-everything that differs between the placements lies on the top's side (plan, Partition port budgets). The top's layout
+available 8.083 ns (the period less the setup uncertainty; 7.25 ns at 133 MHz) is split 60% to the top and 40% to the
+partition, since everything that differs between the placements lies on the top's side (plan, Partition port budgets).
+The top's layout
 is timed with budget views of the partition, so that it meets these budgets at every pin, and ``make
 partition-budget`` measures the top's part of every path through every partition pin in both modes at the slow and
 fast corners. A partition built again against the same budgets therefore closes wherever the top stands.
@@ -339,10 +340,10 @@ fast corners. A partition built again against the same budgets therefore closes 
      - Budget
    * - ``func``
      - every input but ``clk_core`` and ``rst_core_n``
-     - input delay 5.0 ns max, 0.0 ns min
+     - input delay 5.0 ns max (4.5 ns at 133 MHz), 0.0 ns min
    * - ``func``
      - every output
-     - output delay 5.0 ns max, 0.0 ns min
+     - output delay 5.0 ns max (4.5 ns at 133 MHz), 0.0 ns min
    * - ``shift``
      - every input and output but ``scan_en``
      - 10.0 ns max, 0.0 ns min
@@ -351,7 +352,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - input delay 14.0 ns max, 0.0 ns min
    * - both
      - ``rst_core_n``
-     - 4.0 ns (``func``) and 20.0 ns (``shift``) from the port, no removal check
+     - 4.0 ns (``func``, 3.6 ns at 133 MHz) and 20.0 ns (``shift``) from the port, no removal check
 
 .. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``5e7fc76``, flat, ``func``)
    :header-rows: 1
@@ -383,7 +384,8 @@ fast corners. A partition built again against the same budgets therefore closes 
      - 0.643 ns
 
 The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
-most 3.366 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns) and 12.457 ns on ``scan_en`` in
+most 3.366 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns, and 4.5 ns at 133 MHz, where
+``make own-checks-133`` measures it against the 133 MHz constraints) and 12.457 ns on ``scan_en`` in
 ``shift`` (``u_lanes3``, budget 14.0 ns), and no input reaches a partition pin before the partition's reference clock
 edge (worst hold margin 0.106 ns at the fast corner, ``scan_in[0]`` of ``u_lanes3``).
 
@@ -441,7 +443,8 @@ Each level buffers ``scan_en`` as a tree of its own (design plan, Scan and clock
 Spare cells and the revision register
 -------------------------------------
 
-``REVISION`` (0x0011) reads 0x00010301 in release 1.3.1 and 0x00010300 in release 1.3, and software tells the
+``REVISION`` (0x0011) reads 0x00010302 in release 1.3.2, 0x00010301 in release 1.3.1 and 0x00010300 in release 1.3,
+and software tells the
 releases apart by its major field and a metal-only change by its metal field (interface, Registers). Its 24 bits come from one fixed row of 48 tie cells at the top row of the north band, in the
 middle of the register port's pins (instances ``u_reg_core.g_revision[i].u_bit.u_high`` and ``u_low``). Each bit is
 wired to one cell of its pair, and the other cell's output is open, so a metal-only change moves a bit within the
@@ -465,7 +468,9 @@ chain, its clear on a leaf of the core reset tree, and the two NAND2, an inverte
 next value and its read. The buffer of the spine group ``spare_05`` carries the frame counter's term to them.
 ``spare_clock_core``'s enable is on the tie-high of the spine group ``spare_04``, so the top's 12 core-clock spare
 flops clock in ``func``; the eleven unused ones load zero. ``REVISION`` bit 0 is wired to its tie-high. Every other
-spare cell is as in release 1.3, and the partitions' spare gates stay closed.
+spare cell is as in release 1.3, and the partitions' spare gates stay closed. Release 1.3.2 uses no spare cell: it
+moves the clock pins of two registers of the geometry table's read data to other leaves of the core tree and
+``REVISION`` bits 0 and 1 to their other ties.
 
 Supplies
 --------
@@ -473,16 +478,17 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``5e7fc76`` gives 0.088% in the partition and 0.200% at the top at the
-steady-window power, each with its
+level. The clean-checkout run of commit ``RELEASE_COMMIT`` gives 0.088% in the partition and 0.200% at the top at the
+steady-window power of the 120 MHz grade, and 0.098% and 0.222% at that of the 133 MHz grade, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``5e7fc76`` gives 36.26 mW for a partition and 162.85 mW for the top, the four partitions included
-(release 1.3: 162.59 mW; release 1.2: 36.39 and 162.75 mW; release 1.1: 50.31 and 218.31 mW; goals 37.73 and
-163.73 mW). The spare cells draw 0.016 mW in a partition. At the top, with its spare gate open since release 1.3.1,
+run of commit ``RELEASE_COMMIT`` gives 36.26 mW for a partition and 162.86 mW for the top, the four partitions included, at
+120 MHz (goals 37.73 and 163.73 mW), and 40.29 and 180.94 mW at 133 MHz (goals 41.92 and 181.91 mW, the same energy a
+cycle). Release 1.3.1 drew 162.85 mW at the top, release 1.3 162.59 mW, release 1.2 36.39 and 162.75 mW and release
+1.1 50.31 and 218.31 mW. The spare cells draw 0.016 mW in a partition. At the top, with its spare gate open since release 1.3.1,
 they draw 0.093 mW and the 15 buffers of their branch 0.190 mW. Averaged over the whole workload run, which is mostly register set-up with the
 lanes stopped, release 1.2 as frozen drew 11.00 and 53.95 mW; that figure describes the test, not the chip's budget.
 The static drop is judged at the steady-window power.
@@ -494,7 +500,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``5e7fc76``.
+the clean-checkout run of commit ``RELEASE_COMMIT``.
 
 .. include:: pins_south.rst
 
@@ -503,13 +509,17 @@ the clean-checkout run of commit ``5e7fc76``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``5e7fc76`` the partition, the 1.3 top and the change give SIGNOFF PASS (29, 30
-and 31 checks passed), and every one of the project's own checks and of the checks of ``make handoff`` passes.
+In the clean-checkout run of commit ``RELEASE_COMMIT`` the partition and the changed top give SIGNOFF PASS at both grades
+(``rbf_lanes``, ``rbf_top_132``, ``rbf_lanes_133`` and ``rbf_top_133``), and every one of the project's own checks and of
+the checks of ``make handoff`` passes at both grades.
 Sign-off ran the kit's DRC deck with its extra rules at every level and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
-  found no violation at any level on the layouts of commit ``5e7fc76``, the change included.
+  found no violation on the partition and on the changed top of commit ``RELEASE_COMMIT``.
+* The 133 MHz grade rests on the macros' timing arcs at 7.5 ns, and the kit's views give no cycle time for them. The
+  table read and the ring read keep the least slack of the block at that period, so the grade is sorted by a
+  functional test at speed, which the block's scan test does not replace (Grades).
 * The partition's views are written with the layout tool's own extraction, as the top was closed and signed off
   with them. Written from the sign-off parasitics, which flat timing reads, their tables come out up to 136 ps
   higher on clock to output and 84 ps on input hold at the slow corner (25 and 53 ps at the fast corner), and up to
@@ -527,6 +537,6 @@ the partition's own run. These points are still worth the chip team's attention:
   north-band group, a buffer of the spine and a tie-high, and opening the top's spare gate cost 0.26 mW. A change that
   opens a partition's spare gate clocks 23 flops and their branch in each partition, which no run has measured (design
   review W1 and W3).
-* A later metal-only change must start from release 1.3.1's layout, not from 1.3's: ``eco/change.tcl`` is the
-  difference, and the start digest holds the 1.3 layout that it applies to.
+* A later metal-only change must start from release 1.3.2's layout: ``eco/change.tcl`` and ``eco/132/change.tcl``
+  are the differences from 1.3, and the start digests hold the 1.3 layout and the 1.3.1 layout that they apply to.
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).
