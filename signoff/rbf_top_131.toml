@@ -24,6 +24,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "rbf_lanes"
 lef = "build/flow/rbf_lanes/abstract.lef"
 gds = "build/flow/rbf_lanes/final.gds"
+# the partition run of the same grade, whose verdict and power the top takes
+report = "build/signoff/rbf_lanes/report.json"
 lib = { slow = "build/flow/rbf_lanes/abstract_slow.lib", typical = "build/flow/rbf_lanes/abstract_typ.lib", fast = "build/flow/rbf_lanes/abstract_fast.lib" }
 
 [[mode]]
