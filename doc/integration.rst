@@ -6,7 +6,7 @@ merged into its GDS. It is 2340.96 um wide and 2532.60 um tall, with the sample 
 register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below into
 ``build/handoff`` from the branch's layouts and their sign-off parasitics, and checks them.
 
-The branch holds release 1.3.2, the signed-off release, built by commit ``RELEASE_COMMIT``. It is a change of metal and
+The branch holds release 1.3.2, the signed-off release, built by commit ``f0bd655``. It is a change of metal and
 vias alone on the routed top of release 1.3.1 (design plan, Release 1.3.2: a 133 MHz grade): two clock pins of the
 geometry table's read register move to other leaves of the core tree, and ``REVISION`` reads 0x00010302. Every cell,
 the base layers, the outline, the pins and the top layers TopVia1 to TopMetal2 are those of release 1.3, and the
@@ -14,7 +14,7 @@ masks from Metal1 to Metal5 with their vias change. The partition and its layout
 views below come from the changed layout. The views of release 1.3.1 are built from commit ``5e7fc76``, those of
 release 1.3 from ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1 from ``f77b243`` (``git
 checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come from the
-clean-checkout run of commit ``RELEASE_COMMIT`` and the ``make handoff`` after it.
+clean-checkout run of commit ``f0bd655`` and the ``make handoff`` after it.
 
 Grades
 ------
@@ -109,7 +109,7 @@ Views
      -
 
 .. list-table:: Top's timing models against flat timing (``make handoff`` of the clean-checkout run of commit
-   ``5e7fc76``), largest model error in ps (optimistic / pessimistic) over every check
+   ``f0bd655``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
    :header-rows: 1
 
    * - Mode, corner
@@ -117,32 +117,33 @@ Views
      - Scan ports (20, with ``scan_en`` in ``shift``)
      - Reset ports (``rst_core_n``, ``rst_reg_n``)
    * - ``func``, slow
-     - 10.9 / 13.9
+     - 10.9 / 14.0
      - 10.8 / 13.8
      - 0 / 14.8
    * - ``func``, typical
-     - 9.8 / 11.1
-     - 8.9 / 10.1
+     - 9.8 / 11.0
+     - 8.8 / 10.1
      - 0 / 7.3
    * - ``func``, fast
-     - 11.4 / 12.5
+     - 11.4 / 12.6
      - 8.2 / 9.3
      - 0 / 3.6
    * - ``shift``, slow
-     - 10.9 / 13.9
+     - 10.9 / 14.0
      - 10.8 / 13.8
-     - 0 / 24.7
+     - 0 / 24.8
    * - ``shift``, typical
-     - 9.8 / 11.1
-     - 8.9 / 10.1
-     - 0 / 12.0
+     - 9.8 / 11.0
+     - 8.8 / 10.1
+     - 0 / 11.9
    * - ``shift``, fast
-     - 11.4 / 12.5
+     - 11.4 / 12.6
      - 8.2 / 9.3
-     - 0 / 6.0
+     - 0 / 5.9
 
 Every port but the clocks is compared at the slow, typical and fast corners, 4,155 figures in all, and no port or
-check is timed by one side only.
+check is timed by one side only. The same models, timed with the 133 MHz constraints in ``func`` against flat timing
+at 7.5 ns, give the same largest errors in each ``func`` row (2,073 figures).
 ``test_mode`` is held by case analysis in both modes and ``scan_en`` in ``func``, and neither side times them
 there. On the sample,
 register and scan ports the error keeps its sign and nearly its size from port to port, so it comes from the model's
@@ -219,18 +220,20 @@ counts from the mean clock arrival at the level's own registers. The standalone 
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``5e7fc76``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``f0bd655``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
-     - worst setup and hold slack within 0.3 ps of sign-off's in all 16 cases (limit 5 ps)
+     - worst setup and hold slack within 0.3 ps of sign-off's in all 16 cases at 120 MHz and all 8 cases of ``func``
+       at 133 MHz (limit 5 ps)
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``, slow, typical
-       and fast
-     - no port more than 20 ps optimistic (at most 11.4 ps), reset ports at most 24.7 ps pessimistic (table above)
+       and fast, and ``func`` at 7.5 ns
+     - no port more than 20 ps optimistic (at most 11.4 ps at both grades), reset ports at most 24.8 ps pessimistic
+       (table above)
    * - Partition's views against the partition's own timing of ``rst_core_n``, and their other tables against the
-       flow's views, ``func`` and ``shift``, slow, typical and fast
+       flow's views, ``func`` and ``shift``, slow, typical and fast, and ``func`` with the 133 MHz constraints
      - none optimistic, at most 12.6 ps pessimistic, every other table equal (limit 1 ps), on the routed partition
        of release 1.3 (table above)
    * - Supply pins of each abstract on the level's top supply layer
@@ -250,14 +253,14 @@ between early and late, so the chip must balance its link block's and beam-sum b
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
 spread of arrivals (0.112 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``5e7fc76``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``f0bd655``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
      - Top's own registers (1,318)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 2.280 ns
+     - 2.281 ns
      - 2.283 ns
    * - Fast (1.32 V, -40 C)
      - 0.977 ns
@@ -270,7 +273,7 @@ it that bring its flops to the arrival of the others. ``test_mode`` forces every
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
 latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``5e7fc76``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``f0bd655``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
@@ -292,8 +295,8 @@ latency in the partition's timing views.
      - 2.381 to 2.397 ns
      - 1.032 to 1.040 ns
    * - Table clock pins (2)
-     - 2.365 and 2.393 ns
-     - 1.017 and 1.015 ns
+     - 2.368 and 2.393 ns
+     - 1.018 and 1.015 ns
    * - Flops, first to last, spare flops included
      - 2.346 to 2.509 ns
      - 0.994 to 1.083 ns
@@ -305,7 +308,7 @@ latency in the partition's timing views.
      - 0.083 ns
    * - Between the levels
      - 0.112 ns
-     - 0.056 ns
+     - 0.057 ns
    * - Insertion delay (limit 5.1 ns)
      - 2.509 ns
      - 1.083 ns
@@ -354,7 +357,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``, 3.6 ns at 133 MHz) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``5e7fc76``, flat, ``func``)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``f0bd655``, flat, ``func``, 120 MHz)
    :header-rows: 1
 
    * - Placement
@@ -370,7 +373,7 @@ fast corners. A partition built again against the same budgets therefore closes 
    * - ``u_lanes1``
      - 3.465 ns
      - 0.324 ns
-     - 4.669 ns
+     - 4.670 ns
      - 0.562 ns
    * - ``u_lanes2``
      - 3.566 ns
@@ -382,6 +385,9 @@ fast corners. A partition built again against the same budgets therefore closes 
      - 0.244 ns
      - 4.596 ns
      - 0.643 ns
+
+At 133 MHz each setup figure is 0.833 ns less (``make own-checks-133``: 2.628 ns into ``u_lanes0`` and 3.763 ns out of
+``u_lanes3`` at the worst), and the hold figures are the same.
 
 The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
 most 3.366 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns, and 4.5 ns at 133 MHz, where
@@ -478,14 +484,14 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``RELEASE_COMMIT`` gives 0.088% in the partition and 0.200% at the top at the
+level. The clean-checkout run of commit ``f0bd655`` gives 0.088% in the partition and 0.200% at the top at the
 steady-window power of the 120 MHz grade, and 0.098% and 0.222% at that of the 133 MHz grade, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``RELEASE_COMMIT`` gives 36.26 mW for a partition and 162.86 mW for the top, the four partitions included, at
+run of commit ``f0bd655`` gives 36.26 mW for a partition and 162.86 mW for the top, the four partitions included, at
 120 MHz (goals 37.73 and 163.73 mW), and 40.29 and 180.94 mW at 133 MHz (goals 41.92 and 181.91 mW, the same energy a
 cycle). Release 1.3.1 drew 162.85 mW at the top, release 1.3 162.59 mW, release 1.2 36.39 and 162.75 mW and release
 1.1 50.31 and 218.31 mW. The spare cells draw 0.016 mW in a partition. At the top, with its spare gate open since release 1.3.1,
@@ -500,7 +506,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``RELEASE_COMMIT``.
+the clean-checkout run of commit ``f0bd655``.
 
 .. include:: pins_south.rst
 
@@ -509,14 +515,14 @@ the clean-checkout run of commit ``RELEASE_COMMIT``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``RELEASE_COMMIT`` the partition and the changed top give SIGNOFF PASS at both grades
+In the clean-checkout run of commit ``f0bd655`` the partition and the changed top give SIGNOFF PASS at both grades
 (``rbf_lanes``, ``rbf_top_132``, ``rbf_lanes_133`` and ``rbf_top_133``), and every one of the project's own checks and of
 the checks of ``make handoff`` passes at both grades.
 Sign-off ran the kit's DRC deck with its extra rules at every level and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
-  found no violation on the partition and on the changed top of commit ``RELEASE_COMMIT``.
+  found no violation on the partition and on the changed top of commit ``f0bd655``.
 * The 133 MHz grade rests on the macros' timing arcs at 7.5 ns, and the kit's views give no cycle time for them. The
   table read and the ring read keep the least slack of the block at that period, so the grade is sorted by a
   functional test at speed, which the block's scan test does not replace (Grades).

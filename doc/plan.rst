@@ -1875,26 +1875,28 @@ grade's own power against 1.5% a level.
      - Static drop
    * - Partition
      - 120 MHz
-     - POWER_LANES_120 mW
+     - 36.26 mW (margin 1.47 mW)
      - 37.73 mW
-     - IR_LANES_120%
+     - 0.088%
    * - Partition
      - 133 MHz
-     - POWER_LANES_133 mW
+     - 40.29 mW (margin 1.63 mW)
      - 41.92 mW
-     - IR_LANES_133%
+     - 0.098%
    * - Top
      - 120 MHz
-     - POWER_TOP_120 mW
+     - 162.86 mW (margin 0.87 mW)
      - 163.73 mW
-     - IR_TOP_120%
+     - 0.200%
    * - Top
      - 133 MHz
-     - POWER_TOP_133 mW
+     - 180.94 mW (margin 0.97 mW)
      - 181.91 mW
-     - IR_TOP_133%
+     - 0.222%
 
-The figures are those of the sign-off runs ``rbf_lanes``, ``rbf_lanes_133``, ``rbf_top_132`` and ``rbf_top_133``.
+The figures are those of the sign-off runs ``rbf_lanes``, ``rbf_lanes_133``, ``rbf_top_132`` and ``rbf_top_133`` in the
+clean-checkout run of commit ``f0bd655``. The static drop is computed with the grid fed over all its top straps, so
+at 1.5% a level it leaves ample room at both grades.
 
 Closure at 7.5 ns
 ~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Emmet-RBF releases
 Release 1.3.2
 -------------
 
-Release 1.3.2 is the design at commit ``RELEASE_COMMIT``, which builds it and its sign-off (``make signoff``, then ``make
+Release 1.3.2 is the design at commit ``f0bd655``, which builds it and its sign-off (``make signoff``, then ``make
 handoff``). Its masks serve two grades of the chip, with ``clk_core`` at 120 MHz (8.333 ns) and at 133.3 MHz (7.5 ns),
 and its function is that of release 1.3.1 (design plan, Release 1.3.2: a 133 MHz grade). It is a change of metal and
 vias alone on the routed top of release 1.3.1, and ``REVISION`` reads 0x00010302. The partition with its layout is that
@@ -31,7 +31,66 @@ Changes against release 1.3.1
 Sign-off state
 ~~~~~~~~~~~~~~
 
-CLOSING_RUN
+One ``make signoff`` in a clean checkout of commit ``f0bd655`` with an empty home rebuilt both levels of release 1.3,
+found them equal to the start digests of ``162d3e1``, made the 1.3.1 change and found it equal to its digest with
+every layer, made the 1.3.2 change, and gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top_132`` (31 checks,
+the frozen check, the zero-cell goals, the power goal and the partition's level included) at 120 MHz, and for
+``rbf_lanes_133`` (29 checks) and ``rbf_top_133`` (30 checks) at 133 MHz. The lock is compared only in the project's own
+folder, where ``signoff run --only lock`` passes. The project's own checks passed at both grades (``make
+own-checks-132`` and ``make own-checks-133``), the equivalence proof of the changed top, the net check, the wire
+comparison and the read register's margin included. ``make handoff`` after it wrote and checked the views of both
+grades, the stricter antenna deck found no violation on the partition and the changed top, and ``signoff run
+--release`` on the same layouts gave SIGNOFF PASS for all four configurations. The sign-off command was at version
+1.6d. ``make signoff`` took 31.5 minutes with 8 threads, two sign-off runs at a time.
+
+.. list-table:: Main figures of release 1.3.2 against release 1.3.1 (the partition is that of 1.3)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.1
+     - 1.3.2, 120 MHz
+     - 1.3.2, 133 MHz
+   * - setup slack, partition / top, slow corner
+     - +0.838 / +0.827 ns
+     - +0.838 / +0.851 ns
+     - +0.005 / +0.018 ns
+   * - setup slack flat, ``func``, slow / fast
+     - +0.826 / +2.805 ns
+     - +0.838 / +2.805 ns
+     - +0.005 / +2.405 ns
+   * - hold slack, partition / top, fast corner
+     - +0.062 / +0.044 ns
+     - +0.062 / +0.043 ns
+     - +0.062 / +0.043 ns
+   * - power on the steady window, partition / top
+     - 36.26 / 162.85 mW
+     - 36.26 / 162.86 mW (goals 37.73 / 163.73)
+     - 40.29 / 180.94 mW (goals 41.92 / 181.91)
+   * - static drop, partition / top
+     - 0.088 / 0.200%
+     - 0.088 / 0.200%
+     - 0.098 / 0.222%
+   * - clock skew flat, slow / fast; clock-pin slew at typical
+     - 0.163 / 0.089 ns; 57 ps
+     - 0.163 / 0.089 ns; 72 ps
+     - the same
+   * - top's part at the partition pins, ``func``
+     - 3.366 ns of 5.0
+     - 3.366 ns of 5.0
+     - 3.366 ns of 4.5
+   * - ``REVISION``
+     - 0x00010301
+     - 0x00010302
+     - 0x00010302
+
+Open
+~~~~
+
+Nothing stands in ``signoff/pending``. The 133 MHz grade rests on the macros' timing arcs, whose views give no cycle
+time, and it is told from the 120 MHz grade only by a functional test at 7.5 ns, which belongs to the chip's
+production test. The top's power at 133 MHz leaves 0.97 mW of its goal. The other open points of release 1.3.1 stand,
+but for the two closed in this release: the partition's hand-off views are now accurate or pessimistic on the bounded
+``rst_core_n`` check, and CI proves the placed partition's equivalence with no pin of the reset synchronizer tied.
 
 Release 1.3.1
 -------------

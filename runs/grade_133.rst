@@ -187,7 +187,98 @@ Every leaf keeps at least six sinks, so no leaf buffer is left without a load. T
 registers are on the same clock pins, and flat timing in ``shift`` keeps +0.044 ns of hold at the fast corner. The
 sign-off figures of the change at both periods are in the next section.
 
+What failed on the way
+----------------------
+
+* The first sign-off of the 1.3.1 top at 7.5 ns ran before the patched copy of the sources and the partition's
+  133 MHz run existed, so its bench, power and level checks could not run. Its timing stands; power and static drop
+  come from a second run with the copy in place (``first_133``, the same scratch configuration).
+* Attempt A showed that new clock wires beside the table's clock branch delay the table's launch by coupling, which
+  the leaf figures alone did not predict.
+* Two scratch attempts run side by side both rewrote the flow's tool-version stamp, and one stopped. They were run one
+  after the other.
+* The first clean-checkout run (``4265b75``) failed ``rbf_top_132``'s power goal at 178.98 mW: without a named report,
+  sign-off took the partition's power from its 133 MHz run (four times 40.29 mW in place of 36.26 mW). Every top
+  configuration now names the partition run of its own grade, and the run was made again on ``f0bd655``.
+
 Closing run
 -----------
 
-CLOSING_RUN
+The closing run is a clean checkout of ``f0bd655`` with an empty home and 8 threads: ``make signoff`` (31.5 minutes,
+two sign-off runs at a time), then ``make handoff`` (7 minutes), ``signoff run --release`` of the four configurations
+and the stricter antenna deck on the partition and the changed top.
+
+::
+
+    start-digest rbf_lanes: PASS 77408 instances and 12 layers as in eco/start/rbf_lanes.digest (162d3e1)
+    start-digest rbf_top: PASS 32743 instances and 16 layers as in eco/start/rbf_top.digest (162d3e1)
+    start-digest rbf_top: PASS 32743 instances and 36 layers as in eco/132/start/rbf_top.digest (5e7fc76-inputs)
+    eco_change: 32743 cells kept, 4 pins moved, 8 nets touched, 0 of them new
+    eco_wires: layers changed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+    eco_wires: layers held Cont TopVia1 TopMetal1 TopVia2 TopMetal2
+    SIGNOFF PASS rbf_lanes: 29 passed
+    SIGNOFF PASS rbf_lanes_133: 29 passed
+    PASS  frozen       12 of 12 items passed
+          note: clock_tree: frozen.except allows 2 changes
+    SIGNOFF PASS rbf_top_132: 31 passed
+    SIGNOFF PASS rbf_top_133: 30 passed
+    flat_timing: func slow setup WNS    0.005 ns TNS      0.000 ns PASS        (133 MHz)
+    endpoint_margin: func slow 64 endpoints, worst u_gen.geometry_data[2]$_DFF_P_/D 0.0177 ns, 0 under the margin of 0.010 ns PASS
+    u_reg_core.g_revision[0].u_bit.low  1'b0  183625 cycles  0: 183625  1:      0  PASS
+    _05601_                             1'b1  183625 cycles  0:      0  1: 183625  PASS
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    own-checks-132: PASS
+    own-checks-133: PASS
+    model_check: PASS, 4155 figures compared in 6 tables, none on one side only, at most 11.4 ps optimistic and 24.8 ps pessimistic
+    model_check: PASS, 2073 figures compared in 3 tables, none on one side only, at most 11.4 ps optimistic and 14.8 ps pessimistic
+
+.. list-table:: Before (release 1.3.1, the first run) and after (release 1.3.2, the closing run)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.1 at 8.333 ns
+     - 1.3.1 at 7.5 ns
+     - 1.3.2 at 8.333 ns
+     - 1.3.2 at 7.5 ns
+   * - top's setup slack, sign-off
+     - +0.827 ns
+     - −0.006 ns
+     - +0.851 ns
+     - +0.018 ns
+   * - setup slack flat, ``func``, slow
+     - +0.826 ns
+     - −0.007 ns
+     - +0.838 ns
+     - +0.005 ns (the partition's fraction powers)
+   * - worst bit of the geometry read register, flat
+     - +0.826 ns
+     - −6.6 ps
+     - +0.851 ns
+     - +17.7 ps
+   * - hold, sign-off and flat, fast
+     - +0.044 ns
+     - +0.044 ns
+     - +0.043 ns
+     - +0.043 ns
+   * - top's power (own share)
+     - 162.85 mW (17.82)
+     - 180.94 mW (19.78)
+     - 162.86 mW (17.82)
+     - 180.94 mW (19.78)
+   * - static drop, top
+     - 0.200%
+     - 0.222%
+     - 0.200%
+     - 0.222%
+   * - clock skew, flat slow; clock-pin slew, typical
+     - 0.163 ns; 57 ps
+     - as at 8.333 ns
+     - 0.163 ns; 72 ps
+     - as at 8.333 ns
+
+The partition is unchanged: +0.838 and +0.005 ns of setup, +0.062 ns of hold, 36.26 and 40.29 mW, 0.088% and 0.098%.
+
+``signoff run --release`` on the same layouts gave SIGNOFF PASS for ``rbf_lanes`` (29), ``rbf_lanes_133`` (29),
+``rbf_top_132`` (31) and ``rbf_top_133`` (30), and the stricter antenna deck found 0 violations on the partition and on
+the changed top (``antenna_count: rbf_top 31 rules, 0 violations, 0 within 220 PASS``). The release runs and the deck
+took 18 minutes side by side.

@@ -8,14 +8,14 @@ SRAMs each) sit in the top `rbf_top` with the refocus generator and its two tabl
 
 ![rbf_top after routing](runs/img/rbf_top_routed.png)
 
-**Release 1.3.2** is the signed-off release: commit `RELEASE_COMMIT` builds it. One set of masks serves **two grades**
+**Release 1.3.2** is the signed-off release: commit `f0bd655` builds it. One set of masks serves **two grades**
 of the chip, with `clk_core` at **120 MHz** (8.333 ns, a cable at 40 MSPS) and at **133.3 MHz** (7.5 ns, a cable at
 44.4 MSPS), with the function of release 1.3.1 in both. At 7.5 ns the routed 1.3.1 top missed by 6.2 ps on three bits
 of the geometry table's read register, so release 1.3.2 is a **metal-only change** on it: the clock pins of two read
 registers move to other existing leaves of the core tree, whose added wire delays the leaves of the failing bits, and
 `REVISION` reads 0x00010302. No cell is added, removed, resized or moved. The masks that change are **Metal1 to Metal5
 and Via1 to Via4**; every base layer and TopVia1, TopMetal1, TopVia2 and TopMetal2 are held. The partition and its
-layout are those of release 1.3. One `make signoff` in a clean checkout of `RELEASE_COMMIT`, with an empty home, rebuilt
+layout are those of release 1.3. One `make signoff` in a clean checkout of `f0bd655`, with an empty home, rebuilt
 both levels of 1.3, held them to the start digests of `162d3e1`, made the 1.3.1 change, held it to its digest, made the
 1.3.2 change and gave **SIGNOFF PASS** for `rbf_lanes` and `rbf_top_132` at 120 MHz and for `rbf_lanes_133` and
 `rbf_top_133` at 133 MHz, with every one of the project's own checks passing at both grades; `make handoff` after it
@@ -30,7 +30,7 @@ still signs off the 1.3 top and the 1.3.1 change on this branch.
 
 ## Targets and results
 
-Figures of release 1.3.2 from the clean-checkout run of commit `RELEASE_COMMIT` and the `make handoff` after it, unless the
+Figures of release 1.3.2 from the clean-checkout run of commit `f0bd655` and the `make handoff` after it, unless the
 row says otherwise. Where a figure differs between the grades, the row gives 120 MHz / 133 MHz. The partition's are
 those of its layout of release 1.3, which that run rebuilds. Power is judged on the steady window of the workload run,
 in which every lane gives an output in every cycle; the bench runs at each grade's period. The last column names the
@@ -76,7 +76,7 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 | Top timing model against flat timing, slow, typical and fast | at most 20 ps optimistic | at most 11.4 ps optimistic on 4,155 figures at 120 MHz and on 2,073 at 133 MHz; reset ports at most 24.8 ps pessimistic | `make handoff` |
 | Partition views on the bounded `rst_core_n` check | accurate or pessimistic | 4.1 to 12.6 ps pessimistic in both modes at every corner (the flow's views: 571 to 5,726 ps optimistic) | `make handoff` (`view_check`) |
 | `rbf_lanes` cells (estimate 17,000) | 1.5 x 34,000 | 23,572 synthesized, 27,766 routed | sign-off `size` |
-| `rbf_top` cells (estimate 12,000) | 1.5 x 24,000 | 6,864 synthesized from the patched RTL, 10,149 routed | sign-off `size` |
+| `rbf_top` cells (estimate 12,000) | 1.5 x 24,000 | 6,828 synthesized from the patched RTL, 10,149 routed | sign-off `size` |
 | Die, partition | 1.233 to 1.258 mm2 (lock) | 1116.96 x 1115.10 um, 1.246 mm2 | sign-off `goals` |
 | Die, top | 5.869 to 5.988 mm2 (lock) | 2340.96 x 2532.60 um, 5.929 mm2 | sign-off `goals` |
 | Starting utilization | 52% | 52.4% partition (51.9% without spare cells), 52.0% top (51.8%) | `scripts/area_check.py` |
