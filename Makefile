@@ -51,6 +51,10 @@ TOP_SDC_func ?= constraints/rbf_top.func.sdc
 TOP_SDC_shift ?= constraints/rbf_top.shift.sdc
 PARTITION_SDC_func ?= constraints/rbf_lanes.func.sdc
 PARTITION_SDC_shift ?= constraints/rbf_lanes.shift.sdc
+# sign-off runs, and the partition's timing views of each partition run (VIEWS/RUN/abstract_MODE_CORNER.lib)
+SIGNOFF_OUT := build/signoff
+VIEWS := build/views
+VIEW_RUNS := rbf_lanes rbf_lanes_133
 
 include tools/flow.mk
 
@@ -64,13 +68,15 @@ route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
 # every level rebuilt and held to the start digest of release 1.3, the metal-only changes of releases 1.3.1 and
-# 1.3.2 made on it, sign-off of the partition and of the final top at 120 MHz and at 133 MHz, two runs at a time,
-# and the project's own checks of the final top at both grades
+# 1.3.2 made on it, both final layouts held to the digests of release 1.3.2 with every layer, sign-off of the
+# partition and of the final top at 120 MHz and at 133 MHz, two runs at a time, with the partition's views of each
+# grade written between them, and the project's own checks of the final top at both grades
 signoff:
 	$(MAKE) $(addprefix gds-,$(LEVELS))
 	$(MAKE) start-digest
 	$(MAKE) start-digest-132
 	$(MAKE) eco-132
+	$(MAKE) layout-digest
 	$(MAKE) -j 2 signoff-rbf_top_132 signoff-rbf_top_133
 	$(MAKE) own-checks-132
 	$(MAKE) own-checks-133
@@ -147,7 +153,6 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
 $(BUILD)/rbf_top/final.gds: $(BUILD)/rbf_lanes/final.gds
 
 # full sign-off of each level, the partition first
-SIGNOFF_OUT := build/signoff
 signoff-rbf_lanes: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
 	signoff run signoff/rbf_lanes.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes
 signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
@@ -321,22 +326,64 @@ start-digest-132: $(ECO_FLOW)/final.gds
 	$(PYTHON_EXE) scripts/start_digest.py --def $(ECO_FLOW)/final.def --gds $(ECO_FLOW)/final.gds --layers $(KIT_LAYERS) \
 	    --with-metal --check eco/132/start/rbf_top.digest --out $(CHECKS)/start_digest/rbf_top_131.digest
 
+# The partition's views and their checks come from its metal through the parasitics, so both final layouts are held
+# to digests of every layer, metal and vias included, and of their instances, written from a clean build of
+# release 1.3.2; both levels are checked before the verdict.
+RELEASE_132_DIGESTS := eco/132/release
+.PHONY: layout-digest
+layout-digest:
+	@mkdir -p $(CHECKS)/layout_digest
+	@status=0; for level in rbf_lanes:$(BUILD)/rbf_lanes rbf_top:$(ECO_132_FLOW); do \
+	    $(PYTHON_EXE) scripts/start_digest.py --def $${level#*:}/final.def --gds $${level#*:}/final.gds --layers $(KIT_LAYERS) \
+	        --with-metal --check $(RELEASE_132_DIGESTS)/$${level%%:*}.digest --out $(CHECKS)/layout_digest/$${level%%:*}.digest \
+	        || status=1; \
+	done; [ $$status -eq 0 ] || { echo "layout-digest: FAIL"; exit 1; }
+	@echo "layout-digest: PASS"
+
 .PHONY: signoff-rbf_lanes_133 signoff-rbf_top_132 signoff-rbf_top_133
 signoff-rbf_lanes_133: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
 	signoff run signoff/rbf_lanes_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes_133
 signoff-rbf_top_132: eco-132 signoff-rbf_lanes
+	$(MAKE) --no-print-directory views-rbf_lanes
 	signoff run signoff/rbf_top_132.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_132
 signoff-rbf_top_133: eco-132 signoff-rbf_lanes_133
+	$(MAKE) --no-print-directory views-rbf_lanes_133
 	signoff run signoff/rbf_top_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_133
+
+# The partition's timing views of each partition run: tied to the run that the top's configuration of its grade
+# names, written for each mode and corner from that run's parasitics, and checked arc by arc against the
+# partition's own timing with the same parasitics and constraints, to 20 ps and 1% of pin capacitance.
+VIEW_TOPS_rbf_lanes := signoff/rbf_top_132.toml
+VIEW_TOPS_rbf_lanes_133 := signoff/rbf_top_133.toml
+VIEW_CASES := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+VIEW_TOLERANCE_PS := 20
+VIEW_CAP_TOLERANCE := 0.01
+.PHONY: $(addprefix views-,$(VIEW_RUNS)) $(addprefix view-arcs-,$(VIEW_RUNS))
+$(VIEWS)/%/provenance.txt: FORCE
+	python3 scripts/view_provenance.py --run $(SIGNOFF_OUT)/$* --config signoff/$*.toml --odb $(BUILD)/rbf_lanes/final.odb \
+	    $(foreach corner,slow typ fast,--corner $(corner) $(SIGNOFF_CORNER_$(corner))) $(addprefix --top ,$(VIEW_TOPS_$*)) \
+	    --views $(VIEWS)/$*
+$(addprefix views-,$(VIEW_RUNS)): views-%: $(VIEWS)/%/provenance.txt
+	$(MAKE) --no-print-directory $(foreach case,$(VIEW_CASES),$(VIEWS)/$*/abstract_$(case).lib)
+$(addprefix view-arcs-,$(VIEW_RUNS)): view-arcs-%: views-%
+	$(MAKE) --no-print-directory $(VIEWS)/$*/arcs.log
+	@cat $(VIEWS)/$*/arcs.log
+arc_cases = $(foreach case,$(VIEW_CASES),--case $(subst _, ,$(case)) $(VIEWS)/$(1)/arcs_own_$(case).tsv \
+    $(VIEWS)/$(1)/arcs_view_$(case).tsv)
+$(VIEWS)/%/arcs.log: $(foreach case,$(VIEW_CASES),$(VIEWS)/%/arcs_own_$(case).tsv $(VIEWS)/%/arcs_view_$(case).tsv) \
+    scripts/view_arcs.py
+	python3 scripts/view_arcs.py $(call arc_cases,$*) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	    --cap-tolerance $(VIEW_CAP_TOLERANCE) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
 
 # The own checks of the final top: every check at 120 MHz, with the wire comparison, the net check of the
 # revision ties and the full equivalence proof, and at 133 MHz those whose figures follow the period.
-OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top
+OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top view-arcs-rbf_lanes view-flat
 CHECK_VARS_132 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_132 CHECKS=$(CHECKS)/rbf_top_132 \
     RESET_X_RTL="$(ECO_132_RTL_FILES)" CHECK_PACKAGE=$(ECO_132_SRC)/rtl/rbf_pkg.sv NET_TABLE=eco/132/nets.tsv \
     EQ_TOP_NETLIST=$(ECO_132_FLOW)/final.v EQ_TOP_RTL=$(ECO_132_SRC)/rtl
 OWN_CHECKS_133 := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
-    boundary-report-func-slow boundary-report-func-fast partition-budget endpoint-margin
+    boundary-report-func-slow boundary-report-func-fast partition-budget endpoint-margin view-arcs-rbf_lanes_133 view-flat
 CHECK_VARS_133 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_133 PARTITION_SIGNOFF=rbf_lanes_133 \
     CHECKS=$(CHECKS)/rbf_top_133 TOP_SDC_func=constraints/rbf_top_133.func.sdc \
     PARTITION_SDC_func=constraints/rbf_lanes_133.func.sdc
@@ -424,7 +471,7 @@ name_part = $(word $(1),$(subst ., ,$(notdir $(2))))
 # the views that the checks read; the 133 MHz grade's checks read those of the 120 MHz hand-off
 HANDOFF_VIEWS ?= $(HANDOFF)
 # the top's constraints are read back with the partition's views that its sign-off read
-handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(BUILD)/rbf_lanes/abstract_$(2).lib)
+handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(VIEWS)/$(PARTITION_SIGNOFF)/abstract_func_$(2).lib)
 handoff_spef = $(HANDOFF_VIEWS)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
 
 TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
@@ -434,30 +481,30 @@ STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(fo
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
 PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
-PARTITION_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(mode)_$(corner)))
-PARTITION_VIEWS := $(foreach case,$(PARTITION_CASES),$(HANDOFF)/rbf_lanes/abstract_$(case).lib)
-BOUNDED_TABLES := $(foreach design,own flow handoff,$(foreach case,$(PARTITION_CASES),\
-    $(HANDOFF_LOGS)/rbf_lanes/bounded_$(design)_$(case).tsv))
+# the partition's views of both modes at every grade, from the partition run of the grade
+PARTITION_VIEWS := $(foreach case,$(VIEW_CASES),$(HANDOFF)/rbf_lanes/abstract_$(case).lib)
+VIEW_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/view_arcs.log $(HANDOFF_LOGS)/rbf_top/view_flat.log
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
-    $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log \
+    $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS) \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-# The release's top is the changed layout of release 1.3.2; the partition's views are those of 1.3, by mode.
+# The release's top is the changed layout of release 1.3.2; the partition's layout is that of 1.3, and its views
+# are written from the sign-off run of each grade.
 .PHONY: handoff handoff-views pin-tables
 handoff: eco-132-source
 	$(MAKE) --no-print-directory handoff-views $(CHECK_VARS_132)
 	$(MAKE) --no-print-directory handoff-grade $(CHECK_VARS_133) HANDOFF_VIEWS=$(HANDOFF) HANDOFF=$(HANDOFF)/grade_133 \
 	    HANDOFF_MODES=func
 
-# the 133 MHz grade: the top's models, the partition's views and the standalone constraints in func at 7.5 ns,
-# each checked as at 120 MHz
+# the 133 MHz grade: the top's models and the standalone constraints in func at 7.5 ns, and the partition's views of
+# both modes, each checked as at 120 MHz
 .PHONY: handoff-grade
 handoff-grade:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
-	$(MAKE) --no-print-directory $(TOP_MODELS) $(PARTITION_VIEWS) $(STANDALONE_SDC) $(HANDOFF_LOGS)/sdc_check.log \
-	    $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log
-	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log
+	$(MAKE) --no-print-directory $(TOP_MODELS) $(PARTITION_VIEWS) $(HANDOFF)/rbf_lanes/views_provenance.txt \
+	    $(STANDALONE_SDC) $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS)
+	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS)
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
@@ -465,9 +512,9 @@ handoff-views:
 	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef $(HANDOFF)/rbf_lanes/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/*.spef \
 	    $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF)/rbf_top/
-	$(MAKE) --no-print-directory $(PARTITION_VIEWS) $(TOP_MODELS) $(STANDALONE_SDC) \
-	    $(foreach edge,$(PIN_EDGES),$(HANDOFF)/rbf_top/pins_$(edge).csv) $(HANDOFF_CHECKS)
-	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(HANDOFF_LOGS)/rbf_lanes/view_check.log
+	$(MAKE) --no-print-directory $(PARTITION_VIEWS) $(HANDOFF)/rbf_lanes/views_provenance.txt $(TOP_MODELS) \
+	    $(STANDALONE_SDC) $(foreach edge,$(PIN_EDGES),$(HANDOFF)/rbf_top/pins_$(edge).csv) $(HANDOFF_CHECKS)
+	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS)
 	@ls -l $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top
 
 # supply pins of each abstract on the level's top supply layer
@@ -500,15 +547,16 @@ $(HANDOFF_LOGS)/model_check.log: $(PORT_TABLES) scripts/model_compare.py
 	    || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# the partition's hand-off views against its own timing of every input bounded without clock latency, in both modes
-# at each corner, and their other arcs against the flow's views; a failure to run fails it, and so does a view that
-# is optimistic on such an input, a bound that only the view has, or any other table more than 1 ps from the flow's
-view_cases = $(foreach case,$(PARTITION_CASES),--case $(subst _, ,$(case)) \
-    $(foreach design,own flow handoff,$(HANDOFF_LOGS)/rbf_lanes/bounded_$(design)_$(case).tsv) \
-    $(BUILD)/rbf_lanes/abstract_$(lastword $(subst _, ,$(case))).lib $(HANDOFF)/rbf_lanes/abstract_$(case).lib)
-$(HANDOFF_LOGS)/rbf_lanes/view_check.log: $(BOUNDED_TABLES) scripts/view_check.py
-	python3 scripts/view_check.py $(view_cases) --tolerance-ps 1 > $@.new || { cat $@.new; exit 1; }
-	@mv $@.new $@
+# the partition's views of the grade as its partition run wrote them, each view's arcs against the partition's own
+# timing, and the top timed with the views against flat timing at every partition pin
+$(HANDOFF)/rbf_lanes/abstract_%.lib: $(VIEWS)/$(PARTITION_SIGNOFF)/abstract_%.lib
+	cp $< $@
+$(HANDOFF)/rbf_lanes/views_provenance.txt: $(VIEWS)/$(PARTITION_SIGNOFF)/provenance.txt
+	cp $< $@
+$(HANDOFF_LOGS)/rbf_lanes/view_arcs.log: view-arcs-$(PARTITION_SIGNOFF)
+	cp $(VIEWS)/$(PARTITION_SIGNOFF)/arcs.log $@
+$(HANDOFF_LOGS)/rbf_top/view_flat.log: view-flat
+	cp $(FLAT_DIR)/view_flat.log $@
 
 # pin tables of the top: the hand-off's CSV, and the committed tables of the integration notes, which
 # must match the layout

@@ -34,6 +34,9 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
+# the view: every arc with the partition's own clock tree
+write_timing_model -library_name rbf_lanes_${mode}_${corner} $::env(MODEL_VIEW)
+
 # inputs whose every late or early path to a clock ends in a bound that counts no clock latency
 set clocks [all_clocks]
 if {[llength $clocks] != 1} {

@@ -20,7 +20,9 @@ lef = "build/flow/rbf_lanes/abstract.lef"
 gds = "build/flow/rbf_lanes/final.gds"
 # the partition run of the same grade, whose verdict and power the top takes
 report = "build/signoff/rbf_lanes_133/report.json"
-lib = { slow = "build/flow/rbf_lanes/abstract_slow.lib", typical = "build/flow/rbf_lanes/abstract_typ.lib", fast = "build/flow/rbf_lanes/abstract_fast.lib" }
+# the partition's func views written from that run's parasitics; the command takes a block's view by corner only, so
+# shift is timed with them too, and flat timing in shift judges every path across the partition pins
+lib = { slow = "build/views/rbf_lanes_133/abstract_func_slow.lib", typical = "build/views/rbf_lanes_133/abstract_func_typ.lib", fast = "build/views/rbf_lanes_133/abstract_func_fast.lib" }
 
 [[mode]]
 name = "func"
