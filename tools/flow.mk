@@ -161,38 +161,42 @@ $(HANDOFF)/rbf_top/abstract.lef: flow/abstract_top.tcl
 	    THREADS=$(CHECK_THREADS) VIEW_LEF=$@ $(HANDOFF_SESSION) flow/abstract_top.tcl > $(HANDOFF_LOGS)/rbf_top/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/rbf_top/abstract.log; exit 1; }
 
-# hand-off views of the partition, one for each mode and corner (abstract_MODE_CORNER.lib): the flow's view of the
-# corner, with the checks of inputs bounded without clock latency taken from a model of the routed partition with
-# ideal clocks and the sign-off parasitics, written in a session of its own
+# the partition's timing views of a sign-off run, one for each mode and corner (VIEWS/RUN/abstract_MODE_CORNER.lib),
+# each written in a session of its own from the routed partition, the run's parasitics of the corner and its
+# constraints of the mode without driving cells; the checks of inputs bounded without clock latency come from a
+# model of the same session with ideal clocks
 view_part = $(word $(1),$(subst _, ,$(2)))
-$(HANDOFF)/rbf_lanes/abstract_%.lib: scripts/partition_model.tcl scripts/model_splice.py
-	grep -v set_driving_cell $(PARTITION_SDC_$(call view_part,1,$*)) > $(HANDOFF_LOGS)/rbf_lanes/views_$*.sdc
-	MODEL_MODE=$(call view_part,1,$*) MODEL_CORNER=$(call view_part,2,$*) MODEL_LIBS="$(LIBS_$(call view_part,2,$*))" \
-	    MODEL_DB=$(BUILD)/rbf_lanes/final.odb MODEL_SPEF=$(call handoff_spef,rbf_lanes,$(call view_part,2,$*)) \
-	    MODEL_SDC=$(HANDOFF_LOGS)/rbf_lanes/views_$*.sdc IDEAL_MODEL=$(HANDOFF_LOGS)/rbf_lanes/abstract_$*_ideal.lib \
-	    IDEAL_BOUNDED=$(HANDOFF_LOGS)/rbf_lanes/abstract_$*_bounded.tsv $(HANDOFF_SESSION) scripts/partition_model.tcl \
-	    > $(HANDOFF_LOGS)/rbf_lanes/model_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/rbf_lanes/model_$*.log; exit 1; }
-	@grep "^partition_model:" $(HANDOFF_LOGS)/rbf_lanes/model_$*.log
-	python3 scripts/model_splice.py $(BUILD)/rbf_lanes/abstract_$(call view_part,2,$*).lib \
-	    --ideal $(HANDOFF_LOGS)/rbf_lanes/abstract_$*_ideal.lib --bounded $(HANDOFF_LOGS)/rbf_lanes/abstract_$*_bounded.tsv \
-	    --library-name rbf_lanes_$* -o $@.new
-	@mv $@.new $@
+define partition_views
+$(VIEWS)/$(1)/abstract_%.lib: $(VIEWS)/$(1)/provenance.txt scripts/partition_model.tcl scripts/model_splice.py
+	@mkdir -p $(VIEWS)/$(1)/model
+	MODEL_MODE=$$(call view_part,1,$$*) MODEL_CORNER=$$(call view_part,2,$$*) MODEL_LIBS="$$(LIBS_$$(call view_part,2,$$*))" \
+	    MODEL_DB=$(BUILD)/rbf_lanes/final.odb MODEL_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(call view_part,2,$$*)).spef \
+	    MODEL_SDC=$(VIEWS)/$(1)/$$(call view_part,1,$$*).sdc MODEL_VIEW=$(VIEWS)/$(1)/model/$$*_propagated.lib \
+	    IDEAL_MODEL=$(VIEWS)/$(1)/model/$$*_ideal.lib IDEAL_BOUNDED=$(VIEWS)/$(1)/model/$$*_bounded.tsv \
+	    $$(HANDOFF_SESSION) scripts/partition_model.tcl > $(VIEWS)/$(1)/model/$$*.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$(1)/model/$$*.log; exit 1; }
+	@grep "^partition_model:" $(VIEWS)/$(1)/model/$$*.log
+	python3 scripts/model_splice.py $(VIEWS)/$(1)/model/$$*_propagated.lib --ideal $(VIEWS)/$(1)/model/$$*_ideal.lib \
+	    --bounded $(VIEWS)/$(1)/model/$$*_bounded.tsv --library-name rbf_lanes_$$* -o $$@.new
+	@mv $$@.new $$@
 
-# the time that each bounded input of the partition needs, on the routed partition with the sign-off parasitics and
-# on the flow's and the hand-off's views, one session for each design, mode and corner (bounded_DESIGN_MODE_CORNER.tsv)
-view_env = TIMING_MODE=$(call view_part,1,$(1)) TIMING_CORNER=$(call view_part,2,$(1)) \
-    TIMING_LIBS="$(LIBS_$(call view_part,2,$(1)))" TIMING_SDC=$(PARTITION_SDC_$(call view_part,1,$(1))) \
-    TIMING_NETLIST=$(BUILD)/rbf_lanes/final.v
-view_timing = $(HANDOFF_SESSION) scripts/view_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
-$(HANDOFF_LOGS)/rbf_lanes/bounded_own_%.tsv: scripts/view_timing.tcl
-	$(call view_env,$*) TIMING_DESIGN=own TIMING_DB=$(BUILD)/rbf_lanes/final.odb \
-	    TIMING_SPEF=$(call handoff_spef,rbf_lanes,$(call view_part,2,$*)) TIMING_FIGURES=$@ $(view_timing)
-$(HANDOFF_LOGS)/rbf_lanes/bounded_flow_%.tsv: scripts/view_timing.tcl
-	$(call view_env,$*) TIMING_DESIGN=view TIMING_VIEW=$(BUILD)/rbf_lanes/abstract_$(call view_part,2,$*).lib \
-	    TIMING_FIGURES=$@ $(view_timing)
-$(HANDOFF_LOGS)/rbf_lanes/bounded_handoff_%.tsv: $(HANDOFF)/rbf_lanes/abstract_%.lib scripts/view_timing.tcl
-	$(call view_env,$*) TIMING_DESIGN=view TIMING_VIEW=$< TIMING_FIGURES=$@ $(view_timing)
-
+# every arc of each view against the partition's own timing with the same parasitics and constraints, one session
+# for each side, mode and corner (arcs_own_MODE_CORNER.tsv, arcs_view_MODE_CORNER.tsv)
+$(VIEWS)/$(1)/arcs_own_%.tsv: $(VIEWS)/$(1)/provenance.txt scripts/view_arcs.tcl
+	ARCS_DESIGN=own ARCS_MODE=$$(call view_part,1,$$*) ARCS_CORNER=$$(call view_part,2,$$*) \
+	    ARCS_LIBS="$$(LIBS_$$(call view_part,2,$$*))" ARCS_DB=$(BUILD)/rbf_lanes/final.odb \
+	    ARCS_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(call view_part,2,$$*)).spef \
+	    ARCS_SDC=$(VIEWS)/$(1)/$$(call view_part,1,$$*).sdc ARCS_FIGURES=$$@ \
+	    $$(HANDOFF_SESSION) scripts/view_arcs.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
+	@grep "^view_arcs:" $$(@:.tsv=.log)
+$(VIEWS)/$(1)/arcs_view_%.tsv: $(VIEWS)/$(1)/abstract_%.lib scripts/view_arcs.tcl
+	ARCS_DESIGN=view ARCS_MODE=$$(call view_part,1,$$*) ARCS_CORNER=$$(call view_part,2,$$*) \
+	    ARCS_LIBS="$$(LIBS_$$(call view_part,2,$$*))" ARCS_VIEW=$$< ARCS_NETLIST=$(BUILD)/rbf_lanes/final.v \
+	    ARCS_SDC=$(VIEWS)/$(1)/$$(call view_part,1,$$*).sdc ARCS_FIGURES=$$@ \
+	    $$(HANDOFF_SESSION) scripts/view_arcs.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
+	@grep "^view_arcs:" $$(@:.tsv=.log)
+endef
+$(foreach run,$(VIEW_RUNS),$(eval $(call partition_views,$(run))))
 # standalone constraints of each level, mode and corner, with the mean-arrival references resolved on
 # the routed layout
 $(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
