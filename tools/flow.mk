@@ -218,17 +218,40 @@ $(HANDOFF_LOGS)/rbf_top/port_model_%.tsv: $(HANDOFF)/rbf_top/abstract_%.lib scri
 	$(call port_env,$*) PORT_DESIGN=model PORT_MODEL=$< PORT_FIGURES=$@ \
 	    $(HANDOFF_SESSION) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
+# The checker refuses a path through a symbolic link, so each job runs in its own real folder. Its budget ends the
+# search with exit 2, and the time-out only stops a checker that hangs. A job passes on exit 0 and a report
+# that gives EQUIVALENT with no point open and no cell dropped but fill and decap cells.
+EQ_BUDGET ?= 900
+EQ_LIBS = $(LIBS_slow)
+EQ_DROPPED_CELLS := sg13g2_(fill|decap)_
+eq_dropped = $$(grep -c -E '^ *$(EQ_DROPPED_CELLS)' $(1))
+define eq_run
+	cd $$(realpath $(1)) && timeout $$(($(EQ_BUDGET) + 300)) $(EQCHECK) --config job.yaml > eq.log 2>&1 \
+	    || { status=$$?; tail -20 eq.log; echo "$(2): FAIL, exit $$status of the checker"; exit 1; }
+	@grep -h "Verdict: EQUIVALENT" $(1)/eq.log
+	python3 tools/eq_figures.py $(1)/eqcheck_report.json --name $(2) \
+	    --dropped $(call eq_dropped,$(1)/in/$(3)) $(call eq_dropped,$(1)/in/$(4)) > $(1)/figures.txt \
+	    || { cat $(1)/figures.txt; echo "$(2): FAIL"; exit 1; }
+	@cat $(1)/figures.txt
+	@cp $(1)/figures.txt $(1)/equivalent
+endef
+comma := ,
+space := $(subst ,, )
+eq_liberty = echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"
+
 # equivalence of the partition's global-placement netlist with its RTL, with the control rule on; the scan
 # outputs are taken off both sides, since the RTL ties them low and the netlist drives them from the chains.
 # eqcheck judges the reset synchronizer by its wiring, scan data pins included, and does not apply scan_en: 0
 # there. A stitch that feeds the scan data pin of u_reset_sync.second from a flop on a lane clock leaves the core
 # reset undecided, and the proof then runs out of time.
+# CI runs the job on its own build and make signoff on the build that it signs off.
 EQ_DIR := $(BUILD)/eq/rbf_lanes
 EQ_NETLIST ?= $(BUILD)/rbf_lanes/3_global.v
-comma := ,
-space := $(subst ,, )
-EQ_LIBS = $(LIBS_slow)
-$(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
+$(BUILD)/%/3_global.v: $(BUILD)/%/3_global.odb
+	@test -f $@
+$(EQ_DIR).sha: $(EQ_NETLIST) $(RTL_FILES) $(EQ_LIBS) tools/flow.mk tools/eq_figures.py FORCE
+	$(hash_inputs)
+$(EQ_DIR)/equivalent: $(EQ_DIR).sha
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top rbf_lanes $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
@@ -240,7 +263,7 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'rbf_lanes'"; \
 	  echo "verilog_design2_top: 'rbf_lanes'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  $(eq_liberty); \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -248,11 +271,43 @@ $(EQ_DIR)/equivalent: $(BUILD)/rbf_lanes/3_global.odb tools/flow.mk
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "control_rule: on"; \
-	  echo "budget_wall_s: 900"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
 	  echo "threads: $(THREADS)"; } > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eq.log 2>&1 || { tail -20 eq.log; exit 1; }
-	@grep "Verdict: EQUIVALENT" $(EQ_DIR)/eq.log
-	@touch $@
+	$(call eq_run,$(EQ_DIR),eq-placed,ref.v,net.v)
+
+# equivalence of the routed partition with the same global-placement netlist, register by register and with every
+# pin of each flop, clock gate and SRAM compared. Both copies keep the scan outputs, and scan_en and test_mode are
+# free, so the chains, the scan enable tree, the reset bypass and the test enables of the clock gates are proved
+# too. Together with the job above this carries the proof against the RTL to the routed netlist.
+EQ_ROUTED_DIR := $(BUILD)/eq/rbf_lanes_routed
+EQ_ROUTED_NETLIST ?= $(BUILD)/rbf_lanes/final.v
+$(EQ_ROUTED_DIR).sha: $(EQ_NETLIST) $(EQ_ROUTED_NETLIST) $(EQ_LIBS) tools/flow.mk tools/eq_figures.py FORCE
+	$(hash_inputs)
+$(EQ_ROUTED_DIR)/equivalent: $(EQ_ROUTED_DIR).sha
+	rm -rf $(EQ_ROUTED_DIR) && mkdir -p $(EQ_ROUTED_DIR)/in
+	cp $(EQ_NETLIST) $(EQ_ROUTED_DIR)/in/placed.v
+	cp $(EQ_ROUTED_NETLIST) $(EQ_ROUTED_DIR)/in/routed.v
+	@for netlist in placed routed; do grep -q -E '^ *output \[1:0\] scan_out;' $(EQ_ROUTED_DIR)/in/$$netlist.v \
+	    || { echo "eq-routed: no scan_out port in the $$netlist netlist"; exit 1; }; done
+	{ echo "input_paths: ['in/placed.v', 'in/routed.v']"; \
+	  echo "verilog_design1_top: 'rbf_lanes'"; \
+	  echo "verilog_design2_top: 'rbf_lanes'"; \
+	  $(eq_liberty); \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk_core']"; \
+	  echo "control_rule: on"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
+	  echo "threads: $(THREADS)"; } > $(EQ_ROUTED_DIR)/job.yaml
+	$(call eq_run,$(EQ_ROUTED_DIR),eq-routed,placed.v,routed.v)
+
+# both proofs of the partition, each run before the verdict
+.PHONY: eq-partition
+eq-partition:
+	@status=0; for proof in $(EQ_DIR) $(EQ_ROUTED_DIR); do \
+	    $(MAKE) --no-print-directory $$proof/equivalent || status=1; done; \
+	    [ $$status -eq 0 ] || { echo "eq-partition: FAIL"; exit 1; }
+	@cat $(EQ_DIR)/equivalent $(EQ_ROUTED_DIR)/equivalent
+	@echo "eq-partition: PASS"
 
 # equivalence of the routed top with its RTL, the partitions and the table SRAMs compared at their pins
 # Both clocks are listed, so the control rule is off. Glitches on clocks and clears, and the crossings between
