@@ -358,11 +358,14 @@ VIEW_TOPS_rbf_lanes_133 := signoff/rbf_top_133.toml
 VIEW_CASES := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 VIEW_TOLERANCE_PS := 20
 VIEW_CAP_TOLERANCE := 0.01
+# In func the top releases rst_core_n from its own reset register stage and times its removal at the partitions'
+# reset synchronizers, so the views carry that check; the partition alone exempts it, its port being asynchronous.
+VIEW_LEAVE_OUT := --leave-out func 'set_false_path -hold -from [get_ports rst_core_n]'
 .PHONY: $(addprefix views-,$(VIEW_RUNS)) $(addprefix view-arcs-,$(VIEW_RUNS))
 $(VIEWS)/%/provenance.txt: FORCE
 	python3 scripts/view_provenance.py --run $(SIGNOFF_OUT)/$* --config signoff/$*.toml --odb $(BUILD)/rbf_lanes/final.odb \
 	    $(foreach corner,slow typ fast,--corner $(corner) $(SIGNOFF_CORNER_$(corner))) $(addprefix --top ,$(VIEW_TOPS_$*)) \
-	    --views $(VIEWS)/$*
+	    $(VIEW_LEAVE_OUT) --views $(VIEWS)/$*
 $(addprefix views-,$(VIEW_RUNS)): views-%: $(VIEWS)/%/provenance.txt
 	$(MAKE) --no-print-directory $(foreach case,$(VIEW_CASES),$(VIEWS)/$*/abstract_$(case).lib)
 $(addprefix view-arcs-,$(VIEW_RUNS)): view-arcs-%: views-%
@@ -378,7 +381,7 @@ $(VIEWS)/%/arcs.log: $(foreach case,$(VIEW_CASES),$(VIEWS)/%/arcs_own_$(case).ts
 
 # The own checks of the final top: every check at 120 MHz, with the wire comparison, the net check of the
 # revision ties and the full equivalence proof, and at 133 MHz those whose figures follow the period.
-OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top view-arcs-rbf_lanes view-flat
+OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top eq-partition view-arcs-rbf_lanes view-flat
 CHECK_VARS_132 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_132 CHECKS=$(CHECKS)/rbf_top_132 \
     RESET_X_RTL="$(ECO_132_RTL_FILES)" CHECK_PACKAGE=$(ECO_132_SRC)/rtl/rbf_pkg.sv NET_TABLE=eco/132/nets.tsv \
     EQ_TOP_NETLIST=$(ECO_132_FLOW)/final.v EQ_TOP_RTL=$(ECO_132_SRC)/rtl
@@ -482,7 +485,7 @@ READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE
 PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
 # the partition's views of both modes at every grade, from the partition run of the grade
-PARTITION_VIEWS := $(foreach case,$(VIEW_CASES),$(HANDOFF)/rbf_lanes/abstract_$(case).lib)
+HANDOFF_PARTITION_VIEWS := $(foreach case,$(VIEW_CASES),$(HANDOFF)/rbf_lanes/abstract_$(case).lib)
 VIEW_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/view_arcs.log $(HANDOFF_LOGS)/rbf_top/view_flat.log
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_top/supply_pins.log \
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS) \
@@ -502,7 +505,7 @@ handoff: eco-132-source
 handoff-grade:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
-	$(MAKE) --no-print-directory $(TOP_MODELS) $(PARTITION_VIEWS) $(HANDOFF)/rbf_lanes/views_provenance.txt \
+	$(MAKE) --no-print-directory $(TOP_MODELS) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF)/rbf_lanes/views_provenance.txt \
 	    $(STANDALONE_SDC) $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS)
 	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS)
 handoff-views:
@@ -512,7 +515,7 @@ handoff-views:
 	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef $(HANDOFF)/rbf_lanes/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/*.spef \
 	    $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF)/rbf_top/
-	$(MAKE) --no-print-directory $(PARTITION_VIEWS) $(HANDOFF)/rbf_lanes/views_provenance.txt $(TOP_MODELS) \
+	$(MAKE) --no-print-directory $(HANDOFF_PARTITION_VIEWS) $(HANDOFF)/rbf_lanes/views_provenance.txt $(TOP_MODELS) \
 	    $(STANDALONE_SDC) $(foreach edge,$(PIN_EDGES),$(HANDOFF)/rbf_top/pins_$(edge).csv) $(HANDOFF_CHECKS)
 	@cat $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS)
 	@ls -l $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top
@@ -556,7 +559,7 @@ $(HANDOFF)/rbf_lanes/views_provenance.txt: $(VIEWS)/$(PARTITION_SIGNOFF)/provena
 $(HANDOFF_LOGS)/rbf_lanes/view_arcs.log: view-arcs-$(PARTITION_SIGNOFF)
 	cp $(VIEWS)/$(PARTITION_SIGNOFF)/arcs.log $@
 $(HANDOFF_LOGS)/rbf_top/view_flat.log: view-flat
-	cp $(FLAT_DIR)/view_flat.log $@
+	cp $(VIEW_FLAT_DIR)/view_flat.log $@
 
 # pin tables of the top: the hand-off's CSV, and the committed tables of the integration notes, which
 # must match the layout

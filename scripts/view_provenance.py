@@ -55,6 +55,8 @@ def main():
                         help="a corner of the views and the name of its parasitics file in the run")
     parser.add_argument("--top", action="append", default=[], help="a top configuration that reads these views")
     parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--leave-out", nargs=2, action="append", default=[], metavar=("MODE", "LINE"),
+                        help="a line of a mode's constraints that the copy leaves out; it must stand there once")
     parser.add_argument("--slack-s", type=float, default=120.0,
                         help="how far a parasitics file's own date may lie from its file time")
     arguments = parser.parse_args()
@@ -158,12 +160,21 @@ def main():
             fail(f"{sources[0]} sets no driving cell, so the copy would not differ")
         if any("set_driving_cell" in line for line in kept):
             fail(f"{sources[0]} names set_driving_cell where it cannot be taken out by line")
+        for leave_mode, line in arguments.leave_out:
+            if leave_mode != mode["name"]:
+                continue
+            found = [index for index, kept_line in enumerate(kept) if kept_line.strip() == line.strip()]
+            if len(found) != 1:
+                fail(f"{sources[0]} holds {line!r} {len(found)} times, once expected")
+            del kept[found[0]]
         target = os.path.join(views, f"{mode['name']}.sdc")
-        content = f"# {sources[0]} without its driving cells, written by scripts/view_provenance.py\n" + "".join(kept)
+        left_out = [line for leave_mode, line in arguments.leave_out if leave_mode == mode["name"]]
+        content = (f"# {sources[0]} without its driving cells{' and ' + '; '.join(left_out) if left_out else ''}, "
+                   f"written by scripts/view_provenance.py\n" + "".join(kept))
         if not os.path.exists(target) or open(target).read() != content:
             with open(target, "w") as file:
                 file.write(content)
-        lines.append(f"constraints\t{mode['name']}\t{sources[0]}\t{sha256(sources[0])}")
+        lines.append(f"constraints\t{mode['name']}\t{sources[0]}\t{sha256(sources[0])}\t{sha256(target)}")
 
     record = os.path.join(views, "provenance.txt")
     content = "\n".join(lines) + "\n"

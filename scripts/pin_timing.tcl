@@ -1,0 +1,176 @@
+proc fail {message} {
+    puts "pin_timing: $message"
+    exit 1
+}
+
+proc input_path {variable} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        fail "$variable is not set"
+    }
+    foreach path $::env($variable) {
+        if {![file readable $path]} {
+            fail "missing $variable file $path"
+        }
+    }
+    return $::env($variable)
+}
+
+# the design: both levels flat, or the top's routed netlist with the partition as a view
+# The top's port budgets count from the mean clock arrival at the top's own registers (at_mean_arrival). The
+# views session takes that register as the top's sign-off does; flat, the procedure would count the partitions'
+# registers too, so the flat session reads a copy of the constraints that names the views session's register.
+set design $::env(PIN_DESIGN)
+set reference_line {set core_reference [at_mean_arrival clk_core]}
+if {$design eq "flat"} {
+    set reference_file [input_path PIN_REFERENCE]
+    set file [open $reference_file]
+    set reference [string trim [read $file]]
+    close $file
+    if {[llength $reference] != 4 || [lrange $reference 0 2] ne {-clock clk_core -reference_pin}} {
+        fail "reference '$reference' of $reference_file not understood"
+    }
+    set file [open [input_path FLAT_SDC]]
+    set text [read $file]
+    close $file
+    set count 0
+    foreach line [split $text \n] {
+        if {[string trim $line] eq $reference_line} {
+            incr count
+        }
+    }
+    if {$count != 1} {
+        fail "the constraints $::env(FLAT_SDC) do not set the core reference once by '$reference_line'"
+    }
+    set copy [file rootname $::env(PIN_FIGURES)].sdc
+    set file [open $copy w]
+    puts -nonewline $file [string map [list $reference_line "set core_reference {$reference}"] $text]
+    close $file
+    set ::env(FLAT_SDC) $copy
+    source [file join [file dirname [info script]] flat_design.tcl]
+    if {[llength [get_pins -quiet [lindex $reference 3]]] != 1} {
+        fail "no register clock pin [lindex $reference 3] in the flat design"
+    }
+    if {!$parasitics_complete} {
+        fail "parasitics incomplete"
+    }
+} elseif {$design eq "views"} {
+    foreach lib [concat [input_path FLAT_LIBS] [input_path PIN_VIEW]] {
+        read_liberty $lib
+    }
+    read_verilog [input_path TOP_NETLIST]
+    link_design rbf_top
+    set partitions [lmap inst [get_cells -filter "ref_name == rbf_lanes" *] { get_full_name $inst }]
+    if {[llength $partitions] != 4} {
+        fail "[llength $partitions] instances of the view rbf_lanes, 4 expected"
+    }
+
+    # read as flat timing reads its levels: the constraints between two reads of the parasitics
+    set spef [input_path TOP_SPEF]
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc [input_path FLAT_SDC]
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+
+    # every driver of a load on the top's wires, the view's outputs included, must carry parasitics
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        fail "annotation report not understood:\n$annotation"
+    }
+    set missing {}
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
+            fail "no pin or port $name, named by the annotation report"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        fail "[llength $missing] drivers of loads unannotated, such as [lrange $missing 0 4]"
+    }
+    if {![info exists ::core_reference] || [llength $::core_reference] != 4
+            || [lrange $::core_reference 0 2] ne {-clock clk_core -reference_pin}} {
+        fail "the constraints set no core reference on a register clock pin"
+    }
+    set reference_pin [get_full_name [lindex $::core_reference 3]]
+    set file [open $::env(PIN_FIGURES).reference w]
+    puts $file [list -clock clk_core -reference_pin $reference_pin]
+    close $file
+} else {
+    fail "PIN_DESIGN is $design, flat or views expected"
+}
+
+# worst path of one check through a pin, over every path group
+proc worst {pin side} {
+    set worst {}
+    foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    return $worst
+}
+
+# why a pin carries no path of a check
+proc untimed_reason {pin side} {
+    with_output_to_variable constant { report_constant $pin }
+    if {[regexp {\s([01])(\s+case=\S+)?\s*$} $constant -> value]} {
+        return "constant $value"
+    }
+    if {[llength [find_timing_paths -unconstrained -through $pin -path_delay $side -group_path_count 1]]} {
+        return "unconstrained"
+    }
+    return "no path"
+}
+
+# every pin of each placement but the clock
+set figures $::env(PIN_FIGURES)
+set file [open $figures.new w]
+puts $file [join {pin direction check slack_ns startpoint endpoint} \t]
+set count 0
+set timed 0
+set untimed {}
+foreach name [lsort $partitions] {
+    set pins [lsort [lmap pin [get_pins $name/*] { get_full_name $pin }]]
+    foreach pin_name $pins {
+        if {[regexp {/clk_core$} $pin_name]} {
+            continue
+        }
+        set pin [get_pins $pin_name]
+        set direction [get_property $pin direction]
+        incr count
+        foreach {check side} {setup max hold min} {
+            set worst [worst $pin $side]
+            if {[llength $worst]} {
+                lassign $worst slack start end
+                puts $file [format "%s\t%s\t%s\t%.4f\t%s\t%s" $pin_name $direction $check $slack $start $end]
+                incr timed
+            } else {
+                set reason [untimed_reason $pin $side]
+                puts $file [format "%s\t%s\t%s\tnone\t%s\t-" $pin_name $direction $check $reason]
+                lappend untimed "[file tail $pin_name] $check ($reason)"
+            }
+        }
+    }
+}
+puts $file "end\t$count pins"
+close $file
+file rename -force $figures.new $figures
+
+# the register that the port budgets count from, and the mean clock arrival of this design's registers
+set kinds [lsort -unique $untimed]
+puts "pin_timing: $design $::env(FLAT_MODE) $::env(FLAT_CORNER), $count pins of [llength $partitions] placements,\
+    $timed checks timed, [llength $untimed] untimed[expr {[llength $kinds] ? ": [join $kinds {, }]" : ""}]"
+puts [format "pin_timing: %s %s %s, port budgets from %s, mean clk_core arrival of this design's registers %.4f ns" \
+    $design $::env(FLAT_MODE) $::env(FLAT_CORNER) [get_full_name [get_pins [lindex $::core_reference end]]] \
+    [mean_clock_arrival clk_core]]
