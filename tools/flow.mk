@@ -402,7 +402,7 @@ clock-report-%:
 	    exit $$status
 
 # the top with the partition's views against flat timing at every partition pin but the clock, in both modes
-# at each corner
+# at each corner; the flat session counts the port budgets from the register that the views session picks
 # Every session runs before the verdict, and a table that a session did not finish fails it. A view that
 # serves both modes is named by CORNER alone.
 PARTITION_VIEWS ?= build/views/$(PARTITION_SIGNOFF)/abstract_MODE_CORNER.lib
@@ -415,17 +415,18 @@ view_flat_tables = $(foreach case,$(VIEW_FLAT_CASES),--table $(subst -, ,$(case)
 view-flat:
 	@mkdir -p $(VIEW_FLAT_DIR)
 	@status=0; for case in $(VIEW_FLAT_CASES); do \
-	    $(MAKE) --no-print-directory view-flat-flat-$$case || status=1; \
-	    $(MAKE) --no-print-directory view-flat-views-$$case || status=1; done; \
+	    $(MAKE) --no-print-directory view-flat-views-$$case || status=1; \
+	    $(MAKE) --no-print-directory view-flat-flat-$$case || status=1; done; \
 	    python3 scripts/view_compare.py --grade $(TOP_SIGNOFF) $(view_flat_tables) --tolerance-ps 20 \
 	        --pins $(VIEW_FLAT_DIR)/view_flat_pins.tsv > $(VIEW_FLAT_DIR)/view_flat.log; compare=$$?; \
 	    cat $(VIEW_FLAT_DIR)/view_flat.log; [ $$status -eq 0 ] && [ $$compare -eq 0 ]
 view_flat_word = $(word $(1),$(subst -, ,$(2)))
 view-flat-%:
 	@mkdir -p $(VIEW_FLAT_DIR)
-	@rm -f $(VIEW_FLAT_DIR)/pins_$*.tsv $(VIEW_FLAT_DIR)/pins_$*.tsv.new
+	@rm -f $(VIEW_FLAT_DIR)/pins_$*.tsv $(VIEW_FLAT_DIR)/pins_$*.tsv.new $(VIEW_FLAT_DIR)/pins_$*.tsv.reference
 	@start=$$(date +%s); $(call flat_env,$(call view_flat_word,2,$*),$(call view_flat_word,3,$*)) \
 	    PIN_DESIGN=$(call view_flat_word,1,$*) PIN_FIGURES=$(VIEW_FLAT_DIR)/pins_$*.tsv \
+	    PIN_REFERENCE=$(VIEW_FLAT_DIR)/pins_views-$(call view_flat_word,2,$*)-$(call view_flat_word,3,$*).tsv.reference \
 	    PIN_VIEW=$(call partition_view,$(call view_flat_word,2,$*),$(call view_flat_word,3,$*)) \
 	    $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/pin_timing.tcl > $(VIEW_FLAT_DIR)/pins_$*.log 2>&1; \
 	    status=$$?; grep -E "^(pin_timing|flat_design|Error)" $(VIEW_FLAT_DIR)/pins_$*.log || tail -5 $(VIEW_FLAT_DIR)/pins_$*.log; \
