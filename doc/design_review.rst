@@ -732,3 +732,66 @@ come from a review of the written plan section by a reviewer who had no part in 
      - low
      - The plan gives the loss of each class of path and takes the partition's share from its 133 MHz sign-off.
      - sign-off ``slack`` of ``rbf_lanes_133`` and ``rbf_top_133``, ``partition-budget`` in ``make own-checks-133``
+
+Release 1.3.2 hand-off B review
+-------------------------------
+
+The plan section "Release 1.3.2, hand-off B: partition views from sign-off parasitics" was reviewed by a reviewer who
+had no part in it, with only the requirements, the plan and the release 1.3.2 records and sign-off configurations.
+Each finding was checked against the sign-off command's help and the records before the plan took its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AA1
+     - Sign-off takes a block's view by corner, not by mode. With the ``shift`` view in both modes the top's ``func``
+       path from its reset register into the partitions would drop from +3.239 ns to about -1.12 ns; with the
+       ``func`` view in both modes the top's ``shift`` timing stays about 4.4 ns optimistic on ``rst_core_n`` and
+       checks no ``scan_en`` at the partition pins.
+     - serious
+     - The top's configurations read the ``func`` views; flat timing in ``shift`` at both corners judges every path
+       across the partition pins, the ``shift`` views are judged against flat timing at the pins, and the README
+       states that the top's sign-off in ``shift`` is optimistic there and by how much (4.35 ns on ``rst_core_n`` at
+       the slow corner; ``scan_en`` untimed).
+     - ``flat-timing-shift-slow`` and ``flat-timing-shift-fast`` in ``make own-checks-132`` and ``make
+       own-checks-133``; ``view-flat`` in ``shift`` at three corners and both grades
+   * - AA2
+     - The partition's metal was not held: its start digest holds instances and base layers only, and a rebuild that
+       routed differently would pass every check, since both sides of each comparison read the same new parasitics.
+     - serious
+     - ``eco/132/release`` holds digests of every layer and instance of the rebuilt partition and of the rebuilt
+       1.3.2 top, from the clean build of ``f0bd655``; ``make layout-digest`` holds a rebuild to them inside ``make
+       signoff``.
+     - ``make layout-digest``, seen failing on a GDS of each level with one wire moved by 0.48 um (one Metal2 wire of
+       the partition, one Metal3 wire of the top)
+   * - AA3
+     - With the two tops signed off side by side, a view stage could take the other grade's parasitics, start before
+       they exist or read a stale file of the same netlist, which both comparisons would accept.
+     - low
+     - Each grade's views come from the run named in that top's configuration and are written between that run and
+       the top's; ``scripts/view_provenance.py`` fails on a run that the configuration does not name, a report of
+       another configuration or layout, and parasitics written outside the run, before the routed partition or by
+       an extraction script of another folder.
+     - ``make views-rbf_lanes`` and ``make views-rbf_lanes_133`` in ``make signoff``, seen failing on a copy of the
+       run, a routed partition newer than its parasitics, the other grade's parasitics copied in, and the 133 MHz top
+       configuration given to the 120 MHz run
+   * - AA4
+     - The partition's mode constraints put a driving cell on every input, the clock included, which enters every
+       arc of a view written from them (tens of ps).
+     - low
+     - The views and the partition's side of their comparison read one copy of each mode's constraints without
+       driving cells, and the arc check states its tolerance (20 ps of optimism, 1% of pin capacitance).
+     - ``make view-arcs-rbf_lanes`` and ``make view-arcs-rbf_lanes_133``, seen failing on the flow's views (1,704
+       faults)
+   * - AA5
+     - The placed partition is proved against its RTL only in CI, on CI's own build, so a proof of routed against
+       placed on the sign-off build would close the chain only if both builds matched.
+     - low
+     - Both proofs run on the build of ``make signoff``.
+     - ``make eq-partition`` in ``make own-checks-132``

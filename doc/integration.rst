@@ -159,56 +159,39 @@ pessimistic. The models of ``b38e6bb`` took that latency off, and reported the r
 are written from both levels flat with the sign-off parasitics, since a model written from the top with the
 partition's abstract carries the abstract's own error on every path into a partition (23 ps on ``scan_en``).
 
-The partition's ``rst_core_n`` is bounded in the same way (4.0 ns in ``func``, 20.0 ns in ``shift``). The layout
-flow writes one timing view a corner from the ``func`` constraints, and the top was floorplanned and signed off with
-these views. They take the partition's clock latency off the ``rst_core_n`` check, and they cannot see the
-synchronizer bypass of ``shift``, through which the reset reaches every clear pin of the partition. The hand-off
-therefore holds a view for each mode and corner. Each is the flow's view of its corner with the ``rst_core_n`` check
-taken from a model of the routed partition with ideal clocks, written with that mode's constraints and the sign-off
-parasitics in a session of its own. Every other table is the flow's. ``make handoff`` times the path on the partition
-with its sign-off parasitics and on each view, and fails where a view is more than 1 ps optimistic or another of its
-tables is more than 1 ps from the flow's view.
+The partition's ``rst_core_n`` is bounded in the same way (4.0 ns in ``func`` at 120 MHz, 3.6 ns at 133 MHz, 20.0 ns
+in ``shift``). Hand-off B writes the partition's views of each grade from the partition's sign-off run of that grade
+(design plan, Release 1.3.2, hand-off B): from the routed partition, that run's parasitics of the corner and the
+grade's constraints of the mode, with propagated clocks, one session a mode and corner. The constraints are a copy
+without the input driving cells, which would enter every arc, and in ``func`` without the partition's removal
+exception on ``rst_core_n``: at the top that pin is driven from the top's reset register stage, whose removal at the
+partitions' reset synchronizers the top's ``func`` constraints time, so the ``func`` views carry that check. The
+``rst_core_n`` bound takes its checks from a model of the same session with ideal clocks, since the model writer
+would take the partition's clock latency off a bound that ignores it. The views of the two grades are equal but for
+their library names.
 
-.. list-table:: ``rst_core_n`` of the partition, time from the port to the worst clear pin with its recovery time
-   (``make build/handoff/logs/rbf_lanes/view_check.log`` on the routed partition of release 1.3 and its sign-off
-   parasitics), in ns, and the view's error in ps
-   :header-rows: 1
+The views are held to the partition itself and to flat timing:
 
-   * - Mode, corner
-     - Partition's own timing
-     - Flow's view
-     - Hand-off view
-   * - ``func``, slow
-     - 1.0378
-     - -0.3247 (1,362.5 optimistic)
-     - 1.0504 (12.6 pessimistic)
-   * - ``func``, typical
-     - 0.6203
-     - -0.2405 (860.8 optimistic)
-     - 0.6275 (7.2 pessimistic)
-   * - ``func``, fast
-     - 0.3951
-     - -0.1759 (571.0 optimistic)
-     - 0.3992 (4.1 pessimistic)
-   * - ``shift``, slow
-     - 5.4012
-     - -0.3247 (5,725.9 optimistic)
-     - 5.4113 (10.1 pessimistic)
-   * - ``shift``, typical
-     - 3.3272
-     - -0.2405 (3,567.7 optimistic)
-     - 3.3340 (6.8 pessimistic)
-   * - ``shift``, fast
-     - 2.1349
-     - -0.1759 (2,310.8 optimistic)
-     - 2.1395 (4.6 pessimistic)
+* Every port figure of each view (input setup and hold, clock to output late and early, input pin capacitance)
+  against the partition's own timing with the same parasitics and constraints: at most 0.1 ps optimistic, pin
+  capacitance within 0.35% (limits 20 ps and 1%). ``rst_core_n`` is 3.0 to 12.5 ps pessimistic, since the ideal
+  clock reaches its registers with no transition.
+* The top timed with the views of each mode against flat timing of both levels, at every pin of the four partitions
+  but the clock, setup and hold, in both modes at the slow, typical and fast corners and at both grades: at most
+  9.7 ps optimistic (``upd_slope[12]`` setup at the slow corner; limit 20 ps). The release of ``rst_core_n`` from the
+  top's register stage is timed against the clock in ``func``, where the views count no clock latency inside the
+  partition and are pessimistic by it (1.37 ns at the slow corner).
 
-The other 4,080 tables of the six views equal the flow's. The views' checks do not depend on the clock period. Written
-from the constraints of the 133 MHz grade (``clk_core`` at 7.5 ns, a bound of 3.6 ns), as ``make handoff`` also
-does, the ``func`` views are the same byte for byte, and the partition's own slack on the path at the slow corner
-falls from 1.306 ns to 0.906 ns, by the 0.4 ns of the bound. At the top, the release of the partitions' reset from the top's register stage is timed
-against the clock, where a view that counts no latency inside the partition is pessimistic by that latency (about
-1.34 ns at the slow corner).
+The layout flow's own views, with which the top was floorplanned, placed and routed, are not handed off: written
+with the layout tool's extraction, they were up to 139.6 ps optimistic on clock to output and 84.0 ps on input hold
+at the slow corner against the partition's sign-off timing (runs record ``views_signoff``).
+
+The sign-off command takes a block's view by corner, not by mode, so the top's sign-off reads the ``func`` views in
+both modes. In ``shift`` those views carry neither the synchronizer bypass nor ``scan_en``: the top's own sign-off in
+``shift`` is 4.35 ns optimistic on ``rst_core_n`` at the slow corner (2.70 ns typical, 1.74 ns fast) and does not
+time ``scan_en`` at the partition pins. Flat timing of both levels in ``shift`` at the slow and fast corners judges
+every path across the partition pins there, and the hand-off's ``shift`` views carry both. A chip team timing
+``shift`` with the block's views must take the ``shift`` views.
 
 Each timing view and each model is written from the routed layout in a session that loads its corner alone. The
 models hold no derate, so they are timed with the constraints' 5% early and late derates on cells and wires. They
@@ -232,10 +215,12 @@ corner. They read in a plain timer session with no warning about an unmatched ob
        and fast, and ``func`` at 7.5 ns
      - no port more than 20 ps optimistic (at most 11.4 ps at both grades), reset ports at most 24.8 ps pessimistic
        (table above)
-   * - Partition's views against the partition's own timing of ``rst_core_n``, and their other tables against the
-       flow's views, ``func`` and ``shift``, slow, typical and fast, and ``func`` with the 133 MHz constraints
-     - none optimistic, at most 12.6 ps pessimistic, every other table equal (limit 1 ps), on the routed partition
-       of release 1.3 (table above)
+   * - Partition's views against the partition's own timing with the same parasitics, every port, ``func`` and
+       ``shift``, slow, typical and fast, both grades
+     - at most 0.1 ps optimistic, input pin capacitance within 0.35% (limits 20 ps and 1%)
+   * - Top with the partition's views against flat timing at every partition pin, setup and hold, ``func`` and
+       ``shift``, slow, typical and fast, both grades
+     - at most 9.7 ps optimistic (limit 20 ps)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -526,13 +511,13 @@ the partition's own run. These points are still worth the chip team's attention:
 * The 133 MHz grade rests on the macros' timing arcs at 7.5 ns, and the kit's views give no cycle time for them. The
   table read and the ring read keep the least slack of the block at that period, so the grade is sorted by a
   functional test at speed, which the block's scan test does not replace (Grades).
-* The partition's views are written with the layout tool's own extraction, as the top was closed and signed off
-  with them. Written from the sign-off parasitics, which flat timing reads, their tables come out up to 136 ps
-  higher on clock to output and 84 ps on input hold at the slow corner (25 and 53 ps at the fast corner), and up to
-  76 ps lower on input setup, and their pin loads differ by up to 15%. At the top, ``rst_core_n`` in ``shift`` at
-  the slow corner is timed 14.3 ps optimistic with the hand-off view against flat timing, because the view's pin load
-  is 2 fF under the sign-off one (runs record ``partition_views``). Flat timing of both levels with the sign-off
-  parasitics covers every boundary path.
+* The top's own sign-off reads the partition's ``func`` views in both modes (the command takes a block's view by
+  corner only), so in ``shift`` it is 4.35 ns optimistic on ``rst_core_n`` at the slow corner and does not time
+  ``scan_en`` at the partition pins. Flat timing of both levels in ``shift`` judges those paths, and the ``shift``
+  views carry them.
+* The top was floorplanned, placed and routed with the layout flow's partition views, which the sign-off extraction
+  shows up to 139.6 ps optimistic on clock to output. The top's layout is not made again; its sign-off, flat timing
+  and the check of the hand-off views at every partition pin pass with the views from the sign-off parasitics.
 * The static drop was computed with ideal supplies on the block's own top straps.
 * ``test_mode`` is held by case analysis in every mode as a static test pin, so it is not timed.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of

@@ -1988,3 +1988,113 @@ project's checks: every check at 120 MHz
 (``make own-checks-132``), and those whose figures follow the period at 133 MHz (``make own-checks-133``: flat timing in
 both modes at both corners, the boundary report, the top's part at the partition pins against the 4.5 ns budgets and
 the margin of the read register). The hand-off gives an SDC for each grade.
+
+Release 1.3.2, hand-off B: partition views from sign-off parasitics
+-------------------------------------------------------------------
+
+Release 1.3.2 signs off at both grades, but until this hand-off its hierarchical timing rested on partition views
+that the layout flow writes with its own extraction. Written from the partition's sign-off parasitics, the same views
+move by up to +136 ps on clock to output and +84 ps on input hold at the slow corner, and their input pin loads by up
+to 10% (runs record ``partition_views``). The top's sign-off and the hand-off read the flow's views, and the sign-off
+command does not judge a block's Liberty against its layout, so nothing held those views to the sign-off extraction.
+Flat timing across both levels passed, so no die was at risk; the hand-off was.
+
+Hand-off B changes no mask. The layouts of both levels, their GDS and ``REVISION`` (0x00010302) stay those of release
+1.3.2. Only the partition's timing views, the top's sign-off inputs that name them, the checks and the proofs change.
+
+Which views serve what
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Views
+     - Written from
+     - Read by
+   * - ``build/flow/rbf_lanes/abstract_CORNER.lib`` and the budget views ``budget_CORNER.lib``
+     - the routed partition with the layout tool's extraction and ``func`` constraints, one session a corner
+     - the top's layout stages (the budget views), the top's abstract, the metal-only change stages
+   * - ``build/views/RUN/abstract_MODE_CORNER.lib``, for the runs ``rbf_lanes`` (120 MHz) and ``rbf_lanes_133``
+       (133 MHz)
+     - the routed partition, the parasitics of that sign-off run and that run's constraints of the mode without
+       driving cells, one session a mode and corner
+     - the top's sign-off (``func`` views, both modes), the project's checks, the hand-off (both modes)
+
+The layout flow keeps its own views. The top was floorplanned, placed, routed and changed in metal with them, and its
+layout is held to the digests below; writing them again would move no wire, since no layout stage runs again. The
+differences they carry were already inside the top's margins: the crossing paths keep at least 0.244 ns of hold at the
+fast corner and 2.628 ns of setup at 7.5 ns flat, against the largest view move of 136 ps, and the top's worst setup
+and hold paths lie on its own registers, which no view touches.
+
+The layouts held
+~~~~~~~~~~~~~~~~
+
+The new views are computed from the partition's metal through the sign-off extraction, so a rebuild that routed
+differently would pass every comparison, both sides of which read the same new parasitics (review AA2).
+``eco/132/release`` holds a digest of the rebuilt partition and one of the rebuilt 1.3.2 top, each of every instance and
+every layer, metal and vias included, written by ``scripts/start_digest.py`` from the clean-checkout build of
+``f0bd655``. ``make layout-digest`` holds both levels to them after the 1.3.2 change and before any sign-off of
+``make signoff``.
+
+Views
+~~~~~
+
+After the partition's sign-off run of a grade, ``make views-RUN`` first ties the run to its use
+(``scripts/view_provenance.py``, review AA3): the top configuration of the grade must take the partition's verdict
+from that run's report and read that run's ``func`` views; the report must be the run's own, passed, and must hold the
+hash of the routed partition's DEF as it is now; and each corner's parasitics must have been written during that run,
+after the routed partition, by an extraction script of that run's folder. A failure stops ``make signoff`` before the
+top's sign-off. It writes one copy of each mode's constraints of the run's configuration without the input driving
+cells, which serves both the views and the partition's side of their comparison (review AA4): ``write_timing_model``
+counts a driving cell into every arc, the clock's included.
+
+Each view is then written in a session of its own, with one corner loaded, from the routed partition, the run's
+parasitics of the corner and the mode's copy, with propagated clocks. ``rst_core_n`` is bounded with
+``-ignore_clock_latency`` and the model writer takes the clock latency off such a bound, so its checks come, as in
+release 1.3.2, from a model of the same session with ideal clocks (``scripts/model_splice.py``). A driver of a load
+without parasitics stops the session.
+
+The sign-off command takes a block's view by corner, not by mode, so the top's configurations at both grades read the
+``func`` views (review AA1). In ``shift`` those views carry neither the reset synchronizer bypass nor ``scan_en``, whose
+case the ``func`` constraints hold: the top's own sign-off in ``shift`` is therefore optimistic at the partition pins,
+by 4.35 ns on ``rst_core_n`` at the slow corner (2.70 ns typical, 1.74 ns fast), and checks nothing on ``scan_en``,
+which needs 0.72 ns of setup and 0.21 ns of hold into 4,349 ends at the slow corner. There flat timing of both levels in
+``shift`` at the slow and fast corners, in the project's checks of both grades, judges every path into and out of the
+partitions, and the view-against-flat check below judges the ``shift`` views at the pins. The hand-off ships the views
+of both modes at both grades.
+
+Checks
+~~~~~~
+
+Arcs (``make view-arcs-RUN``, ``scripts/view_arcs.tcl`` and ``scripts/view_arcs.py``). The partition with the run's
+parasitics and the view in a shell of the partition's ports are timed with the same constraints copy, mode by mode and
+corner by corner. For every port but the clock the check takes a figure that no input or output delay enters: for an
+input the time before the capturing edge by which data must arrive (setup, recovery or a bound) and the time after it
+that it must stay (hold, removal), and for an output the arrival after the launching edge, late and early; and the
+capacitance of each input. It fails where a view is more than 20 ps optimistic on any figure, where its input pin
+capacitance is more than 1% from the partition's either way, where a figure is timed on one side only, or where a
+table is missing or not understood.
+
+View against flat (``make view-flat``). The top with the views of a mode, each corner with the top's sign-off
+parasitics, against flat timing of both levels with each level's sign-off parasitics: the worst setup and hold slack of
+the paths through every pin of each of the four partitions but the clock, in both directions, in both modes, at the
+slow, typical and fast corners and at both grades. It fails where the view side is more than 20 ps optimistic at a pin,
+or where a pin is timed on one side only. Both checks were first seen failing on the flow's views; both run in the
+project's checks of each grade and in ``make handoff``.
+
+Equivalence of the routed partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI proves the partition's global-placement netlist against its RTL, on CI's own build. No proof covered the routed
+partition, whose clock tree, repair and hold buffers come later. In the build of ``make signoff`` the placed netlist is
+proved against the RTL and the routed netlist against that placed netlist, with the scan stitch in both, so the chain
+closes on one build (review AA5). A proof that does not end with every point decided fails.
+
+Sign-off and records
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels sign off at both grades as in release 1.3.2, with the top reading the new ``func`` views. Nothing in the
+layout, the RTL, the sign-off constraints or the limits changes; a figure that moves does so because the views
+changed, and the runs record ``views_signoff`` says by how much and why. Every figure of the README is taken again from
+one clean-checkout run. Release 1.3.2 as first handed off stays rebuildable at ``f0bd655``.

@@ -310,6 +310,24 @@ Checks beside the bench
        timing on every port but the clocks in both modes at the slow and fast corners, supply pins on the top supply
        layer, pin tables equal to the layout. The model check was seen to fail on the reset ports of the models of
        ``b38e6bb``.
+   * - Partition views (``scripts/view_provenance.py``, ``scripts/view_arcs.tcl``, ``scripts/view_arcs.py``)
+     - ``make signoff`` (provenance, before the top's sign-off), ``make own-checks-132``, ``make own-checks-133``,
+       ``make handoff``
+     - each grade's views written from the parasitics of the partition run that the grade's top configuration names,
+       during that run and after the routed partition; every port figure of each view within 20 ps of optimism and 1%
+       of input pin capacitance of the partition's own timing with the same parasitics and constraints. Seen to fail on
+       stale and copied parasitics and on the flow's views
+   * - Top with the partition views against flat timing (``view-flat``)
+     - ``make own-checks-132``, ``make own-checks-133``, ``make handoff``
+     - the worst setup and hold slack through every partition pin but the clock, in both modes at the slow, typical
+       and fast corners, at most 20 ps optimistic against flat timing of both levels. Seen to fail on the flow's views
+   * - Layouts of release 1.3.2 (``scripts/start_digest.py``)
+     - ``make layout-digest`` in ``make signoff``
+     - every instance and every layer, metal and vias included, of the rebuilt partition and 1.3.2 top as the digests of
+       the clean build of ``f0bd655``. Seen to fail on a GDS of each level with one wire moved
+   * - Equivalence of the routed partition (placed against the RTL, routed against placed)
+     - ``make eq-partition``, ``make own-checks-132``
+     - every compare point decided in both proofs on the build that is signed off
    * - Equivalence of the routed top with its RTL
      - ``make eq-top``, ``make own-checks-131``
      - the routed top equal to its RTL at every output and at the pins of the four partitions and the two table SRAMs,
@@ -725,8 +743,9 @@ that gap with the equivalence checker:
    * - ``rbf_lanes``
      - every point decided
      - 410 of 13,312 points on random cycles (the Farrow products and the fraction powers)
-     - CI proves the placed netlist (chains stitched) equal to the RTL, 627 points, every one decided, with the control
-       rule on and no pin tied; the routed netlist rests on ``equiv`` against synthesis and on ``rtl``
+     - ``make eq-partition`` (in ``make own-checks-132``, on the build that is signed off) proves the placed netlist
+       (chains stitched) equal to the RTL, 627 points, and the routed netlist equal to that placed netlist register by
+       register, 22,380 points; every point decided. CI runs the first proof on its own build
    * - ``rbf_top``, 1.3.2
      - every point decided
      - 93 of 5,441 points on random cycles (the generator's slope products)
@@ -734,8 +753,26 @@ that gap with the equivalence checker:
        at the pins of the four partitions and the two table SRAMs, every point decided; the slope products reach the
        partitions' ``upd_slope`` pins, which it compares
 
-Both own proofs hold ``scan_en`` and ``test_mode`` low. The top's proof lists both clocks and so runs without the
-checker's control rule, which leaves glitches on clocks and clears and the crossings to sign-off's crossing check and
-timing. What is inside a partition is proved at the partition's level. No proof of the routed partition against the
-RTL is made, so the CTS and repair buffers of the partition's layout rest on ``equiv`` against synthesis, and its
-Farrow products on the random runs of ``rtl``.
+The proofs against the RTL hold ``scan_en`` and ``test_mode`` low and take the scan outputs off both sides. The top's
+proof lists both clocks and so runs without the checker's control rule, which leaves glitches on clocks and clears and
+the crossings to sign-off's crossing check and timing. What is inside a partition is proved at the partition's level,
+in two steps on one build:
+
+* Placed against the RTL. The global-placement netlist, the first with the chains stitched, with registers free and
+  the synthesis stages as hints, one clock and the control rule on: 34 outputs, 225 register inputs and the 368 pins
+  of the two ring SRAMs. A later netlist is not used: detailed placement rebuilds 86 cones of logic in its setup
+  repair, after which the hints no longer lead, and a proof of the detailed-placement netlist against the RTL ran out
+  of its 900 s budget with 78 points open in the fraction powers and the Farrow products.
+* Routed against placed. Register by register, every pin of the 4,349 scan flops and 77 clock gates and of the SRAMs,
+  and the 36 outputs with ``scan_out``, with ``scan_en`` and ``test_mode`` free, so the chains, the scan-enable tree,
+  the reset bypass and the clock gates' test enables are proved too. It covers the clock tree, the setup and hold
+  repairs, resizing and detailed placement.
+
+Together they carry the RTL to the routed partition in functional mode, so the Farrow products and fraction powers no
+longer rest only on the random cycles of ``rtl``. The scan function is compared only between the two netlists; the
+stitch itself is checked by the scan-shift simulation and ``make scan-entry``. The 46 spare flops and 2 spare clock
+gates have no partner in the RTL and are compared pin by pin in the second step. The checker drops the 49,640 fill
+cells of the routed netlist and lets off its 2 antenna diodes as cells that only load a net; a proof that drops any
+other cell, leaves a point open or ends without an answer fails. The SRAMs are compared at their pins only, and delays
+are not judged. Each proof was seen failing: the routed copy with two scan data nets swapped and with one gate changed,
+the placed copy with one gate changed, and a 3 s budget (no answer, exit 2).

@@ -1,0 +1,238 @@
+Partition views from sign-off parasitics (hand-off B)
+=====================================================
+
+Release 1.3.2's top signed off, and its hand-off shipped, with partition views that the layout flow wrote with its own
+extraction (runs record ``partition_views``). Hand-off B writes the views again from the parasitics of the partition's
+sign-off run of each grade and holds them to the partition's own timing and to flat timing. No layout changes: the
+partition and the 1.3.2 top are held to the digests in ``eco/132/release``.
+
+The first figures below come from the clean-checkout build of ``f0bd655`` (the release's own closing run), with the
+views and checks of this hand-off run on it by hand; the closing figures come from the clean-checkout run named at
+the end.
+
+Layouts held
+------------
+
+``scripts/start_digest.py --with-metal`` wrote the digests from that build: 77,408 instances and 32 layers of the
+partition, 32,743 instances and 36 layers of the 1.3.2 top (the partition's shapes included, since the top's GDS holds
+them), in 7 s and 8 s. ``make layout-digest`` was seen failing on a copy of each GDS with one wire moved 0.48 um up::
+
+    start-digest rbf_lanes: FAIL 1 records differ from eco/132/release/rbf_lanes.digest (f0bd655)
+      layer Metal2.drawing 10/0: digest 708602 7175e0c1..., rebuilt 708602 b91f6215...
+    start-digest rbf_top: FAIL 1 records differ from eco/132/release/rbf_top.digest (f0bd655)
+      layer Metal3.drawing 30/0: digest 1587201 7d1c45ed..., rebuilt 1587201 45910217...
+
+The moved wires were a Metal2 segment of net ``_00021_`` in the partition and a Metal3 segment in the top: the shape
+count stays and only the digest tells them apart.
+
+Provenance of the parasitics
+----------------------------
+
+``scripts/view_provenance.py`` passed on both runs of the build and was seen failing on each way that a wrong file can
+come in::
+
+    copy of the run in another folder:
+      FAIL .../a/rbf_lanes/parasitics/slow_1p08V_125C.tcl was not written for .../a/rbf_lanes/parasitics
+    routed partition written after the run (a copy of final.odb):
+      FAIL build/signoff/rbf_lanes/parasitics/slow_1p08V_125C.spef (2026-12-25 14:48:35) is older than the routed
+      partition (2026-12-25 17:28:25)
+    the 133 MHz run's typical parasitics copied into a replica of the 120 MHz run:
+      FAIL .../typ_1p20V_25C.spef (2026-12-25 17:28:27) was not written during the run .../rbf_lanes
+      (2026-12-25 14:48:16 to 2026-12-25 15:01:42)
+    the 133 MHz top configuration given to the 120 MHz run:
+      FAIL signoff/rbf_top_133.toml takes the partition's verdict from build/signoff/rbf_lanes_133/report.json, not
+      from build/signoff/rbf_lanes/report.json
+
+It does not tell apart a file copied with its time stamp (``cp -p``) from the other grade's run of the same minute.
+The two runs extract the same layout with the same rules, and their files are equal but for the date line
+(``14:48:32`` and ``14:48:34``), so such a copy changes no figure.
+
+Views against the partition's own timing
+----------------------------------------
+
+The six views of each run took 17 s with four threads, one session each. ``make view-arcs-rbf_lanes`` on them, and the
+same tables taken on the flow's views (``build/flow/rbf_lanes/abstract_CORNER.lib``, one view for both modes), gave the
+ranges below: the view's figure less the partition's, positive where the view is optimistic (ps; capacitance in %).
+
+.. list-table:: Optimism of each view against the partition's own timing, ``func`` views, both grades alike
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Flow's views
+     - New views
+   * - Input setup (``rst_core_n`` apart)
+     - slow / typical / fast
+     - -75.8 to +9.3 / -49.9 to -2.3 / -51.7 to -9.5
+     - -0.1 to +0.1 at every corner
+   * - ``rst_core_n`` (bound with recovery)
+     - slow / typical / fast
+     - +1,295.5 / +821.7 / +550.8
+     - -12.5 / -6.1 / -3.0
+   * - Input hold
+     - slow / typical / fast
+     - +8.9 to +84.0 / +6.9 to +54.2 / +8.3 to +48.6
+     - -0.1 to +0.1
+   * - Clock to output, late
+     - slow / typical / fast
+     - +70.9 to +139.6 / +21.5 to +42.6 / +0.9 to +19.3
+     - -2.2 to -1.5 / -0.4 to -0.1 / -0.4 to 0.0
+   * - Clock to output, early
+     - slow / typical / fast
+     - -120.2 to -65.3 / -39.3 to -21.7 / -18.0 to -2.5
+     - -0.4 to +0.1
+   * - Input pin capacitance (view against partition)
+     - slow / typical / fast
+     - -9.2 to +3.3% / +0.4 to +6.3% / +1.9 to +17.9%
+     - -0.3 to +0.3%
+   * - Verdict
+     -
+     - FAIL, 1,704 faults in the six cases
+     - PASS
+
+The new views are within 0.1 ps of the partition on every clocked figure and pessimistic on the rest: ``rst_core_n``
+takes its check from an ideal-clock model whose registers see a clock with no transition, and the late clock to output
+is read from the view's table at the output load rather than computed on the wire. In ``shift`` the figures are the
+same but for ``rst_core_n``, which reaches 3,441 ends through the synchronizer bypass (-10.1, -5.6 and -3.6 ps), and
+``scan_en``, which only the ``shift`` views time (the flow's views: +11.2 ps on its setup and +11.5 ps on its hold at the
+slow corner, +27.5 ps on its hold at the fast corner; the new views 0.1 ps at most). The flow's views were worst on ``rst_core_n`` in ``shift``: 5,658.8 ps
+optimistic at the slow corner. The own side counts ``rst_core_n`` in ``shift`` at 5.366 ns at the slow corner; the
+runs record ``partition_views`` gave 5.401 ns, with the driving cell that the constraints copy now leaves out.
+
+The views of the two grades are equal but for the library name: the period enters no arc, and the 133 MHz bound of
+``rst_core_n`` (3.6 ns) is not an arc either.
+
+Tables against the flow's views
+-------------------------------
+
+``scripts/view_tables.py`` read every table of each new view at the indices of the flow's view of its corner
+(``rst_core_n`` left out). New less flow's, ps:
+
+.. list-table:: ``func`` views, new less flow's
+   :header-rows: 1
+
+   * - Tables
+     - Slow
+     - Typical
+     - Fast
+   * - Clock to output (``rising_edge`` cell rise and fall)
+     - +65.0 to +136.2
+     - +17.1 to +44.7
+     - -1.9 to +24.7
+   * - Output transition
+     - 0.0 to +7.6
+     - -0.1 to +7.1
+     - -0.8 to +6.9
+   * - Input setup (``setup_rising``)
+     - -75.8 to +12.2
+     - -51.1 to +1.0
+     - -51.8 to -5.0
+   * - Input hold (``hold_rising``)
+     - -1.7 to +84.1
+     - +2.6 to +55.3
+     - +5.4 to +52.9
+   * - Clock tree path, min and max
+     - +51.8 to +78.8
+     - +25.3 to +37.1
+     - +2.4 to +30.6
+   * - Minimum pulse width
+     - +5.1 to +21.0
+     - +3.6 to +34.8
+     - +1.2 to +36.0
+   * - Minimum period
+     - +37.2
+     - -44.1
+     - -68.4
+   * - Input pin capacitance (%)
+     - -3.1 to +9.3
+     - -5.8 to -1.0
+     - -15.2 to -1.9
+
+The flow's views also carry ``scan_en`` arcs in ``func``, since the flow writes them with ``scan_en`` free; the new
+``func`` views hold it low as the ``func`` constraints do, and only the ``shift`` views time it. The ``shift`` views
+differ from the flow's as the ``func`` views do, but for input setup, which reaches +15.8 ps at the slow corner.
+
+The sign-off extraction gives larger wire capacitance (its scale is 1.12) and so a later clock tree inside the
+partition: clock to output and input hold grow, input setup shrinks. The minimum period of the slow view is now the
+partition's own: 7.495 ns, 4.7 ps under the 133 MHz period, as the partition's sign-off at 7.5 ns gives (+5 ps).
+
+The top with the views against flat timing
+------------------------------------------
+
+``make view-flat`` times the top with the views of each mode in one session and both levels flat in another, mode by
+mode and corner by corner, and takes at each pin of the four partitions but the clock the worst setup and the worst
+hold slack of the paths through it. Each session took 0 to 6 s; a grade took about 30 s with four threads.
+
+The first run on the new views failed with 36 faults at each grade, on two causes:
+
+* ``rst_core_n`` in ``func``, removal (12 faults, one side only). The top drives the pin from its reset register
+  stage, and flat timing times removal at the partition's reset synchronizer (1.945 ns at the slow corner, 0.64 ns at
+  the fast corner). The views had no removal arc, since the partition's ``func`` constraints exempt it for an
+  asynchronous port. The ``func`` constraints copy of the views now leaves that exception out, so the ``func`` views
+  carry the check and the top's sign-off times it as flat timing does.
+* ``scan_en`` and ``rst_core_n`` in ``shift``, setup, up to 49.0 ps optimistic. Both start at a top port, whose budget
+  counts from the mean clock arrival at the top's own registers (Emmet-RBF integration notes, Clock). With the views
+  the procedure counts the top's 1,318 registers, as the top's sign-off does; flat, it counts the partitions' too and
+  lands 37.9 ps later at the slow corner (2.3187 against 2.2808 ns; 37.1 ps typical, 23.6 ps fast), which moved the
+  ports' launch by as much. The flat session now reads a copy of the top's constraints that names the register that
+  the views session picks. The views' own error on those two pins was then 9.2 ps optimistic on ``scan_en`` and
+  pessimistic on ``rst_core_n``.
+
+The flat timing of the project's own checks keeps the constraints as they are, so its port paths count from the later
+reference: against the interface, its hold at the block's input ports and its setup at the block's output ports are
+up to 38 ps optimistic at the slow corner, and the other two sides as much pessimistic. The top's sign-off counts
+from the top's own registers, as the interface does, and passes on those paths.
+
+.. list-table:: ``make view-flat``, views of the run of each grade against flat timing (identical at both grades but
+   for the slacks of ``func``)
+   :header-rows: 1
+
+   * - Views
+     - Result
+   * - New views, each mode its own
+     - PASS at both grades; at most 9.7 ps optimistic (``u_lanes0/upd_slope[12]`` setup, slow), 8.2 ps typical, 8.5 ps
+       fast (``u_lanes1/scan_in[1]`` hold); 528 pins compared in ``func`` and 532 in ``shift`` (``scan_en`` and
+       ``test_mode`` are constant in ``func``, ``test_mode`` in ``shift``)
+   * - New ``func`` views in both modes, as the top's sign-off reads them
+     - FAIL, 36 faults: in ``shift``, ``rst_core_n`` 4,350.9 ps optimistic at the slow corner (2,700.9 typical,
+       1,736.9 fast), and ``scan_en`` timed by flat alone (setup +25.312 ns at the slow corner, hold +1.024 ns at the
+       fast corner at ``u_lanes1``)
+   * - The flow's views (one view for both modes)
+     - FAIL, 2,636 faults: ``scan_out[1]`` setup 135.0 ps optimistic in ``func`` at the slow corner, ``lane_in_data``
+       hold up to 46.1 ps at the typical corner, ``rst_core_n`` removal timed by flat alone in ``func``, and
+       ``rst_core_n`` 5,711.6 ps optimistic in ``shift`` at the slow corner
+
+The ``func`` views are pessimistic on the release of ``rst_core_n`` from the top's register stage by the partition's
+clock latency (1,370.4 ps at the slow corner, 878.9 typical, 593.8 fast), since its check comes from the ideal-clock
+model; flat timing gives that path +3.239 ns at the slow corner.
+
+The check was also seen failing on tables cut short, on a table whose session did not finish, on a slack that is not
+a number, on a pin missing from one placement, on a folder in place of a table, on a view that does not exist, and on
+the partition's parasitics given as the top's (10,286 drivers unannotated).
+
+Equivalence of the routed partition
+-----------------------------------
+
+``make eq-partition`` on the same build, with four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+   * - Global-placement netlist against the RTL, ``scan_en`` and ``test_mode`` low, scan outputs taken off
+     - EQUIVALENT, 627 compare points (34 outputs, 225 register inputs, 368 SRAM pins), 4,378 and 4,426 registers,
+       10.0 s
+   * - Routed netlist against the global-placement netlist, register by register, ``scan_en`` and ``test_mode``
+       free, ``scan_out`` kept
+     - EQUIVALENT, 22,380 compare points (36 outputs, 21,976 register pins, 368 SRAM pins), 4,426 registers each
+       side, 49,640 fill cells dropped, 2 antenna diodes let off, 1.0 s
+   * - Detailed-placement netlist against the RTL (tried, not kept)
+     - no answer: 78 points open in the fraction powers and the Farrow products when its 900 s budget ran out
+       (exit 2). Detailed placement's setup repair rebuilds 86 cones, after which the synthesis hints no longer lead
+   * - Routed netlist against the detailed-placement netlist (tried)
+     - EQUIVALENT, 22,380 points, 1.0 s
+
+Seen failing: the routed copy with the scan data nets of two flops swapped (NOT-EQUIVALENT at both flops), the routed
+copy with one NAND2 made a NOR2 (13 bits of a Farrow product), the placed copy with one NAND2 made a NOR2
+(``lane_out_data[22]``), and a budget of 3 s (no answer, exit 2, ``eq-partition: FAIL``).
