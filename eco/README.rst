@@ -166,6 +166,11 @@ its files:
      - the digest of the rebuilt 1.3.1 top with every layer, metal included, written with ``--with-metal``. The
        rebuild's DEF equals that of the clean-checkout run of ``5e7fc76`` byte for byte, and that run's GDS passes the
        digest
+   * - ``release/rbf_lanes.digest``, ``release/rbf_top.digest``
+     - the digests of the released layouts, the partition and the 1.3.2 top, each of every instance and every layer,
+       metal and vias included, written by ``scripts/start_digest.py --with-metal`` from the clean-checkout build of
+       ``f0bd655``. ``make layout-digest`` holds a rebuild to them in ``make signoff``, since the partition's timing
+       views are written from its metal (hand-off B)
 
 ``make eco-132`` calls the stages with ``ECO`` set to ``build/eco132``, the change file ``eco/132/change.tcl`` and the
 routed 1.3.1 top (``build/eco/flow/final.odb``) as the start, and the same ``settings.tcl``. ``make start-digest-132``

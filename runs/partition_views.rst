@@ -192,3 +192,10 @@ Not checked
   lower pin loads stay in the hand-off views. The top's figures above were taken by hand, and ``make handoff`` does
   not compare the partition's views with flat timing.
 * ``make signoff`` and the own checks were not run again, since no layout, constraint or sign-off input changed.
+
+Later
+-----
+
+Hand-off B of release 1.3.2 replaced these views with views written wholly from the sign-off parasitics of each
+grade's partition run, and the check above with checks of every arc and of every partition pin against flat timing
+(runs record ``views_signoff``).
