@@ -11,10 +11,13 @@ vias alone on the routed top of release 1.3.1 (design plan, Release 1.3.2: a 133
 geometry table's read register move to other leaves of the core tree, and ``REVISION`` reads 0x00010302. Every cell,
 the base layers, the outline, the pins and the top layers TopVia1 to TopMetal2 are those of release 1.3, and the
 masks from Metal1 to Metal5 with their vias change. The partition and its layout are those of release 1.3. The top's
-views below come from the changed layout. The views of release 1.3.1 are built from commit ``5e7fc76``, those of
+views below come from the changed layout. These notes go with hand-off B of release 1.3.2, built by commit
+``464118f``: the same masks and layouts, held to digests of the release's clean build, with the partition's timing
+views written from the parasitics of its sign-off run of each grade (Views). The first hand-off of release 1.3.2 is
+built from ``f0bd655``. The views of release 1.3.1 are built from commit ``5e7fc76``, those of
 release 1.3 from ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1 from ``f77b243`` (``git
 checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come from the
-clean-checkout run of commit ``f0bd655`` and the ``make handoff`` after it.
+clean-checkout run of commit ``464118f`` and the ``make handoff`` after it.
 
 Grades
 ------
@@ -47,7 +50,7 @@ are the same.
      - 5.0 ns
      - 4.5 ns
    * - power on the steady window, top (partition)
-     - 162.86 mW (36.26 mW)
+     - 162.85 mW (36.26 mW)
      - 180.94 mW (40.29 mW)
    * - static drop, top (partition)
      - 0.200% (0.088%)
@@ -109,7 +112,7 @@ Views
      -
 
 .. list-table:: Top's timing models against flat timing (``make handoff`` of the clean-checkout run of commit
-   ``f0bd655``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
+   ``464118f``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
    :header-rows: 1
 
    * - Mode, corner
@@ -203,13 +206,13 @@ counts from the mean clock arrival at the level's own registers. The standalone 
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
 corner. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``f0bd655``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``464118f``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
-     - worst setup and hold slack within 0.3 ps of sign-off's in all 16 cases at 120 MHz and all 8 cases of ``func``
+     - worst setup and hold slack within 0.4 ps of sign-off's in all 16 cases at 120 MHz and all 8 cases of ``func``
        at 133 MHz (limit 5 ps)
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``, slow, typical
        and fast, and ``func`` at 7.5 ns
@@ -238,7 +241,7 @@ between early and late, so the chip must balance its link block's and beam-sum b
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
 spread of arrivals (0.112 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``f0bd655``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``464118f``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
@@ -258,7 +261,7 @@ it that bring its flops to the arrival of the others. ``test_mode`` forces every
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
 latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``f0bd655``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``464118f``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
@@ -342,7 +345,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``, 3.6 ns at 133 MHz) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``f0bd655``, flat, ``func``, 120 MHz)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``464118f``, flat, ``func``, 120 MHz)
    :header-rows: 1
 
    * - Placement
@@ -469,14 +472,14 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``f0bd655`` gives 0.088% in the partition and 0.200% at the top at the
+level. The clean-checkout run of commit ``464118f`` gives 0.088% in the partition and 0.200% at the top at the
 steady-window power of the 120 MHz grade, and 0.098% and 0.222% at that of the 133 MHz grade, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``f0bd655`` gives 36.26 mW for a partition and 162.86 mW for the top, the four partitions included, at
+run of commit ``464118f`` gives 36.26 mW for a partition and 162.85 mW for the top, the four partitions included, at
 120 MHz (goals 37.73 and 163.73 mW), and 40.29 and 180.94 mW at 133 MHz (goals 41.92 and 181.91 mW, the same energy a
 cycle). Release 1.3.1 drew 162.85 mW at the top, release 1.3 162.59 mW, release 1.2 36.39 and 162.75 mW and release
 1.1 50.31 and 218.31 mW. The spare cells draw 0.016 mW in a partition. At the top, with its spare gate open since release 1.3.1,
@@ -491,7 +494,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``f0bd655``.
+the clean-checkout run of commit ``464118f``.
 
 .. include:: pins_south.rst
 
@@ -500,14 +503,15 @@ the clean-checkout run of commit ``f0bd655``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``f0bd655`` the partition and the changed top give SIGNOFF PASS at both grades
+In the clean-checkout run of commit ``464118f`` the partition and the changed top give SIGNOFF PASS at both grades
 (``rbf_lanes``, ``rbf_top_132``, ``rbf_lanes_133`` and ``rbf_top_133``), and every one of the project's own checks and of
 the checks of ``make handoff`` passes at both grades.
 Sign-off ran the kit's DRC deck with its extra rules at every level and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
-  found no violation on the partition and on the changed top of commit ``f0bd655``.
+  found no violation on the partition and on the changed top of commit ``f0bd655``, whose layouts hand-off B holds
+  by their digests.
 * The 133 MHz grade rests on the macros' timing arcs at 7.5 ns, and the kit's views give no cycle time for them. The
   table read and the ring read keep the least slack of the block at that period, so the grade is sorted by a
   functional test at speed, which the block's scan test does not replace (Grades).

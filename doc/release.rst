@@ -1,6 +1,63 @@
 Emmet-RBF releases
 ==================
 
+Release 1.3.2, hand-off B
+-------------------------
+
+Hand-off B is a corrected timing hand-off of release 1.3.2, built by commit ``464118f`` (``make signoff``, then ``make
+handoff``). It is not a new die and not a new release of the masks: the layouts of both levels, their GDS and
+``REVISION`` (0x00010302) are those of release 1.3.2, and ``make signoff`` holds the rebuilt partition and 1.3.2 top
+to digests of every instance and every layer, metal and vias included, of the release's clean build. Only the
+partition's timing views, the top's sign-off inputs that name them, the project's checks and the proofs change
+(design plan, Release 1.3.2, hand-off B). Release 1.3.2 as first handed off stays rebuildable at ``f0bd655``.
+
+Changes against the first hand-off of release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's views of each grade are written for each mode and corner from the routed partition, the parasitics
+  of the partition's sign-off run of that grade and the grade's constraints of the mode without driving cells, in
+  place of the layout flow's views with their own extraction. They are tied to the run that the grade's top
+  configuration names (``make views-rbf_lanes``, ``make views-rbf_lanes_133``).
+* The ``func`` views carry the removal check of ``rst_core_n``, which the top's ``func`` constraints time from the
+  top's reset register stage; the partition alone exempts it.
+* ``rbf_top_132`` and ``rbf_top_133`` read the new ``func`` views. The hand-off ships the views of both modes at both
+  grades (``build/handoff/rbf_lanes`` and ``build/handoff/grade_133/rbf_lanes``), with a record of the parasitics
+  that made them.
+* New checks in ``make signoff``, the own checks and ``make handoff``: the release's layout digests, every arc of each
+  view against the partition's own timing, the top with the views against flat timing at every partition pin, and
+  the equivalence of the routed partition with its placed netlist and of that with the RTL on the signed-off build.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` in a clean checkout of commit ``464118f`` with an empty home rebuilt both levels of release 1.3,
+found them equal to the start digests of ``162d3e1``, made the 1.3.1 change and found it equal to its digest, made the
+1.3.2 change, and found the partition and the 1.3.2 top equal to the digests of the release's clean build, every layer
+included. It wrote the partition's views of each grade from that grade's partition run, found both runs tied to their
+tops' configurations, and gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top_132`` (31 checks) at 120 MHz and
+for ``rbf_lanes_133`` (29 checks) and ``rbf_top_133`` (30 checks) at 133 MHz. The project's own checks passed at both
+grades, with the views' arcs within 0.1 ps of the partition's own timing, the top with the views within 9.7 ps of
+flat timing at every partition pin, and the two proofs of the routed partition (627 and 22,380 points, EQUIVALENT).
+``make handoff`` after it wrote and checked the views of both modes at both grades, and ``signoff run --release`` on
+the same build gave SIGNOFF PASS for all four configurations. ``make signoff`` took 33.2 minutes with 8 threads, two
+sign-off runs at a time. The sign-off command was at version 1.6d.
+
+Against the first hand-off, the top's setup and hold slack, the partition's figures and every flat figure are
+unchanged. The top's power moves from 162.856 to 162.855 mW (180.942 to 180.940 mW at 133 MHz) with the views' input
+pin loads, its timed endpoints from 9,693 to 9,689 since the ``func`` views hold ``scan_en`` low, and the minimum
+period at the partitions' clock pins now comes from the partition's own timing: +0.838 ns at 120 MHz and +0.005 ns
+at 133 MHz at the slow corner (the flow's views gave +0.875 and +0.042 ns). The runs record ``views_signoff`` lists
+every figure that moved.
+
+Open
+~~~~
+
+The top's own sign-off reads the ``func`` views in both modes, since the command takes a block's view by corner only,
+so in ``shift`` it is 4.35 ns optimistic on ``rst_core_n`` at the slow corner and does not time ``scan_en`` at the
+partition pins; flat timing of both levels in ``shift`` judges those paths. The top's layout was made with the flow's
+views and is not made again. The other open points of the first hand-off stand, but for the two that hand-off B
+closes: the partition's views now come from the sign-off extraction, and a proof covers the routed partition.
+
 Release 1.3.2
 -------------
 

@@ -425,3 +425,25 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - 0 router violations
      - 0
      - 177,107
+   * - ``views_signoff``
+     - ``rbf_lanes``
+     - hand-off B on the clean build of ``f0bd655``: views of both grades from the partition's sign-off parasitics,
+       every port within 0.1 ps of the partition (the flow's views: 1,704 faults), the top with them within 9.7 ps
+       of flat timing at every partition pin (the flow's views: 2,636 faults), the routed partition proved against
+       its placed netlist and that against the RTL; no layout change
+     - +0.838 (8.333 ns), +0.005 (7.5 ns)
+     - 0
+     - +0.062
+     - 0 router violations
+     - 0
+     - as ``spare_cells``
+   * - ``views_signoff``
+     - ``rbf_top``
+     - closing run of hand-off B at ``464118f``: both layouts equal the release digests; SIGNOFF PASS of the four
+       configurations with the new views, own checks, hand-off and ``--release``; 162.85 and 180.94 mW
+     - +0.851 (8.333 ns), +0.018 (7.5 ns)
+     - 0
+     - +0.043
+     - 0 router violations
+     - 0
+     - 177,107

@@ -84,10 +84,10 @@ rbf_top_132,exceptions,23
 rbf_top_132,hold_slack_ns,0.043274
 rbf_top_132,max_delays_ns,62
 rbf_top_132,period_ns,8.333
-rbf_top_132,power_mw,162.856
+rbf_top_132,power_mw,162.855
 rbf_top_132,setup_slack_ns,0.851077
 rbf_top_132,synth_cells,6828
-rbf_top_132,timed_endpoints,9693
+rbf_top_132,timed_endpoints,9689
 rbf_top_132,wire_length_um,1.12921e+06
 rbf_top_133,bench_latency_cycles,13
 rbf_top_133,bench_samples_in_per_cycle,8
@@ -102,8 +102,8 @@ rbf_top_133,exceptions,23
 rbf_top_133,hold_slack_ns,0.043274
 rbf_top_133,max_delays_ns,72.8
 rbf_top_133,period_ns,7.5
-rbf_top_133,power_mw,180.942
+rbf_top_133,power_mw,180.94
 rbf_top_133,setup_slack_ns,0.018077
 rbf_top_133,synth_cells,6828
-rbf_top_133,timed_endpoints,9693
+rbf_top_133,timed_endpoints,9689
 rbf_top_133,wire_length_um,1.12921e+06

@@ -236,3 +236,98 @@ Equivalence of the routed partition
 Seen failing: the routed copy with the scan data nets of two flops swapped (NOT-EQUIVALENT at both flops), the routed
 copy with one NAND2 made a NOR2 (13 bits of a Farrow product), the placed copy with one NAND2 made a NOR2
 (``lane_out_data[22]``), and a budget of 3 s (no answer, exit 2, ``eq-partition: FAIL``).
+
+Closing run
+-----------
+
+A clean checkout of ``464118f`` with an empty home and 8 threads; CI (``.ci/run`` in a fresh clone of the same commit,
+empty home) ran beside it for its first 17 minutes and passed in 1,036 s.
+
+* ``make signoff`` took 33.2 minutes. The rebuilt levels of 1.3 matched the start digests of ``162d3e1``, the rebuilt
+  1.3.1 top its digest, and after the 1.3.2 change ``make layout-digest`` found both final layouts equal to the
+  digests in ``eco/132/release``. SIGNOFF PASS for ``rbf_lanes`` (29 checks), ``rbf_top_132`` (31),
+  ``rbf_lanes_133`` (29) and ``rbf_top_133`` (30). ``view_provenance`` passed on both partition runs between the
+  partition's and the top's sign-off, and ``make own-checks-132`` and ``make own-checks-133`` passed, with
+  ``eq-partition`` (627 and 22,380 points, EQUIVALENT), ``view-arcs`` and ``view-flat`` at both grades.
+* The twelve views equal those written by hand on the clean build of ``f0bd655`` byte for byte, and so do the arc
+  tables; the figures above stand.
+* ``make handoff`` took 6.9 minutes and passed at both grades: the standalone SDCs within 0.4 ps of sign-off, the
+  top's models at most 11.4 ps optimistic (4,155 and 2,073 figures), the supply pins and pin tables, and the views'
+  checks, ``view_arcs`` and ``view_flat``, with the views of both modes in ``build/handoff/rbf_lanes`` and
+  ``build/handoff/grade_133/rbf_lanes``.
+* ``signoff run --release`` of the four configurations on the same build: SIGNOFF PASS for each, in 13 minutes, two
+  at a time. The stricter antenna deck was not run again: both layouts equal the digests of the build on which it
+  found no violation.
+
+.. list-table:: Sign-off figures that moved, ``rbf_top_132`` and ``rbf_top_133`` against the clean run of ``f0bd655``
+   :header-rows: 1
+
+   * - Figure
+     - First hand-off
+     - Hand-off B
+     - Cause
+   * - Minimum period at the partitions' clock pin, slow / typical / fast, ``func``, 120 MHz
+     - +0.875 / +3.520 / +5.089 ns
+     - +0.838 / +3.565 / +5.158 ns
+     - the view's ``minimum_period`` is now the partition's own (7.495 ns at the slow corner, 37.2 ps more than the
+       flow's view; 44.1 and 68.4 ps less at the typical and fast corners)
+   * - The same at 133 MHz, slow
+     - +0.042 ns
+     - +0.005 ns
+     - the same: the partition's own slack at 7.5 ns is +5.2 ps
+   * - Minimum pulse width at the partitions' clock pin, ``func``, slow / typical / fast
+     - +3.605 / +3.823 / +3.938 ns (120 MHz)
+     - +3.594 / +3.788 / +3.902 ns
+     - the views' pulse-width tables, 5 to 36 ps larger with the sign-off extraction's later clock tree
+   * - ``shift``: minimum period and pulse width
+     - +32.542 and +19.438 ns at the slow corner
+     - +32.505 and +19.427 ns
+     - as in ``func``
+   * - Timed endpoints
+     - 9,693
+     - 9,689
+     - the ``func`` views hold ``scan_en`` low, as the ``func`` constraints do, so its four pins are no longer
+       endpoints of the top in sign-off; ``scan_en`` is judged by flat timing and the ``shift`` views
+   * - Power on the steady window, 120 / 133 MHz
+     - 162.856 / 180.942 mW
+     - 162.855 / 180.940 mW
+     - the views' input pin loads (the top's nets into the partitions), -0.5 uW of clock power and -1.2 uW of
+       switching
+   * - Static drop, VSS, 120 / 133 MHz
+     - 0.19992 / 0.22208%
+     - 0.19975 / 0.22200%
+     - follows the power
+
+Every other figure of the four runs, setup and hold slack included (+0.851 and +0.018 ns, +0.043 ns at the top), is
+unchanged; the partition's runs do not read the views and did not move at all.
+
+Excerpts of the closing run (``make signoff`` log and ``build/views/rbf_lanes/arcs.log``)::
+
+    SIGNOFF PASS rbf_lanes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rbf_lanes_133: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rbf_top_132: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS rbf_top_133: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    eq-partition: PASS
+    eq-placed: EQUIVALENT in 10.7 s, 627 compare points (34 outputs, 225 register inputs, 368 box pins) ...
+    eq-routed: EQUIVALENT in 1.1 s, 22380 compare points (36 outputs, 21976 register inputs, 368 box pins) ...
+    layout-digest: PASS
+    own-checks-132: PASS
+    own-checks-133: PASS
+    view_arcs: PASS, 6 views, none optimistic by more than 20 ps, every input pin capacitance within 1%
+    view_flat: PASS
+    view_provenance: PASS rbf_lanes, 3 corners of parasitics written from 2026-12-25 17:53:46 to 2026-12-25 18:08:39, after the routed partition (2026-12-25 17:51:48), 2 modes, 1 top configurations
+    view_provenance: PASS rbf_lanes_133, 3 corners of parasitics written from 2026-12-25 17:53:44 to 2026-12-25 18:09:08, after the routed partition (2026-12-25 17:51:48), 2 modes, 1 top configurations
+    rbf_top_132 func slow: 528 pins compared (1056 checks), worst optimism +9.7 ps (u_lanes0/upd_slope[12] setup), worst pessimism +1370.4 ps (u_lanes2/rst_core_n setup), 0 faults
+    rbf_top_132 func typ: 528 pins compared (1056 checks), worst optimism +8.2 ps (u_lanes1/scan_in[1] hold), worst pessimism +878.9 ps (u_lanes2/rst_core_n setup), 0 faults
+    rbf_top_132 func fast: 528 pins compared (1056 checks), worst optimism +8.5 ps (u_lanes1/scan_in[1] hold), worst pessimism +593.8 ps (u_lanes2/rst_core_n setup), 0 faults
+    rbf_top_132 shift slow: 532 pins compared (1060 checks), worst optimism +9.7 ps (u_lanes0/upd_slope[12] setup), worst pessimism +12.3 ps (u_lanes3/lane_out_data[12] setup), 0 faults
+    rbf_top_132 shift typ: 532 pins compared (1060 checks), worst optimism +8.2 ps (u_lanes1/scan_in[1] hold), worst pessimism +8.9 ps (u_lanes0/lane_out_data[22] setup), 0 faults
+    rbf_top_132 shift fast: 532 pins compared (1060 checks), worst optimism +8.5 ps (u_lanes1/scan_in[1] hold), worst pessimism +9.0 ps (u_lanes1/scan_in[1] setup), 0 faults
+    func slow: 134 ports, 460 figures compared, untimed on both sides: scan_en max, scan_en min, test_mode max, test_mode min
+        input setup              optimism of the view from   -12.5 ps (rst_core_n) to    +0.1 ps (upd_delay[20])
+        input hold               optimism of the view from    -0.1 ps (cfg_skew[12]) to    +0.1 ps (lane_in_data[18])
+        clock to output, late    optimism of the view from    -2.2 ps (lane_out_data[6]) to    -1.5 ps (scan_out[1])
+        clock to output, early   optimism of the view from    -0.1 ps (lane_out_data[25]) to    +0.1 ps (lane_out_data[5])
+        input pin capacitance    at most +0.35% (cfg_lane_en[1])
+    ...
+    view_arcs: PASS, 6 views, none optimistic by more than 20 ps, every input pin capacitance within 1%

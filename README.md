@@ -8,7 +8,22 @@ SRAMs each) sit in the top `rbf_top` with the refocus generator and its two tabl
 
 ![rbf_top after routing](runs/img/rbf_top_routed.png)
 
-**Release 1.3.2** is the signed-off release: commit `f0bd655` builds it. One set of masks serves **two grades**
+**Release 1.3.2, hand-off B** is the current hand-off, built by commit `464118f`. It is **not a new die**: the masks,
+the GDS of both levels and `REVISION` (0x00010302) are those of release 1.3.2, and the rebuilt layouts are held to
+digests of every layer and instance of the release's clean build. Only the partition's timing views, the top's
+sign-off inputs that name them, the checks and the proofs change. The partition's views are now written, for each
+grade, mode and corner, from the parasitics of the partition's own sign-off run of that grade, in place of the layout
+flow's extraction; the top's sign-off at both grades reads them, and two new checks hold them to the partition's own
+timing and, at every partition pin, to flat timing of both levels. A proof of the routed partition against its placed
+netlist, and of that against the RTL, now runs on the build that is signed off. One `make signoff` in a clean
+checkout of `464118f`, with an empty home, rebuilt both levels, found them equal to the release's layout digests,
+wrote the partition's views of each grade from that grade's partition run and gave **SIGNOFF PASS** for `rbf_lanes`,
+`rbf_top_132`, `rbf_lanes_133` and `rbf_top_133`, with the project's own checks passing at both grades, the views'
+checks and the partition's proofs included; `make handoff` after it wrote and checked the views of both grades, and
+`signoff run --release` gave SIGNOFF PASS for all four (`doc/release.rst`, runs record `views_signoff`). Commits after `464118f` change
+only documents and records. Release 1.3.2 as first handed off stays rebuildable at `f0bd655`.
+
+**Release 1.3.2** is the signed-off release: commit `f0bd655` built it first. One set of masks serves **two grades**
 of the chip, with `clk_core` at **120 MHz** (8.333 ns, a cable at 40 MSPS) and at **133.3 MHz** (7.5 ns, a cable at
 44.4 MSPS), with the function of release 1.3.1 in both. At 7.5 ns the routed 1.3.1 top missed by 6.2 ps on three bits
 of the geometry table's read register, so release 1.3.2 is a **metal-only change** on it: the clock pins of two read
@@ -20,8 +35,7 @@ both levels of 1.3, held them to the start digests of `162d3e1`, made the 1.3.1 
 1.3.2 change and gave **SIGNOFF PASS** for `rbf_lanes` and `rbf_top_132` at 120 MHz and for `rbf_lanes_133` and
 `rbf_top_133` at 133 MHz, with every one of the project's own checks passing at both grades; `make handoff` after it
 wrote and checked the views of both grades, and `signoff run --release` gave SIGNOFF PASS for all four (`doc/release.rst`,
-runs record `grade_133`, with a picture of the change in `runs/img/rbf_top_132_change.png`). Later commits change only
-documents, records and pictures.
+runs record `grade_133`, with a picture of the change in `runs/img/rbf_top_132_change.png`).
 
 **Release 1.3.1** stays rebuildable at commit `5e7fc76`, **release 1.3** at `162d3e1`, **release 1.2** at `300aca1` and
 **release 1.1** at `f77b243` (`git checkout COMMIT`, then `make signoff` and `make handoff`; runs records
@@ -30,8 +44,8 @@ still signs off the 1.3 top and the 1.3.1 change on this branch.
 
 ## Targets and results
 
-Figures of release 1.3.2 from the clean-checkout run of commit `f0bd655` and the `make handoff` after it, unless the
-row says otherwise. Where a figure differs between the grades, the row gives 120 MHz / 133 MHz. The partition's are
+Figures of release 1.3.2, hand-off B, from the clean-checkout run of commit `464118f` and the `make handoff` after it,
+unless the row says otherwise. Where a figure differs between the grades, the row gives 120 MHz / 133 MHz. The partition's are
 those of its layout of release 1.3, which that run rebuilds. Power is judged on the steady window of the workload run,
 in which every lane gives an output in every cycle; the bench runs at each grade's period. The last column names the
 check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figures.
@@ -47,7 +61,7 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 | Top's part at every partition pin | 5.0 / 4.5 ns `func`, 10.0 ns `shift`, 14.0 ns `scan_en` | worst 3.366 ns in `func` (`cfg_lane_en[1]` into `u_lanes0`), `scan_en` 12.457 ns | `make own-checks-132`, `make own-checks-133` |
 | `scan_en` in `shift`, flat | at least 0 | setup +14.918 ns (slow), hold +0.599 ns (fast); into a partition +25.231 and +1.047 ns | `make own-checks-132` |
 | Power on the steady window, partition | 37.73 / 41.92 mW (locked goals) | 36.26 / 40.29 mW | sign-off `power`, `goals` |
-| Power on the steady window, top | 163.73 / 181.91 mW (locked goals) | 162.86 / 180.94 mW, margins 0.87 / 0.97 mW; the top's own 17.82 / 19.78 mW | sign-off `power`, `goals` |
+| Power on the steady window, top | 163.73 / 181.91 mW (locked goals) | 162.85 / 180.94 mW, margins 0.88 / 0.97 mW; the top's own 17.82 / 19.78 mW (the first hand-off: 162.86 mW, with the flow's partition pin loads) | sign-off `power`, `goals` |
 | Static IR drop at each grade's power | 1.5% a level | 0.088 / 0.098% partition, 0.200 / 0.222% top | sign-off `ir` |
 | Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 4 pins moved, 8 nets rerouted (at most 8) | sign-off `frozen`, `goals` (`rbf_top_132`) |
 | Base layers and held layers of the change | as the rebuilt 1.3.1 top | 0 changes on the base layers, TopVia1 to TopMetal2, ports, pins, pin order, outline and placement; the clock tree unchanged but the two moved read registers, excepted | sign-off `frozen` |
@@ -74,7 +88,12 @@ check or run; `runs/` holds the records and `runs/signoff.csv` the recorded figu
 | Scan entered and left under both resets | `ID`, `STATUS` and frames as the model | pass, 656 outputs compared | `make scan-entry` |
 | Control outputs known after reset | no X | none, patched RTL | `make reset-x` (four-state) |
 | Top timing model against flat timing, slow, typical and fast | at most 20 ps optimistic | at most 11.4 ps optimistic on 4,155 figures at 120 MHz and on 2,073 at 133 MHz; reset ports at most 24.8 ps pessimistic | `make handoff` |
-| Partition views on the bounded `rst_core_n` check | accurate or pessimistic | 4.1 to 12.6 ps pessimistic in both modes at every corner (the flow's views: 571 to 5,726 ps optimistic) | `make handoff` (`view_check`) |
+| Partition views against the partition's own timing, every port, both modes, slow, typical and fast, both grades | at most 20 ps optimistic, pin capacitance within 1% | at most 0.1 ps optimistic, capacitance within 0.35%; `rst_core_n` 3.0 to 12.5 ps pessimistic (the flow's views: 1,704 faults, up to 139.6 ps on clock to output) | `make view-arcs-rbf_lanes`, `make view-arcs-rbf_lanes_133` (own checks, `make handoff`) |
+| Top with the partition views against flat timing at every partition pin, setup and hold, both modes, slow, typical and fast, both grades | at most 20 ps optimistic | at most 9.7 ps optimistic (`upd_slope[12]` setup, slow); the flow's views: 2,636 faults | `make view-flat` (own checks, `make handoff`) |
+| Top's own sign-off in `shift` at the partition pins | judged by flat timing | reads the `func` views (the command takes a block's view by corner only): 4.35 ns optimistic on `rst_core_n` at the slow corner (2.70 typical, 1.74 fast), `scan_en` untimed there; flat timing in `shift` passes on every such path | `make view-flat` with the `func` views, `flat-timing-shift-*` |
+| Parasitics of the partition views | the run that each grade's top configuration names, during that run, after the routed partition | both runs tied; seen failing on a copied run, on parasitics older than the routed partition, on the other grade's parasitics copied in and on the other grade's configuration | `make views-rbf_lanes`, `make views-rbf_lanes_133` in `make signoff` |
+| Layouts of release 1.3.2 | as their digests (every instance and layer, metal and vias included) | partition and 1.3.2 top as the clean build of `f0bd655` (77,408 instances and 32 layers; 32,743 and 36) | `make layout-digest` in `make signoff` |
+| Equivalence of the routed partition | every point decided | placed netlist against the RTL EQUIVALENT, 627 points; routed against placed EQUIVALENT, 22,380 points, register by register with the scan stitch and `scan_en` free | `make eq-partition` in `make own-checks-132` |
 | `rbf_lanes` cells (estimate 17,000) | 1.5 x 34,000 | 23,572 synthesized, 27,766 routed | sign-off `size` |
 | `rbf_top` cells (estimate 12,000) | 1.5 x 24,000 | 6,828 synthesized from the patched RTL, 10,149 routed | sign-off `size` |
 | Die, partition | 1.233 to 1.258 mm2 (lock) | 1116.96 x 1115.10 um, 1.246 mm2 | sign-off `goals` |
@@ -91,11 +110,16 @@ test at 7.5 ns, since the block's scan test captures at 40 ns only and no at-spe
 views give no cycle time, so the 133 MHz grade rests on their timing arcs at 7.5 ns. Sign-off's check of each level
 against its RTL leaves the Farrow products and fraction powers of the partition (410 of 13,312 points) and the slope
 products of the top (93 of 5,441) to random cycles; the top's own proof (`make eq-top`) decides every point at its
-outputs and box pins, and the placed partition's (CI) every point of the placed netlist, but no proof covers the
-routed partition against its RTL. CI's proof of the placed partition reaches an answer only while the scan stitch feeds
-the reset synchronizer's last stage from a flop on the shared clock, as it does now (`tools/README.rst`). The partition's
-hand-off views use the flow's extraction, which differs from sign-off's by up to 136 ps on clock to output at the slow
-corner (runs record `partition_views`). None of the mutants that sign-off draws on the patched top falls in the logic
+outputs and box pins, and the partition's two proofs (`make eq-partition`) carry the RTL to the routed partition;
+the scan stitch itself is proved only between the placed and routed netlists, and checked by simulation. The proof
+of the placed partition reaches an answer only while the scan stitch feeds the reset synchronizer's last stage from a
+flop on the shared clock, as it does now (`tools/README.rst`). The top's own sign-off reads the partition's `func`
+views in both modes, since the command takes a block's view by corner only: in `shift` it is 4.35 ns optimistic on
+`rst_core_n` at the slow corner and does not time `scan_en` at the partition pins, which flat timing of both levels in
+`shift` judges. The top was laid out with the layout flow's partition views, which the sign-off extraction shows up to
+139.6 ps optimistic on clock to output; its layout is held, and its sign-off and flat timing pass with the new views.
+The views' provenance check does not tell a parasitics file copied with its time stamp from the other grade's run of
+the same minute, which is equal but for its date line. None of the mutants that sign-off draws on the patched top falls in the logic
 of release 1.3.1; ten faults placed by hand stand in. A read of `REVISION` tells release 1.3 and later from the earlier
 releases, but a read alone cannot tell 1.0 from 1.1 or 1.2 at 1 and 2 lanes a group, nor 1.1 from 1.2. The spare pool
 is sized by its share of the cells, and a change that opens a partition's spare gate is unmeasured (design review W1,
@@ -113,9 +137,9 @@ than the chip's bumps. Mutants that survive and that no run can show are argued 
 | `constraints/` | SDC for `func` and `shift` at both levels, and for `func` of the 133 MHz grade (`*_133.func.sdc`) |
 | `flow/` | floorplan, grid, scan, placement, clock tree, repair, routing, fill, final and abstract stages, and the stages of a metal-only change (OpenROAD commands) |
 | `tools/` | the synthesis script and the make rules that call the team's tools, with their versions (`tools/README.rst`) |
-| `scripts/` | the project's own checks (floorplan, area, flat timing, clock report, clock gate placement, boundary margins, the top's part at the partition pins, scan shift and scan entry, antennas), budget views of the partition, power by class and gate activity, the 1.1 power reference, hand-off SDCs and their checks, GDS merge, pictures |
+| `scripts/` | the project's own checks (floorplan, area, flat timing, clock report, clock gate placement, boundary margins, the top's part at the partition pins, scan shift and scan entry, antennas), budget views of the partition, power by class and gate activity, the 1.1 power reference, the partition's timing views from each sign-off run with their provenance and checks (against the partition and against flat timing at every pin), hand-off SDCs and their checks, layout digests, GDS merge, pictures |
 | `signoff/` | sign-off configurations and locked limits |
-| `eco/` | the metal-only changes of releases 1.3.1 and 1.3.2 (`eco/132/`): their change files, settings, RTL, model and bench patches, the nets they join, and the start digests of release 1.3 and of the 1.3.1 top (`eco/README.rst`) |
+| `eco/` | the metal-only changes of releases 1.3.1 and 1.3.2 (`eco/132/`): their change files, settings, RTL, model and bench patches, the nets they join, the start digests of release 1.3 and of the 1.3.1 top, and the digests of the released 1.3.2 layouts (`eco/README.rst`) |
 | `doc/` | plan (the specification), interface, design review, verification plan, integration notes, release notes |
 | `runs/` | run table and records, layout and congestion pictures |
 
@@ -137,13 +161,15 @@ placement, the function checks of the 1.3.1 change on its patched copy (`make ci
 with the benches of both levels at 7.5 ns (`make ci-132`).
 `make signoff` rebuilds both levels of release 1.3 from synthesis to GDS, holds them to the start digests
 (`make start-digest`), makes the change of release 1.3.1 on the routed top and holds it to its digest
-(`make start-digest-132`), makes the change of release 1.3.2 on it (`make eco-132`), runs the full sign-off of the
-partition and of the final top at 120 MHz (`rbf_lanes`, `rbf_top_132`) and at 133 MHz (`rbf_lanes_133`,
-`rbf_top_133`), two runs at a time, and then the project's own checks at both grades (`make own-checks-132`,
-`make own-checks-133`). `make handoff`, after it, writes and checks the hand-off views of both grades in
+(`make start-digest-132`), makes the change of release 1.3.2 on it (`make eco-132`), holds both final layouts to the
+digests of release 1.3.2 (`make layout-digest`), runs the full sign-off of the partition and of the final top at
+120 MHz (`rbf_lanes`, `rbf_top_132`) and at 133 MHz (`rbf_lanes_133`, `rbf_top_133`), two runs at a time, with the
+partition's views of each grade written from its run between them (`make views-rbf_lanes`, `make
+views-rbf_lanes_133`), and then the project's own checks at both grades (`make own-checks-132`, `make
+own-checks-133`), which include the views' checks and the partition's proofs. `make handoff`, after it, writes and checks the hand-off views of both grades in
 `build/handoff` from the changed top (`doc/integration.rst`). Other targets:
 `make place`, `make route`, `make gds`, `make views`, `make images`, `make antenna-strict`, `make pin-tables`,
 `make gate-distance`, `make partition-budget`, `make scan-entry`, `make spare-kept`, `make bench-partition`,
-`make net-check`, `make eco-bench-sizes`, `make eq-top`, `make signoff-rbf_top`, `make signoff-rbf_top_131`; `scripts/reference_power.sh` measures release 1.1 on the locked window.
+`make net-check`, `make eco-bench-sizes`, `make eq-top`, `make eq-partition`, `make view-arcs-rbf_lanes`, `make view-flat`, `make layout-digest`, `make signoff-rbf_top`, `make signoff-rbf_top_131`; `scripts/reference_power.sh` measures release 1.1 on the locked window.
 
 The bench builds at 1 and 3 lanes a group with `+define+RBF_LANES_PER_GROUP=N` (see `doc/verification.rst`).
