@@ -119,7 +119,12 @@ views in both modes, since the command takes a block's view by corner only: in `
 `shift` judges. The top was laid out with the layout flow's partition views, which the sign-off extraction shows up to
 139.6 ps optimistic on clock to output; its layout is held, and its sign-off and flat timing pass with the new views.
 The views' provenance check does not tell a parasitics file copied with its time stamp from the other grade's run of
-the same minute, which is equal but for its date line. None of the mutants that sign-off draws on the patched top falls in the logic
+the same minute, which is equal but for its date line. Flat timing counts the top's port budgets from the mean clock
+arrival of all registers, the partitions' included, which lands 38 ps later at the slow corner than the mean over the
+top's own registers that the interface and the top's sign-off use; the view-against-flat check names the sign-off's
+register on both sides, but the flat checks of the own checks keep the later reference, so their hold at the input
+ports and setup at the output ports are up to 38 ps optimistic (runs record `views_signoff`). The stricter antenna
+deck was not run again for hand-off B, whose layouts equal by digest those on which it found nothing. None of the mutants that sign-off draws on the patched top falls in the logic
 of release 1.3.1; ten faults placed by hand stand in. A read of `REVISION` tells release 1.3 and later from the earlier
 releases, but a read alone cannot tell 1.0 from 1.1 or 1.2 at 1 and 2 lanes a group, nor 1.1 from 1.2. The spare pool
 is sized by its share of the cells, and a change that opens a partition's spare gate is unmeasured (design review W1,
