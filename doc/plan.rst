@@ -2047,7 +2047,11 @@ hash of the routed partition's DEF as it is now; and each corner's parasitics mu
 after the routed partition, by an extraction script of that run's folder. A failure stops ``make signoff`` before the
 top's sign-off. It writes one copy of each mode's constraints of the run's configuration without the input driving
 cells, which serves both the views and the partition's side of their comparison (review AA4): ``write_timing_model``
-counts a driving cell into every arc, the clock's included.
+counts a driving cell into every arc, the clock's included. The ``func`` copy also leaves out the partition's removal
+exception on ``rst_core_n``. The partition takes that port as asynchronous, but at the top it comes from the top's
+reset register stage, and the top's ``func`` constraints time its removal at the partitions' reset synchronizers, as
+flat timing shows; a view without the arc would leave that check to flat timing alone (1.945 ns of slack at the slow
+corner, 0.64 ns at the fast corner).
 
 Each view is then written in a session of its own, with one corner loaded, from the routed partition, the run's
 parasitics of the corner and the mode's copy, with propagated clocks. ``rst_core_n`` is bounded with
@@ -2079,7 +2083,9 @@ table is missing or not understood.
 View against flat (``make view-flat``). The top with the views of a mode, each corner with the top's sign-off
 parasitics, against flat timing of both levels with each level's sign-off parasitics: the worst setup and hold slack of
 the paths through every pin of each of the four partitions but the clock, in both directions, in both modes, at the
-slow, typical and fast corners and at both grades. It fails where the view side is more than 20 ps optimistic at a pin,
+slow, typical and fast corners and at both grades. The top's port budgets count from the mean clock arrival at its own
+registers (Emmet-RBF interface); flat, the constraints' procedure would also count the partitions' registers, so the
+flat session names the register that the views session picks, as the top's sign-off does. It fails where the view side is more than 20 ps optimistic at a pin,
 or where a pin is timed on one side only. Both checks were first seen failing on the flow's views; both run in the
 project's checks of each grade and in ``make handoff``.
 
