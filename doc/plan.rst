@@ -2081,13 +2081,13 @@ capacitance is more than 1% from the partition's either way, where a figure is t
 table is missing or not understood.
 
 View against flat (``make view-flat``). The top with the views of a mode, each corner with the top's sign-off
-parasitics, against flat timing of both levels with each level's sign-off parasitics: the worst setup and hold slack of
-the paths through every pin of each of the four partitions but the clock, in both directions, in both modes, at the
+parasitics, against flat timing of both levels with each level's sign-off parasitics: the worst setup and hold slack
+of the paths through every pin of each of the four partitions but the clock, in both directions, in both modes, at the
 slow, typical and fast corners and at both grades. The top's port budgets count from the mean clock arrival at its own
-registers (Emmet-RBF integration notes, Clock); flat, the constraints' procedure would also count the partitions' registers, so the
-flat session names the register that the views session picks, as the top's sign-off does. It fails where the view side is more than 20 ps optimistic at a pin,
-or where a pin is timed on one side only. Both checks were first seen failing on the flow's views; both run in the
-project's checks of each grade and in ``make handoff``.
+registers (Emmet-RBF integration notes, Clock); flat, the constraints' procedure would also count the partitions'
+registers, so the flat session names the register that the views session picks, as the top's sign-off does. It fails
+where the view side is more than 20 ps optimistic at a pin, or where a pin is timed on one side only. Both checks were
+first seen failing on the flow's views; both run in the project's checks of each grade and in ``make handoff``.
 
 Equivalence of the routed partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
