@@ -55,6 +55,11 @@ PARTITION_SDC_shift ?= constraints/rbf_lanes.shift.sdc
 SIGNOFF_OUT := build/signoff
 VIEWS := build/views
 VIEW_RUNS := rbf_lanes rbf_lanes_133
+# the own checks' folder, and in it the register that each port-budget reference of the top counts from
+CHECKS := build/checks
+REFERENCE_DIR = $(CHECKS)/reference
+# the partition's view at a corner that the top's sign-off reads, in both modes
+top_view = $(VIEWS)/$(PARTITION_SIGNOFF)/abstract_func_$(1).lib
 
 include tools/flow.mk
 
@@ -229,7 +234,6 @@ build/bench/partition.%.pass: build/bench/partition/Vrbf_lanes_tb tests/cases/%/
 	@touch $@
 
 # the project's own sign-off checks, on the netlists and parasitics that sign-off wrote for each level
-CHECKS := build/checks
 CHECK_THREADS := 4
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
@@ -381,7 +385,8 @@ $(VIEWS)/%/arcs.log: $(foreach case,$(VIEW_CASES),$(VIEWS)/%/arcs_own_$(case).ts
 
 # The own checks of the final top: every check at 120 MHz, with the wire comparison, the net check of the
 # revision ties and the full equivalence proof, and at 133 MHz those whose figures follow the period.
-OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top eq-partition view-arcs-rbf_lanes view-flat
+OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top eq-partition view-arcs-rbf_lanes view-flat \
+    port-reference-probes
 CHECK_VARS_132 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_132 CHECKS=$(CHECKS)/rbf_top_132 \
     RESET_X_RTL="$(ECO_132_RTL_FILES)" CHECK_PACKAGE=$(ECO_132_SRC)/rtl/rbf_pkg.sv NET_TABLE=eco/132/nets.tsv \
     EQ_TOP_NETLIST=$(ECO_132_FLOW)/final.v EQ_TOP_RTL=$(ECO_132_SRC)/rtl
@@ -474,7 +479,7 @@ name_part = $(word $(1),$(subst ., ,$(notdir $(2))))
 # the views that the checks read; the 133 MHz grade's checks read those of the 120 MHz hand-off
 HANDOFF_VIEWS ?= $(HANDOFF)
 # the top's constraints are read back with the partition's views that its sign-off read
-handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(VIEWS)/$(PARTITION_SIGNOFF)/abstract_func_$(2).lib)
+handoff_libs = $(LIBS_$(2)) $(if $(filter rbf_top,$(1)),$(call top_view,$(2)))
 handoff_spef = $(HANDOFF_VIEWS)/$(1)/$(SIGNOFF_CORNER_$(2)).spef
 
 TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
@@ -484,6 +489,12 @@ STANDALONE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(fo
 READBACKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_LOGS)/%.readback,$(STANDALONE_SDC))
 PORT_TABLES := $(foreach design,flat model,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
     $(HANDOFF_LOGS)/rbf_top/port_$(design)_$(mode)_$(corner).tsv)))
+# the top's models, its port timing flat and its standalone constraints count the port budgets from the top's
+# own reference
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(eval $(HANDOFF)/rbf_top/abstract_$(mode)_$(corner).lib \
+    $(HANDOFF_LOGS)/rbf_top/port_flat_$(mode)_$(corner).tsv: $(REFERENCE_DIR)/$(mode)-$(corner).ref)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(HANDOFF)/rbf_top/rbf_top.$(mode).$(corner).sdc: \
+    $(REFERENCE_DIR)/$(mode)-$(corner).ref)))
 # the partition's views of both modes at every grade, from the partition run of the grade
 HANDOFF_PARTITION_VIEWS := $(foreach case,$(VIEW_CASES),$(HANDOFF)/rbf_lanes/abstract_$(case).lib)
 VIEW_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/view_arcs.log $(HANDOFF_LOGS)/rbf_top/view_flat.log

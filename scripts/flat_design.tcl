@@ -52,14 +52,29 @@ proc read_parasitics {} {
     }
 }
 
-# The constraints are read between two reads of the parasitics: the reference pins of the port
-# budgets are picked on extracted clock arrivals, and loads that the constraints set are only
-# timed right once the parasitics are read again.
+# The constraints are read between two reads of the parasitics, since loads that the constraints set are
+# only timed right once the parasitics are read again. The top's port budgets count from the register that
+# the top's own timing picks (FLAT_REFERENCE, written by scripts/port_reference.tcl), as the interface and
+# the top's sign-off count them: at_mean_arrival would count the partitions' registers too here.
+source [file join [file dirname [info script]] reference_sdc.tcl]
+set flat_mode $::env(FLAT_MODE)
+set flat_corner $::env(FLAT_CORNER)
+set reference [reference_read [input_file FLAT_REFERENCE] $flat_mode $flat_corner]
+set reference_dir [file join $::env(FLAT_REPORTS) reference]
+file mkdir $reference_dir
+set flat_sdc [reference_copy [input_file FLAT_SDC] $reference \
+    [file join $reference_dir [file rootname [file tail $::env(FLAT_SDC)]].$flat_mode.$flat_corner.sdc]]
 read_parasitics
 set ::clock_tree_built 1
-read_sdc [input_file FLAT_SDC]
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 read_parasitics
+reference_check $reference $partitions $flat_sdc.[pid].written
+file delete $flat_sdc.[pid].written
+dict for {clock entry} $reference {
+    puts [format "flat_design: %s %s mean %s arrival over every register, the partitions' included, %.4f ns;\
+        the budgets count from the top's registers' reference" $flat_mode $flat_corner $clock [mean_clock_arrival $clock]]
+}
 
 # every driver of a load must carry extracted parasitics, or the figures below mean nothing; a
 # driver with no load (the rings' unused write-port data) has no wire to extract

@@ -16,40 +16,11 @@ proc input_path {variable} {
 }
 
 # the design: both levels flat, or the top's routed netlist with the partition as a view
-# The top's port budgets count from the mean clock arrival at the top's own registers (at_mean_arrival). The
-# views session takes that register as the top's sign-off does; flat, the procedure would count the partitions'
-# registers too, so the flat session reads a copy of the constraints that names the views session's register.
+# Both sessions count the top's port budgets from the register that the top's own timing picks
+# (FLAT_REFERENCE, written by scripts/port_reference.tcl), as the top's sign-off does.
 set design $::env(PIN_DESIGN)
-set reference_line {set core_reference [at_mean_arrival clk_core]}
 if {$design eq "flat"} {
-    set reference_file [input_path PIN_REFERENCE]
-    set file [open $reference_file]
-    set reference [string trim [read $file]]
-    close $file
-    if {[llength $reference] != 4 || [lrange $reference 0 2] ne {-clock clk_core -reference_pin}} {
-        fail "reference '$reference' of $reference_file not understood"
-    }
-    set file [open [input_path FLAT_SDC]]
-    set text [read $file]
-    close $file
-    set count 0
-    foreach line [split $text \n] {
-        if {[string trim $line] eq $reference_line} {
-            incr count
-        }
-    }
-    if {$count != 1} {
-        fail "the constraints $::env(FLAT_SDC) do not set the core reference once by '$reference_line'"
-    }
-    set copy [file rootname $::env(PIN_FIGURES)].sdc
-    set file [open $copy w]
-    puts -nonewline $file [string map [list $reference_line "set core_reference {$reference}"] $text]
-    close $file
-    set ::env(FLAT_SDC) $copy
     source [file join [file dirname [info script]] flat_design.tcl]
-    if {[llength [get_pins -quiet [lindex $reference 3]]] != 1} {
-        fail "no register clock pin [lindex $reference 3] in the flat design"
-    }
     if {!$parasitics_complete} {
         fail "parasitics incomplete"
     }
@@ -65,12 +36,16 @@ if {$design eq "flat"} {
     }
 
     # read as flat timing reads its levels: the constraints between two reads of the parasitics
+    source [file join [file dirname [info script]] reference_sdc.tcl]
+    set reference [reference_read [input_path FLAT_REFERENCE] $::env(FLAT_MODE) $::env(FLAT_CORNER)]
+    set sdc [reference_copy [input_path FLAT_SDC] $reference [file rootname $::env(PIN_FIGURES)].sdc]
     set spef [input_path TOP_SPEF]
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc [input_path FLAT_SDC]
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
+    reference_check $reference $partitions $sdc.written
 
     # every driver of a load on the top's wires, the view's outputs included, must carry parasitics
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -97,14 +72,6 @@ if {$design eq "flat"} {
     if {[llength $missing]} {
         fail "[llength $missing] drivers of loads unannotated, such as [lrange $missing 0 4]"
     }
-    if {![info exists ::core_reference] || [llength $::core_reference] != 4
-            || [lrange $::core_reference 0 2] ne {-clock clk_core -reference_pin}} {
-        fail "the constraints set no core reference on a register clock pin"
-    }
-    set reference_pin [get_full_name [lindex $::core_reference 3]]
-    set file [open $::env(PIN_FIGURES).reference w]
-    puts $file [list -clock clk_core -reference_pin $reference_pin]
-    close $file
 } else {
     fail "PIN_DESIGN is $design, flat or views expected"
 }

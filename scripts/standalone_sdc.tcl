@@ -9,7 +9,13 @@ read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 
 # Every mean-arrival reference becomes the register clock pin that it picks on this layout and corner,
-# and the sign-off file that computes it is no longer sourced.
+# and the sign-off file that computes it is no longer sourced. The top's references are read from the file
+# that its own timing wrote (SDC_REFERENCE, scripts/port_reference.tcl), which its checks read too.
+set reference {}
+if {[info exists ::env(SDC_REFERENCE)] && $::env(SDC_REFERENCE) ne ""} {
+    source [file join [file dirname [info script]] reference_sdc.tcl]
+    set reference [reference_read $::env(SDC_REFERENCE) $::env(SDC_MODE) $::env(SDC_CORNER)]
+}
 set file [open $source_sdc]
 set text [read -nonewline $file]
 close $file
@@ -22,12 +28,22 @@ foreach line [split $text \n] {
         continue
     }
     foreach {call clock} [regexp -all -inline {\[at_mean_arrival\s+([^\]\s]+)\]} $line] {
-        set words [at_mean_arrival $clock]
-        set at [lsearch -exact $words -reference_pin]
-        if {$at < 0} {
-            error "standalone_sdc: no reference pin for $clock, so the clock tree is not seen"
+        if {[dict size $reference]} {
+            if {![dict exists $reference $clock]} {
+                error "standalone_sdc: no reference for $clock in $::env(SDC_REFERENCE)"
+            }
+            set pin [lindex [dict get $reference $clock] 0]
+            if {[llength [get_pins -quiet $pin]] != 1} {
+                error "standalone_sdc: no register clock pin $pin on this layout"
+            }
+        } else {
+            set words [at_mean_arrival $clock]
+            set at [lsearch -exact $words -reference_pin]
+            if {$at < 0} {
+                error "standalone_sdc: no reference pin for $clock, so the clock tree is not seen"
+            }
+            set pin [get_full_name [lindex $words $at+1]]
         }
-        set pin [get_full_name [lindex $words $at+1]]
         set line [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $line]
         puts "standalone_sdc: $clock counts from $pin"
     }
