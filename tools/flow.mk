@@ -198,12 +198,13 @@ $(VIEWS)/$(1)/arcs_view_%.tsv: $(VIEWS)/$(1)/abstract_%.lib scripts/view_arcs.tc
 endef
 $(foreach run,$(VIEW_RUNS),$(eval $(call partition_views,$(run))))
 # standalone constraints of each level, mode and corner, with the mean-arrival references resolved on
-# the routed layout
+# the routed layout; the top's are those that the top's own timing picks, which its checks read
 $(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
 	SDC_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" \
 	    SDC_DB=$(if $(filter rbf_top,$(*D)),$(TOP_DIR),$(BUILD)/$(*D))/final.odb \
 	    SDC_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
 	    SDC_SOURCE=$(if $(filter rbf_top,$(*D)),$(TOP_SDC_$(call name_part,2,$*)),$(PARTITION_SDC_$(call name_part,2,$*))) SDC_SIGNOFF=$(SIGNOFF_SDC) \
+	    SDC_MODE=$(call name_part,2,$*) SDC_REFERENCE=$(if $(filter rbf_top,$(*D)),$(REFERENCE_DIR)/$(call name_part,2,$*)-$(call name_part,3,$*).ref) \
 	    SDC_CORNER=$(call name_part,3,$*) SDC_OUT=$@ $(HANDOFF_SESSION) scripts/standalone_sdc.tcl \
 	    > $(HANDOFF_LOGS)/$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$*.log; exit 1; }
 	@grep "^standalone_sdc:" $(HANDOFF_LOGS)/$*.log
@@ -320,7 +321,7 @@ EQ_TOP_RTL_FILES = $(patsubst rtl/%,$(EQ_TOP_RTL)/%,$(RTL_FILES))
 EQ_TOP_BUDGET ?= 1200
 .PHONY: eq-top
 eq-top: $(EQ_TOP_DIR)/equivalent
-$(EQ_TOP_DIR).sha: $(EQ_TOP_NETLIST) $(EQ_TOP_RTL_FILES) tools/flow.mk FORCE
+$(EQ_TOP_DIR).sha: $(EQ_TOP_NETLIST) $(EQ_TOP_RTL_FILES) tools/flow.mk tools/eq_figures.py FORCE
 	$(hash_inputs)
 $(EQ_TOP_DIR)/equivalent: $(EQ_TOP_DIR).sha
 	rm -rf $(EQ_TOP_DIR) && mkdir -p $(EQ_TOP_DIR)/in
@@ -348,37 +349,80 @@ $(EQ_TOP_DIR)/equivalent: $(EQ_TOP_DIR).sha
 	cd $$(realpath $(EQ_TOP_DIR)) && $(EQCHECK) --config job.yaml > eq.log 2>&1 \
 	    || { status=$$?; tail -20 eq.log; echo "eq-top: FAIL, exit $$status of the checker"; exit 1; }
 	@grep "Verdict: EQUIVALENT" $(EQ_TOP_DIR)/eq.log
-	@touch $@
+	python3 tools/eq_figures.py $(EQ_TOP_DIR)/eqcheck_report.json --name eq-top \
+	    --dropped $(call eq_dropped,$(EQ_TOP_DIR)/in/ref.v) $(call eq_dropped,$(EQ_TOP_DIR)/in/net.v) > $(EQ_TOP_DIR)/figures.txt \
+	    || { cat $(EQ_TOP_DIR)/figures.txt; echo "eq-top: FAIL"; exit 1; }
+	@cat $(EQ_TOP_DIR)/figures.txt
+	@cp $(EQ_TOP_DIR)/figures.txt $@
 
 # the tools that the flow and CI need
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) poppy signoff verilator yosys python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
+# The register that each port-budget reference of the top counts from, in each mode at each corner, as the
+# top's own timing picks it (REFERENCE_DIR/MODE-CORNER.ref): every flat session and the views session of the
+# view-against-flat check read it. It is written again by each make, and replaced only when its content changes.
+$(REFERENCE_DIR)/%.ref: scripts/port_reference.tcl FORCE
+	@mkdir -p $(@D)
+	@REFERENCE_MODE=$(word 1,$(subst -, ,$*)) REFERENCE_CORNER=$(word 2,$(subst -, ,$*)) \
+	    REFERENCE_SDC=$(TOP_SDC_$(word 1,$(subst -, ,$*))) REFERENCE_LIBS="$(LIBS_$(word 2,$(subst -, ,$*)))" \
+	    REFERENCE_VIEWS=$(call top_view,$(word 2,$(subst -, ,$*))) REFERENCE_NETLIST=$(call flat_netlist,$(TOP_SIGNOFF)) \
+	    REFERENCE_SPEF=$(call flat_spef,$(TOP_SIGNOFF),$(word 2,$(subst -, ,$*))) REFERENCE_OUT=$@.made \
+	    $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/port_reference.tcl > $(@:.ref=.log) 2>&1 \
+	    || { tail -5 $(@:.ref=.log); exit 1; }
+	@grep "^port_reference:" $(@:.ref=.log)
+	@if cmp -s $@.made $@; then rm -f $@.made; else mv $@.made $@; fi
+
+# The reference seen refused on bad inputs (tests/cases/port_reference), each in a flat timing session of func at
+# the slow corner: a reference file that names a partition's register, one written for another corner,
+# constraints that name a partition's register, and an output budget raised past its slack. Each must fail with
+# its own message, and the probes pass only then.
+REFERENCE_PROBES = $(CHECKS)/reference_probes
+REFERENCE_CASES := tests/cases/port_reference
+reference_probe = $(call flat_env,func,slow) FLAT_REPORTS=$(REFERENCE_PROBES)/$(1) $(2) $(LAYPNR) -exit -no_splash \
+    -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(REFERENCE_PROBES)/$(1).log 2>&1; \
+    if [ $$? -ne 0 ] && grep -q -e '$(3)' $(REFERENCE_PROBES)/$(1).log; then \
+        echo "port-reference-probes: $(1) refused: $$(grep -m1 -e '$(3)' $(REFERENCE_PROBES)/$(1).log)"; \
+    else echo "port-reference-probes: FAIL $(1) was not refused"; status=1; fi;
+.PHONY: port-reference-probes
+port-reference-probes: $(REFERENCE_DIR)/func-slow.ref $(REFERENCE_DIR)/func-fast.ref
+	@rm -rf $(REFERENCE_PROBES) && mkdir -p $(REFERENCE_PROBES)
+	@sed -f $(REFERENCE_CASES)/partition_register_ref.sed $(REFERENCE_DIR)/func-slow.ref > $(REFERENCE_PROBES)/partition_register.ref
+	@sed -f $(REFERENCE_CASES)/partition_register_sdc.sed $(TOP_SDC_func) > $(REFERENCE_PROBES)/partition_register.sdc
+	@sed -f $(REFERENCE_CASES)/raised_budget_sdc.sed $(TOP_SDC_func) > $(REFERENCE_PROBES)/raised_budget.sdc
+	@status=0; \
+	$(call reference_probe,partition_register_ref,FLAT_REFERENCE=$(REFERENCE_PROBES)/partition_register.ref,a register of the partition u_lanes0) \
+	$(call reference_probe,other_corner_ref,FLAT_REFERENCE=$(REFERENCE_DIR)/func-fast.ref,is not written for func slow) \
+	$(call reference_probe,partition_register_sdc,FLAT_SDC=$(REFERENCE_PROBES)/partition_register.sdc,a register of the partition u_lanes0) \
+	$(call reference_probe,raised_budget_sdc,FLAT_SDC=$(REFERENCE_PROBES)/raised_budget.sdc,setup clk_core output ports, worst slack -) \
+	[ $$status -eq 0 ] && echo "port-reference-probes: PASS, 4 bad inputs refused"
+
 # flat timing of both levels in each mode at each corner, and the flat clock report at each corner
 flat_env = FLAT_LIBS="$(LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(TOP_SDC_$(1)) \
+    FLAT_REFERENCE=$(REFERENCE_DIR)/$(1)-$(2).ref \
     FLAT_REPORTS=$(FLAT_DIR) TOP_NETLIST=$(call flat_netlist,$(TOP_SIGNOFF)) PARTITION_NETLIST=$(call flat_netlist,$(PARTITION_SIGNOFF)) \
     TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF),$(2)) PARTITION_SPEF=$(call flat_spef,$(PARTITION_SIGNOFF),$(2))
-flat-timing-%:
+flat-timing-%: $(REFERENCE_DIR)/%.ref
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
 	    -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$*.log 2>&1; status=$$?; \
-	    grep -E "^(flat_design|flat_timing|Error)" $(FLAT_DIR)/timing_$*.log || tail -5 $(FLAT_DIR)/timing_$*.log; \
+	    grep -E "^(reference_sdc|flat_design|flat_timing|Error)" $(FLAT_DIR)/timing_$*.log || tail -5 $(FLAT_DIR)/timing_$*.log; \
 	    exit $$status
-boundary-report-%:
+boundary-report-%: $(REFERENCE_DIR)/%.ref
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
 	    -threads $(CHECK_THREADS) scripts/boundary_report.tcl > $(FLAT_DIR)/boundary_$*.log 2>&1; status=$$?; \
-	    grep -E "^(boundary_report|flat_design|Error)" $(FLAT_DIR)/boundary_$*.log || tail -5 $(FLAT_DIR)/boundary_$*.log; \
+	    grep -E "^(boundary_report|reference_sdc|flat_design|Error)" $(FLAT_DIR)/boundary_$*.log || tail -5 $(FLAT_DIR)/boundary_$*.log; \
 	    exit $$status
 # setup slack at the endpoints that a timing change had to close, against its margin
 MARGIN_PINS ?= u_gen.geometry_data*/D
 MARGIN_NS ?= 0.010
-endpoint-margin:
+endpoint-margin: $(REFERENCE_DIR)/func-slow.ref
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,func,slow) MARGIN_PINS="$(MARGIN_PINS)" MARGIN_NS=$(MARGIN_NS) $(LAYPNR) -exit -no_splash \
 	    -threads $(CHECK_THREADS) scripts/endpoint_margin.tcl > $(FLAT_DIR)/margin.log 2>&1; status=$$?; \
-	    grep -E "^(endpoint_margin|flat_design|Error)" $(FLAT_DIR)/margin.log || tail -5 $(FLAT_DIR)/margin.log; \
+	    grep -E "^(endpoint_margin|reference_sdc|flat_design|Error)" $(FLAT_DIR)/margin.log || tail -5 $(FLAT_DIR)/margin.log; \
 	    exit $$status
 # the top's part of every partition port path against the partition's own budgets; every mode and
 # corner is run before the verdict
@@ -387,14 +431,14 @@ PARTITION_BUDGET_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(
 partition-budget:
 	@status=0; for run in $(PARTITION_BUDGET_RUNS); do \
 	    $(MAKE) --no-print-directory partition-budget-$$run || status=1; done; exit $$status
-partition-budget-%:
+partition-budget-%: $(REFERENCE_DIR)/%.ref
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
 	    PARTITION_SDC=$(PARTITION_SDC_$(firstword $(subst -, ,$*))) $(LAYPNR) -exit -no_splash \
 	    -threads $(CHECK_THREADS) scripts/partition_budget.tcl > $(FLAT_DIR)/budget_$*.log 2>&1; status=$$?; \
-	    grep -E "^(partition_budget|flat_design|Error)" $(FLAT_DIR)/budget_$*.log || tail -5 $(FLAT_DIR)/budget_$*.log; \
+	    grep -E "^(partition_budget|reference_sdc|flat_design|Error)" $(FLAT_DIR)/budget_$*.log || tail -5 $(FLAT_DIR)/budget_$*.log; \
 	    exit $$status
-clock-report-%:
+clock-report-%: $(REFERENCE_DIR)/func-%.ref
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_env,func,$*) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl \
 	    > $(FLAT_DIR)/clock_$*.log 2>&1; status=$$?; \
@@ -402,7 +446,7 @@ clock-report-%:
 	    exit $$status
 
 # the top with the partition's views against flat timing at every partition pin but the clock, in both modes
-# at each corner; the flat session counts the port budgets from the register that the views session picks
+# at each corner; both sessions count the top's port budgets from the top's own reference
 # Every session runs before the verdict, and a table that a session did not finish fails it. A view that
 # serves both modes is named by CORNER alone.
 PARTITION_VIEWS ?= build/views/$(PARTITION_SIGNOFF)/abstract_MODE_CORNER.lib
@@ -415,6 +459,7 @@ view_flat_tables = $(foreach case,$(VIEW_FLAT_CASES),--table $(subst -, ,$(case)
 view-flat:
 	@mkdir -p $(VIEW_FLAT_DIR)
 	@status=0; for case in $(VIEW_FLAT_CASES); do \
+	    $(MAKE) --no-print-directory $(REFERENCE_DIR)/$$case.ref || status=1; \
 	    $(MAKE) --no-print-directory view-flat-views-$$case || status=1; \
 	    $(MAKE) --no-print-directory view-flat-flat-$$case || status=1; done; \
 	    python3 scripts/view_compare.py --grade $(TOP_SIGNOFF) $(view_flat_tables) --tolerance-ps 20 \
@@ -423,13 +468,12 @@ view-flat:
 view_flat_word = $(word $(1),$(subst -, ,$(2)))
 view-flat-%:
 	@mkdir -p $(VIEW_FLAT_DIR)
-	@rm -f $(VIEW_FLAT_DIR)/pins_$*.tsv $(VIEW_FLAT_DIR)/pins_$*.tsv.new $(VIEW_FLAT_DIR)/pins_$*.tsv.reference
+	@rm -f $(VIEW_FLAT_DIR)/pins_$*.tsv $(VIEW_FLAT_DIR)/pins_$*.tsv.new
 	@start=$$(date +%s); $(call flat_env,$(call view_flat_word,2,$*),$(call view_flat_word,3,$*)) \
 	    PIN_DESIGN=$(call view_flat_word,1,$*) PIN_FIGURES=$(VIEW_FLAT_DIR)/pins_$*.tsv \
-	    PIN_REFERENCE=$(VIEW_FLAT_DIR)/pins_views-$(call view_flat_word,2,$*)-$(call view_flat_word,3,$*).tsv.reference \
 	    PIN_VIEW=$(call partition_view,$(call view_flat_word,2,$*),$(call view_flat_word,3,$*)) \
 	    $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/pin_timing.tcl > $(VIEW_FLAT_DIR)/pins_$*.log 2>&1; \
-	    status=$$?; grep -E "^(pin_timing|flat_design|Error)" $(VIEW_FLAT_DIR)/pins_$*.log || tail -5 $(VIEW_FLAT_DIR)/pins_$*.log; \
+	    status=$$?; grep -E "^(pin_timing|reference_sdc|flat_design|Error)" $(VIEW_FLAT_DIR)/pins_$*.log || tail -5 $(VIEW_FLAT_DIR)/pins_$*.log; \
 	    echo "pin_timing: $* took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # four-state simulation of the top's RTL through reset
