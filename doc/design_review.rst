@@ -795,3 +795,30 @@ Each finding was checked against the sign-off command's help and the records bef
      - low
      - Both proofs run on the build of ``make signoff``.
      - ``make eq-partition`` in ``make own-checks-132``
+
+Release 1.3.2 hand-off B, later finding
+---------------------------------------
+
+A check of hand-off B's closing build found one more fault in the project's own checks. It was checked against the
+flat timing reports before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AB1
+     - Flat, ``at_mean_arrival`` counts the partitions' registers too and picks one of them, 36 ps later (early
+       arrival) than the register of the top's own timing at the slow corner. The flat checks of the exit criteria
+       then timed the block's ports against another reference than the interface: input hold 36 ps optimistic at
+       ``scan_in[2]`` (+0.326 against +0.289 ns).
+     - low
+     - One session of the top's own timing writes each reference register, and every flat session, the view-against-
+       flat check and the top's standalone SDCs read it; a flat session refuses budgets that count from any other
+       register.
+     - ``flat-timing-*`` in ``make own-checks-132`` and ``make own-checks-133``; ``make port-reference-probes``, which
+       passes only when four bad inputs are refused

@@ -17,7 +17,8 @@ views written from the parasitics of its sign-off run of each grade (Views). The
 built from ``f0bd655``. The views of release 1.3.1 are built from commit ``5e7fc76``, those of
 release 1.3 from ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1 from ``f77b243`` (``git
 checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come from the
-clean-checkout run of commit ``464118f`` and the ``make handoff`` after it.
+clean-checkout run of commit ``d873604``, whose layouts and views are those of ``464118f``, and the ``make handoff``
+after it.
 
 Grades
 ------
@@ -112,7 +113,7 @@ Views
      -
 
 .. list-table:: Top's timing models against flat timing (``make handoff`` of the clean-checkout run of commit
-   ``464118f``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
+   ``d873604``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
    :header-rows: 1
 
    * - Mode, corner
@@ -204,9 +205,10 @@ top's SDC (8 ns each way, no hold check).
 The constraints in ``constraints/`` take the reference of each port budget from the sign-off command's Tcl procedure, which
 counts from the mean clock arrival at the level's own registers. The standalone SDCs name instead the register clock
 pin that this procedure picks on the final layout at that corner, so each goes with the netlist and parasitics of its
-corner. They read in a plain timer session with no warning about an unmatched object.
+corner. The top's are picked with the partitions as their views, and the project's flat timing of both levels counts
+from the same registers. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``464118f``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``d873604``)
    :header-rows: 1
 
    * - Check
@@ -241,7 +243,7 @@ between early and late, so the chip must balance its link block's and beam-sum b
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
 spread of arrivals (0.112 ns at the slow corner) inside the block.
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``464118f``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``d873604``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
@@ -261,7 +263,7 @@ it that bring its flops to the arrival of the others. ``test_mode`` forces every
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
 latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``464118f``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``d873604``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
@@ -345,7 +347,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``, 3.6 ns at 133 MHz) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``464118f``, flat, ``func``, 120 MHz)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``d873604``, flat, ``func``, 120 MHz)
    :header-rows: 1
 
    * - Placement
@@ -379,7 +381,7 @@ At 133 MHz each setup figure is 0.833 ns less (``make own-checks-133``: 2.628 ns
 
 The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
 most 3.366 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns, and 4.5 ns at 133 MHz, where
-``make own-checks-133`` measures it against the 133 MHz constraints) and 12.457 ns on ``scan_en`` in
+``make own-checks-133`` measures it against the 133 MHz constraints) and 12.417 ns on ``scan_en`` in
 ``shift`` (``u_lanes3``, budget 14.0 ns), and no input reaches a partition pin before the partition's reference clock
 edge (worst hold margin 0.106 ns at the fast corner, ``scan_in[0]`` of ``u_lanes3``).
 
@@ -472,14 +474,14 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``464118f`` gives 0.088% in the partition and 0.200% at the top at the
+level. The clean-checkout run of commit ``d873604`` gives 0.088% in the partition and 0.200% at the top at the
 steady-window power of the 120 MHz grade, and 0.098% and 0.222% at that of the 133 MHz grade, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``464118f`` gives 36.26 mW for a partition and 162.85 mW for the top, the four partitions included, at
+run of commit ``d873604`` gives 36.26 mW for a partition and 162.85 mW for the top, the four partitions included, at
 120 MHz (goals 37.73 and 163.73 mW), and 40.29 and 180.94 mW at 133 MHz (goals 41.92 and 181.91 mW, the same energy a
 cycle). Release 1.3.1 drew 162.85 mW at the top, release 1.3 162.59 mW, release 1.2 36.39 and 162.75 mW and release
 1.1 50.31 and 218.31 mW. The spare cells draw 0.016 mW in a partition. At the top, with its spare gate open since release 1.3.1,
@@ -494,7 +496,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``464118f``.
+the clean-checkout run of commit ``d873604``.
 
 .. include:: pins_south.rst
 
@@ -503,7 +505,7 @@ the clean-checkout run of commit ``464118f``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``464118f`` the partition and the changed top give SIGNOFF PASS at both grades
+In the clean-checkout run of commit ``d873604`` the partition and the changed top give SIGNOFF PASS at both grades
 (``rbf_lanes``, ``rbf_top_132``, ``rbf_lanes_133`` and ``rbf_top_133``), and every one of the project's own checks and of
 the checks of ``make handoff`` passes at both grades.
 Sign-off ran the kit's DRC deck with its extra rules at every level and found nothing, and the top's run takes the partitions' insides as checked in
@@ -522,6 +524,9 @@ the partition's own run. These points are still worth the chip team's attention:
 * The top was floorplanned, placed and routed with the layout flow's partition views, which the sign-off extraction
   shows up to 139.6 ps optimistic on clock to output. The top's layout is not made again; its sign-off, flat timing
   and the check of the hand-off views at every partition pin pass with the views from the sign-off parasitics.
+* The standalone SDCs and the project's flat checks take the top's reference registers from the project's timer,
+  which at some corners picks another register than the sign-off's own session, where two lie equally near the mean
+  (``u_south.out_data[37]`` against ``out_data[55]`` at the slow corner). The two are at most 0.5 ps apart.
 * The static drop was computed with ideal supplies on the block's own top straps.
 * ``test_mode`` is held by case analysis in every mode as a static test pin, so it is not timed.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of

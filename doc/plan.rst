@@ -2083,11 +2083,27 @@ table is missing or not understood.
 View against flat (``make view-flat``). The top with the views of a mode, each corner with the top's sign-off
 parasitics, against flat timing of both levels with each level's sign-off parasitics: the worst setup and hold slack
 of the paths through every pin of each of the four partitions but the clock, in both directions, in both modes, at the
-slow, typical and fast corners and at both grades. The top's port budgets count from the mean clock arrival at its own
-registers (Emmet-RBF integration notes, Clock); flat, the constraints' procedure would also count the partitions'
-registers, so the flat session names the register that the views session picks, as the top's sign-off does. It fails
+slow, typical and fast corners and at both grades. Both sides count the top's port budgets from the same register
+(Port reference of the flat checks, below). It fails
 where the view side is more than 20 ps optimistic at a pin, or where a pin is timed on one side only. Both checks were
 first seen failing on the flow's views; both run in the project's checks of each grade and in ``make handoff``.
+
+Port reference of the flat checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets count from the mean clock arrival at the top's own registers (Emmet-RBF integration notes,
+Clock), and the constraints take that reference from the sign-off command's ``at_mean_arrival``. With both levels
+flat the procedure also counts the 4 x 4,353 registers of the partitions, so it lands 37.9 ps later at the slow corner
+(23.6 ps fast) and picks a partition register. The flat checks of the exit criteria would then time the block's ports
+against another reference than the interface and the top's sign-off.
+
+One session of the top's own timing (the top's routed netlist with the partition views that its sign-off reads and
+its sign-off parasitics, ``scripts/port_reference.tcl``) writes, for each mode and corner, the register clock pin
+that each reference picks. Every flat session, the views session of ``make view-flat`` and the top's standalone SDCs
+read that file. The flat sessions replace each ``at_mean_arrival`` call of a copy of the constraints with its
+register, and once the constraints are read they require every port budget of that clock, as the timer writes it
+back, to count from it, and none from a register of a partition. A reference written for another mode or corner is
+refused. The hand-off's views and models do not depend on the budgets and come out as before.
 
 Equivalence of the routed partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

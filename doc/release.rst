@@ -1,6 +1,48 @@
 Emmet-RBF releases
 ==================
 
+Release 1.3.2 is the signed-off release, and hand-off B is its current hand-off. Each release below is rebuilt from
+its commit in a clean checkout (``git checkout COMMIT``, then ``make signoff`` and ``make handoff``), and its runs
+record gives the figures of its closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Change
+     - Runs record
+   * - 1.3.2, hand-off B
+     - ``464118f``; own checks on the interface's port reference at ``d873604``
+     - partition views from the partition's sign-off parasitics; masks, GDS and ``REVISION`` of 1.3.2
+     - ``views_signoff``, ``port_reference``
+   * - 1.3.2
+     - ``f0bd655``
+     - 133 MHz grade, metal-only change on the 1.3.1 top, ``REVISION`` 0x00010302
+     - ``grade_133``
+   * - 1.3.1
+     - ``5e7fc76``
+     - ``STATUS.realigned``, metal-only change on the 1.3 top, ``REVISION`` 0x00010301
+     - ``metal_change``
+   * - 1.3
+     - ``162d3e1``
+     - ``REVISION`` register and spare cells, both levels rebuilt
+     - ``spare_cells``, ``scan_enable``
+   * - 1.2
+     - ``300aca1``
+     - lower power (slot clock gates, shifting windows), both levels rebuilt
+     - ``power_release_1_2``
+   * - 1.1
+     - ``f77b243``
+     - ``STATUS.repeated`` and ``LINE`` as an ECO on the routed 1.0 top
+     - ``eco_release_1_1``, ``signoff_release_1_1``
+   * - 1.0
+     - ``8360c0a``
+     - first release
+     - ``signoff_release``
+
+``make signoff-rbf_top signoff-rbf_top_131`` still signs off the 1.3 top and the 1.3.1 change on the current branch.
+
 Release 1.3.2, hand-off B
 -------------------------
 
@@ -57,6 +99,24 @@ so in ``shift`` it is 4.35 ns optimistic on ``rst_core_n`` at the slow corner an
 partition pins; flat timing of both levels in ``shift`` judges those paths. The top's layout was made with the flow's
 views and is not made again. The other open points of the first hand-off stand, but for the two that hand-off B
 closes: the partition's views now come from the sign-off extraction, and a proof covers the routed partition.
+
+Own checks on the interface's port reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``d873604`` changes the project's own checks and documents only; the layouts, the views and the sign-off
+inputs are those of ``464118f``. Every flat session now counts the top's port budgets from the register that the
+top's own timing picks, as the interface and the top's sign-off do, where it had counted from the mean over both
+levels' registers, which falls on a partition register 36 ps later at the slow corner. The flat checks' input hold at
+the block's ports therefore lost up to 36 ps (``scan_in[2]``: +0.326 to +0.289 ns at the slow corner, +0.106 to
++0.084 ns at the fast corner), and no port path fails (runs record ``port_reference``). The proof of the routed top
+now reports its own figure line and fails on an open point, as the partition's proofs do. The README is shorter,
+and the history that it held is the table above.
+
+One ``make signoff`` in a clean checkout of ``d873604`` with an empty home found both layouts equal to the release's
+digests and gave SIGNOFF PASS for ``rbf_lanes``, ``rbf_top_132``, ``rbf_lanes_133`` and ``rbf_top_133``, with every
+recorded sign-off figure as before and the project's own checks passing at both grades on the corrected reference.
+``make handoff`` after it wrote views, models and constraints equal byte for byte to those of ``464118f``, and
+``signoff run --release`` gave SIGNOFF PASS for all four configurations. The run took 32.1 minutes for ``make signoff`` and 6.1 minutes for ``make handoff``.
 
 Release 1.3.2
 -------------

@@ -288,7 +288,14 @@ Checks beside the bench
      - ``make own-checks``
      - setup and hold across both levels in ``func`` and ``shift`` at the slow and fast corners, skew, insertion delay
        and hold-buffer share (R7, S4). ``shift`` times the scan shift, the ``scan_en`` tree to every scan flop and the
-       capture cycle after a shift at the 40 ns test period
+       capture cycle after a shift at the 40 ns test period. The worst setup and hold slack of the ``clk_core`` paths
+       from the block's inputs and to its outputs is reported on its own
+   * - Port reference of the flat sessions (``scripts/port_reference.tcl``, ``scripts/reference_sdc.tcl``)
+     - every flat session; ``make port-reference-probes`` in ``make own-checks-132``
+     - every port budget of the top counts from the register that the top's own timing picks (the partition views that
+       its sign-off reads), not from the mean over both levels' registers. The probes pass only when a reference file
+       naming a partition register, one of another corner, constraints naming a partition register and an output
+       budget raised past its slack are each refused
    * - Boundary margins (``scripts/boundary_report.tcl``)
      - ``make own-checks``
      - worst setup and hold slack through each partition's inputs and outputs in all four placements, and through the
@@ -320,7 +327,8 @@ Checks beside the bench
    * - Top with the partition views against flat timing (``view-flat``)
      - ``make own-checks-132``, ``make own-checks-133``, ``make handoff``
      - the worst setup and hold slack through every partition pin but the clock, in both modes at the slow, typical
-       and fast corners, at most 20 ps optimistic against flat timing of both levels. Seen to fail on the flow's views
+       and fast corners, at most 20 ps optimistic against flat timing of both levels, both sides on the same port
+       reference. Seen to fail on the flow's views
    * - Layouts of release 1.3.2 (``scripts/start_digest.py``)
      - ``make layout-digest`` in ``make signoff``
      - every instance and every layer, metal and vias included, of the rebuilt partition and 1.3.2 top as the digests of

@@ -3,7 +3,10 @@ Runs
 
 One row for each run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates
 and 250 ps setup uncertainty; before the clock tree they use ideal clocks. Areas are standard-cell area with the
-scan flops in. Each row's record is the ``.rst`` file named in its first column.
+scan flops in. Each row's record is the ``.rst`` file named in its first column. ``signoff.csv`` holds the figures of
+each sign-off configuration that the sign-off command's record check compares; the rows of ``rbf_lanes``, ``rbf_lanes_133``,
+``rbf_top_132`` and ``rbf_top_133`` equal the closing run of ``d873604`` (``port_reference``), and those of ``rbf_top``
+and ``rbf_top_131`` were recorded with releases 1.3 and 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +444,17 @@ scan flops in. Each row's record is the ``.rst`` file named in its first column.
      - ``rbf_top``
      - closing run of hand-off B at ``464118f``: both layouts equal the release digests; SIGNOFF PASS of the four
        configurations with the new views, own checks, hand-off and ``--release``; 162.85 and 180.94 mW
+     - +0.851 (8.333 ns), +0.018 (7.5 ns)
+     - 0
+     - +0.043
+     - 0 router violations
+     - 0
+     - 177,107
+   * - ``port_reference``
+     - ``rbf_top``
+     - flat checks on the top's own port reference, closing run at ``d873604``: input hold at the block's ports
+       36 ps less than on the flat mean (+0.289 ns slow, +0.084 ns fast), no port path failing; four bad inputs
+       refused; layouts equal to the release digests, views unchanged; SIGNOFF PASS of the four configurations
      - +0.851 (8.333 ns), +0.018 (7.5 ns)
      - 0
      - +0.043

@@ -93,10 +93,9 @@ internal error, so F has none.
    * - 2200 um (under the north band)
      - 198
 
-F's global route ended with 27 tracks over the reduced capacity on 27 gcell edges and none short of tracks::
-
-    [INFO GRT-9038] Overflow: 27 tracks on 27 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (1195.2, 2246.4) (1224.0, 2275.2) um: 111% of what detailed routing can fill
+F's global route ended with 27 tracks over the reduced capacity on 27 gcell edges and none short of tracks. Its
+tightest area, from (1195.2, 2246.4) to (1224.0, 2275.2) um, asked for 111% of what detailed routing can fill (the
+router's lines are in ``tools/README.rst``, Log excerpts).
 
 The picture ``img/rbf_top_congestion.png`` shows the use of the tracks across each gcell edge from the global
 route's segments, against the reduced capacity. The two warm spots are the spine beside the north partitions'

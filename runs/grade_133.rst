@@ -206,7 +206,9 @@ Closing run
 
 The closing run is a clean checkout of ``f0bd655`` with an empty home and 8 threads: ``make signoff`` (31.5 minutes,
 two sign-off runs at a time), then ``make handoff`` (7 minutes), ``signoff run --release`` of the four configurations
-and the stricter antenna deck on the partition and the changed top.
+and the stricter antenna deck on the partition and the changed top. The line of ``make eq-top`` below is the
+project's figure line, which ``tools/eq_figures.py`` wrote later from that run's report of the proof; the run itself
+printed only the checker's verdict.
 
 ::
 
@@ -226,7 +228,7 @@ and the stricter antenna deck on the partition and the changed top.
     endpoint_margin: func slow 64 endpoints, worst u_gen.geometry_data[2]$_DFF_P_/D 0.0177 ns, 0 under the margin of 0.010 ns PASS
     u_reg_core.g_revision[0].u_bit.low  1'b0  183625 cycles  0: 183625  1:      0  PASS
     _05601_                             1'b1  183625 cycles  0:      0  1: 183625  PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    eq-top: EQUIVALENT in 7.9 s, 1133 compare points (169 outputs, 0 register inputs, 964 box pins), registers 1436 and 1460, 6 boxes, 22588 fill and decap cells dropped, 1 load cells let off, 227 MB
     own-checks-132: PASS
     own-checks-133: PASS
     model_check: PASS, 4155 figures compared in 6 tables, none on one side only, at most 11.4 ps optimistic and 24.8 ps pessimistic

@@ -10,9 +10,8 @@ Partition
 ---------
 
 The tree of ``rbf_lanes`` has 831 buffers below the three clock gates, which are not copied, so each stays at the
-head of its branch. The builder reports::
-
-    [INFO CTS-0901]  Latency 950.5 - 1075.6 ps, skew 125.1 ps, largest slew at a register 78.9 ps, wire 77883 um
+head of its branch. The builder reports a latency of 950.5 to 1075.6 ps, a skew of 125.1 ps, a largest slew at a
+register of 78.9 ps and 77,883 um of wire (the router's lines are in ``tools/README.rst``, Log excerpts).
 
 Setup met at every stage. Hold was repaired with 0.03 ns of margin and 0.1 ns more at the SRAM clock pins, and took
 118 hold buffers in all (about 0.3% of the cell area). Global routing ended with no overflow, and detailed routing with
@@ -34,10 +33,11 @@ Top
 
 The core clock runs as a trunk of six ``sg13g2_buf_16`` from the south pin up the spine to the point midway between
 the four partition clock pins, and the tree is built from the trunk's last net. The builder takes each partition's
-internal latency from its timing view, so the partition pins are clocked early and the top's own registers late::
+internal latency from its timing view, so the partition pins are clocked early and the top's own registers late. The
+builder reports a latency of 241.9 to 1406.8 ps, a skew of 1164.9 ps, a largest slew at a register of 87.2 ps and
+29,567 um of wire::
 
     clock_trunk: clk_core from (1264.8, 0.4) to the split at (1264.6, 1253.9), 1254 um in 6 stages
-    [INFO CTS-0901]  Latency 241.9 - 1406.8 ps, skew 1164.9 ps, largest slew at a register 87.2 ps, wire 29567 um
 
 The 1.16 ns that the builder calls skew is the partitions' internal latency. Measured on the routed top with
 extracted wires and the partition views, in ns from the clock pin:
@@ -72,10 +72,9 @@ A repair after the tree took out the buffer of ``rst_core_n`` that ``buffer_port
 also had an empty ``rbf_lanes`` cell drawn from a dummy macro, because KLayout read the partition's LEF path from the
 DEF's folder. The merge script now passes absolute paths.
 
-Global routing ends over the reduced capacity of the 0.3 layer adjustment, and under the real one::
-
-    [INFO GRT-9010] 386 gcell edges exceed the adjusted capacity by 676 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1137.6, 2404.8) (1166.4, 2433.6) um: 106% of what detailed routing can fill
+Global routing ends over the reduced capacity of the 0.3 layer adjustment, and under the real one: 386 gcell edges
+exceed the adjusted capacity by 676 tracks, all with free tracks, and the tightest area, from (1137.6, 2404.8) to
+(1166.4, 2433.6) um, asks for 106% of what detailed routing can fill.
 
 This is the north band where the table data meet the register port, as at placement. Detailed routing finished with
 no violation, so the adjustment was left as it is.

@@ -53,10 +53,10 @@ In the partition the tree builder builds and balances the spare gates' branches 
 tree is built from the end of the clock trunk with its nets named, the first build left the spare gate's net, which was
 not named, with no tree: the gate drove its 12 flops across the die with transitions of 5.97 ns, and the tree builder
 balanced the whole top to that branch. Every top flop arrived at about 5 ns, and the bounded ``rst_core_n`` path, whose
-input delay takes the mean arrival, failed by 1.28 ns at the flow's last stage::
+input delay takes the mean arrival, failed by 1.28 ns at the flow's last stage. The tree builder warned that the
+spare gate's clock net might not reach the rails within a pulse, with slews of 5,968 and 4,982 ps (the line is in
+``tools/README.rst``, Log excerpts)::
 
-    [WARNING CTS-0915] 1 clock net(s) may not reach the rails within a pulse ... spare_clock_core_clock: slews of
-      5968 and 4982 ps
     final: func_slow setup -1.279 hold 0.158
 
 The gate was then taken off the trunk while the main tree was built, hung on the trunk's end and given its own tree.

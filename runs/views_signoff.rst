@@ -181,7 +181,9 @@ The first run on the new views failed with 36 faults at each grade, on two cause
 The flat timing of the project's own checks keeps the constraints as they are, so its port paths count from the later
 reference: against the interface, its hold at the block's input ports and its setup at the block's output ports are
 up to 38 ps optimistic at the slow corner, and the other two sides as much pessimistic. The top's sign-off counts
-from the top's own registers, as the interface does, and passes on those paths.
+from the top's own registers, as the interface does, and passes on those paths. Later, every flat session was put on
+the top's own reference (runs record ``port_reference``): input hold lost 36 ps, and output setup moved by only 2.5 ps,
+because the timer's reconvergence credit grew with the new reference.
 
 .. list-table:: ``make view-flat``, views of the run of each grade against flat timing (identical at both grades but
    for the slacks of ``func``)
