@@ -99,7 +99,8 @@ The top's sign-off counts the same way and passes on every one of these paths.
 Other figures that moved, both grades alike but for the period:
 
 * Flat ``func`` setup at the fast corner, whose worst path is the recovery of ``rst_core_n``: +2.805 → +2.830 ns at
-  120 MHz and +2.405 → +2.430 ns at 133 MHz. Every other flat WNS is unchanged.
+  120 MHz and +2.405 → +2.430 ns at 133 MHz. The top's sign-off gives +2.8295 and +2.4295 ns on that path, so flat
+  timing now agrees with it where it had been 24.6 ps lower. Every other flat WNS is unchanged.
 * Boundary report, sample ports (120 MHz, slow / fast): inputs setup 2.812 → 2.852 / 4.065 → 4.090 ns, inputs hold
   0.356 → 0.320 / 0.107 → 0.085 ns, outputs setup 2.680 → 2.760 / 3.796 → 3.791 ns, outputs hold 0.258 → 0.407 /
   0.047 → 0.088 ns. At 133 MHz each setup figure is 0.833 ns less and the hold figures are the same.
