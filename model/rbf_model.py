@@ -21,8 +21,8 @@ PARTITION_OUTPUT_STAGES = 10
 UPDATE_LEAD = 11
 
 ID_BASE = 0x52424600
-# release 1.3, metal revision 0
-REVISION = 0x00010300
+# release 1.3, metal revision 2
+REVISION = 0x00010302
 REG_ID = 0x0000
 REG_CTRL = 0x0001
 REG_STATUS = 0x0002
@@ -44,7 +44,9 @@ STATUS_TABLE_ERROR = 1 << 3
 STATUS_LOCKED = 1 << 4
 STATUS_RUNNING = 1 << 5
 STATUS_REPEATED = 1 << 6
-STATUS_STICKY = STATUS_COMMIT_ERROR | STATUS_FRAME_ERROR | STATUS_TABLE_ERROR | STATUS_REPEATED
+STATUS_REALIGNED = 1 << 7
+STATUS_STICKY = (STATUS_COMMIT_ERROR | STATUS_FRAME_ERROR | STATUS_TABLE_ERROR | STATUS_REPEATED
+                 | STATUS_REALIGNED)
 
 # lanes 8 and above, at 3 lanes a group, have their skews above LINE
 SKEW_LOW_LANES = 8
@@ -433,9 +435,13 @@ class RbfModel:
         self._status_read = self._status_value()
         self._line_count_read = self._line_count
 
-        _, misplaced = counter.clock(frame_bit)
+        # the first lock after reset is a take too, but not a realignment of a running frame
+        was_locked = counter.locked
+        taken, misplaced = counter.clock(frame_bit)
         if misplaced:
             self._set_status(STATUS_FRAME_ERROR)
+        if taken and was_locked:
+            self._set_status(STATUS_REALIGNED)
 
         tick = self._generator_cycle(cycle, counter.phase)
         if tick:

@@ -183,6 +183,7 @@ module rbf_top
     .take             (take),
     .repeat_take      (repeat_take),
     .line_number      (line_number),
+    .realign          (realign),
     .locked           (locked),
     .misplaced        (misplaced),
     .running          (running),
