@@ -233,6 +233,37 @@ build/bench/partition.%.pass: build/bench/partition/Vrbf_lanes_tb tests/cases/%/
 	@grep -x "BENCH PASS" build/bench/partition.$*.log && ! grep -q "BENCH FAIL" build/bench/partition.$*.log || { tail -5 build/bench/partition.$*.log; exit 1; }
 	@touch $@
 
+# the ready count and the window rule after a realignment at 2 and 3 lanes a group, and the macro pins through
+# a core reset asserted between two clock edges, whose bench reads the pins inside the design
+REPAIR_RUNS_2 := fill runup
+REPAIR_RUNS_3 := fill3 runup3
+.PHONY: bench-repair bench-table-reset
+bench-repair: $(foreach run,$(REPAIR_RUNS_2) $(REPAIR_RUNS_3),build/bench/repair.$(run).pass)
+build/bench/repair%/Vrbf_tb: $(RTL_FILES) tb/rbf_tb.sv
+	rm -rf build/bench/repair$* && mkdir -p build/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal +define+RBF_LANES_PER_GROUP=$* --top-module rbf_tb \
+	    -Mdir build/bench/repair$* $(RTL_FILES) $(BENCH_MODELS) tb/rbf_tb.sv > build/bench/repair$*.build.log 2>&1 \
+	    || { tail -20 build/bench/repair$*.build.log; exit 1; }
+define repair_run
+	rm -f $@
+	$< +test=$* +period_ns=8.333 > build/bench/repair.$*.log 2>&1 || true
+	@grep -x "BENCH PASS" build/bench/repair.$*.log && ! grep -q "BENCH FAIL" build/bench/repair.$*.log || { tail -5 build/bench/repair.$*.log; exit 1; }
+	@touch $@
+endef
+$(REPAIR_RUNS_2:%=build/bench/repair.%.pass): build/bench/repair.%.pass: build/bench/repair2/Vrbf_tb tests/cases/%/cycles.hex
+	$(repair_run)
+$(REPAIR_RUNS_3:%=build/bench/repair.%.pass): build/bench/repair.%.pass: build/bench/repair3/Vrbf_tb tests/cases/%/cycles.hex
+	$(repair_run)
+bench-table-reset: build/bench/table_reset.pass
+build/bench/table_reset.pass: $(RTL_FILES) tb/rbf_table_reset_tb.sv
+	rm -rf build/bench/table_reset && mkdir -p build/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module rbf_table_reset_tb -Mdir build/bench/table_reset \
+	    $(RTL_FILES) $(BENCH_MODELS) tb/rbf_table_reset_tb.sv > build/bench/table_reset.build.log 2>&1 \
+	    || { tail -20 build/bench/table_reset.build.log; exit 1; }
+	build/bench/table_reset/Vrbf_table_reset_tb +period_ns=8.333 > build/bench/table_reset.log 2>&1 || true
+	@grep -x "BENCH PASS" build/bench/table_reset.log && ! grep -q "BENCH FAIL" build/bench/table_reset.log || { tail -5 build/bench/table_reset.log; exit 1; }
+	@touch $@
+
 # the project's own sign-off checks, on the netlists and parasitics that sign-off wrote for each level
 CHECK_THREADS := 4
 SIGNOFF_CORNER_slow := slow_1p08V_125C

@@ -8,7 +8,9 @@ ZONE_FRAMES = 12
 RING_WORDS = 42
 RING_DEPTH = 512
 TABLE_WORDS = 512
+# the generator's wait after a lock, and the partitions' ready count, in frames from the realignment
 FILL_FRAMES = 42
+READY_FRAMES = 44
 HOLD_STEPS = 3
 
 DELAY_ONE = 1 << 16
@@ -21,8 +23,8 @@ PARTITION_OUTPUT_STAGES = 10
 UPDATE_LEAD = 11
 
 ID_BASE = 0x52424600
-# release 1.3, metal revision 2
-REVISION = 0x00010302
+# release 1.4.0
+REVISION = 0x00010400
 REG_ID = 0x0000
 REG_CTRL = 0x0001
 REG_STATUS = 0x0002
@@ -171,7 +173,7 @@ class FrameCounter:
         self.phase = nominal
         if nominal == 0 and not first:
             self.frame += 1
-            if self.aligned_frames < FILL_FRAMES:
+            if self.aligned_frames < READY_FRAMES:
                 self.aligned_frames += 1
         return False, misplaced
 
@@ -223,21 +225,19 @@ class LaneLogic:
 
         if realigned:
             self.realign_frame = True
-            for lane in lanes:
-                lane.enabled = [False] * SLOTS_PER_LANE
-                lane.load = [False] * SLOTS_PER_LANE
         elif phase == 0:
             self.realign_frame = False
         realign_frame = self.realign_frame
-        ready = counter.aligned_frames >= FILL_FRAMES
+        ready = counter.aligned_frames >= READY_FRAMES
         frame = counter.frame
 
+        # a realignment clears every slot_en, so none of them keeps a lane running
         if phase == 0:
             self.zone_frame = zone = bool(zone_tick)
             for index, lane in enumerate(lanes):
                 if zone:
                     lane.request = bool((lanes_en >> index) & 1)
-                lane.running = lane.request or any(lane.enabled)
+                lane.running = lane.request or (not realigned and any(lane.enabled))
         else:
             zone = self.zone_frame
 
@@ -262,6 +262,12 @@ class LaneLogic:
             elif zone:
                 # a lane that does not run in a zone frame drops the slot's load
                 lane.load[slot] = False
+
+        # the slot at phase 0 has taken its swap and load before the realignment clears the flags
+        if realigned:
+            for lane in lanes:
+                lane.enabled = [False] * SLOTS_PER_LANE
+                lane.load = [False] * SLOTS_PER_LANE
 
         if update is not None:
             index, target, load, delay, slope = update
@@ -297,8 +303,10 @@ class LaneLogic:
         lane.delay[slot] = delay
         grown = (delay >> 16) != whole
 
+        # the window holds only at a growing step of a slot whose slot_en was set before it, so the taps at a
+        # load are the reads of the slot's last four steps
         window = lane.window[slot]
-        if loaded or not grown:
+        if loaded or not grown or not lane.enabled[slot]:
             if realign_frame:
                 newest = 0
             else:

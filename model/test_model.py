@@ -164,7 +164,7 @@ class FlywheelTest(unittest.TestCase):
         counter, trace = self.drive({0}, 600)
         self.assertTrue(all(item[0] == cycle % 12 for cycle, item in enumerate(trace)))
         self.assertEqual(trace[599][1], 599 // 12)
-        self.assertEqual(counter.aligned_frames, rbf.FILL_FRAMES)
+        self.assertEqual(counter.aligned_frames, rbf.READY_FRAMES)
 
     def test_moved_marker_realigns_on_third(self):
         markers = {0, 12, 29, 41, 53, 65}
@@ -269,10 +269,10 @@ class PinTest(unittest.TestCase):
         disturbed.run(third + 60 - disturbed.cycle)
         valid = [any(item[0]) for item in disturbed.outputs]
         self.assertTrue(valid[third + 13 - 1])
-        self.assertFalse(any(valid[third + 13:third + 13 + 42 * 12]))
+        self.assertFalse(any(valid[third + 13:third + 13 + rbf.READY_FRAMES * 12]))
         disturbed.run(1300)
         valid = [any(item[0]) for item in disturbed.outputs]
-        self.assertTrue(any(valid[third + 13 + 42 * 12:]))
+        self.assertTrue(any(valid[third + 13 + rbf.READY_FRAMES * 12:]))
 
 
 class ResetTest(unittest.TestCase):
@@ -313,6 +313,127 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(bench.read(rbf.REG_NEXT_LANES), 0)
         self.assertEqual(bench.read(rbf.GEOMETRY_BASE + 2 * 5), 0)
         self.assertEqual(bench.read(rbf.GEOMETRY_BASE + 2 * 5 + 1), rbf.DELAY_ONE << 10)
+
+
+def line_start(bench, limit=4000):
+    """Runs to the next zone tick that starts a line and returns its pin cycle."""
+    for _ in range(limit):
+        bench.clock()
+        model = bench.model
+        if model.zone_cycle == 0 and model.gen_state == rbf.RUN and model.line_zone == 0:
+            return bench.cycle
+    raise AssertionError('no line start')
+
+
+def scrambled(bench, generator):
+    """Gives every window tap and ring word of the partitions a random value, as power-up may leave them."""
+    for lane in bench.model.partitions.lanes:
+        lane.window = [tuple(generator.randint(-2048, 2047) for _ in range(4)) for _ in range(rbf.SLOTS_PER_LANE)]
+        lane.ring = [generator.randint(0, 4095) for _ in range(rbf.RING_DEPTH)]
+
+
+class FillTest(unittest.TestCase):
+    """Skew 7 on every channel, start delay 39.5 and zero slopes, and the frame moved so that a line starts 42, 43 or
+    44 frames after the partitions' realignment. The line's load step then reads a tap of aligned time t - 41."""
+
+    CYCLES = 3000
+
+    def moved(self, frames, early):
+        """Returns the bench, the pin cycle of the realigning marker and the tick of the line that starts the given
+        frames after it. With early set, every word before that marker takes other values."""
+        words = random.Random(7)
+        other = random.Random(8)
+        bench = Bench()
+        bench.start(lambda slot: 0x278000, skews=lambda lane: 0x1FF)
+        first = line_start(bench)
+
+        # third marker at phase 5 of the old frame, in frame 48 - frames of the line at first
+        start = first - 1 + 12 * (45 - frames)
+        third = start + 5 + 24
+        bench.markers = set(range(0, start, 12)) | set(range(start + 5, self.CYCLES, 12))
+        for cycle in range(bench.cycle + 1, self.CYCLES):
+            for lane in range(bench.lanes):
+                value = words.randint(-2048, 2047)
+                if early and cycle < third:
+                    value = other.randint(-2048, 2047)
+                bench.impulses[(cycle, lane)] = value
+        ticks = [line_start(bench) for _ in range(3)]
+        self.assertEqual(ticks[1] - 1 - third, 12 * frames)
+        bench.run(ticks[2] + 12 + 24 * 12 - bench.cycle)
+        return bench, third, ticks[1]
+
+    def test_line_start_against_ready(self):
+        for frames in (42, 43, 44):
+            with self.subTest(frames=frames):
+                bench, third, tick = self.moved(frames, False)
+                twin, _, _ = self.moved(frames, True)
+                valid = [all(item[0]) for item in bench.outputs]
+                silent = [not any(item[0]) for item in bench.outputs]
+                line = range(tick + 12, tick + 12 + 24 * 12)
+                if frames < 44:
+                    self.assertTrue(all(silent[third + 13:line.stop]))
+                else:
+                    self.assertTrue(all(silent[third + 13:line.start]))
+                    self.assertTrue(all(valid[cycle] for cycle in line))
+                self.assertTrue(all(valid[line.stop:line.stop + 24 * 12]))
+
+                # no output after the realignment depends on a word written before it
+                self.assertEqual(bench.outputs[third + 13:], twin.outputs[third + 13:])
+
+
+class WindowTest(unittest.TestCase):
+
+    def test_shift_rule(self):
+        """A slot shifts at every step while its slot_en is clear, growing at slope 65535 or not, and once set holds
+        at every growing step."""
+        partition = LanesModel(1)
+        state = partition.logic.lanes[0]
+        ticks = {24: 1, 36: 1, 564: 1}
+        updates = {25: (0, 0, 0, 65535), 553: (0, 1, 1 << 16, 65535)}
+        samples = random.Random(3)
+        trace = []
+        for cycle in range(900):
+            partition.step(cycle >= 3, cycle % 12 == 0 and cycle >= 12, [1], [samples.randint(-2048, 2047)],
+                           cycle in ticks, ticks.get(cycle, 0), None, updates.get(cycle))
+            if cycle % 12 == 2 and cycle > 24:
+                trace.append((cycle, state.delay[0] >> 16, state.enabled[0], state.window[0]))
+
+        grown = 0
+        for (_, whole, _, window), (cycle, new_whole, enabled, new_window) in zip(trace, trace[1:]):
+            shifted = new_window[1:] == window[:3]
+            if enabled and new_whole == whole + 1:
+                grown += 1
+                self.assertEqual(new_window, window, 'step at %d' % cycle)
+            else:
+                self.assertTrue(shifted, 'step at %d' % cycle)
+        self.assertFalse(any(enabled for cycle, _, enabled, _ in trace if cycle < 564))
+        self.assertTrue(all(enabled for cycle, _, enabled, _ in trace if cycle > 564))
+        self.assertGreater(grown, 20)
+        self.assertGreater(sum(1 for cycle, whole, _, _ in trace if cycle < 564 and whole == 40), 0)
+
+    def test_lanes_joining_at_slope_one(self):
+        """Lane 0 runs alone and every lane joins line 1, with a run-up zone at slope 65535 from the reset delay
+        1.0. No output depends on the window taps or ring words that power-up leaves."""
+        outputs = []
+        for seed in (None, 11):
+            bench = Bench()
+            if seed is not None:
+                scrambled(bench, random.Random(seed))
+            samples = random.Random(5)
+            bench.impulses = {(cycle, lane): samples.randint(-2048, 2047) for cycle in range(3000) for lane in range(8)}
+            for zone, a in enumerate((1000, 65535, 1000)):
+                bench.write_table(rbf.ZONE_BASE, zone, zone_word(a))
+            bench.start(lambda slot: (2 + slot % 30) << 16 | 0x4000, lanes=0x01)
+            first = line_start(bench)
+            bench.write(rbf.REG_NEXT_LANES, 0xFF)
+            bench.write(rbf.REG_COMMIT, 1)
+            second = line_start(bench)
+            bench.run(24 * 12 + 24)
+            line = [item[0] for item in bench.outputs[second + 12:second + 12 + 24 * 12]]
+            self.assertTrue(all(all(valid) for valid in line))
+            self.assertFalse(any(any(valid[1:]) for valid, _ in bench.outputs[first + 12:second + 12]))
+            outputs.append(bench.outputs[first:])
+        self.assertEqual(outputs[0], outputs[1])
 
 
 class PartitionTest(unittest.TestCase):
@@ -421,11 +542,11 @@ class RegisterTest(unittest.TestCase):
         for lanes_per_group in (1, 2, 3):
             with self.subTest(lanes_per_group=lanes_per_group):
                 bench = Bench(lanes_per_group)
-                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010302)
+                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010400)
                 self.assertEqual(bench.read(rbf.REG_ID), 0x52424600 + lanes_per_group)
                 bench.write(rbf.REG_REVISION, 0xFFFFFFFF)
                 bench.write(rbf.REG_ID, 0)
-                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010302)
+                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010400)
                 self.assertEqual(bench.read(rbf.REG_ID), 0x52424600 + lanes_per_group)
 
     def test_revision_in_first_access_after_reset(self):
@@ -436,7 +557,7 @@ class RegisterTest(unittest.TestCase):
         self.assertRaises(RuntimeError, model.access, 0, rbf.REG_REVISION)
         model.step(1, 0, zeros, zeros)
         model.step(1, 0, zeros, zeros)
-        self.assertEqual(model.access(0, rbf.REG_REVISION), 0x00010302)
+        self.assertEqual(model.access(0, rbf.REG_REVISION), 0x00010400)
         self.assertEqual(model.access(0, rbf.REG_ID), 0x52424602)
 
     def test_three_lane_table_access_while_running(self):

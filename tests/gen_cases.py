@@ -61,7 +61,7 @@ HOST_PAUSED = 1 << 5
 
 FULL = 0xFFFFFFFF
 ID_BASE = 0x52424600
-REVISION_VALUE = 0x00010302
+REVISION_VALUE = 0x00010400
 SAMPLE_LIMIT = 1900
 DELAY_ONE = 1 << 16
 DELAY_MAX = 40 << 16
@@ -137,6 +137,7 @@ class Timeline:
         self.taken = []
         self.takes = []
         self.reg_offset_ps = 13700
+        self.tap_watch = False
 
     # pins
 
@@ -189,6 +190,8 @@ class Timeline:
                 if hook is not None:
                     hook(self.cycle)
             self._record(hold, pause, frame, valid, data, out_valid, out_data)
+            if self.tap_watch and self.cycle % FRAME == 0:
+                self._check_taps()
             self.cycle += 1
             self.link_phase += 1
             if self.link_phase == FRAME:
@@ -197,6 +200,16 @@ class Timeline:
 
     def run(self, count):
         self.step(count)
+
+    def _check_taps(self):
+        """With every word valid and never zero, a zero tap is a zero of reset or of a realignment frame, and no
+        slot with slot_en set may hold one."""
+        # the model's windows are read only to check that the run does what it means to
+        for index, lane in enumerate(self.model.partitions.lanes):
+            for slot in range(SLOTS_PER_LANE):
+                if lane.enabled[slot] and not all(lane.window[slot]):
+                    raise ScenarioError('%s: lane %d slot %d has slot_en set and a zero tap at cycle %d'
+                                        % (self.name, index, slot, self.cycle))
 
     def until(self, predicate, limit=20000, what='condition'):
         for _ in range(limit):
@@ -792,6 +805,84 @@ def expect_reads(tl, reads):
                                 % (tl.name, index, tl.accesses[index]['addr'], seen, mask, value))
 
 
+def silent(tl, first, last):
+    return not any(any(tl.history[cycle][0]) for cycle in range(first, last))
+
+
+def loaded(tl, tick):
+    """Every output valid in the frame that the line starting at tick loads."""
+    return all(all(tl.history[tick + FRAME + phase][0]) for phase in range(FRAME))
+
+
+def move_frame(tl, realigned, line, frames, phase):
+    """Moves the link's frame so that the top takes the new phase at the given frame of a line, counted from the
+    tick that starts it, and keeps the cycle of that marker in realigned[line]. The two markers before it fall in
+    the two frames before."""
+    def hook(tick):
+        start = tick - 1 + FRAME * (frames - 3)
+        tl.link_moves[start] = FRAME - phase
+        realigned[line] = start + phase + 2 * FRAME
+    tl.line_hooks[line] = hook
+
+
+class PhaseSource:
+    """Valid words, never zero, from a stream of their own. With stale set, every word driven before that cycle of
+    the scenario, counted from its first cycle, takes another value."""
+
+    def __init__(self, tl, seed, begin=0, stale=None):
+        self.tl = tl
+        self.words = random.Random(seed)
+        self.others = random.Random(seed + 1)
+        self.begin = begin
+        self.stale = stale
+
+    def __call__(self, lane, frame, phase):
+        value = self.words.randint(1, SAMPLE_LIMIT) * self.words.choice((-1, 1))
+        if self.stale is not None and self.tl.cycle - self.begin < self.stale:
+            value = self.others.randint(1, SAMPLE_LIMIT) * self.others.choice((-1, 1))
+        return 1, value
+
+
+def scenario_start(tl, stale):
+    """Both resets after the run before, with the link stopped, and the tap watch on. In a twin (stale set) every
+    window tap and ring word of the partitions then takes a random value, as power-up may leave them. Returns the
+    first cycle of the scenario."""
+    tl.wait_free()
+    begin = tl.cycle
+    tl.markers = False
+    tl.source = tl.idle_source
+    tl.write_hold = None
+    power_up(tl)
+    if stale is not None:
+        noise = random.Random(stale)
+        # the model's windows and rings are written only to check that no valid output depends on them
+        for lane in tl.model.partitions.lanes:
+            lane.window = [tuple(noise.randint(-2048, 2047) for _ in range(4)) for _ in range(SLOTS_PER_LANE)]
+            lane.ring = [noise.randint(0, 4095) for _ in lane.ring]
+    tl.tap_watch = True
+    return begin
+
+
+def check_twins(tl, scenario, begin, cuts):
+    """Runs the scenario again on a fresh timeline for each cut, with another value for every word driven before
+    the cut and random window taps and ring words after the resets, and requires the same outputs from the cut's
+    realignment frame on. So no valid output uses a sample written before the realignment of the cut, nor a tap or
+    ring word that the reset left. The landing margin runs leave this to the run at the estimated landing."""
+    if tl.shift:
+        return
+    for cut in cuts:
+        twin = Timeline(tl.name, tl.lanes_per_group)
+        twin_begin, _ = scenario(twin, stale=cut - begin)
+        first = cut - begin + 13
+        length = twin.cycle - twin_begin
+        ours = tl.history[begin + first:begin + length]
+        theirs = twin.history[twin_begin + first:twin_begin + length]
+        if ours != theirs:
+            cycle = next((index for index, pair in enumerate(zip(ours, theirs)) if pair[0] != pair[1]), len(ours))
+            raise ScenarioError('%s: the outputs at cycle %d depend on the words before the realignment at %d'
+                                % (tl.name, begin + first + cycle, cut))
+
+
 def reject_commits(tl):
     """Every out-of-range field reads back as written, and its commit sets commit_error and leaves pending and the
     committed set alone. The valid sets at the edges are committed and then replaced."""
@@ -947,7 +1038,8 @@ def run_lines(tl):
 
 
 def run_lanes(tl):
-    """Lanes switched off and on at line starts, a skew changed while its lane is stopped, invalid words."""
+    """Lanes switched off and on at line starts, a skew changed while its lane is stopped, invalid words. Last, the
+    lines of the runup run."""
     low = geometry_word(0, -7, 55, 4000) & FULL
     geometry = {0: random_geometry(tl, (1, 38), shared_low=low)}
     zones = {zone: random_zone(tl) for zone in range(6)}
@@ -1001,6 +1093,9 @@ def run_lanes(tl):
                 raise ScenarioError('lanes: lane %d still valid in line %d' % (lane, index))
             if after and not before and not all(following):
                 raise ScenarioError('lanes: lane %d not valid from the start of line %d' % (lane, index))
+
+    begin, cuts = runup_lines(tl)
+    check_twins(tl, runup_lines, begin, cuts)
 
 
 def run_frames(tl):
@@ -1067,7 +1162,7 @@ def run_frames(tl):
     realigned = [cycle for cycle in range(moved, tl.cycle) if tl.link_history[cycle][2]][2] + 13
     tl.until(lambda: any(all(valid) for valid, _ in tl.history[realigned:]), limit=100 * FRAME, what='valid again')
     back = next(cycle for cycle in range(realigned, tl.cycle) if any(tl.history[cycle][0]))
-    if back - realigned < 42 * FRAME:
+    if back - realigned < 44 * FRAME:
         raise ScenarioError('frames: valid output %d cycles after the realignment' % (back - realigned))
     tl.run(2 * FRAME)
 
@@ -1096,11 +1191,12 @@ def run_frames(tl):
 
 def run_realign(tl):
     """Realignments placed against line and lane boundaries. The first falls in the last frame before the take
-    that stops every lane, so that the windows keep the zero samples of its frame while the lanes are stopped
-    and, growing by one sample at every step at slope 0xFFFF, through the zone in which they start again. The
-    first three outputs of the line that loads them then carry those zeros. Three more end 42, 41 and 34 frames
-    before a line start, which puts a line start on the partitions' first ready frame, on the frame before and
-    on the frame whose fill count differs from 42 in one bit."""
+    that stops every lane, so that the windows take the zero of its frame before the lanes stop. They start again
+    in a zone at slope 0xFFFF, in which the whole delay grows at every step but the windows, with slot_en clear,
+    still shift, so the line that loads them holds no zero tap. Three more end 44, 43 and 40 frames before a line
+    start, which puts a line start on the partitions' first ready frame, on the frame before and on the frame whose
+    fill count differs from 44 in one bit. Every word is valid and never zero, so a zero tap beside a set slot_en
+    fails the run. Last, the lines of the fill run."""
     lanes = tl.lane_mask
     # line A keeps its start delays at slope 0, line B's last zone grows them by 12 whole samples
     geometry = {0: [], 1: random_geometry(tl, (1, 40))}
@@ -1121,62 +1217,53 @@ def run_realign(tl):
     plan.setup()
     tl.setup(1, CTRL, 1)
     tl.hold()
-    tl.start_link()
+    tl.tap_watch = True
+    tl.start_link(source=PhaseSource(tl, 11))
 
     realigned = {}
     windows = []
 
-    def move(line, frames, phase):
-        """Moves the link's frame so that the top takes the new phase at the given frame of a line, counted
-        from the tick that starts it. The two markers before it fall in the two frames before."""
-        def hook(tick):
-            start = tick - 1 + FRAME * (frames - 3)
-            tl.link_moves[start] = FRAME - phase
-            realigned[line] = start + phase + 2 * FRAME
-        tl.line_hooks[line] = hook
-
     # the model's windows are read only to check that the run does what it means to
     def keep_windows(tick):
-        windows.extend(tl.model.partitions.lanes[lane].window[slot][0] for lane in range(tl.lanes) for slot in range(12))
-
-    def silent(first, last):
-        return not any(any(tl.history[cycle][0]) for cycle in range(first, last))
-
-    def loaded(tick):
-        return all(all(tl.history[tick + FRAME + phase][0]) for phase in range(FRAME))
+        windows.extend(tap for lane in tl.model.partitions.lanes for window in lane.window for tap in window)
 
     # A: realignment in the last frame of its second zone, B: no lanes, C: every lane again
-    move(0, ZONE // FRAME + 11, phases[0])
+    move_frame(tl, realigned, 0, ZONE // FRAME + 11, phases[0])
     tl.line_hooks[2] = keep_windows
-    # D: realignment at its frame 6, so that F starts on the partitions' 42nd frame
-    move(3, 6, phases[1])
-    # F: realignment at its frame 7, so that H starts one frame before the ready flag and I after it
-    move(5, 7, phases[2])
-    # I: realignment at its frame 14, so that K starts on the partitions' 34th frame and L after the ready flag
-    move(8, 14, phases[3])
+    # D: realignment at its frame 4, so that F starts on the partitions' 44th frame
+    move_frame(tl, realigned, 3, 4, phases[1])
+    # F: realignment at its frame 5, so that H starts one frame before the ready flag and I after it
+    move_frame(tl, realigned, 5, 5, phases[2])
+    # I: realignment at its frame 8, so that K starts on the partitions' 40th frame and L after the ready flag
+    move_frame(tl, realigned, 8, 8, phases[3])
     plan.serve()
     tl.until(lambda: len(tl.line_starts) >= len(lines))
     tl.run(6 * FRAME)
     tl.finish()
+    tl.tap_watch = False
     expect_lines(tl, lines)
     first, second, third, fourth = realigned[0], realigned[3], realigned[5], realigned[8]
 
     starts = tl.line_starts
     if starts[1] - 1 != first + FRAME + ZONE:
         raise ScenarioError('realign: the first realignment is not in the frame before the take')
-    if not silent(first + 13, starts[2] + FRAME) or not loaded(starts[2]):
+    if not silent(tl, first + 13, starts[2] + FRAME) or not loaded(tl, starts[2]):
         raise ScenarioError('realign: lanes not stopped from the realignment to the load of line C')
-    if len(windows) != tl.slots or any(windows):
-        raise ScenarioError('realign: %d windows lost the zero of the realignment frame' % sum(map(bool, windows)))
-    if (starts[5] - 1 - second != 42 * FRAME or starts[7] - 1 - third != 41 * FRAME
-            or starts[10] - 1 - fourth != 34 * FRAME):
-        raise ScenarioError('realign: the later realignments are not 42, 41 and 34 frames before a line start')
-    if not silent(second + 13, starts[5] + FRAME) or not loaded(starts[5]):
-        raise ScenarioError('realign: line F does not start the outputs on the 42nd frame')
-    if not silent(third + 13, starts[8] + FRAME) or not loaded(starts[8]):
+    if len(windows) != 4 * tl.slots or not all(windows):
+        raise ScenarioError('realign: %d window taps keep the zero of the realignment frame at the load of line C'
+                            % windows.count(0))
+    if (starts[5] - 1 - second != 44 * FRAME or starts[7] - 1 - third != 43 * FRAME
+            or starts[10] - 1 - fourth != 40 * FRAME):
+        raise ScenarioError('realign: the later realignments are not 44, 43 and 40 frames before a line start')
+    if not silent(tl, second + 13, starts[5] + FRAME) or not loaded(tl, starts[5]):
+        raise ScenarioError('realign: line F does not start the outputs on the 44th frame')
+    if not silent(tl, third + 13, starts[8] + FRAME) or not loaded(tl, starts[8]):
         raise ScenarioError('realign: line H starts the outputs one frame early, or line I does not')
-    if not silent(fourth + 13, starts[11] + FRAME) or not loaded(starts[11]):
-        raise ScenarioError('realign: line K starts the outputs on the 34th frame, or line L does not')
+    if not silent(tl, fourth + 13, starts[11] + FRAME) or not loaded(tl, starts[11]):
+        raise ScenarioError('realign: line K starts the outputs on the 40th frame, or line L does not')
+
+    begin, cuts = fill_lines(tl)
+    check_twins(tl, fill_lines, begin, cuts)
 
 
 def run_resets(tl):
@@ -1321,13 +1408,13 @@ def run_resets(tl):
              limit=100 * FRAME, what='lines without markers')
     resumed = tl.until(lambda: tl.link_phase == 0)
     tl.markers = True
-    tl.until(lambda: tl.line_starts[-1] >= resumed + 42 * FRAME, limit=100 * FRAME, what='a line after the markers')
+    tl.until(lambda: tl.line_starts[-1] >= resumed + 44 * FRAME, limit=100 * FRAME, what='a line after the markers')
     tl.run(ZONE)
     tl.write(CTRL, 0)
     tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
     tl.finish()
     back = next((cycle for cycle in range(tl.release, tl.cycle) if any(tl.history[cycle][0])), None)
-    ready = [start for start in tl.line_starts if start >= resumed + 42 * FRAME]
+    ready = [start for start in tl.line_starts if start >= resumed + 44 * FRAME]
     if tl.line_starts[before] > resumed or back is None or back != ready[0] + 12:
         raise ScenarioError('resets: outputs after the lone marker do not return with the first line after '
                             'the partitions are ready again')
@@ -1838,7 +1925,9 @@ def run_restart(tl):
     inside the stop line's zone frame, at each phase but 0, so that only the slots before the cut take their
     loads there and the realignment drops the others' loads. In the last stop the realignment falls in the
     frame of the stopping take, before the stop line's loads arrive, so that no lane runs when they do and only
-    the zone frame of the stop, which no lane runs, drops them."""
+    the zone frame of the stop, which no lane runs, drops them. After each of these stops the enable lands in the
+    frame before the partitions are ready again, so that the prologue starts on their first ready frame, where a
+    kept load would raise the outputs a zone early."""
     low = geometry_word(0, 3, 4, 5) & FULL
     geometry = {0: random_geometry(tl, (1, 30), shared_low=low)}
     zones = {zone: random_zone(tl) for zone in range(4)}
@@ -1873,14 +1962,17 @@ def run_restart(tl):
         raise ScenarioError('restart: outputs after the new enable do not all rise with line 0 (%s, line 0 at %d)'
                             % (first, line0))
 
-    def restart_from(stop):
-        """Enables the generator again after a stop and checks that the outputs stay low until line 0."""
-        tl.write(CTRL, 1)
+    def restart_from(stop, realigned):
+        """Enables the generator again after a stop, in the top's 43rd frame after the realignment whose marker
+        is at realigned, and checks that the outputs stay low until line 0."""
+        tl.exact(1, CTRL, realigned + 1 + 43 * FRAME + 5, 1)
         tl.until(lambda: tl.model.gen_state == 'prologue', limit=60 * FRAME, what='prologue')
         prologue = tl.takes[-1]
+        if prologue - 1 - realigned != 44 * FRAME:
+            raise ScenarioError('restart: the prologue at %d is not on the 44th frame after the realignment' % prologue)
         # the model's ready flag is read only to check that the run does what it means to
         tl.until(lambda: tl.model.partitions.zone_frame, what='prologue zone frame')
-        if tl.model.partitions.counter.aligned_frames < 42:
+        if tl.model.partitions.counter.aligned_frames < 44:
             raise ScenarioError('restart: the partitions are not ready in the prologue at %d' % prologue)
         starts = len(tl.line_starts)
         tl.until(lambda: len(tl.line_starts) > starts, limit=30 * FRAME, what='line 0')
@@ -1913,7 +2005,7 @@ def run_restart(tl):
                 for lane in range(tl.lanes)]
         if any(any(loads) for loads in kept):
             raise ScenarioError('restart: loads are left after the realignment at phase %d' % cut)
-        restart_from(stop)
+        restart_from(stop, stop - 1 + cut)
 
     # in the last stop the realignment falls at phase 6 of the stopping take's frame, after the lanes have
     # taken their enable requests low, and clears every slot_en, so no lane runs from there. The stop line's
@@ -1937,9 +2029,7 @@ def run_restart(tl):
     tl.run(4 * FRAME)
     if any(any(lane.load) for lane in lanes):
         raise ScenarioError('restart: loads are left after a stop that no lane runs')
-    prologue = restart_from(stop)
-    if prologue - 1 - realigned != 42 * FRAME:
-        raise ScenarioError('restart: the prologue is not on the 42nd frame after the realignment')
+    restart_from(stop, realigned)
     tl.finish()
 
 
@@ -2132,6 +2222,131 @@ def realigned_resets(tl):
     expect_reads(tl, reads)
 
 
+def fill_lines(tl, stale=None):
+    """Every channel at skew 7, every start delay 39.5 and every slope 0, and lines of two zones back to back.
+    The link's frame moves three times, so that the partitions' realignment falls 42, 43 and 44 frames before a
+    line start. With skew 7 a word is written up to two frames ahead of its aligned time, so at 42 frames the load
+    step's oldest tap would be a word of the frame before the realignment. The loads at 42 and 43 frames find the
+    partitions not ready and give no valid output, and at 44 frames every output of the line is valid. Returns the
+    first cycle of the scenario and the cycles of the realigning markers."""
+    begin = scenario_start(tl, stale)
+    base = len(tl.line_starts)
+    geometry = {0: [geometry_word(0x278000)] * tl.slots}
+    zones = {zone: zone_word(0) for zone in range(4)}
+    tl.program(geometry, zones, [0x1FF] * tl.lanes)
+    tl.commit_untimed((0, 0, 2, tl.lane_mask))
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link(source=PhaseSource(tl, 4, begin, stale))
+
+    # line moved, its frame and the new phase, and the frames from the realignment to the line two later
+    moves = ((0, 6, 5, 42), (3, 5, 9, 43), (6, 4, 2, 44))
+    realigned = {}
+    for line, frames, phase, _ in moves:
+        move_frame(tl, realigned, base + line, frames, phase)
+    tl.until(lambda: len(tl.line_starts) >= base + 10, what='line 9')
+    tl.run(2 * FRAME)
+    tl.finish()
+    tl.tap_watch = False
+
+    starts = tl.line_starts
+    cuts = []
+    for line, _, _, distance in moves:
+        cut = realigned[base + line]
+        cuts.append(cut)
+        if starts[base + line + 2] - 1 - cut != distance * FRAME:
+            raise ScenarioError('%s: line %d does not start %d frames after the realignment'
+                                % (tl.name, line + 2, distance))
+        ready = base + line + (2 if distance >= 44 else 3)
+        if not silent(tl, cut + 13, starts[ready] + FRAME) or not loaded(tl, starts[ready]):
+            raise ScenarioError('%s: after the realignment %d frames before line %d the outputs do not start with '
+                                'line %d' % (tl.name, distance, line + 2, ready - base))
+    return begin, cuts
+
+
+def runup_lines(tl, stale=None):
+    """Lanes that join a line after a run-up zone at slope 65535, in which the whole delay grows in 11 of the 12
+    steps. First lane 0 runs line 0 alone after the resets, and every lane joins line 1 with the delays and windows
+    that the reset left. Then the upper half of the lanes leaves after line 2, and a realignment five frames into
+    line 2's last zone stops it at once, without the load that ends a lane's last line. It joins line 5 with the
+    taps that it read before the realignment. Last, a realignment in the last frame before the take that stops the
+    lower half puts the zero of its frame into their windows, and they join line 9. No line starts 42 or 43 frames
+    after a realignment. Returns the first cycle of the scenario and the cycles of the first lock and of the
+    realigning markers."""
+    begin = scenario_start(tl, stale)
+    base = len(tl.line_starts)
+    takes = len(tl.takes)
+    every = tl.lane_mask
+    lower = (1 << (tl.lanes // 2)) - 1
+    upper = every & ~lower
+    delays = random.Random(9)
+    geometry = {0: [geometry_word((delays.randint(2, 20) << 16) | delays.randint(0, 0xFFFF))
+                    for _ in range(tl.slots)]}
+    zones = {0: zone_word(1000), 1: zone_word(65535), 2: zone_word(1000)}
+    masks = (0x01, every, every, lower, lower, every, every, upper, upper, every)
+    lines = [(0, 0, 2, mask) for mask in masks]
+    tl.program(geometry, zones)
+    tl.commit_untimed(lines[0])
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    lock = tl.cycle
+    tl.start_link(source=PhaseSource(tl, 6, begin, stale))
+
+    realigned = {}
+    move_frame(tl, realigned, base + 2, ZONE // FRAME + 5, 7)
+    move_frame(tl, realigned, base + 6, 11, 4)
+
+    def after_take(number):
+        tl.until(lambda: len(tl.takes) > takes + number, what='take %d' % number)
+        tl.step(max(0, tl.takes[takes + number] + 1 + SPREAD - tl.cycle))
+
+    # every lane joins once line 0 runs
+    after_take(0)
+    tl.write(NEXT_LANES, every)
+    tl.until(lambda: len(tl.line_starts) > base, what='line 0')
+    tl.write(COMMIT, 1)
+    reads = [(tl.read(LINE), FULL, 1)]
+    for line in (3, 5, 7, 9):
+        after_take(line - 1)
+        tl.write(NEXT_LANES, masks[line])
+        tl.write(COMMIT, 1)
+    tl.until(lambda: len(tl.line_starts) >= base + 10, what='line 9')
+    tl.run(ZONE + 2 * FRAME)
+    tl.finish()
+    tl.tap_watch = False
+    expect_lines(tl, lines, first_index=base)
+    expect_reads(tl, reads)
+
+    starts = tl.line_starts[base:]
+    stopped, dropped = realigned[base + 2], realigned[base + 6]
+    others = range(1, tl.lanes)
+    if not loaded(tl, starts[1]):
+        raise ScenarioError('%s: lanes 1 and up do not start with line 1' % tl.name)
+    if any(tl.history[cycle][0][lane] for cycle in range(starts[0] + FRAME, starts[1] + FRAME) for lane in others):
+        raise ScenarioError('%s: lanes 1 and up are valid in line 0' % tl.name)
+    if starts[5] - 1 - stopped != 55 * FRAME or starts[9] - 1 - dropped != 61 * FRAME:
+        raise ScenarioError('%s: lines 5 and 9 do not start 55 and 61 frames after the realignments' % tl.name)
+    if starts[7] - 1 != dropped + FRAME + ZONE:
+        raise ScenarioError('%s: the second realignment is not in the frame before the take' % tl.name)
+    for cut, line in ((stopped, 5), (dropped, 9)):
+        if not silent(tl, cut + 13, starts[line] + FRAME) or not loaded(tl, starts[line]):
+            raise ScenarioError('%s: the outputs after the realignment at %d do not start with line %d'
+                                % (tl.name, cut, line))
+    return begin, [lock, stopped, dropped]
+
+
+def run_fill(tl):
+    """The fill lines alone."""
+    begin, cuts = fill_lines(tl)
+    check_twins(tl, fill_lines, begin, cuts)
+
+
+def run_runup(tl):
+    """The run-up lines alone."""
+    begin, cuts = runup_lines(tl)
+    check_twins(tl, runup_lines, begin, cuts)
+
+
 # the partition alone at its pins
 
 class PartitionTimeline:
@@ -2251,7 +2466,7 @@ def run_update_swap(pt):
         if not condition:
             raise ScenarioError('update_swap: %s' % text)
 
-    # reset, then markers from cycle 24; the partition is ready from frame 42
+    # reset, then markers from cycle 24; the partition is ready from frame 44
     pt.step(CORE_RESET_CYCLES)
     pt.rst = 1
     pt.step(pt.frame_cycle(0) - pt.cycle)
@@ -2353,6 +2568,10 @@ RUNS = {
     'size3': (run_size3, 3),
     'repeat': (run_repeat, 2),
     'linecount': (run_linecount, 2),
+    'fill': (run_fill, 2),
+    'fill3': (run_fill, 3),
+    'runup': (run_runup, 2),
+    'runup3': (run_runup, 3),
 }
 
 
