@@ -137,7 +137,7 @@ module rbf_lanes
     fill_count = fill_count_q;
     if (realign) begin
       fill_count = 6'd0;
-    end else if (frame_start && fill_count_q != 6'(RING_WORDS)) begin
+    end else if (frame_start && fill_count_q != 6'(READY_FRAMES)) begin
       fill_count = fill_count_q + 6'd1;
     end
   end
@@ -149,7 +149,7 @@ module rbf_lanes
   assign frame.realign_frame = realign || (realign_frame_q && !frame_start);
   assign frame.zone_take = frame_start && zone_tick_q;
   assign frame.zone_frame = frame_start ? zone_tick_q : zone_frame_q;
-  assign frame.ready = fill_count == 6'(RING_WORDS);
+  assign frame.ready = fill_count == 6'(READY_FRAMES);
   assign frame.index = frame_index;
 
   // the phase of the next cycle without a realignment, decoded ahead so that the slot select of
@@ -163,15 +163,18 @@ module rbf_lanes
   end
 
   // the rings are written in every cycle from reset on
+  // The write enable drives the rings' pins, so the reset clears it at a clock edge, never between two.
+  always_ff @(posedge clk_shared) begin
+    ring_write_enable_q <= rst_n;
+  end
+
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
-      ring_write_enable_q <= 1'b0;
       frame_index_q <= 6'd0;
       realign_frame_q <= 1'b0;
       zone_frame_q <= 1'b0;
       fill_count_q <= 6'd0;
     end else begin
-      ring_write_enable_q <= 1'b1;
       frame_index_q <= frame.index;
       realign_frame_q <= frame.realign_frame;
       zone_frame_q <= frame.zone_frame;

@@ -11,13 +11,17 @@ package rbf_pkg;
   localparam int SLOTS_PER_LANE = 12;
   localparam int CHANNELS_PER_LANE = 3;
   localparam int RING_WORDS = 42;
+  // frames after a realignment before a load may set slot_en: the window's oldest tap is read three
+  // frames before the load at a whole delay of up to 40, and a skew of 5 to 7 writes a word up to two
+  // frames ahead of its aligned time
+  localparam int READY_FRAMES = 44;
   localparam int SLOTS = SLOTS_PER_LANE * LANES;
   localparam int GROUP_SLOTS = SLOTS_PER_LANE * LANES_PER_GROUP;
   localparam int SLOT_BITS = $clog2(GROUP_SLOTS);
   localparam int SETS = 512 / SLOTS;
 
   // major, minor and metal revision
-  localparam logic [23:0] REVISION = 24'h01_03_02;
+  localparam logic [23:0] REVISION = 24'h01_04_00;
 
   // frame state at the port registers
   typedef struct packed {

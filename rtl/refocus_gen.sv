@@ -192,7 +192,9 @@ module refocus_gen
   assign lane_last_slot = read_channel == 2'd2 && read_sample == 2'd3;
   assign sequence_last = lane_last_slot && read_lane == LANE_BITS'(LANES - 1);
 
-  always_ff @(posedge clk or negedge rst_n)
+  // The table ports below are decided from these registers, so they take the reset at a clock edge too:
+  // a register that the reset cleared between two edges could open a port in the middle of an access.
+  always_ff @(posedge clk)
     if (!rst_n) begin
       start_delay <= '0;
       read_run <= 1'b0;
@@ -234,7 +236,10 @@ module refocus_gen
   assign geometry_port = table_request && !table_zone && port_stage == 3'b000 && !read_run;
   assign zone_port = table_request && table_zone && port_stage == 3'b000 && !arm;
 
-  always_ff @(posedge clk or negedge rst_n)
+  // The port registers drive the macros' pins, so the reset clears them at a clock edge, never between two.
+  // Their next values depend otherwise only on registers that change at clock edges, on the request,
+  // which the reset can only lower, and in a zone read on the zone number.
+  always_ff @(posedge clk)
     if (!rst_n) begin
       geometry_enable <= 1'b0;
       geometry_write <= 1'b0;

@@ -40,12 +40,19 @@ module ring_read
   end
 
   // read enable and issue tags
-  always_ff @(posedge clk_shared or negedge rst_n) begin
+  // The read enable drives the ring's pins, so the reset clears it at a clock edge, never between two.
+  always_ff @(posedge clk_shared) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
-      issued_q <= 2'b00;
     end else begin
       read_enable <= step_read;
+    end
+  end
+
+  always_ff @(posedge clk_shared or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_q <= 2'b00;
+    end else begin
       issued_q <= {issued_q[0], read_enable};
     end
   end

@@ -33,7 +33,8 @@ module ring_write
   assign aligned_time = {1'b0, frame_index} + {5'd0, position[3:2]};
   assign word = aligned_time >= 7'(RING_WORDS) ? 6'(aligned_time - 7'(RING_WORDS)) : aligned_time[5:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // these registers drive the ring's pins, so the reset clears them at a clock edge, never between two
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= 9'd0;
       write_data <= 12'd0;

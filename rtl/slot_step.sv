@@ -213,7 +213,9 @@ module slot_step
     end else begin
       step_phase <= phase;
       step_active <= run;
-      step_shift <= !grew;
+      // the window holds at a growing step of a slot with valid outputs, and shifts in every other step,
+      // so a slot's taps at its load are the reads of its last steps
+      step_shift <= !grew || !slot_enable;
     end
   end
 

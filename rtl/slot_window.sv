@@ -30,8 +30,8 @@ module slot_window
   assign next_taps = shift ? {window[2:0], sample} : window;
 
   // one gate a slot, open at the slot's shifting steps and in reset
-  // The windows are cleared by reset, so that the outputs after a line's first load do not depend on
-  // the state at power-up when a slot grows in every step of its run-up zone.
+  // A slot shifts in every step while its slot_en is clear, so at its load every tap is a read of the
+  // ring from its last steps. The reset clear only gives the windows a known state.
   for (genvar i = 0; i < N; i++) begin : u_slot
     logic clk_slot;
 
