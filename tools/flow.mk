@@ -315,8 +315,8 @@ eq-partition:
 # clk_core and clk_reg, are then left to timing and to sign-off's crossing check. The scan outputs are taken off
 # both sides as in the partition's job; in the netlist copy the port becomes a wire that nothing reads.
 EQ_TOP_DIR := $(BUILD)/eq/rbf_top
-EQ_TOP_NETLIST ?= $(ECO_FLOW)/final.v
-EQ_TOP_RTL ?= $(ECO_SRC)/rtl
+EQ_TOP_NETLIST ?= $(TOP_DIR)/final.v
+EQ_TOP_RTL ?= $(RTL_DIR)
 EQ_TOP_RTL_FILES = $(patsubst rtl/%,$(EQ_TOP_RTL)/%,$(RTL_FILES))
 EQ_TOP_BUDGET ?= 1200
 .PHONY: eq-top
@@ -486,64 +486,3 @@ reset-x:
 	    || { grep -E "ERROR|FATAL|error" $(RESET_X_DIR)/sim.log | head -20; exit 1; }
 	@grep "^reset_x:" $(RESET_X_DIR)/sim.log
 
-# release 1.3.1: synthesis of the patched copy, the equivalence reference of the change
-$(ECO)/synth.sha: $(ECO_RTL_FILES) constraints/rbf_top.func.sdc $(SYNTH_COMMON) FORCE
-	$(hash_inputs)
-$(ECO)/synth.v: $(ECO)/synth.sha
-	rm -rf $(@D)/stages
-	RTL_FILES="$(ECO_RTL_FILES)" LIB_FILES="$(LIBS_slow)" $(GATESYN) tools/synth.tcl rbf_top $@ \
-	    constraints/rbf_top.func.sdc $(@D)/stages rbf_lanes > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042" $(@D)/synth.log
-
-# release 1.3.1: the metal-only change on the routed 1.3 top, one database a stage; the first stage sources
-# the change's netlist commands, the second routes the touched nets with every other wire held, and the
-# third splices those wires into the start
-ECO_CHANGE ?= eco/change.tcl
-ECO_START ?= $(BUILD)/rbf_top/final.odb
-ECO_START_DEF ?= $(BUILD)/rbf_top/final.def
-ECO_ENV = LEVEL=rbf_top BUILD_DIR=$(ECO_FLOW) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_rbf_top)" \
-    ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE) WIRING_CHECK=tools/wiring.tcl
-define eco_stage
-	@mkdir -p $(ECO_FLOW)
-	$(3) $(ECO_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(ECO_FLOW)/$(2).log $(1) > /dev/null 2>&1 \
-	    || { tail -30 $(ECO_FLOW)/$(2).log; exit 1; }
-endef
-ECO_COMMON := flow/rbf_top.tcl $(STAGE_COMMON) $(BUILD)/rbf_lanes/abstract.lef $(BUILD)/rbf_lanes/budget_slow.lib
-ECO_ROUTE_COMMON := flow/scenes.tcl constraints/rbf_top.func.sdc constraints/rbf_top.shift.sdc $(ECO_COMMON) \
-    $(ROUTE_VIEWS) $(BUILD)/rbf_lanes/budget_fast.lib
-
-$(ECO_FLOW)/eco_1_change.sha: $(ECO_START) $(ECO_CHANGE) flow/eco_change.tcl tools/wiring.tcl $(ECO_COMMON) FORCE
-	$(hash_inputs)
-$(ECO_FLOW)/eco_1_change.odb: $(ECO_FLOW)/eco_1_change.sha
-	$(call eco_stage,flow/eco_change.tcl,eco_1_change)
-	@grep "^eco_change:" $(ECO_FLOW)/eco_1_change.log
-
-$(ECO_FLOW)/eco_2_route.sha: $(ECO_FLOW)/eco_1_change.odb flow/eco_route.tcl eco/settings.tcl tools/wiring.tcl \
-        $(ECO_ROUTE_COMMON) FORCE
-	$(hash_inputs)
-$(ECO_FLOW)/eco_2_route.def: $(ECO_FLOW)/eco_2_route.sha
-	$(call eco_stage,flow/eco_route.tcl,eco_2_route,$(ROUTE_ENV))
-	@grep "^eco_route:" $(ECO_FLOW)/eco_2_route.log
-
-$(ECO_FLOW)/eco_3_splice.sha: $(ECO_FLOW)/eco_2_route.def $(ECO_FLOW)/eco_1_change.odb scripts/eco_splice.py FORCE
-	$(hash_inputs)
-$(ECO_FLOW)/eco_3_splice.def: $(ECO_FLOW)/eco_3_splice.sha
-	python3 scripts/eco_splice.py $(ECO_FLOW)/eco_1_change.def $(ECO_FLOW)/eco_2_route.def \
-	    --nets $(ECO_FLOW)/eco_1_change.nets -o $@.new > $(ECO_FLOW)/eco_3_splice.log || { cat $(ECO_FLOW)/eco_3_splice.log; exit 1; }
-	@cat $(ECO_FLOW)/eco_3_splice.log
-	@mv $@.new $@
-
-$(ECO_FLOW)/final.sha: $(ECO_FLOW)/eco_3_splice.def flow/eco_final.tcl tools/wiring.tcl $(ECO_ROUTE_COMMON) FORCE
-	$(hash_inputs)
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.sha
-	$(call eco_stage,flow/eco_final.tcl,final,$(ROUTE_ENV))
-	@grep "^eco_final:" $(ECO_FLOW)/final.log
-$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb
-	@test -f $@
-
-# every wire outside the change as in the start, and the layers that the change's old and new wires use
-$(ECO_FLOW)/wires.log: $(ECO_FLOW)/final.def $(ECO_START_DEF) scripts/eco_wires.py eco/settings.tcl
-	python3 scripts/eco_wires.py $(ECO_START_DEF) $< --nets $(ECO_FLOW)/eco_1_change.nets --tech-lef $(TECH_LEF) \
-	    --held $$(sed -n 's/^set eco_held_layers {\(.*\)}/\1/p' eco/settings.tcl | tr ' ' ,) > $@.new || { cat $@.new; exit 1; }
-	@cat $@.new
-	@mv $@.new $@
