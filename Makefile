@@ -31,17 +31,6 @@ BUILD := build/flow
 HANDOFF := build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 LEVELS := rbf_lanes rbf_top
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_FLOW := $(ECO)/flow
-# release 1.3.2, made on the result of release 1.3.1
-ECO_132 := build/eco132
-ECO_132_PATCHES := $(ECO_PATCHES) $(wildcard eco/132/rtl.patch eco/132/model.patch eco/132/bench.patch)
-ECO_132_SRC := $(ECO_132)/src
-ECO_132_FLOW := $(ECO_132)/flow
-ECO_132_RTL_FILES = $(patsubst rtl/%,$(ECO_132_SRC)/rtl/%,$(RTL_FILES))
 # the top that the own checks and the hand-off read: its layout folder and its sign-off run
 TOP_DIR ?= $(BUILD)/rbf_top
 TOP_SIGNOFF ?= rbf_top
@@ -72,21 +61,15 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(BUILD)/rbf_lanes/abstract.lef
-# every level rebuilt and held to the start digest of release 1.3, the metal-only changes of releases 1.3.1 and
-# 1.3.2 made on it, both final layouts held to the digests of release 1.3.2 with every layer, sign-off of the
-# partition and of the final top at 120 MHz and at 133 MHz, two runs at a time, with the partition's views of each
-# grade written between them, and the project's own checks of the final top at both grades
+# both levels rebuilt from synthesis to GDS, sign-off of the partition and the top at 120 MHz and at 133 MHz, two
+# runs at a time, with the partition's views of each grade written between them, and the project's own checks at
+# both grades
 signoff:
 	$(MAKE) $(addprefix gds-,$(LEVELS))
-	$(MAKE) start-digest
-	$(MAKE) start-digest-132
-	$(MAKE) eco-132
-	$(MAKE) layout-digest
-	$(MAKE) -j 2 signoff-rbf_top_132 signoff-rbf_top_133
-	$(MAKE) own-checks-132
+	$(MAKE) -j 2 signoff-rbf_top signoff-rbf_top_133
+	$(MAKE) own-checks
 	$(MAKE) own-checks-133
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png) \
-    runs/img/rbf_top_131_change.png runs/img/rbf_top_132_change.png
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png runs/img/$(level)_congestion.png)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
@@ -130,18 +113,6 @@ runs/img/%_routed.png: $(BUILD)/%/final.def scripts/layout_image.tcl
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$*/image_routed.log 2>&1
 	convert $(BUILD)/$*/routed.png -colors 32 PNG8:$@
 
-# the cells and wires of the change of release 1.3.1, from the register file down the spine to the frame counter
-runs/img/rbf_top_131_change.png: $(ECO_FLOW)/final.def scripts/change_map.py
-	@mkdir -p $(@D)
-	python3 scripts/change_map.py --def $< --nets $(ECO_FLOW)/eco_1_change.nets --pins $(ECO_FLOW)/eco_1_change.pins \
-	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --window 1000 1300 1500 2540 --scale 0.6 --out $@
-
-# the clock wires of the change of release 1.3.2 along the geometry table's read register, under the table
-runs/img/rbf_top_132_change.png: $(ECO_132_FLOW)/final.def scripts/change_map.py
-	@mkdir -p $(@D)
-	python3 scripts/change_map.py --def $< --nets $(ECO_132_FLOW)/eco_1_change.nets --pins $(ECO_132_FLOW)/eco_1_change.pins \
-	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --window 280 2290 800 2345 --scale 2.2 --out $@
-
 # use of the tracks at global route
 runs/img/%_congestion.png: $(BUILD)/%/6_groute.odb scripts/congestion_map.py
 	@mkdir -p $(@D)
@@ -161,21 +132,22 @@ $(BUILD)/rbf_top/final.gds: $(BUILD)/rbf_lanes/final.gds
 signoff-rbf_lanes: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
 	signoff run signoff/rbf_lanes.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes
 signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
+	$(MAKE) --no-print-directory views-rbf_lanes
 	signoff run signoff/rbf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top
 
 # CI: the test command of the README
 CI := build/ci
-.PHONY: ci ci-function ci-equivalence ci-early ci-eco ci-132
+.PHONY: ci ci-function ci-equivalence ci-early ci-133
 ci: tools-check
 	python3 model/test_model.py
 	$(MAKE) ci-function
 	$(MAKE) bench-sizes
 	$(MAKE) bench-partition
+	$(MAKE) bench-repair bench-table-reset
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) ci-early
-	$(MAKE) ci-eco
-	$(MAKE) ci-132
+	$(MAKE) ci-133
 
 ci-function:
 	signoff run signoff/rbf_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top.function
@@ -183,24 +155,20 @@ ci-function:
 
 ci-equivalence: $(EQ_DIR)/equivalent
 
-# release 1.3.1: the patches still apply, and the patched copy passes the bench, coverage and mutants
-ci-eco: eco-source
-	signoff run signoff/rbf_top_131.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_131.function
-	$(MAKE) eco-bench-sizes
-
-# release 1.3.2: its patches still apply after those of 1.3.1, the patched copy passes the bench, coverage and
-# mutants, the bench passes at 1 and 3 lanes, and both levels' benches pass at 7.5 ns
-ci-132: eco-132-source
-	signoff run signoff/rbf_top_132.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/rbf_top_132.function
+# the 133 MHz grade: both levels' benches at 7.5 ns
+ci-133:
 	signoff run signoff/rbf_top_133.toml --only lock,design,bench -j $(THREADS) --out $(CI)/rbf_top_133.function
 	signoff run signoff/rbf_lanes_133.toml --only lock,design,bench -j $(THREADS) --out $(CI)/rbf_lanes_133.function
-	$(MAKE) eco-132-bench-sizes
 
 # The top is judged after global placement, where its scan flops are in: the scan_en bounds of shift
 # match no path in the synthesized netlist.
-ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/3_global.odb
+# CI has no partition sign-off, so the top takes the layout flow's views of the routed partition.
+CI_VIEWS := $(CI)/partition_views
+ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/3_global.odb $(foreach corner,slow typ fast,$(BUILD)/rbf_lanes/abstract_$(corner).lib)
 	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
-	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/3_global.def --out $(CI)/rbf_top.early
+	@mkdir -p $(CI_VIEWS)
+	for corner in slow typ fast; do cp $(BUILD)/rbf_lanes/abstract_$$corner.lib $(CI_VIEWS)/abstract_func_$$corner.lib; done
+	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/3_global.def -D views=$(CI_VIEWS) --out $(CI)/rbf_top.early
 
 # the bench at 1 and 3 lanes a group
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
@@ -282,7 +250,7 @@ TABLE_RING_MODELS = $(SRAM_MODELS)/$(RING_MASTER).v $(SRAM_MODELS)/RM_IHPSG13_2P
 OWN_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast clock-report-slow clock-report-fast \
     partition-budget scan-shift-rbf_lanes scan-shift-rbf_top scan-entry reset-x area-check clock-slew gate-distance \
-    bench-partition
+    bench-partition bench-repair bench-table-reset eq-top eq-partition view-arcs-rbf_lanes view-flat port-reference-probes
 .PHONY: own-checks reset-x area-check clock-slew gate-distance
 own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) || { echo "own-checks: FAIL"; exit 1; }
@@ -302,93 +270,17 @@ spare-kept:
 	    --routed $(TOP_DIR)/final.def > $(CHECKS)/spare_kept_rbf_top.log || { cat $(CHECKS)/spare_kept_rbf_top.log; exit 1; }
 	@grep -h "spare cells kept" $(CHECKS)/spare_kept_rbf_lanes.log $(CHECKS)/spare_kept_rbf_top.log
 
-# The start of a metal-only change is the rebuilt routed database of its release, so each level's placed instances
-# and GDS base layers must match the release's digest in eco/start. Both levels are checked before the verdict.
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-.PHONY: start-digest
-start-digest:
-	@mkdir -p $(CHECKS)/start_digest
-	@status=0; for level in $(LEVELS); do \
-	    $(PYTHON_EXE) scripts/start_digest.py --def $(BUILD)/$$level/final.def --gds $(BUILD)/$$level/final.gds \
-	        --layers $(KIT_LAYERS) --check eco/start/$$level.digest --out $(CHECKS)/start_digest/$$level.digest \
-	        || status=1; \
-	done; [ $$status -eq 0 ] || { echo "start-digest: FAIL"; exit 1; }
-	@echo "start-digest: PASS"
-
-# The nets that the metal-only change of release 1.3.1 joins, each against the RTL signal that it stands for,
-# in the top testbench on the RTL and on the routed 1.3 top with its partitions as RTL.
-NET_TABLE ?= eco/nets.tsv
-NET_CASES := realign regport resets random frames restart
-.PHONY: net-check
-net-check:
-	python3 scripts/net_check.py --netlist $(BUILD)/rbf_top/final.v --table $(NET_TABLE) --rtl $(RTL_FILES) \
-	    --liberty $(firstword $(LIBS_typ)) $(addprefix --macro-liberty ,$(wordlist 2,$(words $(LIBS_typ)),$(LIBS_typ))) \
-	    $(addprefix --memory-model ,$(TABLE_RING_MODELS)) \
-	    $(addprefix --cell-model ,$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v) \
-	    --bench tb/rbf_tb.sv --cases tests/cases $(addprefix --case ,$(NET_CASES)) --work $(CHECKS)/nets \
-	    --threads $(CHECK_THREADS)
-
-# the same checks on the changed top of release 1.3.1, with the patched RTL, and its equivalence with that RTL;
-# the partition is that of 1.3
-OWN_CHECKS_131 := $(filter-out scan-shift-rbf_lanes gate-distance bench-partition clock-slew,$(OWN_CHECKS)) \
-    $(ECO_FLOW)/wires.log net-check eq-top
-# The RTL of the layout stages is never overridden here, since their inputs' content decides what is rebuilt.
-CHECK_VARS_131 := TOP_DIR=$(ECO_FLOW) TOP_SIGNOFF=rbf_top_131 CHECKS=$(CHECKS)/rbf_top_131 RESET_X_RTL="$(ECO_RTL_FILES)" \
-    CHECK_PACKAGE=$(ECO_SRC)/rtl/rbf_pkg.sv
-.PHONY: own-checks-131 signoff-rbf_top_131
-own-checks-131: eco-source
-	@$(MAKE) -k --no-print-directory $(CHECK_VARS_131) $(OWN_CHECKS_131) || { echo "own-checks-131: FAIL"; exit 1; }
-	@echo "own-checks-131: PASS"
-signoff-rbf_top_131: $(ECO_FLOW)/final.gds $(ECO_FLOW)/wires.log $(ECO)/synth.v eco-source signoff-rbf_top
-	signoff run signoff/rbf_top_131.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_131
-
-# Release 1.3.2: a metal-only change on the routed 1.3.1 top, made by the stages of release 1.3.1 with the
-# patches of both releases, and the top and the partition signed off at 120 MHz and at 133 MHz.
-ECO_132_VARS := ECO=$(ECO_132) ECO_PATCHES="$(ECO_132_PATCHES)" ECO_CHANGE=eco/132/change.tcl \
-    ECO_START=$(ECO_FLOW)/final.odb ECO_START_DEF=$(ECO_FLOW)/final.def
-.PHONY: eco-132 eco-132-source eco-132-bench-sizes
-eco-132: $(ECO_FLOW)/final.gds
-	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-source $(ECO_132)/synth.v $(ECO_132_FLOW)/final.gds $(ECO_132_FLOW)/wires.log
-eco-132-source:
-	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-source
-eco-132-bench-sizes:
-	$(MAKE) --no-print-directory $(ECO_132_VARS) eco-bench-sizes
-
-# The start of the change is the rebuilt 1.3.1 top, held to a digest of its layout with the metal layers.
-.PHONY: start-digest-132
-start-digest-132: $(ECO_FLOW)/final.gds
-	@mkdir -p $(CHECKS)/start_digest
-	$(PYTHON_EXE) scripts/start_digest.py --def $(ECO_FLOW)/final.def --gds $(ECO_FLOW)/final.gds --layers $(KIT_LAYERS) \
-	    --with-metal --check eco/132/start/rbf_top.digest --out $(CHECKS)/start_digest/rbf_top_131.digest
-
-# The partition's views and their checks come from its metal through the parasitics, so both final layouts are held
-# to digests of every layer, metal and vias included, and of their instances, written from a clean build of
-# release 1.3.2; both levels are checked before the verdict.
-RELEASE_132_DIGESTS := eco/132/release
-.PHONY: layout-digest
-layout-digest:
-	@mkdir -p $(CHECKS)/layout_digest
-	@status=0; for level in rbf_lanes:$(BUILD)/rbf_lanes rbf_top:$(ECO_132_FLOW); do \
-	    $(PYTHON_EXE) scripts/start_digest.py --def $${level#*:}/final.def --gds $${level#*:}/final.gds --layers $(KIT_LAYERS) \
-	        --with-metal --check $(RELEASE_132_DIGESTS)/$${level%%:*}.digest --out $(CHECKS)/layout_digest/$${level%%:*}.digest \
-	        || status=1; \
-	done; [ $$status -eq 0 ] || { echo "layout-digest: FAIL"; exit 1; }
-	@echo "layout-digest: PASS"
-
-.PHONY: signoff-rbf_lanes_133 signoff-rbf_top_132 signoff-rbf_top_133
+.PHONY: signoff-rbf_lanes_133 signoff-rbf_top_133
 signoff-rbf_lanes_133: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
 	signoff run signoff/rbf_lanes_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes_133
-signoff-rbf_top_132: eco-132 signoff-rbf_lanes
-	$(MAKE) --no-print-directory views-rbf_lanes
-	signoff run signoff/rbf_top_132.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_132
-signoff-rbf_top_133: eco-132 signoff-rbf_lanes_133
+signoff-rbf_top_133: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes_133
 	$(MAKE) --no-print-directory views-rbf_lanes_133
 	signoff run signoff/rbf_top_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_133
 
 # The partition's timing views of each partition run: tied to the run that the top's configuration of its grade
 # names, written for each mode and corner from that run's parasitics, and checked arc by arc against the
 # partition's own timing with the same parasitics and constraints, to 20 ps and 1% of pin capacitance.
-VIEW_TOPS_rbf_lanes := signoff/rbf_top_132.toml
+VIEW_TOPS_rbf_lanes := signoff/rbf_top.toml
 VIEW_TOPS_rbf_lanes_133 := signoff/rbf_top_133.toml
 VIEW_CASES := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 VIEW_TOLERANCE_PS := 20
@@ -414,22 +306,13 @@ $(VIEWS)/%/arcs.log: $(foreach case,$(VIEW_CASES),$(VIEWS)/%/arcs_own_$(case).ts
 	    --cap-tolerance $(VIEW_CAP_TOLERANCE) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# The own checks of the final top: every check at 120 MHz, with the wire comparison, the net check of the
-# revision ties and the full equivalence proof, and at 133 MHz those whose figures follow the period.
-OWN_CHECKS_132 := $(OWN_CHECKS) $(ECO_132_FLOW)/wires.log net-check eq-top eq-partition view-arcs-rbf_lanes view-flat \
-    port-reference-probes
-CHECK_VARS_132 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_132 CHECKS=$(CHECKS)/rbf_top_132 \
-    RESET_X_RTL="$(ECO_132_RTL_FILES)" CHECK_PACKAGE=$(ECO_132_SRC)/rtl/rbf_pkg.sv NET_TABLE=eco/132/nets.tsv \
-    EQ_TOP_NETLIST=$(ECO_132_FLOW)/final.v EQ_TOP_RTL=$(ECO_132_SRC)/rtl
+# the own checks at 133 MHz: those whose figures follow the period
 OWN_CHECKS_133 := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
     boundary-report-func-slow boundary-report-func-fast partition-budget endpoint-margin view-arcs-rbf_lanes_133 view-flat
-CHECK_VARS_133 := TOP_DIR=$(ECO_132_FLOW) TOP_SIGNOFF=rbf_top_133 PARTITION_SIGNOFF=rbf_lanes_133 \
+CHECK_VARS_133 := TOP_SIGNOFF=rbf_top_133 PARTITION_SIGNOFF=rbf_lanes_133 \
     CHECKS=$(CHECKS)/rbf_top_133 TOP_SDC_func=constraints/rbf_top_133.func.sdc \
     PARTITION_SDC_func=constraints/rbf_lanes_133.func.sdc
-.PHONY: own-checks-132 own-checks-133
-own-checks-132: eco-132-source
-	@$(MAKE) -k --no-print-directory $(CHECK_VARS_132) $(OWN_CHECKS_132) || { echo "own-checks-132: FAIL"; exit 1; }
-	@echo "own-checks-132: PASS"
+.PHONY: own-checks-133
 own-checks-133:
 	@$(MAKE) -k --no-print-directory $(CHECK_VARS_133) $(OWN_CHECKS_133) || { echo "own-checks-133: FAIL"; exit 1; }
 	@echo "own-checks-133: PASS"
@@ -475,8 +358,7 @@ clock-slew:
 ANTENNA_DIR := $(CHECKS)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
-antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass $(ANTENNA_DIR)/rbf_top_131.pass \
-    $(ANTENNA_DIR)/rbf_top_132.pass
+antenna-strict: $(ANTENNA_DIR)/rbf_lanes.pass $(ANTENNA_DIR)/rbf_top.pass
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -488,19 +370,6 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
 	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
 	@touch $@
-# the changed tops, each from the GDS of its change
-define antenna_change
-$(ANTENNA_DIR)/$(1).pass: $(2) $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
-	rm -f $$@
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$(abspath $$<) -rd topcell=rbf_top \
-	    -rd report=$$(abspath $(ANTENNA_DIR))/$(1).lyrdb > $(ANTENNA_DIR)/$(1).log 2>&1 \
-	    || { tail -5 $(ANTENNA_DIR)/$(1).log; exit 1; }
-	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$(1).lyrdb --cell rbf_top | tee $(ANTENNA_DIR)/$(1).count
-	@touch $$@
-endef
-$(eval $(call antenna_change,rbf_top_131,$(ECO_FLOW)/final.gds))
-$(eval $(call antenna_change,rbf_top_132,$(ECO_132_FLOW)/final.gds))
-
 # hand-off views for chip integration, from the last layout and sign-off; none of its rules runs the
 # layout again
 HANDOFF_MODES ?= func shift
@@ -533,11 +402,10 @@ HANDOFF_CHECKS := $(HANDOFF_LOGS)/rbf_lanes/supply_pins.log $(HANDOFF_LOGS)/rbf_
     $(HANDOFF_LOGS)/sdc_check.log $(HANDOFF_LOGS)/model_check.log $(VIEW_CHECKS) \
     $(foreach edge,$(PIN_EDGES),$(HANDOFF_LOGS)/rbf_top/pins_$(edge).rst_check)
 
-# The release's top is the changed layout of release 1.3.2; the partition's layout is that of 1.3, and its views
-# are written from the sign-off run of each grade.
+# the partition's views are written from the sign-off run of each grade
 .PHONY: handoff handoff-views pin-tables
-handoff: eco-132-source
-	$(MAKE) --no-print-directory handoff-views $(CHECK_VARS_132)
+handoff:
+	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-grade $(CHECK_VARS_133) HANDOFF_VIEWS=$(HANDOFF) HANDOFF=$(HANDOFF)/grade_133 \
 	    HANDOFF_MODES=func
 
@@ -617,40 +485,3 @@ pin-tables:
 	for edge in $(PIN_EDGES); do \
 	    python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
 	    && mv doc/pins_$$edge.rst.new doc/pins_$$edge.rst || exit 1; done
-
-# release 1.3.1: the patches of eco/ on a copy of the sources; the bench, the model's vectors and the
-# equivalence reference are built from the copy, and the change is made in metal on the routed 1.3 top
-.PHONY: eco-source eco-bench-sizes
-eco-source: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp tests/gen_cases.py $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(ECO_SRC) && python3 model/test_model.py > model.log 2>&1 || { tail -20 model.log; exit 1; }
-	cd $(ECO_SRC) && python3 tests/gen_cases.py > cases.log 2>&1 || { tail -20 cases.log; exit 1; }
-	touch $@
-$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/applied
-	@test -f $@
-
-# the patched bench at 1 and 3 lanes a group
-eco-bench-sizes: $(ECO)/bench/lanes1.pass $(ECO)/bench/lanes3.pass
-$(ECO)/bench/lanes%.pass: $(ECO_SRC)/applied
-	rm -rf $(ECO)/bench/lanes$* && mkdir -p $(ECO)/bench
-	verilator --binary --timing -j $(THREADS) -Wno-fatal +define+RBF_LANES_PER_GROUP=$* --top-module rbf_tb \
-	    -Mdir $(ECO)/bench/lanes$* $(ECO_RTL_FILES) $(BENCH_MODELS) $(ECO_SRC)/tb/rbf_tb.sv \
-	    > $(ECO)/bench/lanes$*.build.log 2>&1 || { tail -20 $(ECO)/bench/lanes$*.build.log; exit 1; }
-	$(ECO)/bench/lanes$*/Vrbf_tb +test=size$* +cases=$(ECO_SRC)/tests/cases +period_ns=8.333 > $(ECO)/bench/lanes$*.log 2>&1 || true
-	@grep -x "BENCH PASS" $(ECO)/bench/lanes$*.log && ! grep -q "BENCH FAIL" $(ECO)/bench/lanes$*.log \
-	    || { tail -5 $(ECO)/bench/lanes$*.log; exit 1; }
-	@touch $@
-
-# the metal-only change on the routed 1.3 top, and its GDS with the partitions merged in
-.PHONY: eco
-eco: $(ECO_FLOW)/final.gds
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/def_to_gds.py $(BUILD)/rbf_lanes/final.gds
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --map $(GDS_MAP) \
-	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
-	    $(addprefix --gds ,$(BLOCK_GDS_rbf_top) $(CELL_GDS) $(MACRO_GDS)) --allow-empty '$(GDS_EMPTY)' --out $@.new
-	mv $@.new $@

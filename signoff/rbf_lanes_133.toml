@@ -52,7 +52,7 @@ load_ff = 20.0
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the partition's own reset_sync"
+reason = "the core reset is asserted asynchronously and released through the partition's own reset_sync; the registers at the rings' pins take it at a clock edge from the synchronizer's output, so no ring pin changes between two clock edges"
 
 # the outline, frozen with the RTL
 [[goal]]

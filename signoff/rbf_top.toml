@@ -1,6 +1,10 @@
 include = "signoff/rbf_top.limits.toml"
 design = "designs/rbf_top.json"
 
+# the partition's views; CI's early run, which has no partition sign-off, gives the layout flow's views
+[vars]
+views = "build/views/rbf_lanes"
+
 [files]
 synth = "build/flow/rbf_top/synth.v"
 def = "build/flow/rbf_top/final.def"
@@ -18,7 +22,9 @@ lef = "build/flow/rbf_lanes/abstract.lef"
 gds = "build/flow/rbf_lanes/final.gds"
 # the partition run of the same grade, whose verdict and power the top takes
 report = "build/signoff/rbf_lanes/report.json"
-lib = { slow = "build/flow/rbf_lanes/abstract_slow.lib", typical = "build/flow/rbf_lanes/abstract_typ.lib", fast = "build/flow/rbf_lanes/abstract_fast.lib" }
+# the partition's func views written from that run's parasitics; the command takes a block's view by corner only, so
+# shift is timed with them too, and flat timing in shift judges every path across the partition pins
+lib = { slow = "$views/abstract_func_slow.lib", typical = "$views/abstract_func_typ.lib", fast = "$views/abstract_func_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -61,7 +67,7 @@ reason = "the read data are held from the acknowledge until the request falls, a
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear"
+reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear; the registers at the table SRAMs' pins, and those that open the table ports, take the core reset at a clock edge from the synchronizer's output, so no table pin changes between two clock edges"
 
 # scan test: the synchronizers are bypassed and the resets also reach data and gate-enable pins
 [[crossing]]

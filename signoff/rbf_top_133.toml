@@ -1,12 +1,16 @@
 # The top of the 133 MHz grade: the final database of the release, with clk_core at 7.5 ns in func
 include = "signoff/rbf_top_133.limits.toml"
 name = "rbf_top_133"
-design = "eco/132/rbf_top_133.json"
+design = "designs/rbf_top_133.json"
+
+# the partition's views of this grade
+[vars]
+views = "build/views/rbf_lanes_133"
 
 [files]
-synth = "build/eco132/synth.v"
-def = "build/eco132/flow/final.def"
-gds = "build/eco132/flow/final.gds"
+synth = "build/flow/rbf_top/synth.v"
+def = "build/flow/rbf_top/final.def"
+gds = "build/flow/rbf_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
@@ -22,7 +26,7 @@ gds = "build/flow/rbf_lanes/final.gds"
 report = "build/signoff/rbf_lanes_133/report.json"
 # the partition's func views written from that run's parasitics; the command takes a block's view by corner only, so
 # shift is timed with them too, and flat timing in shift judges every path across the partition pins
-lib = { slow = "build/views/rbf_lanes_133/abstract_func_slow.lib", typical = "build/views/rbf_lanes_133/abstract_func_typ.lib", fast = "build/views/rbf_lanes_133/abstract_func_fast.lib" }
+lib = { slow = "$views/abstract_func_slow.lib", typical = "$views/abstract_func_typ.lib", fast = "$views/abstract_func_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -65,7 +69,7 @@ reason = "the read data are held from the acknowledge until the request falls, a
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear"
+reason = "both resets are asserted asynchronously and released through reset_sync in each domain that they clear; the registers at the table SRAMs' pins, and those that open the table ports, take the core reset at a clock edge from the synchronizer's output, so no table pin changes between two clock edges"
 
 # scan test: the synchronizers are bypassed and the resets also reach data and gate-enable pins
 [[crossing]]
