@@ -223,6 +223,7 @@ module rbf_lanes
 
     ring_ram u_ring (
       .clk           (clk_shared),
+      .rst_n         (rst_n),
       .write_enable  (ring_write_enable_q),
       .write_address (write_address),
       .write_data    ({4'd0, write_data}),
@@ -271,6 +272,7 @@ module rbf_lanes
 
     ring_ram u_ring (
       .clk           (clk_shared),
+      .rst_n         (rst_n),
       .write_enable  (ring_write_enable_q),
       .write_address (write_address),
       .write_data    ({4'd0, write_data}),
@@ -319,6 +321,7 @@ module rbf_lanes
 
     ring_ram u_ring (
       .clk           (clk_shared),
+      .rst_n         (rst_n),
       .write_enable  (ring_write_enable_q),
       .write_address (write_address),
       .write_data    ({4'd0, write_data}),

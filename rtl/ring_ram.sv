@@ -1,5 +1,6 @@
 module ring_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [15:0] write_data,
@@ -48,8 +49,10 @@ module ring_ram (
   );
 
   // the macro does not resolve a read and a write of one word in one cycle
+  // The port registers clear at the first edge of a reset, so until then they may hold any value; no read of a
+  // reset is used, so the check rests while the reset is asserted.
   always_ff @(posedge clk) begin
-    if (write_enable && read_enable) begin
+    if (rst_n && write_enable && read_enable) begin
       assert (write_address != read_address)
         else $error("ring ports address word %0d in one cycle", write_address);
     end
