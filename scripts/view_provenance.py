@@ -35,6 +35,15 @@ def load_toml(path):
         fail(f"cannot read {path} ({error})")
 
 
+def expand(path, variables, where):
+    """a path with the configuration's [vars] put in, as the sign-off command reads it"""
+    def value(match):
+        if match.group(1) not in variables:
+            fail(f"{where} names ${match.group(1)}, which its [vars] does not define")
+        return str(variables[match.group(1)])
+    return re.sub(r"\$([A-Za-z_][A-Za-z0-9_]*)", value, path)
+
+
 def mtime(path):
     try:
         return os.stat(path).st_mtime
@@ -78,7 +87,7 @@ def main():
         macro = macros[0]
         if os.path.normpath(macro.get("report", "")) != report_path:
             fail(f"{top_path} takes the partition's verdict from {macro.get('report')}, not from {report_path}")
-        libs = macro.get("lib", {})
+        libs = {corner: expand(path, top.get("vars", {}), top_path) for corner, path in macro.get("lib", {}).items()}
         for corner, path in libs.items():
             if not re.fullmatch(re.escape(views) + r"/abstract_func_(slow|typ|fast)\.lib", os.path.normpath(path)):
                 fail(f"{top_path} reads the {corner} view {path}, not a func view of {views}")
