@@ -31,8 +31,9 @@ BUILD := build/flow
 HANDOFF := build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 LEVELS := rbf_lanes rbf_top
-# the top that the own checks and the hand-off read: its layout folder and its sign-off run
-TOP_DIR ?= $(BUILD)/rbf_top
+# the top that sign-off, the own checks and the hand-off read: its layout folder, which takes the top's clock
+# tree and holds the 133 MHz grade (flow/grade_closure.tcl), and its sign-off run
+TOP_DIR ?= $(BUILD)/rbf_top_140
 TOP_SIGNOFF ?= rbf_top
 PARTITION_SIGNOFF ?= rbf_lanes
 # the constraints that the own checks read, by mode; the 133 MHz grade gives its own for func
@@ -65,7 +66,7 @@ views: $(BUILD)/rbf_lanes/abstract.lef
 # runs at a time, with the partition's views of each grade written between them, and the project's own checks at
 # both grades
 signoff:
-	$(MAKE) $(addprefix gds-,$(LEVELS))
+	$(MAKE) gds-rbf_lanes $(TOP_DIR)/final.gds
 	$(MAKE) -j 2 signoff-rbf_top signoff-rbf_top_133
 	$(MAKE) own-checks
 	$(MAKE) own-checks-133
@@ -74,8 +75,10 @@ images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_detail.floorplan_check))
-$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.def))
-$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
+route-rbf_lanes: $(BUILD)/rbf_lanes/final.def
+route-rbf_top: $(TOP_DIR)/final.def
+gds-rbf_lanes: $(BUILD)/rbf_lanes/final.gds
+gds-rbf_top: $(TOP_DIR)/final.gds
 
 # the top is floorplanned around the routed partition's abstract, and timed with its budget views
 PARTITION_CORNERS := slow typ fast
@@ -119,6 +122,18 @@ runs/img/%_congestion.png: $(BUILD)/%/6_groute.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(BUILD)/$*/5_repair.def --segments $(BUILD)/$*/6_groute.segments \
 	    --settings flow/$*.tcl $(addprefix --lef ,$(MACRO_LEFS) $(BLOCK_LEFS_$*)) --out $@
 
+# the top's routed picture and track use from its final folder
+runs/img/rbf_top_routed.png: $(TOP_DIR)/final.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" \
+	    IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=$(abspath $(TOP_DIR))/routed.png IMAGE_WIDTH=600 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(TOP_DIR)/image_routed.log 2>&1
+	convert $(TOP_DIR)/routed.png -colors 32 PNG8:$@
+runs/img/rbf_top_congestion.png: $(TOP_DIR)/6_groute.odb scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --def $(TOP_DIR)/5_repair.def --segments $(TOP_DIR)/6_groute.segments \
+	    --settings flow/rbf_top.tcl $(addprefix --lef ,$(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --out $@
+
 # GDS of a routed level, with the kit's cells and SRAMs and the partitions' own layouts merged in
 BLOCK_GDS_rbf_top = $(BUILD)/rbf_lanes/final.gds
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
@@ -126,12 +141,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_$*)) \
 	    $(addprefix --gds ,$(BLOCK_GDS_$*) $(CELL_GDS) $(MACRO_GDS)) --allow-empty '$(GDS_EMPTY)' --out $@.new
 	mv $@.new $@
-$(BUILD)/rbf_top/final.gds: $(BUILD)/rbf_lanes/final.gds
+$(BUILD)/rbf_top/final.gds $(TOP_DIR)/final.gds: $(BUILD)/rbf_lanes/final.gds
+BLOCK_GDS_rbf_top_140 = $(BLOCK_GDS_rbf_top)
 
 # full sign-off of each level, the partition first
 signoff-rbf_lanes: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
 	signoff run signoff/rbf_lanes.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes
-signoff-rbf_top: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes
+signoff-rbf_top: $(TOP_DIR)/final.gds signoff-rbf_lanes
 	$(MAKE) --no-print-directory views-rbf_lanes
 	signoff run signoff/rbf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top
 
@@ -273,7 +289,7 @@ spare-kept:
 .PHONY: signoff-rbf_lanes_133 signoff-rbf_top_133
 signoff-rbf_lanes_133: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
 	signoff run signoff/rbf_lanes_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes_133
-signoff-rbf_top_133: $(BUILD)/rbf_top/final.gds signoff-rbf_lanes_133
+signoff-rbf_top_133: $(TOP_DIR)/final.gds signoff-rbf_lanes_133
 	$(MAKE) --no-print-directory views-rbf_lanes_133
 	signoff run signoff/rbf_top_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_top_133
 
@@ -483,5 +499,5 @@ $(HANDOFF_LOGS)/rbf_top/pins_%.rst_check: doc/pins_%.rst scripts/pin_order.py
 	@echo "pin tables: $< matches the $* edge of the layout" | tee $@
 pin-tables:
 	for edge in $(PIN_EDGES); do \
-	    python3 scripts/pin_order.py $(BUILD)/rbf_top/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
+	    python3 scripts/pin_order.py $(TOP_DIR)/final.def --edge $$edge --format rst > doc/pins_$$edge.rst.new \
 	    && mv doc/pins_$$edge.rst.new doc/pins_$$edge.rst || exit 1; done

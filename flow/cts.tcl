@@ -90,30 +90,6 @@ if {$design ne "rbf_lanes"} {
     puts "cts: $delays buffers ahead of the spare gate, its flops [format %.3f $gap] ns before the others on average"
 }
 
-# The tables give their read data about 6.8 ns after their clock at the slow corner, which leaves their
-# read registers too little of the 7.5 ns period. Each table takes its clock from the net above its leaf,
-# so that it launches one leaf buffer ahead of its registers; the writes into it have ample setup slack.
-if {$design ne "rbf_lanes"} {
-    foreach table [get_cells -hierarchical -filter "ref_name == $::env(TABLE_MASTER)"] {
-        set clock_pin [get_pins -of_objects $table -filter "lib_pin_name == A_CLK"]
-        set leaf_net [get_nets -of_objects $clock_pin]
-        set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
-        set upper_net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
-        set before [get_property $clock_pin arrival_max_rise]
-        disconnect_pin [get_full_name $leaf_net] $clock_pin
-        connect_pin [get_full_name $upper_net] $clock_pin
-        if {[llength [get_pins -of_objects $leaf_net -filter "direction == input"]] == 0} {
-            set leaf_name [get_full_name $leaf]
-            disconnect_pin [get_full_name $upper_net] [get_pins -of_objects $leaf -filter "direction == input"]
-            delete_instance $leaf_name
-            delete_net [get_full_name $leaf_net]
-        }
-        estimate_parasitics -placement
-        puts "cts: [get_full_name $table] clock from [get_full_name $upper_net],\
-            [format %.3f [expr {$before - [get_property $clock_pin arrival_max_rise]}]] ns earlier"
-    }
-}
-
 set reports $build_dir/reports
 file mkdir $reports
 foreach scene $scene_names {

@@ -68,10 +68,9 @@ set trunk_step 250.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set sdc_hold_uncertainty 0.05
-# Every repair keeps setup slack in hand, so that the layout at 8.333 ns also holds the 133 MHz grade's
-# 7.5 ns with 70 ps to spare. Stopped at less, it left weak buffers on the high-fanout geometry data nets
-# into the slope datapath.
-set setup_margin 0.9
+# Every repair keeps setup slack in hand. Stopped at zero slack, it left weak buffers on the
+# high-fanout geometry data nets into the slope datapath.
+set setup_margin 0.5
 set hold_margin 0.03
 set sram_hold_margin 0.1
 set antenna_diode sg13g2_antennanp

@@ -7,8 +7,8 @@ views = "build/views/rbf_lanes"
 
 [files]
 synth = "build/flow/rbf_top/synth.v"
-def = "build/flow/rbf_top/final.def"
-gds = "build/flow/rbf_top/final.gds"
+def = "build/flow/rbf_top_140/final.def"
+gds = "build/flow/rbf_top_140/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
