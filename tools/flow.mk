@@ -128,6 +128,32 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.sha
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@
 
+# The top of release 1.4.0 takes the top's clock tree into a folder of its own, where one stage holds the
+# 133 MHz grade and the top's later stages follow with its settings.
+TOP_140 := $(BUILD)/rbf_top_140
+BLOCK_LEFS_rbf_top_140 = $(BLOCK_LEFS_rbf_top)
+FLOW_BLOCK_LIBS_rbf_top_140 = $(FLOW_BLOCK_LIBS_rbf_top)
+TOP_140_COMMON := flow/rbf_top_140.tcl flow/rbf_top.tcl flow/scenes.tcl constraints/rbf_top.func.sdc \
+    constraints/rbf_top.shift.sdc $(STAGE_COMMON) $(ROUTE_VIEWS)
+
+$(TOP_140)/5_cts.sha: $(BUILD)/rbf_top/5_cts.odb flow/grade_closure.tcl $(TOP_140_COMMON) FORCE
+	$(hash_inputs)
+$(TOP_140)/5_cts.odb: private LAYOUT_ENV = LEVEL=rbf_top_140 BUILD_DIR=$(TOP_140) BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" \
+    BLOCK_LIBS="$(FLOW_BLOCK_LIBS_rbf_top)" GRADE_START=$(BUILD)/rbf_top/5_cts.odb
+$(TOP_140)/5_cts.odb: $(TOP_140)/5_cts.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/grade_closure.tcl)
+
+$(TOP_140)/5_repair.sha: $(TOP_140)/5_cts.odb flow/repair_tree.tcl $(TOP_140_COMMON) FORCE
+	$(hash_inputs)
+$(TOP_140)/6_groute.sha: $(TOP_140)/5_repair.odb flow/route_global.tcl $(TOP_140_COMMON) FORCE
+	$(hash_inputs)
+$(TOP_140)/7_route.sha: $(TOP_140)/6_groute.odb flow/route_detail.tcl $(TOP_140_COMMON) FORCE
+	$(hash_inputs)
+$(TOP_140)/8_fill.sha: $(TOP_140)/7_route.odb flow/fill.tcl $(TOP_140_COMMON) FORCE
+	$(hash_inputs)
+$(TOP_140)/final.sha: $(TOP_140)/8_fill.odb flow/final.tcl $(TOP_140_COMMON) FORCE
+	$(hash_inputs)
+
 # the partition's abstract, and its timing views of the routed layout at each corner, each in a
 # session of its own and from the SDC without its driving cells
 # The views serve both modes of the top. scan_en is left free in them, so that they carry its arcs for the
