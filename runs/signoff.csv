@@ -4,55 +4,55 @@ rbf_lanes,bench_samples_in_per_cycle,8
 rbf_lanes,bench_samples_out_per_cycle,8
 rbf_lanes,bench_steady_end_ns,208510
 rbf_lanes,bench_steady_start_ns,192726
-rbf_lanes,cell_area_um2,508262
+rbf_lanes,cell_area_um2,509304
 rbf_lanes,core_area_um2,1.22645e+06
 rbf_lanes,die_area_um2,1.24552e+06
 rbf_lanes,excepted_endpoints,6888
 rbf_lanes,exceptions,9
-rbf_lanes,hold_slack_ns,0.06222
+rbf_lanes,hold_slack_ns,0.073484
 rbf_lanes,max_delays_ns,24
 rbf_lanes,period_ns,8.333
-rbf_lanes,power_mw,36.258
-rbf_lanes,setup_slack_ns,0.838234
-rbf_lanes,synth_cells,23572
-rbf_lanes,timed_endpoints,28740
-rbf_lanes,wire_length_um,1.29287e+06
+rbf_lanes,power_mw,36.3278
+rbf_lanes,setup_slack_ns,0.841116
+rbf_lanes,synth_cells,23556
+rbf_lanes,timed_endpoints,28652
+rbf_lanes,wire_length_um,1.30352e+06
 rbf_lanes_133,bench_latency_cycles,13
 rbf_lanes_133,bench_samples_in_per_cycle,8
 rbf_lanes_133,bench_samples_out_per_cycle,8
 rbf_lanes_133,bench_steady_end_ns,206229
 rbf_lanes_133,bench_steady_start_ns,192024
-rbf_lanes_133,cell_area_um2,508262
+rbf_lanes_133,cell_area_um2,509304
 rbf_lanes_133,core_area_um2,1.22645e+06
 rbf_lanes_133,die_area_um2,1.24552e+06
 rbf_lanes_133,excepted_endpoints,6888
 rbf_lanes_133,exceptions,9
-rbf_lanes_133,hold_slack_ns,0.06222
+rbf_lanes_133,hold_slack_ns,0.073484
 rbf_lanes_133,max_delays_ns,23.6
 rbf_lanes_133,period_ns,7.5
-rbf_lanes_133,power_mw,40.2898
-rbf_lanes_133,setup_slack_ns,0.005235
-rbf_lanes_133,synth_cells,23572
-rbf_lanes_133,timed_endpoints,28740
-rbf_lanes_133,wire_length_um,1.29287e+06
+rbf_lanes_133,power_mw,40.3674
+rbf_lanes_133,setup_slack_ns,0.008115
+rbf_lanes_133,synth_cells,23556
+rbf_lanes_133,timed_endpoints,28652
+rbf_lanes_133,wire_length_um,1.30352e+06
 rbf_top,bench_latency_cycles,13
 rbf_top,bench_samples_in_per_cycle,8
 rbf_top,bench_samples_out_per_cycle,8
 rbf_top,bench_steady_end_ns,208510
 rbf_top,bench_steady_start_ns,192726
-rbf_top,cell_area_um2,177107
+rbf_top,cell_area_um2,176521
 rbf_top,core_area_um2,5.88678e+06
 rbf_top,die_area_um2,5.92872e+06
-rbf_top,excepted_endpoints,2206
+rbf_top,excepted_endpoints,2208
 rbf_top,exceptions,23
-rbf_top,hold_slack_ns,0.043308
+rbf_top,hold_slack_ns,0.051581
 rbf_top,max_delays_ns,62
 rbf_top,period_ns,8.333
-rbf_top,power_mw,162.592
-rbf_top,setup_slack_ns,0.826758
-rbf_top,synth_cells,6819
-rbf_top,timed_endpoints,9689
-rbf_top,wire_length_um,1.12865e+06
+rbf_top,power_mw,162.724
+rbf_top,setup_slack_ns,0.85793
+rbf_top,synth_cells,6831
+rbf_top,timed_endpoints,9606
+rbf_top,wire_length_um,1.09927e+06
 rbf_top_131,bench_latency_cycles,13
 rbf_top_131,bench_samples_in_per_cycle,8
 rbf_top_131,bench_samples_out_per_cycle,8
@@ -94,16 +94,16 @@ rbf_top_133,bench_samples_in_per_cycle,8
 rbf_top_133,bench_samples_out_per_cycle,8
 rbf_top_133,bench_steady_end_ns,206229
 rbf_top_133,bench_steady_start_ns,192024
-rbf_top_133,cell_area_um2,177107
+rbf_top_133,cell_area_um2,176521
 rbf_top_133,core_area_um2,5.88678e+06
 rbf_top_133,die_area_um2,5.92872e+06
 rbf_top_133,excepted_endpoints,2208
 rbf_top_133,exceptions,23
-rbf_top_133,hold_slack_ns,0.043274
+rbf_top_133,hold_slack_ns,0.051581
 rbf_top_133,max_delays_ns,72.8
 rbf_top_133,period_ns,7.5
-rbf_top_133,power_mw,180.94
-rbf_top_133,setup_slack_ns,0.018077
-rbf_top_133,synth_cells,6828
-rbf_top_133,timed_endpoints,9689
-rbf_top_133,wire_length_um,1.12921e+06
+rbf_top_133,power_mw,180.797
+rbf_top_133,setup_slack_ns,0.024929
+rbf_top_133,synth_cells,6831
+rbf_top_133,timed_endpoints,9606
+rbf_top_133,wire_length_um,1.09927e+06
