@@ -35,6 +35,11 @@ foreach table [get_cells -hierarchical -filter "ref_name == $::env(TABLE_MASTER)
         [format %.3f [expr {$before - [get_property $clock_pin arrival_max_rise]}]] ns earlier"
 }
 
+# A scan chain of the top may start across the die from its input pin, and the top's repairs leave such a wire with
+# a slew near 1 ns at the first flop, where the top's timing model departs from flat timing by some 40 ps. Slews are
+# held to 0.75 ns, 30% of the cells' limit.
+repair_design -slew_margin $grade_slew_margin
+
 # The 0.5 ns margin of the top's repairs holds 8.333 ns but leaves weak drivers on paths that 7.5 ns needs, so
 # setup is repaired here with the grade's margin; the repairs after this stage keep what it sizes.
 repair_timing -setup -setup_margin $grade_setup_margin
