@@ -40,19 +40,19 @@ rbf_top,bench_samples_in_per_cycle,8
 rbf_top,bench_samples_out_per_cycle,8
 rbf_top,bench_steady_end_ns,208510
 rbf_top,bench_steady_start_ns,192726
-rbf_top,cell_area_um2,176521
+rbf_top,cell_area_um2,177349
 rbf_top,core_area_um2,5.88678e+06
 rbf_top,die_area_um2,5.92872e+06
 rbf_top,excepted_endpoints,2208
 rbf_top,exceptions,23
-rbf_top,hold_slack_ns,0.051581
+rbf_top,hold_slack_ns,0.053448
 rbf_top,max_delays_ns,62
 rbf_top,period_ns,8.333
-rbf_top,power_mw,162.724
-rbf_top,setup_slack_ns,0.85793
+rbf_top,power_mw,162.892
+rbf_top,setup_slack_ns,0.872571
 rbf_top,synth_cells,6831
 rbf_top,timed_endpoints,9606
-rbf_top,wire_length_um,1.09927e+06
+rbf_top,wire_length_um,1.09855e+06
 rbf_top_131,bench_latency_cycles,13
 rbf_top_131,bench_samples_in_per_cycle,8
 rbf_top_131,bench_samples_out_per_cycle,8
@@ -94,16 +94,16 @@ rbf_top_133,bench_samples_in_per_cycle,8
 rbf_top_133,bench_samples_out_per_cycle,8
 rbf_top_133,bench_steady_end_ns,206229
 rbf_top_133,bench_steady_start_ns,192024
-rbf_top_133,cell_area_um2,176521
+rbf_top_133,cell_area_um2,177349
 rbf_top_133,core_area_um2,5.88678e+06
 rbf_top_133,die_area_um2,5.92872e+06
 rbf_top_133,excepted_endpoints,2208
 rbf_top_133,exceptions,23
-rbf_top_133,hold_slack_ns,0.051581
+rbf_top_133,hold_slack_ns,0.053448
 rbf_top_133,max_delays_ns,72.8
 rbf_top_133,period_ns,7.5
-rbf_top_133,power_mw,180.797
-rbf_top_133,setup_slack_ns,0.024929
+rbf_top_133,power_mw,180.983
+rbf_top_133,setup_slack_ns,0.039571
 rbf_top_133,synth_cells,6831
 rbf_top_133,timed_endpoints,9606
-rbf_top_133,wire_length_um,1.09927e+06
+rbf_top_133,wire_length_um,1.09855e+06
