@@ -34,7 +34,7 @@ Top ports
      - 96
      - ``clk_core``
      - south
-     - lane ``L`` in bits ``12L+11:12L``
+     - lane ``L`` in bits ``12L+11:12L``, two's complement, -2048 to 2047
    * - ``in_valid``
      - in
      - 8
@@ -218,8 +218,9 @@ Every input and output of ``rbf_lanes`` is registered at the partition edge.
      - chain 0 through lane 0, chain 1 through lane 1
 
 ``frame_in`` and ``zone_tick`` pass the same number of register stages from the top's frame counter to every partition,
-so a partition takes ``zone_tick`` at its own phase 0. The top drives ``cfg_lane_en`` from the settings taken at the
-zone's take, in the same cycle as ``zone_tick``.
+so a partition takes ``zone_tick`` at its own phase 0. With every ``zone_tick`` the top drives ``cfg_lane_en``
+with the lanes of the settings of the latest take, and zero from a take with the enable low until the generator is
+idle, in the same cycle as ``zone_tick``.
 
 Register port protocol
 ----------------------

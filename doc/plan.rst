@@ -109,9 +109,12 @@ marker taken while the counter is locked, not the first lock. The frame count ad
 
 * The realignment frame, the 12 cycles from the cycle that gets phase 0, issues no ring read. A read that is not issued
   gives the window a zero sample.
-* Every slot's output enable (``slot_en``, below) and load flag are cleared.
-* The ring fill count restarts at 0. It counts frames up to 42, and the partition is ready when it reaches 42. The ring then
-  holds only samples written under the current phase.
+* Every slot's output enable (``slot_en``, below) and load flag are cleared. In a zone frame the slot at phase 0 first
+  takes its swap and load, and the realignment then clears its ``slot_en`` and load flag.
+* The ring fill count restarts. The fill count is 0 in the cycle that gets phase 0 and rises by one at each later cycle
+  with phase 0, and the partition is ready from the cycle in which it reaches 44. The oldest tap of a load's window is
+  read three frames before the load at a whole delay of up to 40, and a skew of 5 to 7 writes a word up to two frames
+  ahead of its aligned time, so from then on every tap that a load can use was written under the current phase.
 
 Ring write
 ~~~~~~~~~~
@@ -435,7 +438,9 @@ met with a third of the cycles spare. At 3 lanes a group the geometry table is b
 Updates leave in order of global lane and then of phase: the update of the slot at phase ``p`` of lane ``L`` reaches the
 partition's port register at zone cycle ``12 L + p + 11``, where zone cycle 0 is the cycle in which ``zone_tick`` is in
 that port register. Each slot thus swaps in a zone frame before its update for the next zone arrives, and that update
-arrives before the next zone frame's swap, at every size.
+arrives before the next zone frame's swap, at every size, except in a zone that a realignment has shortened, where at 3
+lanes a group the last lane's updates can arrive after that swap. That realignment has cleared every ``slot_en``, so no
+valid output uses them.
 
 Next-line settings
 ~~~~~~~~~~~~~~~~~~
@@ -496,8 +501,8 @@ The generator has four states: idle, wait, prologue and run.
   settings of the last line, lanes included. The line that follows loads every slot with ``slot_en`` clear and stops the lanes, and the generator returns
   to idle after that line's first zone_tick. Clearing the enable in wait returns to idle at once.
 
-Zones are counted in frames of the top's counter, so a realignment at the top lengthens or shortens the zone in which it
-falls by up to 11 cycles. A realignment at the top restarts the 42-frame count but does not stop a running generator. The partitions then hold
+Zones are counted in frames of the top's counter, so a realignment at the top shortens the zone in which it falls by 1 to 11
+cycles. A realignment at the top restarts the 42-frame count but does not stop a running generator. The partitions then hold
 ``out_valid`` low until the first line that starts after their own 42 frames, so samples written under the old phase never
 reach a valid output.
 
