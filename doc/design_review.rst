@@ -759,7 +759,7 @@ Each finding was checked against the sign-off command's help and the records bef
        across the partition pins, the ``shift`` views are judged against flat timing at the pins, and the README
        states that the top's sign-off in ``shift`` is optimistic there and by how much (4.35 ns on ``rst_core_n`` at
        the slow corner; ``scan_en`` untimed).
-     - ``flat-timing-shift-slow`` and ``flat-timing-shift-fast`` in ``make own-checks-132`` and ``make
+     - ``flat-timing-shift-slow`` and ``flat-timing-shift-fast`` in ``make own-checks`` and ``make
        own-checks-133``; ``view-flat`` in ``shift`` at three corners and both grades
    * - AA2
      - The partition's metal was not held: its start digest holds instances and base layers only, and a rebuild that
@@ -794,7 +794,7 @@ Each finding was checked against the sign-off command's help and the records bef
        placed on the sign-off build would close the chain only if both builds matched.
      - low
      - Both proofs run on the build of ``make signoff``.
-     - ``make eq-partition`` in ``make own-checks-132``
+     - ``make eq-partition`` in ``make own-checks``
 
 Release 1.3.2 hand-off B, later finding
 ---------------------------------------
@@ -820,5 +820,49 @@ flat timing reports before the fix.
      - One session of the top's own timing writes each reference register, and every flat session, the view-against-
        flat check and the top's standalone SDCs read it; a flat session refuses budgets that count from any other
        register.
-     - ``flat-timing-*`` in ``make own-checks-132`` and ``make own-checks-133``; ``make port-reference-probes``, which
+     - ``flat-timing-*`` in ``make own-checks`` and ``make own-checks-133``; ``make port-reference-probes``, which
        passes only when four bad inputs are refused
+
+Release 1.4.0
+-------------
+
+Three faults of release 1.3.2, found against the plan and the interface with inputs that are legal in every case. Each
+was shown by a new run of the project's bench on the RTL of release 1.3.2 before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AC1
+     - A partition was ready 42 frames after a realignment. With skew 7 a word is written two frames ahead of its
+       aligned time, and the oldest tap of a load is read three frames before it, so a line that starts 42 frames after
+       a realignment used a sample written under the old phase at start delay 39.5 (72 valid outputs at 2 lanes a group,
+       108 at 3). At 43 frames a tap at whole delay 40 still reaches it.
+     - high
+     - The partition is ready at 44 frames, which covers all four taps at whole delays up to 40 and the lead of a skew
+       of 5 to 7.
+     - ``fill``, ``fill3`` (``make bench-repair``) and the scenario at the end of ``realign``
+   * - AC2
+     - A slot's window held at every step in which the delay grew, also before its load. A lane that joined a line
+       after a run-up at a slope near 1 kept in ``p2`` and ``p3`` the zeros from reset, the taps read before a
+       realignment (a stopped lane) or the zero of a realignment frame, and gave valid outputs from them.
+     - high
+     - The window shifts in every step while ``slot_en`` is clear, so at a load the taps are the slot's last four
+       reads.
+     - ``runup``, ``runup3`` (``make bench-repair``) and the scenario at the end of ``lanes``; the generator's zero-tap
+       and rerun checks in every run
+   * - AC3
+     - The registers at the table macros' enable, write, read and address pins were cleared asynchronously by the core
+       reset. A reset within about 1 ns of a ``clk_core`` edge changed those pins inside the macro's setup and hold
+       window, which the kit leaves undefined, so a table word could change while the documents keep the tables over
+       a core reset. The ring macros' write and read pins had the same fault.
+     - high
+     - Every register at an SRAM pin, and the registers that decide the table ports, take the core reset at a clock
+       edge. The reason of the core reset's crossing entry names them.
+     - ``make bench-table-reset``, which fails on any table or ring macro input that changes between the reset and the
+       next edge, and reads back every table word

@@ -22,7 +22,7 @@ Top ports
      - 1
      -
      - south
-     - core clock, 120 MHz, or 133.3 MHz in the faster grade of release 1.3.2
+     - core clock, 120 MHz, or 133.3 MHz in the faster grade from release 1.3.2 on
    * - ``rst_core_n``
      - in
      - 1
@@ -383,8 +383,8 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - ``REVISION``
      - R
      - 23:16 major, 15:8 minor, 7:0 metal
-     - 0x00010302
-     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300, release 1.3.1 0x00010301)
+     - 0x00010400
+     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300, 1.3.1 0x00010301, 1.3.2 0x00010302)
    * - 0x0010 + ``L``
      - ``SKEW`` ``L``
      - RW
@@ -418,8 +418,8 @@ their registers are the same. A read of ``REVISION`` is served like any other re
 after a reset.
 
 Release 1.3.1 adds ``STATUS.realigned`` and reads 0x00010301 at ``REVISION``. A marker that the top's frame counter
-takes while it is locked restarts the 42-frame fill of every partition, so the partitions hold ``out_valid`` low until
-the first line that starts after their own 42 frames. The same marker is misplaced, so it sets ``frame_error`` in the
+takes while it is locked restarts the fill count of every partition, so the partitions hold ``out_valid`` low until
+the first line that starts 44 or more frames after their own realignment. The same marker is misplaced, so it sets ``frame_error`` in the
 same cycle as ``realigned``. A lone misplaced marker sets ``frame_error`` alone and changes no output. The first lock
 after a core reset takes a marker while the counter is not locked and sets neither bit. A core reset clears
 ``realigned``, and a register reset alone leaves it, as it leaves every register of the core domain. After a core reset every partition fills its ring again before its first output, as at
@@ -480,6 +480,13 @@ value:
 The masks of release 1.3.1 miss 7.5 ns by a few picoseconds on three bits of the geometry table's read register, so
 the outcome is the metal change of release 1.3.2, which closes both grades. A die of release 1.3.1 may run at 120 MHz
 only.
+
+Release 1.4.0 reads 0x00010400 at ``REVISION``. It has new masks for both grades and the function of release 1.3.2 with
+three repairs. A partition is ready 44 frames after its realignment, so no valid output uses a sample written under
+the old phase. A slot's window shifts in every step until its load, so no valid output uses a tap from reset or from
+before a realignment. A core reset changes the tables' and the rings' pins only at a ``clk_core`` edge, so it keeps
+every table word whenever it is asserted. Registers, addresses and the timing of every output are those of release
+1.3.2, except that a line that starts 42 or 43 frames after a partition's realignment now gives no valid output.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the

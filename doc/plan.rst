@@ -149,8 +149,8 @@ in the partition's port register (Step pipeline). The step, in order:
    the frame count of the step. With ``d`` from 1 to 40 the read lies 0 to 39 samples back, and the read always sees the
    samples of aligned time up to ``t`` written in the current frame or earlier.
 4. Window. The window holds the slot's last four samples, ``p0`` (newest) to ``p3``. The read sample shifts in
-   (``p3 = p2, p2 = p1, p1 = p0, p0 = new``) unless the step had no load and the whole part grew by one, in which case the
-   window holds. In the realignment frame the shifted-in sample is zero.
+   (``p3 = p2, p2 = p1, p1 = p0, p0 = new``). The window holds instead when ``slot_en`` was set before the step, the step
+   had no load and the whole part grew by one. In the realignment frame the shifted-in sample is zero.
 5. Interpolation and output (below), with the fraction after the step.
 
 Because the slope is below one sample per sample the whole part grows by 0 or 1, so one read per step keeps the window
@@ -165,8 +165,10 @@ that was stopped before the generator stopped never takes a load of an old line 
 
 After reset every slot has delay 1.0, slope 0, hold count 0, ``slot_en`` clear, and next values of slope 0, start delay 1.0
 and no load, and every window tap is zero. A lane runs for at least the 12 frames of a zone before its first load (the
-prologue, or the last zone of the line before the one that it joins), and each of those steps shifts the window, so every
-tap has been read from a written ring word before an output can be valid.
+prologue, or the last zone of the line before the one that it joins). While ``slot_en`` is clear every step shifts the
+window, whether or not the delay grows, so at a load the four taps are the reads of that step and the three before it.
+With the ready count of 44 frames, every tap of a valid output is thus read from a ring word written under the current
+phase, after reset, after a realignment and for a lane that was stopped.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -503,8 +505,8 @@ The generator has four states: idle, wait, prologue and run.
 
 Zones are counted in frames of the top's counter, so a realignment at the top shortens the zone in which it falls by 1 to 11
 cycles. A realignment at the top restarts the 42-frame count but does not stop a running generator. The partitions then hold
-``out_valid`` low until the first line that starts after their own 42 frames, so samples written under the old phase never
-reach a valid output.
+``out_valid`` low until the first line that starts 44 or more frames after their own realignment, so samples written
+under the old phase never reach a valid output.
 
 Table access from the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -720,6 +722,11 @@ branches to the four partition clock pins, which lie at the same distance from t
 balances each partition's clock pin against its own sinks with the partition's internal latency from its timing view.
 Inside a partition the two lane clock gates sit at the top of their subtrees, and the shared flops hang below the
 always-enabled gate of the same cell. Insertion delay is aimed at 3.5 ns against the limit of 5.1 ns.
+
+From release 1.4.0 each table SRAM takes its clock from the net above its leaf buffer, which is moved there after the
+tree is built (Release 1.4.0), so it launches about 0.12 ns ahead of its read registers at the slow corner. Its read
+data come about 6.85 ns after its clock there, and at 7.5 ns the read registers need that time. The paths into the
+table lose the same time against ample setup slack and gain it in hold.
 
 Of the 0.7 ns skew limit, 0.3 ns is allotted inside a partition, 0.3 ns between the partitions and the top's own
 sinks, and 0.1 ns is margin. The share inside a partition bounds its whole arrival window. At the slow corner the
@@ -964,6 +971,14 @@ releases it again. The register side keeps a two-flop synchronized copy of the c
 The core reset must be seen by the register side's synchronizer, which needs three ``clk_reg`` cycles. The register reset
 must outlast the longest access that the core may have copied (97 cycles of table wait and the handshake, under 1 us), so
 that the core is idle with its acknowledge low when the register side leaves reset.
+
+The registers that drive an SRAM's pins take the core reset as a synchronous clear, so a reset asserted between two
+clock edges changes no macro pin before the next edge. These are the tables' enable, write, read and address
+registers, and the rings' write enable, write address, write data and read enable. The table ports are decided
+from registers that also clear at an edge (the read sequence, the zone read's start delay and the port stages), from
+the register side's request, which the reset can only lower, and in a zone read from the zone number. A table write
+that the reset meets therefore takes place at its own address with its own data, or not at all, and a read that it
+meets changes no word. Every macro pin is then driven from a register on a timed path.
 
 While ``test_mode`` is high every synchronizer, at the top and in the partitions, is bypassed, so the reset pins follow
 the reset ports and a scan shift never clears a flop. This includes the register stage that drives the partitions'
@@ -1576,8 +1591,8 @@ Release 1.3.1
 -------------
 
 Release 1.3.1 tells a realignment of the top's frame counter from a lone misplaced marker. Both set
-``STATUS.frame_error``, but only a realignment restarts the 42-frame fill of every partition, which then holds
-``out_valid`` low for at least 504 core cycles, while a lone misplaced marker changes no output. The release adds
+``STATUS.frame_error``, but only a realignment restarts the fill count of every partition, which then holds
+``out_valid`` low for at least 528 core cycles (44 frames), while a lone misplaced marker changes no output. The release adds
 ``STATUS.realigned`` and counts the change in the metal field of ``REVISION``, which reads 0x00010301 (Emmet-RBF
 interface, Registers). It is a change of metal and vias alone on the routed top of release 1.3. Every cell, fill
 included, keeps its master, place and orientation, so the base layers are those of release 1.3, and the partition with
@@ -2125,3 +2140,38 @@ Both levels sign off at both grades as in release 1.3.2, with the top reading th
 layout, the RTL, the sign-off constraints or the limits changes; a figure that moves does so because the views
 changed, and the runs record ``views_signoff`` says by how much and why. Every figure of the README is taken again from
 one clean-checkout run. Release 1.3.2 as first handed off stays rebuildable at ``f0bd655``.
+
+Release 1.4.0
+-------------
+
+Release 1.4.0 repairs three faults of release 1.3.2 in the RTL and lays out both levels again from synthesis. It is
+a change of cells, so ``REVISION`` reads 0x00010400 (Emmet-RBF interface, Registers). The function, registers,
+outline, south pin order, floorplan structure, limits and goals are otherwise those of release 1.3.2, and so is the
+clock structure but for the tables' clock. The changes of releases 1.3.1 and 1.3.2 (``STATUS.realigned`` and ``REVISION``), which their metal-only changes
+carried as patches, are part of the RTL. Their change files, patches, stage scripts and configurations stay in
+``eco/``, ``flow/`` and ``signoff/`` outside the build, and commit ``d873604`` builds them (``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule that failed
+     - Repair
+   * - Samples written under the old phase never reach a valid output (Start, stop and the prologue)
+     - A partition is ready 44 frames after a realignment instead of 42 (Frame flywheel).
+   * - Every tap has been read from a written ring word before an output can be valid (Slot step)
+     - A slot's window shifts in every step while its ``slot_en`` is clear.
+   * - ``rst_core_n`` alone keeps the table contents, asserted at any time (Resets)
+     - The registers at the SRAM pins, and those that decide the table ports, take the core reset at a clock edge.
+
+Both levels are laid out by the stage scripts and settings of release 1.3, which are frozen, at 8.333 ns. The
+partition meets 7.5 ns as it stands. The top met 8.333 ns and missed 7.5 ns on six endpoints: by 130 ps on the slope
+datapath, whose geometry data drivers its repairs leave weak at their 0.5 ns of margin, and by up to 93 ps on the
+tables' read data. The top of the release therefore takes the top's clock tree into a folder of its own
+(``build/flow/rbf_top_140``), where one stage (``flow/grade_closure.tcl``) moves each table's clock to the net above
+its leaf (Clock tree), repairs every slew to 0.75 ns (30% of the cells' limit) and repairs setup with 1.2 ns in hand.
+The frozen stages from the tree's repair to the GDS then follow with the top's settings. A margin of 0.9 ns, which
+covers the 0.833 ns between the periods on estimated wires, left one slope datapath path 47 ps short once routed. The
+slew repair serves the hand-off: chain 8 starts 2.5 mm from its input pin, and at the 0.97 ns slew that the top's
+repairs left at its first flop the top's timing model was 39 ps optimistic on that input. Both levels are signed off
+at both grades as in release 1.3.2, and the top reads the partition's views written from the parasitics of the
+partition's own sign-off run of each grade (Release 1.3.2, hand-off B).

@@ -1,9 +1,9 @@
 Emmet-RBF releases
 ==================
 
-Release 1.3.2 is the signed-off release, and hand-off B is its current hand-off. Each release below is rebuilt from
-its commit in a clean checkout (``git checkout COMMIT``, then ``make signoff`` and ``make handoff``), and its runs
-record gives the figures of its closing run.
+Release 1.4.0 is the signed-off release. Each release below is rebuilt from its commit in a clean checkout (``git
+checkout COMMIT``, then ``make signoff`` and ``make handoff``), and its runs record gives the figures of its closing
+run.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,11 @@ record gives the figures of its closing run.
      - Commit
      - Change
      - Runs record
+   * - 1.4.0
+     - ``bee595c``
+     - ready count, window rule and SRAM pins through a core reset repaired; both levels laid out again, ``REVISION``
+       0x00010400
+     - ``release_1_4_0``
    * - 1.3.2, hand-off B
      - ``464118f``; own checks on the interface's port reference at ``d873604``
      - partition views from the partition's sign-off parasitics; masks, GDS and ``REVISION`` of 1.3.2
@@ -41,7 +46,90 @@ record gives the figures of its closing run.
      - first release
      - ``signoff_release``
 
-``make signoff-rbf_top signoff-rbf_top_131`` still signs off the 1.3 top and the 1.3.1 change on the current branch.
+The current branch builds release 1.4.0 alone. The change files, patches, stage scripts and sign-off configurations of
+the metal-only changes of releases 1.3.1 and 1.3.2 stay in ``eco/``, ``flow/``, ``scripts/`` and ``signoff/``, and
+commit ``d873604`` runs them.
+
+Release 1.4.0
+-------------
+
+Release 1.4.0 is the design at commit ``bee595c``, which builds it and its sign-off (``make signoff``, then ``make
+handoff``). It repairs three faults of release 1.3.2 and lays out both levels again from synthesis, so every mask is new
+(design plan, Release 1.4.0), and ``REVISION`` reads 0x00010400.
+
+Changes against release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A partition is ready 44 frames after a realignment, not 42, so a line that starts 42 or 43 frames after one no
+  longer uses a sample written under the old phase (design review AC1).
+* A slot's window shifts in every step while its ``slot_en`` is clear, so a lane that joins a line after a run-up no
+  longer uses taps from reset or from before a realignment (AC2).
+* The registers at the tables' and the rings' pins, and those that decide the table ports, take the core reset at a
+  clock edge, so a core reset never changes a macro pin between two edges (AC3). The crossing entries of the core reset
+  name them.
+* ``STATUS.realigned`` and ``REVISION``, which releases 1.3.1 and 1.3.2 carried as patches and metal changes, are in
+  the RTL. Every spare cell of both levels is unused again.
+* The top of the release is made in ``build/flow/rbf_top_140`` from the top's clock tree by a closure stage
+  (``flow/grade_closure.tcl``): the tables take their clock one level above their leaves, slews are repaired to
+  0.75 ns, and setup is repaired with 1.2 ns in hand, so the layout meets 7.5 ns. The frozen stage scripts are unchanged.
+* New runs and benches: ``fill``, ``fill3``, ``runup``, ``runup3`` (``make bench-repair``) and ``make
+  bench-table-reset``, run by CI and ``make own-checks``; ``realign`` and ``lanes`` carry the new scenarios.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` in a clean checkout of commit ``bee595c`` with an empty home rebuilt both levels from synthesis
+and gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top`` (30 checks) at 120 MHz and for ``rbf_lanes_133``
+(29 checks) and ``rbf_top_133`` (30 checks) at 133 MHz, the record of ``runs/signoff.csv`` included. The lock is
+compared only in the project's own folder, where the same configurations pass it. The
+project's own checks passed at both grades (``make own-checks``, ``make own-checks-133``), the new benches, both proofs
+of the routed partition and the proof of the routed top included. ``make handoff`` after it wrote and checked the views
+of both grades, and ``signoff run --release`` on the same build gave SIGNOFF PASS for all four configurations. The
+stricter antenna deck, run by hand on the same layouts, found no violation on either level. The sign-off command was at version 1.6d. ``make signoff``
+took 36.3 minutes with 8 threads, two sign-off runs at a time.
+
+.. list-table:: Main figures of release 1.4.0 against release 1.3.2
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.2, 120 / 133 MHz
+     - 1.4.0, 120 / 133 MHz
+   * - setup slack, partition, slow corner
+     - +0.838 / +0.005 ns
+     - +0.841 / +0.008 ns
+   * - setup slack, top, slow corner
+     - +0.851 / +0.018 ns
+     - +0.873 / +0.040 ns
+   * - hold slack, partition / top, fast corner
+     - +0.062 / +0.043 ns
+     - +0.073 / +0.053 ns
+   * - power on the steady window, partition
+     - 36.26 / 40.29 mW
+     - 36.33 / 40.37 mW (goals 37.73 / 41.92)
+   * - power on the steady window, top
+     - 162.86 / 180.94 mW
+     - 162.89 / 180.98 mW (goals 163.73 / 181.91)
+   * - static drop, partition / top
+     - 0.088 / 0.200%, 0.098 / 0.222%
+     - 0.099 / 0.208%, 0.110 / 0.231%
+   * - clock skew flat, slow / fast
+     - 0.163 / 0.089 ns
+     - 0.298 / 0.159 ns
+   * - cells, partition / top, synthesized
+     - 23,572 / 6,828
+     - 23,556 / 6,831
+   * - ``REVISION``
+     - 0x00010302
+     - 0x00010400
+
+Open
+~~~~
+
+Nothing stands in ``signoff/pending``. The partition keeps 8 ps of setup slack at 7.5 ns and the top 40 ps, the top's
+power at 133 MHz stays 0.93 mW under its goal, and the tables' early clock takes 0.298 ns of the 0.3 ns share of skew
+between the levels. Two figures of release 1.3.2 were not measured again on the new layouts: the top's own sign-off in
+``shift`` at the partition pins (4.35 ns optimistic on ``rst_core_n``) and the layout flow's views (up to 139.6 ps
+optimistic), and no digest of the 1.4.0 layouts is kept. The other open points of release 1.3.2 stand.
 
 Release 1.3.2, hand-off B
 -------------------------

@@ -87,7 +87,9 @@ reset, except for the one marker of the ``resets`` run that is placed there on p
 without the model it does so, and it fails when the model disagrees. These checks are the impulse latency of
 12 d + 3 k + 13 cycles, the fourth and fifth outputs after every load against a linear ramp, the lane on and off timing,
 the silent outputs after a realignment and after a lone marker at a reset, and the outputs that stay low after a stop
-until line 0 of the next start.
+until line 0 of the next start. With every word valid and never zero, no slot with ``slot_en`` set may hold a zero tap.
+Each realignment is also run again with other words before it, and with random windows and ring words after a reset,
+and every output from 13 cycles after the realignment on must be the same.
 
 Runs
 ----
@@ -114,7 +116,8 @@ Runs
      - R2, S3
    * - ``lanes``
      - Lanes stopped and started at five line starts while the others stream (lane 1 of groups 0 and 1 among them), a
-       skew changed while its lane is stopped, and words with ``in_valid`` low on two lanes.
+       skew changed while its lane is stopped, and words with ``in_valid`` low on two lanes. Then the run-up scenario
+       of ``runup`` (below).
      - R6, S1
    * - ``frames``
      - Markers one cycle early and late, three frames without one, two in a row at a wrong phase, a candidate ended by
@@ -124,11 +127,11 @@ Runs
    * - ``realign``
      - Every lane runs a line at slope 0 and is realigned to phase 10 in the last frame before the take that stops
        every lane for one line. The lanes start again in a zone at slope 0xFFFF, in which every step grows the delay by
-       a whole sample and the windows hold, so the zero samples of the realignment frame reach the first three outputs
-       of the next line. Then realignments to phases 3, 8 and 6 end 42, 41 and 34 frames before a line start, so
-       that one line starts on the first frame of the ready flag, one a frame before it, and one on the frame whose
-       fill count differs from 42 only in bit 3. With phases 5 and 7 of the ``frames`` run, every bit of the phase
-       is both set and clear in a realignment.
+       a whole sample, and the windows shift in every step before the load, so no tap at the next line's load is a
+       zero of the realignment frame. Then realignments to phases 3, 8 and 6 end 44, 43 and 40 frames before a line
+       start, so that one line starts on the first frame of the ready flag, one a frame before it, and one on the frame
+       whose fill count differs from 44 only in bit 2. With phases 5 and 7 of the ``frames`` run, every bit of the
+       phase is both set and clear in a realignment. Then the scenario of ``fill`` (below).
      - R6, R10
    * - ``restart``
      - Lane 7 off in the line that ends with a stop, so that the stop line's loads reach it while it does not run. The
@@ -137,8 +140,8 @@ Runs
        The slots before the cut load there, the realignment drops the loads of the others, and no output may rise
        before line 0 of the next start. In the last stop a realignment at phase 6 of the stopping take's frame
        stops every lane before the stop line's loads arrive, so only the zone frame of the stop, which no lane
-       runs, drops them. The new enable lands within the 42-frame count, and the prologue starts on the
-       partitions' first ready frame, where a kept load would raise the outputs a zone early.
+       runs, drops them. The new enable lands in the top's 43rd frame after the realignment, so that the
+       prologue starts on the partitions' first ready frame, where a kept load would raise the outputs a zone early.
      - R3 (start after a disable), R10, S1
    * - ``resets``
      - A core reset while a table write waits for the generator, a register reset with the host idle after a
@@ -168,9 +171,19 @@ Runs
      - Three lanes a group. A table read and write in wait and in run complete at once with ``table_error``, read zero and
        write nothing.
      - R8, S6
+   * - ``fill``, ``fill3``
+     - Every channel at skew 7, start delays 39.5 and zero slopes, lines back to back at 2 and 3 lanes a group. The
+       frame moves by 5, 9 and 2 cycles so that the partitions' realignment frame ends 42, 43 and 44 frames before a
+       line start. The first two lines stay silent and the third is valid.
+     - AC1
+   * - ``runup``, ``runup3``
+     - Lane 0 runs alone after a core reset, then every lane joins a line after a run-up zone at slope 65535. Then the
+       upper lanes are stopped across a realignment and join 55 frames later, and the lower lanes run through a
+       realignment frame, stop and join 61 frames later.
+     - AC2
 
 The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``, which
-``make bench-sizes`` does. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
+``make bench-sizes`` does, and ``make bench-repair`` runs ``fill``, ``runup``, ``fill3`` and ``runup3``. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
 ``linecount`` of release 1.1 (below), are the sign-off runs. The top's configuration runs all twelve. In sign-off the
 partition is tested where it stands in the top, in all four copies, by the ten runs from ``workload`` to ``random`` and
 by ``linecount``. Its own bench of release 1.3 (below) runs outside sign-off.
@@ -205,7 +218,7 @@ these reasons, and each was run against every run to confirm it.
        start, except that a realignment drops the ready flag and clears every enable. The updates of one zone
        write the load flags of all slots of a lane alike, so every slot of a running lane loads in one zone frame
        and to one value. The flags of a lane differ only where a realignment falls between its updates. The next
-       zone frame then takes or drops them, and ready stays low for 42 frames after the realignment, so every load
+       zone frame then takes or drops them, and ready stays low for 44 frames after the realignment, so every load
        until then writes a clear enable. A stop cut by a realignment leaves no slot with a load, because the
        realignment clears the load flags too (design plan, Frame flywheel), so the slots after the cut can no longer
        load in the prologue while the others load with line 0.
@@ -229,6 +242,16 @@ these reasons, and each was run against every run to confirm it.
        power. The term ``!rst_n`` opens the gate during reset for a simulation that starts with every flop at zero,
        where the lane's reset never falls and its flops are cleared only at a clock edge. In silicon, and in a
        simulation that starts from ones as the sign-off mutant runs do, the clear acts without a clock.
+   * - In ``rbf_lane``, ``active_q`` without its reset
+     - The lane's clock gate is open while the reset is asserted, so the register shifts in ``step_active``, which is
+       reset, at every lane clock of the reset. A reset of its minimum length (19 core cycles) leaves it clear, as its
+       reset would, and the windows that it enables are cleared by the reset too. The sign-off proof of this mutant is
+       given about a minute and stays undecided.
+   * - In ``ring_read``, ``offset >= 7'(RING_WORDS)`` stuck at 0
+     - The offset ``t + 1 - d`` reaches 42 only with a whole delay of 0, which no step gives: a slot's delay is 1.0
+       after reset, a load limits it to 1.0 to 40.0 and growth to 40.0. The register of the whole delay holds 0 only
+       from power-up to the lane's first step, and no read is issued before that step. The branch is the one that
+       coverage leaves out in ``ring_read`` (lines 30 and 31).
    * - In ``reg_side``, the term ``!ack_seen`` stuck at 1 in the start of a forwarded request
      - The term keeps a new request back while the register side still sees the core's acknowledge of the last one.
        The host raises a new request only after ``reg_ack`` falls, at the second ``clk_reg`` edge after it drops
@@ -291,7 +314,7 @@ Checks beside the bench
        capture cycle after a shift at the 40 ns test period. The worst setup and hold slack of the ``clk_core`` paths
        from the block's inputs and to its outputs is reported on its own
    * - Port reference of the flat sessions (``scripts/port_reference.tcl``, ``scripts/reference_sdc.tcl``)
-     - every flat session; ``make port-reference-probes`` in ``make own-checks-132``
+     - every flat session; ``make port-reference-probes`` in ``make own-checks``
      - every port budget of the top counts from the register that the top's own timing picks (the partition views that
        its sign-off reads), not from the mean over both levels' registers. The probes pass only when a reference file
        naming a partition register, one of another corner, constraints naming a partition register and an output
@@ -318,26 +341,27 @@ Checks beside the bench
        layer, pin tables equal to the layout. The model check was seen to fail on the reset ports of the models of
        ``b38e6bb``.
    * - Partition views (``scripts/view_provenance.py``, ``scripts/view_arcs.tcl``, ``scripts/view_arcs.py``)
-     - ``make signoff`` (provenance, before the top's sign-off), ``make own-checks-132``, ``make own-checks-133``,
+     - ``make signoff`` (provenance, before the top's sign-off), ``make own-checks``, ``make own-checks-133``,
        ``make handoff``
      - each grade's views written from the parasitics of the partition run that the grade's top configuration names,
        during that run and after the routed partition; every port figure of each view within 20 ps of optimism and 1%
        of input pin capacitance of the partition's own timing with the same parasitics and constraints. Seen to fail on
        stale and copied parasitics and on the flow's views
    * - Top with the partition views against flat timing (``view-flat``)
-     - ``make own-checks-132``, ``make own-checks-133``, ``make handoff``
+     - ``make own-checks``, ``make own-checks-133``, ``make handoff``
      - the worst setup and hold slack through every partition pin but the clock, in both modes at the slow, typical
        and fast corners, at most 20 ps optimistic against flat timing of both levels, both sides on the same port
        reference. Seen to fail on the flow's views
-   * - Layouts of release 1.3.2 (``scripts/start_digest.py``)
-     - ``make layout-digest`` in ``make signoff``
-     - every instance and every layer, metal and vias included, of the rebuilt partition and 1.3.2 top as the digests of
-       the clean build of ``f0bd655``. Seen to fail on a GDS of each level with one wire moved
    * - Equivalence of the routed partition (placed against the RTL, routed against placed)
-     - ``make eq-partition``, ``make own-checks-132``
+     - ``make eq-partition``, ``make own-checks``
      - every compare point decided in both proofs on the build that is signed off
+   * - SRAM pins through a core reset (``tb/rbf_table_reset_tb.sv``)
+     - ``make bench-table-reset``, ``make own-checks``, CI
+     - no input of a table or ring macro changes between a core reset asserted between two edges and the next edge,
+       while the generator reads a table and while a register write reaches one, and every table word reads back
+       unchanged (AC3)
    * - Equivalence of the routed top with its RTL
-     - ``make eq-top``, ``make own-checks-131``
+     - ``make eq-top``, ``make own-checks``
      - the routed top equal to its RTL at every output and at the pins of the four partitions and the two table SRAMs,
        with ``scan_en`` and ``test_mode`` low, and every compare point decided. Glitches on clocks and clears and the
        crossings between ``clk_core`` and ``clk_reg`` are not judged. Seen to fail on netlist copies with one gate
@@ -751,13 +775,13 @@ that gap with the equivalence checker:
    * - ``rbf_lanes``
      - every point decided
      - 410 of 13,312 points on random cycles (the Farrow products and the fraction powers)
-     - ``make eq-partition`` (in ``make own-checks-132``, on the build that is signed off) proves the placed netlist
+     - ``make eq-partition`` (in ``make own-checks``, on the build that is signed off) proves the placed netlist
        (chains stitched) equal to the RTL, 627 points, and the routed netlist equal to that placed netlist register by
        register, 22,380 points; every point decided. CI runs the first proof on its own build
-   * - ``rbf_top``, 1.3.2
+   * - ``rbf_top``
      - every point decided
      - 93 of 5,441 points on random cycles (the generator's slope products)
-     - ``make eq-top`` (in ``make own-checks-132``) proves the routed top equal to the patched RTL at every output and
+     - ``make eq-top`` (in ``make own-checks``) proves the routed top equal to its RTL at every output and
        at the pins of the four partitions and the two table SRAMs, every point decided; the slope products reach the
        partitions' ``upd_slope`` pins, which it compares
 
@@ -779,8 +803,59 @@ in two steps on one build:
 Together they carry the RTL to the routed partition in functional mode, so the Farrow products and fraction powers no
 longer rest only on the random cycles of ``rtl``. The scan function is compared only between the two netlists; the
 stitch itself is checked by the scan-shift simulation and ``make scan-entry``. The 46 spare flops and 2 spare clock
-gates have no partner in the RTL and are compared pin by pin in the second step. The checker drops the 49,640 fill
-cells of the routed netlist and lets off its 2 antenna diodes as cells that only load a net; a proof that drops any
+gates have no partner in the RTL and are compared pin by pin in the second step. The checker drops the 49,694 fill
+cells of the routed netlist of release 1.4.0 and lets off its one antenna diode as a cell that only loads a net; a proof that drops any
 other cell, leaves a point open or ends without an answer fails. The SRAMs are compared at their pins only, and delays
 are not judged. Each proof was seen failing: the routed copy with two scan data nets swapped and with one gate changed,
 the placed copy with one gate changed, and a 3 s budget (no answer, exit 2).
+
+Release 1.4.0
+-------------
+
+Release 1.4.0 repairs the ready count, the window rule and the SRAM pins through a core reset (design plan, Release
+1.4.0). The targets of releases 1.3.1 and 1.3.2 named in the sections above (``make net-check``, ``make
+eco-132-source``, ``make eco-132-bench-sizes``, ``make own-checks-131`` and ``make own-checks-132``) are no longer in
+the build and run at commit ``d873604``. The model makes a partition ready 44 frames after a realignment, shifts a slot's window in every step while its
+``slot_en`` is clear, applies a realignment in a zone frame after the swap and load of the slot at phase 0, and reads
+0x00010400 at ``REVISION``. The runs ``fill``, ``fill3``, ``runup`` and ``runup3`` and the scenarios appended to
+``realign`` and ``lanes`` show the first two repairs, and the generator's zero-tap and rerun checks hold every other run
+to them.
+
+``tb/rbf_table_reset_tb.sv`` shows the third. It writes all 512 words of both tables through the register port, each
+different in both halves, and asserts ``rst_core_n`` between two ``clk_core`` edges twice: 1.0 ns after an edge while
+the generator reads the geometry table, and 0.2 ns before the edge at which a register write of geometry word 0x1A7
+reaches the table, with the host keeping its request. From the reset to the next edge any change of a table macro's
+``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN``, or of any ring macro input, is an error. After each reset every
+table word is read back through the register port. It reads the pins inside the design, so it runs outside sign-off,
+in ``make bench-table-reset``, at 1, 2 and 3 lanes a group. At 3 lanes the register write is made with the generator
+idle, since there the generator leaves the tables no free cycle. The kit's SRAM model does not corrupt a word on a
+timing violation, so only the pin check can show a fault, and the read-back shows that a write met by the reset
+completes.
+
+Each new run was seen failing on the RTL of release 1.3.2 (commit ``8a45b3c``, the tests before the repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3.2
+   * - ``fill``
+     - ``ERROR cycle 1624 lane 0: out_valid 1 data d19f, expected 0 0000``, 4,608 errors (``fill3``: 6,912)
+   * - ``runup``
+     - ``ERROR cycle 1325 lane 1: out_valid 1 data df92, expected 1 d94c``, 647 errors (``runup3``: 983)
+   * - ``bench-table-reset``
+     - ``ERROR geometry table A_MEN: an input pin changed at 1746494.875 ns, after the core reset at 1746494.875 ns and
+       before the clk_core edge at 1746502.209 ns``, and so for ``A_REN``, ``A_WEN``, ``A_ADDR`` and every ring
+
+On RTL with one repair alone, ``fill`` passes with the ready count and fails with the window rule, and ``runup`` the
+other way round. The appended scenarios fail on the RTL of release 1.3.2 in ``realign`` (7,495 errors) and ``lanes``
+(710).
+
+The full sign-off of the clean-checkout run of commit ``bee595c`` passed all 12 runs of the bench on the RTL and on
+the synthesized and final netlists (three random starts and all ones) at both grades, with 99.3% of lines (589 of 593)
+and 98.3% of branches (284 of 289) covered at the top and 99.3% and 98.2% in the partition. The top's draw caught 90.0%
+of its mutants (27 of 30) and 85.0% in control logic (17 of 20), the partition's 93.3% and 85.0%. The draws differ
+from those of release 1.3.2, since the edited modules' text changed. Two survivors of the top are new, ``active_q``
+without its reset and the ``ring_read`` offset compare, and both are argued above; the others are those of release
+1.3.2. ``make reset-x`` found no unknown control output in 14,185 cycles, and ``make bench-repair`` and ``make
+bench-table-reset`` passed in ``make own-checks`` and in CI.

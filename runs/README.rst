@@ -5,8 +5,8 @@ One row for each run that decided something. Slack figures are at the slow corne
 and 250 ps setup uncertainty; before the clock tree they use ideal clocks. Areas are standard-cell area with the
 scan flops in. Each row's record is the ``.rst`` file named in its first column. ``signoff.csv`` holds the figures of
 each sign-off configuration that the sign-off command's record check compares; the rows of ``rbf_lanes``, ``rbf_lanes_133``,
-``rbf_top_132`` and ``rbf_top_133`` equal the closing run of ``d873604`` (``port_reference``), and those of ``rbf_top``
-and ``rbf_top_131`` were recorded with releases 1.3 and 1.3.1.
+``rbf_top`` and ``rbf_top_133`` are those of release 1.4.0 (``release_1_4_0``), and those of ``rbf_top_131`` and
+``rbf_top_132`` were recorded with releases 1.3.1 and 1.3.2.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +461,24 @@ and ``rbf_top_131`` were recorded with releases 1.3 and 1.3.1.
      - 0 router violations
      - 0
      - 177,107
+   * - ``release_1_4_0``
+     - ``rbf_lanes``
+     - release 1.4.0: ready count 44, window shift before a load, ring pins cleared at a clock edge; laid out again with
+       the frozen settings; tests seen failing on the RTL of release 1.3.2
+     - +0.841 (8.333 ns), +0.008 (7.5 ns)
+     - 0
+     - +0.073
+     - 0 router violations
+     - 0
+     - 509,304
+   * - ``release_1_4_0``
+     - ``rbf_top``
+     - release 1.4.0: table pins cleared at a clock edge; the top's closure stage (tables one leaf early, slews to
+       0.75 ns, setup repaired with 1.2 ns in hand); SIGNOFF PASS of the four configurations, own checks, hand-off and
+       ``--release`` at ``bee595c``; 162.89 and 180.98 mW
+     - +0.873 (8.333 ns), +0.040 (7.5 ns)
+     - 0
+     - +0.053
+     - 0 router violations
+     - 0
+     - 177,349

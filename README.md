@@ -8,13 +8,15 @@ SRAMs each) sit in the top `rbf_top` with the refocus generator and its two tabl
 
 <img src="runs/img/rbf_top_routed.png" alt="rbf_top after routing" width="320">
 
-Release 1.3.2 is signed off. One die serves two grades, with `clk_core` at 120 MHz and at 133.3 MHz, and `REVISION`
-reads 0x00010302. The current hand-off is hand-off B of that release. It keeps the release's masks and GDS, writes the
-partition's timing views from the parasitics of the partition's own sign-off run, and holds them to flat timing. The
-figures below come from one `make signoff` and `make handoff` in a clean checkout of commit `d873604` with an empty
-home (runs record `port_reference`). Since hand-off B was built (`464118f`), that commit has changed only the project's
-own checks, and the commits after it only documents and records. The releases from 1.0 on, with the commit that
-rebuilds each, are listed in the release notes (`doc/release.rst`).
+Release 1.4.0 is signed off. One die serves two grades, with `clk_core` at 120 MHz and at 133.3 MHz, and `REVISION`
+reads 0x00010400. The release repairs three faults of release 1.3.2: a partition was ready too early after a
+realignment, a lane that joined a line could use window taps from before its run-up, and the core reset could change the
+table and ring SRAMs' pins between clock edges. Both levels are laid out again from synthesis. The figures below come
+from one `make signoff` and `make handoff` in a clean checkout of commit `bee595c` with an empty home (runs record
+`release_1_4_0`), and the commits after it change only documents and records. The releases from 1.0 on, with the commit
+that rebuilds each, are listed in the release notes (`doc/release.rst`). The change files, patches and stage scripts of
+the metal-only changes of releases 1.3.1 and 1.3.2 stay in `eco/`, `flow/` and `scripts/` outside the build and CI, and
+run at commit `d873604`.
 
 ## Targets and results
 
@@ -26,31 +28,32 @@ which every lane gives an output in every cycle.
 | Samples in and out per cycle | at least 8 | 8.000 and 8.000 at both grades | bench `workload` |
 | Latency beyond the programmed delay | at most 18 cycles | 13 at both grades | bench `workload` |
 | Lanes per partition | 1 to 3 | bench passes at 1, 2 and 3 | bench `size1`, `size3`, sign-off `bench` |
-| Setup slack, slow corner, OCV | at least 0 | partition +0.838 / +0.005 ns, top +0.851 / +0.018 ns | sign-off `slack` |
-| Hold slack, fast corner | at least 0 | partition +0.062 ns, top +0.043 ns at both grades | sign-off `slack` |
-| Flat timing of both levels, `func` | at least 0 | setup +0.838 / +0.005 ns slow, +2.830 / +2.430 ns fast; hold +0.188 ns slow, +0.043 ns fast | `flat-timing-*` in `make own-checks-132` / `-133` |
-| Flat timing of both levels, `shift` | at least 0 | setup +6.552 ns slow, +7.468 ns fast; hold +0.188 ns, +0.043 ns | as above |
-| `clk_core` ports against their budgets (samples 3.3 ns in, 3.7 ns out), flat | at least 0 | setup at the inputs +1.245 / +0.845 ns (`rst_core_n` recovery), at the outputs +2.087 / +1.254 ns (slow); hold at the inputs +0.084 ns, at the outputs +0.088 ns (fast) | `flat-timing-*` |
-| Partition port budgets, one set for all four placements | 5.0 / 4.5 ns `func`, 10.0 ns `shift`, 14.0 ns `scan_en` | top's part at most 3.366 ns in `func`, 12.417 ns on `scan_en` | `make partition-budget` |
-| Clock skew over both levels | at most 0.7 ns | 0.163 ns slow, 0.089 ns fast | flat clock report |
-| Insertion delay | at most 5.1 ns | 2.51 ns slow, 1.08 ns fast | flat clock report |
-| Hold buffers | under 10% of cell area | 0.84% | flat clock report |
-| Static IR drop | 1.5% a level (lock; 3% a rail in the specification) | partition 0.088 / 0.098%, top 0.200 / 0.222% | sign-off `ir` |
-| Power, partition | 37.73 / 41.92 mW (locked goals) | 36.26 / 40.29 mW | sign-off `power` |
-| Power, top with its partitions | 163.73 / 181.91 mW (locked goals) | 162.85 / 180.94 mW | sign-off `power` |
+| Setup slack, slow corner, OCV | at least 0 | partition +0.841 / +0.008 ns, top +0.873 / +0.040 ns | sign-off `slack` |
+| Hold slack, fast corner | at least 0 | partition +0.073 ns, top +0.053 ns at both grades | sign-off `slack` |
+| Flat timing of both levels, `func` | at least 0 | setup +0.841 / +0.008 ns slow, +2.781 / +2.381 ns fast; hold +0.193 ns slow, +0.053 ns fast | `flat-timing-*` in `make own-checks` / `-133` |
+| Flat timing of both levels, `shift` | at least 0 | setup +6.899 ns slow, +7.571 ns fast; hold +0.193 ns, +0.053 ns | as above |
+| `clk_core` ports against their budgets (samples 3.3 ns in, 3.7 ns out), flat | at least 0 | setup at the inputs +1.061 / +0.661 ns (`rst_core_n` recovery), at the outputs +1.966 / +1.133 ns (slow); hold at the inputs +0.116 ns, at the outputs +0.102 ns (fast) | `flat-timing-*` |
+| Partition port budgets, one set for all four placements | 5.0 / 4.5 ns `func`, 10.0 ns `shift`, 14.0 ns `scan_en` | top's part at most 3.411 ns in `func`, 12.048 ns on `scan_en` | `make partition-budget` |
+| Clock skew over both levels | at most 0.7 ns | 0.298 ns slow, 0.159 ns fast | flat clock report |
+| Insertion delay | at most 5.1 ns | 2.69 ns slow, 1.16 ns fast | flat clock report |
+| Hold buffers | under 10% of cell area | 0.74% | flat clock report |
+| Static IR drop | 1.5% a level (lock; 3% a rail in the specification) | partition 0.099 / 0.110%, top 0.208 / 0.231% | sign-off `ir` |
+| Power, partition | 37.73 / 41.92 mW (locked goals) | 36.33 / 40.37 mW | sign-off `power` |
+| Power, top with its partitions | 163.73 / 181.91 mW (locked goals) | 162.89 / 180.98 mW | sign-off `power` |
 | Die, partition | 1.233 to 1.258 mm2 (lock) | 1116.96 x 1115.10 um, 1.246 mm2 | sign-off `goals` |
 | Die, top | 5.869 to 5.988 mm2 (lock) | 2340.96 x 2532.60 um, 5.929 mm2 | sign-off `goals` |
 | Starting utilization | 52% | 52.4% partition, 52.0% top | `scripts/area_check.py` |
 | Plain channel between partitions | at most 30 um | 22.68 um | `scripts/area_check.py` |
-| Cells, partition (estimate 17,000) | 1.5 x 34,000 | 23,572 synthesized, 27,766 routed | sign-off `size` |
-| Cells, top (estimate 12,000) | 1.5 x 24,000 | 6,828 synthesized, 10,149 routed | sign-off `size` |
+| Cells, partition (estimate 17,000) | 1.5 x 34,000 | 23,556 synthesized, 27,768 routed | sign-off `size` |
+| Cells, top (estimate 12,000) | 1.5 x 24,000 | 6,831 synthesized, 10,375 routed | sign-off `size` |
 | Coverage, lines and branches | 90% | top 99.3% and 98.3%, partition 99.3% and 98.2% | sign-off `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 90.0% and 85.0%, top 96.7% and 85.0% | sign-off `mutants` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 93.3% and 85.0%, top 90.0% and 85.0% | sign-off `mutants` |
 | Final netlist against the synthesized one and the RTL | equal | sign-off `equiv` and `rtl` pass; the project's proofs decide every point of the routed top (1,133) and of the routed partition (627 and 22,380) | sign-off, `make eq-top`, `make eq-partition` |
 | DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules and a stricter antenna deck included | sign-off `drc`, `lvs`, `make antenna-strict` |
-| Full scan, 10 chains | every stage shifts 0 and 1 | 10 of 10 | `make own-checks-132` (`scan-shift-*`) |
+| Full scan, 10 chains | every stage shifts 0 and 1 | 10 of 10 | `make own-checks` (`scan-shift-*`) |
 | Control outputs after reset | never unknown | none | `make reset-x` |
-| Timing views for the chip | at most 20 ps optimistic | top's models 11.4 ps against flat; partition's views 0.1 ps against the partition, 9.7 ps against flat at every partition pin | `make handoff` |
+| SRAM pins through a core reset | no change between clock edges | none at the tables and rings, every table word kept | `make bench-table-reset` |
+| Timing views for the chip | at most 20 ps optimistic | top's models 11.3 ps against flat; partition's views 0.1 ps against the partition, 7.6 ps against flat at every partition pin | `make handoff` |
 
 ## Open
 
@@ -58,19 +61,19 @@ Nothing stands in `signoff/pending` and nothing is waived. These points are know
 
 | Item | Figure | Cause | What stands in |
 |---|---|---|---|
-| Top's own sign-off in `shift` at the partition pins | 4.35 ns optimistic on `rst_core_n` (slow; 2.70 typical, 1.74 fast); `scan_en` untimed there | the sign-off command takes a block's view by corner only, so it reads the `func` views in both modes | flat timing of both levels in `shift`, and `make view-flat` with the `shift` views |
-| Top laid out with the layout flow's partition views | up to 139.6 ps optimistic on clock to output | the top's layout is held from release 1.3.2 | sign-off and flat timing with the new views pass |
-| Reference register of the port budgets | the project's checks and the standalone SDCs count from other registers than the sign-off's session at some corners (`u_south.out_data[37]` against `out_data[55]` at the slow corner), at most 0.5 ps apart | near ties at the mean, which the two sessions break differently | both pick a register of the top, as the interface does |
-| Power margin at 133 MHz | 0.97 mW to the top's goal; partition setup +5 ps | the layout was not changed for the grade | both pass |
+| Top's own sign-off in `shift` at the partition pins | 4.35 ns optimistic on `rst_core_n` (slow) in release 1.3.2, not measured again; `scan_en` untimed there | the sign-off command takes a block's view by corner only, so it reads the `func` views in both modes | flat timing of both levels in `shift`, and `make view-flat` with the `shift` views |
+| Top laid out with the layout flow's partition views | up to 139.6 ps optimistic on clock to output in release 1.3.2, not measured again | the layout flow times the partition with budget views from the layout tool's extraction | sign-off and flat timing with the views from the sign-off parasitics pass |
+| Reference register of the port budgets | the project's checks and the standalone SDCs count from other registers than the sign-off's session at the typical and fast corners, at most 0.5 ps apart | near ties at the mean, which the two sessions break differently | both pick a register of the top, as the interface does |
+| Margins at 133 MHz | partition setup +8 ps, top +40 ps; power 0.93 mW under the top's goal | the partition keeps the frozen layout settings; the top's closure stage aims at 7.5 ns | both pass |
+| Clock skew between the levels | 0.298 ns at the slow corner, against a share of 0.3 ns | the tables take their clock one leaf early | the skew limit of 0.7 ns |
 | Grade sort | functional test at 7.5 ns only | scan captures at 40 ns; no at-speed capture mode | the chip's production test |
 | Macros at 7.5 ns | no cycle time in their views | the kit's SRAM views | their timing arcs |
+| SRAM pins through a core reset | the bench shows no pin change and no lost word, but the kit's SRAM model does not corrupt a word on a violation | a simulation model | the pin check of `make bench-table-reset`, and the timed paths to every SRAM pin |
 | Sign-off's equivalence | Farrow products and fraction powers (410 of 13,312 points) and the top's slope products (93 of 5,441) left to random cycles | multipliers | `make eq-top`, `make eq-partition` |
 | Scan stitch | proved only between the placed and routed partition; the placed proof needs the current stitch order | the proof of the placed partition | scan shift simulation |
-| Mutants of release 1.3.1's logic | none drawn by sign-off | sign-off's draw on the patched top | ten faults placed by hand |
-| View provenance | a parasitics file copied with its time stamp from the other grade's run of the same minute is not caught | equal but for its date line | the run's report hash and extraction scripts |
-| Stricter antenna deck | not run again for hand-off B | the layouts equal by digest those on which it found nothing | `make layout-digest` |
 | `REVISION` of earlier releases | a read cannot tell 1.0 from 1.1 or 1.2 at 1 and 2 lanes, nor 1.1 from 1.2 | those releases had no revision register | none |
 | Spare pool | a change that opens a partition's spare gate is unmeasured | sized by its share of the cells (design review W1, W3) | none |
+| Digests of the 1.4.0 layouts | none kept | a new layout; the digests in `eco/` belong to the layouts of 1.3 and 1.3.1 | a rebuild gives the same layout; a later metal-only change would need them first |
 | Partition's own bench | not run by sign-off | sign-off runs the top's bench | CI and `make bench-partition` |
 | `test_mode` | held by case analysis in every mode | a static test pin | none |
 | Static drop | fed over each level's own top straps | the chip's bumps are not known | none |
@@ -88,15 +91,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the benches at
-1 and 3 lanes a group and at 7.5 ns, the partition's own bench, the partition through global placement with its
-checks and its equivalence with the RTL, the top's floorplan check, `signoff run --early` on both levels, and the
-function checks of the 1.3.1 and 1.3.2 changes.
+1 and 3 lanes a group, the partition's own bench, the runs of the three repairs (`make bench-repair`, `make
+bench-table-reset`), the partition through global placement with its checks and its equivalence with the RTL, the
+top's floorplan check, `signoff run --early` on both levels, and both levels' benches at 7.5 ns.
 
-`make signoff` rebuilds both levels from synthesis to GDS, makes the metal-only changes of releases 1.3.1 and 1.3.2,
-holds every layout to its digest, signs off the partition and the top at 120 MHz (`rbf_lanes`, `rbf_top_132`) and at
-133 MHz (`rbf_lanes_133`, `rbf_top_133`) with the partition's views written between them, and runs the project's own
-checks at both grades (`make own-checks-132`, `make own-checks-133`). It takes about 35 minutes with 8 threads.
-`make handoff` then writes and checks the hand-off views of both grades in `build/handoff` (`doc/integration.rst`).
+`make signoff` rebuilds both levels from synthesis to GDS (the top's final layout in `build/flow/rbf_top_140`), signs
+off the partition and the top at 120 MHz (`rbf_lanes`, `rbf_top`) and at 133 MHz (`rbf_lanes_133`, `rbf_top_133`) with
+the partition's views written between them, and runs the project's own checks at both grades (`make own-checks`,
+`make own-checks-133`). It takes about 36 minutes with 8 threads. `make handoff` then writes and checks the
+hand-off views of both grades in `build/handoff` (`doc/integration.rst`).
 
 The documents are in `doc/` (plan, interface, integration notes, verification plan, design review, release notes), the
 run table and records in `runs/`, and the digests and patches of the metal-only changes in `eco/`.
