@@ -217,10 +217,10 @@ build/bench/partition.%.pass: build/bench/partition/Vrbf_lanes_tb tests/cases/%/
 	@grep -x "BENCH PASS" build/bench/partition.$*.log && ! grep -q "BENCH FAIL" build/bench/partition.$*.log || { tail -5 build/bench/partition.$*.log; exit 1; }
 	@touch $@
 
-# the ready count and the window rule after a realignment at 2 and 3 lanes a group, and the macro pins through
-# a core reset asserted between two clock edges, whose bench reads the pins inside the design
-REPAIR_RUNS_2 := fill runup
-REPAIR_RUNS_3 := fill3 runup3
+# the ready count, the window rule and the stops that a realignment shortens at 2 and 3 lanes a group, and the
+# macro pins through a core reset asserted between two clock edges, whose bench reads the pins inside the design
+REPAIR_RUNS_2 := fill runup stopcut
+REPAIR_RUNS_3 := fill3 runup3 stopcut3
 .PHONY: bench-repair bench-table-reset
 bench-repair: $(foreach run,$(REPAIR_RUNS_2) $(REPAIR_RUNS_3),build/bench/repair.$(run).pass)
 build/bench/repair%/Vrbf_tb: $(RTL_FILES) tb/rbf_tb.sv

@@ -259,8 +259,8 @@ class LaneLogic:
                 if valid:
                     out_valid[index] = 1
                     out_data[index] = value & 0xFFFF
-            elif zone:
-                # a lane that does not run in a zone frame drops the slot's load
+            else:
+                # a lane that does not run drops the slot's load at its phase in every frame
                 lane.load[slot] = False
 
         # the slot at phase 0 has taken its swap and load before the realignment clears the flags

@@ -511,6 +511,29 @@ class PartitionTest(unittest.TestCase):
         self.assertEqual(state[0].delay[slot], 9 << 16)
         self.assertEqual(state[0].slope[slot], 200)
 
+    def test_stopped_lane_drops_load_in_any_frame(self):
+        """A load written to a lane that does not run is dropped at its slot's phase in the next frame, zone frame or
+        not, so that no later start takes it."""
+        partition = LanesModel(2)
+        state = partition.logic.lanes
+        zeros = [0, 0]
+        ticks = {24: 0b01}
+        phase = 4
+        slot = rbf.SLOT_OF_PHASE[phase]
+        updates = {30: (12 + slot, 1, 5 << 16, 0)}
+
+        def run(cycles):
+            for cycle in cycles:
+                partition.step(cycle >= 3, cycle % 12 == 0 and cycle >= 12, [1, 1], zeros, cycle in ticks,
+                               ticks.get(cycle, 0), None, updates.get(cycle))
+
+        # the update comes after the slot's phase in the zone frame at 24, and no zone frame follows
+        run(range(0, 37 + phase))
+        self.assertFalse(state[1].running)
+        self.assertTrue(state[1].load[slot])
+        run(range(37 + phase, 38 + phase))
+        self.assertFalse(state[1].load[slot])
+
     def test_slot_numbers(self):
         partition = LanesModel(2)
         self.assertEqual(partition._lane_update((13, 1, 5 << 16, 7)), (1, 1, True, 5 << 16, 7))

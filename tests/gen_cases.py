@@ -1924,8 +1924,8 @@ def run_restart(tl):
     outputs rise before line 0, although the stop line sent it loads. Eleven more stops are cut by a realignment
     inside the stop line's zone frame, at each phase but 0, so that only the slots before the cut take their
     loads there and the realignment drops the others' loads. In the last stop the realignment falls in the
-    frame of the stopping take, before the stop line's loads arrive, so that no lane runs when they do and only
-    the zone frame of the stop, which no lane runs, drops them. After each of these stops the enable lands in the
+    frame of the stopping take, before the stop line's loads arrive, so that no lane runs when they do and each
+    is dropped at its slot's phase in the next frame. After each of these stops the enable lands in the
     frame before the partitions are ready again, so that the prologue starts on their first ready frame, where a
     kept load would raise the outputs a zone early."""
     low = geometry_word(0, 3, 4, 5) & FULL
@@ -2009,7 +2009,8 @@ def run_restart(tl):
 
     # in the last stop the realignment falls at phase 6 of the stopping take's frame, after the lanes have
     # taken their enable requests low, and clears every slot_en, so no lane runs from there. The stop line's
-    # loads all arrive after it, and only the stop's zone frame drops them before a prologue that is ready
+    # loads all arrive after it, and each is dropped at its slot's phase in the frame after it arrives, so none
+    # is left for a prologue that is ready
     tl.after_take(len(tl.takes) + 1)
     tl.write(CTRL, 0)
     starts = len(tl.line_starts)
@@ -2018,13 +2019,21 @@ def run_restart(tl):
     tl.link_moves[take - 1 - 2 * FRAME] = FRAME - 6
     realigned = take + 5
     tl.run(take + 1 - tl.cycle)
-    stop = tl.next_tick()
-    if tl.takes[-1] != take or tl.line_starts[-1] != stop:
-        raise ScenarioError('restart: the stopping take is not at cycle %d' % take)
     # the model's lane state is read only to check that the run does what it means to
     lanes = tl.model.partitions.lanes
-    if any(lane.running or not all(lane.load) for lane in lanes):
-        raise ScenarioError('restart: a lane runs, or lacks a load, at the stop after the realignment')
+    arrived = []
+
+    def stop_tick():
+        arrived.append(any(any(lane.load) and not lane.running for lane in lanes))
+        return tl.is_tick()
+
+    tl.step()
+    stop = tl.until(stop_tick, what='stop') - 1
+    if tl.takes[-1] != take or tl.line_starts[-1] != stop:
+        raise ScenarioError('restart: the stopping take is not at cycle %d' % take)
+    if not any(arrived) or any(lane.running or any(lane.load) for lane in lanes):
+        raise ScenarioError('restart: no load reaches a lane that does not run, or a lane runs or holds a load at '
+                            'the stop after the realignment')
     tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
     tl.run(4 * FRAME)
     if any(any(lane.load) for lane in lanes):
@@ -2347,6 +2356,90 @@ def run_runup(tl):
     check_twins(tl, runup_lines, begin, cuts)
 
 
+# stops that a realignment in the stopping zone shortens: frame of that zone in which the top realigns, and the
+# phase of the old frame at which the moved markers come
+STOP_CUTS = ((0, 3), (1, 11), (2, 1), (4, 6), (7, 9), (10, 4))
+
+
+def stopcut_lines(tl, stale=None):
+    """Stops whose stopping zone a realignment shortens. Every lane runs lines of two zones, the enable is cleared in
+    zone 0 of a line, so the take of zone 1 sees it low, and the link's frame moves so that the top and the
+    partitions realign in a frame of zone 1 (STOP_CUTS). The zone then ends 1 to 11 cycles early, and at 3 lanes a
+    group the last lane's updates of that zone reach the partition after the swap of their slots in the frame of the
+    zone_tick at which the generator goes idle, while no lane runs. After 48 frames in idle the enable is set again:
+    no output may be valid from the prologue's zone_tick until line 0's first step, and every output of line 0's
+    first zone must be valid. Returns the first cycle of the scenario and the cycles of the realigning markers."""
+    begin = scenario_start(tl, stale)
+    # the tables come from a stream of their own, so that every twin of the run loads the same words
+    words = random.Random(11)
+    geometry = {0: [geometry_word(words.randint(whole(1), whole(30)), words.randint(-8192, 8191),
+                                  words.randint(-8192, 8191), words.randint(-8192, 8191)) for _ in range(tl.slots)]}
+    zones = {zone: zone_word(words.randint(0, 65535), words.randint(-32768, 32767), words.randint(-32768, 32767),
+                             words.randint(-32768, 32767)) for zone in range(4)}
+    tl.program(geometry, zones, varied_skews(tl))
+    tl.commit_untimed((0, 0, 2, tl.lane_mask))
+    tl.setup(1, CTRL, 1)
+    tl.hold()
+    tl.start_link(source=PhaseSource(tl, 8, begin, stale))
+    last = tl.lanes - 1
+    late = [0] * len(STOP_CUTS)
+    cuts = []
+    for index, (frame, phase) in enumerate(STOP_CUTS):
+        # line 0 of this start, then the enable cleared in zone 0 of the line after it
+        starts = len(tl.line_starts)
+        tl.until(lambda: len(tl.line_starts) > starts + 1, limit=80 * FRAME, what='second line')
+        line = tl.line_starts[-1]
+        tl.write(CTRL, 0)
+        take = line + ZONE
+        if tl.cycle >= take - 2 * FRAME:
+            raise ScenarioError('%s: the enable is not cleared early in zone 0 of the line at %d' % (tl.name, line))
+        tl.link_moves[take - 1 + (frame - 2) * FRAME] = FRAME - phase
+        realigned = take - 1 + frame * FRAME + phase
+        cuts.append(realigned)
+        tl.until(lambda: len(tl.takes) and tl.takes[-1] >= take, what='stopping take')
+        if tl.takes[-1] != take:
+            raise ScenarioError('%s: the stopping take is at %d, not at %d' % (tl.name, tl.takes[-1], take))
+        stop = tl.next_tick()
+        if stop != take + ZONE - (FRAME - phase):
+            raise ScenarioError('%s: the stopping zone ends at %d, not %d cycles early'
+                                % (tl.name, stop, FRAME - phase))
+        tl.until(lambda: tl.model.gen_state == 'idle', what='idle')
+        # the model's load flags are read only to check that the run does what it means to: after the frame of the
+        # idle zone_tick the last lane holds the loads that arrived after its swaps at 3 lanes a group and none at
+        # 2, and a frame later no lane holds one
+        tl.step(stop + 2 * FRAME - tl.cycle)
+        late[index] = sum(tl.model.partitions.lanes[last].load)
+        tl.step(FRAME)
+        if any(any(lane.load) for lane in tl.model.partitions.lanes):
+            raise ScenarioError('%s: loads are left a frame after the stop at %d' % (tl.name, stop))
+        # the enable lands at phase 5 of the top's 48th frame after the idle zone_tick, so that the prologue starts
+        # at the next phase 0 at every landing
+        tl.exact(1, CTRL, stop + 48 * FRAME + 5, 1)
+        tl.until(lambda: tl.model.gen_state == 'prologue', limit=20 * FRAME, what='prologue')
+        prologue = tl.takes[-1]
+        starts = len(tl.line_starts)
+        tl.until(lambda: len(tl.line_starts) > starts, limit=30 * FRAME, what='line 0')
+        line0 = tl.line_starts[-1]
+        tl.run(ZONE + 2 * FRAME)
+        if not silent(tl, stop + FRAME, line0 + FRAME):
+            raise ScenarioError('%s: an output is valid after the stop at %d before line 0 at %d (prologue at %d)'
+                                % (tl.name, stop, line0, prologue))
+        if not loaded(tl, line0):
+            raise ScenarioError('%s: not every output is valid from line 0 at %d' % (tl.name, line0))
+    if tl.lanes_per_group == 3 and not all(late) or tl.lanes_per_group != 3 and any(late):
+        raise ScenarioError('%s: the last lane holds late loads after the idle zone_tick only at some stops (%s)'
+                            % (tl.name, late))
+    tl.finish()
+    tl.tap_watch = False
+    return begin, cuts
+
+
+def run_stopcut(tl):
+    """The shortened stops alone."""
+    begin, cuts = stopcut_lines(tl)
+    check_twins(tl, stopcut_lines, begin, cuts)
+
+
 # the partition alone at its pins
 
 class PartitionTimeline:
@@ -2428,8 +2521,8 @@ class PartitionTimeline:
 
 
 def run_update_swap(pt):
-    """Updates that reach a slot in the cycle of its own swap, and in the cycle in which a zone frame drops the
-    load flag of a lane that does not run. In both the update is written after the clear, so it wins."""
+    """Updates that reach a slot in the cycle of its own swap, and in the cycle in which a frame drops the load
+    flag of a lane that does not run. In both the update is written after the clear, so it wins."""
     lanes = pt.lanes_per_group
     model = pt.model
     phases = range(FRAME)
@@ -2509,14 +2602,20 @@ def run_update_swap(pt):
             state, index = slot(lane, phase)
             check(state.delay[index] == delay(4, lane, phase), 'the swap at phase %d of lane %d' % (phase, lane))
 
-    # Two rounds stop every lane, drop their loads in a zone frame in which they do not run, and start
-    # them again. In the drop frame each phase carries one update, on lane 0 at the even phases in the
-    # first round and the odd ones in the second, and on lane 1 the other way round. Only those slots keep
-    # their loads, so in one of the rounds each slot stays silent while its neighbours start.
+    # Two rounds stop every lane, drop their loads in a frame in which they do not run, and start them again
+    # with the next frame. The drop frame is a zone frame with no lane enabled, and in it each phase carries one
+    # update, on lane 0 at the even phases in the first round and the odd ones in the second, and on lane 1 the
+    # other way round. Only those slots keep their loads, so in one of the rounds each slot stays silent while its
+    # neighbours start. The loads sent after the stop arrive while no lane runs and are dropped in the frames
+    # after them, before the drop frame.
     frame = 68
     for round_index in range(2):
         pt.ticks[pt.frame_cycle(frame + 12)] = 0
         spread(frame + 13, 6 + 3 * round_index)
+        pt.step(pt.frame_cycle(frame + 24) - pt.cycle)
+        for lane in range(lanes):
+            check(not model.logic.lanes[lane].running and not any(model.logic.lanes[lane].load),
+                  'lane %d runs, or holds a load, before the drop frame' % lane)
         pt.ticks[pt.frame_cycle(frame + 24)] = 0
         kept = {}
         for phase in phases:
@@ -2524,6 +2623,7 @@ def run_update_swap(pt):
             kept[(lane, phase)] = True
             update(pt.frame_cycle(frame + 24) + phase, lane, phase, 1, delay(7 + 3 * round_index, lane, phase),
                    slope(7 + 3 * round_index, lane, phase))
+        pt.ticks[pt.frame_cycle(frame + 25)] = every
         frame_end(frame + 24)
         for lane in range(lanes):
             check(not model.logic.lanes[lane].running, 'lane %d runs in the drop frame' % lane)
@@ -2531,16 +2631,15 @@ def run_update_swap(pt):
                 state, index = slot(lane, phase)
                 check(state.load[index] == kept.get((lane, phase), False),
                       'load flag at phase %d of lane %d after the drop frame' % (phase, lane))
-        pt.ticks[pt.frame_cycle(frame + 36)] = every
         if round_index == 0:
-            spread(frame + 37, 8)
-        frame_end(frame + 36)
+            spread(frame + 26, 8)
+        frame_end(frame + 25)
         for lane in range(lanes):
             for phase in phases:
                 state, index = slot(lane, phase)
                 check(state.enabled[index] == kept.get((lane, phase), False),
                       'output enable at phase %d of lane %d after the restart' % (phase, lane))
-        frame += 36
+        frame += 25
     pt.step(6 * FRAME)
 
     valid = [sum(entry[0][lane] for entry in pt.history) for lane in range(lanes)]
@@ -2572,6 +2671,8 @@ RUNS = {
     'fill3': (run_fill, 3),
     'runup': (run_runup, 2),
     'runup3': (run_runup, 3),
+    'stopcut': (run_stopcut, 2),
+    'stopcut3': (run_stopcut, 3),
 }
 
 
