@@ -565,11 +565,11 @@ class RegisterTest(unittest.TestCase):
         for lanes_per_group in (1, 2, 3):
             with self.subTest(lanes_per_group=lanes_per_group):
                 bench = Bench(lanes_per_group)
-                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010400)
+                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010500)
                 self.assertEqual(bench.read(rbf.REG_ID), 0x52424600 + lanes_per_group)
                 bench.write(rbf.REG_REVISION, 0xFFFFFFFF)
                 bench.write(rbf.REG_ID, 0)
-                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010400)
+                self.assertEqual(bench.read(rbf.REG_REVISION), 0x00010500)
                 self.assertEqual(bench.read(rbf.REG_ID), 0x52424600 + lanes_per_group)
 
     def test_revision_in_first_access_after_reset(self):
@@ -580,7 +580,7 @@ class RegisterTest(unittest.TestCase):
         self.assertRaises(RuntimeError, model.access, 0, rbf.REG_REVISION)
         model.step(1, 0, zeros, zeros)
         model.step(1, 0, zeros, zeros)
-        self.assertEqual(model.access(0, rbf.REG_REVISION), 0x00010400)
+        self.assertEqual(model.access(0, rbf.REG_REVISION), 0x00010500)
         self.assertEqual(model.access(0, rbf.REG_ID), 0x52424602)
 
     def test_three_lane_table_access_while_running(self):

@@ -21,7 +21,7 @@ package rbf_pkg;
   localparam int SETS = 512 / SLOTS;
 
   // major, minor and metal revision
-  localparam logic [23:0] REVISION = 24'h01_04_00;
+  localparam logic [23:0] REVISION = 24'h01_05_00;
 
   // frame state at the port registers
   typedef struct packed {

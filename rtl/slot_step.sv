@@ -175,8 +175,9 @@ module slot_step
         if (run && load && phase == 4'(i)) begin
           load_q[i] <= 1'b0;
         end
-        // a stopped lane drops its loads, so a later start never takes a load of an old line
-        if (!run && zone_frame && phase == 4'(i)) begin
+        // a lane that does not run drops its loads at their phases in every frame, so a later start never takes
+        // a load of an old line, also one that arrives after the last zone frame of a stop
+        if (!run && phase == 4'(i)) begin
           load_q[i] <= 1'b0;
         end
         if (realign) begin
