@@ -2522,7 +2522,8 @@ class PartitionTimeline:
 
 def run_update_swap(pt):
     """Updates that reach a slot in the cycle of its own swap, and in the cycle in which a frame drops the load
-    flag of a lane that does not run. In both the update is written after the clear, so it wins."""
+    flag of a lane that does not run. In both the update is written after the clear, so it wins. Last, a zone frame
+    without updates after a load takes no load again."""
     lanes = pt.lanes_per_group
     model = pt.model
     phases = range(FRAME)
@@ -2640,6 +2641,24 @@ def run_update_swap(pt):
                 check(state.enabled[index] == kept.get((lane, phase), False),
                       'output enable at phase %d of lane %d after the restart' % (phase, lane))
         frame += 25
+
+    # Last, every slot of both lanes loads in one zone frame, and the next zone frame comes without an update in
+    # between. The load cleared each flag, so no slot may load again there, and its delay goes on growing.
+    spread(frame + 2, 11)
+    pt.ticks[pt.frame_cycle(frame + 14)] = every
+    pt.ticks[pt.frame_cycle(frame + 26)] = every
+    frame_end(frame + 14)
+    for lane in range(lanes):
+        for phase in phases:
+            state, index = slot(lane, phase)
+            check(state.enabled[index] and not state.load[index] and state.hold[index] == 3,
+                  'the load at phase %d of lane %d in the first of two zone frames' % (phase, lane))
+    frame_end(frame + 26)
+    for lane in range(lanes):
+        for phase in phases:
+            state, index = slot(lane, phase)
+            check(state.hold[index] == 0 and state.delay[index] != delay(11, lane, phase),
+                  'phase %d of lane %d loaded again in a zone frame without an update' % (phase, lane))
     pt.step(6 * FRAME)
 
     valid = [sum(entry[0][lane] for entry in pt.history) for lane in range(lanes)]
