@@ -34,6 +34,9 @@ LEVELS := rbf_lanes rbf_top
 # the top that sign-off, the own checks and the hand-off read: its layout folder, which takes the top's clock
 # tree and holds the 133 MHz grade (flow/grade_closure.tcl), and its sign-off run
 TOP_DIR ?= $(BUILD)/rbf_top_140
+# the partition's final layout folder, which takes the partition's clock tree and holds the 133 MHz grade
+# (flow/grade_closure.tcl); the stages up to the tree stay in $(BUILD)/rbf_lanes
+PARTITION_DIR ?= $(BUILD)/rbf_lanes_150
 TOP_SIGNOFF ?= rbf_top
 PARTITION_SIGNOFF ?= rbf_lanes
 # the constraints that the own checks read, by mode; the 133 MHz grade gives its own for func
@@ -61,7 +64,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
-views: $(BUILD)/rbf_lanes/abstract.lef
+views: $(PARTITION_DIR)/abstract.lef
 # both levels rebuilt from synthesis to GDS, sign-off of the partition and the top at 120 MHz and at 133 MHz, two
 # runs at a time, with the partition's views of each grade written between them, and the project's own checks at
 # both grades
@@ -75,16 +78,16 @@ images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_detail.floorplan_check))
-route-rbf_lanes: $(BUILD)/rbf_lanes/final.def
+route-rbf_lanes: $(PARTITION_DIR)/final.def
 route-rbf_top: $(TOP_DIR)/final.def
-gds-rbf_lanes: $(BUILD)/rbf_lanes/final.gds
+gds-rbf_lanes: $(PARTITION_DIR)/final.gds
 gds-rbf_top: $(TOP_DIR)/final.gds
 
 # the top is floorplanned around the routed partition's abstract, and timed with its budget views
 PARTITION_CORNERS := slow typ fast
-$(BUILD)/rbf_top/1_floorplan.sha: $(BUILD)/rbf_lanes/abstract.lef \
-    $(foreach corner,$(PARTITION_CORNERS),$(BUILD)/rbf_lanes/budget_$(corner).lib)
-$(BUILD)/rbf_lanes/budget_%.lib: $(BUILD)/rbf_lanes/abstract_%.lib constraints/rbf_lanes.func.sdc scripts/budget_view.py
+$(BUILD)/rbf_top/1_floorplan.sha: $(PARTITION_DIR)/abstract.lef \
+    $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_DIR)/budget_$(corner).lib)
+$(PARTITION_DIR)/budget_%.lib: $(PARTITION_DIR)/abstract_%.lib constraints/rbf_lanes.func.sdc scripts/budget_view.py
 	python3 scripts/budget_view.py $< --constraints constraints/rbf_lanes.func.sdc -o $@
 
 # CI: the partition through global placement, with its checks, and the floorplan check of the top
@@ -122,7 +125,17 @@ runs/img/%_congestion.png: $(BUILD)/%/6_groute.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(BUILD)/$*/5_repair.def --segments $(BUILD)/$*/6_groute.segments \
 	    --settings flow/$*.tcl $(addprefix --lef ,$(MACRO_LEFS) $(BLOCK_LEFS_$*)) --out $@
 
-# the top's routed picture and track use from its final folder
+# the routed pictures and track use of both levels from their final folders
+runs/img/rbf_lanes_routed.png: $(PARTITION_DIR)/final.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="" \
+	    IMAGE_DEF=$(PARTITION_DIR)/final.def IMAGE_FILE=$(abspath $(PARTITION_DIR))/routed.png IMAGE_WIDTH=600 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(PARTITION_DIR)/image_routed.log 2>&1
+	convert $(PARTITION_DIR)/routed.png -colors 32 PNG8:$@
+runs/img/rbf_lanes_congestion.png: $(PARTITION_DIR)/6_groute.odb scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --def $(PARTITION_DIR)/5_repair.def --segments $(PARTITION_DIR)/6_groute.segments \
+	    --settings flow/rbf_lanes.tcl $(addprefix --lef ,$(MACRO_LEFS)) --out $@
 runs/img/rbf_top_routed.png: $(TOP_DIR)/final.def scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime BLOCK_LEFS="$(BLOCK_LEFS_rbf_top)" \
@@ -135,17 +148,17 @@ runs/img/rbf_top_congestion.png: $(TOP_DIR)/6_groute.odb scripts/congestion_map.
 	    --settings flow/rbf_top.tcl $(addprefix --lef ,$(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) --out $@
 
 # GDS of a routed level, with the kit's cells and SRAMs and the partitions' own layouts merged in
-BLOCK_GDS_rbf_top = $(BUILD)/rbf_lanes/final.gds
+BLOCK_GDS_rbf_top = $(PARTITION_DIR)/final.gds
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --map $(GDS_MAP) \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_$*)) \
 	    $(addprefix --gds ,$(BLOCK_GDS_$*) $(CELL_GDS) $(MACRO_GDS)) --allow-empty '$(GDS_EMPTY)' --out $@.new
 	mv $@.new $@
-$(BUILD)/rbf_top/final.gds $(TOP_DIR)/final.gds: $(BUILD)/rbf_lanes/final.gds
+$(BUILD)/rbf_top/final.gds $(TOP_DIR)/final.gds: $(PARTITION_DIR)/final.gds
 BLOCK_GDS_rbf_top_140 = $(BLOCK_GDS_rbf_top)
 
 # full sign-off of each level, the partition first
-signoff-rbf_lanes: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
+signoff-rbf_lanes: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/abstract.lef
 	signoff run signoff/rbf_lanes.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes
 signoff-rbf_top: $(TOP_DIR)/final.gds signoff-rbf_lanes
 	$(MAKE) --no-print-directory views-rbf_lanes
@@ -180,10 +193,10 @@ ci-133:
 # match no path in the synthesized netlist.
 # CI has no partition sign-off, so the top takes the layout flow's views of the routed partition.
 CI_VIEWS := $(CI)/partition_views
-ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/3_global.odb $(foreach corner,slow typ fast,$(BUILD)/rbf_lanes/abstract_$(corner).lib)
+ci-early: $(BUILD)/rbf_lanes/3_global.odb $(BUILD)/rbf_top/3_global.odb $(foreach corner,slow typ fast,$(PARTITION_DIR)/abstract_$(corner).lib)
 	signoff run signoff/rbf_lanes.toml --early $(BUILD)/rbf_lanes/3_global.def --out $(CI)/rbf_lanes.early
 	@mkdir -p $(CI_VIEWS)
-	for corner in slow typ fast; do cp $(BUILD)/rbf_lanes/abstract_$$corner.lib $(CI_VIEWS)/abstract_func_$$corner.lib; done
+	for corner in slow typ fast; do cp $(PARTITION_DIR)/abstract_$$corner.lib $(CI_VIEWS)/abstract_func_$$corner.lib; done
 	signoff run signoff/rbf_top.toml --early $(BUILD)/rbf_top/3_global.def -D views=$(CI_VIEWS) --out $(CI)/rbf_top.early
 
 # the bench at 1 and 3 lanes a group
@@ -279,7 +292,7 @@ spare-kept:
 	@mkdir -p $(CHECKS)
 	python3 scripts/floorplan_check.py --settings flow/rbf_lanes.tcl --floorplan $(BUILD)/rbf_lanes/1_floorplan.def \
 	    --placed $(BUILD)/rbf_lanes/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) \
-	    --routed $(BUILD)/rbf_lanes/final.def > $(CHECKS)/spare_kept_rbf_lanes.log || { cat $(CHECKS)/spare_kept_rbf_lanes.log; exit 1; }
+	    --routed $(PARTITION_DIR)/final.def > $(CHECKS)/spare_kept_rbf_lanes.log || { cat $(CHECKS)/spare_kept_rbf_lanes.log; exit 1; }
 	python3 scripts/floorplan_check.py --settings flow/rbf_top.tcl --floorplan $(BUILD)/rbf_top/1_floorplan.def \
 	    --placed $(BUILD)/rbf_top/4_detail.def $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS_rbf_top)) \
 	    --revision-package $(RTL_DIR)/rbf_pkg.sv $(addprefix --pin-table ,$(PIN_TABLES)) \
@@ -287,7 +300,7 @@ spare-kept:
 	@grep -h "spare cells kept" $(CHECKS)/spare_kept_rbf_lanes.log $(CHECKS)/spare_kept_rbf_top.log
 
 .PHONY: signoff-rbf_lanes_133 signoff-rbf_top_133
-signoff-rbf_lanes_133: $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/abstract.lef
+signoff-rbf_lanes_133: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/abstract.lef
 	signoff run signoff/rbf_lanes_133.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rbf_lanes_133
 signoff-rbf_top_133: $(TOP_DIR)/final.gds signoff-rbf_lanes_133
 	$(MAKE) --no-print-directory views-rbf_lanes_133
@@ -306,7 +319,7 @@ VIEW_CAP_TOLERANCE := 0.01
 VIEW_LEAVE_OUT := --leave-out func 'set_false_path -hold -from [get_ports rst_core_n]'
 .PHONY: $(addprefix views-,$(VIEW_RUNS)) $(addprefix view-arcs-,$(VIEW_RUNS))
 $(VIEWS)/%/provenance.txt: FORCE
-	python3 scripts/view_provenance.py --run $(SIGNOFF_OUT)/$* --config signoff/$*.toml --odb $(BUILD)/rbf_lanes/final.odb \
+	python3 scripts/view_provenance.py --run $(SIGNOFF_OUT)/$* --config signoff/$*.toml --odb $(PARTITION_DIR)/final.odb \
 	    $(foreach corner,slow typ fast,--corner $(corner) $(SIGNOFF_CORNER_$(corner))) $(addprefix --top ,$(VIEW_TOPS_$*)) \
 	    $(VIEW_LEAVE_OUT) --views $(VIEWS)/$*
 $(addprefix views-,$(VIEW_RUNS)): views-%: $(VIEWS)/%/provenance.txt
@@ -358,9 +371,9 @@ gate-distance: $(BUILD)/rbf_lanes/4_detail.odb scripts/gate_distance.py
 
 # utilization over the area that each level owns, and the plain channels
 area-check:
-	python3 scripts/area_check.py --top $(TOP_DIR)/final.def --partition $(BUILD)/rbf_lanes/final.def \
+	python3 scripts/area_check.py --top $(TOP_DIR)/final.def --partition $(PARTITION_DIR)/final.def \
 	    --top-start $(BUILD)/rbf_top/1_floorplan.def --partition-start $(BUILD)/rbf_lanes/1_floorplan.def \
-	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(BUILD)/rbf_lanes/abstract.lef)
+	    $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS) $(PARTITION_DIR)/abstract.lef)
 
 # The constraints set no slew limit on clock paths, so no clock-tree slew is measured here beyond
 # sign-off's own clock-pin check. A limit added to them stops this target until such a measurement exists.
@@ -443,7 +456,7 @@ handoff-grade:
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rbf_lanes $(HANDOFF)/rbf_top $(HANDOFF_LOGS)/rbf_lanes $(HANDOFF_LOGS)/rbf_top
-	cp $(BUILD)/rbf_lanes/final.gds $(BUILD)/rbf_lanes/final.v $(BUILD)/rbf_lanes/abstract.lef \
+	cp $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_DIR)/abstract.lef \
 	    $(SIGNOFF_OUT)/rbf_lanes/parasitics/*.spef $(HANDOFF)/rbf_lanes/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/*.spef \
 	    $(FLAT_DIR)/clock_slow.rpt $(FLAT_DIR)/clock_fast.rpt $(HANDOFF)/rbf_top/

@@ -5,8 +5,8 @@ design = "designs/rbf_lanes_133.json"
 
 [files]
 synth = "build/flow/rbf_lanes/synth.v"
-def = "build/flow/rbf_lanes/final.def"
-gds = "build/flow/rbf_lanes/final.gds"
+def = "build/flow/rbf_lanes_150/final.def"
+gds = "build/flow/rbf_lanes_150/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"

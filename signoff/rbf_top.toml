@@ -18,8 +18,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "rbf_lanes"
-lef = "build/flow/rbf_lanes/abstract.lef"
-gds = "build/flow/rbf_lanes/final.gds"
+lef = "build/flow/rbf_lanes_150/abstract.lef"
+gds = "build/flow/rbf_lanes_150/final.gds"
 # the partition run of the same grade, whose verdict and power the top takes
 report = "build/signoff/rbf_lanes/report.json"
 # the partition's func views written from that run's parasitics; the command takes a block's view by corner only, so
