@@ -46,9 +46,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
 # The top's layout is timed with the partition's budget views, so that it is repaired to the partition's
 # port budgets; the hand-off and the checks read the real views.
 LAYOUT_ENV = LEVEL=$* BUILD_DIR=$(@D) BLOCK_LEFS="$(BLOCK_LEFS_$*)" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$*)"
-BLOCK_LEFS_rbf_top = $(BUILD)/rbf_lanes/abstract.lef
-BLOCK_LIBS_rbf_top = $(BUILD)/rbf_lanes/abstract_CORNER.lib
-FLOW_BLOCK_LIBS_rbf_top = $(BUILD)/rbf_lanes/budget_CORNER.lib
+BLOCK_LEFS_rbf_top = $(PARTITION_DIR)/abstract.lef
+BLOCK_LIBS_rbf_top = $(PARTITION_DIR)/abstract_CORNER.lib
+FLOW_BLOCK_LIBS_rbf_top = $(PARTITION_DIR)/budget_CORNER.lib
 
 define layout_stage
 	$(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(@D)/$(or $(2),$(basename $(@F))).log $(1) \
@@ -134,7 +134,8 @@ TOP_140 := $(BUILD)/rbf_top_140
 BLOCK_LEFS_rbf_top_140 = $(BLOCK_LEFS_rbf_top)
 FLOW_BLOCK_LIBS_rbf_top_140 = $(FLOW_BLOCK_LIBS_rbf_top)
 TOP_140_COMMON := flow/rbf_top_140.tcl flow/rbf_top.tcl flow/scenes.tcl constraints/rbf_top.func.sdc \
-    constraints/rbf_top.shift.sdc $(STAGE_COMMON) $(ROUTE_VIEWS)
+    constraints/rbf_top.shift.sdc constraints/rbf_top_140.func.sdc constraints/rbf_top_140.shift.sdc $(STAGE_COMMON) \
+    $(ROUTE_VIEWS)
 
 $(TOP_140)/5_cts.sha: $(BUILD)/rbf_top/5_cts.odb flow/grade_closure.tcl $(TOP_140_COMMON) FORCE
 	$(hash_inputs)
@@ -153,6 +154,33 @@ $(TOP_140)/8_fill.sha: $(TOP_140)/7_route.odb flow/fill.tcl $(TOP_140_COMMON) FO
 	$(hash_inputs)
 $(TOP_140)/final.sha: $(TOP_140)/8_fill.odb flow/final.tcl $(TOP_140_COMMON) FORCE
 	$(hash_inputs)
+
+# The partition of release 1.5.0 takes the partition's clock tree into a folder of its own, where the same stage holds
+# the 133 MHz grade and the partition's later stages follow with its settings.
+LANES_150 := $(BUILD)/rbf_lanes_150
+LANES_150_COMMON := flow/rbf_lanes_150.tcl flow/rbf_lanes.tcl flow/scenes.tcl constraints/rbf_lanes.func.sdc \
+    constraints/rbf_lanes.shift.sdc $(STAGE_COMMON) $(ROUTE_VIEWS)
+
+$(LANES_150)/5_cts.sha: $(BUILD)/rbf_lanes/5_cts.odb flow/grade_closure.tcl $(LANES_150_COMMON) FORCE
+	$(hash_inputs)
+$(LANES_150)/5_cts.odb: private LAYOUT_ENV = LEVEL=rbf_lanes_150 BUILD_DIR=$(LANES_150) BLOCK_LEFS="" BLOCK_LIBS="" \
+    GRADE_START=$(BUILD)/rbf_lanes/5_cts.odb
+$(LANES_150)/5_cts.odb: $(LANES_150)/5_cts.sha
+	$(ROUTE_ENV) $(call layout_stage,flow/grade_closure.tcl)
+
+$(LANES_150)/5_repair.sha: $(LANES_150)/5_cts.odb flow/repair_tree.tcl $(LANES_150_COMMON) FORCE
+	$(hash_inputs)
+$(LANES_150)/6_groute.sha: $(LANES_150)/5_repair.odb flow/route_global.tcl $(LANES_150_COMMON) FORCE
+	$(hash_inputs)
+$(LANES_150)/7_route.sha: $(LANES_150)/6_groute.odb flow/route_detail.tcl $(LANES_150_COMMON) FORCE
+	$(hash_inputs)
+$(LANES_150)/8_fill.sha: $(LANES_150)/7_route.odb flow/fill.tcl $(LANES_150_COMMON) FORCE
+	$(hash_inputs)
+$(LANES_150)/final.sha: $(LANES_150)/8_fill.odb flow/final.tcl $(LANES_150_COMMON) FORCE
+	$(hash_inputs)
+$(LANES_150)/views.sdc: constraints/rbf_lanes.func.sdc
+	grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@test $$(grep -c 'get_ports scan_en' $@) -eq 0 || { echo "views.sdc: scan_en still held"; exit 1; }
 
 # the partition's abstract, and its timing views of the routed layout at each corner, each in a
 # session of its own and from the SDC without its driving cells
@@ -196,7 +224,7 @@ define partition_views
 $(VIEWS)/$(1)/abstract_%.lib: $(VIEWS)/$(1)/provenance.txt scripts/partition_model.tcl scripts/model_splice.py
 	@mkdir -p $(VIEWS)/$(1)/model
 	MODEL_MODE=$$(call view_part,1,$$*) MODEL_CORNER=$$(call view_part,2,$$*) MODEL_LIBS="$$(LIBS_$$(call view_part,2,$$*))" \
-	    MODEL_DB=$(BUILD)/rbf_lanes/final.odb MODEL_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(call view_part,2,$$*)).spef \
+	    MODEL_DB=$(PARTITION_DIR)/final.odb MODEL_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(call view_part,2,$$*)).spef \
 	    MODEL_SDC=$(VIEWS)/$(1)/$$(call view_part,1,$$*).sdc MODEL_VIEW=$(VIEWS)/$(1)/model/$$*_propagated.lib \
 	    IDEAL_MODEL=$(VIEWS)/$(1)/model/$$*_ideal.lib IDEAL_BOUNDED=$(VIEWS)/$(1)/model/$$*_bounded.tsv \
 	    $$(HANDOFF_SESSION) scripts/partition_model.tcl > $(VIEWS)/$(1)/model/$$*.log 2>&1 \
@@ -210,14 +238,14 @@ $(VIEWS)/$(1)/abstract_%.lib: $(VIEWS)/$(1)/provenance.txt scripts/partition_mod
 # for each side, mode and corner (arcs_own_MODE_CORNER.tsv, arcs_view_MODE_CORNER.tsv)
 $(VIEWS)/$(1)/arcs_own_%.tsv: $(VIEWS)/$(1)/provenance.txt scripts/view_arcs.tcl
 	ARCS_DESIGN=own ARCS_MODE=$$(call view_part,1,$$*) ARCS_CORNER=$$(call view_part,2,$$*) \
-	    ARCS_LIBS="$$(LIBS_$$(call view_part,2,$$*))" ARCS_DB=$(BUILD)/rbf_lanes/final.odb \
+	    ARCS_LIBS="$$(LIBS_$$(call view_part,2,$$*))" ARCS_DB=$(PARTITION_DIR)/final.odb \
 	    ARCS_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(call view_part,2,$$*)).spef \
 	    ARCS_SDC=$(VIEWS)/$(1)/$$(call view_part,1,$$*).sdc ARCS_FIGURES=$$@ \
 	    $$(HANDOFF_SESSION) scripts/view_arcs.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
 	@grep "^view_arcs:" $$(@:.tsv=.log)
 $(VIEWS)/$(1)/arcs_view_%.tsv: $(VIEWS)/$(1)/abstract_%.lib scripts/view_arcs.tcl
 	ARCS_DESIGN=view ARCS_MODE=$$(call view_part,1,$$*) ARCS_CORNER=$$(call view_part,2,$$*) \
-	    ARCS_LIBS="$$(LIBS_$$(call view_part,2,$$*))" ARCS_VIEW=$$< ARCS_NETLIST=$(BUILD)/rbf_lanes/final.v \
+	    ARCS_LIBS="$$(LIBS_$$(call view_part,2,$$*))" ARCS_VIEW=$$< ARCS_NETLIST=$(PARTITION_DIR)/final.v \
 	    ARCS_SDC=$(VIEWS)/$(1)/$$(call view_part,1,$$*).sdc ARCS_FIGURES=$$@ \
 	    $$(HANDOFF_SESSION) scripts/view_arcs.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
 	@grep "^view_arcs:" $$(@:.tsv=.log)
@@ -307,7 +335,7 @@ $(EQ_DIR)/equivalent: $(EQ_DIR).sha
 # free, so the chains, the scan enable tree, the reset bypass and the test enables of the clock gates are proved
 # too. Together with the job above this carries the proof against the RTL to the routed netlist.
 EQ_ROUTED_DIR := $(BUILD)/eq/rbf_lanes_routed
-EQ_ROUTED_NETLIST ?= $(BUILD)/rbf_lanes/final.v
+EQ_ROUTED_NETLIST ?= $(PARTITION_DIR)/final.v
 $(EQ_ROUTED_DIR).sha: $(EQ_NETLIST) $(EQ_ROUTED_NETLIST) $(EQ_LIBS) tools/flow.mk tools/eq_figures.py FORCE
 	$(hash_inputs)
 $(EQ_ROUTED_DIR)/equivalent: $(EQ_ROUTED_DIR).sha
