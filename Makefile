@@ -399,6 +399,12 @@ $(ANTENNA_DIR)/%.pass: $(BUILD)/%/final.gds $(ANTENNA_DIR)/strict.drc scripts/an
 	    -rd report=$(abspath $(ANTENNA_DIR))/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || { tail -5 $(ANTENNA_DIR)/$*.log; exit 1; }
 	python3 scripts/antenna_count.py $(ANTENNA_DIR)/$*.lyrdb --cell $* | tee $(ANTENNA_DIR)/$*.count
 	@touch $@
+$(ANTENNA_DIR)/rbf_lanes.pass: $(PARTITION_DIR)/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
+	rm -f $@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=rbf_lanes \
+	    -rd report=$(abspath $(ANTENNA_DIR))/rbf_lanes.lyrdb > $(ANTENNA_DIR)/rbf_lanes.log 2>&1 || { tail -5 $(ANTENNA_DIR)/rbf_lanes.log; exit 1; }
+	python3 scripts/antenna_count.py $(ANTENNA_DIR)/rbf_lanes.lyrdb --cell rbf_lanes | tee $(ANTENNA_DIR)/rbf_lanes.count
+	@touch $@
 $(ANTENNA_DIR)/rbf_top.pass: $(TOP_DIR)/final.gds $(ANTENNA_DIR)/strict.drc scripts/antenna_count.py
 	rm -f $@
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=rbf_top \
