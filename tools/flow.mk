@@ -255,7 +255,7 @@ $(foreach run,$(VIEW_RUNS),$(eval $(call partition_views,$(run))))
 # the routed layout; the top's are those that the top's own timing picks, which its checks read
 $(HANDOFF)/%.sdc: scripts/standalone_sdc.tcl
 	SDC_LIBS="$(call handoff_libs,$(*D),$(call name_part,3,$*))" \
-	    SDC_DB=$(if $(filter rbf_top,$(*D)),$(TOP_DIR),$(BUILD)/$(*D))/final.odb \
+	    SDC_DB=$(if $(filter rbf_top,$(*D)),$(TOP_DIR),$(PARTITION_DIR))/final.odb \
 	    SDC_SPEF=$(call handoff_spef,$(*D),$(call name_part,3,$*)) \
 	    SDC_SOURCE=$(if $(filter rbf_top,$(*D)),$(TOP_SDC_$(call name_part,2,$*)),$(PARTITION_SDC_$(call name_part,2,$*))) SDC_SIGNOFF=$(SIGNOFF_SDC) \
 	    SDC_MODE=$(call name_part,2,$*) SDC_REFERENCE=$(if $(filter rbf_top,$(*D)),$(REFERENCE_DIR)/$(call name_part,2,$*)-$(call name_part,3,$*).ref) \
