@@ -360,7 +360,7 @@ The review had the requirements and the plan with its new Power and Release 1.2 
        produces the case at the top (an update reaches its slot 11 to 95 cycles after the swap). Every slot of both
        lanes takes an update in its own swap cycle. The swap takes the values sent before it, and the update's values
        are kept for the next swap. In two rounds half the slots of each stopped lane take an update in the cycle in
-       which the zone frame drops their load flags, and only these load when the lanes start again. ``frames``,
+       which a frame drops their load flags, and only these load when the lanes start again in the next frame. ``frames``,
        ``realign`` and ``resets`` each have an update in a realignment cycle, where the update wins as well.
    * - G8
      - The top was said to use up to 2.44 ns of its 5.0 ns share at the partition inputs. The figure is from the first
@@ -866,3 +866,31 @@ was shown by a new run of the project's bench on the RTL of release 1.3.2 before
        edge. The reason of the core reset's crossing entry names them.
      - ``make bench-table-reset``, which fails on any table or ring macro input that changes between the reset and the
        next edge, and reads back every table word
+
+Release 1.5.0
+-------------
+
+One fault of release 1.4.0 at 3 lanes a group, found against the plan with legal inputs. It was shown by a new run of
+the project's bench on the RTL of release 1.4.0 before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AD1
+     - A lane that did not run dropped its slots' load flags only in a zone frame. Where a realignment shortens the
+       stopping zone, the last lane's updates of that zone arrive after their slots' swaps in the zone frame at which
+       the generator goes idle, and no zone frame follows, so the flags stayed set. The next prologue's zone frame
+       loaded them with ``slot_en`` set: 144 valid outputs of lane 11 before line 0 at each such start, with the
+       stopped line's start delay and taps read before the realignment.
+     - high
+     - A slot's load flag is cleared at its phase in every frame in which its lane does not run. A lane that is to
+       take a load runs from the ``zone_tick`` of the take that sends it, so only loads that no start may use are
+       dropped.
+     - ``stopcut``, ``stopcut3`` (``make bench-repair``); the model test of a load that reaches a lane that does not
+       run outside a zone frame

@@ -6,15 +6,16 @@ merged into its GDS. It is 2340.96 um wide and 2532.60 um tall, with the sample 
 register port on the north edge. ``make handoff``, run after ``make signoff``, builds every view below into
 ``build/handoff`` from the branch's layouts and their sign-off parasitics, and checks them.
 
-The branch holds release 1.4.0, the signed-off release (design plan, Release 1.4.0). It repairs three faults of
-release 1.3.2 in the RTL, and both levels are laid out again from synthesis, so every mask is new and ``REVISION``
-reads 0x00010400. The outline, the pins, the pin order, the floorplan structure and the function, registers and
-timing of the ports are those of release 1.3.2, but for the repairs (Emmet-RBF interface, Registers). The partition's
+The branch holds release 1.5.0, the signed-off release (design plan, Release 1.5.0). It repairs one fault of
+release 1.4.0 in the RTL, and both levels are laid out again from synthesis, so every mask is new and ``REVISION``
+reads 0x00010500. The outline, the pins, the pin order, the floorplan structure and the function, registers and
+timing of the ports are those of release 1.4.0, but for the repair (Emmet-RBF interface, Registers). The partition's
 timing views are written from the parasitics of its sign-off run of each grade (Views), as in hand-off B of release
-1.3.2. The views of release 1.3.2 are built from commit ``d873604`` (hand-off B), those of release 1.3.1 from
+1.3.2. The views of release 1.4.0 are built from commit ``bee595c``, those of release 1.3.2 from commit ``d873604`` (hand-off
+B), those of release 1.3.1 from
 ``5e7fc76``, those of release 1.3 from ``162d3e1``, those of release 1.2 from ``300aca1`` and those of release 1.1
 from ``f77b243`` (``git checkout COMMIT``, then ``make signoff`` and ``make handoff``). The figures in these notes come
-from the clean-checkout run of commit ``bee595c`` and the ``make handoff`` after it.
+from the clean-checkout run of commit ``d588393`` and the ``make handoff`` after it.
 
 Grades
 ------
@@ -62,7 +63,7 @@ are the same.
 The south budgets are the link and beam-sum blocks' own delays, so they stay in both grades, and the chip's other
 blocks must meet them at 7.5 ns too. The tables of a probe geometry hold delays and slopes in cable samples, so they
 are computed for the grade's sample rate (Emmet-RBF interface, Registers). ``REVISION`` names the mask set and reads
-0x00010400 in both grades.
+0x00010500 in both grades.
 
 Both grades are signed off at the slow corner with the same 0.25 ns setup uncertainty and 5% derates, so every die
 that is free of defects meets both. Production test sorts the dies by running the chip's functional test with the core
@@ -109,7 +110,7 @@ Views
      -
 
 .. list-table:: Top's timing models against flat timing (``make handoff`` of the clean-checkout run of commit
-   ``bee595c``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
+   ``d588393``), largest model error in ps (optimistic / pessimistic) over every check, 120 MHz grade
    :header-rows: 1
 
    * - Mode, corner
@@ -117,29 +118,29 @@ Views
      - Scan ports (20, with ``scan_en`` in ``shift``)
      - Reset ports (``rst_core_n``, ``rst_reg_n``)
    * - ``func``, slow
-     - 5.2 / 6.7
-     - 5.1 / 10.7
-     - 0 / 15.2
+     - 5.5 / 7.1
+     - 5.5 / 7.5
+     - 0 / 14.8
    * - ``func``, typical
-     - 4.5 / 5.4
-     - 7.9 / 15.1
-     - 0 / 7.7
+     - 4.9 / 5.9
+     - 4.9 / 6.3
+     - 0 / 7.3
    * - ``func``, fast
-     - 3.7 / 4.5
-     - 11.3 / 17.1
-     - 0 / 3.8
+     - 4.2 / 5.0
+     - 4.5 / 7.1
+     - 0 / 3.6
    * - ``shift``, slow
-     - 5.2 / 6.7
-     - 5.1 / 10.7
-     - 0 / 29.3
+     - 5.5 / 7.1
+     - 5.5 / 7.6
+     - 0 / 11.1
    * - ``shift``, typical
-     - 4.5 / 5.4
-     - 7.9 / 15.1
-     - 0 / 14.4
+     - 4.9 / 5.9
+     - 4.9 / 6.3
+     - 0 / 5.5
    * - ``shift``, fast
-     - 3.7 / 4.5
-     - 11.3 / 17.1
-     - 0 / 7.1
+     - 4.2 / 5.0
+     - 4.5 / 7.1
+     - 0 / 2.8
 
 Every port but the clocks is compared at the slow, typical and fast corners, 4,155 figures in all, and no port or
 check is timed by one side only. The same models, timed with the 133 MHz constraints in ``func`` against flat timing
@@ -149,7 +150,7 @@ there. On the sample and register ports the error keeps its sign and nearly its 
 from the model's clock arrival rather than from the paths. A scan input whose first flop lies far across the die
 departs more, since the model and flat timing part where a slow edge reaches the flop: ``scan_in[8]``, whose chain
 starts on the south edge, was 39.3 ps optimistic at a slew of 0.97 ns at that flop, and is within the limit since the
-layout holds slews to 0.75 ns (design plan, Release 1.4.0). The check fails where the model is more than 20 ps optimistic at any
+layout holds slews to 0.75 ns (design plan, Releases 1.4.0 and 1.5.0). The check fails where the model is more than 20 ps optimistic at any
 port, and pessimistic errors are only reported. ``build/handoff/logs/model_check_ports.tsv`` gives every figure side
 by side.
 
@@ -191,7 +192,7 @@ with the layout tool's extraction, those of release 1.3.2 were up to 139.6 ps op
 The sign-off command takes a block's view by corner, not by mode, so the top's sign-off reads the ``func`` views in
 both modes. In ``shift`` those views carry neither the synchronizer bypass nor ``scan_en``: the top's own sign-off in
 ``shift`` was 4.35 ns optimistic on ``rst_core_n`` at the slow corner in release 1.3.2 (2.70 ns typical, 1.74 ns
-fast), not measured again on the layouts of release 1.4.0, and does not
+fast), not measured again on the layouts of releases 1.4.0 and 1.5.0, and does not
 time ``scan_en`` at the partition pins. Flat timing of both levels in ``shift`` at the slow and fast corners judges
 every path across the partition pins there, and the hand-off's ``shift`` views carry both. A chip team timing
 ``shift`` with the block's views must take the ``shift`` views.
@@ -207,24 +208,24 @@ pin that this procedure picks on the final layout at that corner, so each goes w
 corner. The top's are picked with the partitions as their views, and the project's flat timing of both levels counts
 from the same registers. They read in a plain timer session with no warning about an unmatched object.
 
-.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``bee595c``)
+.. list-table:: Checks of the hand-off views (``make handoff`` in the clean-checkout run of commit ``d588393``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Standalone SDCs read back with the level's netlist and sign-off SPEF, both levels, both modes, slow and fast
      - worst setup and hold slack within 0.1 ps of sign-off's in all 16 cases at 120 MHz and all 8 cases of ``func``
-       at 133 MHz (limit 5 ps)
+       at 133 MHz, and the worst input and output ends within 0.5 ps (limit 5 ps)
    * - Top's timing models against flat timing of every port but the clocks, ``func`` and ``shift``, slow, typical
        and fast, and ``func`` at 7.5 ns
-     - no port more than 20 ps optimistic (at most 11.3 ps at both grades), reset ports at most 29.3 ps pessimistic
+     - no port more than 20 ps optimistic (at most 5.5 ps at both grades), reset ports at most 14.8 ps pessimistic
        (table above)
    * - Partition's views against the partition's own timing with the same parasitics, every port, ``func`` and
        ``shift``, slow, typical and fast, both grades
-     - at most 0.1 ps optimistic, input pin capacitance within 0.40% (limits 20 ps and 1%)
+     - at most 0.1 ps optimistic, input pin capacitance within 0.48% (limits 20 ps and 1%)
    * - Top with the partition's views against flat timing at every partition pin, setup and hold, ``func`` and
        ``shift``, slow, typical and fast, both grades
-     - at most 7.6 ps optimistic (limit 20 ps)
+     - at most 11.6 ps optimistic (limit 20 ps)
    * - Supply pins of each abstract on the level's top supply layer
      - pass at both levels
    * - Pin tables below against the final layout
@@ -240,21 +241,21 @@ clock pins. ``clk_reg`` enters on the north edge and serves only the register po
 The sample budgets (3.3 ns in, 3.7 ns out) count from the mean clock arrival at the top's own registers, midway
 between early and late, so the chip must balance its link block's and beam-sum block's registers to that arrival,
 not to the pin. The budgets assume that those registers see the clock at that moment, and they hold the top's own
-spread of arrivals inside the block (0.298 ns at the slow corner, the tables' clock pins, which take their clock one
-leaf early, included).
+spread of arrivals inside the block (0.379 ns at the slow corner, the tables' clock pins, which take their clock one
+leaf early, and the read registers that take theirs one buffer late included).
 
-.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``bee595c``, flat, ``func``)
+.. list-table:: Mean clock arrival behind ``clk_core`` (clean-checkout run of commit ``d588393``, flat, ``func``)
    :header-rows: 1
 
    * - Corner
      - Top's own registers (1,319)
      - South band's I/O registers (241)
    * - Slow (1.08 V, 125 C)
-     - 2.454 ns
-     - 2.470 ns
+     - 2.205 ns
+     - 2.247 ns
    * - Fast (1.32 V, -40 C)
-     - 1.021 ns
-     - 1.023 ns
+     - 0.917 ns
+     - 0.932 ns
 
 Each partition contains 77 clock gates (cell ``sg13g2_slgcp_1``): one for each of its two lanes, one always enabled
 for its shared flops, below those 72 slot gates, which clock the window, the slot state and the next values of each
@@ -263,54 +264,56 @@ it that bring its flops to the arrival of the others. ``test_mode`` forces every
 its scan, which must hold ``test_mode`` high, and in its clock tree, which sees them only as part of the internal
 latency in the partition's timing views.
 
-.. list-table:: Flat clock report (clean-checkout run of commit ``bee595c``, late arrivals unless marked)
+.. list-table:: Flat clock report (clean-checkout run of commit ``d588393``, late arrivals unless marked)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Partition clock pins, early to late
-     - 0.849 to 0.944 ns
-     - 0.371 to 0.416 ns
+     - 0.840 to 0.977 ns
+     - 0.375 to 0.439 ns
    * - Lane and shared gates' clock pins (12)
-     - 1.386 to 1.446 ns
-     - 0.592 to 0.609 ns
+     - 1.140 to 1.180 ns
+     - 0.502 to 0.525 ns
    * - Slot gates' clock pins (288)
-     - 1.966 to 2.071 ns
-     - 0.840 to 0.898 ns
+     - 1.718 to 1.832 ns
+     - 0.746 to 0.820 ns
    * - Spare gates' clock pins (8 in the partitions, 1 at the top)
-     - 1.786 to 1.905 ns
-     - 0.745 to 0.802 ns
+     - 1.470 to 1.511 ns
+     - 0.625 to 0.647 ns
    * - Ring clock pins (16)
-     - 2.529 to 2.549 ns
-     - 1.056 to 1.066 ns
+     - 2.230 to 2.266 ns
+     - 0.984 to 1.004 ns
    * - Table clock pins (2), one leaf early
-     - 2.395 and 2.392 ns
-     - 1.002 and 1.017 ns
+     - 2.145 and 2.141 ns
+     - 0.891 and 0.906 ns
    * - Sinks, first to last, spare flops and macro pins included
-     - 2.392 to 2.690 ns
-     - 1.002 to 1.161 ns
+     - 2.141 to 2.520 ns
+     - 0.891 to 1.062 ns
    * - Skew over both levels (limit 0.7 ns)
-     - 0.298 ns
-     - 0.159 ns
+     - 0.379 ns
+     - 0.171 ns
    * - Inside a partition, worst
-     - 0.145 ns
-     - 0.075 ns
+     - 0.152 ns
+     - 0.105 ns
    * - Between the levels
-     - 0.298 ns
-     - 0.159 ns
+     - 0.379 ns
+     - 0.161 ns
    * - Insertion delay (limit 5.1 ns)
-     - 2.690 ns
-     - 1.161 ns
+     - 2.520 ns
+     - 1.062 ns
    * - Gating checks, worst setup and hold slack
-     - 1.742 ns and 1.358 ns
-     - 5.621 ns and 0.499 ns
+     - 1.795 ns and 1.258 ns
+     - 5.675 ns and 0.462 ns
    * - Hold buffers (limit 10% of cell area)
-     - 1,375 cells, 0.74%
+     - 1,492 cells, 0.80%
      - the same cells
 
-The share between the levels, 0.3 ns in the plan (Clock tree), is nearly spent by the tables, whose clock pins arrive
-0.14 ns before the earliest flop at the slow corner.
+The share between the levels, 0.3 ns in the plan (Clock tree), is exceeded at the slow corner: the tables' clock pins
+arrive first, and 31 of their read registers, which take their clock one buffer late, arrive last (design plan,
+Release 1.5.0). The tables' read at 7.5 ns needs that spread; the skew over all sinks stays within its limit, and
+every path across the levels is timed flat.
 
 ``clock_slow.rpt`` and ``clock_fast.rpt`` give the arrival at each partition clock pin and each macro clock pin one
 by one, and the clock gates of each partition by group with the arrivals at the flops below them.
@@ -350,7 +353,7 @@ fast corners. A partition built again against the same budgets therefore closes 
      - ``rst_core_n``
      - 4.0 ns (``func``, 3.6 ns at 133 MHz) and 20.0 ns (``shift``) from the port, no removal check
 
-.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``bee595c``, flat, ``func``, 120 MHz)
+.. list-table:: Worst slack of whole boundary paths (clean-checkout run of commit ``d588393``, flat, ``func``, 120 MHz)
    :header-rows: 1
 
    * - Placement
@@ -359,34 +362,34 @@ fast corners. A partition built again against the same budgets therefore closes 
      - Outputs, setup (slow)
      - Outputs, hold (fast)
    * - ``u_lanes0``
-     - 3.230 ns
-     - 0.317 ns
-     - 5.594 ns
-     - 0.452 ns
+     - 3.630 ns
+     - 0.298 ns
+     - 5.287 ns
+     - 0.547 ns
    * - ``u_lanes1``
-     - 3.347 ns
-     - 0.300 ns
-     - 5.263 ns
-     - 0.427 ns
+     - 3.725 ns
+     - 0.287 ns
+     - 5.261 ns
+     - 0.466 ns
    * - ``u_lanes2``
-     - 3.519 ns
-     - 0.261 ns
-     - 5.069 ns
-     - 0.438 ns
+     - 3.762 ns
+     - 0.264 ns
+     - 5.281 ns
+     - 0.505 ns
    * - ``u_lanes3``
-     - 3.221 ns
-     - 0.307 ns
-     - 5.286 ns
-     - 0.426 ns
+     - 3.630 ns
+     - 0.286 ns
+     - 5.248 ns
+     - 0.527 ns
 
-At 133 MHz each setup figure is 0.833 ns less (``make own-checks-133``: 2.388 ns into ``u_lanes3`` and 4.236 ns out of
-``u_lanes2`` at the worst), and the hold figures are the same.
+At 133 MHz each setup figure is 0.833 ns less (``make own-checks-133``: 2.797 ns into ``u_lanes0`` and ``u_lanes3`` and
+4.415 ns out of ``u_lanes3`` at the worst), and the hold figures are the same.
 
 The top's part of these paths, measured at each partition pin by ``make partition-budget`` in the same run, is at
-most 3.411 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes3``, budget 5.0 ns, and 4.5 ns at 133 MHz, where
-``make own-checks-133`` measures it against the 133 MHz constraints) and 12.048 ns on ``scan_en`` in
+most 3.346 ns in ``func`` (``cfg_lane_en[1]`` into ``u_lanes0``, budget 5.0 ns, and 4.5 ns at 133 MHz, where
+``make own-checks-133`` measures it against the 133 MHz constraints) and 12.091 ns on ``scan_en`` in
 ``shift`` (``u_lanes0``, budget 14.0 ns), and no input reaches a partition pin before the partition's reference clock
-edge (worst hold margin 0.148 ns at the fast corner, ``scan_in[0]`` of ``u_lanes2``).
+edge (worst hold margin 0.143 ns at the fast corner, ``cfg_skew[0]`` of ``u_lanes2``).
 
 Resets
 ------
@@ -442,7 +445,7 @@ Each level buffers ``scan_en`` as a tree of its own (design plan, Scan and clock
 Spare cells and the revision register
 -------------------------------------
 
-``REVISION`` (0x0011) reads 0x00010400 in release 1.4.0, 0x00010302 in release 1.3.2, 0x00010301 in release 1.3.1
+``REVISION`` (0x0011) reads 0x00010500 in release 1.5.0, 0x00010400 in release 1.4.0, 0x00010302 in release 1.3.2, 0x00010301 in release 1.3.1
 and 0x00010300 in release 1.3, and software tells the releases apart by its major and minor fields and a metal-only
 change by its metal field (interface, Registers). Its 24 bits come from one fixed row of 48 tie cells at the top row of the north band, in the
 middle of the register port's pins (instances ``u_reg_core.g_revision[i].u_bit.u_high`` and ``u_low``). Each bit is
@@ -462,8 +465,8 @@ gate's enable to a tie-high or to a lane's run enable. It may not move, add or r
 branches as such a change will clock them.
 
 Release 1.3.1 was such a change (design plan, Release 1.3.1), and release 1.3.2 moved only clock pins and ties.
-Release 1.4.0 carries their function in its RTL and is laid out again, so every spare cell of both levels is unused
-and every spare gate closed, as in release 1.3.
+Release 1.4.0 carries their function in its RTL, and releases 1.4.0 and 1.5.0 are laid out again, so every spare cell
+of both levels is unused and every spare gate closed, as in release 1.3.
 
 Supplies
 --------
@@ -471,16 +474,16 @@ Supplies
 The top's grid is on Metal5, TopMetal1 and TopMetal2. ``VDD`` and ``VSS`` run as straps on TopMetal2 across the
 whole die (2.2 um wide at a 75.6 um pitch, 34 of each), and the chip's grid meets them on TopMetal2. Each partition's
 supply pins are on TopMetal1 and joined from the top's TopMetal2. The static drop limit of 3% is shared as 1.5% a
-level. The clean-checkout run of commit ``bee595c`` gives 0.099% in the partition and 0.208% at the top at the
-steady-window power of the 120 MHz grade, and 0.110% and 0.231% at that of the 133 MHz grade, each with its
+level. The clean-checkout run of commit ``d588393`` gives 0.108% in the partition and 0.210% at the top at the
+steady-window power of the 120 MHz grade, and 0.120% and 0.234% at that of the 133 MHz grade, each with its
 grid fed over all its top straps, not from the chip's bumps, so these figures show little of what the chip's grid
 will add.
 
 The block's power is that of sustained operation, in which every lane gives an output in every cycle. Sign-off judges
 it on the steady window of the testbench's ``workload`` run at the typical corner (1.20 V, 25 C): the clean-checkout
-run of commit ``bee595c`` gives 36.33 mW for a partition and 162.89 mW for the top, the four partitions included, at
-120 MHz (goals 37.73 and 163.73 mW), and 40.37 and 180.98 mW at 133 MHz (goals 41.92 and 181.91 mW, the same energy a
-cycle). Release 1.3.2 drew 162.86 mW at the top, release 1.3.1 162.85 mW, release 1.3 162.59 mW, release 1.2 36.39 and 162.75 mW and release
+run of commit ``d588393`` gives 36.25 mW for a partition and 162.93 mW for the top, the four partitions included, at
+120 MHz (goals 37.73 and 163.73 mW), and 40.28 and 181.03 mW at 133 MHz (goals 41.92 and 181.91 mW, the same energy a
+cycle). Release 1.4.0 drew 36.33 and 162.89 mW, release 1.3.2 162.86 mW at the top, release 1.3.1 162.85 mW, release 1.3 162.59 mW, release 1.2 36.39 and 162.75 mW and release
 1.1 50.31 and 218.31 mW. The spare gates are closed at both levels, so the spare flops switch only in test. Averaged over the whole workload run, which is mostly register set-up with the
 lanes stopped, release 1.2 as frozen drew 11.00 and 53.95 mW; that figure describes the test, not the chip's budget.
 The static drop is judged at the steady-window power.
@@ -492,7 +495,7 @@ The south edge follows the link block's order, lane by lane from lane 0 at the w
 centres from the die's west edge. The pins of both edges are centred on the narrower die of release 1.2, and the south
 pins are now 9.12 um apart (the north pins 3.84 um), so the positions are not those of release 1.1. Both tables are
 generated from the final layout by ``make pin-tables`` and held to it by ``make handoff``, which found both to match in
-the clean-checkout run of commit ``bee595c``.
+the clean-checkout run of commit ``d588393``.
 
 .. include:: pins_south.rst
 
@@ -501,14 +504,15 @@ the clean-checkout run of commit ``bee595c``.
 What is not covered
 -------------------
 
-In the clean-checkout run of commit ``bee595c`` the partition and the top give SIGNOFF PASS at both grades
+In the clean-checkout run of commit ``d588393`` the partition and the top give SIGNOFF PASS at both grades
 (``rbf_lanes``, ``rbf_top``, ``rbf_lanes_133`` and ``rbf_top_133``), and every one of the project's own checks and of
 the checks of ``make handoff`` passes at both grades.
 Sign-off ran the kit's DRC deck with its extra rules at every level and found nothing, and the top's run takes the partitions' insides as checked in
 the partition's own run. These points are still worth the chip team's attention:
 
 * The stricter antenna deck of the kit (runs record ``antenna_strict``) runs by hand, outside ``make signoff``. It
-  found no violation on the partition and the top of release 1.4.0 (the layouts of commit ``bee595c``).
+  found no violation on the partition and the top of release 1.5.0 (``make antenna-strict`` on the layouts of the
+  clean-checkout runs of commits ``f68b159`` and ``d588393``), nor on those of release 1.4.0.
 * The 133 MHz grade rests on the macros' timing arcs at 7.5 ns, and the kit's views give no cycle time for them. The
   table read and the partition's fraction powers keep the least slack of the block at that period, so the grade is sorted by a
   functional test at speed, which the block's scan test does not replace (Grades).
@@ -517,12 +521,13 @@ the partition's own run. These points are still worth the chip team's attention:
   ``scan_en`` at the partition pins. Flat timing of both levels in ``shift`` judges those paths, and the ``shift``
   views carry them.
 * The top was floorplanned, placed and routed with the layout flow's partition views, which the sign-off extraction
-  shows up to 139.6 ps optimistic on clock to output. The top's layout is not made again; its sign-off, flat timing
+  showed up to 139.6 ps optimistic on clock to output in release 1.3.2 (not measured again). The top's layout is not made again; its sign-off, flat timing
   and the check of the hand-off views at every partition pin pass with the views from the sign-off parasitics.
 * The standalone SDCs and the project's flat checks take the top's reference registers from the project's timer,
   which at some corners picks another register than the sign-off's own session, where two lie equally near the mean
-  (``u_reg_core.next_set[1]`` against ``u_gen.u_slope.slot_group_stage[0][0]`` at the typical corner). The two are at
-  most 0.5 ps apart.
+  (in release 1.4.0 ``u_reg_core.next_set[1]`` against ``u_gen.u_slope.slot_group_stage[0][0]`` at the typical
+  corner, at most 0.5 ps apart). The pairs of release 1.5.0 were not listed again; its standalone SDCs read back
+  within 0.5 ps of sign-off at the worst input and output ends.
 * The static drop was computed with ideal supplies on the block's own top straps.
 * ``test_mode`` is held by case analysis in every mode as a static test pin, so it is not timed.
 * ``make scan-entry`` changes ``test_mode`` under both resets on the final netlists, once each way, with one line of
@@ -533,7 +538,7 @@ the partition's own run. These points are still worth the chip team's attention:
   north-band group, a buffer of the spine and a tie-high, and opening the top's spare gate cost 0.26 mW. A change that
   opens a partition's spare gate clocks 23 flops and their branch in each partition, which no run has measured (design
   review W1 and W3).
-* A later metal-only change would start from release 1.4.0's layout. The change files and start digests in ``eco/``
-  belong to releases 1.3.1 and 1.3.2 and apply only to the layouts of commit ``d873604``, and no digest of the 1.4.0
+* A later metal-only change would start from release 1.5.0's layout. The change files and start digests in ``eco/``
+  belong to releases 1.3.1 and 1.3.2 and apply only to the layouts of commit ``d873604``, and no digest of the 1.5.0
   layouts is kept yet.
 * Mutants that survive and that no run can show are argued in the verification plan (Emmet-RBF verification).

@@ -383,8 +383,9 @@ are ignored. An address that is not listed reads zero and ignores writes, and is
      - ``REVISION``
      - R
      - 23:16 major, 15:8 minor, 7:0 metal
-     - 0x00010400
-     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300, 1.3.1 0x00010301, 1.3.2 0x00010302)
+     - 0x00010500
+     - release of the layout; bits 31:24 read zero (release 1.3 reads 0x00010300, 1.3.1 0x00010301, 1.3.2 0x00010302,
+       1.4.0 0x00010400)
    * - 0x0010 + ``L``
      - ``SKEW`` ``L``
      - RW
@@ -487,6 +488,11 @@ the old phase. A slot's window shifts in every step until its load, so no valid 
 before a realignment. A core reset changes the tables' and the rings' pins only at a ``clk_core`` edge, so it keeps
 every table word whenever it is asserted. Registers, addresses and the timing of every output are those of release
 1.3.2, except that a line that starts 42 or 43 frames after a partition's realignment now gives no valid output.
+
+Release 1.5.0 reads 0x00010500 at ``REVISION``. It has new masks for both grades and the function of release 1.4.0 with
+one repair, which shows only at 3 lanes a group. A stop whose stopping zone a realignment shortens no longer leaves
+load flags in the last lane, so at the next start ``out_valid`` stays low until line 0's first step, as for every other
+start. Registers, addresses and the timing of every output are those of release 1.4.0.
 
 A table is written and read a half at a time, low half first. Writing the low half stores it in a holding register and
 does not touch the table. Writing the high half writes the whole word, the high half with the held low half. Reading the

@@ -160,8 +160,11 @@ taps. The first three outputs after a load are computed from the taps that the w
 start delay of a line is thus the delay of its fourth output, and delay growth starts at the fifth step.
 
 A slot does not step in a frame in which its lane does not run, and its delay, slope, hold count and window then stay as
-they are. In a zone frame in which its lane does not run, the slot's load flag is cleared at its phase, so that a lane
-that was stopped before the generator stopped never takes a load of an old line when it starts again.
+they are. In every frame in which its lane does not run, zone frame or not, the slot's load flag is cleared at its
+phase. A lane that is to take a load runs from the ``zone_tick`` of the take that sends it, so this drops only loads that
+no start may use, and a lane that was stopped never takes a load of an old line when it starts again: neither one of a
+line that stopped it before the generator stopped, nor one that arrives after the last zone frame of a stop that a
+realignment has shortened (Lines and zones).
 
 After reset every slot has delay 1.0, slope 0, hold count 0, ``slot_en`` clear, and next values of slope 0, start delay 1.0
 and no load, and every window tap is zero. A lane runs for at least the 12 frames of a zone before its first load (the
@@ -238,7 +241,7 @@ lacks writes nothing. An update that is in the partition's port register in cycl
 reaches the port register in cycle ``u + 1`` or later, and each slot swaps within 11 cycles of its sample reaching the
 port register.
 
-A slot's load flag is cleared at its load, at its phase in a zone frame in which its lane does not run, and at a
+A slot's load flag is cleared at its load, at its phase in every frame in which its lane does not run, and at a
 realignment. An update for the slot in the same cycle as any of these clears is written after them, so the flag takes
 the update's ``upd_load``. A swap in the cycle of its own slot's update thus reads the old next values and the old flag,
 and the update is kept for the next swap.
@@ -441,8 +444,11 @@ Updates leave in order of global lane and then of phase: the update of the slot 
 partition's port register at zone cycle ``12 L + p + 11``, where zone cycle 0 is the cycle in which ``zone_tick`` is in
 that port register. Each slot thus swaps in a zone frame before its update for the next zone arrives, and that update
 arrives before the next zone frame's swap, at every size, except in a zone that a realignment has shortened, where at 3
-lanes a group the last lane's updates can arrive after that swap. That realignment has cleared every ``slot_en``, so no
-valid output uses them.
+lanes a group the last lane's updates can arrive after that swap. That realignment has cleared every ``slot_en`` and
+drops the ready flag for 44 frames, so every load until then writes a clear ``slot_en`` and no valid output uses them.
+Where the shortened zone is the stopping zone, no lane runs after the realignment and no zone frame follows the one at
+which the generator goes idle; each slot then drops such a load at its phase in the next frame (Slot step), so the next
+prologue takes none.
 
 Next-line settings
 ~~~~~~~~~~~~~~~~~~
@@ -726,7 +732,11 @@ always-enabled gate of the same cell. Insertion delay is aimed at 3.5 ns against
 From release 1.4.0 each table SRAM takes its clock from the net above its leaf buffer, which is moved there after the
 tree is built (Release 1.4.0), so it launches about 0.12 ns ahead of its read registers at the slow corner. Its read
 data come about 6.85 ns after its clock there, and at 7.5 ns the read registers need that time. The paths into the
-table lose the same time against ample setup slack and gain it in hold.
+table lose the same time against ample setup slack and gain it in hold. A read register whose branch of the tree leaves
+the table's near the root shares little of the table's clock path, so it keeps little of the reconvergence credit. From
+release 1.5.0 every read register whose setup slack from its table is below 0.95 ns at 8.333 ns on estimated wires
+takes its clock through a buffer of its own (``sg13g2_buf_1``) below its leaf, one buffer for such registers of a leaf,
+and so captures about 0.09 ns later (Release 1.5.0). Their paths onwards have over a nanosecond to spare.
 
 Of the 0.7 ns skew limit, 0.3 ns is allotted inside a partition, 0.3 ns between the partitions and the top's own
 sinks, and 0.1 ns is margin. The share inside a partition bounds its whole arrival window. At the slow corner the
@@ -2175,3 +2185,52 @@ slew repair serves the hand-off: chain 8 starts 2.5 mm from its input pin, and a
 repairs left at its first flop the top's timing model was 39 ps optimistic on that input. Both levels are signed off
 at both grades as in release 1.3.2, and the top reads the partition's views written from the parasitics of the
 partition's own sign-off run of each grade (Release 1.3.2, hand-off B).
+
+Release 1.5.0
+-------------
+
+Release 1.5.0 repairs one fault of release 1.4.0 in the RTL and lays out both levels again from synthesis. It is a
+change of cells, so ``REVISION`` reads 0x00010500 (Emmet-RBF interface, Registers). The function, registers,
+outline, south pin order, floorplan structure, limits and goals are otherwise those of release 1.4.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule that failed
+     - Repair
+   * - Line 0's first step raises ``out_valid``, and samples written under the old phase never reach a valid output
+       (Start, stop and the prologue)
+     - A slot's load flag is cleared at its phase in every frame in which its lane does not run, not only in a zone
+       frame (Slot step), so a load that reaches a stopped lane after the last zone frame of a stop is dropped a frame
+       later (Lines and zones).
+
+Both levels are laid out by the frozen stage scripts and settings and, from the clock tree on, in a folder of their own
+with a closure stage (``flow/grade_closure.tcl``). Three causes, each measured on the first layout of the new RTL or on
+a later step, set what the closure does beyond release 1.4.0's (runs record ``release_1_5_0``):
+
+* The partition's tree came out of the tree builder with inverter pairs on its upper levels, 923 clock cells against
+  793 buffers in release 1.4.0 (0.16 mW more), and with the rest of the new layout and the closure's setup repair the
+  partition took 0.36 mW more than in release 1.4.0, which put the top 0.54 mW over its power goal at 120 MHz and
+  0.60 mW at 133 MHz. The partition of the release is made in
+  ``build/flow/rbf_lanes_150`` from the partition's clock tree: its closure stage builds the tree again from buffers
+  alone with the partition's tree settings, then repairs setup with 0.95 ns in hand, since the partition alone missed
+  7.5 ns by 17.5 ps on a Farrow product and sign-off reads it about 0.05 ns slower than the layout flow does. The
+  frozen stages from the tree's repair to the GDS follow there with the partition's settings, and the partition's
+  abstract, views and GDS are written there.
+* A read register of a table whose branch of the tree leaves the table's near the root keeps little reconvergence
+  credit, and the geometry table's read bits missed 7.5 ns by about 0.03 ns. Each read register whose setup slack from
+  its table is below 0.95 ns at 8.333 ns on estimated wires takes its clock through a buffer of its own below its
+  leaf (Clock tree).
+* After the top's closure stage the frozen stages repaired with the top's 0.5 ns margin and sized cells for area on paths
+  that 7.5 ns needs. One left an ``sg13g2_a22oi_1`` and an ``sg13g2_nand4_1`` driving 77 and 64 fF with slews of 1.0 and
+  1.2 ns on a read of the register port, which sign-off timed 0.63 ns slower than the layout flow's estimate and 50 ps
+  short at 7.5 ns. The layout stages of the top's folder now read the top's constraints with every slew held to
+  0.75 ns (``constraints/rbf_top_140.func.sdc`` and ``.shift.sdc``, which sign-off does not read) and repair with the
+  grade's margin of 1.2 ns.
+
+The closure stage builds the partition's tree from 744 buffers, and the top's stage gives 31 read registers their
+clock through 18 buffers. In the clean-checkout run of commit ``d588393`` the partition has +0.902 / +0.069 ns of
+setup slack at 120 / 133 MHz and takes 36.25 / 40.28 mW, and the top +0.892 / +0.059 ns and 162.93 / 181.03 mW
+against goals of 163.73 / 181.91 mW, with hold at +0.068 and +0.052 ns. The tables' early clock and their late read
+registers spread the top's own sinks 0.379 ns at the slow corner, over the 0.3 ns share between the levels (Clock
+tree), within the skew limit of 0.7 ns. Both levels are signed off at both grades as in release 1.4.0.

@@ -1,7 +1,7 @@
 Emmet-RBF releases
 ==================
 
-Release 1.4.0 is the signed-off release. Each release below is rebuilt from its commit in a clean checkout (``git
+Release 1.5.0 is the signed-off release. Each release below is rebuilt from its commit in a clean checkout (``git
 checkout COMMIT``, then ``make signoff`` and ``make handoff``), and its runs record gives the figures of its closing
 run.
 
@@ -12,6 +12,11 @@ run.
      - Commit
      - Change
      - Runs record
+   * - 1.5.0
+     - ``d588393``
+     - load flags of a lane that does not run dropped in every frame; both levels laid out again, ``REVISION``
+       0x00010500
+     - ``release_1_5_0``
    * - 1.4.0
      - ``bee595c``
      - ready count, window rule and SRAM pins through a core reset repaired; both levels laid out again, ``REVISION``
@@ -46,9 +51,87 @@ run.
      - first release
      - ``signoff_release``
 
-The current branch builds release 1.4.0 alone. The change files, patches, stage scripts and sign-off configurations of
+The current branch builds release 1.5.0 alone. The change files, patches, stage scripts and sign-off configurations of
 the metal-only changes of releases 1.3.1 and 1.3.2 stay in ``eco/``, ``flow/``, ``scripts/`` and ``signoff/``, and
 commit ``d873604`` runs them.
+
+Release 1.5.0
+-------------
+
+Release 1.5.0 is the design at commit ``d588393``, which builds it and its sign-off (``make signoff``, then ``make
+handoff``). It repairs one fault of release 1.4.0 and lays out both levels again from synthesis, so every mask is new
+(design plan, Release 1.5.0), and ``REVISION`` reads 0x00010500.
+
+Changes against release 1.4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A slot's load flag is cleared at its phase in every frame in which its lane does not run, not only in a zone frame.
+  At 3 lanes a group a stop whose stopping zone a realignment shortens no longer leaves the last lane load flags that
+  the next prologue takes, so its outputs stay low until line 0 (design review AD1).
+* The partition of the release is made in ``build/flow/rbf_lanes_150`` from the partition's clock tree by the closure
+  stage, which builds the tree again from buffers alone and repairs setup with 0.95 ns in hand; the partition's
+  abstract, views and GDS are written there.
+* In the top's folder the closure stage gives each table read register whose setup slack from its table is short a
+  clock buffer of its own, and the stages read the top's constraints with slews held to 0.75 ns
+  (``constraints/rbf_top_140.*``, layout only) and repair with 1.2 ns in hand. The frozen stage scripts are unchanged.
+* New runs ``stopcut`` and ``stopcut3`` (``make bench-repair``), and a last step of the partition's ``update_swap``
+  run; ``restart`` and ``update_swap`` check the new rule. The raised-budget probe of ``make port-reference-probes``
+  now raises the scan output budget to 8.0 ns, since the new layout met the old probe's 5.8 ns.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+One ``make signoff`` in a clean checkout of commit ``d588393`` with an empty home rebuilt both levels from synthesis
+and gave SIGNOFF PASS for ``rbf_lanes`` (29 checks) and ``rbf_top`` (30 checks) at 120 MHz and for ``rbf_lanes_133``
+(29 checks) and ``rbf_top_133`` (30 checks) at 133 MHz, the record of ``runs/signoff.csv`` included. The lock is
+compared only in the project's own folder, where the same configurations pass it. The project's own checks passed at
+both grades (``make own-checks``, ``make own-checks-133``), the new runs and the three proofs included. ``make
+handoff`` after it wrote and checked the views of both grades, and ``signoff run --release`` on the same build gave
+SIGNOFF PASS for all four configurations. ``make antenna-strict`` found no violation on either level. The sign-off
+command was at version 1.6d. ``make signoff`` took 36.8 minutes with 8 threads, two sign-off runs at a time.
+
+.. list-table:: Main figures of release 1.5.0 against release 1.4.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.0, 120 / 133 MHz
+     - 1.5.0, 120 / 133 MHz
+   * - setup slack, partition, slow corner
+     - +0.841 / +0.008 ns
+     - +0.902 / +0.069 ns
+   * - setup slack, top, slow corner
+     - +0.873 / +0.040 ns
+     - +0.892 / +0.059 ns
+   * - hold slack, partition / top, fast corner
+     - +0.073 / +0.053 ns
+     - +0.068 / +0.052 ns
+   * - power on the steady window, partition
+     - 36.33 / 40.37 mW
+     - 36.25 / 40.28 mW (goals 37.73 / 41.92)
+   * - power on the steady window, top
+     - 162.89 / 180.98 mW
+     - 162.93 / 181.03 mW (goals 163.73 / 181.91)
+   * - static drop, partition / top
+     - 0.099 / 0.208%, 0.110 / 0.231%
+     - 0.108 / 0.210%, 0.120 / 0.234%
+   * - clock skew flat, slow / fast
+     - 0.298 / 0.159 ns
+     - 0.379 / 0.171 ns
+   * - cells, partition / top, synthesized
+     - 23,556 / 6,831
+     - 23,674 / 6,821
+   * - ``REVISION``
+     - 0x00010400
+     - 0x00010500
+
+Open
+~~~~
+
+Nothing stands in ``signoff/pending``. At 133 MHz the partition keeps 69 ps of setup slack and the top 59 ps, and the
+top's power stays 0.80 and 0.88 mW under its goals at 120 and 133 MHz. The tables' early clock and their late read
+registers spread the top's own sinks 0.379 ns at the slow corner, over the plan's 0.3 ns share between the levels,
+within the 0.7 ns skew limit. The top's own sign-off in ``shift`` at the partition pins and the layout flow's views
+were not measured again, and no digest of the 1.5.0 layouts is kept. The other open points of release 1.4.0 stand.
 
 Release 1.4.0
 -------------

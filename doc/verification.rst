@@ -139,8 +139,8 @@ Runs
        Eleven more stops are each cut by a realignment in the stop line's zone frame, at each phase from 1 to 11.
        The slots before the cut load there, the realignment drops the loads of the others, and no output may rise
        before line 0 of the next start. In the last stop a realignment at phase 6 of the stopping take's frame
-       stops every lane before the stop line's loads arrive, so only the zone frame of the stop, which no lane
-       runs, drops them. The new enable lands in the top's 43rd frame after the realignment, so that the
+       stops every lane before the stop line's loads arrive, so each is dropped at its slot's phase in the frame
+       after it arrives, and none is left at the stop. The new enable lands in the top's 43rd frame after the realignment, so that the
        prologue starts on the partitions' first ready frame, where a kept load would raise the outputs a zone early.
      - R3 (start after a disable), R10, S1
    * - ``resets``
@@ -181,9 +181,20 @@ Runs
        upper lanes are stopped across a realignment and join 55 frames later, and the lower lanes run through a
        realignment frame, stop and join 61 frames later.
      - AC2
+   * - ``stopcut``, ``stopcut3``
+     - Every lane runs lines of two zones at 2 and 3 lanes a group. Six times the enable is cleared in zone 0 of a
+       line, and the frame moves so that the top and the partitions realign in frame 0, 1, 2, 4, 7 or 10 of the
+       stopping zone, which ends 9, 1, 11, 6, 3 and 8 cycles early. At 3 lanes a group the last lane's updates of that
+       zone then arrive after their slots' swaps in the zone frame at which the generator goes idle. After 48 frames
+       in idle the enable is set again: no output may be valid from the stop until line 0's first step, and every
+       output of line 0's first zone is valid. The generator also requires that the last lane holds such late loads
+       after the idle ``zone_tick`` at every stop at 3 lanes a group and at none at 2, and that no load is left a
+       frame later. Each realignment is rerun with other words before it.
+     - AD1
 
 The runs ``size1`` and ``size3`` need the design built with ``+define+RBF_LANES_PER_GROUP=1`` or ``3``, which
-``make bench-sizes`` does, and ``make bench-repair`` runs ``fill``, ``runup``, ``fill3`` and ``runup3``. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
+``make bench-sizes`` does, and ``make bench-repair`` runs ``fill``, ``runup``, ``stopcut``, ``fill3``, ``runup3`` and
+``stopcut3``. The bench refuses vectors made for another size. The other runs, with ``repeat`` and
 ``linecount`` of release 1.1 (below), are the sign-off runs. The top's configuration runs all twelve. In sign-off the
 partition is tested where it stands in the top, in all four copies, by the ten runs from ``workload`` to ``random`` and
 by ``linecount``. Its own bench of release 1.3 (below) runs outside sign-off.
@@ -219,13 +230,15 @@ these reasons, and each was run against every run to confirm it.
        write the load flags of all slots of a lane alike, so every slot of a running lane loads in one zone frame
        and to one value. The flags of a lane differ only where a realignment falls between its updates. The next
        zone frame then takes or drops them, and ready stays low for 44 frames after the realignment, so every load
-       until then writes a clear enable. A stop cut by a realignment leaves no slot with a load, because the
-       realignment clears the load flags too (design plan, Frame flywheel), so the slots after the cut can no longer
-       load in the prologue while the others load with line 0.
+       until then writes a clear enable. A stop cut by a realignment leaves no slot with a load. The realignment
+       clears the load flags (design plan, Frame flywheel), and no lane runs after it, so an update that arrives
+       later, which at 3 lanes a group can come after the last zone frame of the stop, is dropped at its slot's phase
+       in the next frame (design plan, Slot step). No slot can thus load in the prologue while the others load with
+       line 0.
        Inside the frame in which a lane loads, a slot that has not yet stepped may hold the old enable, but a slot
        reads its enable only at its own step, which is then its load, and the run decision reads the enables only
        at the next frame start. While a lane does not run, its enable request and every enable are clear, so a
-       copied enable, and the enable of a load flag that a zone frame drops, is clear as well.
+       copied enable, and the enable of a load flag that a frame drops, is clear as well.
    * - In ``rbf_lanes``, ``upd_slot_q`` without its reset
      - The slot number is read only together with ``upd_valid_q``, which is reset, and both registers load from their
        ports in every cycle after a reset. The slot number is thus never read before it has been loaded.
@@ -260,6 +273,16 @@ these reasons, and each was run against every run to confirm it.
        without the term at 25 phases between the clocks. A core reset forces the acknowledge low and holds the
        register side for at least three ``clk_reg`` cycles, and a register reset of the minimum length outlasts the
        longest access (design plan, Resets).
+   * - In ``slot_step``, ``run`` stuck at 0 in the clear of a slot's load flag at its load (``run && load``)
+     - The flag then stays set after the load, but the generator sends every slot an update in every zone, and each
+       update rewrites the flag before the slot's next swap (design plan, Lines and zones), so a running lane never
+       takes the same load twice. A lane stops running only after a zone frame that loads its slots with ``slot_en``
+       clear, or at a realignment, which clears the flags. From release 1.5.0 a lane that does not run drops its
+       flags at their phases in the next frame (design plan, Slot step), so no flag left by the change reaches a later
+       start either. Up to release 1.4.0 such a flag lived until the next zone frame, and ``linecount`` caught the
+       change (below). The partition's own bench, which sign-off does not run, shows it: the last step of
+       ``update_swap`` gives a running lane a zone frame without updates after a load. With the change in both lanes
+       of a scratch copy of the RTL, ``make bench-partition`` failed with 148 mismatches from cycle 1763.
 
 The slot clock gates of release 1.2 (design plan, Slot clock gates) replace hold multiplexers. A slot flop that is
 clocked when its group is not written takes its data input instead of keeping its value, and in most such cycles that
@@ -275,7 +298,8 @@ held. With ``run`` stuck at 0 in the condition that clears a slot's load flag at
 stays set after the load. This changes the function and not a clock gate. The ``linecount`` run fails with it (51
 mismatches), since in the start after its second stop one slot of every mutated lane raises ``out_valid`` before line
 0. The partition's configuration now runs ``linecount`` as well, and the draw of the clean-checkout run of commit
-``6fb50a1`` left the partition the six survivors of release 1.1 listed above.
+``6fb50a1`` left the partition the six survivors of release 1.1 listed above. From release 1.5.0 a stopped lane drops
+such a flag in its first frame without a run, so ``linecount`` no longer shows the change, and it is argued above.
 
 Not covered
 -----------
@@ -317,8 +341,8 @@ Checks beside the bench
      - every flat session; ``make port-reference-probes`` in ``make own-checks``
      - every port budget of the top counts from the register that the top's own timing picks (the partition views that
        its sign-off reads), not from the mean over both levels' registers. The probes pass only when a reference file
-       naming a partition register, one of another corner, constraints naming a partition register and an output
-       budget raised past its slack are each refused
+       naming a partition register, one of another corner, constraints naming a partition register and the scan
+       output budget raised to 8.0 ns of the 8.333 ns period are each refused
    * - Boundary margins (``scripts/boundary_report.tcl``)
      - ``make own-checks``
      - worst setup and hold slack through each partition's inputs and outputs in all four placements, and through the
@@ -530,11 +554,13 @@ names one bench, the top's, and a further bench of a sign-off configuration woul
        their outputs enabled once the partition is ready. In one zone frame each of the 12 slots of lane 0 takes an
        update in the cycle of its own swap, with a load where bit 1 of the phase is set, and in the next one each
        slot of lane 1 does the same. The swap takes the slope and start delay sent before it, and the update's
-       load flag and values are kept for the next swap. Then two rounds stop both lanes, send loads to every slot
-       and, in the next zone frame, in which no lane runs, an update in the cycle that drops each phase's load
-       flag, on lane 0 at the even phases and on lane 1 at the odd ones, and the other way round in the second
-       round. When the lanes start again only the slots with such an update load and raise their outputs. The
-       generator checks the slot state of the model at each of these points.
+       load flag and values are kept for the next swap. Then two rounds stop both lanes and send loads to every
+       slot, which arrive while no lane runs and are dropped in the frames after them. In the next zone frame, in
+       which no lane runs, an update comes in the cycle that drops each phase's load flag, on lane 0 at the even
+       phases and on lane 1 at the odd ones, and the other way round in the second round. The lanes start again in
+       the frame after it, and only the slots with such an update load and raise their outputs. Last, every slot of
+       both lanes loads in one zone frame, and the next zone frame comes without an update: no slot may load again.
+       The generator checks the slot state of the model at each of these points.
      - G7
 
 The check was seen to fail once on a bad input, a copy of the model that writes the swap's clear and the zone frame's
@@ -859,3 +885,27 @@ from those of release 1.3.2, since the edited modules' text changed. Two survivo
 without its reset and the ``ring_read`` offset compare, and both are argued above; the others are those of release
 1.3.2. ``make reset-x`` found no unknown control output in 14,185 cycles, and ``make bench-repair`` and ``make
 bench-table-reset`` passed in ``make own-checks`` and in CI.
+
+Release 1.5.0
+-------------
+
+Release 1.5.0 drops a slot's load flag at its phase in every frame in which its lane does not run (design plan,
+Release 1.5.0). The model applies the same rule and reads 0x00010500 at ``REVISION``. The runs ``stopcut`` and
+``stopcut3`` show the repair, and the generator checks in every stop of them that no load is left a frame after the
+idle ``zone_tick``. The last stop of ``restart`` and the drop rounds of ``update_swap`` now check the new rule, and
+``update_swap`` ends with a zone frame that comes without updates after a load.
+
+``stopcut3`` was seen failing on the RTL of release 1.4.0 (commit ``d7de4dc``, the tests before the repair):
+``ERROR cycle 2608 lane 11: out_valid 1 data 4f19, expected 0 0000``, 1,080 errors, all on lane 11, one burst after each
+of the six starts. ``stopcut`` passes there, since at 2 lanes a group no update comes after the last zone frame of a
+stop. The model test ``test_stopped_lane_drops_load_in_any_frame`` fails on the model's old rule, and the generator
+refuses the old rule in ``stopcut3``, ``restart`` and ``update_swap``.
+
+The sign-off runs are at 2 lanes a group, where the fault cannot show, so sign-off's bench does not carry the new
+scenario; ``make bench-repair`` runs it in CI and in ``make own-checks``. The full sign-off of the clean-checkout run of
+commit ``d588393`` passed all runs of the bench on the RTL and on the synthesized and final netlists at both grades,
+with 99.3% of lines and 98.3% of branches covered at the top and 99.3% and 98.2% in the partition. The top's draw
+caught 90.0% of its mutants (27 of 30) and 85.0% in control logic (17 of 20), the partition's 90.0% (27 of 30) and
+80.0% (16 of 20). One survivor of the partition is new: ``run`` stuck at 0 in the clear of a load flag at its load,
+which ``linecount`` caught up to release 1.4.0 and which the repair makes unobservable at the top; it is argued above,
+and ``update_swap`` shows it in the partition's own bench. The other survivors are those of release 1.4.0.

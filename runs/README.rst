@@ -5,7 +5,7 @@ One row for each run that decided something. Slack figures are at the slow corne
 and 250 ps setup uncertainty; before the clock tree they use ideal clocks. Areas are standard-cell area with the
 scan flops in. Each row's record is the ``.rst`` file named in its first column. ``signoff.csv`` holds the figures of
 each sign-off configuration that the sign-off command's record check compares; the rows of ``rbf_lanes``, ``rbf_lanes_133``,
-``rbf_top`` and ``rbf_top_133`` are those of release 1.4.0 (``release_1_4_0``), and those of ``rbf_top_131`` and
+``rbf_top`` and ``rbf_top_133`` are those of release 1.5.0 (``release_1_5_0``), and those of ``rbf_top_131`` and
 ``rbf_top_132`` were recorded with releases 1.3.1 and 1.3.2.
 
 .. list-table::
@@ -482,3 +482,24 @@ each sign-off configuration that the sign-off command's record check compares; t
      - 0 router violations
      - 0
      - 177,349
+   * - ``release_1_5_0``
+     - ``rbf_lanes``
+     - release 1.5.0: load flags of a lane that does not run dropped in every frame, test seen failing on the RTL of
+       release 1.4.0; the partition's closure folder (tree built again from buffers, setup repaired with 0.95 ns in
+       hand); 36.25 and 40.28 mW
+     - +0.902 (8.333 ns), +0.069 (7.5 ns)
+     - 0
+     - +0.068
+     - 0 router violations
+     - 0
+     - 508,823
+   * - ``release_1_5_0``
+     - ``rbf_top``
+     - release 1.5.0: late read registers of the tables, layout constraints with slews held to 0.75 ns, later stages
+       repaired with 1.2 ns in hand; SIGNOFF PASS of the four configurations at ``d588393``; 162.93 and 181.03 mW
+     - +0.892 (8.333 ns), +0.059 (7.5 ns)
+     - 0
+     - +0.052
+     - 0 router violations
+     - 0
+     - 186,315
